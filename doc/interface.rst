@@ -1,0 +1,300 @@
+===========================
+Greenfinch-PPE Interfaces
+===========================
+
+.. sectnum::
+
+Cluster ports
+=============
+
+The cluster's ports are listed below by group. Vector ports of the table,
+trace and scan groups are indexed by table, engine or chain: table ``t`` uses
+``tbl_req_key[64t+63:64t]``, engine ``e`` uses ``trace_pc[9e+8:9e]``, and so
+on. Every port of the ``clk`` domain is timed against ``clk`` and every
+``ahb_`` port against ``hclk``.
+
+.. table:: Clocks and resets
+
+   ============= ===== ===== ==========================================================
+   Port          Dir   Width Description
+   ============= ===== ===== ==========================================================
+   ``clk``       in    1     core clock, 900 MHz
+   ``rst_n``     in    1     core reset, active low, asserted asynchronously
+   ``hclk``      in    1     fabric clock, 250 MHz, asynchronous to ``clk``
+   ``hresetn``   in    1     fabric reset, active low, asserted asynchronously
+   ============= ===== ===== ==========================================================
+
+.. table:: Header input (AXI4-Stream slave)
+
+   ==================== ===== ===== ============================================================
+   Port                 Dir   Width Description
+   ==================== ===== ===== ============================================================
+   ``hdr_in_tdata``     in    256   header bytes, 32 a beat, byte 0 in bits 7:0 of beat 0
+   ``hdr_in_tvalid``    in    1     beat valid
+   ``hdr_in_tready``    out   1     beat taken when valid and ready are high at a rising edge
+   ``hdr_in_tlast``     in    1     high on the fourth beat of a header
+   ``hdr_in_tuser``     in    8     sequence number, read on beat 0
+   ==================== ===== ===== ============================================================
+
+.. table:: Header output (AXI4-Stream master)
+
+   ==================== ===== ===== ============================================================
+   Port                 Dir   Width Description
+   ==================== ===== ===== ============================================================
+   ``hdr_out_tdata``    out   256   header bytes as on the input
+   ``hdr_out_tvalid``   out   1     beat valid; held with its data until taken
+   ``hdr_out_tready``   in    1     beat taken when valid and ready are high at a rising edge
+   ``hdr_out_tlast``    out   1     high on the fourth beat of a header
+   ``hdr_out_tuser``    out   8     sequence number of the header, on all four beats
+   ==================== ===== ===== ============================================================
+
+.. table:: Table requests, one set for each table t
+
+   ==================== ===== ====== ================================================================
+   Port                 Dir   Width  Description
+   ==================== ===== ====== ================================================================
+   ``tbl_req_valid``    out   4      beat valid; held with its fields until taken
+   ``tbl_req_ready``    in    4      beat taken when valid and ready are high at a rising edge
+   ``tbl_req_key``      out   256    key bits 63:0 on beat 0 and bits 127:64 on beat 1
+   ``tbl_req_hash``     out   128    CRC-32C of the whole key, on both beats
+   ``tbl_req_tag``      out   32     epoch (bits 7:6) and cluster slot (bits 5:0), on both beats
+   ``tbl_req_last``     out   4      low on beat 0, high on beat 1
+   ==================== ===== ====== ================================================================
+
+.. table:: Table replies, one set for each table t
+
+   ==================== ===== ====== ================================================================
+   Port                 Dir   Width  Description
+   ==================== ===== ====== ================================================================
+   ``tbl_rsp_valid``    in    4      reply valid
+   ``tbl_rsp_ready``    out   4      reply taken when valid and ready are high at a rising edge
+   ``tbl_rsp_data``     in    256    64-bit reply data
+   ``tbl_rsp_tag``      in    32     the tag of the request, returned unchanged
+   ==================== ===== ====== ================================================================
+
+A lookup engine may return replies in any order and with any latency. It
+may also hold ``tbl_req_ready`` low for any time. It must return each tag it
+was given once at most.
+
+.. table:: AHB-Lite slave
+
+   ==================== ===== ===== ============================================================
+   Port                 Dir   Width Description
+   ==================== ===== ===== ============================================================
+   ``ahb_hsel``         in    1     slave select
+   ``ahb_haddr``        in    8     byte address within the slave
+   ``ahb_htrans``       in    2     transfer type; bit 1 set marks a transfer (NONSEQ or SEQ)
+   ``ahb_hwrite``       in    1     write
+   ``ahb_hsize``        in    3     transfer size; only 010 (word) is accepted
+   ``ahb_hwdata``       in    32    write data, in the data phase
+   ``ahb_hready``       in    1     bus ready; an address phase is taken when high
+   ``ahb_hreadyout``    out   1     slave ready
+   ``ahb_hrdata``       out   32    read data
+   ``ahb_hresp``        out   1     0 OKAY, 1 ERROR
+   ==================== ===== ===== ============================================================
+
+.. table:: Scan and trace
+
+   ==================== ===== ===== ============================================================
+   Port                 Dir   Width Description
+   ==================== ===== ===== ============================================================
+   ``scan_in``          in    8     chain inputs
+   ``scan_out``         out   8     chain outputs
+   ``scan_en``          in    1     shift enable; also the clock gates' test enable
+   ``scan_mode``        in    1     test mode; bypasses the reset synchronizers
+   ``trace_valid``      out   4     engine e picked a slot, two cycles earlier
+   ``trace_slot``       out   16    the slot, 4 bits an engine
+   ``trace_pc``         out   36    its instruction index, 9 bits an engine
+   ==================== ===== ===== ============================================================
+
+Handshakes
+----------
+
+Every stream and table handshake is a valid and ready pair. A valid beat is
+held, with its data, until it is taken. ``hdr_in_tready`` and
+``tbl_rsp_ready`` may fall without a beat being taken. ``hdr_out_tvalid``
+and ``tbl_req_valid`` fall only after their beat is taken, or when the core
+reset is asserted. While ``rst_n`` is low, ``hdr_in_tready``,
+``hdr_out_tvalid``, ``tbl_req_valid`` and ``tbl_rsp_ready`` are low.
+
+Header order
+------------
+
+Headers leave in the order in which their programs executed ``DONE`` (or an
+illegal instruction), not in arrival order. Of several headers that finish in
+one cycle, the one in the lower-numbered engine leaves first. The sequence
+number lets a consumer restore arrival order.
+
+Register map
+============
+
+The registers below are reached over AHB-Lite with word transfers. Fabric
+registers answer in the cycle after the address phase. Core registers take
+the crossing and answer after some wait states. An address that is not
+listed reads zero, ignores writes and answers OKAY. A transfer with
+``ahb_hsize`` other than 010 or ``ahb_haddr[1:0]`` not zero gets ERROR and has
+no effect.
+
+.. table:: Registers
+
+   ====== ================ ====== ====== ========================================================================
+   Offset Name             Domain Access Description
+   ====== ================ ====== ====== ========================================================================
+   0x00   ``RUN``          core   RW     bits 3:0 are the engines' run bits; reset 0
+   0x04   ``PROG_MASK``    fabric RW     bits 3:0 select the engines that a program write reaches; reset 0
+   0x08   ``PROG_ADDR``    fabric RW     bits 7:0 are the program row of the next write; reset 0
+   0x0C   ``PROG_LO``      fabric RW     instruction ``2r`` of the next program write
+   0x10   ``PROG_HI``      core   W      instruction ``2r+1``; a write sends the row to the selected engines
+   0x14   ``STATUS``       core   R      bits 3:0 run bits; bits 7:4 engine e holds at least one header
+   0x18   ``FRAME_ERR``    core   R      headers whose ``hdr_in_tlast`` was not on the fourth beat (16 bits)
+   0x20   ``HDR_COUNT0``   core   R      headers finished by engine 0 (32 bits, wraps); 0x24, 0x28, 0x2C for
+                                         engines 1 to 3
+   0x30   ``ERR_COUNT0``   core   R      illegal instructions in engine 0 (16 bits, wraps); 0x34, 0x38, 0x3C
+                                         for engines 1 to 3
+   ====== ================ ====== ====== ========================================================================
+
+A write to ``PROG_HI`` writes ``{PROG_HI, PROG_LO}`` into program row
+``PROG_ADDR`` of every engine selected by ``PROG_MASK`` and then increments
+``PROG_ADDR`` (wrapping at 256). If any selected engine has its run bit set,
+the write has no effect, ``PROG_ADDR`` is kept, and the response is ERROR.
+Reading ``PROG_HI`` returns zero. The counters reset to zero with the core
+reset, and ``PROG_MASK``, ``PROG_ADDR`` and ``PROG_LO`` with the fabric
+reset.
+
+Reset and AHB-Lite
+------------------
+
+``ahb_hreadyout`` is low while ``hresetn`` is low and until the fabric logic
+leaves reset, so no address phase is taken during a fabric reset. During a
+core reset every transfer to a core register gets ERROR. A transfer to a core
+register that is waiting for the crossing when a core reset is asserted ends
+with ERROR, and its write may or may not have been performed. A ``PROG_HI``
+write that is waiting when a fabric reset is asserted is either performed in
+full in every selected engine, or not at all.
+
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low.
+
+Collisions
+==========
+
+Every case where two agents can meet on one resource has a fixed outcome.
+The table lists them.
+
+.. table:: Collisions
+
+   ================================================ ===================================================================
+   Case                                             Outcome
+   ================================================ ===================================================================
+   reply write and header-load write, one engine    reply first; the load beat waits in the queue one more cycle
+   reply or header-load write and a store in MA     store replayed (decided in its EX cycle)
+   readout and a load or ``LOOKUP`` in MA           load or ``LOOKUP`` replayed
+   ``LOOKUP`` with a full request buffer            ``LOOKUP`` replayed
+   program write and fetch                          write performed, fetched instruction undefined; the top writes
+                                                    only to halted engines
+   several engines' beats for one table and half    round-robin by engine, pointer at the last granted engine
+   several tables' replies for one engine           wake-ups all at once on four lanes; data round-robin by table
+   several pending rows in one table                increasing row order from the last issued row
+   a reply for a slot not waiting on that table     dropped (taken at the pins, no effect)
+   a reply with a stale epoch                       dropped
+   several engines with a free slot                 round-robin from the engine chosen last, other channel's engine
+                                                    excluded
+   several slots finishing in one cycle             done queue in increasing engine order
+   two readout channels and one engine              a channel waits until the other has requested all eight rows
+   several ready slots                              round-robin from the slot picked last
+   ================================================ ===================================================================
+
+Partition ports
+===============
+
+The partitions' ports are registered on both sides of every boundary, so a
+wire between partitions, or between a partition and top logic, has a full
+cycle. ``rst`` is the core reset after the top's synchronizer and first
+pipeline flip-flop, active high. ``rst_n_async`` is the raw ``rst_n`` pin,
+used only to gate the table handshakes at the pins.
+
+.. table:: ppe_engine ports
+
+   =================== ===== ===== ==============================================================
+   Port                Dir   Width Description
+   =================== ===== ===== ==============================================================
+   ``clk``             in    1     core clock
+   ``rst``             in    1     core reset, registered once more inside
+   ``scan_en``         in    1     shift enable and clock-gate test enable
+   ``scan_in``         in    1     chain input
+   ``scan_out``        out   1     chain output
+   ``run``             in    1     run bit
+   ``prog_valid``      in    1     program row write
+   ``prog_row``        in    8     program row
+   ``prog_data``       in    64    instructions ``2r+1`` (63:32) and ``2r`` (31:0)
+   ``load_valid``      in    1     header-load beat
+   ``load_slot``       in    4     slot
+   ``load_row``        in    3     row 0 to 7 of the header
+   ``load_data``       in    128   header words ``2k+1`` (127:64) and ``2k`` (63:0)
+   ``load_credit``     out   1     one beat left the header-load queue
+   ``read_valid``      in    1     readout request
+   ``read_slot``       in    4     slot
+   ``read_row``        in    3     row
+   ``read_data``       out   128   readout data, four cycles after the request
+   ``done_valid``      out   1     a slot finished its header
+   ``done_slot``       out   4     that slot
+   ``done_illegal``    out   1     it finished on an illegal instruction
+   ``req_valid``       out   1     request beat
+   ``req_half``        out   1     0 for key bits 63:0, 1 for bits 127:64
+   ``req_table``       out   2     table
+   ``req_slot``        out   4     requesting slot
+   ``req_key``         out   64    key half
+   ``req_credit``      in    1     the table access has taken the last request
+   ``wake_valid``      in    4     wake lane of table t
+   ``wake_slot``       in    16    slot on lane t, bits 4t+3:4t
+   ``data_valid``      in    1     reply data lane
+   ``data_slot``       in    4     slot
+   ``data_word``       in    64    reply data
+   ``trace_valid``     out   1     fetch address register valid, one cycle earlier
+   ``trace_slot``      out   4     its slot
+   ``trace_pc``        out   9     its instruction index
+   =================== ===== ===== ==============================================================
+
+.. table:: ppe_table_access ports
+
+   =================== ===== ===== ==============================================================
+   Port                Dir   Width Description
+   =================== ===== ===== ==============================================================
+   ``clk``             in    1     core clock
+   ``rst``             in    1     core reset, registered once more inside
+   ``rst_n_async``     in    1     raw ``rst_n``, gates ``tbl_req_valid`` and ``tbl_rsp_ready``
+   ``scan_en``         in    1     shift enable and clock-gate test enable
+   ``scan_in``         in    1     chain input
+   ``scan_out``        out   1     chain output
+   ``eng_req_valid``   in    4     request beat of engine e
+   ``eng_req_half``    in    4     its half
+   ``eng_req_table``   in    8     its table, bits 2e+1:2e
+   ``eng_req_slot``    in    16    its slot, bits 4e+3:4e
+   ``eng_req_key``     in    256   its key half, bits 64e+63:64e
+   ``eng_req_credit``  out   4     request of engine e taken
+   ``eng_wake_valid``  out   16    wake lane of table t to engine e, bit 4e+t
+   ``eng_wake_slot``   out   64    its slot, bits 16e+4t+3:16e+4t
+   ``eng_data_valid``  out   4     data lane of engine e
+   ``eng_data_slot``   out   16    its slot
+   ``eng_data_word``   out   256   its data
+   ``tbl_req_*``       \     \     as the cluster's table request ports
+   ``tbl_rsp_*``       \     \     as the cluster's table reply ports
+   =================== ===== ===== ==============================================================
+
+Verification figures
+====================
+
+The testbench prints two figures that the specification's limits bound.
+
+.. table:: Figures
+
+   ========================= ===========================================================================
+   Figure                    Definition
+   ========================= ===========================================================================
+   ``cycles_per_header``     mean number of cycles between the first beats of consecutive output headers,
+                             over the steady part of the workload run, with input offered at full rate
+                             and ``hdr_out_tready`` always high; at most 6.0
+   ``reply_wake_cycles``     cycles from the rising edge that takes a reply at the ``tbl_rsp_`` pins to
+                             the first cycle in which ``trace`` shows that slot's fetch address register
+                             entry, minus the two cycles of trace delay, with no other slot of the
+                             engine ready; at most 5 (4 by design)
+   ========================= ===========================================================================

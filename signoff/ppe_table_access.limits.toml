@@ -1,0 +1,33 @@
+# ppe_table_access: key hashing, request queues and reply routing partition.
+# Figures from the Greenfinch-PPE statement of work.
+
+kind = "block"
+kit = "asap7"
+
+# Twice the estimate of 19,000 cells, because synthesis settings alone move the count by half.
+cells = 38000
+
+[limits]
+# Static drop of 3% on each rail, shared out as 1.5% in the partition and 1.5% in the top.
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
+# Core clock: 900 MHz in the functional mode.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+# Scan shift at 100 MHz.
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
