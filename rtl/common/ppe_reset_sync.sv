@@ -1,0 +1,29 @@
+// ============================================================================
+// ppe_reset_sync.sv
+// Reset synchronizer, asynchronous assertion, synchronous release
+// ============================================================================
+
+module ppe_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic scan_mode,
+  output logic sync_reset_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // In test mode the pin drives the reset directly, so scan controls it.
+  assign sync_reset_n = scan_mode ? reset_n : stage2;
+
+endmodule
