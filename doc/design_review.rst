@@ -1,0 +1,70 @@
+=============================
+Greenfinch-PPE Design Review
+=============================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the statement of work and the plan. Each finding below was
+shown with a failing case. The table gives the fix taken into the
+specification and the test or run that covers it. Test names are runs of the
+top-level testbench (``+test=NAME``).
+
+.. table:: Review findings
+
+   ==== ======== ==================================================== ============================================================ =============================================================
+   ID   Severity Failing case                                         Fix                                                          Covered by
+   ==== ======== ==================================================== ============================================================ =============================================================
+   R1   high     header load and readout at 128 bits a cycle from     two load channels and two readout channels run into and out  model throughput run (``runs/model_throughput.rst``);
+                 one engine at a time give one header every 8 cycles  of different engines; readout and loads win the bank ports   ``workload`` (``bench_cycles_per_header`` at most 6.0);
+                 against 6; readout last at the read ports stops the  and the losing load or store is replayed                     ``backpressure`` (load-heavy program, both streams held)
+                 output under a load-heavy program
+   R2   high     four replies for one engine in one cycle reach the   every accepted reply wakes its slot at once on its own wake  ``reply_wake`` (``bench_reply_wake_cycles`` at most 5, and
+                 fetch address after 4 to 7 cycles, and hold up       lane; data follows on one lane per engine and is written by  four coincident replies under full load); engine assertion
+                 other engines' replies                               cycle 7, before the slot's first header access in cycle 9    that reply data is written before the slot's first access
+   R3   high     a 24-um spine between engine rows breaks the 12-um   top logic band along the south edge; all engines in R0 with  global route of the cluster with partition abstracts
+                 channel limit, and about 850 nets cross east in      pins south; upper engines' wires cross the lower engines on  (overflow and congestion map in ``runs/``); floorplan check
+                 18 um of horizontal tracks                           M7; key in two 64-bit beats, 8-bit tag                       in CI (channel widths, pin sides)
+   R4   high     gating the pipeline on "no issue" freezes a lone     each stage gated by the valid bit entering it; reset ORed    ``idle_one``; four-state reset simulation
+                 slot's instruction in FA; gated valid bits stay      into every gate enable; enable flops not behind their gates  (``scripts/four_state_reset``)
+                 unknown through a synchronous reset
+   R5   high     ``rst_n`` falls mid-cycle with valid and ready high; every pin handshake is ANDed with its raw reset              ``core_reset`` and ``fabric_reset`` (reset asserted
+                 the beat is retired by the master and lost                                                                        mid-cycle during transfers on every interface)
+   R6   high     a stale reply after a core reset overwrites a        ``tbl_rsp_ready`` low in reset; 2-bit epoch in the tag;      ``core_reset`` (lookups pending across the reset, slots
+                 reused slot's header and wakes it early              replies with a stale epoch or for a slot not waiting are     reused)
+                                                                      dropped
+   R7   medium   a store meets a reply write in the cycle its slot    reply data written from a second register, header loads      ``collisions`` (store against reply write, load against
+                 may issue again; replay inside the one-cycle loop    queued and moved a cycle ahead, so every loss is known in    readout) with the issue trace compared with the model
+                 or a lost store                                      EX from registers
+   R8   medium   no room for the 10-bit tag in a 128-bit request     request store row is the cluster slot, so the row is the     ``one_table`` (every slot looks up one table at once,
+                 queue; tags in flip-flops cost 19 points of          tag; a 64-bit pending mask issues rows in round-robin order  replies out of order)
+                 utilization
+   R9   medium   992 table pins on a 140-um edge (7.1 pins/um)        two 64-bit key beats and an 8-bit tag give 720 pins on the   floorplan check in CI (pin sides); global route of the
+                                                                      180-um north edge of the table access                        table access
+   R10  medium   16 to 12 slots moves the cell count by 1%, so sizing ``SLOTS`` is the value nearest 113,000 cells among those that first-synthesis cell report and ``SLOTS`` decision
+                 by cells alone can cut each header's time in an      keep 6.0 cycles per header; the remaining difference is      (``runs/slots.rst``)
+                 engine with no throughput check                      reported, not padded
+   ==== ======== ==================================================== ============================================================ =============================================================
+
+Changes during specification
+============================
+
+Two points of the plan were settled differently when the specification was
+written. They had the same review, against the same failing cases.
+
+.. table:: Later changes
+
+   ==== ======== ==================================================== ============================================================ =============================================================
+   ID   Severity Failing case                                         Fix                                                          Covered by
+   ==== ======== ==================================================== ============================================================ =============================================================
+   S1   medium   one shared staging buffer of one header feeds two    each load channel has a buffer of one header (two in all),   ``workload``; model throughput run
+                 loads that each drain at 128 bits a cycle, so the    so input runs at 256 bits a cycle while both channels drain
+                 second header waits for the first to drain and
+                 input runs at one header every 8 cycles
+   S2   low      an AHB-Lite address phase in the cycles after        ``ahb_hreadyout`` is low from ``hresetn`` falling until the  ``fabric_reset`` (access in the first cycle after reset)
+                 ``hresetn`` rises, while the slave's synchronized    slave's logic leaves reset; integration note for the fabric
+                 reset is still asserted, would be taken and lost
+   ==== ======== ==================================================== ============================================================ =============================================================
