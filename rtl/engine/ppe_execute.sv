@@ -235,7 +235,7 @@ module ppe_execute
   assign ex_commit  = ex_valid && !replay;
   assign ex_finish  = ex_done || ex_illegal;
   assign ex_wait    = ex_commit && ex_lookup;
-  assign word_write = ex_valid && ex_lookup;
+  assign word_write = ex_wait;
   assign word_value = ex_dest;
 
   // ==========================================================================
