@@ -1,0 +1,18 @@
+# ============================================================================
+# ppe_cluster.func.sdc
+# Cluster top constraints, functional mode
+# ============================================================================
+
+# ---------------------------------------------------------------- clocks
+create_clock -name clk  -period 1111 [get_ports clk]
+create_clock -name hclk -period 4000 [get_ports hclk]
+set_clock_uncertainty -setup 33 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
+
+# ---------------------------------------------------------------- mode
+# Functional mode holds scan shift and test mode off, so the clock gates run
+# on their enables and the reset synchronizers are in the path.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/ppe_cluster.sdc

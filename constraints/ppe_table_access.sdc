@@ -1,0 +1,61 @@
+# ============================================================================
+# ppe_table_access.sdc
+# Table access variation, drivers, loads and port budgets
+# ============================================================================
+
+# ---------------------------------------------------------------- variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The request stores have a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# ---------------------------------------------------------------- drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------- clk interfaces
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reset
+set_input_delay  {*}$outside -max 856 [get_ports rst]
+set_input_delay  {*}$outside -min 0   [get_ports rst]
+
+# Engine request ports
+set_input_delay  {*}$outside -max 856 [get_ports {eng_req_valid* eng_req_half* eng_req_table* eng_req_slot* eng_req_key*}]
+set_input_delay  {*}$outside -min 0   [get_ports {eng_req_valid* eng_req_half* eng_req_table* eng_req_slot* eng_req_key*}]
+set_output_delay {*}$outside -max 856 [get_ports eng_req_credit*]
+set_output_delay {*}$outside -min 0   [get_ports eng_req_credit*]
+
+# Engine wake and data lanes
+set_output_delay {*}$outside -max 856 [get_ports {eng_wake_valid* eng_wake_slot* eng_data_valid* eng_data_slot* eng_data_word*}]
+set_output_delay {*}$outside -min 0   [get_ports {eng_wake_valid* eng_wake_slot* eng_data_valid* eng_data_slot* eng_data_word*}]
+
+# Table requests, at the cluster pins across the notch floor
+set_output_delay {*}$outside -max 555 [get_ports {tbl_req_valid* tbl_req_key* tbl_req_hash* tbl_req_tag* tbl_req_last*}]
+set_output_delay {*}$outside -min 0   [get_ports {tbl_req_valid* tbl_req_key* tbl_req_hash* tbl_req_tag* tbl_req_last*}]
+set_input_delay  {*}$outside -max 555 [get_ports tbl_req_ready*]
+set_input_delay  {*}$outside -min 0   [get_ports tbl_req_ready*]
+
+# Table replies, at the cluster pins across the notch floor
+set_input_delay  {*}$outside -max 665 [get_ports {tbl_rsp_valid* tbl_rsp_data* tbl_rsp_tag*}]
+set_input_delay  {*}$outside -min 0   [get_ports {tbl_rsp_valid* tbl_rsp_data* tbl_rsp_tag*}]
+set_output_delay {*}$outside -max 665 [get_ports tbl_rsp_ready*]
+set_output_delay {*}$outside -min 0   [get_ports tbl_rsp_ready*]
+
+# Scan chain
+set_input_delay  {*}$outside -max 856 [get_ports scan_in]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in]
+set_output_delay {*}$outside -max 856 [get_ports scan_out]
+set_output_delay {*}$outside -min 0   [get_ports scan_out]
+
+# ---------------------------------------------------------------- raw reset
+# rst_n_async is the cluster's reset pin before its synchronizer, and it gates
+# the table handshakes as soon as it falls. It has no clock, so its paths are
+# bounded to one core cycle, output delay included, and have no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n_async]
+set_false_path -hold -from [get_ports rst_n_async]

@@ -1,0 +1,34 @@
+# ============================================================================
+# ppe_table_access.tcl
+# Table access partition settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- libraries
+set macros            {fakeregfile_64x64}
+
+# ---------------------------------------------------------------- constraints
+set asynchronous_inputs {rst_n_async}
+
+# ---------------------------------------------------------------- floorplan
+set utilization       0.54
+set die_width         180.0
+set core_margin       1.08
+set macro_halo_x      2.16
+set macro_halo_y      1.08
+set tap_distance      25.0
+
+# ---------------------------------------------------------------- pins
+set pin_layers        {M3 M5}
+
+# ---------------------------------------------------------------- scan
+set scan_band         5.4
+
+# ---------------------------------------------------------------- power grid
+set rail_pitch        0.54
+set strap_width       {M5 0.12 M6 0.288}
+set strap_pitch       {M5 5.4  M6 5.4}
+set macro_strap_pitch 2.16
+
+# ---------------------------------------------------------------- placement
+set place_density     0.62
+set setup_margin      0

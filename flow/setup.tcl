@@ -1,0 +1,51 @@
+# ============================================================================
+# setup.tcl
+# Libraries, wire values and level settings for every stage
+# ============================================================================
+
+set level    $::env(LEVEL)
+set stage    $::env(STAGE_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/checks.tcl
+source flow/reports.tcl
+source flow/$level.tcl
+
+# ---------------------------------------------------------------- physical libraries
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+
+# ---------------------------------------------------------------- timing libraries
+# Slow corner only: placement is timed at SS, 0.63 V, 100 C.
+foreach vt {RVT LVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Flip-flops other than the scan twins stay out of repair, as in synthesis.
+set_dont_use {
+  DFFHQNx3_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+  DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+}
+
+# The macro whose instance name begins with the prefix.
+proc macro_named {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $prefix.* [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro is named $prefix"
+}
+
+# ---------------------------------------------------------------- wires
+source $platform/setRC.tcl

@@ -1,0 +1,115 @@
+# ============================================================================
+# ppe_cluster.toml
+# Cluster top sign-off configuration
+# ============================================================================
+
+include = "signoff/ppe_cluster.limits.toml"
+design  = "designs/ppe_cluster.json"
+
+[files]
+synth = "build/flow/ppe_cluster/synth/synth.v"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ppe_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ppe_cluster.shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The specification's budgets hold in the functional mode. Shift mode keeps
+# them, since wires and registers outside do not follow the shift clock.
+# Trace and scan ports take half the core cycle (Physical Design, section
+# Port budgets).
+[[timing.port]]
+name      = ["hdr_in_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = ["hdr_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name      = ["tbl_req_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["tbl_rsp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["trace_*", "scan_*"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ---------------------------------------------------------------- hardened blocks
+[[macro]]
+name = "ppe_engine"
+
+[[macro]]
+name = "ppe_table_access"
+
+# The partitions' memories need their entries at this level too.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "each raw reset clears its own domain's two-flip-flop reset synchronizer, whose output is pipelined twice more"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "test mode takes each reset pin past its synchronizer, so that scan controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request_q", "u_core_registers.acknowledge_q", "u_core_registers.armed"]
+reason = "the AHB-Lite request, its acknowledge and the core-ready flag cross through two-flip-flop synchronizers"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ahb_slave.request_*", "u_ahb_slave.transfer_*", "u_core_registers.response_*"]
+gated_by = ["u_core_registers.request_sync", "u_ahb_slave.acknowledge_sync"]
+reason   = "the transfer and its response are held stable from before the request or acknowledge rises until it is seen"
+
+# ---------------------------------------------------------------- inserted logic
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"

@@ -1,0 +1,60 @@
+# ============================================================================
+# ppe_table_access.toml
+# Table access partition sign-off configuration
+# ============================================================================
+
+include = "signoff/ppe_table_access.limits.toml"
+design  = "designs/ppe_table_access.json"
+
+[files]
+synth = "build/flow/ppe_table_access/synth/synth.v"
+def   = "build/flow/ppe_table_access/detail/ppe_table_access.def"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ppe_table_access.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ppe_table_access.shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The table ports face the cluster pins across the notch floor, so they take
+# the cluster's budgets and 55 ps for the top's share. Every other port is
+# registered on both sides of the boundary (Physical Design, section Port
+# budgets).
+[[timing.port]]
+name      = ["tbl_req_*"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name      = ["tbl_rsp_*"]
+input_ns  = [0.0, 0.665]
+output_ns = [0.0, 0.665]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.856]
+output_ns = [0.0, 0.856]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "other"
+from   = ["rst_n_async"]
+reason = "the raw core reset only gates tbl_req_valid and tbl_rsp_ready at the outputs, and no register samples it"
+
+# ---------------------------------------------------------------- inserted logic
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chain is stitched after global placement"
