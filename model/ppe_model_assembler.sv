@@ -1,0 +1,241 @@
+// ============================================================================
+// ppe_model_assembler.sv
+// Reference model of the done queue and output assembler
+// ============================================================================
+
+module ppe_model_assembler
+  import ppe_pkg::*;
+  import ppe_model_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_n,
+
+  input  logic [3:0]   done_valid,
+  input  logic [15:0]  done_slot,
+  input  logic [3:0]   done_illegal,
+  output logic [3:0]   done_event,
+  output logic [3:0]   done_event_illegal,
+
+  output logic [3:0]   read_valid,
+  output logic [15:0]  read_slot,
+  output logic [11:0]  read_row,
+  input  logic [511:0] read_data,
+
+  output logic [63:0]  free,
+  input  logic [511:0] sequence_numbers,
+
+  output logic [255:0] hdr_out_tdata,
+  output logic         hdr_out_tvalid,
+  input  logic         hdr_out_tready,
+  output logic         hdr_out_tlast,
+  output logic [7:0]   hdr_out_tuser
+);
+
+  localparam int RETURN_STAGES = 5;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- done input registers and queue
+  logic [3:0]        done_slot_q [ENGINES];
+  logic [5:0]        done_queue [DONE_DEPTH];
+  logic [5:0]        queue_head;
+  logic [6:0]        queue_count;
+
+  // ---------------------------------------------------------------- readout channels
+  logic              give_channel;
+  logic [3:0]        channel_next   [2];
+  logic [1:0]        channel_engine [2];
+  logic [3:0]        channel_slot   [2];
+  logic [7:0]        channel_seq    [2];
+  logic [7:0]        channel_filled [2];
+  logic [127:0]      channel_rows   [2][HDR_ROWS];
+  logic [7:0]        channel_row_seq [2][HDR_ROWS];
+
+  // ---------------------------------------------------------------- readout returns
+  // Stage 0 runs beside the read port register, and the engine's data
+  // arrives with the last stage, four cycles after the request is on the port.
+  logic              return_valid   [ENGINES][RETURN_STAGES];
+  logic              return_channel [ENGINES][RETURN_STAGES];
+  logic [2:0]        return_row     [ENGINES][RETURN_STAGES];
+  logic [7:0]        return_seq     [ENGINES][RETURN_STAGES];
+
+  // ---------------------------------------------------------------- output register
+  logic              out_valid;
+  logic              out_channel;
+  logic [1:0]        out_beat;
+
+  // ==========================================================================
+  // Give, request and output decisions
+  // ==========================================================================
+
+  logic [5:0]        head;
+  logic              give;
+  logic              request [2];
+  logic              out_taken;
+  logic              out_load;
+  logic [7:0]        filled_next [2];
+  logic [5:0]        push_slot [ENGINES];
+  logic [5:0]        push_index [ENGINES];
+  logic [2:0]        push_count;
+
+  always_comb begin
+    head = done_queue[queue_head];
+    give = queue_count != '0
+           && channel_next[give_channel] == 4'd8
+           && !(channel_next[!give_channel] != 4'd8 && channel_engine[!give_channel] == head[5:4]);
+
+    for (int c = 0; c < 2; c++)
+      request[c] = channel_next[c] != 4'd8 && !channel_filled[c][channel_next[c][2:0]];
+
+    hdr_out_tvalid = rst_n && out_valid;
+    out_taken      = hdr_out_tvalid && hdr_out_tready;
+    out_load       = (!out_valid || out_taken)
+                     && channel_filled[out_channel][{out_beat, 1'b0}]
+                     && channel_filled[out_channel][{out_beat, 1'b1}];
+
+    for (int c = 0; c < 2; c++) begin
+      filled_next[c] = channel_filled[c];
+      if (out_load && out_channel == 1'(c))
+        filled_next[c] &= ~(8'b11 << {out_beat, 1'b0});
+      for (int e = 0; e < ENGINES; e++)
+        if (return_valid[e][RETURN_STAGES-1] && return_channel[e][RETURN_STAGES-1] == 1'(c))
+          filled_next[c] |= 8'b1 << return_row[e][RETURN_STAGES-1];
+    end
+
+    push_count = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      push_slot[e]   = {2'(e), done_slot_q[e]};
+      push_index[e]  = 6'(queue_head + 6'(queue_count) + 6'(push_count));
+      push_count     = push_count + 3'(done_event[e]);
+    end
+
+    free = '0;
+    for (int e = 0; e < ENGINES; e++)
+      if (read_valid[e] && read_row[3*e +: 3] == 3'd7)
+        free[{2'(e), read_slot[4*e +: 4]}] = 1'b1;
+  end
+
+  // ==========================================================================
+  // Sequential
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    // ---------------------------------------------------------------- datapath registers
+    for (int e = 0; e < ENGINES; e++) begin
+      done_slot_q[e] <= done_slot[4*e +: 4];
+      if (done_event[e])
+        done_queue[push_index[e]] <= push_slot[e];
+    end
+
+    if (give) begin
+      channel_engine[give_channel] <= head[5:4];
+      channel_slot[give_channel]   <= head[3:0];
+      channel_seq[give_channel]    <= sequence_numbers[8*head +: 8];
+    end
+
+    for (int c = 0; c < 2; c++)
+      if (request[c]) begin
+        read_slot[4*channel_engine[c] +: 4] <= channel_slot[c];
+        read_row[3*channel_engine[c] +: 3]  <= channel_next[c][2:0];
+      end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int c = 0; c < 2; c++)
+        if (request[c] && channel_engine[c] == 2'(e)) begin
+          return_channel[e][0] <= 1'(c);
+          return_row[e][0]     <= channel_next[c][2:0];
+          return_seq[e][0]     <= channel_seq[c];
+        end
+      for (int stage = 1; stage < RETURN_STAGES; stage++) begin
+        return_channel[e][stage] <= return_channel[e][stage-1];
+        return_row[e][stage]     <= return_row[e][stage-1];
+        return_seq[e][stage]     <= return_seq[e][stage-1];
+      end
+      if (return_valid[e][RETURN_STAGES-1]) begin
+        channel_rows[return_channel[e][RETURN_STAGES-1]][return_row[e][RETURN_STAGES-1]]
+          <= read_data[128*e +: 128];
+        channel_row_seq[return_channel[e][RETURN_STAGES-1]][return_row[e][RETURN_STAGES-1]]
+          <= return_seq[e][RETURN_STAGES-1];
+      end
+    end
+
+    if (out_load) begin
+      hdr_out_tdata <= {channel_rows[out_channel][{out_beat, 1'b1}], channel_rows[out_channel][{out_beat, 1'b0}]};
+      hdr_out_tlast <= out_beat == 2'd3;
+      hdr_out_tuser <= channel_row_seq[out_channel][{out_beat, 1'b0}];
+    end
+
+    // ---------------------------------------------------------------- control registers
+    if (rst) begin
+      done_event         <= '0;
+      done_event_illegal <= '0;
+      queue_head         <= '0;
+      queue_count        <= '0;
+      give_channel       <= 1'b0;
+      channel_next[0]    <= 4'd8;
+      channel_next[1]    <= 4'd8;
+      channel_filled[0]  <= '0;
+      channel_filled[1]  <= '0;
+      read_valid         <= '0;
+      for (int e = 0; e < ENGINES; e++)
+        for (int stage = 0; stage < RETURN_STAGES; stage++)
+          return_valid[e][stage] <= 1'b0;
+      out_valid          <= 1'b0;
+      out_channel        <= 1'b0;
+      out_beat           <= '0;
+    end else begin
+      done_event         <= done_valid;
+      done_event_illegal <= done_illegal & done_valid;
+      queue_head         <= give ? queue_head + 6'd1 : queue_head;
+      queue_count        <= queue_count + 7'(push_count) - 7'(give);
+
+      if (give)
+        give_channel <= !give_channel;
+      for (int c = 0; c < 2; c++) begin
+        if (give && give_channel == 1'(c))
+          channel_next[c] <= '0;
+        else if (request[c])
+          channel_next[c] <= channel_next[c] + 4'd1;
+        channel_filled[c] <= filled_next[c];
+      end
+
+      for (int e = 0; e < ENGINES; e++) begin
+        read_valid[e] <= (request[0] && channel_engine[0] == 2'(e)) || (request[1] && channel_engine[1] == 2'(e));
+        return_valid[e][0] <= (request[0] && channel_engine[0] == 2'(e)) || (request[1] && channel_engine[1] == 2'(e));
+        for (int stage = 1; stage < RETURN_STAGES; stage++)
+          return_valid[e][stage] <= return_valid[e][stage-1];
+      end
+
+      if (out_load) begin
+        out_valid <= 1'b1;
+        out_beat  <= out_beat + 2'd1;
+        if (out_beat == 2'd3)
+          out_channel <= !out_channel;
+      end else if (out_taken) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // Checks start with the first reset, because flops power up unknown.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+    if (checks_armed && !rst) begin
+      if (request[0] && request[1] && channel_engine[0] == channel_engine[1])
+        $error("ppe_model_assembler: both readout channels on one engine port");
+      if (queue_count + 7'(push_count) > 7'(DONE_DEPTH))
+        $error("ppe_model_assembler: done queue overflow");
+    end
+  end
+
+endmodule
