@@ -21,10 +21,14 @@ SCRIPT_global    := global_place
 SCRIPT_stitch    := stitch
 SCRIPT_detail    := detail_place
 
-.PHONY: all synth cells ci early equiv check-floorplan check-floorplan-bad design $(LEVELS) FORCE
+.PHONY: all versions synth cells ci early equiv check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+        $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
 all: $(PARTITIONS) synth
+
+versions:
+	@$(TOOL_VERSIONS)
 
 # ---------------------------------------------------------------- sources
 rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -81,3 +85,101 @@ ppe_table_access: ppe_table_access.detail
 ppe_cluster: ppe_cluster.synth
 
 FORCE:
+
+# ---------------------------------------------------------------- equivalence
+# The last netlist of a partition's flow against its RTL, with scan_en low.
+# $(1) level
+define equivalence_rules
+$(BUILD)/$(1)/equiv/passed: $(BUILD)/$(1)/detail/$(1).odb
+	rm -rf $(BUILD)/$(1)/equiv
+	tools/equiv_inputs.sh $(1) $(BUILD)/$(1)/equiv $(BUILD)/$(1)/detail/$(1).v $(BUILD)/$(1)/synth/stages \
+	  $(CELL_LIBS) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS_$(1))))
+	$$(call reference,$(1),$(BUILD)/$(1)/equiv,$(call rtl_of,$(1)),$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS_$(1)))))
+	$$(call equivalence,$(1),$(BUILD)/$(1)/equiv) || { tail -3 $(BUILD)/$(1)/equiv/eqcheck.out; exit 1; }
+	tail -1 $(BUILD)/$(1)/equiv/eqcheck.out
+	touch $$@
+
+$(1).equiv: $(BUILD)/$(1)/equiv/passed
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call equivalence_rules,$(level))))
+
+equiv: $(addsuffix .equiv,$(PARTITIONS))
+
+# ---------------------------------------------------------------- floorplan check
+check-floorplan: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/detail/$(level).odb)
+	$(foreach level,$(PARTITIONS),python3 scripts/check_floorplan.py $(level) $(BUILD)/$(level)/detail/$(level).def &&) true
+
+# The check on a copy of the engine's DEF with three planted faults. It
+# passes only when the check fails on each of them.
+check-floorplan-bad: $(BUILD)/ppe_engine/detail/ppe_engine.odb
+	sed -f tests/cases/floorplan_bad.sed $(BUILD)/ppe_engine/detail/ppe_engine.def > $(BUILD)/ppe_engine/detail/bad.def
+	! python3 scripts/check_floorplan.py ppe_engine $(BUILD)/ppe_engine/detail/bad.def > $(BUILD)/ppe_engine/detail/bad.txt
+	cat $(BUILD)/ppe_engine/detail/bad.txt
+	grep -q "FAIL  macros/u_header_vector.u_bank_even.u_regfile/orientation" $(BUILD)/ppe_engine/detail/bad.txt
+	grep -q "FAIL  pins/clk" $(BUILD)/ppe_engine/detail/bad.txt
+	grep -q "FAIL  scan/chain" $(BUILD)/ppe_engine/detail/bad.txt
+
+# ---------------------------------------------------------------- flow stops
+# Each case plants one fault in a scratch copy of the engine's scripts and
+# constraints, and runs the stage that must stop on it with its message:
+# case, stage script, planted file, stage input, message.
+STOP_CASES := \
+  unmatched:floorplan:constraints/ppe_engine.sdc:synth/synth.v:match.nothing \
+  unconstrained:global_place:constraints/ppe_engine.sdc:scan/ppe_engine.odb:unconstrained.items \
+  overlap:floorplan:flow/arrange_ppe_engine.tcl:synth/synth.v:illegal.macros \
+  supply:power:flow/power.tcl:floorplan/ppe_engine.odb:broken.supply.grids
+
+check-flow-stops: $(BUILD)/ppe_engine/scan/ppe_engine.odb
+	@for case in $(STOP_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); \
+	  scratch=$(BUILD)/stops/$$1; rm -rf $$scratch; mkdir -p $$scratch/out; \
+	  cp -r flow constraints $$scratch; sed -i -f tests/cases/flow_stops/$$1.sed $$scratch/$$3; \
+	  input=$$(realpath $(BUILD)/ppe_engine/$$4); \
+	  if (cd $$scratch && LEVEL=ppe_engine STAGE_DIR=out NETLIST=$$input INPUT_DB=$$input \
+	      $(call place_and_route,$$2,out)); then echo "$$1: the stage did not stop"; exit 1; fi; \
+	  grep -q "$$5" $$scratch/out/faults.txt || { echo "$$1: no stop for $$5"; exit 1; }; \
+	  echo "$$1: $$(head -1 $$scratch/out/faults.txt)"; \
+	done
+
+# ---------------------------------------------------------------- sign-off runs
+# Sources, bench and lock at every level; constraints and taps early on each
+# partition's placed DEF and on the cluster's netlist.
+SIGNOFF_OUT := build/signoff
+
+design: $(addprefix design.,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$(level).bench))
+
+early: $(addprefix early.,$(LEVELS))
+early.ppe_cluster: $(BUILD)/ppe_cluster/synth/synth.v
+	signoff run signoff/ppe_cluster.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/ppe_cluster.early
+define early_rules
+early.$(1): $(BUILD)/$(1)/detail/$(1).odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/detail/$(1).def -j $(THREADS) --out $(SIGNOFF_OUT)/$(1).early
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call early_rules,$(level))))
+
+# ---------------------------------------------------------------- cell counts
+# Synthesized cells of each level against the specification's estimates,
+# the cluster with four engines.
+cells: synth
+	@printf "%-18s %10s %10s\n" level cells estimate
+	@for entry in ppe_engine:21000 ppe_table_access:19000 ppe_cluster:10000; do \
+	  level=$${entry%%:*}; \
+	  printf "%-18s %10s %10s\n" $$level $$(awk '$$1 == "cells" {print $$2}' $(BUILD)/$$level/synth/results.txt) $${entry##*:}; \
+	done
+	@awk '$$1 == "cells" {total += (FILENAME ~ /ppe_engine/ ? 4 : 1) * $$2} END {printf "%-18s %10d %10d\n", "cluster, all", total, 113000}' \
+	  $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/results.txt)
+
+# ---------------------------------------------------------------- continuous integration
+# Every step runs, whatever an earlier one gave, and the last line counts them.
+CI_STEPS := $(addprefix design.,$(LEVELS)) $(PARTITIONS) equiv $(addprefix early.,$(LEVELS)) \
+            check-floorplan check-floorplan-bad check-flow-stops
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "---- $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

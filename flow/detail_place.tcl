@@ -23,8 +23,20 @@ check_placement
 check_macros
 
 # ---------------------------------------------------------------- report
+# A global route of the placed cells gives the overflow that detailed routing
+# will meet, read from the router's final congestion line.
+utl::teeStringBegin
+global_route -allow_congestion -verbose
+set routing [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $routing -> overflow]} {
+  error "the global route gave no congestion report"
+}
+
 estimate_parasitics -placement
 write_timing_summary $stage/timing.txt
+set report [open $stage/timing.txt a]
+puts $report [format "%-24s %10d gcell edges" "route overflow" $overflow]
+close $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $stage/paths.txt
 
 # ---------------------------------------------------------------- checkpoint
