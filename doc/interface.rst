@@ -114,8 +114,9 @@ Every stream and table handshake is a valid and ready pair. A valid beat is
 held, with its data, until it is taken. ``hdr_in_tready`` and
 ``tbl_rsp_ready`` may fall without a beat being taken. ``hdr_out_tvalid``
 and ``tbl_req_valid`` fall only after their beat is taken, or when the core
-reset is asserted. While ``rst_n`` is low, ``hdr_in_tready``,
-``hdr_out_tvalid``, ``tbl_req_valid`` and ``tbl_rsp_ready`` are low.
+reset is asserted. While ``rst_n`` is low, and until the logic leaves
+reset, ``hdr_in_tready``, ``hdr_out_tvalid``, ``tbl_req_valid`` and
+``tbl_rsp_ready`` are low.
 
 Header order
 ------------
@@ -200,6 +201,7 @@ The table lists them.
                                                     excluded
    several slots finishing in one cycle             done queue in increasing engine order
    two readout channels and one engine              a channel waits until the other has requested all eight rows
+                                                    (three channels, one engine at a time)
    several ready slots                              round-robin from the slot picked last
    ================================================ ===================================================================
 
@@ -209,7 +211,8 @@ Partition ports
 The partitions' ports are registered on both sides of every boundary, so a
 wire between partitions, or between a partition and top logic, has a full
 cycle. ``rst`` is the core reset after the top's synchronizer and first
-pipeline flip-flop, active high. ``rst_n_async`` is the raw ``rst_n`` pin,
+pipeline flip-flop, active high. ``rst_n_async`` is the output of the
+core reset synchronizer, which falls asynchronously with ``rst_n``. It is
 used only to gate the table handshakes at the pins.
 
 .. table:: ppe_engine ports
@@ -261,7 +264,7 @@ used only to gate the table handshakes at the pins.
    =================== ===== ===== ==============================================================
    ``clk``             in    1     core clock
    ``rst``             in    1     core reset, registered once more inside
-   ``rst_n_async``     in    1     raw ``rst_n``, gates ``tbl_req_valid`` and ``tbl_rsp_ready``
+   ``rst_n_async``     in    1     synchronizer output, gates ``tbl_req_valid`` and ``tbl_rsp_ready``
    ``scan_en``         in    1     shift enable and clock-gate test enable
    ``scan_in``         in    1     chain input
    ``scan_out``        out   1     chain output

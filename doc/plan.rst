@@ -118,8 +118,9 @@ with ``ECALL``, ``EBREAK`` and the CSR instructions among them), custom-0 with
 ``funct3`` from 010 to 111, branches with ``funct3`` 010 or 011, loads with
 ``funct3`` 011, 110 or 111, stores with ``funct3`` from 011 to 111, and any
 instruction of the table above whose format has a register field
-(``rd``, ``rs1`` or ``rs2``) with bit 4 set. ``LOOKUP``, ``DONE``, ``LUI``,
-``AUIPC``, ``JAL`` and fence have no register fields in this sense. An
+(``rd``, ``rs1`` or ``rs2``) with bit 4 set. ``LOOKUP``, ``DONE`` and fence
+have no register fields in this sense, and ``LUI``, ``AUIPC`` and ``JAL`` are
+legal with any ``rd`` and write register ``rd[3:0]``. An
 illegal instruction ends the header exactly as ``DONE`` does, and also
 increments the engine's illegal-instruction counter.
 
@@ -322,7 +323,8 @@ Readout port
 ------------
 
 A readout request (slot, row) on the port in cycle n is held in the readout
-register in cycle n+1, read from both banks in cycle n+2, and its 128 bits
+register in cycle n+1 and in the bank-read register in cycle n+2, which
+drives both banks' read address, and its 128 bits
 are on ``read_data`` in cycle n+4, so four cycles after the request was on
 the port.
 
@@ -368,7 +370,7 @@ half, a round-robin arbiter grants, in each cycle, one engine whose request
 register holds that half for that table. Its pointer is the engine granted
 last and is reset to 3. The granted half is written into its store at the end
 of the cycle and leaves the request register. At the end of the cycle in
-which the second half is written, the row's bits in the table's pending mask
+which the later of the two halves is written, the row's bits in the table's pending mask
 and waiting mask are set, and ``req_credit`` to the engine is high in the
 next cycle.
 
@@ -402,8 +404,8 @@ Replies
 Each table has one reply register. A reply is taken in a cycle in which
 ``tbl_rsp_valid`` and ``tbl_rsp_ready`` are both high, and it is in the reply
 register in the next cycle (cycle 1 below, counting the handshake as cycle
-0). ``tbl_rsp_ready`` is high in a cycle exactly when the reply register is
-empty in that cycle, so a table takes at most one reply every two cycles.
+0). ``tbl_rsp_ready`` is high in a cycle exactly when the logic is out of reset
+and the reply register is empty in that cycle, so a table takes at most one reply every two cycles.
 
 In cycle 1 the reply is checked. It is accepted if its tag's epoch equals
 the current epoch and the waiting bit of its row for this table is set. An
@@ -464,9 +466,14 @@ Resets
 synchronizer of two flip-flops with asynchronous clear in its own domain, and
 its synchronized reset is then pipelined by two more flip-flops before it
 reaches the logic, in the top and in each partition, so that every flip-flop
-of a domain leaves reset in the same cycle. The raw reset also gates every
-handshake at the pins of its domain, so no transfer is taken or offered in a
-cycle in which the reset is asserted. A reset of one domain leaves the other
+of a domain leaves reset in the same cycle. The synchronizer output, which
+falls as soon as the raw reset is asserted, gates every handshake at the pins
+of its domain, so no transfer is taken or offered in a cycle in which the
+reset is asserted, nor until the pipelined reset holds the handshake
+registers low. The raw reset reaches nothing but the synchronizers. The logic
+behind the pins sees the pin values ungated. What it does in the two cycles
+before the pipelined reset arrives is discarded by that reset and cannot be
+seen at the pins. A reset of one domain leaves the other
 running.
 
 .. table:: Pins during reset and after
@@ -530,11 +537,12 @@ entries) at the end of the cycle in which it is in the top's input register,
 engines in increasing order when several arrive in one cycle. Headers are
 read out and sent in queue order.
 
-The assembler has two readout channels, each with a buffer of one header.
-Headers are given to channels 0 and 1 alternately, starting with channel 0.
+The assembler has three readout channels, each with a buffer of one header.
+Headers are given to channels 0, 1 and 2 in turn, starting with channel 0.
 In cycle n, the queue's head is given to the next channel if that channel has
-requested all rows of its last header and the other channel is not
-requesting rows from the same engine. The channel then requests rows 0 to 7
+requested all rows of its last header and no other channel is requesting
+rows from the same engine. A channel is requesting from the cycle after it is
+given a header until the cycle in which its row 7 is on the readout port. The channel then requests rows 0 to 7
 in order, one per cycle, to the engine's readout port. Row ``k`` is requested
 in cycle m+1 (on the port) if in cycle m the channel holds the header, all
 earlier rows are requested and buffer row ``k`` is empty. The data is written
@@ -546,7 +554,7 @@ rows ``2j`` (bits 127:0) and ``2j+1`` (bits 255:128), ``hdr_out_tlast`` on
 beat 3 and the header's sequence number on ``hdr_out_tuser``. The output
 register is loaded at the end of a cycle in which it is empty or its beat is
 taken, and the current channel holds both rows of its next beat. The rows are
-then empty. After beat 3, the other channel becomes current.
+then empty. After beat 3, the next channel in turn becomes current.
 
 AHB-Lite slave and crossing
 ---------------------------

@@ -195,7 +195,7 @@ module ppe_model
   ppe_model_table_access u_table_access (
     .clk            (clk),
     .rst            (core_pipe_1),
-    .rst_n_async    (rst_n),
+    .rst_n_async    (core_sync_2),
     .eng_req_valid  (req_valid),
     .eng_req_half   (req_half),
     .eng_req_table  (req_table),
@@ -226,7 +226,7 @@ module ppe_model
   ppe_model_dispatcher u_dispatcher (
     .clk              (clk),
     .rst              (core_pipe_2),
-    .rst_n            (rst_n),
+    .rst_gate_n       (core_sync_2),
     .hdr_in_tdata     (hdr_in_tdata),
     .hdr_in_tvalid    (hdr_in_tvalid),
     .hdr_in_tready    (hdr_in_tready),
@@ -246,7 +246,7 @@ module ppe_model
   ppe_model_assembler u_assembler (
     .clk                (clk),
     .rst                (core_pipe_2),
-    .rst_n              (rst_n),
+    .rst_gate_n         (core_sync_2),
     .done_valid         (done_valid),
     .done_slot          (done_slot),
     .done_illegal       (done_illegal),
@@ -270,7 +270,7 @@ module ppe_model
     .rst                (core_pipe_2),
     .hclk               (hclk),
     .hrst               (fabric_pipe_2),
-    .hresetn            (hresetn),
+    .hrst_gate_n        (fabric_sync_2),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),

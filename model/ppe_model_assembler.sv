@@ -9,7 +9,7 @@ module ppe_model_assembler
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_n,
+  input  logic         rst_gate_n,
 
   input  logic [3:0]   done_valid,
   input  logic [15:0]  done_slot,
@@ -34,6 +34,10 @@ module ppe_model_assembler
 
   localparam int RETURN_STAGES = 5;
 
+  function automatic logic [1:0] next_channel(input logic [1:0] channel);
+    return (channel == 2'(READ_CHANNELS - 1)) ? 2'd0 : channel + 2'd1;
+  endfunction
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -45,26 +49,26 @@ module ppe_model_assembler
   logic [6:0]        queue_count;
 
   // ---------------------------------------------------------------- readout channels
-  logic              give_channel;
-  logic [3:0]        channel_next   [2];
-  logic [1:0]        channel_engine [2];
-  logic [3:0]        channel_slot   [2];
-  logic [7:0]        channel_seq    [2];
-  logic [7:0]        channel_filled [2];
-  logic [127:0]      channel_rows   [2][HDR_ROWS];
-  logic [7:0]        channel_row_seq [2][HDR_ROWS];
+  logic [1:0]        give_channel;
+  logic [3:0]        channel_next   [READ_CHANNELS];
+  logic [1:0]        channel_engine [READ_CHANNELS];
+  logic [3:0]        channel_slot   [READ_CHANNELS];
+  logic [7:0]        channel_seq    [READ_CHANNELS];
+  logic [7:0]        channel_filled [READ_CHANNELS];
+  logic [127:0]      channel_rows   [READ_CHANNELS][HDR_ROWS];
+  logic [7:0]        channel_row_seq [READ_CHANNELS][HDR_ROWS];
 
   // ---------------------------------------------------------------- readout returns
   // Stage 0 runs beside the read port register, and the engine's data
   // arrives with the last stage, four cycles after the request is on the port.
   logic              return_valid   [ENGINES][RETURN_STAGES];
-  logic              return_channel [ENGINES][RETURN_STAGES];
+  logic [1:0]        return_channel [ENGINES][RETURN_STAGES];
   logic [2:0]        return_row     [ENGINES][RETURN_STAGES];
   logic [7:0]        return_seq     [ENGINES][RETURN_STAGES];
 
   // ---------------------------------------------------------------- output register
   logic              out_valid;
-  logic              out_channel;
+  logic [1:0]        out_channel;
   logic [1:0]        out_beat;
 
   // ==========================================================================
@@ -73,35 +77,52 @@ module ppe_model_assembler
 
   logic [5:0]        head;
   logic              give;
-  logic              request [2];
+  logic              engine_busy;
+  logic [3:0]        engine_request;
+  logic [3:0]        engine_requests_seen;
+  logic              request [READ_CHANNELS];
   logic              out_taken;
   logic              out_load;
-  logic [7:0]        filled_next [2];
+  logic [7:0]        filled_next [READ_CHANNELS];
   logic [5:0]        push_slot [ENGINES];
   logic [5:0]        push_index [ENGINES];
   logic [2:0]        push_count;
 
   always_comb begin
     head = done_queue[queue_head];
+
+    // one readout from an engine at a time
+    engine_busy = 1'b0;
+    for (int c = 0; c < READ_CHANNELS; c++)
+      if (channel_next[c] != 4'd8 && channel_engine[c] == head[5:4])
+        engine_busy = 1'b1;
+
     give = queue_count != '0
            && channel_next[give_channel] == 4'd8
-           && !(channel_next[!give_channel] != 4'd8 && channel_engine[!give_channel] == head[5:4]);
+           && !engine_busy;
 
-    for (int c = 0; c < 2; c++)
+    engine_request       = '0;
+    engine_requests_seen = '0;
+    for (int c = 0; c < READ_CHANNELS; c++) begin
       request[c] = channel_next[c] != 4'd8 && !channel_filled[c][channel_next[c][2:0]];
+      if (request[c]) begin
+        engine_requests_seen[channel_engine[c]] = engine_request[channel_engine[c]];
+        engine_request[channel_engine[c]]       = 1'b1;
+      end
+    end
 
-    hdr_out_tvalid = rst_n && out_valid;
-    out_taken      = hdr_out_tvalid && hdr_out_tready;
+    hdr_out_tvalid = rst_gate_n && out_valid;
+    out_taken      = out_valid && hdr_out_tready;
     out_load       = (!out_valid || out_taken)
                      && channel_filled[out_channel][{out_beat, 1'b0}]
                      && channel_filled[out_channel][{out_beat, 1'b1}];
 
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < READ_CHANNELS; c++) begin
       filled_next[c] = channel_filled[c];
-      if (out_load && out_channel == 1'(c))
+      if (out_load && out_channel == 2'(c))
         filled_next[c] &= ~(8'b11 << {out_beat, 1'b0});
       for (int e = 0; e < ENGINES; e++)
-        if (return_valid[e][RETURN_STAGES-1] && return_channel[e][RETURN_STAGES-1] == 1'(c))
+        if (return_valid[e][RETURN_STAGES-1] && return_channel[e][RETURN_STAGES-1] == 2'(c))
           filled_next[c] |= 8'b1 << return_row[e][RETURN_STAGES-1];
     end
 
@@ -136,16 +157,16 @@ module ppe_model_assembler
       channel_seq[give_channel]    <= sequence_numbers[8*head +: 8];
     end
 
-    for (int c = 0; c < 2; c++)
+    for (int c = 0; c < READ_CHANNELS; c++)
       if (request[c]) begin
         read_slot[4*channel_engine[c] +: 4] <= channel_slot[c];
         read_row[3*channel_engine[c] +: 3]  <= channel_next[c][2:0];
       end
 
     for (int e = 0; e < ENGINES; e++) begin
-      for (int c = 0; c < 2; c++)
+      for (int c = 0; c < READ_CHANNELS; c++)
         if (request[c] && channel_engine[c] == 2'(e)) begin
-          return_channel[e][0] <= 1'(c);
+          return_channel[e][0] <= 2'(c);
           return_row[e][0]     <= channel_next[c][2:0];
           return_seq[e][0]     <= channel_seq[c];
         end
@@ -174,17 +195,17 @@ module ppe_model_assembler
       done_event_illegal <= '0;
       queue_head         <= '0;
       queue_count        <= '0;
-      give_channel       <= 1'b0;
-      channel_next[0]    <= 4'd8;
-      channel_next[1]    <= 4'd8;
-      channel_filled[0]  <= '0;
-      channel_filled[1]  <= '0;
+      give_channel       <= '0;
+      for (int c = 0; c < READ_CHANNELS; c++) begin
+        channel_next[c]   <= 4'd8;
+        channel_filled[c] <= '0;
+      end
       read_valid         <= '0;
       for (int e = 0; e < ENGINES; e++)
         for (int stage = 0; stage < RETURN_STAGES; stage++)
           return_valid[e][stage] <= 1'b0;
       out_valid          <= 1'b0;
-      out_channel        <= 1'b0;
+      out_channel        <= '0;
       out_beat           <= '0;
     end else begin
       done_event         <= done_valid;
@@ -193,9 +214,9 @@ module ppe_model_assembler
       queue_count        <= queue_count + 7'(push_count) - 7'(give);
 
       if (give)
-        give_channel <= !give_channel;
-      for (int c = 0; c < 2; c++) begin
-        if (give && give_channel == 1'(c))
+        give_channel <= next_channel(give_channel);
+      for (int c = 0; c < READ_CHANNELS; c++) begin
+        if (give && give_channel == 2'(c))
           channel_next[c] <= '0;
         else if (request[c])
           channel_next[c] <= channel_next[c] + 4'd1;
@@ -203,8 +224,8 @@ module ppe_model_assembler
       end
 
       for (int e = 0; e < ENGINES; e++) begin
-        read_valid[e] <= (request[0] && channel_engine[0] == 2'(e)) || (request[1] && channel_engine[1] == 2'(e));
-        return_valid[e][0] <= (request[0] && channel_engine[0] == 2'(e)) || (request[1] && channel_engine[1] == 2'(e));
+        read_valid[e]      <= engine_request[e];
+        return_valid[e][0] <= engine_request[e];
         for (int stage = 1; stage < RETURN_STAGES; stage++)
           return_valid[e][stage] <= return_valid[e][stage-1];
       end
@@ -213,7 +234,7 @@ module ppe_model_assembler
         out_valid <= 1'b1;
         out_beat  <= out_beat + 2'd1;
         if (out_beat == 2'd3)
-          out_channel <= !out_channel;
+          out_channel <= next_channel(out_channel);
       end else if (out_taken) begin
         out_valid <= 1'b0;
       end
@@ -231,8 +252,8 @@ module ppe_model_assembler
     if (rst)
       checks_armed <= 1'b1;
     if (checks_armed && !rst) begin
-      if (request[0] && request[1] && channel_engine[0] == channel_engine[1])
-        $error("ppe_model_assembler: both readout channels on one engine port");
+      if (engine_requests_seen != '0)
+        $error("ppe_model_assembler: two readout channels on one engine port");
       if (queue_count + 7'(push_count) > 7'(DONE_DEPTH))
         $error("ppe_model_assembler: done queue overflow");
     end

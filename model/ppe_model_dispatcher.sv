@@ -9,7 +9,7 @@ module ppe_model_dispatcher
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_n,
+  input  logic         rst_gate_n,
 
   input  logic [255:0] hdr_in_tdata,
   input  logic         hdr_in_tvalid,
@@ -69,8 +69,8 @@ module ppe_model_dispatcher
     chosen_slot   = lowest_16(~allocated[16*chosen_engine +: 16]);
 
     in_ready      = !rst && (in_beat != '0 || (!channel_busy[in_channel] && eligible != '0));
-    hdr_in_tready = rst_n && in_ready;
-    take          = hdr_in_tvalid && hdr_in_tready;
+    hdr_in_tready = rst_gate_n && in_ready;
+    take          = hdr_in_tvalid && in_ready;
     frame_error   = take && in_beat == 2'd3 && (in_early_last || !hdr_in_tlast);
   end
 

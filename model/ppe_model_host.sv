@@ -10,7 +10,7 @@ module ppe_model_host
   input  logic         rst,
   input  logic         hclk,
   input  logic         hrst,
-  input  logic         hresetn,
+  input  logic         hrst_gate_n,
 
   input  logic         ahb_hsel,
   input  logic [7:0]   ahb_haddr,
@@ -96,7 +96,7 @@ module ppe_model_host
   logic              core_write_error;
 
   always_comb begin
-    address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && hresetn && !hrst;
+    address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && !hrst;
     address_bad   = ahb_hsize != 3'b010 || ahb_haddr[1:0] != 2'b00;
 
     case (address_q)
@@ -106,7 +106,7 @@ module ppe_model_host
       default:       fabric_rdata = '0;
     endcase
 
-    ahb_hreadyout = hresetn && !hrst
+    ahb_hreadyout = hrst_gate_n && !hrst
                     && (state == HOST_IDLE || state == HOST_FABRIC || state == HOST_CORE_DONE || state == HOST_ERROR_2);
     ahb_hresp     = state == HOST_ERROR_1 || state == HOST_ERROR_2;
     if (state == HOST_FABRIC && !write_q)

@@ -166,10 +166,16 @@ module ppe_model_table_access
   // Pins
   // ==========================================================================
 
+  // The logic sees the pins ungated; only the pins are gated by the reset.
+  logic [3:0]        request_offered;
+  logic [3:0]        reply_open;
+
   always_comb begin
     for (int t = 0; t < TABLES; t++) begin
-      tbl_req_valid[t] = rst_n_async && (issue_state[t] == ISSUE_SEND0 || issue_state[t] == ISSUE_SEND1);
-      tbl_rsp_ready[t] = rst_n_async && !rst_q && !reply_valid[t];
+      request_offered[t] = issue_state[t] == ISSUE_SEND0 || issue_state[t] == ISSUE_SEND1;
+      reply_open[t]      = !rst_q && !reply_valid[t];
+      tbl_req_valid[t]   = rst_n_async && request_offered[t];
+      tbl_rsp_ready[t]   = rst_n_async && reply_open[t];
     end
   end
 
@@ -208,12 +214,12 @@ module ppe_model_table_access
         tbl_req_tag[8*t +: 8]    <= {epoch, issue_last[t]};
         tbl_req_last[t]          <= 1'b0;
       end
-      if (issue_state[t] == ISSUE_SEND0 && tbl_req_valid[t] && tbl_req_ready[t]) begin
+      if (issue_state[t] == ISSUE_SEND0 && request_offered[t] && tbl_req_ready[t]) begin
         tbl_req_key[64*t +: 64] <= store_data[t][1];
         tbl_req_last[t]         <= 1'b1;
       end
 
-      if (tbl_rsp_valid[t] && tbl_rsp_ready[t]) begin
+      if (tbl_rsp_valid[t] && reply_open[t]) begin
         reply_data[t] <= tbl_rsp_data[64*t +: 64];
         reply_tag[t]  <= tbl_rsp_tag[8*t +: 8];
       end
@@ -279,16 +285,16 @@ module ppe_model_table_access
           ISSUE_HASH:
             issue_state[t] <= ISSUE_SEND0;
           ISSUE_SEND0:
-            if (tbl_req_valid[t] && tbl_req_ready[t])
+            if (request_offered[t] && tbl_req_ready[t])
               issue_state[t] <= ISSUE_SEND1;
           default:
-            if (tbl_req_valid[t] && tbl_req_ready[t])
+            if (request_offered[t] && tbl_req_ready[t])
               issue_state[t] <= ISSUE_IDLE;
         endcase
         pending[t] <= (pending[t] & ~pending_clear[t]) | pending_set[t];
         waiting[t] <= (waiting[t] & ~waiting_clear[t]) | pending_set[t];
 
-        if (tbl_rsp_valid[t] && tbl_rsp_ready[t]) begin
+        if (tbl_rsp_valid[t] && reply_open[t]) begin
           reply_valid[t] <= 1'b1;
           reply_fresh[t] <= 1'b1;
         end else begin

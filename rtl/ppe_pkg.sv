@@ -23,6 +23,8 @@ package ppe_pkg;
   localparam int BANK_ROW_BITS  = 7;
   localparam int SEQ_BITS       = 8;
   localparam int LOAD_CREDITS   = 4;
+  localparam int LOAD_CHANNELS  = 2;
+  localparam int READ_CHANNELS  = 3;
   localparam int REQ_DEPTH      = 2;
   localparam int DONE_DEPTH     = ENGINES * SLOTS;
 

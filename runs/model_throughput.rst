@@ -56,8 +56,8 @@ example as follows.
 The four-state simulator gave the same figures and end times for the three
 latencies with pick policy 0.
 
-Results
-=======
+First run: two readout channels
+===============================
 
 The figures below come from the reference model, not from the RTL. The
 specification's limit is 6.0 cycles per header.
@@ -116,9 +116,37 @@ readout is then the only free one, so the next header goes to the engine that
 was just read, finishes close to its neighbour and is read out beside it
 again.
 
-The engines are not the limit. They execute 0.78 to 0.82 instructions a cycle,
+The engines are not the main limit. They execute 0.78 to 0.82 instructions a cycle,
 of which about 30% are replays of loads, stores and lookups that met a readout
 or a header load at the header-vector ports, and about one issue cycle in five
-stays empty. Reaching 6.0 needs a change of the readout rules in the
-specification (section "Output assembler"). The specification and the model
-are unchanged here.
+stays empty. Reaching 6.0 needed a change of the readout rules in the
+specification (section "Output assembler").
+
+Two changes were tried on a copy of the model before the specification was
+changed. Giving a channel its next header in the cycle in which it requests
+its last row gave 5.93, 6.19 and 6.23 at latencies 8, 32 and 64, so it was
+dropped. A shorter program of 12 instructions was slower still (6.02, 6.36
+and 6.69), which confirmed that readout, not issue, sets the rate.
+
+Second run: three readout channels
+==================================
+
+The specification now gives the output assembler three readout channels, each
+with a buffer of one header, taken in turn (design review entry S3). While one
+channel sends its header at the arrival rate of its rows, the other two fill
+their buffers, so a header usually leaves in four consecutive cycles.
+
+.. table:: Cycles per header of the model with three readout channels
+
+   ======= ============== ============== ======
+   Latency Pick policy 0  Pick policy 1  Result
+   ======= ============== ============== ======
+   8       5.57           5.64           pass
+   32      5.54           5.53           pass
+   64      5.83           5.75           pass
+   ======= ============== ============== ======
+
+These figures come from the reference model at the commit that introduced
+the three channels, with the workload program above and fixed lookup
+latencies. The margin at latency 64 is 3%, and the engines' replays and empty
+issue cycles set it there.
