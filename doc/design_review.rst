@@ -64,6 +64,9 @@ written. They had the same review, against the same failing cases.
                  loads that each drain at 128 bits a cycle, so the    so input runs at 256 bits a cycle while both channels drain
                  second header waits for the first to drain and
                  input runs at one header every 8 cycles
+   S2   low      an AHB-Lite address phase in the cycles after        ``ahb_hreadyout`` is low from ``hresetn`` falling until the  ``fabric_reset`` (access in the first cycle after reset)
+                 ``hresetn`` rises, while the slave's synchronized    slave's logic leaves reset; integration note for the fabric
+                 reset is still asserted, would be taken and lost
    S3   high     two readout channels: the reference model gave 6.2  three readout channels with a buffer of one header each;     model throughput run (``runs/model_throughput.rst``);
                  to 6.3 cycles a header at lookup latencies 8 to 64,  while one channel sends, the other two fill                  ``workload``
                  because a header leaves at the arrival rate of its
@@ -73,7 +76,4 @@ written. They had the same review, against the same failing cases.
                  pipelined reset has not yet reached the logic, and   the raw reset reaches only the synchronizers
                  the raw reset reaches flip-flops outside
                  synchronizers
-   S2   low      an AHB-Lite address phase in the cycles after        ``ahb_hreadyout`` is low from ``hresetn`` falling until the  ``fabric_reset`` (access in the first cycle after reset)
-                 ``hresetn`` rises, while the slave's synchronized    slave's logic leaves reset; integration note for the fabric
-                 reset is still asserted, would be taken and lost
    ==== ======== ==================================================== ============================================================ =============================================================

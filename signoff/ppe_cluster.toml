@@ -21,8 +21,7 @@ sdc  = ["constraints/ppe_cluster.shift.sdc"]
 # ---------------------------------------------------------------- port budgets
 # The specification's budgets hold in the functional mode. Shift mode keeps
 # them, since wires and registers outside do not follow the shift clock.
-# Trace and scan ports take half the core cycle (Physical Design, section
-# Port budgets).
+# Trace and scan ports take half the core cycle.
 [[timing.port]]
 name      = ["hdr_in_*"]
 modes     = ["shift"]

@@ -21,8 +21,7 @@ sdc  = ["constraints/ppe_engine.shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
 # Every port is registered on both sides of the boundary. Each side keeps
-# 222 ps of the cycle and the top's wiring gets the rest (Physical Design,
-# section Port budgets).
+# 222 ps of the cycle and the top's wiring gets the rest.
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.856]

@@ -22,8 +22,7 @@ sdc  = ["constraints/ppe_table_access.shift.sdc"]
 # ---------------------------------------------------------------- port budgets
 # The table ports face the cluster pins across the notch floor, so they take
 # the cluster's budgets and 55 ps for the top's share. Every other port is
-# registered on both sides of the boundary (Physical Design, section Port
-# budgets).
+# registered on both sides of the boundary.
 [[timing.port]]
 name      = ["tbl_req_*"]
 input_ns  = [0.0, 0.555]
