@@ -67,10 +67,10 @@ set_output_delay {*}$fabric -max 555 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0   [get_ports {scan_out[7]}]
 
 # ---------------------------------------------------------------- raw resets
-# rst_n and hresetn are asserted with no clock. Each goes to its domain's
-# synchronizer and gates that domain's pin handshakes as soon as it falls.
-# Each is bounded to one cycle of its domain, output delay included, and has
-# no hold check.
+# rst_n and hresetn are asserted with no clock and reach only their domain's
+# synchronizer, whose output falls with them and gates the domain's pin
+# handshakes. Each is bounded to one cycle of its domain, through the clear
+# and the gating to the pins, output delay included, and has no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -53,9 +53,11 @@ set_input_delay  {*}$outside -min 0   [get_ports scan_in]
 set_output_delay {*}$outside -max 856 [get_ports scan_out]
 set_output_delay {*}$outside -min 0   [get_ports scan_out]
 
-# ---------------------------------------------------------------- raw reset
-# rst_n_async is the cluster's reset pin before its synchronizer, and it gates
-# the table handshakes as soon as it falls. It has no clock, so its paths are
-# bounded to one core cycle, output delay included, and have no hold check.
+# ---------------------------------------------------------------- reset gating
+# rst_n_async is the core reset synchronizer's output, which falls with the
+# raw rst_n and no clock, and it gates the table handshakes as soon as it
+# falls. Its paths are bounded to one core cycle, output delay included, and
+# have no hold check. Its release comes while the pipelined reset still holds
+# the handshake registers low, so no path times it against the clock.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n_async]
 set_false_path -hold -from [get_ports rst_n_async]

@@ -61,17 +61,19 @@ no hold check, so that data held by the AHB-Lite request and acknowledge
 handshake settles before its qualifier is seen. No clock groups and no false
 paths for setup are used.
 
-The raw resets have no clock. Each is bounded to one cycle of its own
-domain, counting the external delay of the outputs that it gates, and has no
-hold check.
+The raw resets have no clock and reach only their synchronizers, whose
+outputs fall with them and gate the pin handshakes. Each raw reset, and the
+core synchronizer's output where it enters the table access, is bounded to
+one cycle of its own domain, counting the external delay of the outputs that
+it gates, and has no hold check.
 
 .. table:: Bounds on the raw resets
 
    ============== ===================== ========= ==========================================
    Port           Level                 Bound     Paths
    ============== ===================== ========= ==========================================
-   rst_n          ppe_cluster           1111 ps   core synchronizer, core pin handshakes
-   hresetn        ppe_cluster           4000 ps   fabric synchronizer, ``ahb_hreadyout``
+   rst_n          ppe_cluster           1111 ps   core synchronizer, through it the core handshakes
+   hresetn        ppe_cluster           4000 ps   fabric synchronizer, through it ``ahb_hreadyout``
    rst_n_async    ppe_table_access      1111 ps   ``tbl_req_valid``, ``tbl_rsp_ready``
    ============== ===================== ========= ==========================================
 

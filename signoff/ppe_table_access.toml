@@ -49,7 +49,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 [[crossing]]
 scheme = "other"
 from   = ["rst_n_async"]
-reason = "the raw core reset only gates tbl_req_valid and tbl_rsp_ready at the outputs, and no register samples it"
+reason = "the core reset synchronizer's output only gates tbl_req_valid and tbl_rsp_ready at the outputs, and no register samples it"
 
 # ---------------------------------------------------------------- inserted logic
 [[inserted]]
