@@ -8,7 +8,6 @@ include tools/tools.mk
 BUILD      := build/flow
 PARTITIONS := ppe_engine ppe_table_access
 LEVELS     := $(PARTITIONS) ppe_cluster
-STAGES     := floorplan power scan global stitch detail
 
 MACROS_ppe_engine       := fakeram_256x64 fakeregfile_128x64
 MACROS_ppe_table_access := fakeregfile_64x64
@@ -62,7 +61,7 @@ synth: $(addsuffix .synth,$(LEVELS))
 # $(1) level, $(2) stage, $(3) input file of the stage
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
-	$$(call stamp,$$@,$(3) flow/setup.tcl flow/checks.tcl flow/$(1).tcl flow/$(SCRIPT_$(2)).tcl \
+	$$(call stamp,$$@,$(3) flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/$(1).tcl flow/$(SCRIPT_$(2)).tcl \
 	  $(if $(filter floorplan,$(2)),flow/arrange_$(1).tcl) $(call sdc_of,$(1)),$$(call place_and_route,$(SCRIPT_$(2)),X))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
@@ -142,8 +141,9 @@ check-flow-stops: $(BUILD)/ppe_engine/scan/ppe_engine.odb
 	done
 
 # ---------------------------------------------------------------- sign-off runs
-# Sources, bench and lock at every level; constraints and taps early on each
-# partition's placed DEF and on the cluster's netlist.
+# Lock, sources and bench are run at every level. The early run judges the
+# constraints and taps on each partition's placed DEF and on the cluster's
+# synthesized netlist.
 SIGNOFF_OUT := build/signoff
 
 design: $(addprefix design.,$(LEVELS))
