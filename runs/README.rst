@@ -32,6 +32,24 @@ deepest register path of the engine runs from ``u_execute.ex_b[0]`` to
 tightest paths of both partitions are port paths, which keep the partition's
 share of the cycle.
 
+Checks
+======
+
+The placed partitions and the cluster's netlist were checked as listed
+below. The equivalence check compares each partition's netlist after
+detailed placement with its RTL, with ``scan_en`` held low. The early
+sign-off judges constraints and taps only.
+
+.. table:: Checks of the present runs
+
+   ================== ============================= ===================== ========================
+   Level              Equivalence with the RTL      Early sign-off        Floorplan check
+   ================== ============================= ===================== ========================
+   ppe_engine         equivalent                    partial, all passed   566 passed, 0 failed
+   ppe_table_access   equivalent                    partial, all passed   1,420 passed, 0 failed
+   ppe_cluster        not run (top not placed)      partial, all passed   not run (top not placed)
+   ================== ============================= ===================== ========================
+
 Records
 =======
 
