@@ -20,7 +20,7 @@ SCRIPT_global    := global_place
 SCRIPT_stitch    := stitch
 SCRIPT_detail    := detail_place
 
-.PHONY: all versions synth cells ci early equiv check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+.PHONY: all versions synth views cells ci early equiv check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -31,7 +31,7 @@ versions:
 
 # ---------------------------------------------------------------- sources
 rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-sdc_of = constraints/$(1).sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc
+sdc_of = $(wildcard constraints/$(1).sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).views.sdc)
 
 # A stage runs again only when the content of its inputs or its command
 # changes, whatever the files' dates: its stamp is rewritten only then.
@@ -79,8 +79,29 @@ $(foreach level,$(PARTITIONS),\
   $(eval $(call stage_rules,$(level),stitch,$(BUILD)/$(level)/global/$(level).odb))\
   $(eval $(call stage_rules,$(level),detail,$(BUILD)/$(level)/stitch/$(level).odb)))
 
-ppe_engine: ppe_engine.detail
-ppe_table_access: ppe_table_access.detail
+# ---------------------------------------------------------------- partition views
+# Each corner's Liberty view is written in a session of its own, from the
+# views constraints, which have no input driver. The slow session also writes
+# the abstract LEF.
+# $(1) level, $(2) corner
+define view_rules
+$(BUILD)/$(1)/views_$(2)/inputs.sha: $(BUILD)/$(1)/detail/$(1).odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/detail/$(1).odb flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/$(1).tcl flow/views.tcl \
+	  $(call sdc_of,$(1)),$$(call place_and_route,views,X) $(2))
+
+$(BUILD)/$(1)/views_$(2)/$(1).lib: $(BUILD)/$(1)/views_$(2)/inputs.sha
+	rm -f $(BUILD)/$(1)/views_$(2)/faults.txt
+	LEVEL=$(1) CORNER=$(2) STAGE_DIR=$(BUILD)/$(1)/views_$(2) INPUT_DB=$(BUILD)/$(1)/detail/$(1).odb \
+	  $$(call place_and_route,views,$(BUILD)/$(1)/views_$(2)) || { tail -5 $(BUILD)/$(1)/views_$(2)/screen.txt; exit 1; }
+endef
+$(foreach level,$(PARTITIONS),$(foreach corner,slow fast,$(eval $(call view_rules,$(level),$(corner)))))
+
+views_of = $(BUILD)/$(1)/views_slow/$(1).lib $(BUILD)/$(1)/views_fast/$(1).lib
+$(foreach level,$(PARTITIONS),$(eval $(level).views: $(call views_of,$(level))))
+views: $(addsuffix .views,$(PARTITIONS))
+
+ppe_engine: ppe_engine.detail ppe_engine.views
+ppe_table_access: ppe_table_access.detail ppe_table_access.views
 ppe_cluster: ppe_cluster.synth
 
 FORCE:
@@ -108,7 +129,7 @@ equiv: $(addsuffix .equiv,$(PARTITIONS))
 check-floorplan: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/detail/$(level).odb)
 	$(foreach level,$(PARTITIONS),python3 scripts/check_floorplan.py $(level) $(BUILD)/$(level)/detail/$(level).def &&) true
 
-# The check on a copy of the engine's DEF with three planted faults. It
+# The check on a copy of the engine's DEF with four planted faults. It
 # passes only when the check fails on each of them.
 check-floorplan-bad: $(BUILD)/ppe_engine/detail/ppe_engine.odb
 	sed -f tests/cases/floorplan_bad.sed $(BUILD)/ppe_engine/detail/ppe_engine.def > $(BUILD)/ppe_engine/detail/bad.def
@@ -117,6 +138,7 @@ check-floorplan-bad: $(BUILD)/ppe_engine/detail/ppe_engine.odb
 	grep -q "FAIL  macros/u_header_vector.u_bank_even.u_regfile/orientation" $(BUILD)/ppe_engine/detail/bad.txt
 	grep -q "FAIL  pins/clk" $(BUILD)/ppe_engine/detail/bad.txt
 	grep -q "FAIL  scan/chain" $(BUILD)/ppe_engine/detail/bad.txt
+	grep -q "FAIL  utilization" $(BUILD)/ppe_engine/detail/bad.txt
 
 # ---------------------------------------------------------------- flow stops
 # Each case plants one fault in a scratch copy of the engine's scripts and

@@ -1,6 +1,6 @@
 # ============================================================================
 # arrange_ppe_engine.tcl
-# Engine macro columns, south-edge pins and select group
+# Engine macro row, south-edge pins and select group
 # ============================================================================
 
 set block  [ord::get_db_block]
@@ -8,37 +8,41 @@ set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set core   [$block getCoreArea]
 set row    [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# ---------------------------------------------------------------- macro columns
-# Each column stands flush with its side of the core, its macros stacked on
-# row boundaries from the pin edge up. Pins of the fakeram and fakeregfile
-# macros are on their west side, so the west column is mirrored to face east.
-foreach {side names} $columns {
-  set y [$core yMin]
-  foreach name $names {
-    set inst  [macro_named $name]
-    set width [[$inst getMaster] getWidth]
-    if {$side eq "west"} {
-      set x [$core xMin]
-      set orient MY
-    } else {
-      set x [expr {[$core xMax] - $width}]
-      set orient R0
-    }
-    place_macro -macro_name [$inst getName] -orientation $orient -exact \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-    $inst setPlacementStatus FIRM
-    set top [expr {$y + [[$inst getMaster] getHeight]}]
-    set y   [expr {(($top + $row - 1) / $row) * $row + ([$core yMin] % $row)}]
+# ---------------------------------------------------------------- macro row
+# The macros stand along the north edge, west to east, and the channels share
+# the width that they leave. Their tops are flush with the highest row
+# boundary that clears them. The fakeram and fakeregfile pins are on the west
+# side, so a macro in MY faces east.
+set spare    [$core dx]
+set channels 0
+foreach {name orient west} $macro_row {
+  set spare [expr {$spare - [[[macro_named $name] getMaster] getWidth]}]
+  incr channels [expr {$west eq "open"}]
+}
+set grid    [[ord::get_db_tech] getManufacturingGrid]
+set channel [expr {($spare / $channels / $grid) * $grid}]
+if {$channel < round($pin_channel * $micron)} {
+  error "the macro row leaves channels of [expr {double($channel) / $micron}] um, under $pin_channel um"
+}
+
+set x [$core xMin]
+foreach {name orient west} $macro_row {
+  set inst   [macro_named $name]
+  set master [$inst getMaster]
+  if {$west eq "open"} {
+    set x [expr {$x + $channel}]
   }
+  set y [expr {[$core yMax] - [$master getHeight]}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+  place_macro -macro_name [$inst getName] -orientation $orient -exact \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [$master getWidth]}]
 }
 
 # ---------------------------------------------------------------- pins
-# Every pin is on the south edge, between the two columns, in the groups'
-# order. Each group gets a stretch of the edge in proportion to its pins.
-set west_box  [[macro_named [lindex [dict get $columns west] 0]] getBBox]
-set east_box  [[macro_named [lindex [dict get $columns east] 0]] getBBox]
-set west_edge [expr {double([$west_box xMax]) / $micron + $macro_halo_x}]
-set east_edge [expr {double([$east_box xMin]) / $micron - $macro_halo_x}]
+# Every pin is on the south edge, in the groups' order from west to east.
+# Each group gets a stretch of the edge in proportion to its pins.
 set members [dict create]
 set taken   {}
 foreach {group patterns} $pin_groups {
@@ -57,10 +61,12 @@ foreach {group patterns} $pin_groups {
 if {[llength $taken] != [llength [$block getBTerms]]} {
   error "[expr {[llength [$block getBTerms]] - [llength $taken]}] ports are in no pin group"
 }
-set start $west_edge
+set west_end [expr {double([$core xMin]) / $micron}]
+set east_end [expr {double([$core xMax]) / $micron}]
+set start    $west_end
 foreach {group patterns} $pin_groups {
   set names [dict get $members $group]
-  set end   [expr {$start + ($east_edge - $west_edge) * [llength $names] / [llength $taken]}]
+  set end   [expr {$start + ($east_end - $west_end) * [llength $names] / [llength $taken]}]
   set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $start]-[format %.3f $end]
   set start $end
 }

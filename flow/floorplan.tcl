@@ -11,8 +11,10 @@ link_design $level
 read_constraints func
 
 # ---------------------------------------------------------------- outline
-# The core holds the macros and the cells at the level's utilization, with
-# each flip-flop counted at the size of the scan twin that replaces it.
+# The cells take the level's share of the core less the macros, each
+# flip-flop counted at the size of its scan twin and the whole grown by what
+# taps and repair added at the last detailed placement. The width is fixed and
+# the height follows, rounded down to whole rows so that the share is met.
 set db     [ord::get_db]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area  0.0
@@ -32,19 +34,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set row_height  [expr {double([[[$db findMaster TAPCELL_ASAP7_75t_R] getSite] getHeight]) / $micron}]
 set core_width  [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
-# Where macros stand in columns, the tallest column sets the least height.
-if {[info exists columns]} {
-  foreach {side names} $columns {
-    set stack 0.0
-    foreach name $names {
-      set master [[macro_named $name] getMaster]
-      set stack  [expr {$stack + ceil(double([$master getHeight]) / $micron / $row_height) * $row_height}]
-    }
-    set core_height [expr {max($core_height, $stack)}]
-  }
-}
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+set core_height [expr {($cell_area * $cell_growth / $utilization + $macro_area) / $core_width}]
+set core_height [expr {floor($core_height / $row_height + 1e-6) * $row_height}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -54,8 +45,9 @@ source $platform/openRoad/make_tracks.tcl
 
 set report [open $stage/outline.txt w]
 puts $report [format "cell_area_um2   %.1f" $cell_area]
+puts $report [format "grown_area_um2  %.1f" [expr {$cell_area * $cell_growth}]]
 puts $report [format "macro_area_um2  %.1f" $macro_area]
-puts $report [format "utilization     %.3f" [expr {($cell_area + $macro_area) / $core_width / $core_height}]]
+puts $report [format "utilization     %.3f" [expr {$cell_area * $cell_growth / ($core_width * $core_height - $macro_area)}]]
 puts $report [format "die_um          %.3f %.3f" $die_width $die_height]
 puts $report [format "core_um         %.3f %.3f" $core_width $core_height]
 close $report

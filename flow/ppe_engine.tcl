@@ -10,18 +10,28 @@ set macros              {fakeram_256x64 fakeregfile_128x64}
 set asynchronous_inputs {}
 
 # ---------------------------------------------------------------- floorplan
+# Taps and repair have added 5% to the synthesized cell area by detailed
+# placement, so the outline is sized for that growth.
 set utilization         0.52
-set die_width           84.0
+set cell_growth         1.05
+set die_width           70.56
 set core_margin         1.08
 set macro_halo_x        2.16
 set macro_halo_y        1.08
 set tap_distance        25.0
 
-# Macro columns along the side edges, bottom up, pins facing the core.
-set columns {
-  west {u_header_vector.u_bank_even u_register_file.u_copy_a u_register_file.u_copy_b}
-  east {u_header_vector.u_bank_odd u_fetch.u_prog_ram}
+# One row along the north edge, west to east, in facing pairs. A macro marked
+# open has a pin channel on its west side, and the width left over by the
+# macros is shared equally among these channels. The others abut their west
+# neighbour or the core's edge.
+set macro_row {
+  u_header_vector.u_bank_even MY closed
+  u_header_vector.u_bank_odd  R0 open
+  u_register_file.u_copy_a    MY closed
+  u_register_file.u_copy_b    R0 open
+  u_fetch.u_prog_ram          R0 open
 }
+set pin_channel         6.0
 
 # ---------------------------------------------------------------- pins
 # Port groups on the south edge, west to east, each given a stretch of the
@@ -39,11 +49,11 @@ set pin_groups {
 
 # ---------------------------------------------------------------- select group
 # The issue select's registers, with the pick logic between them, sit in one
-# box beside the wake pins and under the program SRAM. A box beside it is
-# kept half empty for the priority-pick revision.
+# box over the wake pins and under the program SRAM's channel. A box beside
+# it is kept half empty for the priority-pick revision.
 set select_cells        {u_issue_select.*}
-set select_box          {46.0 4.0 64.0 30.0}
-set spare_box           {40.0 4.0 46.0 16.0}
+set select_box          {46.0 2.0 62.0 18.0}
+set spare_box           {40.0 2.0 46.0 14.0}
 set spare_density       50
 set select_loop {
   {u_issue_select.wake_* u_issue_select.occupied* u_issue_select.inflight* u_issue_select.waiting*
@@ -61,5 +71,5 @@ set strap_pitch         {M5 5.4  M6 5.4}
 set macro_strap_pitch   2.16
 
 # ---------------------------------------------------------------- placement
-set place_density       0.55
+set place_density       0.60
 set setup_margin        0

@@ -10,8 +10,12 @@ set macros            {fakeregfile_64x64}
 set asynchronous_inputs {rst_n_async}
 
 # ---------------------------------------------------------------- floorplan
+# Taps and repair have added 5.5% to the synthesized cell area by detailed
+# placement. The width is the cluster's, from the engine block's east channel
+# to the east edge.
 set utilization       0.54
-set die_width         180.0
+set cell_growth       1.055
+set die_width         143.28
 set core_margin       1.08
 set macro_halo_x      2.16
 set macro_halo_y      1.08

@@ -29,7 +29,7 @@ proc write_timing_summary {file} {
   puts $report [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   puts $report [format "%-24s %10.1f um2" "cell area" $cells]
   puts $report [format "%-24s %10.1f um2" "macro area" $macros]
-  puts $report [format "%-24s %10.1f %%" "utilization" [expr {100 * ($cells + $macros) / $core_area}]]
+  puts $report [format "%-24s %10.1f %%" "utilization" [expr {100 * $cells / ($core_area - $macros)}]]
   puts $report ""
   puts $report [format "%9s %6s  %-60s %s" "slack ps" "levels" "start" "end"]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {

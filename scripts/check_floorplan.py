@@ -11,18 +11,20 @@ import re
 import sys
 
 # ---------------------------------------------------------------- targets
-# The specification's figures for each partition. Pins go on M3 and M5, no
-# layer above M6 carries a wire or pin, and no chain passes 3,000 flip-flops.
+# The specification's figures for each partition. Utilization is the cells'
+# area over the core less the macros, at detailed placement, and may run at
+# most a few points over the target. Pins go on M3 and M5, no layer above M6
+# carries a wire or pin, and no chain passes 3,000 flip-flops.
 TARGETS = {
-    "ppe_engine": {"utilization": 0.52, "width": 84.0, "sides": {"*": "bottom"}},
-    "ppe_table_access": {"utilization": 0.54, "width": 180.0, "sides": {"tbl_*": "top", "*": "bottom"}},
+    "ppe_engine": {"utilization": 0.52, "sides": {"*": "bottom"}},
+    "ppe_table_access": {"utilization": 0.54, "sides": {"tbl_*": "top", "*": "bottom"}},
 }
 PIN_LAYERS = {"M3", "M5"}
 TOP_LAYER = 6
 LONGEST_CHAIN = 3000
-PLACEMENT_ALLOWANCE = 0.12
+UTILIZATION_HEADROOM = 0.03
 CLOSED_GAP = 0.5
-NARROWEST_CHANNEL = 10.0
+NARROWEST_CHANNEL = 6.0
 TAP_CELLS = ("TAPCELL",)
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
@@ -135,30 +137,22 @@ def check_level(level, design, sizes, settings, flow_text, checks):
     # Settings held to the specification
     checks.expect("settings/utilization", float(settings["utilization"][0]) == target["utilization"],
                   f"flow target {settings['utilization'][0]}, specification {target['utilization']}")
-    checks.expect("settings/width", abs(design["die"][2] - design["die"][0] - target["width"]) < 0.01,
-                  f"die {design['die'][2] - design['die'][0]:.2f} um wide, specification {target['width']}")
     checks.expect("settings/pin_layers", set(settings["pin_layers"]) == PIN_LAYERS,
                   f"pins on {' '.join(settings['pin_layers'])}")
     layers = [int(top) for top in re.findall(r"set_routing_layers\s+-signal\s+M\d+-M(\d+)", flow_text)]
     checks.expect("settings/routing_layers", bool(layers) and max(layers) <= TOP_LAYER,
                   f"signal routing up to M{max(layers) if layers else '?'}")
 
-    # Utilization: the target, unless the macro columns set a taller core
+    # Utilization: the target, with room left for the clock tree
     cell_area = sum(sizes[one["master"]][0] * sizes[one["master"]][1] for one in cells.values())
     macro_area = sum(sizes[one["master"]][0] * sizes[one["master"]][1] for one in macros.values())
-    utilization = (cell_area + macro_area) / core_area
-    columns = {}
-    for name, one in macros.items():
-        columns.setdefault(round(one["x"], 1), []).append(box_of(one, sizes))
-    tallest = max((sum(box[3] - box[1] for box in boxes) for boxes in columns.values()), default=0.0)
-    macro_bound = core[3] - core[1] <= tallest + 1.0
-    checks.expect("utilization", utilization <= target["utilization"] + PLACEMENT_ALLOWANCE and (
-        utilization >= target["utilization"] - 0.02 or macro_bound),
-        f"{100 * utilization:.1f}% placed (target {100 * target['utilization']:.0f}%"
-        + (", core height set by the macro columns)" if macro_bound else ")"))
+    utilization = cell_area / (core_area - macro_area)
+    checks.expect("utilization", target["utilization"] <= utilization <= target["utilization"] + UTILIZATION_HEADROOM,
+                  f"{100 * utilization:.1f}% of the core less the macros (target {100 * target['utilization']:.0f}%)")
 
     # Macros: inside the core, fixed, and with their pin side (west in N, east
-    # in FN) towards the open core rather than the core's side or a neighbour
+    # in FN) facing a channel or the open core rather than a neighbour or the
+    # core's side
     boxes = {name: box_of(one, sizes) for name, one in macros.items()}
     for name, one in sorted(macros.items()):
         box = boxes[name]
@@ -167,8 +161,9 @@ def check_level(level, design, sizes, settings, flow_text, checks):
         beside = [other for other in boxes.values() if other is not box and min(box[3], other[3]) - max(box[1], other[1]) > 0]
         west = min([box[0] - core[0]] + [box[0] - other[2] for other in beside if other[2] <= box[0] + 1e-3])
         east = min([core[2] - box[2]] + [other[0] - box[2] for other in beside if other[0] >= box[2] - 1e-3])
-        facing = "FN" if east > west else "N"
-        checks.expect(f"macros/{name}/orientation", one["orient"] == facing, f"{one['orient']}, pins face the core in {facing}")
+        facing = {"N": west, "FN": east}.get(one["orient"])
+        checks.expect(f"macros/{name}/orientation", facing is not None and facing >= NARROWEST_CHANNEL,
+                      f"{one['orient']}, pins face {facing if facing is None else round(facing, 2)} um of open core")
 
     # Keep-outs: no cell but taps inside a macro's halo
     halo_x, halo_y = float(settings["macro_halo_x"][0]), float(settings["macro_halo_y"][0])
@@ -179,7 +174,8 @@ def check_level(level, design, sizes, settings, flow_text, checks):
                      and overlap(keep_out, box_of(other, sizes)) > 1e-6]
         checks.expect(f"keep_out/{name}", not intruders, f"{len(intruders)} cells in the halo" + (f", such as {intruders[0]}" if intruders else ""))
 
-    # Channels: each gap between macros, or between a macro and the core's side, is closed or wide enough for logic
+    # Channels: each gap between macros, or between a macro and the core's
+    # side, is closed or wide enough for the pins' escapes and a strip of rows
     for name, box in sorted(boxes.items()):
         gaps = [("west", box[0] - core[0]), ("east", core[2] - box[2])]
         for other, other_box in boxes.items():

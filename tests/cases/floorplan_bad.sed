@@ -11,3 +11,6 @@ s/^\(    - u_header_vector.u_bank_even.u_regfile fakeregfile_128x64 + FIXED ( [0
 
 # Scan chain cut at its first flip-flop
 s/^\(    - scan_in ( PIN scan_in )\) ( [^)]* SI )/\1/
+
+# One more row far above the macros, as in an outline taller than the area needs
+/^ROW ROW_0 /{p;s/^ROW ROW_0 \(asap7sc7p5t [0-9]*\) [0-9]* /ROW ROW_EXTRA \1 90000 /}

@@ -1,7 +1,8 @@
 # ============================================================================
 # overlap.sed
-# Engine macro columns with every macro at the bottom of its column
+# Engine macro row with every macro at the row's west end
 # ============================================================================
 
-s/^    set y   \[expr .*$/    set y   [$core yMin]/
+s/^  set x \[expr {\$x + \[\$master getWidth\]}\]$/  set x [$core xMin]/
+s/^    set x \[expr {\$x + \$channel}\]$/    set x [$core xMin]/
 s/-orientation \$orient -exact/-orientation $orient -exact -allow_overlap/
