@@ -13,3 +13,6 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ppe_engine.sdc
+
+# ---------------------------------------------------------------- drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

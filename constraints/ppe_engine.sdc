@@ -1,6 +1,6 @@
 # ============================================================================
 # ppe_engine.sdc
-# Engine partition variation, drivers, loads and port budgets
+# Engine partition variation, loads and port budgets
 # ============================================================================
 
 # ---------------------------------------------------------------- variation
@@ -15,8 +15,7 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# ---------------------------------------------------------------- drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# ---------------------------------------------------------------- loads
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------- clk interfaces

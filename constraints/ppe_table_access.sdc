@@ -1,6 +1,6 @@
 # ============================================================================
 # ppe_table_access.sdc
-# Table access variation, drivers, loads and port budgets
+# Table access variation, loads and port budgets
 # ============================================================================
 
 # ---------------------------------------------------------------- variation
@@ -13,8 +13,7 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# ---------------------------------------------------------------- drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# ---------------------------------------------------------------- loads
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------- clk interfaces
