@@ -1,0 +1,97 @@
+==================================
+Greenfinch-PPE Integration Notes
+==================================
+
+.. sectnum::
+
+Design
+======
+
+Greenfinch-PPE is delivered as one hard block, ``ppe_cluster``, with two
+hardened partitions inside it. Chip integration places the block once for
+each 100G port, connects its two streams to the port's header path, its four
+table ports to the port's lookup engines, and its AHB-Lite slave to the
+control fabric. The notes below list what the surroundings must provide and
+what they can rely on. Ports, registers and cycle behaviour are specified in
+``doc/interface.rst``, and the outline, pins, grid and budgets in
+``doc/physical.rst``.
+
+Clocks and resets
+=================
+
+``clk`` runs at 900 MHz and ``hclk`` at 250 MHz, with no phase relation
+between them. Each reset is asserted asynchronously and may be released at
+any time. It is synchronized inside the block. A reset must be held low for
+at least one rising edge of its own clock, and the clock must run during and
+for four cycles after the reset, because the logic behind the synchronizer
+is reset synchronously.
+
+.. table:: Reset behaviour seen by neighbours
+
+   ================ =========================================================================================
+   Reset            Effect
+   ================ =========================================================================================
+   ``rst_n``        both streams and all table ports stop at once; headers in the cluster are lost; the run
+                    bits, counters and lookups in flight are cleared; AHB-Lite transfers to core registers
+                    get ERROR until the core leaves reset; the epoch advances when it does
+   ``hresetn``      the core keeps running; ``ahb_hreadyout`` is low until the fabric logic leaves reset; a
+                    program row in flight is written in full or not at all
+   ================ =========================================================================================
+
+``ahb_hreadyout`` is held low during a fabric reset and for four cycles
+after it. AHB-Lite asks a slave to drive HREADYOUT high in reset. The
+difference is deliberate: the slave's logic is still in reset in those
+cycles, and an address phase taken then would be lost. A master that shares
+``hresetn`` sees no difference, because it issues no transfer during reset.
+
+Program loading
+===============
+
+Programs are loaded over AHB-Lite while the target engines are halted. The
+usual sequence is below.
+
+1. Clear the engines' bits in ``RUN`` and wait until ``STATUS`` shows no
+   header in them, or accept that their headers wait.
+2. Write ``PROG_MASK`` with the engines to load and ``PROG_ADDR`` with 0.
+3. For each program row, write ``PROG_LO`` and then ``PROG_HI``. ``PROG_ADDR``
+   advances by one after each ``PROG_HI``.
+4. Set the engines' bits in ``RUN``.
+
+A ``PROG_HI`` write to an engine whose run bit is set gets ERROR and writes
+nothing. Each access to a core register takes about six ``hclk`` cycles,
+because it crosses into the ``clk`` domain, so a 512-instruction program
+takes about 1,600 ``hclk`` cycles per set of engines.
+
+Lookup engines
+==============
+
+Each table port carries one request in two beats and one reply in one beat.
+A lookup engine must return every tag it receives exactly once, or drop it
+after a core reset. It may reorder replies freely and take any latency, but
+a reply that comes back after three or more core resets may be taken for a
+new request, because the epoch has two bits. The cluster holds at most 64
+requests in flight at once, one for each slot, so a lookup engine needs no
+more than 64 tags in flight.
+
+The throughput of one header every six cycles was measured with lookup
+latencies from 8 to 64 cycles (``runs/model_throughput.rst``). Longer
+latencies keep more slots waiting and lower it.
+
+Programs
+========
+
+A slot starts its program at instruction 0 when its header has been loaded.
+Registers keep their values from the slot's previous header and are unknown
+after power-up, so a program writes every register before reading it. The
+workload of ``tests/cases/workload.s`` (14 instructions, two lookups) meets
+one header every six cycles. Longer programs, or programs with more header
+loads and stores, lower the rate, because every load and store can meet a
+header load or readout at the header-vector ports and is then issued again.
+
+Test
+====
+
+Eight scan chains run between ``scan_in`` and ``scan_out``. Chain 7 is in the
+``hclk`` domain and the others in the ``clk`` domain. With ``scan_mode``
+high, both reset pins reach the flip-flops directly and every clock gate is
+open while ``scan_en`` is high. Shift runs at 100 MHz on both clocks.
