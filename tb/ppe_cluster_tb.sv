@@ -1,0 +1,1382 @@
+// ============================================================================
+// ppe_cluster_tb.sv
+// Self-checking cluster testbench against the reference model
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ppe_cluster_tb;
+
+  import ppe_tb_pkg::*;
+  import ppe_programs_pkg::*;
+
+  localparam int PICK_POLICY = 0;
+
+  // ---------------------------------------------------------------- register map
+  localparam bit [7:0] RUN        = 8'h00;
+  localparam bit [7:0] PROG_MASK  = 8'h04;
+  localparam bit [7:0] PROG_ADDR  = 8'h08;
+  localparam bit [7:0] PROG_LO    = 8'h0c;
+  localparam bit [7:0] PROG_HI    = 8'h10;
+  localparam bit [7:0] STATUS     = 8'h14;
+  localparam bit [7:0] FRAME_ERR  = 8'h18;
+  localparam bit [7:0] HDR_COUNT0 = 8'h20;
+  localparam bit [7:0] ERR_COUNT0 = 8'h30;
+
+  localparam real HCLK_PERIOD_NS = 4.0;
+  localparam int  HISTORY        = 1024;
+
+  // ---------------------------------------------------------------- clocks and resets
+  logic   clk;
+  logic   hclk;
+  logic   rst_n;
+  logic   hresetn;
+  longint cycle;
+  longint hcycle;
+  real    clk_period_ns;
+  string  test_name;
+  bit     core_compare;
+  bit     fabric_compare;
+  longint watchdog_cycles;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 1.111;
+    period_ps = int'(clk_period_ns * 1000.0);
+    high_ps   = period_ps / 2;
+    clk = 1'b0;
+    forever begin
+      #((period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(high_ps / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // The fabric clock starts at an unrelated phase.
+  initial begin
+    hclk = 1'b0;
+    #0.37;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0) hclk = 1'b1;
+      #(HCLK_PERIOD_NS / 2.0) hclk = 1'b0;
+    end
+  end
+
+  initial begin
+    cycle  = 0;
+    hcycle = 0;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge hclk)
+    hcycle <= hcycle + 1;
+
+  // ---------------------------------------------------------------- stimulus and outputs
+  logic [255:0] hdr_in_tdata;
+  logic         hdr_in_tvalid;
+  logic         hdr_in_tlast;
+  logic [7:0]   hdr_in_tuser;
+  logic         hdr_out_tready;
+  logic [3:0]   tbl_req_ready;
+  logic [3:0]   tbl_rsp_valid;
+  logic [255:0] tbl_rsp_data;
+  logic [31:0]  tbl_rsp_tag;
+  logic         ahb_hsel;
+  logic [7:0]   ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+
+  logic         dut_hdr_in_tready;
+  logic [255:0] dut_hdr_out_tdata;
+  logic         dut_hdr_out_tvalid;
+  logic         dut_hdr_out_tlast;
+  logic [7:0]   dut_hdr_out_tuser;
+  logic [3:0]   dut_tbl_req_valid;
+  logic [255:0] dut_tbl_req_key;
+  logic [127:0] dut_tbl_req_hash;
+  logic [31:0]  dut_tbl_req_tag;
+  logic [3:0]   dut_tbl_req_last;
+  logic [3:0]   dut_tbl_rsp_ready;
+  logic         dut_ahb_hreadyout;
+  logic [31:0]  dut_ahb_hrdata;
+  logic         dut_ahb_hresp;
+  logic [7:0]   dut_scan_out;
+  logic [3:0]   dut_trace_valid;
+  logic [15:0]  dut_trace_slot;
+  logic [35:0]  dut_trace_pc;
+
+  logic         model_hdr_in_tready;
+  logic [255:0] model_hdr_out_tdata;
+  logic         model_hdr_out_tvalid;
+  logic         model_hdr_out_tlast;
+  logic [7:0]   model_hdr_out_tuser;
+  logic [3:0]   model_tbl_req_valid;
+  logic [255:0] model_tbl_req_key;
+  logic [127:0] model_tbl_req_hash;
+  logic [31:0]  model_tbl_req_tag;
+  logic [3:0]   model_tbl_req_last;
+  logic [3:0]   model_tbl_rsp_ready;
+  logic         model_ahb_hreadyout;
+  logic [31:0]  model_ahb_hrdata;
+  logic         model_ahb_hresp;
+  logic [3:0]   model_trace_valid;
+  logic [15:0]  model_trace_slot;
+  logic [35:0]  model_trace_pc;
+
+  // ---------------------------------------------------------------- cluster and model
+  ppe_cluster dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .hdr_in_tdata   (hdr_in_tdata),
+    .hdr_in_tvalid  (hdr_in_tvalid),
+    .hdr_in_tready  (dut_hdr_in_tready),
+    .hdr_in_tlast   (hdr_in_tlast),
+    .hdr_in_tuser   (hdr_in_tuser),
+    .hdr_out_tdata  (dut_hdr_out_tdata),
+    .hdr_out_tvalid (dut_hdr_out_tvalid),
+    .hdr_out_tready (hdr_out_tready),
+    .hdr_out_tlast  (dut_hdr_out_tlast),
+    .hdr_out_tuser  (dut_hdr_out_tuser),
+    .tbl_req_valid  (dut_tbl_req_valid),
+    .tbl_req_ready  (tbl_req_ready),
+    .tbl_req_key    (dut_tbl_req_key),
+    .tbl_req_hash   (dut_tbl_req_hash),
+    .tbl_req_tag    (dut_tbl_req_tag),
+    .tbl_req_last   (dut_tbl_req_last),
+    .tbl_rsp_valid  (tbl_rsp_valid),
+    .tbl_rsp_ready  (dut_tbl_rsp_ready),
+    .tbl_rsp_data   (tbl_rsp_data),
+    .tbl_rsp_tag    (tbl_rsp_tag),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (dut_ahb_hreadyout),
+    .ahb_hrdata     (dut_ahb_hrdata),
+    .ahb_hresp      (dut_ahb_hresp),
+    .scan_in        (8'h00),
+    .scan_out       (dut_scan_out),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .trace_valid    (dut_trace_valid),
+    .trace_slot     (dut_trace_slot),
+    .trace_pc       (dut_trace_pc)
+  );
+
+  ppe_model #(
+    .PICK_POLICY (PICK_POLICY)
+  ) model (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .hdr_in_tdata   (hdr_in_tdata),
+    .hdr_in_tvalid  (hdr_in_tvalid),
+    .hdr_in_tready  (model_hdr_in_tready),
+    .hdr_in_tlast   (hdr_in_tlast),
+    .hdr_in_tuser   (hdr_in_tuser),
+    .hdr_out_tdata  (model_hdr_out_tdata),
+    .hdr_out_tvalid (model_hdr_out_tvalid),
+    .hdr_out_tready (hdr_out_tready),
+    .hdr_out_tlast  (model_hdr_out_tlast),
+    .hdr_out_tuser  (model_hdr_out_tuser),
+    .tbl_req_valid  (model_tbl_req_valid),
+    .tbl_req_ready  (tbl_req_ready),
+    .tbl_req_key    (model_tbl_req_key),
+    .tbl_req_hash   (model_tbl_req_hash),
+    .tbl_req_tag    (model_tbl_req_tag),
+    .tbl_req_last   (model_tbl_req_last),
+    .tbl_rsp_valid  (tbl_rsp_valid),
+    .tbl_rsp_ready  (model_tbl_rsp_ready),
+    .tbl_rsp_data   (tbl_rsp_data),
+    .tbl_rsp_tag    (tbl_rsp_tag),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (model_ahb_hreadyout),
+    .ahb_hrdata     (model_ahb_hrdata),
+    .ahb_hresp      (model_ahb_hresp),
+    .trace_valid    (model_trace_valid),
+    .trace_slot     (model_trace_slot),
+    .trace_pc       (model_trace_pc)
+  );
+
+  // ---------------------------------------------------------------- bench agents
+  ppe_header_source source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (hdr_in_tdata),
+    .tvalid (hdr_in_tvalid),
+    .tready (dut_hdr_in_tready),
+    .tlast  (hdr_in_tlast),
+    .tuser  (hdr_in_tuser)
+  );
+
+  ppe_header_sink sink (
+    .clk    (clk),
+    .tready (hdr_out_tready)
+  );
+
+  ppe_lookup_engines tables (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cycle     (cycle),
+    .req_valid (dut_tbl_req_valid),
+    .req_ready (tbl_req_ready),
+    .req_key   (dut_tbl_req_key),
+    .req_hash  (dut_tbl_req_hash),
+    .req_tag   (dut_tbl_req_tag),
+    .req_last  (dut_tbl_req_last),
+    .rsp_valid (tbl_rsp_valid),
+    .rsp_ready (dut_tbl_rsp_ready),
+    .rsp_data  (tbl_rsp_data),
+    .rsp_tag   (tbl_rsp_tag)
+  );
+
+  ppe_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hcycle    (hcycle),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (dut_ahb_hreadyout),
+    .hrdata    (dut_ahb_hrdata),
+    .hresp     (dut_ahb_hresp)
+  );
+
+  ppe_scoreboard scoreboard (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cycle      (cycle),
+    .in_tdata   (hdr_in_tdata),
+    .in_tvalid  (hdr_in_tvalid),
+    .in_tready  (dut_hdr_in_tready),
+    .in_tlast   (hdr_in_tlast),
+    .in_tuser   (hdr_in_tuser),
+    .out_tdata  (dut_hdr_out_tdata),
+    .out_tvalid (dut_hdr_out_tvalid),
+    .out_tready (hdr_out_tready),
+    .out_tlast  (dut_hdr_out_tlast),
+    .out_tuser  (dut_hdr_out_tuser)
+  );
+
+  ppe_tb_compare compare (
+    .clk                  (clk),
+    .hclk                 (hclk),
+    .hresetn              (hresetn),
+    .cycle                (cycle),
+    .hcycle               (hcycle),
+    .core_enable          (core_compare),
+    .fabric_enable        (fabric_compare),
+    .dut_hdr_in_tready    (dut_hdr_in_tready),
+    .dut_hdr_out_tdata    (dut_hdr_out_tdata),
+    .dut_hdr_out_tvalid   (dut_hdr_out_tvalid),
+    .dut_hdr_out_tlast    (dut_hdr_out_tlast),
+    .dut_hdr_out_tuser    (dut_hdr_out_tuser),
+    .dut_tbl_req_valid    (dut_tbl_req_valid),
+    .dut_tbl_req_key      (dut_tbl_req_key),
+    .dut_tbl_req_hash     (dut_tbl_req_hash),
+    .dut_tbl_req_tag      (dut_tbl_req_tag),
+    .dut_tbl_req_last     (dut_tbl_req_last),
+    .dut_tbl_rsp_ready    (dut_tbl_rsp_ready),
+    .dut_ahb_hreadyout    (dut_ahb_hreadyout),
+    .dut_ahb_hrdata       (dut_ahb_hrdata),
+    .dut_ahb_hresp        (dut_ahb_hresp),
+    .dut_trace_valid      (dut_trace_valid),
+    .dut_trace_slot       (dut_trace_slot),
+    .dut_trace_pc         (dut_trace_pc),
+    .model_hdr_in_tready  (model_hdr_in_tready),
+    .model_hdr_out_tdata  (model_hdr_out_tdata),
+    .model_hdr_out_tvalid (model_hdr_out_tvalid),
+    .model_hdr_out_tlast  (model_hdr_out_tlast),
+    .model_hdr_out_tuser  (model_hdr_out_tuser),
+    .model_tbl_req_valid  (model_tbl_req_valid),
+    .model_tbl_req_key    (model_tbl_req_key),
+    .model_tbl_req_hash   (model_tbl_req_hash),
+    .model_tbl_req_tag    (model_tbl_req_tag),
+    .model_tbl_req_last   (model_tbl_req_last),
+    .model_tbl_rsp_ready  (model_tbl_rsp_ready),
+    .model_ahb_hreadyout  (model_ahb_hreadyout),
+    .model_ahb_hrdata     (model_ahb_hrdata),
+    .model_ahb_hresp      (model_ahb_hresp),
+    .model_trace_valid    (model_trace_valid),
+    .model_trace_slot     (model_trace_slot),
+    .model_trace_pc       (model_trace_pc),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_htrans           (ahb_htrans),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hready           (ahb_hready)
+  );
+
+  // ---------------------------------------------------------------- trace monitor
+  bit        trace_valid_at [4][HISTORY];
+  bit [3:0]  trace_slot_at [4][HISTORY];
+  bit [8:0]  trace_pc_at [4][HISTORY];
+  bit [8:0]  slot_pc [4][16];
+  bit        slot_pc_known [4][16];
+  bit        pc_visited [4][512];
+  int        picks [4];
+  int        replays_store;
+  int        replays_load;
+  int        replays_lookup;
+  int        replays_other;
+  bit [31:0] engine_image [4][512];
+
+  initial begin
+    foreach (picks[e]) begin
+      picks[e] = 0;
+      foreach (slot_pc_known[e][s])
+        slot_pc_known[e][s] = 1'b0;
+      foreach (pc_visited[e][p])
+        pc_visited[e][p] = 1'b0;
+      foreach (engine_image[e][p])
+        engine_image[e][p] = 32'h0;
+    end
+    replays_store  = 0;
+    replays_load   = 0;
+    replays_lookup = 0;
+    replays_other  = 0;
+  end
+
+  // A slot that picks the same index twice running has replayed it, because
+  // no bench program jumps to itself.
+  always @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      int        index;
+      bit [3:0]  slot;
+      bit [8:0]  pc;
+      bit [31:0] instruction;
+      index = int'(cycle % HISTORY);
+      trace_valid_at[e][index] = dut_trace_valid[e] === 1'b1;
+      trace_slot_at[e][index]  = dut_trace_slot[4*e +: 4];
+      trace_pc_at[e][index]    = dut_trace_pc[9*e +: 9];
+      if (!rst_n) begin
+        foreach (slot_pc_known[e][s])
+          slot_pc_known[e][s] = 1'b0;
+      end else if (dut_trace_valid[e] === 1'b1 && core_compare) begin
+        slot        = dut_trace_slot[4*e +: 4];
+        pc          = dut_trace_pc[9*e +: 9];
+        instruction = engine_image[e][pc];
+        picks[e]++;
+        pc_visited[e][pc] = 1'b1;
+        if (slot_pc_known[e][slot] && slot_pc[e][slot] == pc) begin
+          case (instruction[6:0])
+            7'b0100011: replays_store++;
+            7'b0000011: replays_load++;
+            7'b0001011: replays_lookup++;
+            default:    replays_other++;
+          endcase
+        end
+        slot_pc[e][slot]       = pc;
+        slot_pc_known[e][slot] = 1'b1;
+      end
+    end
+  end
+
+  function automatic bit traced(input int engine, input longint at, output bit [3:0] slot, output bit [8:0] pc);
+    int index = int'(at % HISTORY);
+    slot = trace_slot_at[engine][index];
+    pc   = trace_pc_at[engine][index];
+    return trace_valid_at[engine][index];
+  endfunction
+
+  // ---------------------------------------------------------------- watchdog
+  initial
+    watchdog_cycles = 200000;
+
+  always @(posedge clk)
+    if (cycle > watchdog_cycles)
+      bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+
+  // ---------------------------------------------------------------- helpers
+  int       next_sequence;
+  bit [3:0] run_mask;
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(input int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // Resets change half way between edges, away from both clocks' edges.
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_n          = 1'b0;
+    hresetn        = 1'b0;
+    core_compare   = 1'b0;
+    fabric_compare = 1'b0;
+    wait_hclk(6);
+    #(HCLK_PERIOD_NS * 0.3);
+    hresetn = 1'b1;
+    wait_cycles(4);
+    release_core_reset();
+    fork
+      begin
+        wait_hclk(8);
+        fabric_compare = 1'b1;
+      end
+      begin
+        wait_cycles(8);
+        core_compare = 1'b1;
+      end
+    join
+  endtask
+
+  function automatic void reseed(input string name);
+    bit [63:0] seed = seed_of(name);
+    int        user_seed;
+    if ($value$plusargs("seed=%d", user_seed))
+      seed ^= 64'(user_seed) * 64'h9e37_79b9_7f4a_7c15;
+    source.random     = new(seed ^ seed_of("source"));
+    sink.random       = new(seed ^ seed_of("sink"));
+    tables.random     = new(seed ^ seed_of("tables"));
+  endfunction
+
+  function automatic void program_words(input int number, output bit [31:0] words [$]);
+    words = {};
+    for (int i = 0; i < PROGRAM_LENGTH[number]; i++)
+      words.push_back(IMAGE[PROGRAM_START[number] + i]);
+  endfunction
+
+  function automatic string okay_or_error(input bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  function automatic void refresh_candidates();
+    bit [31:0] words [$];
+    bit        seen [4];
+    scoreboard.clear_candidates();
+    for (int e = 0; e < 4; e++) begin
+      seen[e] = 1'b0;
+      for (int other = 0; other < e; other++)
+        if (engine_image[other] == engine_image[e])
+          seen[e] = 1'b1;
+      if (!seen[e]) begin
+        words = {};
+        for (int i = 0; i < 512; i++)
+          words.push_back(engine_image[e][i]);
+        void'(scoreboard.add_candidate($sformatf("of engine %0d", e), words));
+      end
+    end
+  endfunction
+
+  task automatic load_program(input int number, input bit [3:0] mask);
+    bit [31:0] words [$];
+    int        rows;
+    program_words(number, words);
+    rows = (words.size() + 1) / 2;
+    ahb.write(PROG_MASK, 32'(mask));
+    ahb.write(PROG_ADDR, 32'h0);
+    for (int r = 0; r < rows; r++) begin
+      ahb.write(PROG_LO, words[2*r]);
+      ahb.write(PROG_HI, (2*r + 1 < words.size()) ? words[2*r + 1] : 32'h0);
+    end
+    ahb.read_expect(PROG_ADDR, 32'(rows % 256), "PROG_ADDR after a program load");
+    for (int e = 0; e < 4; e++)
+      if (mask[e])
+        for (int i = 0; i < 512; i++)
+          engine_image[e][i] = (i < words.size()) ? words[i] : 32'h0;
+    refresh_candidates();
+    $display("loaded program %s (%0d rows) into engines %b", program_name(number), rows, mask);
+  endtask
+
+  task automatic set_run(input bit [3:0] mask);
+    ahb.write(RUN, 32'(mask));
+    run_mask = mask;
+  endtask
+
+  function automatic void send(input header_t header, input bit [3:0] last_beats = 4'b1000);
+    source.push(header, 8'(next_sequence), last_beats);
+    next_sequence++;
+  endfunction
+
+  function automatic header_t ethernet_header(input ppe_random random);
+    header_t header = random.header();
+    if (random.chance(90)) begin
+      header[8*12 +: 8] = 8'h08;
+      header[8*13 +: 8] = 8'h00;
+      header[8*14 +: 8] = 8'h45;
+    end
+    if (random.chance(4))
+      header[8*22 +: 8] = 8'h00;
+    return header;
+  endfunction
+
+  function automatic header_t selector_header(input ppe_random random, input bit [7:0] kind,
+                                              input bit [7:0] parameter_byte);
+    header_t header = random.header();
+    header[7:0]  = kind;
+    header[15:8] = parameter_byte;
+    return header;
+  endfunction
+
+  task automatic wait_drained(input int limit, input string what);
+    longint start = cycle;
+    while (source.busy() || scoreboard.outstanding() != 0 || tables.outstanding_current() != 0) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        bench_fail($sformatf("%s: not drained after %0d cycles (%0d to send, %0d in the cluster, %0d lookups)",
+                             what, limit, source.pending(), scoreboard.outstanding(),
+                             tables.outstanding_current()));
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic check_counters(input string when);
+    bit [31:0] value;
+    int        finished = 0;
+    int        illegal  = 0;
+    for (int e = 0; e < 4; e++) begin
+      ahb.read(HDR_COUNT0 + 8'(4*e), value);
+      finished += int'(value);
+      ahb.read(ERR_COUNT0 + 8'(4*e), value);
+      if (value[31:16] != 0)
+        bench_fail($sformatf("ERR_COUNT%0d reads %08h, a 16-bit counter", e, value));
+      illegal += int'(value);
+    end
+    if (finished != scoreboard.headers_out)
+      bench_fail($sformatf("%s: HDR_COUNT0 to 3 add up to %0d, %0d headers came out", when, finished,
+                           scoreboard.headers_out));
+    if (illegal != scoreboard.illegal_out)
+      bench_fail($sformatf("%s: ERR_COUNT0 to 3 add up to %0d, %0d headers ended on an illegal instruction",
+                           when, illegal, scoreboard.illegal_out));
+    ahb.read_expect(FRAME_ERR, 32'(scoreboard.frame_errors), "FRAME_ERR");
+    $display("%s: %0d headers finished, %0d on an illegal instruction, %0d frame errors", when, finished,
+             illegal, scoreboard.frame_errors);
+  endtask
+
+  function automatic void report_statistics();
+    $display("headers in %0d, out %0d, lost at resets %0d; picks %0d %0d %0d %0d",
+             scoreboard.headers_in, scoreboard.headers_out, scoreboard.lost_at_reset,
+             picks[0], picks[1], picks[2], picks[3]);
+    $display("replays seen on the trace: store %0d, load %0d, lookup %0d, other %0d",
+             replays_store, replays_load, replays_lookup, replays_other);
+    $display("lookups: requests %0d %0d %0d %0d, replies %0d %0d %0d %0d, out of order %0d, most outstanding %0d %0d %0d %0d",
+             tables.requests[0], tables.requests[1], tables.requests[2], tables.requests[3],
+             tables.replies[0], tables.replies[1], tables.replies[2], tables.replies[3], tables.out_of_order,
+             tables.most_outstanding[0], tables.most_outstanding[1], tables.most_outstanding[2],
+             tables.most_outstanding[3]);
+    $display("comparisons: %0d core cycles, %0d fabric cycles", compare.core_compares, compare.fabric_compares);
+  endfunction
+
+  // ---------------------------------------------------------------- tests
+  // ---------------------------------------------------------------- workload
+  task automatic test_workload();
+    ppe_random random = new(seed_of("workload headers") ^ seed_of(test_name));
+    int        total = 560;
+    int        first = 64;
+    int        last  = 464;
+    longint    input_done;
+    longint    span;
+    real       figure;
+
+    watchdog_cycles = 40000;
+    tables.set_latency(8, 64);
+    load_program(PROG_WORKLOAD, 4'hf);
+    set_run(4'hf);
+
+    for (int i = 0; i < total; i++)
+      send(random.header());
+    while (source.busy())
+      @(posedge clk);
+    input_done = cycle;
+    wait_drained(20000, "workload");
+
+    // steady part: after the warm-up, while input was still offered
+    if (scoreboard.deliveries[last].first_beat > input_done)
+      bench_fail($sformatf("workload: output header %0d left after the input ran dry", last));
+    span   = scoreboard.deliveries[last].first_beat - scoreboard.deliveries[first].first_beat;
+    figure = real'(span) / real'(last - first);
+    $display("FIGURE cycles_per_header %0.2f", figure);
+    $display("output headers %0d to %0d: first beats %0d cycles apart", first, last, span);
+    if (figure > 6.0)
+      bench_fail($sformatf("cycles_per_header %0.2f is above 6.0", figure));
+
+    check_counters("workload");
+    ahb.read_expect(STATUS, 32'h0000_000f, "STATUS after the workload");
+  endtask
+
+  // ---------------------------------------------------------------- reply wake-up
+  task automatic wait_request(input int known, input int limit, output int table_index, output bit [7:0] tag);
+    longint start = cycle;
+    while (tables.request_log.size() <= known) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        bench_fail("reply_wake: no lookup request arrived");
+    end
+    table_index = tables.request_log[known].table_index;
+    tag         = tables.request_log[known].tag;
+  endtask
+
+  task automatic wait_replies(input int known, input int count, input int limit);
+    longint start = cycle;
+    while (tables.reply_log.size() < known + count) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        bench_fail($sformatf("reply_wake: %0d replies were not taken within %0d cycles", count, limit));
+    end
+  endtask
+
+  function automatic int first_trace(input int engine, input bit [3:0] slot, input longint after, input int span);
+    bit [3:0] traced_slot;
+    bit [8:0] traced_pc;
+    for (longint at = after + 1; at <= after + span; at++)
+      if (traced(engine, at, traced_slot, traced_pc) && traced_slot == slot)
+        return int'(at - after);
+    return -1;
+  endfunction
+
+  // From the pick of cycle 3 after the handshake on, every slot woken there is
+  // ready: each cycle picks a slot, and no pick passes over a woken slot.
+  function automatic void check_woken_picks(input int engine, input bit [15:0] woken, input longint taken);
+    bit [15:0] left = woken;
+    bit [3:0]  slot;
+    bit [8:0]  pc;
+    int        last = -1;
+    string     delays = "";
+
+    for (longint at = taken + 5; at > taken - 200; at--)
+      if (traced(engine, at, slot, pc)) begin
+        last = int'(slot);
+        break;
+      end
+    if (last < 0)
+      bench_fail($sformatf("reply_wake: engine %0d picked nothing known the coincident replies", engine));
+
+    for (longint pick = taken + 3; left != 0; pick++) begin
+      if (pick > taken + 40)
+        bench_fail($sformatf("reply_wake: engine %0d woken slots %b not all picked 40 cycles after the replies",
+                             engine, left));
+      if (!traced(engine, pick + 3, slot, pc))
+        bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while woken slots %b were ready",
+                             engine, pick, left));
+      for (int s = 0; s < 16; s++)
+        if (left[s] && s != int'(slot) && ((s - last - 1) & 15) < ((int'(slot) - last - 1) & 15))
+          bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d past woken slot %0d (last %0d)",
+                               engine, slot, pick, s, last));
+      if (left[slot]) begin
+        left[slot] = 1'b0;
+        delays = {delays, $sformatf(" slot %0d: %0d", slot, pick + 3 - taken - 2)};
+      end
+      last = int'(slot);
+    end
+    $display("coincident replies to engine %0d at cycle %0d, cycles to the fetch address:%s", engine, taken, delays);
+  endfunction
+
+  task automatic test_reply_wake();
+    ppe_random random = new(seed_of("reply wake headers") ^ seed_of(test_name));
+    int        worst  = 0;
+    int        events = 0;
+
+    watchdog_cycles = 40000;
+    tables.set_latency(8, 64);
+    load_program(PROG_LOOKUP_SELECT, 4'hf);
+    set_run(4'hf);
+
+    // one waiting slot, nothing else in its engine
+    tables.set_hold(1'b1);
+    for (int i = 0; i < 16; i++) begin
+      int       want = (i + i / 4) % 4;
+      int       table_index;
+      bit [7:0] tag;
+      int       requests = tables.request_log.size();
+      int       replies  = tables.reply_log.size();
+      longint   taken;
+      int       delay;
+
+      send(selector_header(random, 8'(want), 8'h00));
+      wait_request(requests, 400, table_index, tag);
+      if (table_index != want)
+        bench_fail($sformatf("reply_wake: header for table %0d asked table %0d", want, table_index));
+      wait_cycles(30);
+      @(negedge clk);
+      tables.release_oldest(table_index, int'(tag[5:4]));
+      wait_replies(replies, 1, 20);
+      taken = tables.reply_log[replies].cycle;
+      wait_cycles(30);
+      delay = first_trace(int'(tag[5:4]), tag[3:0], taken, 30);
+      if (delay < 0)
+        bench_fail($sformatf("reply_wake: slot %0d of engine %0d not on the trace after its reply", tag[3:0], tag[5:4]));
+      delay -= 2;
+      $display("reply for engine %0d slot %0d on table %0d taken at cycle %0d: %0d cycles to the fetch address",
+               tag[5:4], tag[3:0], table_index, taken, delay);
+      if (delay > worst)
+        worst = delay;
+      wait_drained(2000, "reply_wake single");
+    end
+    $display("FIGURE reply_wake_cycles %0d", worst);
+    if (worst > 5)
+      bench_fail($sformatf("reply_wake_cycles %0d is above 5", worst));
+
+    // four coincident replies for one engine under full load
+    tables.set_hold(1'b0);
+    for (int i = 0; i < 400; i++)
+      send(selector_header(random, 8'(random.range(0, 3)), 8'(random.range(4, 12))));
+    wait_cycles(400);
+    for (int attempt = 0; attempt < 40 && events < 4; attempt++) begin
+      int        engine = -1;
+      int        replies;
+      longint    start;
+      bit [15:0] woken = 16'h0;
+
+      tables.set_hold(1'b1);
+      start = cycle;
+      while (engine < 0 && cycle - start < 600) begin
+        @(negedge clk);
+        if (!(tables.is_presenting(0) || tables.is_presenting(1) || tables.is_presenting(2) || tables.is_presenting(3)))
+          for (int e = 0; e < 4 && engine < 0; e++)
+            if (tables.pending_for_engine(0, e) > 0 && tables.pending_for_engine(1, e) > 0
+                && tables.pending_for_engine(2, e) > 0 && tables.pending_for_engine(3, e) > 0)
+              engine = e;
+      end
+      if (engine < 0) begin
+        tables.set_hold(1'b0);
+        wait_cycles(50);
+        continue;
+      end
+
+      // let every reply register empty, then release one reply per table at once
+      wait_cycles(3);
+      @(negedge clk);
+      replies = tables.reply_log.size();
+      for (int t = 0; t < 4; t++)
+        tables.release_oldest(t, engine);
+      wait_replies(replies, 4, 20);
+      tables.set_hold(1'b0);
+      for (int k = 0; k < 4; k++) begin
+        if (tables.reply_log[replies + k].cycle != tables.reply_log[replies].cycle)
+          bench_fail($sformatf("reply_wake: the four replies were taken in cycles %0d and %0d, not together",
+                               tables.reply_log[replies].cycle, tables.reply_log[replies + k].cycle));
+        woken[tables.reply_log[replies + k].tag[3:0]] = 1'b1;
+      end
+      wait_cycles(60);
+      check_woken_picks(engine, woken, tables.reply_log[replies].cycle);
+      events++;
+      wait_cycles(100);
+    end
+    if (events < 4)
+      bench_fail($sformatf("reply_wake: only %0d coincident reply events could be set up", events));
+
+    wait_drained(30000, "reply_wake");
+    check_counters("reply_wake");
+  endtask
+
+  // ---------------------------------------------------------------- backpressure
+  task automatic test_backpressure();
+    ppe_random random = new(seed_of("backpressure headers") ^ seed_of(test_name));
+
+    watchdog_cycles = 80000;
+    tables.set_latency(8, 64);
+    tables.ready_stretches(120);
+    sink.stretches(150);
+    source.set_gaps(20, 60);
+    load_program(PROG_LOAD_HEAVY, 4'hf);
+    set_run(4'hf);
+    for (int i = 0; i < 220; i++)
+      send(random.header());
+    wait_drained(60000, "backpressure");
+    check_counters("backpressure");
+  endtask
+
+  // ---------------------------------------------------------------- core reset
+  ahb_result_t reader_results [int];
+  bit          reader_stop;
+
+  task automatic core_register_reader();
+    int          id;
+    int          count = 0;
+    ahb_result_t result;
+    while (!reader_stop) begin
+      id = ahb.post(1'b0, HDR_COUNT0 + 8'(4 * (count % 4)));
+      count++;
+      ahb.collect(id, result);
+      reader_results[id] = result;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    ppe_random   random = new(seed_of("core reset headers") ^ seed_of(test_name));
+    longint      start;
+    bit          found = 1'b0;
+    int          waiting_id;
+    bit [31:0]   value;
+    ahb_result_t result;
+    int          id;
+
+    watchdog_cycles = 60000;
+    tables.set_latency(60, 240);
+    tables.ready_random(70);
+    sink.random_ready(80);
+    load_program(PROG_FORWARDING, 4'hf);
+    set_run(4'hf);
+    for (int i = 0; i < 360; i++)
+      send(ethernet_header(random));
+    wait_cycles(500);
+
+    // a cycle with a transfer on every interface and a core register access in the crossing
+    reader_stop = 1'b0;
+    fork
+      core_register_reader();
+    join_none
+    start = cycle;
+    while (!found && cycle - start < 8000) begin
+      @(negedge clk);
+      found = hdr_in_tvalid && dut_hdr_in_tready && dut_hdr_out_tvalid && hdr_out_tready
+              && |(dut_tbl_req_valid & tbl_req_ready) && |(tbl_rsp_valid & dut_tbl_rsp_ready)
+              && ahb.data_valid && ahb.data_phase.select && ahb.data_phase.address[7:4] == 4'h2;
+    end
+    if (!found)
+      bench_fail("core_reset: no cycle with transfers on every interface");
+    waiting_id = ahb.data_phase.id;
+    #(clk_period_ns * 0.2);
+    rst_n = 1'b0;
+    $display("core reset asserted in cycle %0d with transfers on every interface and AHB transfer %0d waiting",
+             cycle, waiting_id);
+
+    @(posedge clk);
+    scoreboard.clear_counts();
+    tables.reschedule_stale(150, 600);
+    tables.ready_always();
+    sink.always_ready();
+    reader_stop = 1'b1;
+    while (!reader_results.exists(waiting_id))
+      @(posedge hclk);
+    if (!reader_results[waiting_id].error)
+      bench_fail($sformatf("core_reset: AHB read waiting in the crossing at the reset answered OKAY"));
+
+    // the fabric keeps running
+    ahb.write(PROG_LO, 32'h1357_2468);
+    ahb.read_expect(PROG_LO, 32'h1357_2468, "PROG_LO during a core reset");
+    ahb.read(RUN, value, 1'b1);
+    ahb.read(STATUS, value, 1'b1);
+    wait_cycles(40);
+
+    // an access on every interface in the first cycle after the reset ends
+    @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+    id = ahb.post(1'b0, RUN);
+    @(posedge clk);
+    if (!(hdr_in_tvalid && hdr_out_tready && tbl_req_ready == 4'hf && |tbl_rsp_valid))
+      bench_fail("core_reset: not every interface offered a transfer in the first cycle after the reset");
+    ahb.collect(id, result);
+    $display("core reset released; first AHB read of RUN answered %s", okay_or_error(result.error));
+
+    start = cycle;
+    do begin
+      ahb.transfer(1'b0, RUN, 32'h0, 3'b010, result);
+      if (cycle - start > 2000)
+        bench_fail("core_reset: core registers still answer ERROR 2000 cycles after the reset");
+    end while (result.error);
+    if (result.rdata != 32'h0)
+      bench_fail($sformatf("core_reset: RUN reads %08h after the reset, expected 0", result.rdata));
+    for (int e = 0; e < 4; e++)
+      ahb.read_expect(HDR_COUNT0 + 8'(4*e), 32'h0, "HDR_COUNT after a core reset");
+    ahb.read_expect(FRAME_ERR, 32'h0, "FRAME_ERR after a core reset");
+    ahb.read_expect(PROG_LO, 32'h1357_2468, "PROG_LO after a core reset");
+
+    set_run(4'hf);
+    for (int i = 0; i < 120; i++)
+      send(ethernet_header(random));
+    wait_drained(40000, "core_reset");
+    $display("stale replies taken %0d, of them %0d while their slot waited on a new lookup",
+             tables.stale_replies, tables.stale_on_reused_row);
+    if (tables.stale_on_reused_row == 0)
+      bench_fail("core_reset: no stale reply arrived while its slot was reused");
+    check_counters("core_reset");
+  endtask
+
+  // ---------------------------------------------------------------- fabric reset
+  function automatic bit [31:0] jump(input int from, input int to);
+    bit [20:0] offset = 21'((to - from) * 4);
+    return {offset[20], offset[10:1], offset[11], offset[19:12], 5'd0, 7'b1101111};
+  endfunction
+
+  // Fabric reset while a program write waits in the crossing. Returns whether
+  // engines 2 and 3 then run the written row, and checks they agree.
+  task automatic prog_hi_under_reset(input bit [63:0] row_data, input int delay, output bit performed);
+    int        id;
+    longint    start;
+    ahb_result_t result;
+
+    ahb.write(PROG_MASK, 32'h0000_000c);
+    ahb.write(PROG_ADDR, 32'(PATCH_PATCH / 2));
+    ahb.write(PROG_LO, row_data[31:0]);
+    id = ahb.post(1'b1, PROG_HI, row_data[63:32]);
+    start = hcycle;
+    while (!ahb.waiting_on(PROG_HI)) begin
+      @(negedge hclk);
+      if (hcycle - start > 20)
+        bench_fail("fabric_reset: PROG_HI did not wait for the crossing");
+    end
+    wait_hclk(delay);
+    @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.3);
+    hresetn = 1'b0;
+    $display("fabric reset asserted in hclk cycle %0d, %0d cycles into the PROG_HI data phase", hcycle, delay);
+    ahb.collect(id, result);
+    wait_hclk(6);
+
+    // an AHB access in the first cycle after the reset ends
+    @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.3);
+    hresetn = 1'b1;
+    id = ahb.post(1'b0, PROG_MASK);
+    ahb.collect(id, result);
+    if (result.error || result.rdata != 32'h0)
+      bench_fail($sformatf("fabric_reset: first read of PROG_MASK after the reset: %s %08h",
+                           okay_or_error(result.error), result.rdata));
+    ahb.read_expect(PROG_ADDR, 32'h0, "PROG_ADDR after a fabric reset");
+    ahb.read_expect(PROG_LO, 32'h0, "PROG_LO after a fabric reset");
+    ahb.read_expect(RUN, 32'h0000_0003, "RUN after a fabric reset");
+
+    for (int e = 0; e < 4; e++)
+      pc_visited[e][PATCH_MARKED] = 1'b0;
+    set_run(4'hf);
+    wait_drained(30000, "fabric_reset");
+    if (pc_visited[0][PATCH_MARKED] || pc_visited[1][PATCH_MARKED])
+      bench_fail("fabric_reset: an engine outside PROG_MASK ran the written row");
+    if (pc_visited[2][PATCH_MARKED] != pc_visited[3][PATCH_MARKED])
+      bench_fail($sformatf("fabric_reset: the program write reached engine %0d only",
+                           pc_visited[2][PATCH_MARKED] ? 2 : 3));
+    performed = pc_visited[2][PATCH_MARKED];
+  endtask
+
+  task automatic test_fabric_reset();
+    ppe_random random = new(seed_of("fabric reset headers") ^ seed_of(test_name));
+    bit [63:0] original;
+    bit [63:0] alternative;
+    bit        performed;
+    bit [31:0] words [$];
+
+    watchdog_cycles = 60000;
+    tables.set_latency(8, 64);
+    load_program(PROG_PATCH, 4'hf);
+    original    = {engine_image[0][PATCH_PATCH + 1], engine_image[0][PATCH_PATCH]};
+    alternative = {32'h0000_0013, jump(PATCH_PATCH, PATCH_MARKED)};
+
+    // both variants of the row are allowed until the trace shows which one ran
+    program_words(PROG_PATCH, words);
+    void'(scoreboard.add_candidate("patch with the jump row", words));
+    scoreboard.patch_candidate(scoreboard.candidates.size() - 1, PATCH_PATCH / 2, alternative);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      set_run(4'h3);
+      for (int i = 0; i < 150; i++)
+        send(random.header());
+      wait_cycles(600);
+      prog_hi_under_reset(pass == 0 ? alternative : original, pass == 0 ? 0 : 3, performed);
+      if (performed)
+        $display("fabric reset pass %0d: the waiting PROG_HI was performed", pass);
+      else
+        $display("fabric reset pass %0d: the waiting PROG_HI was dropped", pass);
+    end
+    check_counters("fabric_reset");
+  endtask
+
+  // ---------------------------------------------------------------- one table
+  task automatic test_one_table();
+    ppe_random random = new(seed_of("one table headers") ^ seed_of(test_name));
+    bit [31:0] value;
+    int        injected = 0;
+    longint    start;
+
+    watchdog_cycles = 40000;
+    tables.set_latency(8, 200);
+    load_program(PROG_ONE_TABLE, 4'hf);
+    set_run(4'h0);
+    for (int i = 0; i < 65; i++)
+      send(random.header());
+    wait_cycles(400);
+    if (source.pending() != 1)
+      bench_fail($sformatf("one_table: %0d headers wait at the input, expected 1 with every slot full",
+                           source.pending()));
+    ahb.read_expect(STATUS, 32'h0000_00f0, "STATUS with every slot full");
+    // every request reaches table 0 before any reply, then the replies come in random order
+    tables.set_hold(1'b1);
+    set_run(4'hf);
+    start = cycle;
+    while (tables.outstanding_current() < 64) begin
+      @(posedge clk);
+      if (cycle - start > 2000)
+        bench_fail($sformatf("one_table: only %0d of 64 slots asked table 0", tables.outstanding_current()));
+    end
+
+    // replies from other tables for slots that wait on table 0 are dropped
+    for (int row = 0; row < 64 && injected < 6; row++)
+      if (tables.row_busy[row] && tables.row_table[row] == 0) begin
+        tables.inject(1 + injected % 3, {tables.current_epoch(), 6'(row)}, 64'hbad0_0000_0000_0000 | 64'(row));
+        injected++;
+      end
+    wait_cycles(40);
+    tables.reschedule_pending(8, 64);
+    tables.set_hold(1'b0);
+
+    wait_drained(30000, "one_table");
+    for (int e = 0; e < 4; e++) begin
+      ahb.read(HDR_COUNT0 + 8'(4*e), value);
+      if (value < 16)
+        bench_fail($sformatf("one_table: engine %0d finished %0d headers, it held 16", e, value));
+    end
+    if (tables.most_outstanding[0] != 64 || tables.out_of_order == 0)
+      bench_fail($sformatf("one_table: table 0 had at most %0d requests outstanding, %0d replies out of order",
+                           tables.most_outstanding[0], tables.out_of_order));
+    $display("one_table: %0d replies injected for slots waiting on another table", injected);
+    check_counters("one_table");
+  endtask
+
+  // ---------------------------------------------------------------- idle cluster
+  task automatic test_idle_one();
+    ppe_random random = new(seed_of("idle headers") ^ seed_of(test_name));
+    int        requests;
+    int        table_index;
+    bit [7:0]  tag;
+
+    watchdog_cycles = 20000;
+    tables.set_latency(8, 64);
+    load_program(PROG_FORWARDING, 4'hf);
+    set_run(4'hf);
+    ahb.read_expect(STATUS, 32'h0000_000f, "STATUS with no header");
+
+    tables.set_hold(1'b1);
+    requests = tables.request_log.size();
+    send(ethernet_header(random));
+    wait_request(requests, 400, table_index, tag);
+    ahb.read_expect(STATUS, 32'h0000_000f | (32'h10 << tag[5:4]), "STATUS with one header waiting");
+    tables.set_hold(1'b0);
+    wait_drained(2000, "idle_one first header");
+
+    wait_cycles(300);
+    send(ethernet_header(random));
+    wait_drained(2000, "idle_one second header");
+    ahb.read_expect(STATUS, 32'h0000_000f, "STATUS when idle again");
+    check_counters("idle_one");
+  endtask
+
+  // ---------------------------------------------------------------- program loading and registers
+  task automatic expect_error_transfer(input bit write, input bit [7:0] address, input bit [2:0] size,
+                                       input string what);
+    ahb_result_t result;
+    ahb.transfer(write, address, 32'hffff_ffff, size, result);
+    if (!result.error)
+      bench_fail($sformatf("program_load: %s answered OKAY, expected ERROR", what));
+  endtask
+
+  task automatic test_program_load();
+    ppe_random   random = new(seed_of("program load headers") ^ seed_of(test_name));
+    bit [31:0]   value;
+    ahb_result_t result;
+    int          ids [$];
+    int          id;
+
+    watchdog_cycles = 60000;
+    tables.set_latency(8, 64);
+
+    // reset values
+    ahb.read_expect(RUN, 32'h0, "RUN");
+    ahb.read_expect(PROG_MASK, 32'h0, "PROG_MASK");
+    ahb.read_expect(PROG_ADDR, 32'h0, "PROG_ADDR");
+    ahb.read_expect(PROG_LO, 32'h0, "PROG_LO");
+    ahb.read_expect(PROG_HI, 32'h0, "PROG_HI");
+    ahb.read_expect(STATUS, 32'h0, "STATUS");
+    ahb.read_expect(FRAME_ERR, 32'h0, "FRAME_ERR");
+    for (int e = 0; e < 4; e++) begin
+      ahb.read_expect(HDR_COUNT0 + 8'(4*e), 32'h0, $sformatf("HDR_COUNT%0d", e));
+      ahb.read_expect(ERR_COUNT0 + 8'(4*e), 32'h0, $sformatf("ERR_COUNT%0d", e));
+    end
+    ahb.read_expect(8'h1c, 32'h0, "unlisted 0x1c");
+    ahb.read_expect(8'h40, 32'h0, "unlisted 0x40");
+    ahb.read_expect(8'hfc, 32'h0, "unlisted 0xfc");
+
+    // writable fields
+    ahb.write(PROG_MASK, 32'hffff_fff5);
+    ahb.read_expect(PROG_MASK, 32'h0000_0005, "PROG_MASK bits 3:0");
+    ahb.write(PROG_ADDR, 32'h0001_2345);
+    ahb.read_expect(PROG_ADDR, 32'h0000_0045, "PROG_ADDR bits 7:0");
+    ahb.write(PROG_LO, 32'ha5a5_5a5a);
+    ahb.read_expect(PROG_LO, 32'ha5a5_5a5a, "PROG_LO");
+    ahb.write(RUN, 32'hffff_fff0);
+    ahb.read_expect(RUN, 32'h0, "RUN bits 3:0");
+    ahb.write(8'h1c, 32'hffff_ffff);
+    ahb.write(8'h80, 32'hffff_ffff);
+    ahb.read_expect(8'h1c, 32'h0, "unlisted 0x1c after a write");
+    ahb.read_expect(PROG_LO, 32'ha5a5_5a5a, "PROG_LO after unlisted writes");
+
+    // read-only registers keep their values
+    ahb.transfer(1'b1, STATUS, 32'hffff_ffff, 3'b010, result);
+    ahb.transfer(1'b1, HDR_COUNT0, 32'hffff_ffff, 3'b010, result);
+    ahb.transfer(1'b1, FRAME_ERR, 32'hffff_ffff, 3'b010, result);
+    ahb.read_expect(STATUS, 32'h0, "STATUS after a write");
+    ahb.read_expect(HDR_COUNT0, 32'h0, "HDR_COUNT0 after a write");
+    ahb.read_expect(FRAME_ERR, 32'h0, "FRAME_ERR after a write");
+
+    // ERROR cases have no effect
+    expect_error_transfer(1'b1, PROG_LO, 3'b000, "byte write");
+    expect_error_transfer(1'b1, PROG_LO, 3'b001, "halfword write");
+    expect_error_transfer(1'b1, PROG_LO, 3'b011, "doubleword write");
+    expect_error_transfer(1'b0, PROG_LO, 3'b000, "byte read");
+    expect_error_transfer(1'b1, RUN, 3'b001, "halfword write to RUN");
+    expect_error_transfer(1'b1, PROG_LO + 8'd1, 3'b010, "misaligned write");
+    expect_error_transfer(1'b1, PROG_MASK + 8'd2, 3'b010, "misaligned write");
+    expect_error_transfer(1'b1, RUN + 8'd3, 3'b010, "misaligned write to RUN");
+    expect_error_transfer(1'b0, PROG_LO + 8'd3, 3'b010, "misaligned read");
+    ahb.read_expect(PROG_LO, 32'ha5a5_5a5a, "PROG_LO after refused writes");
+    ahb.read_expect(PROG_MASK, 32'h0000_0005, "PROG_MASK after refused writes");
+    ahb.read_expect(RUN, 32'h0, "RUN after refused writes");
+
+    // idle and busy cycles with the slave selected are not transfers
+    id = ahb.post(1'b1, PROG_LO, 32'h0bad_0bad, 3'b010, 2'b00);
+    ahb.collect(id, result);
+    id = ahb.post(1'b1, PROG_LO, 32'h0bad_0bad, 3'b010, 2'b01);
+    ahb.collect(id, result);
+    ahb.read_expect(PROG_LO, 32'ha5a5_5a5a, "PROG_LO after IDLE and BUSY");
+    id = ahb.post(1'b1, PROG_LO, 32'h600d_5e90, 3'b010, 2'b11);
+    ahb.collect(id, result);
+    ahb.read_expect(PROG_LO, 32'h600d_5e90, "PROG_LO after a SEQ write");
+
+    // pipelined transfers, behind another slave's wait states
+    ahb.pipelined = 1'b1;
+    ids.push_back(ahb.post_foreign(3));
+    ids.push_back(ahb.post(1'b1, PROG_LO, 32'h1111_2222));
+    ids.push_back(ahb.post(1'b0, PROG_LO));
+    ids.push_back(ahb.post(1'b1, PROG_ADDR, 32'h0000_0033));
+    ids.push_back(ahb.post(1'b0, PROG_ADDR));
+    ids.push_back(ahb.post(1'b0, RUN));
+    ids.push_back(ahb.post(1'b1, PROG_LO, 32'h3333_4444));
+    ids.push_back(ahb.post(1'b0, PROG_LO));
+    foreach (ids[i]) begin
+      ahb.collect(ids[i], result);
+      if (result.error)
+        bench_fail($sformatf("program_load: pipelined transfer %0d answered ERROR", i));
+      if ((i == 2 && result.rdata != 32'h1111_2222) || (i == 4 && result.rdata != 32'h0000_0033)
+          || (i == 5 && result.rdata != 32'h0) || (i == 7 && result.rdata != 32'h3333_4444))
+        bench_fail($sformatf("program_load: pipelined read %0d returned %08h", i, result.rdata));
+    end
+    ahb.pipelined = 1'b0;
+
+    // PROG_ADDR wraps at 256, with no engine selected
+    ahb.write(PROG_MASK, 32'h0);
+    ahb.write(PROG_ADDR, 32'h0000_00ff);
+    ahb.write(PROG_HI, 32'h0);
+    ahb.read_expect(PROG_ADDR, 32'h0, "PROG_ADDR after wrapping");
+
+    // two programs, each in two engines
+    load_program(PROG_WORKLOAD, 4'b0101);
+    load_program(PROG_LOOKUP_SELECT, 4'b1010);
+
+    // PROG_HI refused while a selected engine runs
+    set_run(4'b0001);
+    ahb.write(PROG_MASK, 32'h0000_0003);
+    ahb.write(PROG_ADDR, 32'h0000_0005);
+    ahb.write(PROG_LO, 32'h0000_0073);
+    ahb.write(PROG_HI, 32'h0000_0073, 1'b1);
+    ahb.read_expect(PROG_ADDR, 32'h0000_0005, "PROG_ADDR after a refused PROG_HI");
+    ahb.write(PROG_MASK, 32'h0000_0002);
+    ahb.write(PROG_LO, engine_image[1][10]);
+    ahb.write(PROG_HI, engine_image[1][11]);
+    ahb.read_expect(PROG_ADDR, 32'h0000_0006, "PROG_ADDR after PROG_HI to a halted engine");
+    set_run(4'h0);
+
+    // STATUS shows engines holding headers
+    for (int i = 0; i < 8; i++)
+      send(ethernet_header(random));
+    while (source.busy())
+      @(posedge clk);
+    wait_cycles(40);
+    ahb.read_expect(STATUS, 32'h0000_00f0, "STATUS with two headers in each halted engine");
+    set_run(4'hf);
+    for (int i = 0; i < 56; i++)
+      send(ethernet_header(random));
+
+    // frame errors: tlast on the wrong beats, counted once a header
+    send(random.header(), 4'b0010);
+    send(random.header(), 4'b1010);
+    send(random.header(), 4'b0000);
+    send(random.header(), 4'b1111);
+    wait_drained(20000, "program_load");
+    ahb.read_expect(STATUS, 32'h0000_000f, "STATUS after draining");
+    if (scoreboard.frame_errors != 4)
+      bench_fail($sformatf("program_load: the bench counted %0d frame errors, expected 4", scoreboard.frame_errors));
+    check_counters("program_load");
+
+    // headers per program match the engines that hold it
+    begin
+      bit [31:0] count0;
+      bit [31:0] count1;
+      bit [31:0] count2;
+      bit [31:0] count3;
+      ahb.read(HDR_COUNT0, count0);
+      ahb.read(HDR_COUNT0 + 8'd4, count1);
+      ahb.read(HDR_COUNT0 + 8'd8, count2);
+      ahb.read(HDR_COUNT0 + 8'd12, count3);
+      if (count0 + count2 != 32'(scoreboard.candidate_matches[0])
+          || count1 + count3 != 32'(scoreboard.candidate_matches[1]))
+        bench_fail($sformatf("program_load: engines 0 and 2 finished %0d headers, %0d match their program; engines 1 and 3 finished %0d, %0d match",
+                             count0 + count2, scoreboard.candidate_matches[0], count1 + count3,
+                             scoreboard.candidate_matches[1]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- collisions
+  task automatic test_collisions();
+    ppe_random random = new(seed_of("collision headers") ^ seed_of(test_name));
+
+    watchdog_cycles = 60000;
+    tables.set_latency(8, 64);
+    load_program(PROG_COLLISIONS, 4'hf);
+
+    // every slot starts with a lookup at once, so request buffers fill
+    set_run(4'h0);
+    for (int i = 0; i < 64; i++)
+      send(selector_header(random, 8'h00, 8'h00));
+    while (source.busy())
+      @(posedge clk);
+    wait_cycles(40);
+    set_run(4'hf);
+    wait_drained(20000, "collisions lookup burst");
+    if (replays_lookup == 0)
+      bench_fail("collisions: no lookup was replayed for a full request buffer");
+
+    // stores and loads in loops meet reply writes, header loads and readouts
+    for (int e = 0; e < 4; e++)
+      send(selector_header(random, 8'h02, 8'd40));
+    for (int e = 0; e < 4; e++)
+      send(selector_header(random, 8'h01, 8'd16));
+    for (int i = 0; i < 48; i++) begin
+      while (source.busy())
+        @(posedge clk);
+      wait_cycles(random.range(10, 40));
+      send(selector_header(random, 8'h00, 8'h00));
+    end
+    wait_drained(40000, "collisions");
+    if (replays_store == 0 || replays_load == 0)
+      bench_fail($sformatf("collisions: %0d stores and %0d loads were replayed, expected some of each",
+                           replays_store, replays_load));
+    check_counters("collisions");
+  endtask
+
+  // ---------------------------------------------------------------- instruction set
+  task automatic test_isa();
+    ppe_random random = new(seed_of("isa headers") ^ seed_of(test_name));
+    header_t   reference;
+    bit [31:0] words [$];
+    ppe_iss    interpreter = new();
+    int        checked = 0;
+
+    watchdog_cycles = 40000;
+    tables.set_latency(8, 64);
+    for (int i = 0; i < 128; i++)
+      reference[8*i +: 8] = 8'(i);
+
+    // the interpreter must agree with the hand-written expectations
+    program_words(PROG_ISA, words);
+    interpreter.load(words);
+    interpreter.execute(reference);
+    if (!interpreter.finished || interpreter.illegal || interpreter.program_fault != "")
+      bench_fail($sformatf("isa: the interpreter did not finish the reference header cleanly (%s)",
+                           interpreter.program_fault));
+    for (int i = 0; i < EXPECT_COUNT; i++)
+      if (EXPECT_PROGRAM[i] == PROG_ISA && header_word(interpreter.header, EXPECT_WORD[i]) != EXPECT_VALUE[i])
+        bench_fail($sformatf("isa: interpreter gives word %0d = %016h, the program expects %016h",
+                             EXPECT_WORD[i], header_word(interpreter.header, EXPECT_WORD[i]), EXPECT_VALUE[i]));
+
+    load_program(PROG_ISA, 4'hf);
+    set_run(4'hf);
+    send(reference);
+    for (int k = 1; k <= 15; k++)
+      send(selector_header(random, 8'(k), 8'(random.next())));
+    for (int i = 0; i < 12; i++)
+      send(selector_header(random, 8'h00, 8'(random.next())));
+    send(reference);
+    wait_drained(30000, "isa");
+
+    foreach (scoreboard.deliveries[i]) begin
+      header_t output_header = scoreboard.deliveries[i].output_header;
+      bit [7:0] selector     = scoreboard.deliveries[i].input_header[7:0];
+      if (scoreboard.deliveries[i].input_header == reference) begin
+        for (int k = 0; k < EXPECT_COUNT; k++)
+          if (EXPECT_PROGRAM[k] == PROG_ISA && header_word(output_header, EXPECT_WORD[k]) != EXPECT_VALUE[k])
+            bench_fail($sformatf("isa: reference header word %0d is %016h, expected %016h", EXPECT_WORD[k],
+                                 header_word(output_header, EXPECT_WORD[k]), EXPECT_VALUE[k]));
+        checked++;
+      end else if (selector >= 1 && selector <= 14) begin
+        if (!scoreboard.deliveries[i].illegal || output_header[8*127 +: 8] != selector
+            || output_header[8*126 +: 8] == 8'h55)
+          bench_fail($sformatf("isa: header with illegal selector %0d did not end at its illegal instruction",
+                               selector));
+        checked++;
+      end
+    end
+    if (checked != 16 || scoreboard.illegal_out != 14)
+      bench_fail($sformatf("isa: %0d headers checked by hand, %0d ended on an illegal instruction", checked,
+                           scoreboard.illegal_out));
+    check_counters("isa");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    next_sequence = 0;
+    run_mask      = 4'h0;
+    rst_n         = 1'b0;
+    hresetn       = 1'b0;
+    crc32c_self_check();
+    reseed(test_name);
+    $display("test %s, clk period %0.3f ns, hclk period %0.3f ns, pick policy %0d", test_name, clk_period_ns,
+             HCLK_PERIOD_NS, PICK_POLICY);
+    power_on();
+
+    case (test_name)
+      "workload":     test_workload();
+      "reply_wake":   test_reply_wake();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "one_table":    test_one_table();
+      "idle_one":     test_idle_one();
+      "program_load": test_program_load();
+      "collisions":   test_collisions();
+      "isa":          test_isa();
+      default:        bench_fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    report_statistics();
+    if (failures == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
