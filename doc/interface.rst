@@ -169,7 +169,9 @@ Reset and AHB-Lite
 leaves reset, so no address phase is taken during a fabric reset. During a
 core reset every transfer to a core register gets ERROR. A transfer to a core
 register that is waiting for the crossing when a core reset is asserted ends
-with ERROR, and its write may or may not have been performed. A ``PROG_HI``
+with ERROR, and its write may or may not have been performed, unless the
+core had already performed it, in which case it ends normally with its read
+data. A ``PROG_HI``
 write that is waiting when a fabric reset is asserted is either performed in
 full in every selected engine, or not at all.
 

@@ -567,7 +567,11 @@ the transfer and is held stable until the acknowledge is seen. The core side
 acts once on each rising request and returns read data and an error flag.
 After a core reset, the core side acts only after it has seen the request
 low, so a request left over from before the reset is not performed. The
-fabric side also synchronizes a core-ready flag. While that flag is low,
+core-ready flag is a core register that is cleared by the core reset and set
+at the end of the first cycle after it in which the synchronized request is
+low, and the fabric side synchronizes it. A transfer left waiting by a core
+reset therefore sees the flag low, however short the reset. While the flag
+is low,
 transfers to core registers get an ERROR response, and a transfer waiting for
 its acknowledge is ended with ERROR.
 
@@ -584,7 +588,7 @@ Clock gates are ICG cells behind the wrapper ``ppe_clock_gate``, with the
 test enable tied to ``scan_en``. Each pipeline stage's data registers are
 gated by the valid bit of the instruction entering the stage, and each slot's
 ``pc`` and ``word`` registers by their write enable. The core reset is ORed
-into every gate enable, and the valid bits and slot state that form the
+into the enable of every gate whose registers are reset, and the valid bits and slot state that form the
 enables are not behind the gates they drive.
 
 Scan chains are separate for each clock domain. Each partition has one chain.

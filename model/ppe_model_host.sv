@@ -81,6 +81,7 @@ module ppe_model_host
   logic              request_sync_1;
   logic              request_sync_2;
   logic              request_seen;
+  logic              core_ready;
   logic              acknowledge;
   logic [31:0]       core_rdata;
   logic              core_error;
@@ -120,7 +121,7 @@ module ppe_model_host
   always_ff @(posedge hclk) begin
     acknowledge_sync_1 <= acknowledge;
     acknowledge_sync_2 <= acknowledge_sync_1;
-    core_ready_sync_1  <= !rst;
+    core_ready_sync_1  <= core_ready;
     core_ready_sync_2  <= core_ready_sync_1;
 
     if (address_phase) begin
@@ -227,6 +228,13 @@ module ppe_model_host
       prog_row   <= request_row;
       prog_data  <= {request_wdata, request_lo};
     end
+
+    // Core-ready rises once the request is seen low after a reset, so a
+    // transfer left waiting by a short reset still ends with ERROR.
+    if (rst)
+      core_ready <= 1'b0;
+    else if (!request_sync_2)
+      core_ready <= 1'b1;
 
     // A request still high when the reset ends counts as seen, so it is not performed.
     if (rst) begin

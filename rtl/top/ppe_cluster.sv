@@ -227,7 +227,6 @@ module ppe_cluster (
   ppe_core_registers u_core_registers (
     .clk                (clk),
     .rst                (core_reset),
-    .rst_early          (core_reset_early),
     .scan_en            (scan_en),
     .request            (request),
     .request_address    (request_address),

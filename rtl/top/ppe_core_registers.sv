@@ -8,7 +8,6 @@ module ppe_core_registers
 (
   input  logic                        clk,
   input  logic                        rst,
-  input  logic                        rst_early,
   input  logic                        scan_en,
 
   // crossing from the fabric side
@@ -69,10 +68,15 @@ module ppe_core_registers
     end
   end
 
-  // Taken from the first pipeline flop, this flop is high exactly while the
-  // core logic is out of reset.
-  always_ff @(posedge clk)
-    core_ready_q <= ~rst_early;
+  // Core-ready rises only once the request has been seen low after a reset,
+  // so a fabric side still waiting on a request from before a short reset
+  // sees it low and ends that transfer.
+  always_ff @(posedge clk) begin
+    if (rst)
+      core_ready_q <= 1'b0;
+    else if (!request_sync)
+      core_ready_q <= 1'b1;
+  end
 
   assign acknowledge = acknowledge_q;
   assign core_ready  = core_ready_q;
@@ -148,9 +152,11 @@ module ppe_core_registers
   logic [31:0] response_data_q;
   logic        response_error_q;
 
+  // No reset in the enable: the response must survive a core reset that
+  // follows its acknowledge, because the fabric side may still read it.
   ppe_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (take | rst),
+    .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
