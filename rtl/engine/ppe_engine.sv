@@ -454,7 +454,7 @@ module ppe_engine
   // and the slot's first header access comes six cycles after it at the
   // earliest, so the access sees the reply.
   for (genvar s = 0; s < SLOTS; s++) begin : g_reply_check
-    a_reply_before_access : assert property (@(posedge clk) disable iff (reset)
+    a_reply_before_access : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       $past(woken[s], 4) |-> (reply_write && reply_slot == SLOT_BITS'(s)) ||
                              $past(reply_write && reply_slot == SLOT_BITS'(s), 1) ||
                              $past(reply_write && reply_slot == SLOT_BITS'(s), 2) ||

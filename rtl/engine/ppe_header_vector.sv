@@ -253,13 +253,13 @@ module ppe_header_vector
   // Assertions
   // ==========================================================================
 
-  a_write_port_free : assert property (@(posedge clk) disable iff (reset)
+  a_write_port_free : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (access_write_even || access_write_odd) |-> !reply2_valid && !load_write_valid);
 
-  a_read_port_free : assert property (@(posedge clk) disable iff (reset)
+  a_read_port_free : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (access_read_even || access_read_odd) |-> !read2_valid);
 
-  a_reply_load_apart : assert property (@(posedge clk) disable iff (reset)
+  a_reply_load_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(reply2_valid && load_write_valid));
 
 endmodule

@@ -213,13 +213,13 @@ module ppe_issue_select
   // Assertions
   // ==========================================================================
 
-  a_pick_ready : assert property (@(posedge clk) disable iff (reset)
+  a_pick_ready : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $onehot0(pick) && (pick & ~ready) == '0);
 
-  a_fetch_inflight : assert property (@(posedge clk) disable iff (reset)
+  a_fetch_inflight : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     fetch_valid |-> inflight[fetch_slot]);
 
-  a_load_free_slot : assert property (@(posedge clk) disable iff (reset)
+  a_load_free_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (load_here & (occupied | inflight)) == '0);
 
 endmodule

@@ -118,7 +118,7 @@ module ppe_load_queue
   // Assertions
   // ==========================================================================
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset)
+  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     load_valid |-> count < (POINTER_BITS + 1)'(LOAD_CREDITS));
 
 endmodule

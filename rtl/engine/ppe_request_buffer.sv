@@ -120,10 +120,10 @@ module ppe_request_buffer
   // Assertions
   // ==========================================================================
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset)
+  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     push |-> count < COUNT_BITS'(REQ_DEPTH));
 
-  a_single_credit : assert property (@(posedge clk) disable iff (reset)
+  a_single_credit : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     req_credit |-> !credit && !second);
 
 endmodule

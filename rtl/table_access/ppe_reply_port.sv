@@ -106,12 +106,12 @@ module ppe_reply_port
 
   // ---------------------------------------------------------------- checks
   take_into_empty_register : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     take |-> !full
   );
 
   waiting_set_on_idle_row : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     (waiting_set & waiting) == '0
   );
 

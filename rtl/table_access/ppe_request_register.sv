@@ -65,7 +65,7 @@ module ppe_request_register
     assign key[half]         = half_key;
 
     fill_into_free_half : assert property (
-      @(posedge clk) disable iff (reset)
+      @(posedge clk) disable iff (reset !== 1'b0)
       fill[half] |-> !valid[half] || granted[half]
     );
   end

@@ -233,7 +233,7 @@ module ppe_table_access
   // ---------------------------------------------------------------- checks
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_check
     one_data_grant_per_engine : assert property (
-      @(posedge clk) disable iff (reset)
+      @(posedge clk) disable iff (reset !== 1'b0)
       $onehot0(data_grant[engine])
     );
   end

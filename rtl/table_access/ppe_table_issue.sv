@@ -190,13 +190,13 @@ module ppe_table_issue
   // ---------------------------------------------------------------- checks
   for (genvar half = 0; half < 2; half++) begin : g_check
     store_write_to_idle_row : assert property (
-      @(posedge clk) disable iff (reset)
+      @(posedge clk) disable iff (reset !== 1'b0)
       write_enable[half] |-> !pending[write_row[half]]
     );
   end
 
   pending_set_on_idle_row : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     (pending_set & pending) == '0
   );
 
