@@ -25,6 +25,9 @@ read_liberty [list \
   $lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
 read_lef [list $lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef]
 
+# The partitions' slow timing views, from their placed layouts
+read_liberty $::env(PARTITION_VIEWS)
+
 # Flip-flops are limited to DFFHQNx1 and x2, whose scan twins SDFHx1 and x2
 # are swapped in after the floorplan. Scan flops are left to that swap. The
 # reset synchronizers take DFFASRHQNx1, the one flip-flop with a clear, and
@@ -41,7 +44,8 @@ set_dont_use {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# The partitions are hardened apart and stand here as black boxes.
+# The partitions are hardened apart and stand here as black boxes, timed by
+# their views.
 read_rtl -top ppe_cluster -blackbox ppe_engine -blackbox ppe_table_access $files
 
 read_sdc -read_dir /opt/signoff constraints/ppe_cluster.func.sdc

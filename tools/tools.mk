@@ -26,6 +26,10 @@ synthesize = gatesyn --run-record $(2)/record.json tools/synth_$(1).tcl $(2) $(3
 # INPUT_DB come from the environment.
 place_and_route = laypnr -no_splash -threads $(THREADS) -exit -log $(2)/log.txt flow/$(1).tcl > $(2)/screen.txt 2>&1
 
+# ---------------------------------------------------------------- pictures
+# $(1) picture script. LEVEL, DEF, PNG and WIDTH come from the environment.
+draw = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(1).tcl
+
 # ---------------------------------------------------------------- simulation
 # $(1) file list, $(2) bench top, $(3) seed
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
