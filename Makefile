@@ -19,8 +19,16 @@ SCRIPT_scan      := scan
 SCRIPT_global    := global_place
 SCRIPT_stitch    := stitch
 SCRIPT_detail    := detail_place
+SCRIPT_route     := global_route
 
-.PHONY: all versions synth views cells ci early equiv check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+SCRIPT_floorplan_ppe_cluster := cluster_floorplan
+SCRIPT_power_ppe_cluster     := cluster_power
+SCRIPT_stitch_ppe_cluster    := cluster_stitch
+
+# $(1) level, $(2) stage
+script_of = $(or $(SCRIPT_$(2)_$(1)),$(SCRIPT_$(2)))
+
+.PHONY: all versions synth views images cells ci early equiv check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -43,13 +51,16 @@ define stamp
 endef
 
 # ---------------------------------------------------------------- synthesis
+# The cluster is synthesized against the partitions' slow views.
+SYNTH_VIEWS_ppe_cluster := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views_slow/$(level).lib)
+
 # $(1) level
 define synthesis_rules
-$(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call stamp,$$@,$(call rtl_of,$(1)) $(call sdc_of,$(1)) tools/synth_$(1).tcl,$$(call synthesize,$(1),X,Y))
+$(BUILD)/$(1)/synth/inputs.sha: $(SYNTH_VIEWS_$(1)) FORCE
+	$$(call stamp,$$@,$(call rtl_of,$(1)) $(call sdc_of,$(1)) tools/synth_$(1).tcl $(SYNTH_VIEWS_$(1)),$$(call synthesize,$(1),X,Y))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
-	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(call rtl_of,$(1)))
+	PARTITION_VIEWS="$(SYNTH_VIEWS_$(1))" $$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(call rtl_of,$(1)))
 
 $(1).synth: $(BUILD)/$(1)/synth/synth.v
 endef
@@ -57,32 +68,37 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 synth: $(addsuffix .synth,$(LEVELS))
 
-# ---------------------------------------------------------------- partition layout
+# ---------------------------------------------------------------- layout
+# The cluster's stages also read the partitions' abstracts and slow views.
+STAGE_VIEWS_ppe_cluster := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views_slow/$(level).lib \
+                             $(BUILD)/$(level)/views_slow/$(level).lef)
+
 # $(1) level, $(2) stage, $(3) input file of the stage
 define stage_rules
-$(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
-	$$(call stamp,$$@,$(3) flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/$(1).tcl flow/$(SCRIPT_$(2)).tcl \
-	  $(if $(filter floorplan,$(2)),flow/arrange_$(1).tcl) $(call sdc_of,$(1)),$$(call place_and_route,$(SCRIPT_$(2)),X))
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) $(STAGE_VIEWS_$(1)) FORCE
+	$$(call stamp,$$@,$(3) $(STAGE_VIEWS_$(1)) flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/$(1).tcl \
+	  flow/$(call script_of,$(1),$(2)).tcl $(if $(filter floorplan,$(2)),flow/arrange_$(1).tcl) $(call sdc_of,$(1)),$$(call place_and_route,$(call script_of,$(1),$(2)),X))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	rm -f $(BUILD)/$(1)/$(2)/faults.txt
 	LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) NETLIST=$(3) INPUT_DB=$(3) \
-	  $$(call place_and_route,$(SCRIPT_$(2)),$(BUILD)/$(1)/$(2)) || { tail -5 $(BUILD)/$(1)/$(2)/screen.txt; exit 1; }
+	  $$(call place_and_route,$(call script_of,$(1),$(2)),$(BUILD)/$(1)/$(2)) || { tail -5 $(BUILD)/$(1)/$(2)/screen.txt; exit 1; }
 
 $(1).$(2): $(BUILD)/$(1)/$(2)/$(1).odb
 endef
-$(foreach level,$(PARTITIONS),\
+$(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/synth/synth.v))\
   $(eval $(call stage_rules,$(level),power,$(BUILD)/$(level)/floorplan/$(level).odb))\
   $(eval $(call stage_rules,$(level),scan,$(BUILD)/$(level)/power/$(level).odb))\
   $(eval $(call stage_rules,$(level),global,$(BUILD)/$(level)/scan/$(level).odb))\
   $(eval $(call stage_rules,$(level),stitch,$(BUILD)/$(level)/global/$(level).odb))\
   $(eval $(call stage_rules,$(level),detail,$(BUILD)/$(level)/stitch/$(level).odb)))
+$(eval $(call stage_rules,ppe_cluster,route,$(BUILD)/ppe_cluster/detail/ppe_cluster.odb))
 
 # ---------------------------------------------------------------- partition views
 # Each corner's Liberty view is written in a session of its own, from the
 # views constraints, which have no input driver. The slow session also writes
-# the abstract LEF.
+# the abstract LEF. Sign-off reads the typical view beside the slow and fast.
 # $(1) level, $(2) corner
 define view_rules
 $(BUILD)/$(1)/views_$(2)/inputs.sha: $(BUILD)/$(1)/detail/$(1).odb FORCE
@@ -94,15 +110,16 @@ $(BUILD)/$(1)/views_$(2)/$(1).lib: $(BUILD)/$(1)/views_$(2)/inputs.sha
 	LEVEL=$(1) CORNER=$(2) STAGE_DIR=$(BUILD)/$(1)/views_$(2) INPUT_DB=$(BUILD)/$(1)/detail/$(1).odb \
 	  $$(call place_and_route,views,$(BUILD)/$(1)/views_$(2)) || { tail -5 $(BUILD)/$(1)/views_$(2)/screen.txt; exit 1; }
 endef
-$(foreach level,$(PARTITIONS),$(foreach corner,slow fast,$(eval $(call view_rules,$(level),$(corner)))))
+CORNERS := slow typical fast
+$(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 
-views_of = $(BUILD)/$(1)/views_slow/$(1).lib $(BUILD)/$(1)/views_fast/$(1).lib
+views_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views_$(corner)/$(1).lib)
 $(foreach level,$(PARTITIONS),$(eval $(level).views: $(call views_of,$(level))))
 views: $(addsuffix .views,$(PARTITIONS))
 
 ppe_engine: ppe_engine.detail ppe_engine.views
 ppe_table_access: ppe_table_access.detail ppe_table_access.views
-ppe_cluster: ppe_cluster.synth
+ppe_cluster: ppe_cluster.route
 
 FORCE:
 
@@ -126,12 +143,15 @@ $(foreach level,$(PARTITIONS),$(eval $(call equivalence_rules,$(level))))
 equiv: $(addsuffix .equiv,$(PARTITIONS))
 
 # ---------------------------------------------------------------- floorplan check
-check-floorplan: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/detail/$(level).odb)
-	$(foreach level,$(PARTITIONS),python3 scripts/check_floorplan.py $(level) $(BUILD)/$(level)/detail/$(level).def &&) true
+CLUSTER_ROUTE := $(BUILD)/ppe_cluster/route/ppe_cluster
 
-# The check on a copy of the engine's DEF with four planted faults. It
-# passes only when the check fails on each of them.
-check-floorplan-bad: $(BUILD)/ppe_engine/detail/ppe_engine.odb
+check-floorplan: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/detail/$(level).odb) $(CLUSTER_ROUTE).odb
+	$(foreach level,$(PARTITIONS),python3 scripts/check_floorplan.py $(level) $(BUILD)/$(level)/detail/$(level).def &&) true
+	python3 scripts/check_floorplan.py ppe_cluster $(CLUSTER_ROUTE).def --build $(BUILD) --segments $(CLUSTER_ROUTE).segments
+
+# The check on copies of the engine's and the cluster's DEF with planted
+# faults. It passes only when the check fails on each of them.
+check-floorplan-bad: $(BUILD)/ppe_engine/detail/ppe_engine.odb $(CLUSTER_ROUTE).odb
 	sed -f tests/cases/floorplan_bad.sed $(BUILD)/ppe_engine/detail/ppe_engine.def > $(BUILD)/ppe_engine/detail/bad.def
 	! python3 scripts/check_floorplan.py ppe_engine $(BUILD)/ppe_engine/detail/bad.def > $(BUILD)/ppe_engine/detail/bad.txt
 	cat $(BUILD)/ppe_engine/detail/bad.txt
@@ -139,6 +159,15 @@ check-floorplan-bad: $(BUILD)/ppe_engine/detail/ppe_engine.odb
 	grep -q "FAIL  pins/clk" $(BUILD)/ppe_engine/detail/bad.txt
 	grep -q "FAIL  scan/chain" $(BUILD)/ppe_engine/detail/bad.txt
 	grep -q "FAIL  utilization" $(BUILD)/ppe_engine/detail/bad.txt
+	sed -f tests/cases/cluster_bad.sed $(CLUSTER_ROUTE).def > $(BUILD)/ppe_cluster/route/bad.def
+	! python3 scripts/check_floorplan.py ppe_cluster $(BUILD)/ppe_cluster/route/bad.def --build $(BUILD) \
+	  --segments $(CLUSTER_ROUTE).segments > $(BUILD)/ppe_cluster/route/bad.txt
+	cat $(BUILD)/ppe_cluster/route/bad.txt
+	grep -q "FAIL  partitions/u_engine1/orientation" $(BUILD)/ppe_cluster/route/bad.txt
+	grep -q "FAIL  partitions/table_access" $(BUILD)/ppe_cluster/route/bad.txt
+	grep -q "FAIL  pins/tbl_req_key\[0\]" $(BUILD)/ppe_cluster/route/bad.txt
+	grep -q "FAIL  outline/notch_cells" $(BUILD)/ppe_cluster/route/bad.txt
+	grep -q "FAIL  scan/chain/7" $(BUILD)/ppe_cluster/route/bad.txt
 
 # ---------------------------------------------------------------- flow stops
 # Each case plants one fault in a scratch copy of the engine's scripts and
@@ -162,18 +191,38 @@ check-flow-stops: $(BUILD)/ppe_engine/scan/ppe_engine.odb
 	  echo "$$1: $$(head -1 $$scratch/out/faults.txt)"; \
 	done
 
+# ---------------------------------------------------------------- pictures
+# One small picture of each level's last layout, and the cluster's
+# congestion map, both committed.
+IMAGE_DEF_ppe_engine       := $(BUILD)/ppe_engine/detail/ppe_engine.def
+IMAGE_DEF_ppe_table_access := $(BUILD)/ppe_table_access/detail/ppe_table_access.def
+IMAGE_DEF_ppe_cluster      := $(BUILD)/ppe_cluster/route/ppe_cluster.def
+IMAGE_WIDTH_ppe_engine       := 520
+IMAGE_WIDTH_ppe_table_access := 640
+IMAGE_WIDTH_ppe_cluster      := 800
+
+$(foreach level,$(LEVELS),$(eval doc/images/$(level).png: $(IMAGE_DEF_$(level)) flow/images.tcl ; \
+  mkdir -p doc/images && LEVEL=$(level) BUILD=$(BUILD) DEF=$$< PNG=$$@ WIDTH=$(IMAGE_WIDTH_$(level)) \
+  $$(call draw,images) > $(BUILD)/$(level).image.txt 2>&1))
+
+runs/cluster_congestion.png: $(BUILD)/ppe_cluster/route/ppe_cluster.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/ppe_cluster/route/ppe_cluster.segments $(BUILD)/ppe_cluster/route/ppe_cluster.def $@ \
+	  --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --blocks $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views_slow/$(level).lef) --summary $(BUILD)/ppe_cluster/route/congestion.txt
+
+images: $(foreach level,$(LEVELS),doc/images/$(level).png) runs/cluster_congestion.png
+
 # ---------------------------------------------------------------- sign-off runs
 # Lock, sources and bench are run at every level. The early run judges the
-# constraints and taps on each partition's placed DEF and on the cluster's
-# synthesized netlist.
+# constraints and taps on each level's placed DEF.
 SIGNOFF_OUT := build/signoff
 
 design: $(addprefix design.,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$(level).bench))
 
 early: $(addprefix early.,$(LEVELS))
-early.ppe_cluster: $(BUILD)/ppe_cluster/synth/synth.v
-	signoff run signoff/ppe_cluster.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/ppe_cluster.early
+early.ppe_cluster: $(CLUSTER_ROUTE).odb
+	signoff run signoff/ppe_cluster.toml --early $(CLUSTER_ROUTE).def -j $(THREADS) --out $(SIGNOFF_OUT)/ppe_cluster.early
 define early_rules
 early.$(1): $(BUILD)/$(1)/detail/$(1).odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/detail/$(1).def -j $(THREADS) --out $(SIGNOFF_OUT)/$(1).early
@@ -194,7 +243,7 @@ cells: synth
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, whatever an earlier one gave, and the last line counts them.
-CI_STEPS := $(addprefix design.,$(LEVELS)) $(PARTITIONS) equiv $(addprefix early.,$(LEVELS)) \
+CI_STEPS := $(addprefix design.,$(LEVELS)) $(LEVELS) equiv $(addprefix early.,$(LEVELS)) \
             check-floorplan check-floorplan-bad check-flow-stops
 
 ci:

@@ -11,9 +11,13 @@ set core_y [expr {double([$core yMin]) / $micron}]
 set lane   [expr {double([$core dx]) / $micron / 4}]
 
 # ---------------------------------------------------------------- request stores
-# Each table is a vertical lane. Its two key stores stand at the bottom at the
-# lane's sides, pins facing each other, so that the lane's issue logic and
-# hash unit sit between them and under its table pins.
+# Each table is a vertical lane. Its two key stores stand at the lane's sides
+# halfway up the core, pins facing each other, with the request registers
+# below them over the engine pins and the issue logic and hash unit above
+# them under the table pins. Both edges stay free for pins.
+set row    [[[lindex [$block getRows] 0] getSite] getHeight]
+set height [[[ord::get_db] findMaster fakeregfile_64x64] getHeight]
+set y      [expr {[$core yMin] + (([$core dy] - $height) / 2 / $row) * $row}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -29,18 +33,15 @@ foreach inst [$block getInsts] {
     set orient R0
   }
   set x [expr {round($x * $micron) / double($micron)}]
-  place_macro -macro_name $name -location [list $x $core_y] -orientation $orient -exact
+  place_macro -macro_name $name -location [list $x [expr {double($y) / $micron}]] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
 # ---------------------------------------------------------------- pins
-# Table t's request and reply pins stand on the north edge above its lane.
-# Engine e's pins stand on the south edge in the gap between the stores of
-# lane e, with clock, resets and scan beside engine 2.
-set store_width [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getWidth]) / $micron}]
-set gap_start   [expr {$store_width + $macro_halo_x}]
-set gap_end     [expr {$lane - $store_width - $macro_halo_x}]
-set widths      [dict create]
+# Table t's request and reply pins stand on the north edge above its lane,
+# and engine e's pins on the south edge under lane e, with clock, resets and
+# scan in the middle of lane 2.
+set widths [dict create]
 foreach term [$block getBTerms] {
   regexp {^([^\[]+)} [$term getName] -> bus
   dict incr widths $bus
@@ -60,9 +61,9 @@ for {set index 0} {$index < 4} {incr index} {
   set_io_pin_constraint -pin_names [dict get $groups tbl$index] \
     -region top:[format %.3f $left]-[format %.3f [expr {$left + $lane}]]
   set_io_pin_constraint -pin_names [dict get $groups eng$index] \
-    -region bottom:[format %.3f [expr {$left + $gap_start}]]-[format %.3f [expr {$left + $gap_end}]]
+    -region bottom:[format %.3f $left]-[format %.3f [expr {$left + $lane}]]
 }
-set left [expr {$core_x + 2 * $lane}]
+set middle [expr {$core_x + 2.5 * $lane}]
 set_io_pin_constraint -pin_names [dict get $groups control] \
-  -region bottom:[format %.3f [expr {$left + $gap_start}]]-[format %.3f [expr {$left + $gap_end}]]
+  -region bottom:[format %.3f [expr {$middle - 2.0}]]-[format %.3f [expr {$middle + 2.0}]]
 place_pins -hor_layers M4 -ver_layers $pin_layers

@@ -39,7 +39,7 @@ proc check_constrained {{open_scan 0}} {
   set faults {}
   foreach line [split $::setup_log "\n"] {
     set item [string trim $line]
-    if {$item eq "" || [string match "Warning:*" $item]} {
+    if {$item eq "" || [string match "Warning:*" $item] || [string match {\[WARNING *} $item]} {
       continue
     }
     if {($open_scan && [string match */SI $item]) || $item in $::asynchronous_inputs} {

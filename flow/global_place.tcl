@@ -9,13 +9,13 @@ read_constraints func
 check_constrained 1
 
 # ---------------------------------------------------------------- placement
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 
 # ---------------------------------------------------------------- report
 estimate_parasitics -placement
 write_timing_summary $stage/timing.txt
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $stage/paths.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $stage/paths.txt
 
 # ---------------------------------------------------------------- checkpoint
 write_db      $stage/$level.odb

@@ -5,6 +5,7 @@
 
 # ---------------------------------------------------------------- libraries
 set macros              {fakeram_256x64 fakeregfile_128x64}
+set partitions          {}
 
 # ---------------------------------------------------------------- constraints
 set asynchronous_inputs {}
@@ -61,6 +62,10 @@ set select_loop {
   {u_issue_select.fetch_*}
 }
 
+# ---------------------------------------------------------------- routing
+set signal_layers       M2-M6
+set clock_layers        M4-M6
+
 # ---------------------------------------------------------------- scan
 set scan_band           5.4
 
@@ -71,5 +76,6 @@ set strap_pitch         {M5 5.4  M6 5.4}
 set macro_strap_pitch   2.16
 
 # ---------------------------------------------------------------- placement
-set place_density       0.60
-set setup_margin        0
+set place_density        0.60
+set route_with_placement 1
+set setup_margin         0

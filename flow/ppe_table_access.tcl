@@ -5,17 +5,17 @@
 
 # ---------------------------------------------------------------- libraries
 set macros            {fakeregfile_64x64}
+set partitions        {}
 
 # ---------------------------------------------------------------- constraints
 set asynchronous_inputs {rst_n_async}
 
 # ---------------------------------------------------------------- floorplan
 # Taps and repair have added 5.5% to the synthesized cell area by detailed
-# placement. The width is the cluster's, from the engine block's east channel
-# to the east edge.
+# placement. The width is the cluster's southeast quarter less the margins.
 set utilization       0.54
 set cell_growth       1.055
-set die_width         143.28
+set die_width         142.236
 set core_margin       1.08
 set macro_halo_x      2.16
 set macro_halo_y      1.08
@@ -23,6 +23,10 @@ set tap_distance      25.0
 
 # ---------------------------------------------------------------- pins
 set pin_layers        {M3 M5}
+
+# ---------------------------------------------------------------- routing
+set signal_layers     M2-M6
+set clock_layers      M4-M6
 
 # ---------------------------------------------------------------- scan
 set scan_band         5.4
@@ -34,5 +38,6 @@ set strap_pitch       {M5 5.4  M6 5.4}
 set macro_strap_pitch 2.16
 
 # ---------------------------------------------------------------- placement
-set place_density     0.62
-set setup_margin      0
+set place_density        0.62
+set route_with_placement 1
+set setup_margin         0

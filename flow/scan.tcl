@@ -7,8 +7,8 @@ source flow/setup.tcl
 read_db $::env(INPUT_DB)
 
 # ---------------------------------------------------------------- scan twins
-# Each DFFHQN is replaced, under its own name, by its scan twin SDFH of the
-# same drive and threshold. The twin's QN follows D as before, so the function
+# Each DFFHQN is replaced, under its own name and in its placement group, by
+# its scan twin SDFH of the same drive and threshold. The twin's QN follows D as before, so the function
 # is unchanged while scan_en is low. Scan inputs stay open until the chain is
 # stitched after global placement.
 set db          [ord::get_db]
@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name  [$inst getName]
+  set group [$inst getGroup]
   set wires {}
   foreach term [$inst getITerms] {
     if {[$term getNet] ne "NULL"} {
@@ -31,6 +32,9 @@ foreach inst [$block getInsts] {
   foreach {pin net} $wires {
     [$twin findITerm $pin] connect $net
   }
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
   [$twin findITerm SE] connect $scan_enable
   incr swapped
 }
@@ -38,7 +42,9 @@ foreach inst [$block getInsts] {
 global_connect
 check_supplies
 
-set plain [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
+# The reset synchronizers' DFFASRHQNx1 have no scan twin and stay off the
+# chains.
+set plain [llength [get_cells -quiet -filter "ref_name =~ DFFHQN*"]]
 if {$plain > 0} {
   error "$plain flip-flops have no scan twin"
 }

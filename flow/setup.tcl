@@ -18,12 +18,18 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 
+# The partitions' abstracts, from their placed layouts in the build folder
+set build [file dirname [file dirname $stage]]
+foreach partition $partitions {
+  read_lef $build/$partition/views_slow/$partition.lef
+}
+
 # ---------------------------------------------------------------- timing libraries
 # Placement is timed at the slow corner (SS, 0.63 V, 100 C). A partition's
-# timing views are written one corner a session, the fast one (FF, 0.77 V,
-# 0 C) under CORNER=fast. The SRAM macros have one typical view.
+# timing views are written one corner a session, the typical (TT) and fast
+# (FF, 0.77 V, 0 C) ones under CORNER. The SRAM macros have one typical view.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {RVT LVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
@@ -33,6 +39,9 @@ foreach vt {RVT LVT} {
 }
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach partition $partitions {
+  read_liberty $build/$partition/views_$corner/$partition.lib
 }
 
 # Flip-flops other than the scan twins stay out of repair, as in synthesis.

@@ -19,6 +19,12 @@ TARGETS = {
     "ppe_engine": {"utilization": 0.52, "sides": {"*": "bottom"}},
     "ppe_table_access": {"utilization": 0.54, "sides": {"tbl_*": "top", "*": "bottom"}},
 }
+CLUSTER = {
+    "ratio": 1.5, "channel": 12.0, "band": 24.0, "top_layer": 7, "crossing": "M7",
+    "sides": [("hdr_in_*", "west"), ("hdr_out_*", "south"), ("clk", "south"), ("rst_n", "south"), ("ahb_*", "north"),
+              ("scan_*", "north"), ("trace_*", "north"), ("hclk", "north"), ("hresetn", "north"), ("tbl_*", "notch")],
+    "chains": {"clk": 7, "hclk": 1},
+}
 PIN_LAYERS = {"M3", "M5"}
 TOP_LAYER = 6
 LONGEST_CHAIN = 3000
@@ -57,9 +63,14 @@ def read_def(path):
     """The parts of a DEF that the checks need, in um."""
     text = open(path).read()
     unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
-    die = [float(value) / unit for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    design = {"unit": unit, "die": die, "components": {}, "pins": {}, "nets": {}, "special_layers": set(),
-              "regions": {}, "groups": {}, "blockages": []}
+    points = [(float(x) / unit, float(y) / unit) for x, y in
+              re.findall(r"\( (\S+) (\S+) \)", re.search(r"^DIEAREA (.*?);", text, re.M)[1])]
+    die = [min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points)]
+    design = {"unit": unit, "die": die, "outline": points, "components": {}, "pins": {}, "nets": {}, "special_layers": set(),
+              "regions": {}, "groups": {}, "blockages": [], "rows": [], "vias": []}
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        design["rows"].append([x / unit, y / unit, (x + count * step) / unit, y / unit])
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)[1]
     for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
@@ -84,6 +95,9 @@ def read_def(path):
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
         design["special_layers"] |= set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section[1]))
+        for net in re.finditer(r"^\s*- (\S+)(.*?);", section[1], re.M | re.S):
+            for x, y, via in re.findall(r"\( (\d+) (\d+) \) (via\S+)", net[2]):
+                design["vias"].append((net[1], float(x) / unit, float(y) / unit, via))
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)[1]
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
@@ -139,9 +153,10 @@ def check_level(level, design, sizes, settings, flow_text, checks):
                   f"flow target {settings['utilization'][0]}, specification {target['utilization']}")
     checks.expect("settings/pin_layers", set(settings["pin_layers"]) == PIN_LAYERS,
                   f"pins on {' '.join(settings['pin_layers'])}")
-    layers = [int(top) for top in re.findall(r"set_routing_layers\s+-signal\s+M\d+-M(\d+)", flow_text)]
-    checks.expect("settings/routing_layers", bool(layers) and max(layers) <= TOP_LAYER,
-                  f"signal routing up to M{max(layers) if layers else '?'}")
+    layers = [int(top) for name in ("signal_layers", "clock_layers") for top in re.findall(r"-M(\d+)$", settings.get(name, [""])[0])]
+    uses = re.findall(r"set_routing_layers\s+-signal\s+\$signal_layers\s+-clock\s+\$clock_layers", flow_text)
+    checks.expect("settings/routing_layers", len(layers) == 2 and max(layers) <= TOP_LAYER and bool(uses),
+                  f"signal and clock routing up to M{max(layers) if layers else '?'}, set in {len(uses)} stages")
 
     # Utilization: the target, with room left for the clock tree
     cell_area = sum(sizes[one["master"]][0] * sizes[one["master"]][1] for one in cells.values())
@@ -258,40 +273,235 @@ def check_chain(design, checks):
     checks.expect("scan/length", len(chain) <= LONGEST_CHAIN, f"{len(chain)} flip-flops, at most {LONGEST_CHAIN}")
 
 
+def check_cluster(design, sizes, settings, flow_text, segments, checks):
+    """The L, its notch, the partitions' places and channels, pin edges, layers and supply joins."""
+    left, bottom, right, top = design["die"]
+    width, height = right - left, top - bottom
+    half_x, half_y = left + width / 2, bottom + height / 2
+    near = 0.6
+
+    # Outline: a 3:2 rectangle less its northeast quarter
+    corners = [(left, bottom), (right, bottom), (right, half_y), (half_x, half_y), (half_x, top), (left, top)]
+    found = all(any(abs(x - cx) < near and abs(y - cy) < near for x, y in design["outline"]) for cx, cy in corners)
+    checks.expect("outline/shape", len(design["outline"]) == 6 and found,
+                  f"{len(design['outline'])} corners {design['outline']}, wanted the L {corners}")
+    checks.expect("outline/ratio", abs(width / height - CLUSTER["ratio"]) < 0.01, f"{width:.2f} by {height:.2f} um, {width / height:.3f}")
+
+    def in_notch(box):
+        return box[2] > half_x + near and box[3] > half_y + near and box[0] < right and box[1] < top
+
+    placed = {name: box_of(one, sizes) for name, one in design["components"].items() if one["x"] is not None and one["master"] in sizes}
+    intruders = [name for name, box in placed.items() if in_notch([max(box[0], half_x), max(box[1], half_y), box[2], box[3]])
+                 and box[2] > half_x + near and box[3] > half_y + near]
+    checks.expect("outline/notch_cells", not intruders, f"{len(intruders)} cells in the notch" + (f", such as {intruders[0]}" if intruders else ""))
+    rows = [row for row in design["rows"] if row[2] > half_x + near and row[1] >= half_y - 1e-3]
+    checks.expect("outline/notch_rows", not rows, f"{len(rows)} rows in the notch")
+
+    # Partitions: engines two by two in the west half, the table access in
+    # the southeast quarter against the notch floor, all in R0
+    partitions = {name: one for name, one in design["components"].items() if one["master"].startswith("ppe_")}
+    boxes = {name: box_of(one, sizes) for name, one in partitions.items()}
+    for name, one in sorted(partitions.items()):
+        checks.expect(f"partitions/{name}/orientation", one["orient"] == "N" and one["status"] in ("FIXED", "FIRM"),
+                      f"{one['orient']}, {one['status']}")
+    engines = sorted(name for name, one in partitions.items() if one["master"] == "ppe_engine")
+    tables = [name for name, one in partitions.items() if one["master"] == "ppe_table_access"]
+    columns = sorted({round(boxes[name][0], 2) for name in engines})
+    levels = sorted({round(boxes[name][1], 2) for name in engines})
+    checks.expect("partitions/engines", len(engines) == 4 and len(columns) == 2 and len(levels) == 2
+                  and all(boxes[name][2] <= half_x + 1e-3 for name in engines),
+                  f"{len(engines)} engines in columns at {columns} and rows at {levels}, west half ends at {half_x:.2f}")
+    table = boxes[tables[0]] if len(tables) == 1 else None
+    checks.expect("partitions/table_access", table is not None and table[0] >= half_x - 1e-3 and table[3] <= half_y + 1e-3
+                  and half_y - table[3] <= near + 1.08,
+                  f"{[round(value, 2) for value in table]} against the notch floor at {half_y:.2f}" if table else f"{len(tables)} table access instances")
+
+    # Channels: facing partitions stand at most 12 um apart
+    for name, box in sorted(boxes.items()):
+        for other, other_box in sorted(boxes.items()):
+            if other == name:
+                continue
+            across = min(box[3], other_box[3]) - max(box[1], other_box[1])
+            along = min(box[2], other_box[2]) - max(box[0], other_box[0])
+            gap = other_box[0] - box[2] if across > 0 and other_box[0] >= box[2] - 1e-3 else (
+                other_box[1] - box[3] if along > 0 and other_box[1] >= box[3] - 1e-3 else None)
+            if gap is None:
+                continue
+            between = [third for third, third_box in boxes.items() if third not in (name, other) and (
+                (across > 0 and third_box[0] >= box[2] - 1e-3 and third_box[2] <= other_box[0] + 1e-3
+                 and min(third_box[3], box[3]) - max(third_box[1], box[1]) > 0) or
+                (along > 0 and third_box[1] >= box[3] - 1e-3 and third_box[3] <= other_box[1] + 1e-3
+                 and min(third_box[2], box[2]) - max(third_box[0], box[0]) > 0))]
+            if not between:
+                checks.expect(f"channels/{name}/{other}", -1e-3 <= gap <= CLUSTER["channel"], f"{gap:.2f} um, at most {CLUSTER['channel']:.0f}")
+
+    # Band: no partition within the band along the south edge
+    lowest = min(box[1] for box in boxes.values()) - bottom
+    checks.expect("band", lowest >= CLUSTER["band"], f"the lowest partition stands {lowest:.2f} um above the south edge")
+
+    # Pins: edge and layer
+    top_layer = CLUSTER["top_layer"]
+    for name, pin in sorted(design["pins"].items()):
+        side = next((side for pattern, side in CLUSTER["sides"] if re.fullmatch(pattern.replace("*", ".*").replace("[", r"\["), name)), None)
+        x, y = pin["x"], pin["y"]
+        at = {"west": abs(x - left) < near, "south": abs(y - bottom) < near, "north": abs(y - top) < near,
+              "notch": (abs(y - half_y) < near and x >= half_x - near) or (abs(x - half_x) < near and y >= half_y - near)}.get(side, False)
+        layer_ok = pin["layer"] is not None and 2 <= int(pin["layer"][1:]) <= top_layer
+        checks.expect(f"pins/{name}", at and layer_ok, f"{pin['layer']} at ({x:.2f}, {y:.2f}), wanted {side}")
+
+    # Layers: routing up to M7, and over a partition only on M7
+    layers = [int(top) for name in ("signal_layers", "clock_layers") for top in re.findall(r"-M(\d+)$", settings.get(name, [""])[0])]
+    uses = re.findall(r"set_routing_layers\s+-signal\s+\$signal_layers\s+-clock\s+\$clock_layers", flow_text)
+    checks.expect("settings/routing_layers", len(layers) == 2 and max(layers) == top_layer and bool(uses),
+                  f"signal and clock routing up to M{max(layers) if layers else '?'}, set in {len(uses)} stages")
+    high = sorted(layer for layer in design["special_layers"] if int(layer[1:]) > top_layer)
+    checks.expect("layers/supply", not high, f"supply wires and pins up to M{top_layer}" if not high else f"on {' '.join(high)}")
+    if segments is None:
+        checks.expect("layers/crossing", False, "no global route segments given")
+    else:
+        crossing = [(layer, x0, y0, x1, y1) for layer, x0, y0, x1, y1 in segments for box in boxes.values()
+                    if all(box[0] + 1.0 < x < box[2] - 1.0 and box[1] + 1.0 < y < box[3] - 1.0 for x, y in ((x0, y0), (x1, y1)))
+                    and (layer != CLUSTER["crossing"] or x0 != x1)]
+        checks.expect("layers/crossing", not crossing, f"{len(crossing)} wires cross a partition other than north to south on "
+                      f"{CLUSTER['crossing']}" + (f", such as {crossing[0]}" if crossing else ""))
+
+    # Supply: each partition's M6 pins joined from M7 on both nets
+    for name, box in sorted(boxes.items()):
+        nets = {net for net, x, y, via in design["vias"] if via.startswith("via6") and box[0] <= x <= box[2] and box[1] <= y <= box[3]}
+        checks.expect(f"supply/{name}", nets >= {"VDD", "VSS"}, f"M6 to M7 vias on {' '.join(sorted(nets)) or 'no net'}")
+
+
+def check_cluster_chains(design, partition_lengths, checks):
+    """Eight chains from scan_in to scan_out through partitions and top flip-flops, each in one clock domain."""
+    components = design["components"]
+    drivers, loads = {}, {}
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            owner = owner.replace("\\", "")
+            pin = pin.replace("\\", "")
+            if owner == "PIN":
+                driving = design["pins"][pin]["direction"] == "INPUT"
+            elif components.get(owner, {}).get("master", "").startswith("ppe_"):
+                driving = pin == "scan_out"
+            else:
+                driving = pin in OUTPUT_PINS
+            if driving:
+                drivers[net] = (owner, pin)
+            else:
+                loads[(owner, pin)] = net
+
+    def source(net, through_gates=False):
+        """The driver of a net, looking back through buffers, pairs of inverters and, for clocks, clock gates."""
+        inverted = False
+        for _ in range(64):
+            owner, pin = drivers.get(net, (None, None))
+            master = components.get(owner, {}).get("master", "") if owner not in ("PIN", None) else ""
+            if master.startswith(("BUF", "HB", "INV")) and pin == "Y":
+                inverted ^= master.startswith("INV")
+                net = loads.get((owner, "A"))
+                continue
+            if through_gates and master.startswith("ICG") and pin == "GCLK":
+                net = loads.get((owner, "CLK"))
+                continue
+            return (owner, pin) if not inverted else (None, None)
+        return None, None
+
+    flops = {name for name, one in components.items() if one["master"].startswith("SDFH")}
+    plain = sorted(name for name, one in components.items() if re.match(r"DFFHQ", one["master"]))
+    checks.expect("scan/plain_flops", not plain, f"{len(plain)} flip-flops have no scan twin" + (f", such as {plain[0]}" if plain else ""))
+    scan_enable = [name for name in flops if source(loads.get((name, "SE")))[0:2] != ("PIN", "scan_en")]
+    checks.expect("scan/enable", not scan_enable, f"{len(scan_enable)} scan flip-flops take SE from elsewhere than scan_en")
+    domain = {name: source(loads.get((name, "CLK")), True)[1] for name in flops}
+
+    following = {}
+    for name in flops:
+        following[source(loads.get((name, "SI")))] = (name, "QN")
+    for name, one in components.items():
+        if one["master"] in partition_lengths:
+            following[source(loads.get((name, "scan_in")))] = (name, "scan_out")
+
+    chained = set()
+    chains = sorted(int(pin[len("scan_in["):-1]) for pin in design["pins"] if pin.startswith("scan_in["))
+    wanted = [domain for domain, count in CLUSTER["chains"].items() for _ in range(count)]
+    checks.expect("scan/chains", len(chains) == len(wanted), f"{len(chains)} chains, {len(wanted)} wanted")
+    for chain in chains:
+        at, length, clocks, seen = ("PIN", f"scan_in[{chain}]"), 0, set(), set()
+        while at in following and following[at] not in seen:
+            owner, pin = following[at]
+            seen.add((owner, pin))
+            if pin == "scan_out":
+                length += partition_lengths[components[owner]["master"]]
+                clocks.add(source(loads.get((owner, "clk")), True)[1])
+            else:
+                length += 1
+                chained.add(owner)
+                clocks.add(domain[owner])
+            at = (owner, pin)
+        end = source(loads.get(("PIN", f"scan_out[{chain}]")))
+        expected = wanted[chain] if chain < len(wanted) else None
+        checks.expect(f"scan/chain/{chain}", end == at and clocks == {expected},
+                      f"scan_in[{chain}] to scan_out[{chain}] through {length} flip-flops on {' '.join(sorted(map(str, clocks)))}"
+                      + ("" if end == at else ", chain broken"))
+        checks.expect(f"scan/length/{chain}", length <= LONGEST_CHAIN, f"{length} flip-flops, at most {LONGEST_CHAIN}")
+    checks.expect("scan/every_flop", chained == flops, f"{len(chained)} of {len(flops)} top scan flip-flops on a chain")
+
+
 # ---------------------------------------------------------------- main
 def main():
-    parser = argparse.ArgumentParser(description="Checks a placed partition against its floorplan and scan targets.")
-    parser.add_argument("level", choices=sorted(TARGETS))
+    parser = argparse.ArgumentParser(description="Checks a placed level against its floorplan and scan targets.")
+    parser.add_argument("level", choices=sorted(TARGETS) + ["ppe_cluster"])
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="the level's flow settings (default flow/LEVEL.tcl)")
     parser.add_argument("--flow", default="flow", help="folder of the stage scripts")
+    parser.add_argument("--build", default="build/flow", help="build folder of the partitions, for the cluster")
+    parser.add_argument("--segments", help="the cluster's global route segments")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     lef_files = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(platform, "fake*.lef")))
-    if not lef_files:
-        sys.exit(f"FAIL: no LEF found in {platform}")
+    partitions = sorted(TARGETS)
+    if arguments.level == "ppe_cluster":
+        lef_files += [os.path.join(arguments.build, name, "views_slow", f"{name}.lef") for name in partitions]
+    missing = [path for path in lef_files + [arguments.def_file] if not os.path.exists(path)]
+    if not lef_files or missing:
+        sys.exit(f"FAIL: missing {' '.join(missing) or 'LEF in ' + platform}")
     sizes = read_sizes(lef_files)
     settings = read_settings(arguments.settings or f"flow/{arguments.level}.tcl")
     flow_text = "".join(open(path).read() for path in glob.glob(os.path.join(arguments.flow, "*.tcl")))
     design = read_def(arguments.def_file)
-
-    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", open(arguments.def_file).read(), re.M)
-    unit = design["unit"]
-    design["core"] = [min(int(x) for x, _, _, _ in rows) / unit, min(int(y) for _, y, _, _ in rows) / unit,
-                      max(int(x) + int(count) * int(step) for x, _, count, step in rows) / unit,
-                      max(int(y) for _, y, _, _ in rows) / unit + sizes["TAPCELL_ASAP7_75t_R"][1]]
-    # Rows are cut beside macros, so the core spans macros too.
-    for one in design["components"].values():
-        if one["master"].startswith("fake"):
-            box = box_of(one, sizes)
-            design["core"] = [min(design["core"][0], box[0]), min(design["core"][1], box[1]),
-                              max(design["core"][2], box[2]), max(design["core"][3], box[3])]
-
     checks = Checks()
-    check_level(arguments.level, design, sizes, settings, flow_text, checks)
-    check_chain(design, checks)
+
+    if arguments.level == "ppe_cluster":
+        lengths = {}
+        for name in partitions:
+            report = os.path.join(arguments.build, name, "stitch", "chain.txt")
+            if not os.path.exists(report):
+                sys.exit(f"FAIL: missing {report}")
+            lengths[name] = int(re.search(r"length (\d+)", open(report).readline())[1])
+        segments = None
+        if arguments.segments:
+            segments = []
+            for line in open(arguments.segments):
+                words = line.split()
+                if len(words) == 6 and words[2] == words[5] and words[:2] != words[3:5]:
+                    x0, y0, x1, y1 = (float(value) / design["unit"] for value in words[:2] + words[3:5])
+                    segments.append((words[2], x0, y0, x1, y1))
+        check_cluster(design, sizes, settings, flow_text, segments, checks)
+        check_cluster_chains(design, lengths, checks)
+    else:
+        rows = design["rows"]
+        design["core"] = [min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
+                          max(row[3] for row in rows) + sizes["TAPCELL_ASAP7_75t_R"][1]]
+        # Rows are cut beside macros, so the core spans macros too.
+        for one in design["components"].values():
+            if one["master"].startswith("fake"):
+                box = box_of(one, sizes)
+                design["core"] = [min(design["core"][0], box[0]), min(design["core"][1], box[1]),
+                                  max(design["core"][2], box[2]), max(design["core"][3], box[3])]
+        check_level(arguments.level, design, sizes, settings, flow_text, checks)
+        check_chain(design, checks)
+
     for line in checks.passes if arguments.verbose else []:
         print(f"pass  {line}")
     for line in checks.failures:

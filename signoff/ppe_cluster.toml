@@ -8,6 +8,7 @@ design  = "designs/ppe_cluster.json"
 
 [files]
 synth = "build/flow/ppe_cluster/synth/synth.v"
+def   = "build/flow/ppe_cluster/route/ppe_cluster.def"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -63,11 +64,16 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 # ---------------------------------------------------------------- hardened blocks
+# Abstracts and timing views of the placed partitions, one file a corner
 [[macro]]
 name = "ppe_engine"
+lef  = "build/flow/ppe_engine/views_slow/ppe_engine.lef"
+lib  = { slow = "build/flow/ppe_engine/views_slow/ppe_engine.lib", typical = "build/flow/ppe_engine/views_typical/ppe_engine.lib", fast = "build/flow/ppe_engine/views_fast/ppe_engine.lib" }
 
 [[macro]]
 name = "ppe_table_access"
+lef  = "build/flow/ppe_table_access/views_slow/ppe_table_access.lef"
+lib  = { slow = "build/flow/ppe_table_access/views_slow/ppe_table_access.lib", typical = "build/flow/ppe_table_access/views_typical/ppe_table_access.lib", fast = "build/flow/ppe_table_access/views_fast/ppe_table_access.lib" }
 
 # The partitions' memories need their entries at this level too.
 [[macro]]

@@ -1,0 +1,171 @@
+# ============================================================================
+# cluster_stitch.tcl
+# Eight cluster chains through partitions and top flip-flops
+# ============================================================================
+
+source flow/setup.tcl
+read_db $::env(INPUT_DB)
+
+set block  [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- clock domains
+# The clock port that a clock pin reaches back to, through clock gates and
+# buffers.
+proc clock_port_of {term} {
+  set net [$term getNet]
+  for {set step 0} {$step < 32} {incr step} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    switch -glob [[$driver getMaster] getName] {
+      ICG*    {set net [[$driver findITerm CLK] getNet]}
+      BUF*    -
+      HB*     {set net [[$driver findITerm A] getNet]}
+      default {break}
+    }
+  }
+  error "the clock of [[$term getInst] getName] reaches no clock port"
+}
+
+set domains [dict create clk {} hclk {}]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend domains [clock_port_of [$inst findITerm CLK]] $inst
+  }
+}
+
+# ---------------------------------------------------------------- partition chains
+# Each partition's own chain length, from its stitching report.
+set partition_length [dict create]
+foreach {chain name} $partition_chains {
+  set inst   [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[clock_port_of [$inst findITerm clk]] ne "clk"} {
+    error "$name is not clocked by clk"
+  }
+  set report [open $build/$master/stitch/chain.txt]
+  regexp {length (\d+)} [gets $report] -> length
+  close $report
+  dict set partition_length $chain $length
+}
+
+# ---------------------------------------------------------------- order
+# Flip-flops by location in horizontal bands from the bottom up, west to
+# east and east to west in turn.
+proc serpentine {insts band} {
+  set flops {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend flops [list [expr {[$box yCenter] / $band}] [$box xCenter] $inst]
+  }
+  set order [dict create]
+  foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
+    lassign $flop row x inst
+    dict lappend order $row $inst
+  }
+  set chain {}
+  dict for {row members} $order {
+    lappend chain {*}[expr {$row % 2 ? [lreverse $members] : $members}]
+  }
+  return $chain
+}
+
+# ---------------------------------------------------------------- lengths
+# The core clock's chains share the partitions' and the top's flip-flops
+# evenly. The top's flip-flops are cut into runs in chain order, after each
+# chain's partition.
+set band     [expr {round($scan_band * $micron)}]
+set top_core [serpentine [dict get $domains clk] $band]
+set total    [expr {[llength $top_core] + [tcl::mathop::+ {*}[dict values $partition_length]]}]
+set even     [expr {($total + [llength $core_chains] - 1) / [llength $core_chains]}]
+set runs     [dict create]
+set start    0
+foreach chain $core_chains {
+  set count [expr {$even - ([dict exists $partition_length $chain] ? [dict get $partition_length $chain] : 0)}]
+  if {$chain eq [lindex $core_chains end]} {
+    set count [expr {[llength $top_core] - $start}]
+  }
+  dict set runs $chain [lrange $top_core $start [expr {$start + $count - 1}]]
+  incr start $count
+}
+foreach chain $fabric_chains {
+  dict set runs $chain [serpentine [dict get $domains hclk] $band]
+}
+
+# ---------------------------------------------------------------- stitching
+# The pin's net, made when the pin has none.
+proc net_of {term name} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $term connect $net
+  }
+  return $net
+}
+
+# A chain that would end on a synchronizer's first stage ends on the flop
+# before it, since the first stage must feed only the second.
+set report [open $stage/chain.txt w]
+set ties {}
+dict for {chain run} $runs {
+  if {[llength $run] > 1 && [string match *stage1* [[lindex $run end] getName]]} {
+    set run [lreplace $run end-1 end [lindex $run end] [lindex $run end-1]]
+  }
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length   [llength $run]
+  if {[dict exists $partition_length $chain]} {
+    set inst [$block findInst [dict get $partition_chains $chain]]
+    set in   [$inst findITerm scan_in]
+    lappend ties [$in getNet]
+    $in disconnect
+    $in connect $previous
+    set previous [net_of [$inst findITerm scan_out] [$inst getName]_scan_out]
+    incr length [dict get $partition_length $chain]
+  }
+  foreach inst $run {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # The RTL ties each scan output low through a port buffer, which now takes
+  # the chain's last output.
+  set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach term [$out getITerms] {
+    if {[$term isOutputSignal]} {
+      set buffer [$term getInst]
+    }
+  }
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "scan_out\[$chain\] is driven by [[$buffer getMaster] getName], not by a buffer"
+  }
+  lappend ties [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $previous
+  puts $report "chain $chain length $length top [llength $run]"
+}
+close $report
+
+# Tie cells that now drive nothing go.
+foreach net [lsort -unique $ties] {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+read_constraints func
+check_constrained
+
+# ---------------------------------------------------------------- checkpoint
+write_db      $stage/$level.odb
+write_def     $stage/$level.def
+write_verilog $stage/$level.v

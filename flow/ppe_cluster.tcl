@@ -1,0 +1,76 @@
+# ============================================================================
+# ppe_cluster.tcl
+# Cluster top settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- libraries
+set macros              {}
+set partitions          {ppe_engine ppe_table_access}
+
+# ---------------------------------------------------------------- constraints
+set asynchronous_inputs {rst_n hresetn}
+
+# ---------------------------------------------------------------- floorplan
+# The L is set by the engine block, unless the top's own cells at their share
+# ask for more area. Channels between partitions are at most 12 um. Only the
+# channel between the engine rows is that wide. The engine columns abut, and
+# the table access stands just inside the southeast quarter, because wider
+# channels there drew wires and logic off M7 and overflowed.
+set top_utilization     0.50
+set core_margin         1.08
+set channel             11.88
+set column_channel      0.0
+set table_channel       1.152
+set partition_halo      1.08
+set tap_distance        25.0
+set grid_x              0.144
+
+# Engines by column and row of the 2 by 2 block, west and south first
+set engine_places {
+  u_engine0 {0 1}
+  u_engine1 {1 1}
+  u_engine2 {0 0}
+  u_engine3 {1 0}
+}
+
+# ---------------------------------------------------------------- pins
+# Ports by edge of the L. Pins on a side edge take the horizontal layers,
+# on the north and south edges the vertical ones. Table pins stand on the
+# notch floor, each above the table access pin that it serves.
+set pin_sides {
+  west  {hdr_in_tdata* hdr_in_tvalid hdr_in_tready hdr_in_tlast hdr_in_tuser*}
+  south {hdr_out_tdata* hdr_out_tvalid hdr_out_tready hdr_out_tlast hdr_out_tuser* clk rst_n}
+  north {ahb_* scan_* trace_* hclk hresetn}
+  notch {tbl_*}
+}
+set pin_layers          {horizontal {M4 M6} vertical {M5 M7}}
+
+# ---------------------------------------------------------------- routing
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+
+# ---------------------------------------------------------------- scan
+# Chains 0 to 3 start in the engines and chain 4 in the table access; each
+# goes on through top flip-flops of the core clock, as do chains 5 and 6.
+# Chain 7 holds the fabric clock's flip-flops.
+set scan_band           5.4
+set partition_chains {
+  0 u_engine0
+  1 u_engine1
+  2 u_engine2
+  3 u_engine3
+  4 u_table_access
+}
+set core_chains         {0 1 2 3 4 5 6}
+set fabric_chains       {7}
+
+# ---------------------------------------------------------------- power grid
+set rail_pitch          0.54
+set strap_width         {M5 0.12 M6 0.288 M7 0.544}
+set strap_pitch         {M5 5.4  M6 5.4   M7 10.8}
+set via_cut_pitch       0.078
+
+# ---------------------------------------------------------------- placement
+set place_density        0.50
+set route_with_placement 0
+set setup_margin         0
