@@ -53,11 +53,11 @@ saves 2,592 cells, 2.3% of the estimate, and only cuts the time that each
 header has in an engine.
 
 The rule asks for the value nearest 113,000 among those that keep 6.0 cycles
-per header. At present no value keeps it: the reference model gives 6.07 to
-6.62 cycles per header at 16 slots (Reference Model Throughput, section
-Results), and fewer slots can only leave fewer ready slots. The choice of 16
-is therefore also the one that stands best on throughput, and it is to be
-confirmed once the model and the testbench reach 6.0.
+per header. With three readout channels the reference model gives 5.57 to
+5.83 cycles per header at 16 slots over lookup latencies of 8 to 64 cycles
+(Reference Model Throughput, section "Second run: three readout channels"),
+and the testbench's workload run gives 5.59 on the RTL. Sixteen slots keep
+6.0 and give the largest count, so no smaller value needs a throughput run.
 
 The remaining difference of about 60,000 cells is reported and not padded.
 The engine holds its slot state in macros and in some 2,200 flip-flops, and
