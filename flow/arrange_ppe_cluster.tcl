@@ -18,8 +18,8 @@ proc instances_of {master} {
 
 # ---------------------------------------------------------------- engines
 # Two columns and two rows in the west half, the upper row flush with the
-# north edge of the core. Every engine is in R0, so all their pins face south:
-# the upper row's into the channel between the rows, the lower row's into
+# north edge of the core. Every engine is in R0 with its pins facing south,
+# the upper row's into the channel between the rows and the lower row's into
 # the band of top logic.
 set upper_y [expr {$core_margin + [snap_down [expr {$height - 2 * $core_margin - $engine_height}] $row_height]}]
 set lower_y [expr {$core_margin + [snap_up [expr {$upper_y - $channel - $engine_height - $core_margin}] $row_height]}]

@@ -50,7 +50,7 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 
 # ---------------------------------------------------------------- scan
-# Chains 0 to 3 start in the engines and chain 4 in the table access; each
+# Chains 0 to 3 start in the engines and chain 4 in the table access. Each
 # goes on through top flip-flops of the core clock, as do chains 5 and 6.
 # Chain 7 holds the fabric clock's flip-flops.
 set scan_band           5.4
