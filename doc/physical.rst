@@ -108,7 +108,9 @@ load, and the 30 ps by which a port register may stand from the mean clock
 arrival. The top's share carries the far engine's 400 um of wire to the
 table access. A BUFx4 every 100 um on M5 takes about 50 ps a segment at the
 slow corner, so 400 um take about 210 ps with derate, and the rest is left
-for detours and for the skew between partition clock trees.
+for detours and for the skew between partition clock trees. The present L is
+smaller than the first estimate, and the far engine's request pins lie about
+220 um of wire from the table access, so the share holds with room.
 
 The port delay of a partition is the cycle less the uncertainty and its own
 share, 1111 - 33 - 222 = 856 ps, for inputs and outputs alike. The minimum
@@ -168,50 +170,76 @@ driven by BUFx4_ASAP7_75t_R too.
 Floorplan
 =========
 
+The cluster is an L, a 3:2 rectangle with its northeast quarter notched out
+for the lookup engines. The four engines stand two by two in the west half,
+the table access lies in the southeast quarter against the notch floor, and
+a band of top logic runs along the whole south edge under them.
+
+.. figure:: images/ppe_cluster.png
+
+   The cluster after global placement and global routing. The notch is
+   closed to routing and shaded.
+
 Outlines
 --------
 
-Each partition's core holds its cells and macros at the specification's
-utilization, with every flip-flop counted at the size of its scan twin. The
-width is fixed and the height follows, rounded up to whole rows, unless the
-macro columns need more. The core lies 1.08 um inside the die on every side.
+A partition's utilization is its standard-cell area over the core less the
+macros, at detailed placement. The outline is sized from the measured area:
+the synthesized cells, each flip-flop counted at the size of its scan twin,
+are grown by what taps and repair added at the last detailed placement (5%
+in the engine, 5.5% in the table access), and take the level's share of the
+core less the macros. The width is fixed and the height is rounded down to
+whole rows, so that the share is met. The core lies 1.08 um inside the die on
+every side. The clock tree and its repair will add several points, which the
+rows below the macros leave room for.
 
 .. table:: Partition outlines from the present RTL
 
-   ================== =========== ========== ========== ============ =============== ==============
-   Level              Utilization Cells      Macros     Core         Die             Floorplan util.
-   ================== =========== ========== ========== ============ =============== ==============
-   ppe_engine         52%         1149 um2   1826 um2   81.84x101.25 84.00x103.41    36%
-   ppe_table_access   54%         2161 um2   1873 um2   177.84x42.12 180.00x44.28    54%
-   ================== =========== ========== ========== ============ =============== ==============
+   ================== =========== =========== ========== ================= ============
+   Level              Target      Cells       Macros     Die               Utilization
+   ================== =========== =========== ========== ================= ============
+   ppe_engine         52%         1,208 um2   1,826 um2  70.56 x 62.64 um  52.3%
+   ppe_table_access   54%         2,279 um2   1,873 um2  142.24 x 45.63 um 54.0%
+   ================== =========== =========== ========== ================= ============
 
-At 52% the engine would need a core of 70 um height. Its west column holds
-three macros of 33.6 um, so that column sets the core at 101.25 um, and the
-engine's utilization stays at 36% until its logic grows.
+The cells are those at detailed placement, taps and repair buffers included.
+The engine's width follows from its macro row and the table access's from
+the cluster's southeast quarter.
 
 Engine
 ------
 
-The macros stand in two columns flush with the side edges of the core, with
-their pins facing the core. The fakeram and fakeregfile pins are on the
-macro's west side, so the west column is mirrored (MY). The header-vector
-banks are nearest the pin edge.
+.. figure:: images/ppe_engine.png
 
-.. table:: Engine macros, bottom up
+   The engine after detailed placement, with the macro row along the north
+   edge and the issue-select box over the wake pins.
 
-   =========== ================================ ====================== ===========
-   Column      Instance                         Macro                  Orientation
-   =========== ================================ ====================== ===========
-   west        ``u_header_vector.u_bank_even``  fakeregfile_128x64     MY
-   west        ``u_register_file.u_copy_a``     fakeregfile_128x64     MY
-   west        ``u_register_file.u_copy_b``     fakeregfile_128x64     MY
-   east        ``u_header_vector.u_bank_odd``   fakeregfile_128x64     R0
-   east        ``u_fetch.u_prog_ram``           fakeram_256x64         R0
-   =========== ================================ ====================== ===========
+The five macros stand in one row along the north edge. Their pins are all on
+one side edge, on M4, so they stand in facing pairs with a pin channel
+between the pin edges, and back to back elsewhere. The two header-vector
+banks face each other in the west, the two register-file copies in the
+middle, and the program SRAM faces the back of the second copy from the
+northeast corner. The three channels share the width that the macros leave,
+6.07 um each, and each holds the pins' escapes and a strip of rows between
+the halos. Routes leave the channels on M5 and M6 over the macros, which
+block only M1 to M4.
 
-All 534 pins are on the south edge, on M3 and M5, between the two columns.
-The ports are grouped by interface from west to east, following the data
-flow, and each group gets a stretch of the edge in proportion to its pins.
+.. table:: Engine macros, west to east
+
+   ================================ ====================== =========== =========================
+   Instance                         Macro                  Orientation West side
+   ================================ ====================== =========== =========================
+   ``u_header_vector.u_bank_even``  fakeregfile_128x64     MY          core edge
+   ``u_header_vector.u_bank_odd``   fakeregfile_128x64     R0          pin channel, 6.07 um
+   ``u_register_file.u_copy_a``     fakeregfile_128x64     MY          back to back
+   ``u_register_file.u_copy_b``     fakeregfile_128x64     R0          pin channel, 6.07 um
+   ``u_fetch.u_prog_ram``           fakeram_256x64         R0          pin channel, 6.07 um
+   ================================ ====================== =========== =========================
+
+All 534 pins are on the south edge, on M3 and M5, over the whole width of the
+core. The ports are grouped by interface from west to east, following the
+data flow, and each group gets a stretch of the edge in proportion to its
+pins.
 
 .. table:: Engine pin groups, west to east
 
@@ -228,28 +256,33 @@ flow, and each group gets a stretch of the edge in proportion to its pins.
    ========== ======================================== ======
 
 The issue select's registers (wake register, slot state, program counters
-and fetch address register) are held in a box of 18 by 26 um east of the
-middle of the core, between the wake pins and the program SRAM, and
-placement draws the pick logic between them. West of it, a box of 6 by 12 um
-is limited to 50% density, so that the priority-pick revision can add its
-60 gates and one flip-flop beside the loop.
+and fetch address register) are held in a box of 16 by 16 um in the
+southeast, between the wake pins below it and the program SRAM's channel
+above it, and placement draws the pick logic between them. West of it, a box
+of 6 by 12 um is limited to 50% density, so that the priority-pick revision
+can add its 60 gates and one flip-flop beside the loop.
 
 Table access
 ------------
 
-Each table is a vertical lane a quarter of the core wide. Its two key
-stores stand at the bottom of the lane at its sides, pins facing each other,
-with the issue logic and hash unit between and above them. Stores of
-neighbouring lanes stand back to back, so no narrow channel is left.
+.. figure:: images/ppe_table_access.png
+
+   The table access after detailed placement, four lanes with their stores.
+
+Each table is a vertical lane a quarter of the core wide. Its two key stores
+stand halfway up the lane at its sides, pins facing each other, with the
+request registers below them and the issue logic and hash unit above them.
+Stores of neighbouring lanes stand back to back, so no narrow channel is
+left, and both long edges stay free for pins.
 
 .. table:: Table access pins
 
    ============ ======= ==============================================================
    Ports        Edge    Place
    ============ ======= ==============================================================
-   ``tbl_*``    north   table t above lane t
-   ``eng_*``    south   engine e between the stores of lane e
-   control      south   clock, resets and scan beside engine 2
+   ``tbl_*``    north   table t over lane t
+   ``eng_*``    south   engine e under lane e
+   control      south   clock, resets and scan in the middle of lane 2
    ============ ======= ==============================================================
 
 Keep-outs and channels
@@ -257,8 +290,115 @@ Keep-outs and channels
 
 Rows stop 2.16 um beside and 1.08 um above and below each macro. Every gap
 between two macros, or between a macro and the side of the core, is either
-closed or at least 10 um wide, so that it holds logic rather than only
-wires.
+closed or at least 6 um wide, so that it holds the pins' escape vias and a
+strip of rows.
+
+Cluster outline
+---------------
+
+The west half is two engine widths wide, because the engine columns abut,
+plus the core margins. The 3:2 ratio then sets the height, and the notch is
+the northeast quarter. The L must also hold the top's own cells at half
+density beside the partitions, which would widen it if the partitions did
+not. The floorplan stage works both figures out from the abstracts and the
+synthesized netlist.
+
+.. table:: Cluster outline from the present partitions and top
+
+   ==================================================== ===================
+   Figure                                               Value
+   ==================================================== ===================
+   engine die                                           70.56 x 62.64 um
+   table access die                                     142.24 x 45.63 um
+   top cells, with scan twins                           3,896 um2
+   half width from the engine block                     143.35 um
+   half width from the area at 50% top density          126.41 um
+   die, rounded to sites and pairs of rows              286.74 x 191.16 um
+   notch                                                143.37 x 95.58 um
+   top rows, outside the partitions                     15,237 um2
+   ==================================================== ===================
+
+The engine block sets the outline. The top's own cells fill a quarter of
+its rows at the floorplan and 35% after repair. The band is 52 um high under
+the engines and 49 um under the table access, from the south edge of the die.
+
+.. table:: Partition places
+
+   ================== ==================== =========== ==================================
+   Instance           Lower left corner    Orientation Place
+   ================== ==================== =========== ==================================
+   ``u_engine0``      (1.15, 127.44) um    R0          northwest, west column
+   ``u_engine1``      (71.71, 127.44) um   R0          northwest, east column
+   ``u_engine2``      (1.15, 52.92) um     R0          west half, lower row, west column
+   ``u_engine3``      (71.71, 52.92) um    R0          west half, lower row, east column
+   ``u_table_access`` (143.42, 48.87) um   R0          southeast, against the notch floor
+   ================== ==================== =========== ==================================
+
+The partitions' x positions lie on a grid of 0.144 um, which the pins' M3
+and M5 tracks share with the top's. Each channel between partitions is at
+most 12 um wide.
+
+.. table:: Channels between partitions
+
+   ================================ ========= ================================================
+   Channel                          Width     Use
+   ================================ ========= ================================================
+   engine rows                      11.88 um  the upper engines' pins, down to M7
+   engine columns                   0         none, the columns abut
+   lower east engine, table access  1.15 um   none, the table access is just inside its quarter
+   ================================ ========= ================================================
+
+The upper engines' pins face the channel between the rows, and their wires
+cross the lower engines on M7, north to south. Global placement keeps the
+top's logic out of that channel with a soft blockage, so that no wire is
+pulled back across the lower engines. Wider channels between the engine
+columns, and beside the table access, drew wires and logic off M7 and
+overflowed (``runs/cluster_floorplan.rst``). The notch is closed on M1 to M7,
+because the router works on the die's bounding box.
+
+Cluster pins
+------------
+
+The cluster's pins stand on the edges of the L as listed below. Pins on a
+side edge take M4 and M6, pins on the north and south edges M5 and M7. Each
+table pin stands on the notch floor straight above the table access pin on
+its net, on that pin's layer, 1.08 um away, and repair leaves these wires
+unbuffered.
+
+.. table:: Cluster pin edges
+
+   ================================================ ============== ===========================
+   Ports                                            Edge           Stretch
+   ================================================ ============== ===========================
+   ``hdr_in_*``                                     west           the band
+   ``hdr_out_*``, ``clk``, ``rst_n``                south          under the engines
+   ``ahb_*``, ``scan_*``, ``trace_*``, ``hclk``,    north          over the engines
+   ``hresetn``
+   ``tbl_*``                                        notch floor    over the table access pins
+   ================================================ ============== ===========================
+
+Routing layers
+--------------
+
+The partitions route on M2 to M6 and the top on M2 to M7. Each partition's
+abstract blocks M1 to M6 over its whole outline, so the top crosses a
+partition only on M7, which runs north to south.
+
+Partition views
+===============
+
+Each placed partition has an abstract LEF and a Liberty view at the slow,
+typical and fast corners, each corner written in a session of its own by
+``make views``. A session with several corners loaded would give the fast
+view the slow clock-to-output. The views are written from
+``constraints/LEVEL.views.sdc``, which has no input driver, because the
+timing model would count the driver's delay into every arc. It leaves
+``scan_en`` free, so that the views hold the arcs of both modes. Clocks are
+ideal, since the partitions have no tree yet, so every figure that rests on
+the views is an estimate.
+
+The cluster is synthesized against the slow views, and its layout stages
+time the partitions by them.
 
 Power
 =====
@@ -281,6 +421,25 @@ straps over it, which takes its M4 supply bars up to the M6 straps.
    M6    horizontal   0.288 um   5.4 um   straps and supply pins
    ===== ============ ========== ======== =============================
 
+The top grid has the same rails and M5 and M6 straps wherever the top has
+rows. M7 straps run north to south across the whole L, over the partitions
+too, and are the cluster's supply pins. Where an M7 strap crosses a
+partition's M6 straps, vias join them. The vias between M6 and M7 have their
+cuts 78 nm apart, because the default array stands closer than the via
+spacing rule allows.
+
+.. table:: Top supply grid
+
+   ===== ============ ========== ======== =============================
+   Layer Direction    Width      Pitch    Use
+   ===== ============ ========== ======== =============================
+   M1    horizontal   0.018 um   0.54 um  cell rails
+   M2    horizontal   0.018 um   0.54 um  rails doubled
+   M5    vertical     0.12 um    5.4 um   straps in the top's area
+   M6    horizontal   0.288 um   5.4 um   straps in the top's area
+   M7    vertical     0.544 um   10.8 um  straps over the whole L, supply pins
+   ===== ============ ========== ======== =============================
+
 The static drop limit of 3% on each rail is shared out as 1.5% in each
 partition and 1.5% in the top, because the drops add.
 
@@ -294,13 +453,31 @@ the side of ``scan_in``. SDFH has only an inverted output, so the chain
 inverts at every stage. The RTL's tie of ``scan_out`` is replaced by the
 last flip-flop's output through the existing port buffer.
 
-.. table:: Partition chains from the present RTL
+The cluster has eight chains at its pins, one clock domain each. Chains 0 to
+3 start in an engine and chain 4 in the table access, and each goes on
+through top flip-flops of the core clock, ordered in the same bands. Chains 5
+and 6 hold further core-clock flip-flops, and chain 7 the fabric clock's.
+The core clock's flip-flops are shared evenly among its seven chains. No
+chain ends on a synchronizer's first stage.
 
-   ================== ======= ==============
-   Level              Chains  Flip-flops
-   ================== ======= ==============
-   ppe_engine         1       2170
-   ppe_table_access   1       2436
-   ================== ======= ==============
+.. table:: Chains from the present RTL
 
-Both are within the limit of 3,000 flip-flops a chain.
+   ================== ====== ============ =========================================
+   Level              Chain  Flip-flops   Path
+   ================== ====== ============ =========================================
+   ppe_engine         0      2,170        ``scan_in`` to ``scan_out``
+   ppe_table_access   0      2,436        ``scan_in`` to ``scan_out``
+   ppe_cluster        0-3    2,697 each   one engine, then 527 top flip-flops
+   ppe_cluster        4      2,697        table access, then 261 top flip-flops
+   ppe_cluster        5      2,697        top flip-flops, ``clk``
+   ppe_cluster        6      2,693        top flip-flops, ``clk``
+   ppe_cluster        7      174          top flip-flops, ``hclk``
+   ================== ====== ============ =========================================
+
+Every chain is within the limit of 3,000 flip-flops.
+
+Pictures
+========
+
+``make images`` draws the pictures of this document from each level's last
+layout, and the cluster's congestion map in ``runs/`` from its global route.

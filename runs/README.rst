@@ -2,52 +2,66 @@
 Runs
 ====
 
-The table lists the layout runs of the partitions and the synthesis of the
+The table lists the layout runs of every level and the synthesis of the
 top. Slacks are at the slow corner with the functional constraints, scan
 flip-flops, clock gates, 5% on-chip variation and 33 ps of setup
-uncertainty, on wires estimated from the placement and with ideal clocks.
-Hold is read before any hold repair. Overflow is that of a global route of
-the placed cells. No run has been routed yet, so no DRC count exists. Area
-is standard-cell area, with the macros' in brackets.
+uncertainty, with ideal clocks. A partition's slack rests on wires estimated
+from its placement, and the cluster's on its global route, with the
+partitions timed by their placed slow views. Hold is read before any hold
+repair. Overflow is that of a global route of the placed cells, in gcell
+edges. No run has been routed in detail, so no DRC count exists. Area is
+standard-cell area at the stage reached, with the macros' or partitions' in
+brackets.
 
 .. table:: Runs
 
-   ==================== ================ ============== ========== === ======= ======== ======= =====================
-   Run                  Level            Stage reached  WNS        TNS Hold    Overflow DRC     Area
-   ==================== ================ ============== ========== === ======= ======== ======= =====================
-   first placement, RVT ppe_table_access detailed place 0 (+38 ps) 0   -6.7 ps not run  not run 2,067 um2 (1,873 um2)
-   first placement      ppe_engine       detailed place 0 (+46 ps) 0   -6.6 ps 0        not run 1,211 um2 (1,826 um2)
-   RVT and LVT          ppe_table_access detailed place 0 (+59 ps) 0   -6.6 ps 0        not run 2,284 um2 (1,873 um2)
-   first synthesis      ppe_cluster      synthesis      met        0   not run not run  not run 15,366 cells
-   ==================== ================ ============== ========== === ======= ======== ======= =====================
+   ===================== ================ ============== ============ ========== ======= ======== ======= =======================
+   Run                   Level            Stage reached  WNS          TNS        Hold    Overflow DRC     Area
+   ===================== ================ ============== ============ ========== ======= ======== ======= =======================
+   first placement, RVT  ppe_table_access detailed place 0 (+38 ps)   0          -6.7 ps not run  not run 2,067 um2 (1,873 um2)
+   first placement       ppe_engine       detailed place 0 (+46 ps)   0          -6.6 ps 0        not run 1,211 um2 (1,826 um2)
+   RVT and LVT           ppe_table_access detailed place 0 (+59 ps)   0          -6.6 ps 0        not run 2,284 um2 (1,873 um2)
+   first synthesis       ppe_cluster      synthesis      met          0          not run not run  not run 15,366 cells
+   52% outline           ppe_engine       detailed place 0 (+51 ps)   0          -6.5 ps 0        not run 1,208 um2 (1,826 um2)
+   54% outline           ppe_table_access detailed place 0 (+39 ps)   0          -6.7 ps 0        not run 2,279 um2 (1,873 um2)
+   synthesis on views    ppe_cluster      synthesis      met (+4 ps)  0          not run not run  not run 17,027 cells
+   cluster run 1         ppe_cluster      global route   -229.9 ps    -9,366 ps  -7.5 ps 6        not run 5,297 um2 (24,140 um2)
+   cluster run 2         ppe_cluster      global route   -157.4 ps    -1,755 ps  -7.4 ps 298      not run 5,328 um2 (24,140 um2)
+   cluster run 3         ppe_cluster      global route   -263.2 ps    -2,712 ps  -7.4 ps 1,110    not run 5,182 um2 (24,144 um2)
+   cluster run 9         ppe_cluster      global route   0 (+62 ps)   0          -7.4 ps 6        not run 5,307 um2 (24,170 um2)
+   ===================== ================ ============== ============ ========== ======= ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
 brackets where every endpoint meets the clock. The target is a WNS no worse
-than -56 ps at every level.
+than -56 ps at every level. Cluster runs 1 to 5 left the notch open to the
+router, so their overflow is no measure, and runs 4 to 8 are listed in
+``cluster_floorplan.rst`` by overflow and WNS alone.
 
 The engine's select loop, from the wake register and slot state to the fetch
-address register, has 148 ps of slack through 13 levels of logic. The
-deepest register path of the engine runs from ``u_execute.ex_b[0]`` to
-``u_execute.ma_result[31]`` through 26 levels and has 51.6 ps of slack. The
-tightest paths of both partitions are port paths, which keep the partition's
-share of the cycle.
+address register, has 167 ps of slack through 13 levels of logic at the 52%
+outline. The deepest register path of the engine runs from
+``u_execute.ex_b[0]`` to ``u_execute.ma_result[14]`` through 21 levels and
+has 50.5 ps of slack. The tightest paths of the table access are port paths,
+which keep the partition's share of the cycle. The cluster's worst path is
+the scan input of chain 4 into the table access, and its longest register
+path, the 32-bit header counter of the core registers, keeps 101 ps.
 
 Checks
 ======
 
-The placed partitions and the cluster's netlist were checked as listed
-below. The equivalence check compares each partition's netlist after
-detailed placement with its RTL, with ``scan_en`` held low. The early
-sign-off judges constraints and taps only.
+The placed levels were checked as listed below. The equivalence check
+compares each partition's netlist after detailed placement with its RTL,
+with ``scan_en`` held low. The early sign-off judges constraints and taps
+only, on each level's placed DEF and with the partitions' views at the top.
 
 .. table:: Checks of the present runs
 
    ================== ============================= ===================== ========================
    Level              Equivalence with the RTL      Early sign-off        Floorplan check
    ================== ============================= ===================== ========================
-   ppe_engine         equivalent                    partial, all passed   566 passed, 0 failed
-   ppe_table_access   equivalent                    partial, all passed   1,420 passed, 0 failed
-   ppe_cluster        not run (top not placed)      partial, all passed   not run (top not placed)
+   ppe_engine         equivalent                    partial, all passed   565 passed, 0 failed
+   ppe_table_access   equivalent                    partial, all passed   1,419 passed, 0 failed
+   ppe_cluster        not run (top not routed)      partial, all passed   1,463 passed, 0 failed
    ================== ============================= ===================== ========================
 
 Records
@@ -61,6 +75,8 @@ The runs that decided something have a record of their own.
    Record                         Decision
    ============================== ===================================================================
    ``synthesis_thresholds.rst``   LVT cells beside RVT, and no tree latency on port paths in synthesis
-   ``engine_outline.rst``         the tallest macro column sets the engine's height
+   ``engine_outline.rst``         partitions sized to their utilization, engine macros in one row
    ``slots.rst``                  ``SLOTS`` stays at 16
+   ``cluster_floorplan.rst``      engine columns abut, table access beside them, notch closed
+   ``cluster_global_route.rst``   the cluster routes globally with 6 edges of overflow
    ============================== ===================================================================
