@@ -103,16 +103,6 @@ foreach chain $fabric_chains {
 }
 
 # ---------------------------------------------------------------- stitching
-# The pin's net, made when the pin has none.
-proc net_of {term name} {
-  set net [$term getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $term connect $net
-  }
-  return $net
-}
-
 # A chain that would end on a synchronizer's first stage ends on the flop
 # before it, since the first stage must feed only the second.
 set report [open $stage/chain.txt w]
@@ -129,7 +119,11 @@ dict for {chain run} $runs {
     lappend ties [$in getNet]
     $in disconnect
     $in connect $previous
-    set previous [net_of [$inst findITerm scan_out] [$inst getName]_scan_out]
+    set exit [$inst findITerm scan_out]
+    if {[$exit getNet] eq "NULL"} {
+      $exit connect [odb::dbNet_create $block [$inst getName]_scan_out]
+    }
+    set previous [$exit getNet]
     incr length [dict get $partition_length $chain]
   }
   foreach inst $run {
