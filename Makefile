@@ -221,7 +221,7 @@ design: $(addprefix design.,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$(level).bench))
 
 early: $(addprefix early.,$(LEVELS))
-early.ppe_cluster: $(CLUSTER_ROUTE).odb
+early.ppe_cluster: $(CLUSTER_ROUTE).odb $(foreach level,$(PARTITIONS),$(call views_of,$(level)))
 	signoff run signoff/ppe_cluster.toml --early $(CLUSTER_ROUTE).def -j $(THREADS) --out $(SIGNOFF_OUT)/ppe_cluster.early
 define early_rules
 early.$(1): $(BUILD)/$(1)/detail/$(1).odb
