@@ -321,6 +321,7 @@ synthesized netlist.
 The engine block sets the outline. The top's own cells fill a quarter of
 its rows at the floorplan and 35% after repair. The band is 52 um high under
 the engines and 49 um under the table access, from the south edge of the die.
+The partitions stand as listed below.
 
 .. table:: Partition places
 
@@ -336,7 +337,7 @@ the engines and 49 um under the table access, from the south edge of the die.
 
 The partitions' x positions lie on a grid of 0.144 um, which the pins' M3
 and M5 tracks share with the top's. Each channel between partitions is at
-most 12 um wide.
+most 12 um wide, as the table below shows.
 
 .. table:: Channels between partitions
 
