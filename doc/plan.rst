@@ -592,10 +592,12 @@ into the enable of every gate whose registers are reset, and the valid bits and 
 enables are not behind the gates they drive.
 
 Scan chains are separate for each clock domain. Each partition has one chain.
-The cluster has eight chains at its pins: chains 0 to 3 run through the
-engines, chain 4 through the table access and then top flip-flops, chains 5
-and 6 through top flip-flops of the ``clk`` domain, and chain 7 through the
-``hclk`` domain. No chain is longer than 3,000 flip-flops. In the RTL, the
+The cluster has eight chains at its pins. Chains 0 to 3 start in one engine
+each and chain 4 in the table access, and each then continues through top
+flip-flops of the ``clk`` domain. Chains 5 and 6 hold the rest of those, so
+the seven ``clk`` chains are of nearly equal length, and chain 7 holds the
+``hclk`` domain. No chain is longer than 3,000 flip-flops and none ends on a
+synchronizer's first stage. In the RTL, the
 scan outputs are tied low and the chains are stitched after placement.
 
 Reference model
