@@ -28,7 +28,7 @@ SCRIPT_stitch_ppe_cluster    := cluster_stitch
 # $(1) level, $(2) stage
 script_of = $(or $(SCRIPT_$(2)_$(1)),$(SCRIPT_$(2)))
 
-.PHONY: all versions synth views images cells ci early equiv check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+.PHONY: all versions synth views images cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -220,6 +220,28 @@ SIGNOFF_OUT := build/signoff
 design: $(addprefix design.,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$(level).bench))
 
+# ---------------------------------------------------------------- four-state reset check
+# The check passes on the cluster and must fail when the reset is left out.
+FOUR_STATE := build/four_state
+ICG_MODEL  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_FILES  := rtl/ppe_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/table_access/*.sv rtl/top/*.sv))
+
+$(FOUR_STATE)/files.f: $(RTL_FILES) tb/ppe_reset_x_tb.sv $(wildcard tb/macros/*.sv)
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) $(wildcard tb/macros/*.sv) $(ICG_MODEL) tb/ppe_reset_x_tb.sv > $@
+
+four-state: $(FOUR_STATE)/files.f
+	$(call simulate,$<,ppe_reset_x_tb,1) > $(FOUR_STATE)/run.txt 2>&1
+	grep -q "RESET X PASS" $(FOUR_STATE)/run.txt
+
+four-state-bad: $(FOUR_STATE)/files.f
+	! $(call simulate,$<,ppe_reset_x_tb,1) +skip_reset > $(FOUR_STATE)/bad.txt 2>&1
+	grep -q "RESET X FAIL" $(FOUR_STATE)/bad.txt
+
+# ---------------------------------------------------------------- mutants
+mutants:
+	signoff run signoff/ppe_cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ppe_cluster.mutants
+
 early: $(addprefix early.,$(LEVELS))
 early.ppe_cluster: $(CLUSTER_ROUTE).odb $(foreach level,$(PARTITIONS),$(call views_of,$(level)))
 	signoff run signoff/ppe_cluster.toml --early $(CLUSTER_ROUTE).def -j $(THREADS) --out $(SIGNOFF_OUT)/ppe_cluster.early
@@ -244,7 +266,7 @@ cells: synth
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, whatever an earlier one gave, and the last line counts them.
 CI_STEPS := $(addprefix design.,$(LEVELS)) $(LEVELS) equiv $(addprefix early.,$(LEVELS)) \
-            check-floorplan check-floorplan-bad check-flow-stops
+            check-floorplan check-floorplan-bad check-flow-stops four-state four-state-bad
 
 ci:
 	@passed=0; failed=0; \
