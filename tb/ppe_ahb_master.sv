@@ -46,6 +46,8 @@ module ppe_ahb_master
 
   int        transfers_done;
   int        errors_seen;
+  logic      bus_foreign;
+  logic      bus_foreign_wait;
 
   initial begin
     next_id            = 1;
@@ -68,12 +70,10 @@ module ppe_ahb_master
     bus_foreign_wait   = 1'b0;
   end
 
+
   // A foreign data phase belongs to another slave on the same bus; its wait
   // states hold the bus ready low while this slave's address phase waits.
   // Both flags change only after the edge, so the slave never sees a race.
-  logic bus_foreign;
-  logic bus_foreign_wait;
-
   assign hready = bus_foreign ? !bus_foreign_wait : hreadyout;
 
   // ---------------------------------------------------------------- requests
@@ -108,7 +108,7 @@ module ppe_ahb_master
 
   task automatic collect(input int id, output ahb_result_t result);
     while (!results.exists(id))
-      @(posedge hclk);
+      @(negedge hclk);
     result = results[id];
     results.delete(id);
   endtask

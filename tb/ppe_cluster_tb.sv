@@ -128,6 +128,7 @@ module ppe_cluster_tb;
   logic [3:0]   model_trace_valid;
   logic [15:0]  model_trace_slot;
   logic [35:0]  model_trace_pc;
+  logic [31:0]  model_tbl_rsp_tag;
 
   // ---------------------------------------------------------------- cluster and model
   ppe_cluster dut (
@@ -200,7 +201,7 @@ module ppe_cluster_tb;
     .tbl_rsp_valid  (tbl_rsp_valid),
     .tbl_rsp_ready  (model_tbl_rsp_ready),
     .tbl_rsp_data   (tbl_rsp_data),
-    .tbl_rsp_tag    (tbl_rsp_tag),
+    .tbl_rsp_tag    (model_tbl_rsp_tag),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -215,6 +216,14 @@ module ppe_cluster_tb;
     .trace_slot     (model_trace_slot),
     .trace_pc       (model_trace_pc)
   );
+
+  // The epoch powers up unknown, so the cluster and the model may count from
+  // different values. Each gets back the tag it sent: the model's reply tag
+  // carries the cluster's epoch less the offset seen on their requests.
+  always @* begin
+    for (int t = 0; t < 4; t++)
+      model_tbl_rsp_tag[8*t +: 8] = {tbl_rsp_tag[8*t+6 +: 2] - compare.epoch_offset, tbl_rsp_tag[8*t +: 6]};
+  end
 
   // ---------------------------------------------------------------- bench agents
   ppe_header_source source (
@@ -235,6 +244,7 @@ module ppe_cluster_tb;
   ppe_lookup_engines tables (
     .clk       (clk),
     .rst_n     (rst_n),
+    .armed     (core_compare),
     .cycle     (cycle),
     .req_valid (dut_tbl_req_valid),
     .req_ready (tbl_req_ready),
@@ -267,6 +277,7 @@ module ppe_cluster_tb;
   ppe_scoreboard scoreboard (
     .clk        (clk),
     .rst_n      (rst_n),
+    .armed      (core_compare),
     .cycle      (cycle),
     .in_tdata   (hdr_in_tdata),
     .in_tvalid  (hdr_in_tvalid),
@@ -343,15 +354,14 @@ module ppe_cluster_tb;
   bit [31:0] engine_image [4][512];
 
   initial begin
-    foreach (picks[e]) begin
+    foreach (picks[e])
       picks[e] = 0;
-      foreach (slot_pc_known[e][s])
-        slot_pc_known[e][s] = 1'b0;
-      foreach (pc_visited[e][p])
-        pc_visited[e][p] = 1'b0;
-      foreach (engine_image[e][p])
-        engine_image[e][p] = 32'h0;
-    end
+    foreach (slot_pc_known[e, s])
+      slot_pc_known[e][s] = 1'b0;
+    foreach (pc_visited[e, p])
+      pc_visited[e][p] = 1'b0;
+    foreach (engine_image[e, p])
+      engine_image[e][p] = 32'h0;
     replays_store  = 0;
     replays_load   = 0;
     replays_lookup = 0;
@@ -366,12 +376,12 @@ module ppe_cluster_tb;
       bit [3:0]  slot;
       bit [8:0]  pc;
       bit [31:0] instruction;
-      index = int'(cycle % HISTORY);
+      index = int'(cycle % longint'(HISTORY));
       trace_valid_at[e][index] = dut_trace_valid[e] === 1'b1;
       trace_slot_at[e][index]  = dut_trace_slot[4*e +: 4];
       trace_pc_at[e][index]    = dut_trace_pc[9*e +: 9];
       if (!rst_n) begin
-        foreach (slot_pc_known[e][s])
+        for (int s = 0; s < 16; s++)
           slot_pc_known[e][s] = 1'b0;
       end else if (dut_trace_valid[e] === 1'b1 && core_compare) begin
         slot        = dut_trace_slot[4*e +: 4];
@@ -394,7 +404,7 @@ module ppe_cluster_tb;
   end
 
   function automatic bit traced(input int engine, input longint at, output bit [3:0] slot, output bit [8:0] pc);
-    int index = int'(at % HISTORY);
+    int index = int'(at % longint'(HISTORY));
     slot = trace_slot_at[engine][index];
     pc   = trace_pc_at[engine][index];
     return trace_valid_at[engine][index];
@@ -409,35 +419,33 @@ module ppe_cluster_tb;
       bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
 
   // ---------------------------------------------------------------- helpers
-  int       next_sequence;
-  bit [3:0] run_mask;
+  int next_sequence;
 
   task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   task automatic wait_hclk(input int count);
-    repeat (count) @(posedge hclk);
+    repeat (count) @(negedge hclk);
   endtask
 
-  // Resets change half way between edges, away from both clocks' edges.
-  task automatic assert_core_reset();
-    @(posedge clk);
-    #(clk_period_ns * 0.4);
-    rst_n = 1'b0;
-  endtask
-
+  // Resets change between edges, away from both clocks' edges.
   task automatic release_core_reset();
     @(posedge clk);
     #(clk_period_ns * 0.4);
     rst_n = 1'b1;
   endtask
 
+  // Both resets fall just after time zero, before the first edge of either
+  // clock, so that the synchronizers see a falling edge from any start state.
   task automatic power_on();
-    rst_n          = 1'b0;
-    hresetn        = 1'b0;
     core_compare   = 1'b0;
     fabric_compare = 1'b0;
+    rst_n          = 1'b1;
+    hresetn        = 1'b1;
+    #0.1;
+    rst_n          = 1'b0;
+    hresetn        = 1'b0;
     wait_hclk(6);
     #(HCLK_PERIOD_NS * 0.3);
     hresetn = 1'b1;
@@ -462,7 +470,7 @@ module ppe_cluster_tb;
       seed ^= 64'(user_seed) * 64'h9e37_79b9_7f4a_7c15;
     source.random     = new(seed ^ seed_of("source"));
     sink.random       = new(seed ^ seed_of("sink"));
-    tables.random     = new(seed ^ seed_of("tables"));
+    tables.reseed(seed ^ seed_of("tables"));
   endfunction
 
   function automatic void program_words(input int number, output bit [31:0] words [$]);
@@ -510,12 +518,11 @@ module ppe_cluster_tb;
         for (int i = 0; i < 512; i++)
           engine_image[e][i] = (i < words.size()) ? words[i] : 32'h0;
     refresh_candidates();
-    $display("loaded program %s (%0d rows) into engines %b", program_name(number), rows, mask);
+    $display("loaded program %s (%0d rows) into engines %b by cycle %0d", program_name(number), rows, mask, cycle);
   endtask
 
   task automatic set_run(input bit [3:0] mask);
     ahb.write(RUN, 32'(mask));
-    run_mask = mask;
   endtask
 
   function automatic void send(input header_t header, input bit [3:0] last_beats = 4'b1000);
@@ -546,7 +553,7 @@ module ppe_cluster_tb;
   task automatic wait_drained(input int limit, input string what);
     longint start = cycle;
     while (source.busy() || scoreboard.outstanding() != 0 || tables.outstanding_current() != 0) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > limit)
         bench_fail($sformatf("%s: not drained after %0d cycles (%0d to send, %0d in the cluster, %0d lookups)",
                              what, limit, source.pending(), scoreboard.outstanding(),
@@ -592,7 +599,6 @@ module ppe_cluster_tb;
     $display("comparisons: %0d core cycles, %0d fabric cycles", compare.core_compares, compare.fabric_compares);
   endfunction
 
-  // ---------------------------------------------------------------- tests
   // ---------------------------------------------------------------- workload
   task automatic test_workload();
     ppe_random random = new(seed_of("workload headers") ^ seed_of(test_name));
@@ -611,7 +617,7 @@ module ppe_cluster_tb;
     for (int i = 0; i < total; i++)
       send(random.header());
     while (source.busy())
-      @(posedge clk);
+      @(negedge clk);
     input_done = cycle;
     wait_drained(20000, "workload");
 
@@ -633,7 +639,7 @@ module ppe_cluster_tb;
   task automatic wait_request(input int known, input int limit, output int table_index, output bit [7:0] tag);
     longint start = cycle;
     while (tables.request_log.size() <= known) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > limit)
         bench_fail("reply_wake: no lookup request arrived");
     end
@@ -644,7 +650,7 @@ module ppe_cluster_tb;
   task automatic wait_replies(input int known, input int count, input int limit);
     longint start = cycle;
     while (tables.reply_log.size() < known + count) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > limit)
         bench_fail($sformatf("reply_wake: %0d replies were not taken within %0d cycles", count, limit));
     end
@@ -674,11 +680,11 @@ module ppe_cluster_tb;
         break;
       end
     if (last < 0)
-      bench_fail($sformatf("reply_wake: engine %0d picked nothing known the coincident replies", engine));
+      bench_fail($sformatf("reply_wake: engine %0d picked nothing before the coincident replies", engine));
 
     for (longint pick = taken + 3; left != 0; pick++) begin
-      if (pick > taken + 40)
-        bench_fail($sformatf("reply_wake: engine %0d woken slots %b not all picked 40 cycles after the replies",
+      if (pick > taken + 38)
+        bench_fail($sformatf("reply_wake: engine %0d woken slots %b not all picked 38 cycles after the replies",
                              engine, left));
       if (!traced(engine, pick + 3, slot, pc))
         bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while woken slots %b were ready",
@@ -775,14 +781,16 @@ module ppe_cluster_tb;
       for (int t = 0; t < 4; t++)
         tables.release_oldest(t, engine);
       wait_replies(replies, 4, 20);
-      tables.set_hold(1'b0);
       for (int k = 0; k < 4; k++) begin
         if (tables.reply_log[replies + k].cycle != tables.reply_log[replies].cycle)
           bench_fail($sformatf("reply_wake: the four replies were taken in cycles %0d and %0d, not together",
                                tables.reply_log[replies].cycle, tables.reply_log[replies + k].cycle));
         woken[tables.reply_log[replies + k].tag[3:0]] = 1'b1;
       end
-      wait_cycles(60);
+      // No other reply may wake a slot while the four are checked, because
+      // under the woken-first pick a later wake-up is picked ahead of them.
+      wait_cycles(45);
+      tables.set_hold(1'b0);
       check_woken_picks(engine, woken, tables.reply_log[replies].cycle);
       events++;
       wait_cycles(100);
@@ -827,6 +835,49 @@ module ppe_cluster_tb;
     end
   endtask
 
+  ppe_random header_random = new(seed_of("release headers"));
+
+  // Release the core reset with a transfer offered on every interface in the
+  // first cycle after it, then wait for the core registers.
+  task automatic end_core_reset();
+    ahb_result_t result;
+    int          id;
+    longint      start;
+
+    tables.ready_always();
+    sink.always_ready();
+    if (!(tables.is_presenting(0) || tables.is_presenting(1) || tables.is_presenting(2) || tables.is_presenting(3)))
+      tables.inject(0, {tables.current_epoch(), 6'd63}, 64'h0);
+    if (!source.busy())
+      send(header_random.header());
+    wait_cycles(2);
+    @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+    id = ahb.post(1'b0, RUN);
+    @(posedge clk);
+    if (!(hdr_in_tvalid && hdr_out_tready && tbl_req_ready == 4'hf && |tbl_rsp_valid))
+      bench_fail($sformatf("core_reset: not every interface offered a transfer in the first cycle after the reset (hdr_in_tvalid %b, hdr_out_tready %b, tbl_req_ready %b, tbl_rsp_valid %b)",
+                           hdr_in_tvalid, hdr_out_tready, tbl_req_ready, tbl_rsp_valid));
+    ahb.collect(id, result);
+    $display("core reset released in cycle %0d; the AHB read of RUN started with it answered %s", cycle,
+             okay_or_error(result.error));
+
+    start = cycle;
+    do begin
+      ahb.transfer(1'b0, RUN, 32'h0, 3'b010, result);
+      if (cycle - start > 2000)
+        bench_fail("core_reset: core registers still answer ERROR 2000 cycles after the reset");
+    end while (result.error);
+    if (result.rdata != 32'h0)
+      bench_fail($sformatf("core_reset: RUN reads %08h after the reset, expected 0", result.rdata));
+    for (int e = 0; e < 4; e++)
+      ahb.read_expect(HDR_COUNT0 + 8'(4*e), 32'h0, "HDR_COUNT after a core reset");
+    ahb.read_expect(FRAME_ERR, 32'h0, "FRAME_ERR after a core reset");
+    ahb.read_expect(PROG_LO, 32'h1357_2468, "PROG_LO after a core reset");
+    set_run(4'hf);
+  endtask
+
   task automatic test_core_reset();
     ppe_random   random = new(seed_of("core reset headers") ^ seed_of(test_name));
     longint      start;
@@ -866,16 +917,15 @@ module ppe_cluster_tb;
     $display("core reset asserted in cycle %0d with transfers on every interface and AHB transfer %0d waiting",
              cycle, waiting_id);
 
-    @(posedge clk);
+    @(negedge clk);
     scoreboard.clear_counts();
     tables.reschedule_stale(150, 600);
-    tables.ready_always();
-    sink.always_ready();
     reader_stop = 1'b1;
     while (!reader_results.exists(waiting_id))
-      @(posedge hclk);
-    if (!reader_results[waiting_id].error)
-      bench_fail($sformatf("core_reset: AHB read waiting in the crossing at the reset answered OKAY"));
+      @(negedge hclk);
+
+    // A read whose acknowledge crossed before the core-ready flag fell ends OKAY.
+    $display("the AHB read waiting at the reset answered %s", okay_or_error(reader_results[waiting_id].error));
 
     // the fabric keeps running
     ahb.write(PROG_LO, 32'h1357_2468);
@@ -883,32 +933,56 @@ module ppe_cluster_tb;
     ahb.read(RUN, value, 1'b1);
     ahb.read(STATUS, value, 1'b1);
     wait_cycles(40);
+    end_core_reset();
 
-    // an access on every interface in the first cycle after the reset ends
-    @(posedge clk);
-    #(clk_period_ns * 0.4);
-    rst_n = 1'b1;
-    id = ahb.post(1'b0, RUN);
-    @(posedge clk);
-    if (!(hdr_in_tvalid && hdr_out_tready && tbl_req_ready == 4'hf && |tbl_rsp_valid))
-      bench_fail("core_reset: not every interface offered a transfer in the first cycle after the reset");
+    for (int i = 0; i < 160; i++)
+      send(ethernet_header(random));
+    wait_cycles(700);
+
+    // second reset as a core register read enters its data phase, before the
+    // core side can have seen the request, so the read must end with ERROR
+    id = ahb.post(1'b0, STATUS);
+    while (!(ahb.address_valid && ahb.address_phase.id == id && ahb.hready))
+      @(negedge hclk);
+    @(posedge hclk);
+    #0.3;
+    rst_n = 1'b0;
+    $display("core reset asserted in cycle %0d at the start of the data phase of AHB transfer %0d", cycle, id);
+    @(negedge clk);
+    scoreboard.clear_counts();
+    tables.reschedule_stale(150, 600);
     ahb.collect(id, result);
-    $display("core reset released; first AHB read of RUN answered %s", okay_or_error(result.error));
+    if (!result.error)
+      bench_fail("core_reset: a core register read cut by a core reset at its data phase answered OKAY");
+    wait_cycles(30);
+    end_core_reset();
 
-    start = cycle;
-    do begin
-      ahb.transfer(1'b0, RUN, 32'h0, 3'b010, result);
-      if (cycle - start > 2000)
-        bench_fail("core_reset: core registers still answer ERROR 2000 cycles after the reset");
-    end while (result.error);
-    if (result.rdata != 32'h0)
-      bench_fail($sformatf("core_reset: RUN reads %08h after the reset, expected 0", result.rdata));
-    for (int e = 0; e < 4; e++)
-      ahb.read_expect(HDR_COUNT0 + 8'(4*e), 32'h0, "HDR_COUNT after a core reset");
-    ahb.read_expect(FRAME_ERR, 32'h0, "FRAME_ERR after a core reset");
-    ahb.read_expect(PROG_LO, 32'h1357_2468, "PROG_LO after a core reset");
+    // Short resets at random points of the crossing of a RUN or HDR_COUNT0
+    // read. A read ends with ERROR, or OKAY with the value before the reset.
+    for (int round = 0; round < 32; round++) begin
+      bit [7:0] address = round % 2 ? HDR_COUNT0 : RUN;
+      real      offset  = 0.3 + real'(random.range(0, 12000)) / 1000.0;
+      for (int i = 0; i < 6; i++)
+        send(ethernet_header(random));
+      wait_cycles(60);
+      id = ahb.post(1'b0, address);
+      while (!(ahb.address_valid && ahb.address_phase.id == id && ahb.hready))
+        @(negedge hclk);
+      @(posedge hclk);
+      #(offset);
+      rst_n = 1'b0;
+      @(negedge clk);
+      scoreboard.clear_counts();
+      tables.reschedule_stale(100, 400);
+      ahb.collect(id, result);
+      $display("core reset %0.3f ns into a read of %02h: %s %08h", offset, address, okay_or_error(result.error),
+               result.rdata);
+      if (address == RUN && !result.error && result.rdata != 32'h0000_000f)
+        bench_fail($sformatf("core_reset: a RUN read cut by a core reset answered OKAY with %08h", result.rdata));
+      wait_cycles(12);
+      end_core_reset();
+    end
 
-    set_run(4'hf);
     for (int i = 0; i < 120; i++)
       send(ethernet_header(random));
     wait_drained(40000, "core_reset");
@@ -1030,7 +1104,7 @@ module ppe_cluster_tb;
     set_run(4'hf);
     start = cycle;
     while (tables.outstanding_current() < 64) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > 2000)
         bench_fail($sformatf("one_table: only %0d of 64 slots asked table 0", tables.outstanding_current()));
     end
@@ -1214,7 +1288,7 @@ module ppe_cluster_tb;
     for (int i = 0; i < 8; i++)
       send(ethernet_header(random));
     while (source.busy())
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(40);
     ahb.read_expect(STATUS, 32'h0000_00f0, "STATUS with two headers in each halted engine");
     set_run(4'hf);
@@ -1263,7 +1337,7 @@ module ppe_cluster_tb;
     for (int i = 0; i < 64; i++)
       send(selector_header(random, 8'h00, 8'h00));
     while (source.busy())
-      @(posedge clk);
+      @(negedge clk);
     wait_cycles(40);
     set_run(4'hf);
     wait_drained(20000, "collisions lookup burst");
@@ -1277,7 +1351,7 @@ module ppe_cluster_tb;
       send(selector_header(random, 8'h01, 8'd16));
     for (int i = 0; i < 48; i++) begin
       while (source.busy())
-        @(posedge clk);
+        @(negedge clk);
       wait_cycles(random.range(10, 40));
       send(selector_header(random, 8'h00, 8'h00));
     end
@@ -1350,9 +1424,6 @@ module ppe_cluster_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     next_sequence = 0;
-    run_mask      = 4'h0;
-    rst_n         = 1'b0;
-    hresetn       = 1'b0;
     crc32c_self_check();
     reseed(test_name);
     $display("test %s, clk period %0.3f ns, hclk period %0.3f ns, pick policy %0d", test_name, clk_period_ns,

@@ -114,7 +114,7 @@ module ppe_header_source
     end else begin
       tvalid <= 1'b0;
       tdata  <= 256'(random.header());
-      tlast  <= random.next() % 2;
+      tlast  <= random.chance(50);
       tuser  <= 8'(random.next());
     end
   end

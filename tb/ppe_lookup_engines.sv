@@ -10,6 +10,7 @@ module ppe_lookup_engines
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  bit           armed,
   input  longint       cycle,
   input  logic [3:0]   req_valid,
   output logic [3:0]   req_ready,
@@ -30,6 +31,7 @@ module ppe_lookup_engines
     int        order;
     bit        stale;
     bit        bogus;
+    int        resets_since;
   } reply_t;
 
   typedef struct {
@@ -83,13 +85,17 @@ module ppe_lookup_engines
   int          resets;
   int          stale_replies;
   int          stale_on_reused_row;
+  int          discarded;
 
   event_t      request_log [$];
   event_t      reply_log [$];
   ppe_random   random;
+  ppe_random   latency_draws;
+  ppe_random   ready_draws;
+  ppe_random   idle_draws;
 
   initial begin
-    random        = new(seed_of("lookup engines"));
+    reseed(seed_of("lookup engines"));
     ready_mode    = READY_ALWAYS;
     ready_percent = 100;
     stretch_max   = 1;
@@ -104,6 +110,7 @@ module ppe_lookup_engines
     resets        = 0;
     stale_replies = 0;
     stale_on_reused_row = 0;
+    discarded     = 0;
     foreach (presenting[t]) begin
       presenting[t]       = 1'b0;
       release_engine[t]   = -1;
@@ -124,6 +131,15 @@ module ppe_lookup_engines
   end
 
   // ---------------------------------------------------------------- control
+  // Each process draws from its own generator, so that the stimulus does not
+  // depend on the order in which a simulator runs them.
+  function automatic void reseed(input bit [63:0] seed);
+    random        = new(seed);
+    latency_draws = new(seed ^ 64'h1);
+    ready_draws   = new(seed ^ 64'h2);
+    idle_draws    = new(seed ^ 64'h3);
+  endfunction
+
   function automatic void set_latency(input int minimum, input int maximum);
     latency_min = minimum;
     latency_max = maximum;
@@ -154,7 +170,7 @@ module ppe_lookup_engines
 
   function automatic int pending_for_engine(input int table_index, input int engine);
     int count = 0;
-    foreach (pending[table_index][i])
+    for (int i = 0; i < pending[table_index].size(); i++)
       if (int'(pending[table_index][i].tag[5:4]) == engine && !pending[table_index][i].stale)
         count++;
     return count;
@@ -166,7 +182,7 @@ module ppe_lookup_engines
 
   function automatic int outstanding();
     int count = 0;
-    foreach (pending[t]) begin
+    for (int t = 0; t < 4; t++) begin
       count += pending[t].size();
       count += presenting[t];
     end
@@ -193,6 +209,7 @@ module ppe_lookup_engines
     reply.order = -1;
     reply.stale = 1'b0;
     reply.bogus = 1'b1;
+    reply.resets_since = 0;
     pending[table_index].push_front(reply);
   endfunction
 
@@ -200,24 +217,30 @@ module ppe_lookup_engines
   // that it is offered through the reset, the rest within the window given.
   function automatic void reschedule_stale(input int window_min, input int window_max);
     bit first = 1'b1;
-    foreach (pending[t])
-      foreach (pending[t][i]) begin
+    for (int t = 0; t < 4; t++)
+      for (int i = 0; i < pending[t].size(); i++) begin
         pending[t][i].stale = 1'b1;
-        pending[t][i].due   = first ? cycle : cycle + random.range(window_min, window_max);
+        pending[t][i].due   = first ? cycle : cycle + longint'(random.range(window_min, window_max));
         first = 1'b0;
       end
   endfunction
 
   function automatic void reschedule_pending(input int minimum, input int maximum);
-    foreach (pending[t])
-      foreach (pending[t][i])
+    for (int t = 0; t < 4; t++)
+      for (int i = 0; i < pending[t].size(); i++)
         if (!pending[t][i].stale && !pending[t][i].bogus)
-          pending[t][i].due = cycle + random.range(minimum, maximum);
+          pending[t][i].due = cycle + longint'(random.range(minimum, maximum));
   endfunction
 
   // ---------------------------------------------------------------- requests
+  // Pins are not judged before the power-on reset has acted.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!armed) begin
+      foreach (have_low[t])
+        have_low[t] = 1'b0;
+      foreach (held[t])
+        held[t] = 1'b0;
+    end else if (!rst_n) begin
       if (!reset_seen) begin
         reset_seen = 1'b1;
         resets++;
@@ -225,6 +248,17 @@ module ppe_lookup_engines
           epoch = epoch + 2'd1;
         foreach (row_busy[r])
           row_busy[r] = 1'b0;
+
+        // A reply must be returned or discarded before the third core reset
+        // after its request, or the 2-bit epoch could match again.
+        for (int t = 0; t < 4; t++)
+          for (int i = pending[t].size() - 1; i >= 0; i--) begin
+            pending[t][i].resets_since++;
+            if (pending[t][i].resets_since >= 3) begin
+              pending[t].delete(i);
+              discarded++;
+            end
+          end
       end
       foreach (have_low[t])
         have_low[t] = 1'b0;
@@ -232,7 +266,7 @@ module ppe_lookup_engines
       reset_seen = 1'b0;
     end
 
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < 4 && armed; t++) begin
       logic [63:0] key;
       logic [31:0] hash;
       logic [7:0]  tag;
@@ -296,10 +330,11 @@ module ppe_lookup_engines
 
           reply.tag   = tag;
           reply.data  = reply_data(t, full_key);
-          reply.due   = cycle + random.range(latency_min, latency_max);
+          reply.due   = cycle + longint'(latency_draws.range(latency_min, latency_max));
           reply.order = order_counter++;
           reply.stale = 1'b0;
           reply.bogus = 1'b0;
+          reply.resets_since = 0;
           pending[t].push_back(reply);
           requests[t]++;
           if (pending[t].size() + presenting[t] > most_outstanding[t])
@@ -315,11 +350,11 @@ module ppe_lookup_engines
     for (int t = 0; t < 4; t++) begin
       case (ready_mode)
         READY_ALWAYS: ready_level[t] = 1'b1;
-        READY_RANDOM: ready_level[t] = random.chance(ready_percent);
+        READY_RANDOM: ready_level[t] = ready_draws.chance(ready_percent);
         default: begin
           if (stretch_left[t] == 0) begin
             ready_level[t]  = !ready_level[t];
-            stretch_left[t] = random.range(1, stretch_max);
+            stretch_left[t] = ready_draws.range(1, stretch_max);
           end
           stretch_left[t]--;
         end
@@ -333,12 +368,12 @@ module ppe_lookup_engines
     for (int t = 0; t < 4; t++) begin
       int row;
       int pick;
-      if (presenting[t] && rsp_ready[t] === 1'b1) begin
+      if (armed && presenting[t] && rsp_ready[t] === 1'b1) begin
         row = int'(current[t].tag[5:0]);
         if (!current[t].stale && !current[t].bogus) begin
           row_busy[row] = 1'b0;
           replies[t]++;
-          foreach (pending[t][i])
+          for (int i = 0; i < pending[t].size(); i++)
             if (pending[t][i].order >= 0 && pending[t][i].order < current[t].order && !pending[t][i].stale) begin
               out_of_order++;
               break;
@@ -355,13 +390,13 @@ module ppe_lookup_engines
       if (!presenting[t]) begin
         pick = -1;
         if (release_engine[t] >= 0) begin
-          foreach (pending[t][i])
+          for (int i = 0; i < pending[t].size(); i++)
             if (int'(pending[t][i].tag[5:4]) == release_engine[t] && !pending[t][i].stale && !pending[t][i].bogus) begin
               pick = i;
               break;
             end
         end else if (!hold) begin
-          foreach (pending[t][i])
+          for (int i = 0; i < pending[t].size(); i++)
             if (pending[t][i].due <= cycle && (pick < 0 || pending[t][i].due < pending[t][pick].due))
               pick = i;
         end
@@ -374,8 +409,8 @@ module ppe_lookup_engines
       release_engine[t] = -1;
 
       rsp_valid[t]          <= presenting[t];
-      rsp_tag[8*t +: 8]     <= presenting[t] ? current[t].tag : 8'(random.next());
-      rsp_data[64*t +: 64]  <= presenting[t] ? current[t].data : {random.next(), random.next()};
+      rsp_tag[8*t +: 8]     <= presenting[t] ? current[t].tag : 8'(idle_draws.next());
+      rsp_data[64*t +: 64]  <= presenting[t] ? current[t].data : {idle_draws.next(), idle_draws.next()};
     end
   end
 

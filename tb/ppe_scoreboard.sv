@@ -10,6 +10,7 @@ module ppe_scoreboard
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  bit           armed,
   input  longint       cycle,
   input  logic [255:0] in_tdata,
   input  logic         in_tvalid,
@@ -135,7 +136,11 @@ module ppe_scoreboard
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!armed) begin
+      in_beat  = 0;
+      out_beat = 0;
+      out_held = 1'b0;
+    end else if (!rst_n) begin
       if (!in_reset) begin
         lost_at_reset += expected.size();
         expected.delete();
