@@ -24,30 +24,25 @@ module ppe_ahb_master
 );
 
   localparam logic [1:0] IDLE   = 2'b00;
-  localparam logic [1:0] BUSY   = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
-  localparam logic [1:0] SEQ    = 2'b11;
 
   ahb_transfer_t queue [$];
   ahb_result_t   results [int];
-  int        next_id;
-  bit        pipelined;
+  int            next_id;
+  bit            pipelined;
 
-  bit        address_valid;
+  bit            address_valid;
   ahb_transfer_t address_phase;
-  bit        data_valid;
+  bit            data_valid;
   ahb_transfer_t data_phase;
-  longint    data_start;
-  int        foreign_left;
+  longint        data_start;
+  int            foreign_left;
+  logic          bus_foreign;
+  logic          bus_foreign_wait;
 
-  logic      previous_hreadyout;
-  logic      previous_hresp;
-  bit        previous_ours;
-
-  int        transfers_done;
-  int        errors_seen;
-  logic      bus_foreign;
-  logic      bus_foreign_wait;
+  logic          previous_hreadyout;
+  logic          previous_hresp;
+  bit            previous_ours;
 
   initial begin
     next_id            = 1;
@@ -55,25 +50,22 @@ module ppe_ahb_master
     address_valid      = 1'b0;
     data_valid         = 1'b0;
     foreign_left       = 0;
+    bus_foreign        = 1'b0;
+    bus_foreign_wait   = 1'b0;
     previous_ours      = 1'b0;
     previous_hreadyout = 1'b1;
     previous_hresp     = 1'b0;
-    transfers_done     = 0;
-    errors_seen        = 0;
     hsel               = 1'b0;
     haddr              = '0;
     htrans             = IDLE;
     hwrite             = 1'b0;
     hsize              = 3'b010;
     hwdata             = '0;
-    bus_foreign        = 1'b0;
-    bus_foreign_wait   = 1'b0;
   end
 
-
-  // A foreign data phase belongs to another slave on the same bus; its wait
-  // states hold the bus ready low while this slave's address phase waits.
-  // Both flags change only after the edge, so the slave never sees a race.
+  // A foreign data phase belongs to another slave on the bus. Its wait states
+  // hold the bus ready low while this slave's address phase waits. Both flags
+  // change after the edge, so the slave sees no race.
   assign hready = bus_foreign ? !bus_foreign_wait : hreadyout;
 
   // ---------------------------------------------------------------- requests
@@ -149,16 +141,8 @@ module ppe_ahb_master
       bench_fail($sformatf("register %s (%02h) reads %08h, expected %08h", name, address, data, expected));
   endtask
 
-  function automatic bit idle();
-    return queue.size() == 0 && !address_valid && !data_valid;
-  endfunction
-
   function automatic bit waiting_on(input bit [7:0] address);
     return data_valid && data_phase.select && data_phase.address == address && !hreadyout;
-  endfunction
-
-  function automatic bit in_data_phase(input bit [7:0] address);
-    return data_valid && data_phase.select && data_phase.address == address;
   endfunction
 
   // ---------------------------------------------------------------- bus
@@ -205,8 +189,6 @@ module ppe_ahb_master
             bench_fail($sformatf("hclk cycle %0d: read of %02h returned unknown bits %h", hcycle,
                                  data_phase.address, hrdata));
           results[data_phase.id] = result;
-          transfers_done++;
-          errors_seen += result.error;
           data_valid = 1'b0;
         end
         if (address_valid) begin

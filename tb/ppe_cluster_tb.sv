@@ -463,14 +463,18 @@ module ppe_cluster_tb;
     join
   endtask
 
+  bit [63:0] run_seed;
+  ppe_random header_random;
+
   function automatic void reseed(input string name);
-    bit [63:0] seed = seed_of(name);
-    int        user_seed;
+    int user_seed;
+    run_seed = seed_of(name);
     if ($value$plusargs("seed=%d", user_seed))
-      seed ^= 64'(user_seed) * 64'h9e37_79b9_7f4a_7c15;
-    source.random     = new(seed ^ seed_of("source"));
-    sink.random       = new(seed ^ seed_of("sink"));
-    tables.reseed(seed ^ seed_of("tables"));
+      run_seed ^= 64'(user_seed) * 64'h9e37_79b9_7f4a_7c15;
+    source.random = new(run_seed ^ seed_of("source"));
+    sink.random   = new(run_seed ^ seed_of("sink"));
+    tables.reseed(run_seed ^ seed_of("tables"));
+    header_random = new(run_seed ^ seed_of("release headers"));
   endfunction
 
   function automatic void program_words(input int number, output bit [31:0] words [$]);
@@ -601,7 +605,7 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- workload
   task automatic test_workload();
-    ppe_random random = new(seed_of("workload headers") ^ seed_of(test_name));
+    ppe_random random = new(seed_of("workload headers") ^ run_seed);
     int        total = 560;
     int        first = 64;
     int        last  = 464;
@@ -703,7 +707,7 @@ module ppe_cluster_tb;
   endfunction
 
   task automatic test_reply_wake();
-    ppe_random random = new(seed_of("reply wake headers") ^ seed_of(test_name));
+    ppe_random random = new(seed_of("reply wake headers") ^ run_seed);
     int        worst  = 0;
     int        events = 0;
 
@@ -804,7 +808,7 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- backpressure
   task automatic test_backpressure();
-    ppe_random random = new(seed_of("backpressure headers") ^ seed_of(test_name));
+    ppe_random random = new(seed_of("backpressure headers") ^ run_seed);
 
     watchdog_cycles = 80000;
     tables.set_latency(8, 64);
@@ -834,8 +838,6 @@ module ppe_cluster_tb;
       reader_results[id] = result;
     end
   endtask
-
-  ppe_random header_random = new(seed_of("release headers"));
 
   // Release the core reset with a transfer offered on every interface in the
   // first cycle after it, then wait for the core registers.
@@ -879,7 +881,7 @@ module ppe_cluster_tb;
   endtask
 
   task automatic test_core_reset();
-    ppe_random   random = new(seed_of("core reset headers") ^ seed_of(test_name));
+    ppe_random   random = new(seed_of("core reset headers") ^ run_seed);
     longint      start;
     bit          found = 1'b0;
     int          waiting_id;
@@ -986,8 +988,8 @@ module ppe_cluster_tb;
     for (int i = 0; i < 120; i++)
       send(ethernet_header(random));
     wait_drained(40000, "core_reset");
-    $display("stale replies taken %0d, of them %0d while their slot waited on a new lookup",
-             tables.stale_replies, tables.stale_on_reused_row);
+    $display("stale replies taken %0d, of them %0d while their slot waited on a new lookup; %0d discarded",
+             tables.stale_replies, tables.stale_on_reused_row, tables.discarded);
     if (tables.stale_on_reused_row == 0)
       bench_fail("core_reset: no stale reply arrived while its slot was reused");
     check_counters("core_reset");
@@ -1050,7 +1052,7 @@ module ppe_cluster_tb;
   endtask
 
   task automatic test_fabric_reset();
-    ppe_random random = new(seed_of("fabric reset headers") ^ seed_of(test_name));
+    ppe_random random = new(seed_of("fabric reset headers") ^ run_seed);
     bit [63:0] original;
     bit [63:0] alternative;
     bit        performed;
@@ -1083,7 +1085,7 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- one table
   task automatic test_one_table();
-    ppe_random random = new(seed_of("one table headers") ^ seed_of(test_name));
+    ppe_random random = new(seed_of("one table headers") ^ run_seed);
     bit [31:0] value;
     int        injected = 0;
     longint    start;
@@ -1134,7 +1136,7 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- idle cluster
   task automatic test_idle_one();
-    ppe_random random = new(seed_of("idle headers") ^ seed_of(test_name));
+    ppe_random random = new(seed_of("idle headers") ^ run_seed);
     int        requests;
     int        table_index;
     bit [7:0]  tag;
@@ -1170,7 +1172,7 @@ module ppe_cluster_tb;
   endtask
 
   task automatic test_program_load();
-    ppe_random   random = new(seed_of("program load headers") ^ seed_of(test_name));
+    ppe_random   random = new(seed_of("program load headers") ^ run_seed);
     bit [31:0]   value;
     ahb_result_t result;
     int          ids [$];
@@ -1326,7 +1328,7 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- collisions
   task automatic test_collisions();
-    ppe_random random = new(seed_of("collision headers") ^ seed_of(test_name));
+    ppe_random random = new(seed_of("collision headers") ^ run_seed);
 
     watchdog_cycles = 60000;
     tables.set_latency(8, 64);
@@ -1364,7 +1366,7 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- instruction set
   task automatic test_isa();
-    ppe_random random = new(seed_of("isa headers") ^ seed_of(test_name));
+    ppe_random random = new(seed_of("isa headers") ^ run_seed);
     header_t   reference;
     bit [31:0] words [$];
     ppe_iss    interpreter = new();

@@ -96,21 +96,21 @@ module ppe_lookup_engines
 
   initial begin
     reseed(seed_of("lookup engines"));
-    ready_mode    = READY_ALWAYS;
-    ready_percent = 100;
-    stretch_max   = 1;
-    latency_min   = 8;
-    latency_max   = 64;
-    hold          = 1'b0;
-    epoch_known   = 1'b0;
-    epoch         = 2'd0;
-    reset_seen    = 1'b0;
-    order_counter = 0;
-    out_of_order  = 0;
-    resets        = 0;
-    stale_replies = 0;
+    ready_mode          = READY_ALWAYS;
+    ready_percent       = 100;
+    stretch_max         = 1;
+    latency_min         = 8;
+    latency_max         = 64;
+    hold                = 1'b0;
+    epoch_known         = 1'b0;
+    epoch               = 2'd0;
+    reset_seen          = 1'b0;
+    order_counter       = 0;
+    out_of_order        = 0;
+    resets              = 0;
+    stale_replies       = 0;
     stale_on_reused_row = 0;
-    discarded     = 0;
+    discarded           = 0;
     foreach (presenting[t]) begin
       presenting[t]       = 1'b0;
       release_engine[t]   = -1;

@@ -35,7 +35,7 @@ package ppe_tb_pkg;
   // ---------------------------------------------------------------- failure
   int failures = 0;
 
-  // Only the first failure is reported; the run ends at the end of its time step.
+  // Only the first failure is reported. The run then ends with its time step.
   function automatic void bench_fail(string message);
     if (failures++ != 0)
       return;
@@ -162,10 +162,15 @@ package ppe_tb_pkg;
     string     program_fault;
 
     header_t   header;
+    bit [8:0]  pc;
     bit        illegal;
     bit        finished;
     int        steps;
     int        lookups;
+    bit        lookup_pending;
+    int        lookup_table;
+    int        lookup_word;
+    key_t      lookup_key;
 
     function void load(input bit [31:0] words [$]);
       foreach (memory[i])
@@ -230,13 +235,6 @@ package ppe_tb_pkg;
         end
       endcase
     endfunction
-
-    // The step state of one slot.
-    bit [8:0]  pc;
-    bit        lookup_pending;
-    int        lookup_table;
-    int        lookup_word;
-    key_t      lookup_key;
 
     function void start(input header_t input_header);
       header         = input_header;
