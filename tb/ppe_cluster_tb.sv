@@ -39,11 +39,17 @@ module ppe_cluster_tb;
   bit     fabric_compare;
   longint watchdog_cycles;
 
+  function automatic real period_plusarg();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.111;
+    return period;
+  endfunction
+
   initial begin
     int period_ps;
     int high_ps;
-    if (!$value$plusargs("period_ns=%f", clk_period_ns))
-      clk_period_ns = 1.111;
+    clk_period_ns = period_plusarg();
     period_ps = int'(clk_period_ns * 1000.0);
     high_ps   = period_ps / 2;
     clk = 1'b0;
@@ -404,7 +410,9 @@ module ppe_cluster_tb;
   end
 
   function automatic bit traced(input int engine, input longint at, output bit [3:0] slot, output bit [8:0] pc);
-    int index = int'(at % longint'(HISTORY));
+    int index;
+
+    index = int'(at % longint'(HISTORY));
     slot = trace_slot_at[engine][index];
     pc   = trace_pc_at[engine][index];
     return trace_valid_at[engine][index];
@@ -466,15 +474,25 @@ module ppe_cluster_tb;
   bit [63:0] run_seed;
   ppe_random header_random;
 
+  // The seed is computed before the constructor call, because Verilator 5.046
+  // drops a function call inside a constructor's argument.
+  function automatic ppe_random generator(input string name);
+    bit [63:0] seed;
+    seed = run_seed ^ seed_of(name);
+    generator = new(seed);
+  endfunction
+
   function automatic void reseed(input string name);
-    int user_seed;
+    int        user_seed;
+    bit [63:0] seed;
     run_seed = seed_of(name);
     if ($value$plusargs("seed=%d", user_seed))
       run_seed ^= 64'(user_seed) * 64'h9e37_79b9_7f4a_7c15;
-    source.random = new(run_seed ^ seed_of("source"));
-    sink.random   = new(run_seed ^ seed_of("sink"));
-    tables.reseed(run_seed ^ seed_of("tables"));
-    header_random = new(run_seed ^ seed_of("release headers"));
+    source.random = generator("source");
+    sink.random   = generator("sink");
+    header_random = generator("release headers");
+    seed          = run_seed ^ seed_of("tables");
+    tables.reseed(seed);
   endfunction
 
   function automatic void program_words(input int number, output bit [31:0] words [$]);
@@ -535,7 +553,9 @@ module ppe_cluster_tb;
   endfunction
 
   function automatic header_t ethernet_header(input ppe_random random);
-    header_t header = random.header();
+    header_t header;
+
+    header = random.header();
     if (random.chance(90)) begin
       header[8*12 +: 8] = 8'h08;
       header[8*13 +: 8] = 8'h00;
@@ -548,14 +568,18 @@ module ppe_cluster_tb;
 
   function automatic header_t selector_header(input ppe_random random, input bit [7:0] kind,
                                               input bit [7:0] parameter_byte);
-    header_t header = random.header();
+    header_t header;
+
+    header = random.header();
     header[7:0]  = kind;
     header[15:8] = parameter_byte;
     return header;
   endfunction
 
   task automatic wait_drained(input int limit, input string what);
-    longint start = cycle;
+    longint start;
+
+    start = cycle;
     while (source.busy() || scoreboard.outstanding() != 0 || tables.outstanding_current() != 0) begin
       @(negedge clk);
       if (cycle - start > limit)
@@ -605,13 +629,15 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- workload
   task automatic test_workload();
-    ppe_random random = new(seed_of("workload headers") ^ run_seed);
+    ppe_random random;
     int        total = 560;
     int        first = 64;
     int        last  = 464;
     longint    input_done;
     longint    span;
     real       figure;
+
+    random = generator("workload headers");
 
     watchdog_cycles = 40000;
     tables.set_latency(8, 64);
@@ -641,7 +667,9 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- reply wake-up
   task automatic wait_request(input int known, input int limit, output int table_index, output bit [7:0] tag);
-    longint start = cycle;
+    longint start;
+
+    start = cycle;
     while (tables.request_log.size() <= known) begin
       @(negedge clk);
       if (cycle - start > limit)
@@ -652,7 +680,9 @@ module ppe_cluster_tb;
   endtask
 
   task automatic wait_replies(input int known, input int count, input int limit);
-    longint start = cycle;
+    longint start;
+
+    start = cycle;
     while (tables.reply_log.size() < known + count) begin
       @(negedge clk);
       if (cycle - start > limit)
@@ -707,9 +737,11 @@ module ppe_cluster_tb;
   endfunction
 
   task automatic test_reply_wake();
-    ppe_random random = new(seed_of("reply wake headers") ^ run_seed);
+    ppe_random random;
     int        worst  = 0;
     int        events = 0;
+
+    random = generator("reply wake headers");
 
     watchdog_cycles = 40000;
     tables.set_latency(8, 64);
@@ -719,13 +751,17 @@ module ppe_cluster_tb;
     // one waiting slot, nothing else in its engine
     tables.set_hold(1'b1);
     for (int i = 0; i < 16; i++) begin
-      int       want = (i + i / 4) % 4;
+      int       want;
       int       table_index;
       bit [7:0] tag;
-      int       requests = tables.request_log.size();
-      int       replies  = tables.reply_log.size();
+      int       requests;
+      int       replies;
       longint   taken;
       int       delay;
+
+      want     = (i + i / 4) % 4;
+      requests = tables.request_log.size();
+      replies  = tables.reply_log.size();
 
       send(selector_header(random, 8'(want), 8'h00));
       wait_request(requests, 400, table_index, tag);
@@ -753,8 +789,13 @@ module ppe_cluster_tb;
 
     // four coincident replies for one engine under full load
     tables.set_hold(1'b0);
-    for (int i = 0; i < 400; i++)
-      send(selector_header(random, 8'(random.range(0, 3)), 8'(random.range(4, 12))));
+    for (int i = 0; i < 400; i++) begin
+      int table_index;
+      int rounds;
+      table_index = random.range(0, 3);
+      rounds      = random.range(4, 12);
+      send(selector_header(random, 8'(table_index), 8'(rounds)));
+    end
     wait_cycles(400);
     for (int attempt = 0; attempt < 40 && events < 4; attempt++) begin
       int        engine = -1;
@@ -808,7 +849,9 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- backpressure
   task automatic test_backpressure();
-    ppe_random random = new(seed_of("backpressure headers") ^ run_seed);
+    ppe_random random;
+
+    random = generator("backpressure headers");
 
     watchdog_cycles = 80000;
     tables.set_latency(8, 64);
@@ -881,13 +924,15 @@ module ppe_cluster_tb;
   endtask
 
   task automatic test_core_reset();
-    ppe_random   random = new(seed_of("core reset headers") ^ run_seed);
+    ppe_random   random;
     longint      start;
     bit          found = 1'b0;
     int          waiting_id;
     bit [31:0]   value;
     ahb_result_t result;
     int          id;
+
+    random = generator("core reset headers");
 
     watchdog_cycles = 60000;
     tables.set_latency(60, 240);
@@ -962,8 +1007,11 @@ module ppe_cluster_tb;
     // Short resets at random points of the crossing of a RUN or HDR_COUNT0
     // read. A read ends with ERROR, or OKAY with the value before the reset.
     for (int round = 0; round < 32; round++) begin
-      bit [7:0] address = round % 2 ? HDR_COUNT0 : RUN;
-      real      offset  = 0.3 + real'(random.range(0, 12000)) / 1000.0;
+      bit [7:0] address;
+      real      offset;
+
+      address = round % 2 ? HDR_COUNT0 : RUN;
+      offset  = 0.3 + real'(random.range(0, 12000)) / 1000.0;
       for (int i = 0; i < 6; i++)
         send(ethernet_header(random));
       wait_cycles(60);
@@ -997,7 +1045,9 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- fabric reset
   function automatic bit [31:0] jump(input int from, input int to);
-    bit [20:0] offset = 21'((to - from) * 4);
+    bit [20:0] offset;
+
+    offset = 21'((to - from) * 4);
     return {offset[20], offset[10:1], offset[11], offset[19:12], 5'd0, 7'b1101111};
   endfunction
 
@@ -1052,11 +1102,13 @@ module ppe_cluster_tb;
   endtask
 
   task automatic test_fabric_reset();
-    ppe_random random = new(seed_of("fabric reset headers") ^ run_seed);
+    ppe_random random;
     bit [63:0] original;
     bit [63:0] alternative;
     bit        performed;
     bit [31:0] words [$];
+
+    random = generator("fabric reset headers");
 
     watchdog_cycles = 60000;
     tables.set_latency(8, 64);
@@ -1085,10 +1137,12 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- one table
   task automatic test_one_table();
-    ppe_random random = new(seed_of("one table headers") ^ run_seed);
+    ppe_random random;
     bit [31:0] value;
     int        injected = 0;
     longint    start;
+
+    random = generator("one table headers");
 
     watchdog_cycles = 40000;
     tables.set_latency(8, 200);
@@ -1136,10 +1190,12 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- idle cluster
   task automatic test_idle_one();
-    ppe_random random = new(seed_of("idle headers") ^ run_seed);
+    ppe_random random;
     int        requests;
     int        table_index;
     bit [7:0]  tag;
+
+    random = generator("idle headers");
 
     watchdog_cycles = 20000;
     tables.set_latency(8, 64);
@@ -1172,11 +1228,13 @@ module ppe_cluster_tb;
   endtask
 
   task automatic test_program_load();
-    ppe_random   random = new(seed_of("program load headers") ^ run_seed);
+    ppe_random   random;
     bit [31:0]   value;
     ahb_result_t result;
     int          ids [$];
     int          id;
+
+    random = generator("program load headers");
 
     watchdog_cycles = 60000;
     tables.set_latency(8, 64);
@@ -1211,10 +1269,10 @@ module ppe_cluster_tb;
     ahb.read_expect(8'h1c, 32'h0, "unlisted 0x1c after a write");
     ahb.read_expect(PROG_LO, 32'ha5a5_5a5a, "PROG_LO after unlisted writes");
 
-    // read-only registers keep their values
-    ahb.transfer(1'b1, STATUS, 32'hffff_ffff, 3'b010, result);
-    ahb.transfer(1'b1, HDR_COUNT0, 32'hffff_ffff, 3'b010, result);
-    ahb.transfer(1'b1, FRAME_ERR, 32'hffff_ffff, 3'b010, result);
+    // read-only registers answer OKAY to a write and keep their values
+    ahb.write(STATUS, 32'hffff_ffff);
+    ahb.write(HDR_COUNT0, 32'hffff_ffff);
+    ahb.write(FRAME_ERR, 32'hffff_ffff);
     ahb.read_expect(STATUS, 32'h0, "STATUS after a write");
     ahb.read_expect(HDR_COUNT0, 32'h0, "HDR_COUNT0 after a write");
     ahb.read_expect(FRAME_ERR, 32'h0, "FRAME_ERR after a write");
@@ -1328,7 +1386,9 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- collisions
   task automatic test_collisions();
-    ppe_random random = new(seed_of("collision headers") ^ run_seed);
+    ppe_random random;
+
+    random = generator("collision headers");
 
     watchdog_cycles = 60000;
     tables.set_latency(8, 64);
@@ -1366,11 +1426,14 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- instruction set
   task automatic test_isa();
-    ppe_random random = new(seed_of("isa headers") ^ run_seed);
+    ppe_random random;
     header_t   reference;
     bit [31:0] words [$];
-    ppe_iss    interpreter = new();
+    ppe_iss    interpreter;
     int        checked = 0;
+
+    random      = generator("isa headers");
+    interpreter = new();
 
     watchdog_cycles = 40000;
     tables.set_latency(8, 64);
@@ -1425,6 +1488,7 @@ module ppe_cluster_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    clk_period_ns = period_plusarg();
     next_sequence = 0;
     crc32c_self_check();
     reseed(test_name);

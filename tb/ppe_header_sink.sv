@@ -19,10 +19,9 @@ module ppe_header_sink
   int          stretch_max;
   int          stretch_left;
   bit          level;
-  ppe_random   random;
+  ppe_random   random = new(seed_of("header sink"));
 
   initial begin
-    random       = new(seed_of("header sink"));
     mode         = READY_ALWAYS;
     percent      = 100;
     stretch_max  = 1;

@@ -30,10 +30,9 @@ module ppe_header_source
   int        gap_left;
   int        headers_sent;
   int        headers_dropped;
-  ppe_random random;
+  ppe_random random = new(seed_of("header source"));
 
   initial begin
-    random          = new(seed_of("header source"));
     beat            = 0;
     gap_percent     = 0;
     gap_max         = 0;

@@ -89,13 +89,12 @@ module ppe_lookup_engines
 
   event_t      request_log [$];
   event_t      reply_log [$];
-  ppe_random   random;
-  ppe_random   latency_draws;
-  ppe_random   ready_draws;
-  ppe_random   idle_draws;
+  ppe_random   random        = new(seed_of("lookup engines"));
+  ppe_random   latency_draws = new(seed_of("lookup latencies"));
+  ppe_random   ready_draws   = new(seed_of("lookup ready"));
+  ppe_random   idle_draws    = new(seed_of("lookup idle"));
 
   initial begin
-    reseed(seed_of("lookup engines"));
     ready_mode          = READY_ALWAYS;
     ready_percent       = 100;
     stretch_max         = 1;
@@ -134,10 +133,16 @@ module ppe_lookup_engines
   // Each process draws from its own generator, so that the stimulus does not
   // depend on the order in which a simulator runs them.
   function automatic void reseed(input bit [63:0] seed);
+    bit [63:0] latency_seed;
+    bit [63:0] ready_seed;
+    bit [63:0] idle_seed;
+    latency_seed  = seed ^ 64'h1;
+    ready_seed    = seed ^ 64'h2;
+    idle_seed     = seed ^ 64'h3;
     random        = new(seed);
-    latency_draws = new(seed ^ 64'h1);
-    ready_draws   = new(seed ^ 64'h2);
-    idle_draws    = new(seed ^ 64'h3);
+    latency_draws = new(latency_seed);
+    ready_draws   = new(ready_seed);
+    idle_draws    = new(idle_seed);
   endfunction
 
   function automatic void set_latency(input int minimum, input int maximum);
@@ -366,8 +371,10 @@ module ppe_lookup_engines
   // ---------------------------------------------------------------- replies
   always @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      int row;
-      int pick;
+      int        row;
+      int        pick;
+      bit [7:0]  idle_tag;
+      bit [63:0] idle_data;
       if (armed && presenting[t] && rsp_ready[t] === 1'b1) begin
         row = int'(current[t].tag[5:0]);
         if (!current[t].stale && !current[t].bogus) begin
@@ -408,9 +415,14 @@ module ppe_lookup_engines
       end
       release_engine[t] = -1;
 
-      rsp_valid[t]          <= presenting[t];
-      rsp_tag[8*t +: 8]     <= presenting[t] ? current[t].tag : 8'(idle_draws.next());
-      rsp_data[64*t +: 64]  <= presenting[t] ? current[t].data : {idle_draws.next(), idle_draws.next()};
+      // idle fields carry noise
+      idle_tag         = 8'(idle_draws.next());
+      idle_data[63:32] = idle_draws.next();
+      idle_data[31:0]  = idle_draws.next();
+
+      rsp_valid[t]         <= presenting[t];
+      rsp_tag[8*t +: 8]    <= presenting[t] ? current[t].tag : idle_tag;
+      rsp_data[64*t +: 64] <= presenting[t] ? current[t].data : idle_data;
     end
   end
 
