@@ -506,7 +506,7 @@ def main():
         print(f"pass  {line}")
     for line in checks.failures:
         print(f"FAIL  {line}")
-    print(f"{len(checks.passes)} passed, {len(checks.failures)} failed")
+    print(f"floorplan checks: {len(checks.passes)} met, {len(checks.failures)} missed")
     sys.exit(1 if checks.failures else 0)
 
 

@@ -1148,7 +1148,13 @@ module ppe_cluster_tb;
     tables.set_latency(8, 200);
     load_program(PROG_ONE_TABLE, 4'hf);
     set_run(4'h0);
-    for (int i = 0; i < 65; i++)
+    // A pause after 56 headers leaves the input idle, with a changing tuser,
+    // just after engine 3's slot 13 is allocated; its sequence number must
+    // stay that of its own beat 0.
+    for (int i = 0; i < 56; i++)
+      send(random.header());
+    wait_cycles(200);
+    for (int i = 56; i < 65; i++)
       send(random.header());
     wait_cycles(400);
     if (source.pending() != 1)
