@@ -20,6 +20,10 @@ SCRIPT_global    := global_place
 SCRIPT_stitch    := stitch
 SCRIPT_detail    := detail_place
 SCRIPT_route     := global_route
+SCRIPT_clock     := clock_tree
+SCRIPT_groute    := route_guides
+SCRIPT_droute    := detail_route
+SCRIPT_final     := final
 
 SCRIPT_floorplan_ppe_cluster := cluster_floorplan
 SCRIPT_power_ppe_cluster     := cluster_power
@@ -28,7 +32,7 @@ SCRIPT_stitch_ppe_cluster    := cluster_stitch
 # $(1) level, $(2) stage
 script_of = $(or $(SCRIPT_$(2)_$(1)),$(SCRIPT_$(2)))
 
-.PHONY: all versions synth views images cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+.PHONY: all versions synth views handoff images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -69,9 +73,10 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 synth: $(addsuffix .synth,$(LEVELS))
 
 # ---------------------------------------------------------------- layout
-# The cluster's stages also read the partitions' abstracts and slow views.
+# The cluster's stages also read the partitions' abstracts and their slow
+# and fast views.
 STAGE_VIEWS_ppe_cluster := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views_slow/$(level).lib \
-                             $(BUILD)/$(level)/views_slow/$(level).lef)
+                             $(BUILD)/$(level)/views_fast/$(level).lib $(BUILD)/$(level)/views_slow/$(level).lef)
 
 # $(1) level, $(2) stage, $(3) input file of the stage
 define stage_rules
@@ -92,34 +97,49 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),scan,$(BUILD)/$(level)/power/$(level).odb))\
   $(eval $(call stage_rules,$(level),global,$(BUILD)/$(level)/scan/$(level).odb))\
   $(eval $(call stage_rules,$(level),stitch,$(BUILD)/$(level)/global/$(level).odb))\
-  $(eval $(call stage_rules,$(level),detail,$(BUILD)/$(level)/stitch/$(level).odb)))
+  $(eval $(call stage_rules,$(level),detail,$(BUILD)/$(level)/stitch/$(level).odb))\
+  $(eval $(call stage_rules,$(level),clock,$(BUILD)/$(level)/detail/$(level).odb))\
+  $(eval $(call stage_rules,$(level),groute,$(BUILD)/$(level)/clock/$(level).odb))\
+  $(eval $(call stage_rules,$(level),droute,$(BUILD)/$(level)/groute/$(level).odb))\
+  $(eval $(call stage_rules,$(level),final,$(BUILD)/$(level)/droute/$(level).odb)))
 $(eval $(call stage_rules,ppe_cluster,route,$(BUILD)/ppe_cluster/detail/ppe_cluster.odb))
 
-# ---------------------------------------------------------------- partition views
-# Each corner's Liberty view is written in a session of its own, from the
-# views constraints, which have no input driver. The slow session also writes
-# the abstract LEF. Sign-off reads the typical view beside the slow and fast.
+# ---------------------------------------------------------------- hand-off views
+# Each level's views come from its routed and extracted layout, the final
+# stage. CI builds the partitions' views from detailed placement instead
+# (VIEW_STAGE=detail), since it runs no clock tree or routing. Each corner's
+# Liberty view is written in a session of its own, from the views
+# constraints, which have no input driver. The slow session also writes the
+# abstract LEF. Sign-off reads the typical view beside the slow and fast.
+VIEW_STAGE ?= final
+view_spef   = $(if $(filter final,$(VIEW_STAGE)),$(BUILD)/$(1)/final/$(1).spef)
+
 # $(1) level, $(2) corner
 define view_rules
-$(BUILD)/$(1)/views_$(2)/inputs.sha: $(BUILD)/$(1)/detail/$(1).odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/detail/$(1).odb flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/$(1).tcl flow/views.tcl \
-	  $(call sdc_of,$(1)),$$(call place_and_route,views,X) $(2))
+$(BUILD)/$(1)/views_$(2)/inputs.sha: $(BUILD)/$(1)/$(VIEW_STAGE)/$(1).odb $(STAGE_VIEWS_$(1)) FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/$(VIEW_STAGE)/$(1).odb $(call view_spef,$(1)) $(STAGE_VIEWS_$(1)) flow/setup.tcl flow/checks.tcl \
+	  flow/reports.tcl flow/$(1).tcl flow/views.tcl $(call sdc_of,$(1)),$$(call place_and_route,views,X) $(2))
 
 $(BUILD)/$(1)/views_$(2)/$(1).lib: $(BUILD)/$(1)/views_$(2)/inputs.sha
 	rm -f $(BUILD)/$(1)/views_$(2)/faults.txt
-	LEVEL=$(1) CORNER=$(2) STAGE_DIR=$(BUILD)/$(1)/views_$(2) INPUT_DB=$(BUILD)/$(1)/detail/$(1).odb \
+	LEVEL=$(1) CORNER=$(2) STAGE_DIR=$(BUILD)/$(1)/views_$(2) INPUT_DB=$(BUILD)/$(1)/$(VIEW_STAGE)/$(1).odb \
+	  $(if $(call view_spef,$(1)),SPEF=$(call view_spef,$(1))) \
 	  $$(call place_and_route,views,$(BUILD)/$(1)/views_$(2)) || { tail -5 $(BUILD)/$(1)/views_$(2)/screen.txt; exit 1; }
 endef
 CORNERS := slow typical fast
-$(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 
 views_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views_$(corner)/$(1).lib)
-$(foreach level,$(PARTITIONS),$(eval $(level).views: $(call views_of,$(level))))
+$(foreach level,$(LEVELS),$(eval $(level).views: $(call views_of,$(level))))
 views: $(addsuffix .views,$(PARTITIONS))
 
 ppe_engine: ppe_engine.detail ppe_engine.views
 ppe_table_access: ppe_table_access.detail ppe_table_access.views
 ppe_cluster: ppe_cluster.route
+
+# The set handed to integration for every level: GDS, DEF, netlist, SPEF
+# and SDC from the final stage, Liberty at three corners and the LEF.
+handoff: $(foreach level,$(LEVELS),$(level).final $(level).views)
 
 FORCE:
 
@@ -212,6 +232,82 @@ runs/cluster_congestion.png: $(BUILD)/ppe_cluster/route/ppe_cluster.odb scripts/
 
 images: $(foreach level,$(LEVELS),doc/images/$(level).png) runs/cluster_congestion.png
 
+# ---------------------------------------------------------------- routed checks
+# What sign-off does not measure, on each level's final stage: skew and
+# insertion delay, the SLVT share, utilization and channels. Each check is
+# also run on a planted fault, and passes there only when it fails.
+FINAL_OF = $(BUILD)/$(1)/final/$(1)
+
+check-routed: $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
+	@failed=0; for level in $(LEVELS); do \
+	  echo "---- $$level clock"; python3 scripts/check_clock.py $$level $(BUILD)/$$level/final/clock.txt || failed=1; \
+	  echo "---- $$level layout"; python3 scripts/check_routed.py $$level $(BUILD)/$$level/final/$$level.def --build $(BUILD) | grep -v "^pass" || failed=1; \
+	done; test $$failed -eq 0
+
+check-routed-bad: $(call FINAL_OF,ppe_engine).odb
+	! python3 scripts/check_clock.py ppe_engine tests/cases/clock_skewed.txt > $(BUILD)/clock_bad.txt
+	grep -q "FAIL skew over" $(BUILD)/clock_bad.txt
+	sed -f tests/cases/slvt_bad.sed $(call FINAL_OF,ppe_engine).def > $(BUILD)/ppe_engine/final/bad.def
+	! python3 scripts/check_routed.py ppe_engine $(BUILD)/ppe_engine/final/bad.def > $(BUILD)/routed_bad.txt
+	grep -q "FAIL  slvt" $(BUILD)/routed_bad.txt
+	@echo "both checks fail on their planted faults"
+
+# ---------------------------------------------------------------- scan shift
+# Every cluster chain shifted from its scan input to its scan output, on the
+# final netlists with zero-delay cell models written from the kit's. The bad
+# run cuts chain 7 at its input and must fail.
+SCAN        := $(BUILD)/scan
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+$(SCAN)/cells.v: scripts/scan_cells.py
+	mkdir -p $(SCAN)
+	python3 scripts/scan_cells.py $@ $(CELL_MODELS)
+
+# $(1) file list, $(2) cluster netlist
+scan_list = { echo "--timescale 1ns/10ps"; echo scripts/scan_shift_tb.sv; echo $(SCAN)/cells.v; ls tb/macros/*.sv; \
+  echo $(call FINAL_OF,ppe_engine).v; echo $(call FINAL_OF,ppe_table_access).v; echo $(2); \
+  awk '{print "+length" $$2 "=" $$4}' $(BUILD)/ppe_cluster/stitch/chain.txt; } > $(1)
+
+scan-shift: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
+	$(call scan_list,$(SCAN)/shift.f,$(call FINAL_OF,ppe_cluster).v)
+	$(call simulate,$(SCAN)/shift.f,scan_shift_tb,1) > $(SCAN)/shift.txt 2>&1 || { tail -12 $(SCAN)/shift.txt; exit 1; }
+	grep -A9 "^chain 0:" $(SCAN)/shift.txt
+
+scan-shift-bad: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
+	sed -f tests/cases/scan_shift_bad.sed $(call FINAL_OF,ppe_cluster).v > $(SCAN)/bad.v
+	$(call scan_list,$(SCAN)/bad.f,$(SCAN)/bad.v)
+	! $(call simulate,$(SCAN)/bad.f,scan_shift_tb,1) > $(SCAN)/bad.txt 2>&1
+	grep "^chain 7:" $(SCAN)/bad.txt
+	grep -q "^1 passed, 0 failed\|^7 passed, 1 failed" $(SCAN)/bad.txt
+
+# ---------------------------------------------------------------- flat timing
+# The cluster timed flat, with each level's final netlist and parasitics,
+# the engine's at all four places, in both modes at both corners, beside the
+# top's own sign-off slack. The bad run reads a functional clock of 700 ps
+# and must fail.
+FLAT := $(BUILD)/flat
+FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+
+# $(1) output folder, $(2) constraints folder
+flat_runs = for run in $(FLAT_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run\#\#*:}; \
+	  MODE=$$mode CORNER=$$corner BUILD=$(BUILD) SDC_DIR=$(2) OUT=$(1)/$$mode.$$corner.txt \
+	    $(call place_and_route,../scripts/flat_timing,$(1)) || exit 1; \
+	done
+
+flat-timing: $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
+	mkdir -p $(FLAT)
+	$(call flat_runs,$(FLAT),constraints)
+	python3 scripts/compare_flat.py $(FLAT) $(SIGNOFF_OUT)/ppe_cluster.full/report.json
+
+flat-timing-bad: $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
+	mkdir -p $(FLAT)/bad/constraints
+	cp constraints/ppe_cluster*.sdc $(FLAT)/bad/constraints
+	sed -i -f tests/cases/flat_bad.sed $(FLAT)/bad/constraints/ppe_cluster.func.sdc
+	$(call flat_runs,$(FLAT)/bad,$(FLAT)/bad/constraints)
+	! python3 scripts/compare_flat.py $(FLAT)/bad $(SIGNOFF_OUT)/ppe_cluster.full/report.json
+
 # ---------------------------------------------------------------- sign-off runs
 # Lock, sources and bench are run at every level. The early run judges the
 # constraints and taps on each level's placed DEF.
@@ -272,7 +368,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "---- $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	  if $(MAKE) --no-print-directory VIEW_STAGE=detail $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -16,3 +16,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/ppe_cluster.sdc
+
+# ---------------------------------------------------------------- drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,6 +1,6 @@
 # ============================================================================
 # ppe_cluster.sdc
-# Cluster variation, drivers, loads, port budgets and crossings
+# Cluster variation, loads, port budgets and crossings
 # ============================================================================
 
 # ---------------------------------------------------------------- variation
@@ -9,8 +9,7 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# ---------------------------------------------------------------- drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# ---------------------------------------------------------------- loads
 set_load 10 [all_outputs]
 
 # ---------------------------------------------------------------- clk interfaces

@@ -20,9 +20,32 @@ foreach {name orient west} $macro_row {
   incr channels [expr {$west eq "open"}]
 }
 set grid    [[ord::get_db_tech] getManufacturingGrid]
-set channel [expr {($spare / $channels / $grid) * $grid}]
+set channel [expr {($spare / $channels / $grid) * $grid - round(0.06 * $micron)}]
 if {$channel < round($pin_channel * $micron)} {
   error "the macro row leaves channels of [expr {double($channel) / $micron}] um, under $pin_channel um"
+}
+
+# The router reaches a macro pin only on a track of its layer, and the M4
+# tracks repeat every 8 rows, so each macro goes down from flush until its
+# pins lie on them.
+set tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
+proc pin_offset {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [[lindex [$mterm getMPins] 0] getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+
+set columns [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]]
+proc pin_x {inst} {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$term getBBox]
+      return [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
 }
 
 set x [$core xMin]
@@ -34,6 +57,22 @@ foreach {name orient west} $macro_row {
   }
   set y [expr {[$core yMax] - [$master getHeight]}]
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+  while {[lsearch -exact -integer -sorted $tracks [expr {$y + [pin_offset $master]}]] < 0} {
+    set y [expr {$y - $row}]
+  }
+  place_macro -macro_name [$inst getName] -orientation $orient -exact \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+
+  # The pins' access stubs end on the vertical tracks, so the macro moves
+  # east until the pin edge holds one, or the stub reaches past the pin into
+  # the macro's supply bars. The channels keep 60 nm for these moves.
+  set pin [pin_x $inst]
+  set shift [expr {[lindex $columns [lsearch -bisect -integer $columns $pin]] - $pin}]
+  if {$shift < 0} {
+    set shift [expr {[lindex $columns [expr {[lsearch -bisect -integer $columns $pin] + 1}]] - $pin}]
+  }
+  set x [expr {$x + $shift}]
+  $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -orientation $orient -exact \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   $inst setPlacementStatus FIRM

@@ -33,7 +33,7 @@ proc read_constraints {mode} {
 
 # Every endpoint and port is timed. Before the chain is stitched the scan
 # inputs are open and end no path, and the level's asynchronous inputs have a
-# delay bound in place of an input delay.
+# delay bound in place of an input delay. Unloaded inputs are passed over.
 proc check_constrained {{open_scan 0}} {
   tee -variable ::setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops}
   set faults {}
@@ -43,6 +43,13 @@ proc check_constrained {{open_scan 0}} {
       continue
     }
     if {($open_scan && [string match */SI $item]) || $item in $::asynchronous_inputs} {
+      continue
+    }
+
+    # An input that drives nothing has no path to time. Once the budgets
+    # count from a register's clock pin, check_setup lists such a port.
+    set port [[ord::get_db_block] findBTerm $item]
+    if {$port ne "NULL" && [$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]] == 0} {
       continue
     }
     lappend faults $item

@@ -70,7 +70,27 @@ set strap_width         {M5 0.12 M6 0.288 M7 0.544}
 set strap_pitch         {M5 5.4  M6 5.4   M7 10.8}
 set via_cut_pitch       0.078
 
+# ---------------------------------------------------------------- clock tree
+# The partitions' clock pins stay on the tree, which starts them early by
+# the latency that their views give. Skew and slew are in ps at the slow
+# corner.
+set clock_skew            25
+set clock_slew            60
+set clock_leaf_size       20
+set clock_root_cell       BUFx12f_ASAP7_75t_R
+set clock_cells           {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_gate_delay_cell BUFx2_ASAP7_75t_R
+set clock_gate_delays   1
+set partition_clock_cell  BUFx4_ASAP7_75t_R
+set partition_clock_step  12
+
 # ---------------------------------------------------------------- placement
 set place_density        0.50
 set route_with_placement 0
 set setup_margin         0
+set buffer_inputs        0
+set tree_setup_margin    10
+set hold_margin          6
+
+# ---------------------------------------------------------------- routing
+set route_time_limit     1500

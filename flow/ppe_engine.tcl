@@ -75,7 +75,26 @@ set strap_width         {M5 0.12 M6 0.288}
 set strap_pitch         {M5 5.4  M6 5.4}
 set macro_strap_pitch   2.16
 
+# ---------------------------------------------------------------- clock tree
+# Trees of buffers alone, so that an SRAM clock pin can join any leaf, and
+# leaves of at most 20 registers, so that a leaf near the select group takes
+# one more flip-flop. Skew and slew are in ps at the slow corner.
+set clock_skew          25
+set clock_slew          60
+set clock_leaf_size     20
+set clock_root_cell     BUFx12f_ASAP7_75t_R
+set clock_cells         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_pin_cell      BUFx4_ASAP7_75t_R
+set clock_gate_delay_cell BUFx2_ASAP7_75t_R
+set clock_gate_delays   1
+
 # ---------------------------------------------------------------- placement
 set place_density        0.60
 set route_with_placement 1
 set setup_margin         0
+set buffer_inputs        1
+set tree_setup_margin    10
+set hold_margin          6
+
+# ---------------------------------------------------------------- routing
+set route_time_limit     900

@@ -3,8 +3,9 @@
 # Placed timing summaries and worst paths
 # ============================================================================
 
-# Worst and total setup slack, ideal-clock hold, area, and the worst paths
-# with their ends and logic depth, so that a long RTL path can be traced.
+# Worst and total setup slack, hold, area without fillers, and the worst
+# paths with their ends and logic depth, so that a long RTL path can be
+# traced. With two corners loaded, each corner's figures follow too.
 proc write_timing_summary {file} {
   set block  [ord::get_db_block]
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -12,6 +13,9 @@ proc write_timing_summary {file} {
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area   [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -37,6 +41,14 @@ proc write_timing_summary {file} {
   puts $report [format "%-24s %10.1f ps" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $report [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $report [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {[llength [sta::scenes]] > 1} {
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      puts $report [format "%-24s %10.1f ps" "setup WNS $corner" [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]]
+      puts $report [format "%-24s %10.1f ps" "setup TNS $corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+      puts $report [format "%-24s %10.1f ps" "hold slack $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+  }
   puts $report [format "%-24s %10.1f um2" "cell area" $cells]
   puts $report [format "%-24s %10.1f um2" "macro area" $macros]
   puts $report [format "%-24s %10.1f %%" "utilization" [expr {100 * $cells / $free}]]
@@ -63,7 +75,8 @@ proc write_timing_summary {file} {
 }
 
 # A global route of the placed cells, with the overflow that detailed routing
-# will meet, read from the router's final congestion line.
+# will meet, read from the router's final congestion line. The share of the
+# die over what detailed routing can fill goes to ::route_crowded.
 proc route_overflow {args} {
   utl::teeStringBegin
   global_route -allow_congestion -verbose {*}$args
@@ -71,5 +84,30 @@ proc route_overflow {args} {
   if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $routing -> overflow]} {
     error "the global route gave no congestion report"
   }
+
+  # The share of the die that asks for more than detailed routing can fill,
+  # which the router states only where there is some.
+  set ::route_crowded 0.0
+  regexp {([\d.]+)% of the die is above 100%} $routing -> ::route_crowded
   return $overflow
+}
+
+# The rising-edge clock arrival at every register and macro clock pin, one
+# line a pin and corner, for the clock check. A pin behind a gate whose
+# enable is held low in the mode is left out, since no edge reaches it.
+proc write_clock_latencies {file} {
+  set report [open $file w]
+  puts $report [format "%-8s %-6s %-10s %10s %10s  %s" clock corner kind early_ps late_ps pin]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach pin [all_registers -clock_pins] {
+      set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+      set kind   [expr {[$master isBlock] ? "macro" : "register"}]
+      tee -variable ::arrival_text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+      foreach {all clock early late} [regexp -all -inline {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $::arrival_text] {
+        puts $report [format "%-8s %-6s %-10s %10.1f %10.1f  %s" $clock $corner $kind $early $late [get_full_name $pin]]
+      }
+    }
+  }
+  close $report
 }

@@ -27,21 +27,32 @@ foreach partition $partitions {
 # ---------------------------------------------------------------- timing libraries
 # Placement is timed at the slow corner (SS, 0.63 V, 100 C). A partition's
 # timing views are written one corner a session, the typical (TT) and fast
-# (FF, 0.77 V, 0 C) ones under CORNER. The SRAM macros have one typical view.
+# (FF, 0.77 V, 0 C) ones under CORNER. Stages from the clock tree on set
+# timing_corners to time and repair the slow and fast corners together. The
+# SRAM macros have one typical view, which serves every corner.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {RVT LVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+if {![info exists timing_corners]} {
+  set timing_corners [list $corner]
 }
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
 }
-foreach partition $partitions {
-  read_liberty $build/$partition/views_$corner/$partition.lib
+foreach timing_corner $timing_corners {
+  set process [dict get {slow SS typical TT fast FF} $timing_corner]
+  set scene   [expr {[llength $timing_corners] > 1 ? [list -corner $timing_corner] : {}}]
+  foreach vt {RVT LVT} {
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+  }
+  foreach partition $partitions {
+    read_liberty {*}$scene $build/$partition/views_$timing_corner/$partition.lib
+  }
 }
 
 # Flip-flops other than the scan twins stay out of repair, as in synthesis.

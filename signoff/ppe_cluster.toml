@@ -8,7 +8,8 @@ design  = "designs/ppe_cluster.json"
 
 [files]
 synth = "build/flow/ppe_cluster/synth/synth.v"
-def   = "build/flow/ppe_cluster/route/ppe_cluster.def"
+def   = "build/flow/ppe_cluster/final/ppe_cluster.def"
+gds   = "build/flow/ppe_cluster/final/ppe_cluster.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -68,11 +69,13 @@ load_ff   = 10
 [[macro]]
 name = "ppe_engine"
 lef  = "build/flow/ppe_engine/views_slow/ppe_engine.lef"
+gds  = "build/flow/ppe_engine/final/ppe_engine.gds"
 lib  = { slow = "build/flow/ppe_engine/views_slow/ppe_engine.lib", typical = "build/flow/ppe_engine/views_typical/ppe_engine.lib", fast = "build/flow/ppe_engine/views_fast/ppe_engine.lib" }
 
 [[macro]]
 name = "ppe_table_access"
 lef  = "build/flow/ppe_table_access/views_slow/ppe_table_access.lef"
+gds  = "build/flow/ppe_table_access/final/ppe_table_access.gds"
 lib  = { slow = "build/flow/ppe_table_access/views_slow/ppe_table_access.lib", typical = "build/flow/ppe_table_access/views_typical/ppe_table_access.lib", fast = "build/flow/ppe_table_access/views_fast/ppe_table_access.lib" }
 
 # The partitions' memories need their entries at this level too.

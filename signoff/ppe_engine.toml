@@ -8,7 +8,8 @@ design  = "designs/ppe_engine.json"
 
 [files]
 synth = "build/flow/ppe_engine/synth/synth.v"
-def   = "build/flow/ppe_engine/detail/ppe_engine.def"
+def   = "build/flow/ppe_engine/final/ppe_engine.def"
+gds   = "build/flow/ppe_engine/final/ppe_engine.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

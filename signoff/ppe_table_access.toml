@@ -8,7 +8,8 @@ design  = "designs/ppe_table_access.json"
 
 [files]
 synth = "build/flow/ppe_table_access/synth/synth.v"
-def   = "build/flow/ppe_table_access/detail/ppe_table_access.def"
+def   = "build/flow/ppe_table_access/final/ppe_table_access.def"
+gds   = "build/flow/ppe_table_access/final/ppe_table_access.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -1,0 +1,1 @@
+s/-period 1111 \[get_ports clk\]/-period 700 [get_ports clk]/
