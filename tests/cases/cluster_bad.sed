@@ -13,7 +13,7 @@ s/^\(    - u_table_access ppe_table_access + FIXED ( [0-9]*\) [0-9]* ) N ;/\1 20
 /^    - tbl_req_key\[0\] + NET /,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* ) N ;/FIXED ( \1 42 ) N ;/
 
 # A top register placed in the notch
-s/^\(    - u_ahb_slave.phase\\\[0\\\]\$_DFF_P_ SDFHx2_ASAP7_75t_R + PLACED\) ( [0-9]* [0-9]* )/\1 ( 250000 150000 )/
+s/^\(    - u_ahb_slave.phase\\\[0\\\]\$_DFF_P_ SDFHx[0-9]*_ASAP7_75t_[RL] + PLACED\) ( [0-9]* [0-9]* )/\1 ( 250000 150000 )/
 
 # Fabric chain cut at its scan input
 s/^\(    - scan_in\[7\] ( PIN scan_in\[7\] )\) ( [^)]* )/\1/
