@@ -1148,14 +1148,15 @@ module ppe_cluster_tb;
     tables.set_latency(8, 200);
     load_program(PROG_ONE_TABLE, 4'hf);
     set_run(4'h0);
-    // A pause after 56 headers leaves the input idle, with a changing tuser,
-    // just after engine 3's slot 13 is allocated; its sequence number must
-    // stay that of its own beat 0.
-    for (int i = 0; i < 56; i++)
+    // Gaps after every beat leave the input idle, with a changing tuser,
+    // right after each slot is allocated; every sequence number must stay
+    // that of its own beat 0.
+    source.set_gaps(100, 2);
+    for (int i = 0; i < 65; i++)
       send(random.header());
-    wait_cycles(200);
-    for (int i = 56; i < 65; i++)
-      send(random.header());
+    start = cycle;
+    while (source.pending() > 1 && cycle - start < 2000)
+      @(negedge clk);
     wait_cycles(400);
     if (source.pending() != 1)
       bench_fail($sformatf("one_table: %0d headers wait at the input, expected 1 with every slot full",
