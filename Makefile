@@ -336,7 +336,7 @@ four-state-bad: $(FOUR_STATE)/files.f
 
 # ---------------------------------------------------------------- mutants
 mutants:
-	signoff run signoff/ppe_cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ppe_cluster.mutants
+	signoff run signoff/ppe_cluster.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ppe_cluster.mutants
 
 early: $(addprefix early.,$(LEVELS))
 early.ppe_cluster: $(CLUSTER_ROUTE).odb $(foreach level,$(PARTITIONS),$(call views_of,$(level)))
@@ -362,7 +362,7 @@ cells: synth
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, whatever an earlier one gave, and the last line counts them.
 CI_STEPS := $(addprefix design.,$(LEVELS)) $(LEVELS) equiv $(addprefix early.,$(LEVELS)) \
-            check-floorplan check-floorplan-bad check-flow-stops four-state four-state-bad
+            check-floorplan check-floorplan-bad check-flow-stops four-state four-state-bad mutants
 
 ci:
 	@passed=0; failed=0; \
