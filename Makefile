@@ -279,7 +279,7 @@ scan-shift-bad: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(leve
 	$(call scan_list,$(SCAN)/bad.f,$(SCAN)/bad.v)
 	! $(call simulate,$(SCAN)/bad.f,scan_shift_tb,1) > $(SCAN)/bad.txt 2>&1
 	grep "^chain 7:" $(SCAN)/bad.txt
-	grep -q "^1 passed, 0 failed\|^7 passed, 1 failed" $(SCAN)/bad.txt
+	grep -q "^7 passed, 1 failed" $(SCAN)/bad.txt
 
 # ---------------------------------------------------------------- flat timing
 # The cluster timed flat, with each level's final netlist and parasitics,

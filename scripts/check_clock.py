@@ -10,10 +10,12 @@ import sys
 # ---------------------------------------------------------------- limits
 # A port register may stand 30 ps from the mean arrival on either side, as
 # the port budgets assume, so the registers of a clock spread over at most
-# 60 ps. Insertion delay is bounded so that the top can start a partition
-# early by its latency without a long trunk.
+# 60 ps. A partition's insertion delay is bounded so that the top can start
+# it early by that much without a long trunk. The top's own registers come
+# after a partition's pin by the partition's mean latency, about 250 ps,
+# and the trunk to the farthest partition across the L takes about as much.
 SKEW_PS = 60.0
-INSERTION_PS = {"ppe_engine": 300.0, "ppe_table_access": 300.0, "ppe_cluster": 450.0}
+INSERTION_PS = {"ppe_engine": 300.0, "ppe_table_access": 300.0, "ppe_cluster": 550.0}
 
 
 def read_latencies(path):

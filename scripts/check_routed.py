@@ -9,7 +9,7 @@ import glob
 import os
 import sys
 
-from check_floorplan import Checks, box_of, read_def, read_sizes
+from check_floorplan import Checks, box_of, overlap, read_def, read_sizes
 
 # ---------------------------------------------------------------- limits
 # SLVT cells are at most 32% of the cells, fillers and taps left out. A
@@ -28,16 +28,20 @@ SPACERS = ("FILLER", "TAPCELL", "DECAP")
 
 
 def gaps_between(boxes):
-    """(one, other, gap) for each pair of boxes that face each other across x or y."""
+    """(one, other, gap) for each pair of boxes that face each other across x or y with nothing between."""
     found = []
     for one, box in sorted(boxes.items()):
         for other, other_box in sorted(boxes.items()):
             if other == one:
                 continue
             if min(box[3], other_box[3]) - max(box[1], other_box[1]) > 0 and other_box[0] >= box[2] - 1e-3:
-                found.append((one, other, other_box[0] - box[2]))
+                between = [box[2], max(box[1], other_box[1]), other_box[0], min(box[3], other_box[3])]
+                if not any(overlap(between, third) > 1e-6 for name, third in boxes.items() if name not in (one, other)):
+                    found.append((one, other, other_box[0] - box[2]))
             if min(box[2], other_box[2]) - max(box[0], other_box[0]) > 0 and other_box[1] >= box[3] - 1e-3:
-                found.append((one, other, other_box[1] - box[3]))
+                between = [max(box[0], other_box[0]), box[3], min(box[2], other_box[2]), other_box[1]]
+                if not any(overlap(between, third) > 1e-6 for name, third in boxes.items() if name not in (one, other)):
+                    found.append((one, other, other_box[1] - box[3]))
     return found
 
 

@@ -106,7 +106,7 @@ reason = "test mode takes each reset pin past its synchronizer, so that scan con
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.request_q", "u_core_registers.acknowledge_q", "u_core_registers.armed"]
+from   = ["u_ahb_slave.request_q", "u_core_registers.acknowledge_q", "u_core_registers.core_ready_q"]
 reason = "the AHB-Lite request, its acknowledge and the core-ready flag cross through two-flip-flop synchronizers"
 
 [[crossing]]
@@ -114,6 +114,12 @@ scheme   = "qualified"
 from     = ["u_ahb_slave.request_*", "u_ahb_slave.transfer_*", "u_core_registers.response_*"]
 gated_by = ["u_core_registers.request_sync", "u_ahb_slave.acknowledge_sync"]
 reason   = "the transfer and its response are held stable from before the request or acknowledge rises until it is seen"
+
+# ---------------------------------------------------------------- allowed structures
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ transfers alike and ignores IDLE and BUSY, so only htrans[1] is read"
 
 # ---------------------------------------------------------------- inserted logic
 [[inserted]]

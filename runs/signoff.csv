@@ -1,0 +1,30 @@
+name,figure,value
+ppe_engine,bench_cycles_per_header,5.59
+ppe_engine,bench_reply_wake_cycles,4
+ppe_engine,cell_area_um2,1399.42
+ppe_engine,core_area_um2,4134.65
+ppe_engine,die_area_um2,4419.88
+ppe_engine,excepted_endpoints,0
+ppe_engine,exceptions,2
+ppe_engine,hold_slack_ns,0.004601
+ppe_engine,period_ns,1.111
+ppe_engine,power_mw,38.2376
+ppe_engine,setup_slack_ns,-0.009515
+ppe_engine,synth_cells,5872
+ppe_engine,timed_endpoints,10528
+ppe_engine,wire_length_um,70574.5
+ppe_table_access,bench_cycles_per_header,5.59
+ppe_table_access,bench_reply_wake_cycles,4
+ppe_table_access,cell_area_um2,2576.3
+ppe_table_access,core_area_um2,6089.1
+ppe_table_access,die_area_um2,6490.23
+ppe_table_access,excepted_endpoints,32
+ppe_table_access,exceptions,4
+ppe_table_access,hold_slack_ns,0.00794
+ppe_table_access,max_delays_ns,1.111
+ppe_table_access,period_ns,1.111
+ppe_table_access,power_mw,55.1072
+ppe_table_access,setup_slack_ns,-0.033914
+ppe_table_access,synth_cells,14120
+ppe_table_access,timed_endpoints,12618
+ppe_table_access,wire_length_um,175712
