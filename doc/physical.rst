@@ -385,21 +385,85 @@ The partitions route on M2 to M6 and the top on M2 to M7. Each partition's
 abstract blocks M1 to M6 over its whole outline, so the top crosses a
 partition only on M7, which runs north to south.
 
-Partition views
-===============
+Clock trees
+===========
 
-Each placed partition has an abstract LEF and a Liberty view at the slow,
-typical and fast corners, each corner written in a session of its own by
-``make views``. A session with several corners loaded would give the fast
-view the slow clock-to-output. The views are written from
-``constraints/LEVEL.views.sdc``, which has no input driver, because the
-timing model would count the driver's delay into every arc. It leaves
-``scan_en`` free, so that the views hold the arcs of both modes. Clocks are
-ideal, since the partitions have no tree yet, so every figure that rests on
-the views is an estimate.
+Each level's trees are built after detailed placement, from buffers alone
+(BUFx4, BUFx8 and BUFx12f) with a root of BUFx12f, at most 25 ps of skew,
+60 ps of slew at the register pins and leaves of at most 20 registers. Clock
+wires are estimated on M5, whose resistance is about a third of the
+platform's clock estimate, and route on M4 to M6 in a partition and M4 to M7
+at the top.
 
-The cluster is synthesized against the slow views, and its layout stages
-time the partitions by them.
+The SRAMs' clock pins are taken off the net while the tree is built, since
+the tree builder would give them a tree of their own, clocked far from their
+registers. Each then gets a buffer of its own beside the macro, fed from the
+leaf whose driver stands nearest. The engine's select group keeps its leaf
+with room for the revision's extra flip-flop, because no leaf takes more
+than 20 registers, and its spare box stays at half density.
+
+The constraints are read again once the trees stand, so that the port
+budgets count from the registers' mean arrival, as sign-off counts them.
+Setup and hold are then repaired with the slow and fast libraries loaded
+together, hold once in the functional mode and once with ``scan_en`` and
+``scan_mode`` high, so that the shift paths get their delay too. Hold repair
+aims 6 ps past zero, since flat timing reads hold inside a partition a few
+picoseconds worse than the partition alone. The kit's two smaller delay
+cells serve hold repair only.
+
+A clock gate stands near the root and sees its clock about 100 ps before the
+registers' mean. Where an input port reaches a gate's enable late, one
+buffer before the gate's clock pin delays the gate and its registers by
+about 20 ps. More would move port registers over sign-off's port skew limit.
+
+At the cluster, the tree builder starts each partition by the latency that
+its view gives, the latest of its registers. Buffers before each
+partition's clock pin then bring the mean of the partition's registers, read
+from its own final clock report, to the top's own mean, within 12 ps. The
+table ports, which are timed against the mean on both sides of the notch and
+cannot be buffered, need that balance for hold. ``runs/clock_trees.rst``
+records how these choices were made.
+
+Routing
+=======
+
+Each level is routed globally after the tree, repaired on the routed wires'
+parasitics and routed again incrementally, then routed in detail. Repair on
+extracted parasitics follows in rounds, each routed again, before plain
+fillers close every row. Decap cells are left out, because placed after
+routing they can break the spacing to wires. The kit's technology LEF has no
+antenna rules, so the antenna check finds nothing, and the router cures what
+it would find. The router's own check of the filled layout gives the count
+of violations in the run table.
+
+The final stage writes the GDS, with the kit's cell layouts merged in and
+the SRAM macros left empty, since they have no layout, and the DEF that
+sign-off reads. The partitions' GDS files stand in for their blocks in the
+cluster's GDS. Extraction then gives the SPEF, and the netlist and the
+constraints as read are written beside it.
+
+The SRAM pins lie on M4 at the macros' side edges. The router reaches a pin
+only on a track of its layer, so each engine macro goes down from flush with
+the core's top until its pins lie on the M4 tracks, which repeat every eight
+rows, and moves east until the vertical tracks pass through its pin edges.
+
+Hand-off views
+==============
+
+``make handoff`` builds, for every level, the GDS, DEF, netlist, SPEF and
+SDC of the final stage, and the abstract LEF and Liberty views at the slow,
+typical and fast corners. Each Liberty view is written in a session of its
+own, with the level's final netlist, its extracted parasitics and its
+propagated trees, because a session with several corners loaded would give
+the fast view the slow clock-to-output. The views are written from
+``constraints/LEVEL.views.sdc``, which has no input driver, since the timing
+model would count the driver's delay into every arc. It leaves ``scan_en``
+free, so that the views hold the arcs of both modes.
+
+The cluster is synthesized against the partitions' slow views, and its
+layout stages time the partitions by their slow and fast views. CI runs no
+tree or routing, and builds the partitions' views from detailed placement
+instead, with ideal clocks.
 
 Power
 =====

@@ -5,13 +5,16 @@ Runs
 The table lists the layout runs of every level and the synthesis of the
 top. Slacks are at the slow corner with the functional constraints, scan
 flip-flops, clock gates, 5% on-chip variation and 33 ps of setup
-uncertainty, with ideal clocks. A partition's slack rests on wires estimated
-from its placement, and the cluster's on its global route, with the
-partitions timed by their placed slow views. Hold is read before any hold
-repair. Overflow is that of a global route of the placed cells, in gcell
-edges. No run has been routed in detail, so no DRC count exists. Area is
-standard-cell area at the stage reached, with the macros' or partitions' in
-brackets.
+uncertainty. Up to detailed placement the clocks are ideal, a partition's
+slack rests on wires estimated from its placement, and the cluster's on its
+global route, with the partitions timed by their placed slow views, and hold
+is read before any hold repair. From the clock tree on, clocks are
+propagated, hold is the worse of the slow and fast corners, and the final
+stage is timed on extracted parasitics, with the cluster timing the
+partitions by their routed views. Overflow is that of the global route in
+gcell edges. DRC is the router's own count of markers in the filled layout.
+Area is standard-cell area at the stage reached, fillers left out, with the
+macros' or partitions' in brackets.
 
 .. table:: Runs
 
@@ -29,6 +32,15 @@ brackets.
    cluster run 2         ppe_cluster      global route   -157.4 ps    -1,755 ps  -7.4 ps 298      not run 5,328 um2 (24,140 um2)
    cluster run 3         ppe_cluster      global route   -263.2 ps    -2,712 ps  -7.4 ps 1,110    not run 5,182 um2 (24,144 um2)
    cluster run 9         ppe_cluster      global route   0 (+62 ps)   0          -7.4 ps 6        not run 5,307 um2 (24,170 um2)
+   SRAMs on one leaf     ppe_engine       clock tree     -39.5 ps     -184 ps    -283 ps not run  not run 1,460 um2 (1,826 um2)
+   delay cells for hold  ppe_engine       clock tree     -18.7 ps     -75 ps     +6.3 ps not run  not run 1,331 um2 (1,826 um2)
+   routed, first         ppe_engine       final          -10.3 ps     -94 ps     +6.1 ps 0        281     1,431 um2 (1,826 um2)
+   routed, first         ppe_table_access final          0 (+4.7 ps)  0          +3.6 ps 0        0       2,551 um2 (1,873 um2)
+   views by the tree     ppe_cluster      global route   -113.1 ps    -117 ps    -46 ps  6        not run 6,602 um2 (24,170 um2)
+   balanced partitions   ppe_cluster      global route   -17.5 ps     -18 ps     -0.5 ps 0        not run 6,520 um2 (24,170 um2)
+   rows off partitions   ppe_cluster      global route   -2,509 ps    -3.0e6 ps  -109 ps 1        not run 9,855 um2 (24,170 um2)
+   port buffers          ppe_engine       final          -9.6 ps      -24 ps     +5.9 ps 0        211     1,431 um2 (1,826 um2)
+   port buffers          ppe_table_access final          -28.9 ps     -342 ps    +6.5 ps 0        0       2,609 um2 (1,873 um2)
    ===================== ================ ============== ============ ========== ======= ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
