@@ -447,6 +447,28 @@ only on a track of its layer, so each engine macro goes down from flush with
 the core's top until its pins lie on the M4 tracks, which repeat every eight
 rows, and moves east until the vertical tracks pass through its pin edges.
 
+The routed levels reach the figures below, at the slow corner for setup and
+the fast corner for hold, on extracted parasitics. The partitions' figures
+are sign-off's, the cluster's those of its final stage. The SRAM macros have
+typical views only, so every slack through them is an estimate.
+
+.. table:: Routed levels
+
+   ================== ============ ============ =============== ============= ============
+   Level              Setup, SS    Hold, FF     Router markers  Utilization   Cell area
+   ================== ============ ============ =============== ============= ============
+   ppe_engine         -9.5 ps      +4.6 ps      181             62.0%         1,399 um2
+   ppe_table_access   -33.9 ps     +7.9 ps      0               61.9%         2,576 um2
+   ppe_cluster        -54.3 ps     -5.1 ps      3,025           not judged    6,499 um2
+   ================== ============ ============ =============== ============= ============
+
+The engine's markers lie at the pin edges of its 128x64 register files,
+whose supply bars on M4 pass 12 nm from the pins. The cluster's come from
+the band below the lower engines and the table access, where the
+partitions' pins, the upper engines' wires and the east-west wires between
+the engines and the table access meet (``runs/routing.rst``). Its worst
+setup paths run from the table access's data lanes to the far upper engine.
+
 Hand-off views
 ==============
 

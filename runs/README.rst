@@ -41,6 +41,7 @@ macros' or partitions' in brackets.
    rows off partitions   ppe_cluster      global route   -2,509 ps    -3.0e6 ps  -109 ps 1        not run 9,855 um2 (24,170 um2)
    port buffers          ppe_engine       final          -9.6 ps      -24 ps     +5.9 ps 0        211     1,431 um2 (1,826 um2)
    port buffers          ppe_table_access final          -28.9 ps     -342 ps    +6.5 ps 0        0       2,609 um2 (1,873 um2)
+   routed views          ppe_cluster      final          -54.3 ps     -332 ps    -5.1 ps 0        3,025   6,499 um2 (24,170 um2)
    ===================== ================ ============== ============ ========== ======= ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -66,15 +67,37 @@ compares each partition's netlist after detailed placement with its RTL,
 with ``scan_en`` held low. The early sign-off judges constraints and taps
 only, on each level's placed DEF and with the partitions' views at the top.
 
-.. table:: Checks of the present runs
+.. table:: Checks of the placed levels
 
    ================== ============================= ===================== ========================
    Level              Equivalence with the RTL      Early sign-off        Floorplan check
    ================== ============================= ===================== ========================
    ppe_engine         equivalent                    partial, all passed   565 passed, 0 failed
    ppe_table_access   equivalent                    partial, all passed   1,419 passed, 0 failed
-   ppe_cluster        not run (top not routed)      partial, all passed   1,463 passed, 0 failed
+   ppe_cluster        by sign-off                   partial, all passed   1,463 passed, 0 failed
    ================== ============================= ===================== ========================
+
+The routed levels were checked by the project's own scripts, which cover
+what sign-off does not measure (``make check-routed``, ``make scan-shift``
+and ``make flat-timing``). Skew and insertion delay are those of the
+registers' mean arrivals at the slow corner. Each script failed once on its
+planted fault (the ``-bad`` targets).
+
+.. table:: Own checks of the routed levels
+
+   ================== ================== =============== ============ ======== ==================
+   Level              Skew, insertion    Utilization     SLVT share   Channels Scan shift
+   ================== ================== =============== ============ ======== ==================
+   ppe_engine         45.7 ps, 243 ps    62.0%           0%           passed   by the cluster
+   ppe_table_access   59.4 ps, 285 ps    61.9%           0%           passed   by the cluster
+   ppe_cluster        61.6 ps (failed)   not judged      0%           passed   8 chains, 0 errors
+   ================== ================== =============== ============ ======== ==================
+
+Flat timing reads each level's final netlist and parasitics, the engine's at
+all four places. Its worst setup slack at SS in the functional mode is
+-53.5 ps, from the table access's data lane to ``u_engine0``, as the top's
+own final stage shows (-54.3 ps), and its worst hold slack at FF is -0.1 ps,
+at table access registers behind the unbuffered reply pins.
 
 Records
 =======
@@ -91,4 +114,7 @@ The runs that decided something have a record of their own.
    ``slots.rst``                  ``SLOTS`` stays at 16
    ``cluster_floorplan.rst``      engine columns abut, table access beside them, notch closed
    ``cluster_global_route.rst``   the cluster routes globally with 6 edges of overflow
+   ``clock_trees.rst``            SRAM clock pins buffered, delay cells for hold, partitions balanced
+   ``routing.rst``                engine macros on the pin tracks, the cluster's band congestion
+   ``signoff_runs.rst``           whole sign-off of every level and its misses
    ============================== ===================================================================
