@@ -220,9 +220,11 @@ between the pin edges, and back to back elsewhere. The two header-vector
 banks face each other in the west, the two register-file copies in the
 middle, and the program SRAM faces the back of the second copy from the
 northeast corner. The three channels share the width that the macros leave,
-6.07 um each, and each holds the pins' escapes and a strip of rows between
-the halos. Routes leave the channels on M5 and M6 over the macros, which
-block only M1 to M4.
+less 60 nm each for aligning the pins with the tracks, 6.02 to 6.04 um, and
+each holds the pins' escapes and a strip of rows between the halos. The
+register files stand 2.04 um below the core's top, where their M4 pins lie
+on the M4 tracks. Routes leave the channels on M5 and M6 over the macros,
+which block only M1 to M4.
 
 .. table:: Engine macros, west to east
 
@@ -230,10 +232,10 @@ block only M1 to M4.
    Instance                         Macro                  Orientation West side
    ================================ ====================== =========== =========================
    ``u_header_vector.u_bank_even``  fakeregfile_128x64     MY          core edge
-   ``u_header_vector.u_bank_odd``   fakeregfile_128x64     R0          pin channel, 6.07 um
+   ``u_header_vector.u_bank_odd``   fakeregfile_128x64     R0          pin channel, 6.02 um
    ``u_register_file.u_copy_a``     fakeregfile_128x64     MY          back to back
-   ``u_register_file.u_copy_b``     fakeregfile_128x64     R0          pin channel, 6.07 um
-   ``u_fetch.u_prog_ram``           fakeram_256x64         R0          pin channel, 6.07 um
+   ``u_register_file.u_copy_b``     fakeregfile_128x64     R0          pin channel, 6.02 um
+   ``u_fetch.u_prog_ram``           fakeram_256x64         R0          pin channel, 6.04 um
    ================================ ====================== =========== =========================
 
 All 534 pins are on the south edge, on M3 and M5, over the whole width of the
