@@ -124,6 +124,6 @@ reason = "the slave answers NONSEQ and SEQ transfers alike and ignores IDLE and 
 # ---------------------------------------------------------------- inserted logic
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_engine*/scan_in", "u_table_access/scan_in"]
 stage  = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement, through each partition's scan pins"
