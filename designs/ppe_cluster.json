@@ -2,6 +2,7 @@
   "top": "ppe_cluster",
   "files": [
     "rtl/ppe_pkg.sv",
+    "rtl/common/ppe_check_enable.sv",
     "rtl/common/ppe_clock_gate.sv",
     "rtl/common/ppe_prog_ram.sv",
     "rtl/common/ppe_regfile_128x64.sv",

@@ -2,6 +2,7 @@
   "top": "ppe_table_access",
   "files": [
     "rtl/ppe_pkg.sv",
+    "rtl/common/ppe_check_enable.sv",
     "rtl/common/ppe_clock_gate.sv",
     "rtl/common/ppe_regfile_64x64.sv",
     "rtl/table_access/*.sv"

@@ -43,6 +43,8 @@ module ppe_engine
   output logic [PC_BITS-1:0]            trace_pc
 );
 
+  logic checking;
+
   localparam int COUNT_BITS = $clog2(REQ_DEPTH + 1);
 
   logic                        reset;
@@ -454,11 +456,17 @@ module ppe_engine
   // and the slot's first header access comes six cycles after it at the
   // earliest, so the access sees the reply.
   for (genvar s = 0; s < SLOTS; s++) begin : g_reply_check
-    a_reply_before_access : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    a_reply_before_access : assert property (@(posedge clk) disable iff (!checking)
       $past(woken[s], 4) |-> (reply_write && reply_slot == SLOT_BITS'(s)) ||
                              $past(reply_write && reply_slot == SLOT_BITS'(s), 1) ||
                              $past(reply_write && reply_slot == SLOT_BITS'(s), 2) ||
                              $past(reply_write && reply_slot == SLOT_BITS'(s), 3));
   end
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
 
 endmodule

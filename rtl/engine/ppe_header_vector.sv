@@ -44,6 +44,8 @@ module ppe_header_vector
   output logic [SLOT_BITS-1:0]        reply_slot
 );
 
+  logic checking;
+
   logic [3:0]                  word [SLOTS];
   logic [3:0]                  reply_word;
 
@@ -253,13 +255,19 @@ module ppe_header_vector
   // Assertions
   // ==========================================================================
 
-  a_write_port_free : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_write_port_free : assert property (@(posedge clk) disable iff (!checking)
     (access_write_even || access_write_odd) |-> !reply2_valid && !load_write_valid);
 
-  a_read_port_free : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_read_port_free : assert property (@(posedge clk) disable iff (!checking)
     (access_read_even || access_read_odd) |-> !read2_valid);
 
-  a_reply_load_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_reply_load_apart : assert property (@(posedge clk) disable iff (!checking)
     !(reply2_valid && load_write_valid));
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
 
 endmodule

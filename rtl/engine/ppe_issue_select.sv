@@ -30,6 +30,8 @@ module ppe_issue_select
   output logic [SLOTS-1:0]              woken
 );
 
+  logic checking;
+
   // Bit s of the result is the OR of the bits below s, built as a
   // Kogge-Stone prefix so that the pick is four OR levels deep.
   function automatic logic [SLOTS-1:0] lower_or(input logic [SLOTS-1:0] bits);
@@ -213,13 +215,19 @@ module ppe_issue_select
   // Assertions
   // ==========================================================================
 
-  a_pick_ready : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_pick_ready : assert property (@(posedge clk) disable iff (!checking)
     $onehot0(pick) && (pick & ~ready) == '0);
 
-  a_fetch_inflight : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_fetch_inflight : assert property (@(posedge clk) disable iff (!checking)
     fetch_valid |-> inflight[fetch_slot]);
 
-  a_load_free_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_load_free_slot : assert property (@(posedge clk) disable iff (!checking)
     (load_here & (occupied | inflight)) == '0);
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
 
 endmodule

@@ -28,6 +28,8 @@ module ppe_load_queue
   output logic                        write_last
 );
 
+  logic checking;
+
   logic [SLOT_BITS-1:0]        entry_slot [LOAD_CREDITS];
   logic [HDR_ROW_BITS-1:0]     entry_row  [LOAD_CREDITS];
   logic [127:0]                entry_data [LOAD_CREDITS];
@@ -118,7 +120,13 @@ module ppe_load_queue
   // Assertions
   // ==========================================================================
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!checking)
     load_valid |-> count < (POINTER_BITS + 1)'(LOAD_CREDITS));
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
 
 endmodule

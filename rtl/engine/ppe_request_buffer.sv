@@ -27,6 +27,8 @@ module ppe_request_buffer
   output logic [63:0]                 req_key
 );
 
+  logic checking;
+
   logic [TABLE_BITS-1:0]       entry_table [REQ_DEPTH];
   logic [SLOT_BITS-1:0]        entry_slot  [REQ_DEPTH];
   logic [127:0]                entry_key   [REQ_DEPTH];
@@ -120,10 +122,16 @@ module ppe_request_buffer
   // Assertions
   // ==========================================================================
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!checking)
     push |-> count < COUNT_BITS'(REQ_DEPTH));
 
-  a_single_credit : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_single_credit : assert property (@(posedge clk) disable iff (!checking)
     req_credit |-> !credit && !second);
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
 
 endmodule

@@ -25,6 +25,8 @@ module ppe_reply_port
   input  logic                              granted
 );
 
+  logic checking;
+
   localparam int ROWS = ENGINES * SLOTS;
 
   logic                  full;
@@ -106,13 +108,19 @@ module ppe_reply_port
 
   // ---------------------------------------------------------------- checks
   take_into_empty_register : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (!checking)
     take |-> !full
   );
 
   waiting_set_on_idle_row : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (!checking)
     (waiting_set & waiting) == '0
+  );
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
   );
 
 endmodule

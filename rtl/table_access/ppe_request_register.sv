@@ -23,6 +23,8 @@ module ppe_request_register
   output logic                                 credit
 );
 
+  logic checking;
+
   logic [1:0] fill;
   logic       half_written;
   logic       complete;
@@ -65,7 +67,7 @@ module ppe_request_register
     assign key[half]         = half_key;
 
     fill_into_free_half : assert property (
-      @(posedge clk) disable iff (reset !== 1'b0)
+      @(posedge clk) disable iff (!checking)
       fill[half] |-> !valid[half] || granted[half]
     );
   end
@@ -95,5 +97,11 @@ module ppe_request_register
     else
       credit <= complete;
   end
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
 
 endmodule

@@ -35,6 +35,8 @@ module ppe_table_access
   input  logic [TABLES*TAG_BITS-1:0]        tbl_rsp_tag
 );
 
+  logic checking;
+
   localparam int ROWS = ENGINES * SLOTS;
 
   logic                                        reset;
@@ -233,9 +235,15 @@ module ppe_table_access
   // ---------------------------------------------------------------- checks
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_check
     one_data_grant_per_engine : assert property (
-      @(posedge clk) disable iff (reset !== 1'b0)
+      @(posedge clk) disable iff (!checking)
       $onehot0(data_grant[engine])
     );
   end
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
 
 endmodule

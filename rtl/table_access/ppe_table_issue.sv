@@ -22,6 +22,8 @@ module ppe_table_issue
   output logic                          request_last
 );
 
+  logic checking;
+
   localparam int ROWS = ENGINES * SLOTS;
 
   typedef enum logic [1:0] {
@@ -190,14 +192,20 @@ module ppe_table_issue
   // ---------------------------------------------------------------- checks
   for (genvar half = 0; half < 2; half++) begin : g_check
     store_write_to_idle_row : assert property (
-      @(posedge clk) disable iff (reset !== 1'b0)
+      @(posedge clk) disable iff (!checking)
       write_enable[half] |-> !pending[write_row[half]]
     );
   end
 
   pending_set_on_idle_row : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (!checking)
     (pending_set & pending) == '0
+  );
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
   );
 
 endmodule
