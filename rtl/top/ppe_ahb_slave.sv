@@ -37,6 +37,8 @@ module ppe_ahb_slave
   input  logic                        core_ready
 );
 
+  logic checking;
+
   typedef enum logic [2:0] {
     PHASE_READY,
     PHASE_ERROR_FIRST,
@@ -270,10 +272,16 @@ module ppe_ahb_slave
   assign ahb_hresp  = response_q;
 
   // ---------------------------------------------------------------- assertions
-  request_stable_until_acknowledged : assert property (@(posedge hclk) disable iff (rst !== 1'b0)
+  request_stable_until_acknowledged : assert property (@(posedge hclk) disable iff (!checking)
     request_q && !acknowledge_sync && core_ready_sync |=> request_q);
 
-  error_takes_two_cycles : assert property (@(posedge hclk) disable iff (rst !== 1'b0)
+  error_takes_two_cycles : assert property (@(posedge hclk) disable iff (!checking)
     response_q && !ready_q |=> response_q && ready_q);
+
+  ppe_check_enable u_check_enable (
+    .clk      (hclk),
+    .reset    (rst),
+    .checking (checking)
+  );
 
 endmodule

@@ -36,6 +36,8 @@ module ppe_core_registers
   input  logic [ENGINES-1:0]          engine_busy
 );
 
+  logic checking;
+
   logic [ENGINES-1:0] run_q;
 
   // ---------------------------------------------------------------- request handshake
@@ -209,7 +211,13 @@ module ppe_core_registers
   assign prog_data  = prog_data_q;
 
   // ---------------------------------------------------------------- assertions
-  program_only_halted : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  program_only_halted : assert property (@(posedge clk) disable iff (!checking)
     (prog_valid_q & run_q) == '0);
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (rst),
+    .checking (checking)
+  );
 
 endmodule

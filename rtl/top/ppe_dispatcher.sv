@@ -39,6 +39,8 @@ module ppe_dispatcher
   output logic                             frame_error
 );
 
+  logic checking;
+
   localparam int CHANNELS          = LOAD_CHANNELS;
   localparam int BEATS             = 4;
   localparam int CLUSTER_SLOT_BITS = ENGINE_BITS + SLOT_BITS;
@@ -381,16 +383,22 @@ module ppe_dispatcher
 
   // ---------------------------------------------------------------- assertions
   for (genvar e = 0; e < ENGINES; e++) begin : engine_checks
-    credit_before_send : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    credit_before_send : assert property (@(posedge clk) disable iff (!checking)
       send_engine[e] |-> credit_available[e]);
-    credit_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    credit_bound : assert property (@(posedge clk) disable iff (!checking)
       (4'(credit_count[e]) + 4'(credit_return[e])) <= 4'(LOAD_CREDITS));
   end
 
-  channels_on_distinct_engines : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  channels_on_distinct_engines : assert property (@(posedge clk) disable iff (!checking)
     !(channel_active[0] && channel_active[1] && (channel_engine[0] == channel_engine[1])));
 
-  allocation_from_free_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  allocation_from_free_slot : assert property (@(posedge clk) disable iff (!checking)
     allocate |-> eligible[pick_engine] && slot_free[pick_engine][pick_slot]);
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (rst),
+    .checking (checking)
+  );
 
 endmodule

@@ -16,6 +16,8 @@ module ppe_done_queue
   output logic [ENGINE_BITS+SLOT_BITS-1:0] head_entry
 );
 
+  logic checking;
+
   localparam int DEPTH      = DONE_DEPTH;
   localparam int ENTRY_BITS = ENGINE_BITS + SLOT_BITS;
   localparam int INDEX_BITS = ENTRY_BITS;
@@ -108,16 +110,22 @@ module ppe_done_queue
   end
 
   // ---------------------------------------------------------------- assertions
-  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_overflow : assert property (@(posedge clk) disable iff (!checking)
     (write_hit & entry_valid & ~pop_mask) == '0);
 
-  pop_only_when_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pop_only_when_valid : assert property (@(posedge clk) disable iff (!checking)
     pop |-> head_valid);
 
-  pushes_in_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pushes_in_order : assert property (@(posedge clk) disable iff (!checking)
     $countones(write_hit) == 32'(push_count));
 
-  read_position_one_hot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_position_one_hot : assert property (@(posedge clk) disable iff (!checking)
     pop |-> $onehot(read_select));
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (rst),
+    .checking (checking)
+  );
 
 endmodule

@@ -42,6 +42,8 @@ module ppe_output_assembler
   output logic [SEQ_BITS-1:0]              hdr_out_tuser
 );
 
+  logic checking;
+
   localparam int CHANNELS          = READ_CHANNELS;
   localparam int CHANNEL_BITS      = 2;
   localparam int STAGES            = 5;
@@ -397,18 +399,24 @@ module ppe_output_assembler
 
   // ---------------------------------------------------------------- assertions
   for (genvar c = 0; c < CHANNELS; c++) begin : channel_checks
-    request_into_empty_row : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    request_into_empty_row : assert property (@(posedge clk) disable iff (!checking)
       request[c] |-> !row_busy[c][request_row[c]] && !row_full[c][request_row[c]]);
-    data_into_requested_row : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    data_into_requested_row : assert property (@(posedge clk) disable iff (!checking)
       arrive[c] |-> row_busy[c][pending_row[c][STAGES-1]] && !row_full[c][pending_row[c][STAGES-1]]);
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine_checks
-    one_channel_per_engine : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    one_channel_per_engine : assert property (@(posedge clk) disable iff (!checking)
       $onehot0(request_match[e]));
   end
 
-  output_held_until_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  output_held_until_taken : assert property (@(posedge clk) disable iff (!checking)
     out_valid_q && !hdr_out_tready |=> out_valid_q && $stable(out_data_q));
+
+  ppe_check_enable u_check_enable (
+    .clk      (clk),
+    .reset    (rst),
+    .checking (checking)
+  );
 
 endmodule
