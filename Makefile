@@ -241,7 +241,8 @@ FINAL_OF = $(BUILD)/$(1)/final/$(1)
 check-routed: $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
 	@failed=0; for level in $(LEVELS); do \
 	  echo "---- $$level clock"; python3 scripts/check_clock.py $$level $(BUILD)/$$level/final/clock.txt || failed=1; \
-	  echo "---- $$level layout"; python3 scripts/check_routed.py $$level $(BUILD)/$$level/final/$$level.def --build $(BUILD) | grep -v "^pass" || failed=1; \
+	  echo "---- $$level layout"; python3 scripts/check_routed.py $$level $(BUILD)/$$level/final/$$level.def --build $(BUILD) \
+	    > $(BUILD)/$$level/final/routed.txt || failed=1; grep -v "^pass" $(BUILD)/$$level/final/routed.txt; \
 	done; test $$failed -eq 0
 
 check-routed-bad: $(call FINAL_OF,ppe_engine).odb
@@ -306,7 +307,9 @@ flat-timing-bad: $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
 	cp constraints/ppe_cluster*.sdc $(FLAT)/bad/constraints
 	sed -i -f tests/cases/flat_bad.sed $(FLAT)/bad/constraints/ppe_cluster.func.sdc
 	$(call flat_runs,$(FLAT)/bad,$(FLAT)/bad/constraints)
-	! python3 scripts/compare_flat.py $(FLAT)/bad $(SIGNOFF_OUT)/ppe_cluster.full/report.json
+	! python3 scripts/compare_flat.py $(FLAT)/bad $(SIGNOFF_OUT)/ppe_cluster.full/report.json > $(FLAT)/bad/compare.txt
+	cat $(FLAT)/bad/compare.txt
+	grep -q "^func   slow .* FAIL$$" $(FLAT)/bad/compare.txt
 
 # ---------------------------------------------------------------- sign-off runs
 # Lock, sources and bench are run at every level. The early run judges the
