@@ -111,3 +111,15 @@ The gate-level runs fail on assertions of the cluster bench from random
 start states, in logic outside the partition under test, so the netlists'
 behaviour rests on equivalence and on the RTL bench until the bench is
 mended.
+
+Gate-level runs after the fix
+=============================
+
+The gate-level runs of all three levels failed on RTL assertions of the
+levels simulated beside the netlist, which fired in the first cycles from
+random start states, before the reset had reached them. The assertions now
+start only after the reset has been seen for two cycles
+(``rtl/common/ppe_check_enable.sv``). ``signoff run --only gatesim`` of each
+level at commit 253f2f7, on the netlists of the whole runs, then passed 20 of
+20 runs at every level.
+
