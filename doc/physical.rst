@@ -450,9 +450,10 @@ the core's top until its pins lie on the M4 tracks, which repeat every eight
 rows, and moves east until the vertical tracks pass through its pin edges.
 
 The routed levels reach the figures below, at the slow corner for setup and
-the fast corner for hold, on extracted parasitics. The partitions' figures
-are sign-off's, the cluster's those of its final stage. The SRAM macros have
-typical views only, so every slack through them is an estimate.
+the fast corner for hold, on extracted parasitics, as sign-off gives them.
+The cluster's rest on the partitions' views, and flat timing across the
+hierarchy reads its setup 18 ps worse. The SRAM macros have typical views
+only, so every slack through them is an estimate.
 
 .. table:: Routed levels
 
@@ -461,7 +462,7 @@ typical views only, so every slack through them is an estimate.
    ================== ============ ============ =============== ============= ============
    ppe_engine         -9.5 ps      +4.6 ps      181             62.0%         1,399 um2
    ppe_table_access   -33.9 ps     +7.9 ps      0               61.9%         2,576 um2
-   ppe_cluster        -54.3 ps     -5.1 ps      3,025           not judged    6,499 um2
+   ppe_cluster        -35.8 ps     -6.4 ps      1,198           not judged    6,454 um2
    ================== ============ ============ =============== ============= ============
 
 The engine's markers lie at the pin edges of its 128x64 register files,

@@ -80,8 +80,9 @@ only, on each level's placed DEF and with the partitions' views at the top.
 The routed levels were checked by the project's own scripts, which cover
 what sign-off does not measure (``make check-routed``, ``make scan-shift``
 and ``make flat-timing``). Skew and insertion delay are those of the
-registers' mean arrivals at the slow corner. Each script failed once on its
-planted fault (the ``-bad`` targets).
+registers' mean arrivals at the slow corner, and the cluster's skew is over
+its limit of 60 ps. Each script failed once on its planted fault (the
+``-bad`` targets).
 
 .. table:: Own checks of the routed levels
 
@@ -90,14 +91,15 @@ planted fault (the ``-bad`` targets).
    ================== ================== =============== ============ ======== ==================
    ppe_engine         45.7 ps, 243 ps    62.0%           0%           passed   by the cluster
    ppe_table_access   59.4 ps, 285 ps    61.9%           0%           passed   by the cluster
-   ppe_cluster        61.6 ps (failed)   not judged      0%           passed   8 chains, 0 errors
+   ppe_cluster        61.6 ps, 534 ps    not judged      0%           passed   8 chains, 0 errors
    ================== ================== =============== ============ ======== ==================
 
 Flat timing reads each level's final netlist and parasitics, the engine's at
 all four places. Its worst setup slack at SS in the functional mode is
--53.5 ps, from the table access's data lane to ``u_engine0``, as the top's
-own final stage shows (-54.3 ps), and its worst hold slack at FF is -0.1 ps,
-at table access registers behind the unbuffered reply pins.
+-53.5 ps, from the table access's data lane to ``u_engine0``, against -35.8 ps
+in the top's sign-off on the partitions' views, and its worst hold slack at
+FF is -0.1 ps, at table access registers behind the unbuffered reply pins,
+against -6.4 ps (``signoff_runs.rst``).
 
 Records
 =======

@@ -97,6 +97,28 @@ Cluster
            error registers: 7 of 7937 registers' next states are undecided, with differences elsewhere
    FAIL  gatesim      0 of 20 items passed
            fail synth/test=workload: fails from seed1, seed2, seed3: %Error: ppe_header_vector.sv:262 ...
+   FAIL  drc          3 of 10 items passed
+           fail rule/M4.S.2: 126 of 'Min. horizontal spacing between M4 : 40nm' at (134.34, 47.29) ...
+   FAIL  levels       0 of 2 items passed
+           fail ppe_engine: build/signoff/ppe_engine.full/report.json says FAIL, but changed since: rtl/engine/...
+   SIGNOFF FAIL ppe_cluster (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, routing, ir, drc, lvs, slack, electrical, levels
+
+The top's own figures are a setup slack of -35.8 ps at SS and a hold slack
+of -6.4 ps at FF, a clock latency of 456 ps, a skew of 60 ps and a port skew
+of 38 ps. Flat timing of the same layouts reads -53.5 ps and -0.1 ps, since
+the views leave out the paths inside the partitions.
+
+.. table:: Flat timing against the top's sign-off
+
+   ====== ====== =========== =========== ============ ============
+   Mode   Corner Flat setup  Top setup   Flat hold    Top hold
+   ====== ====== =========== =========== ============ ============
+   func   SS     -53.5 ps    -35.8 ps    +12.8 ps     +6.8 ps
+   func   FF     +247.1 ps   +245.8 ps   -0.1 ps      -6.4 ps
+   shift  SS     +21.2 ps    +25.2 ps    +12.8 ps     +6.8 ps
+   shift  FF     +266.2 ps   +268.2 ps   -0.1 ps      -6.4 ps
+   ====== ====== =========== =========== ============ ============
 
 Clocks, port skew, constraints, exceptions, power and the bench pass. The
 structure, crossings and equivalence misses come from the configuration,
