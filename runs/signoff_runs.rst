@@ -129,10 +129,11 @@ and LVS checks count.
 Not checked
 ===========
 
-The gate-level runs fail on assertions of the cluster bench from random
-start states, in logic outside the partition under test, so the netlists'
-behaviour rests on equivalence and on the RTL bench until the bench is
-mended.
+In the whole runs the gate-level runs failed on assertions of the cluster
+bench from random start states, in logic outside the partition under test.
+The section below gives the runs after that was mended. The configuration
+changes that answer the cluster's structure, crossings and equivalence
+misses were not run again.
 
 Gate-level runs after the fix
 =============================
