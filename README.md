@@ -41,7 +41,7 @@ figures rest on the macros' typical-only views and are estimates.
 | Static IR drop, each level's share | 1.5% per rail | engine and table access pass; cluster 5.0% (VDD), 4.6% (VSS) | no |
 | Scan chains | 8 at the pins, at most 3,000 flip-flops | 8, longest about 2,700; shift simulation passes | yes |
 | Cells, about 113,000 | engine 21,000, table access 19,000, top 10,000 | 5,872, 14,120 and about 17,400 (about 55,000) | reported, not padded |
-| DRC and LVS | clean | table access clean; engine 1 DRC marker and 1 short; cluster route cut off with 163 shorts | no |
+| DRC and LVS | clean | table access clean; engine 1 DRC marker and 1 LVS short; cluster 237 DRC markers and 163 LVS shorts after a detailed route cut off at its time limit | no |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL at every level | no |
 
 ## Status
