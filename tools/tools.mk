@@ -41,4 +41,4 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 # $(1) level, $(2) folder, $(3) RTL files, $(4) macro Liberty files
 reference   = gatesyn ref --top $(1) $(addprefix --lib ,$(CELL_LIBS) $(4)) --remove-port scan_out \
                 --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1
-equivalence = (cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.out 2>&1)
+equivalence = (cd $$(realpath $(2)) && eqcheck --config job.yaml > equivalence.out 2>&1)
