@@ -152,8 +152,8 @@ $(BUILD)/$(1)/equiv/passed: $(BUILD)/$(1)/detail/$(1).odb
 	tools/equiv_inputs.sh $(1) $(BUILD)/$(1)/equiv $(BUILD)/$(1)/detail/$(1).v $(BUILD)/$(1)/synth/stages \
 	  $(CELL_LIBS) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS_$(1))))
 	$$(call reference,$(1),$(BUILD)/$(1)/equiv,$(call rtl_of,$(1)),$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS_$(1)))))
-	$$(call equivalence,$(1),$(BUILD)/$(1)/equiv) || { tail -3 $(BUILD)/$(1)/equiv/eqcheck.out; exit 1; }
-	tail -1 $(BUILD)/$(1)/equiv/eqcheck.out
+	$$(call equivalence,$(1),$(BUILD)/$(1)/equiv) || { tail -3 $(BUILD)/$(1)/equiv/equivalence.out; exit 1; }
+	tail -1 $(BUILD)/$(1)/equiv/equivalence.out
 	touch $$@
 
 $(1).equiv: $(BUILD)/$(1)/equiv/passed
