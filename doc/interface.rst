@@ -19,9 +19,9 @@ on. Every port of the ``clk`` domain is timed against ``clk`` and every
    Port          Dir   Width Description
    ============= ===== ===== ==========================================================
    ``clk``       in    1     core clock, 900 MHz
-   ``rst_n``     in    1     core reset, active low, asserted asynchronously
+   ``rst_n``     in    1     core reset, active low, synchronized on assertion and release
    ``hclk``      in    1     fabric clock, 250 MHz, asynchronous to ``clk``
-   ``hresetn``   in    1     fabric reset, active low, asserted asynchronously
+   ``hresetn``   in    1     fabric reset, active low, synchronized on assertion and release
    ============= ===== ===== ==========================================================
 
 .. table:: Header input (AXI4-Stream slave)
@@ -33,7 +33,7 @@ on. Every port of the ``clk`` domain is timed against ``clk`` and every
    ``hdr_in_tvalid``    in    1     beat valid
    ``hdr_in_tready``    out   1     beat taken when valid and ready are high at a rising edge
    ``hdr_in_tlast``     in    1     high on the fourth beat of a header
-   ``hdr_in_tuser``     in    8     sequence number, read on beat 0
+   ``hdr_in_tuser``     in    9     bits 7:0 sequence number, read on beat 0; bit 8 high on beat 0
    ==================== ===== ===== ============================================================
 
 .. table:: Header output (AXI4-Stream master)
@@ -45,7 +45,7 @@ on. Every port of the ``clk`` domain is timed against ``clk`` and every
    ``hdr_out_tvalid``   out   1     beat valid; held with its data until taken
    ``hdr_out_tready``   in    1     beat taken when valid and ready are high at a rising edge
    ``hdr_out_tlast``    out   1     high on the fourth beat of a header
-   ``hdr_out_tuser``    out   8     sequence number of the header, on all four beats
+   ``hdr_out_tuser``    out   9     bits 7:0 sequence number, on all four beats; bit 8 high on beat 0
    ==================== ===== ===== ============================================================
 
 .. table:: Table requests, one set for each table t
@@ -75,6 +75,11 @@ on. Every port of the ``clk`` domain is timed against ``clk`` and every
 A lookup engine may return replies in any order and with any latency. It
 may also hold ``tbl_req_ready`` low for any time. It must return each tag it
 was given once at most.
+
+A lookup engine starts a new request at every beat with ``tbl_req_last`` low
+and discards a request whose beat 1 has not arrived. A core reset can cut a
+request after its beat 0, and the first beat on each table port after the
+reset is always a beat 0, so the discard keeps every later key whole.
 
 .. table:: AHB-Lite slave
 
@@ -113,10 +118,30 @@ Handshakes
 Every stream and table handshake is a valid and ready pair. A valid beat is
 held, with its data, until it is taken. ``hdr_in_tready`` and
 ``tbl_rsp_ready`` may fall without a beat being taken. ``hdr_out_tvalid``
-and ``tbl_req_valid`` fall only after their beat is taken, or when the core
-reset is asserted. While ``rst_n`` is low, and until the logic leaves
-reset, ``hdr_in_tready``, ``hdr_out_tvalid``, ``tbl_req_valid`` and
-``tbl_rsp_ready`` are low.
+and ``tbl_req_valid`` fall only after their beat is taken, or when a core
+reset reaches the pins.
+
+A reset reaches the pins of its domain in the cycle that follows the second
+rising edge at which the reset pin is seen low, and leaves them in the cycle
+that follows the second rising edge at which it is seen high. Every pin is
+driven from registers of its own clock domain, so each pin changes only
+after a rising edge of its clock. From the cycle in which the core reset
+reaches the pins until the logic leaves reset, ``hdr_in_tready``,
+``hdr_out_tvalid``, ``tbl_req_valid`` and ``tbl_rsp_ready`` are low. Beats
+taken before the reset reaches the pins are discarded by the reset.
+
+Header framing
+--------------
+
+Bit 8 of ``tuser`` marks beat 0 of a header on both streams. When the
+cluster expects beat 0 of a header, a beat taken with ``hdr_in_tuser[8]``
+low is discarded and counted in ``FRAME_ERR``. A beat taken as beat 1, 2 or
+3 with ``hdr_in_tuser[8]`` high makes its header count as a frame error, and
+the beat is otherwise taken as usual. After a core reset the cluster expects
+beat 0, so the remaining beats of a header cut by the reset are discarded,
+and a source that is reset in mid-header loses at most two headers. An
+output header cut by a core reset is never completed, and the next beat
+after the reset has ``hdr_out_tuser[8]`` high, so a consumer restarts on it.
 
 Header order
 ------------
@@ -146,18 +171,28 @@ no effect.
    0x08   ``PROG_ADDR``    fabric RW     bits 7:0 are the program row of the next write; reset 0
    0x0C   ``PROG_LO``      fabric RW     instruction ``2r`` of the next program write
    0x10   ``PROG_HI``      core   W      instruction ``2r+1``; a write sends the row to the selected engines
-   0x14   ``STATUS``       core   R      bits 3:0 run bits; bits 7:4 engine e holds at least one header
-   0x18   ``FRAME_ERR``    core   R      headers whose ``hdr_in_tlast`` was not on the fourth beat (16 bits)
+   0x14   ``STATUS``       core   R      bits 3:0 run bits; bits 7:4 engine e holds at least one header;
+                                         bits 11:8 engine e is halted
+   0x18   ``FRAME_ERR``    core   R      framing errors (16 bits, wraps): headers whose ``hdr_in_tlast`` was not
+                                         on the fourth beat or whose ``hdr_in_tuser[8]`` was high on beat 1, 2
+                                         or 3, and beats discarded for want of ``hdr_in_tuser[8]``
    0x20   ``HDR_COUNT0``   core   R      headers finished by engine 0 (32 bits, wraps); 0x24, 0x28, 0x2C for
                                          engines 1 to 3
    0x30   ``ERR_COUNT0``   core   R      illegal instructions in engine 0 (16 bits, wraps); 0x34, 0x38, 0x3C
                                          for engines 1 to 3
    ====== ================ ====== ====== ========================================================================
 
+The dispatcher places headers only in engines whose run bit is set. An
+engine whose run bit is clear goes on executing the headers that it holds
+until each has been read out, and is halted from the cycle in which its run
+bit is clear and it holds no header. An engine holds a header from the cycle
+after the dispatcher takes its beat 0 until the cycle in which its row 7 is
+on the engine's readout port. Setting the run bit again ends the halt.
+
 A write to ``PROG_HI`` writes ``{PROG_HI, PROG_LO}`` into program row
 ``PROG_ADDR`` of every engine selected by ``PROG_MASK`` and then increments
-``PROG_ADDR`` (wrapping at 256). If any selected engine has its run bit set,
-the write has no effect, ``PROG_ADDR`` is kept, and the response is ERROR.
+``PROG_ADDR`` (wrapping at 256). If any selected engine is not halted, the
+write has no effect, ``PROG_ADDR`` is kept, and the response is ERROR.
 Reading ``PROG_HI`` returns zero. The counters reset to zero with the core
 reset, and ``PROG_MASK``, ``PROG_ADDR`` and ``PROG_LO`` with the fabric
 reset.
@@ -165,8 +200,10 @@ reset.
 Reset and AHB-Lite
 ------------------
 
-``ahb_hreadyout`` is low while ``hresetn`` is low and until the fabric logic
-leaves reset, so no address phase is taken during a fabric reset. During a
+``ahb_hreadyout`` is low from the cycle in which the fabric reset reaches
+the pins until the fabric logic leaves reset, so no address phase is taken
+during a fabric reset. An address phase taken before the reset reaches the
+pins is discarded by it. During a
 core reset every transfer to a core register gets ERROR. A transfer to a core
 register that is waiting for the crossing when a core reset is asserted ends
 with ERROR, and its write may or may not have been performed, unless the
@@ -192,8 +229,9 @@ The table lists them.
    reply or header-load write and a store in MA     store replayed (decided in its EX cycle)
    readout and a load or ``LOOKUP`` in MA           load or ``LOOKUP`` replayed
    ``LOOKUP`` with a full request buffer            ``LOOKUP`` replayed
-   program write and fetch                          write performed, fetched instruction undefined; the top writes
-                                                    only to halted engines
+   program write and an engine that is not halted   ERROR, no row written in any engine
+   program write and fetch                          cannot meet, since a halted engine holds no header and fetches
+                                                    nothing
    several engines' beats for one table and half    round-robin by engine, pointer at the last granted engine
    several tables' replies for one engine           wake-ups all at once on four lanes; data round-robin by table
    several pending rows in one table                increasing row order from the last issued row
@@ -213,9 +251,11 @@ Partition ports
 The partitions' ports are registered on both sides of every boundary, so a
 wire between partitions, or between a partition and top logic, has a full
 cycle. ``rst`` is the core reset after the top's synchronizer and first
-pipeline flip-flop, active high. ``rst_n_async`` is the output of the
-core reset synchronizer, which falls asynchronously with ``rst_n``. It is
-used only to gate the table handshakes at the pins.
+pipeline flip-flop, active high. ``rst_n_sync`` is the output of the core
+reset synchronizer, a register of the ``clk`` domain. It is used only to
+gate the table handshakes at the pins, and crosses the boundary without a
+register so that the table pins are gated in the same cycle as the stream
+pins.
 
 .. table:: ppe_engine ports
 
@@ -227,7 +267,6 @@ used only to gate the table handshakes at the pins.
    ``scan_en``         in    1     shift enable and clock-gate test enable
    ``scan_in``         in    1     chain input
    ``scan_out``        out   1     chain output
-   ``run``             in    1     run bit
    ``prog_valid``      in    1     program row write
    ``prog_row``        in    8     program row
    ``prog_data``       in    64    instructions ``2r+1`` (63:32) and ``2r`` (31:0)
@@ -266,7 +305,7 @@ used only to gate the table handshakes at the pins.
    =================== ===== ===== ==============================================================
    ``clk``             in    1     core clock
    ``rst``             in    1     core reset, registered once more inside
-   ``rst_n_async``     in    1     synchronizer output, gates ``tbl_req_valid`` and ``tbl_rsp_ready``
+   ``rst_n_sync``      in    1     synchronizer output, gates ``tbl_req_valid`` and ``tbl_rsp_ready``
    ``scan_en``         in    1     shift enable and clock-gate test enable
    ``scan_in``         in    1     chain input
    ``scan_out``        out   1     chain output

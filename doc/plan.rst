@@ -228,7 +228,7 @@ the instruction index and reply word, which are loaded before use.
 Issue select
 ------------
 
-In cycle t, slot ``s`` is ready if the engine's ``run`` bit is set and
+In cycle t, slot ``s`` is ready if
 ``occupied[s] & ~inflight[s] & (~waiting[s] | woken[s])``, where ``woken[s]``
 is true if any of the four lanes of the engine wake register holds a valid
 wake-up for ``s`` in cycle t. The rotation pointer ``last`` holds the slot
@@ -348,9 +348,9 @@ When a ``DONE`` or illegal instruction is in EX in cycle n and is not
 replayed, ``done_valid`` is high in cycle n+1 with the slot and
 ``done_illegal``. The trace outputs show the fetch address register of cycle
 n in cycle n+1. A program row on the program port in cycle n is written into
-the program SRAM in cycle n+1. The top writes programs only while the
-engine's ``run`` bit is clear, and in a cycle with both a fetch and a program
-write the write is performed and the fetched instruction is undefined.
+the program SRAM in cycle n+1. The top writes programs only to a halted
+engine, which holds no header and so fetches nothing. The engine has no run
+bit of its own: it executes every header that it holds.
 
 Table access
 ============
@@ -462,24 +462,29 @@ Top level
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are asserted asynchronously. Each goes to a
-synchronizer of two flip-flops with asynchronous clear in its own domain, and
-its synchronized reset is then pipelined by two more flip-flops before it
-reaches the logic, in the top and in each partition, so that every flip-flop
-of a domain leaves reset in the same cycle. The synchronizer output, which
-falls as soon as the raw reset is asserted, gates every handshake at the pins
-of its domain, so no transfer is taken or offered in a cycle in which the
-reset is asserted, nor until the pipelined reset holds the handshake
-registers low. The raw reset reaches nothing but the synchronizers. The logic
-behind the pins sees the pin values ungated. What it does in the two cycles
-before the pipelined reset arrives is discarded by that reset and cannot be
-seen at the pins. A reset of one domain leaves the other
-running.
+``rst_n`` and ``hresetn`` are synchronized to their own clocks on both
+assertion and release. Each goes to a synchronizer of two flip-flops without
+a clear in its own domain, so the clock must run while the reset pin is low,
+and a reset pulse must span at least two rising edges. The synchronizer
+output, the pin gate, is low from the second rising edge at which the pin is
+seen low until the second rising edge at which it is seen high. It gates
+every handshake at the pins of its domain. It is then pipelined by two more
+flip-flops before it reaches the logic, in the top and in each partition, so
+every flip-flop of a domain enters and leaves reset in the same cycle. The
+raw reset reaches nothing but the synchronizers, and every path from a
+synchronizer output is timed, because each pin, clock-gate enable and reset
+is driven from registers of its own clock.
+
+No transfer is taken or offered at the pins from two cycles before the logic
+enters reset until the pipelined reset holds the handshake registers low. The
+logic behind the pins sees the pin values ungated. What it does in the two
+cycles before the pipelined reset arrives is discarded by that reset and
+cannot be seen at the pins. A reset of one domain leaves the other running.
 
 .. table:: Pins during reset and after
 
    ======================== ================================================ ============================================
-   Pin                      While the reset of its domain is asserted        First cycle after the reset ends
+   Pin                      From the pin gate's fall to the end of reset     First cycle after the reset ends
    ======================== ================================================ ============================================
    ``hdr_in_tready``        low                                              low, until the logic leaves reset
    ``hdr_out_tvalid``       low                                              low
@@ -489,14 +494,13 @@ running.
    ``trace_valid``          low (pipeline reset)                             low
    ======================== ================================================ ============================================
 
-The synchronizer output falls at the second rising edge at which the pin is
-seen high, and the logic's reset falls two edges later. In the top, the
-second pipeline flip-flop is in the top. For a partition, the first is in the
-top and the second in the partition. During a core
-reset, AHB-Lite transfers to core registers get an ERROR response and
-transfers to the fabric registers complete normally. During a fabric reset
-the core keeps running, and a program write that has not reached the core
-domain is dropped whole.
+The pin gate rises at the second rising edge at which the pin is seen high,
+and the logic's reset ends two edges later. In the top, the second pipeline
+flip-flop is in the top. For a partition, the first is in the top and the
+second in the partition. During a core reset, AHB-Lite transfers to core
+registers get an ERROR response and transfers to the fabric registers
+complete normally. During a fabric reset the core keeps running, and a
+program write that has not reached the core domain is dropped whole.
 
 Dispatcher
 ----------
@@ -511,16 +515,23 @@ is high when the channel for the next header is idle and an engine is
 eligible, both as state in that cycle. For beats 1 to 3 it is high. A
 channel is idle from the cycle in which row 7 of its last header is on the
 load port, and after reset. An engine
-is eligible when it has a free slot and is not the engine of the other channel
-while that channel is not idle. When beat 0 is taken, the engine is the first
+is eligible when its run bit is set, it has a free slot, and it is not the
+engine of the other channel while that channel is not idle. When beat 0 is taken, the engine is the first
 eligible one after the last engine chosen (reset to 3) in increasing order
 modulo 4, and the slot is its lowest free slot. The slot becomes allocated,
-and ``hdr_in_tuser`` of beat 0 is stored as the header's sequence number.
+and ``hdr_in_tuser[7:0]`` of beat 0 is stored as the header's sequence
+number.
+
+A beat taken when the next input beat is beat 0, with ``hdr_in_tuser[8]``
+low, is discarded. Nothing is allocated, the next input beat is still beat
+0, and the frame-error counter counts the beat. Reset makes the next input
+beat beat 0, so the rest of a header cut by a core reset is discarded.
 
 A header ends with its fourth beat. ``hdr_in_tlast`` is expected on the
-fourth beat only, and the frame-error counter counts headers in which it is
-not. Beat ``k``, taken in cycle n, fills buffer rows ``2k`` and ``2k+1`` at
-the end of cycle n.
+fourth beat only and ``hdr_in_tuser[8]`` on the first only. The frame-error
+counter counts each header in which either is not so, once. Beat ``k``,
+taken in cycle n, fills buffer rows ``2k`` and ``2k+1`` at the end of cycle
+n.
 
 Each channel sends its rows in order, one per cycle, to its engine's load
 port. Row ``k`` is sent in cycle n+1 if in cycle n it is filled, all earlier
@@ -551,7 +562,8 @@ dispatcher from the cycle after its row 7 is on the readout port.
 
 The output register sends a header as four beats in order. Beat ``j`` holds
 rows ``2j`` (bits 127:0) and ``2j+1`` (bits 255:128), ``hdr_out_tlast`` on
-beat 3 and the header's sequence number on ``hdr_out_tuser``. The output
+beat 3, the header's sequence number on ``hdr_out_tuser[7:0]`` and
+``hdr_out_tuser[8]`` high on beat 0. The output
 register is loaded at the end of a cycle in which it is empty or its beat is
 taken, and the current channel holds both rows of its next beat. The rows are
 then empty. After beat 3, the next channel in turn becomes current.
