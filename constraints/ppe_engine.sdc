@@ -22,9 +22,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Reset and run bit
-set_input_delay  {*}$outside -max 856 [get_ports {rst run}]
-set_input_delay  {*}$outside -min 0   [get_ports {rst run}]
+# Reset
+set_input_delay  {*}$outside -max 856 [get_ports rst]
+set_input_delay  {*}$outside -min 0   [get_ports rst]
 
 # Program port
 set_input_delay  {*}$outside -max 856 [get_ports {prog_valid prog_row* prog_data*}]

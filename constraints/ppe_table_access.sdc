@@ -53,10 +53,9 @@ set_output_delay {*}$outside -max 856 [get_ports scan_out]
 set_output_delay {*}$outside -min 0   [get_ports scan_out]
 
 # ---------------------------------------------------------------- reset gating
-# rst_n_async is the core reset synchronizer's output, which falls with the
-# raw rst_n and no clock, and it gates the table handshakes as soon as it
-# falls. Its paths are bounded to one core cycle, output delay included, and
-# have no hold check. Its release comes while the pipelined reset still holds
-# the handshake registers low, so no path times it against the clock.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n_async]
-set_false_path -hold -from [get_ports rst_n_async]
+# rst_n_sync comes from the core reset synchronizer's last flip-flop in the
+# top and gates the table handshakes with no register between, so the path
+# runs on to the table pins. It keeps 400 ps for that flip-flop and its wire
+# to the table access, and the gate shares the rest with the pins' budget.
+set_input_delay  {*}$outside -max 400 [get_ports rst_n_sync]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n_sync]

@@ -85,12 +85,5 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  },
-  "more_resets": [
-    {
-      "port": "rst_n_async",
-      "active": "low",
-      "sync": false
-    }
-  ]
+  }
 }

@@ -42,7 +42,7 @@ set pin_groups {
   load    {load_*}
   read    {read_*}
   request {req_*}
-  control {clk rst run scan_* done_* trace_*}
+  control {clk rst scan_* done_* trace_*}
   data    {data_*}
   wake    {wake_*}
   program {prog_*}

@@ -8,7 +8,7 @@ set macros            {fakeregfile_64x64}
 set partitions        {}
 
 # ---------------------------------------------------------------- constraints
-set asynchronous_inputs {rst_n_async}
+set asynchronous_inputs {}
 
 # ---------------------------------------------------------------- floorplan
 # Taps and repair have added 5.5% to the synthesized cell area by detailed

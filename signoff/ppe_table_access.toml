@@ -46,12 +46,6 @@ load_ff   = 5
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
-# ---------------------------------------------------------------- crossings
-[[crossing]]
-scheme = "other"
-from   = ["rst_n_async"]
-reason = "the core reset synchronizer's output only gates tbl_req_valid and tbl_rsp_ready at the outputs, and no register samples it"
-
 # ---------------------------------------------------------------- inserted logic
 [[inserted]]
 hold   = { scan_en = 0 }

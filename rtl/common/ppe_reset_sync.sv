@@ -1,6 +1,6 @@
 // ============================================================================
 // ppe_reset_sync.sv
-// Reset synchronizer, asynchronous assertion, synchronous release
+// Reset synchronizer, synchronized assertion and release
 // ============================================================================
 
 module ppe_reset_sync (
@@ -13,14 +13,9 @@ module ppe_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    stage1 <= reset_n;
+    stage2 <= stage1;
   end
 
   // In test mode the pin drives the reset directly, so scan controls it.

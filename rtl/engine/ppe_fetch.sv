@@ -61,7 +61,7 @@ module ppe_fetch
   end
 
   // A program write wins the port over a fetch in the same cycle, which then
-  // reads an undefined word. The top writes only while the run bit is clear.
+  // reads an undefined word. The top writes only to a halted engine.
   ppe_prog_ram u_prog_ram (
     .clk        (clk),
     .enable     (fetch_valid | prog_write),

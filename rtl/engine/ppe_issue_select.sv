@@ -9,7 +9,6 @@ module ppe_issue_select
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          scan_en,
-  input  logic                          run,
 
   input  logic [TABLES-1:0]             wake_valid,
   input  logic [TABLES*SLOT_BITS-1:0]   wake_slot,
@@ -45,7 +44,6 @@ module ppe_issue_select
     return {span[SLOTS-2:0], 1'b0};
   endfunction
 
-  logic                          run_q;
   logic [TABLES-1:0]             wake_valid_q;
   logic [TABLES*SLOT_BITS-1:0]   wake_slot_q;
 
@@ -76,15 +74,13 @@ module ppe_issue_select
   logic                          fetch_clk;
 
   // ==========================================================================
-  // Engine wake register and run bit
+  // Engine wake register
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_q        <= 1'b0;
       wake_valid_q <= '0;
     end else begin
-      run_q        <= run;
       wake_valid_q <= wake_valid;
     end
   end
@@ -109,7 +105,7 @@ module ppe_issue_select
     end
   end
 
-  assign ready = {SLOTS{run_q}} & occupied & ~inflight & (~waiting | woken);
+  assign ready = occupied & ~inflight & (~waiting | woken);
 
   // The slots after last and the slots from 0 are searched side by side,
   // and the first search wins when it finds a ready slot.

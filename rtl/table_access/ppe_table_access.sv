@@ -8,7 +8,7 @@ module ppe_table_access
 (
   input  logic                              clk,
   input  logic                              rst,
-  input  logic                              rst_n_async,
+  input  logic                              rst_n_sync,
   input  logic                              scan_en,
   input  logic                              scan_in,
   output logic                              scan_out,
@@ -191,8 +191,8 @@ module ppe_table_access
   end
 
   // The raw reset gates the pin handshakes only.
-  assign tbl_req_valid = issue_valid & {TABLES{rst_n_async}};
-  assign tbl_rsp_ready = response_ready & {TABLES{rst_n_async}};
+  assign tbl_req_valid = issue_valid & {TABLES{rst_n_sync}};
+  assign tbl_rsp_ready = response_ready & {TABLES{rst_n_sync}};
 
   // ---------------------------------------------------------------- wake lanes
   always_comb begin
