@@ -32,7 +32,7 @@ SCRIPT_stitch_ppe_cluster    := cluster_stitch
 # $(1) level, $(2) stage
 script_of = $(or $(SCRIPT_$(2)_$(1)),$(SCRIPT_$(2)))
 
-.PHONY: all versions synth views handoff images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+.PHONY: all versions synth views handoff signoff images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -318,6 +318,25 @@ SIGNOFF_OUT := build/signoff
 
 design: $(addprefix design.,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$(level).bench))
+
+# ---------------------------------------------------------------- whole sign-off
+# Every level from its sources to GDS and views, the whole sign-off run of
+# each level, partitions first, one at a time, and the project's own checks
+# of the routed layouts. Every step runs, whatever an earlier one gave.
+SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad
+
+signoff: handoff
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  echo "---- sign-off $$level"; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level.full > $(SIGNOFF_OUT)/$$level.full.txt 2>&1 || failed=1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.full.txt; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "---- $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED $$step"; }; \
+	done; \
+	test $$failed -eq 0
 
 # ---------------------------------------------------------------- four-state reset check
 # The check passes on the cluster and must fail when the reset is left out.
