@@ -20,20 +20,24 @@ Clocks and resets
 =================
 
 ``clk`` runs at 900 MHz and ``hclk`` at 250 MHz, with no phase relation
-between them. Each reset is asserted asynchronously and may be released at
-any time. It is synchronized inside the block. A reset must be held low for
-at least one rising edge of its own clock, and the clock must run during and
-for four cycles after the reset, because the logic behind the synchronizer
-is reset synchronously.
+between them. Each reset may be asserted and released at any time. It is
+synchronized inside the block on both edges, so every output changes only
+just after a rising edge of its own clock, and a neighbour that is not in
+reset sees no change inside its setup window. A reset must be held low for
+at least two rising edges of its own clock, and the clock must run during
+and for four cycles after the reset, because the logic behind the
+synchronizer is reset synchronously. The ports stop two cycles after the
+reset pin is seen low, and a beat taken in those two cycles is discarded.
 
 .. table:: Reset behaviour seen by neighbours
 
    ================ =========================================================================================
    Reset            Effect
    ================ =========================================================================================
-   ``rst_n``        both streams and all table ports stop at once; headers in the cluster are lost; the run
-                    bits, counters and lookups in flight are cleared; AHB-Lite transfers to core registers
-                    get ERROR until the core leaves reset; the epoch advances when it does
+   ``rst_n``        both streams and all table ports stop two cycles after the pin is seen low; headers in
+                    the cluster are lost, and an output header may be cut; the run bits, counters and lookups
+                    in flight are cleared; AHB-Lite transfers to core registers get ERROR until the core
+                    leaves reset; the epoch advances when it does
    ``hresetn``      the core keeps running; ``ahb_hreadyout`` is low until the fabric logic leaves reset; a
                     program row in flight is written in full or not at all
    ================ =========================================================================================
@@ -50,15 +54,16 @@ Program loading
 Programs are loaded over AHB-Lite while the target engines are halted. The
 usual sequence is below.
 
-1. Clear the engines' bits in ``RUN`` and wait until ``STATUS`` shows no
-   header in them, or accept that their headers wait.
+1. Clear the engines' bits in ``RUN`` and wait until ``STATUS`` bits 11:8
+   show them halted. The engines finish and send the headers they hold
+   first, and the dispatcher places no new header in them.
 2. Write ``PROG_MASK`` with the engines to load and ``PROG_ADDR`` with 0.
 3. For each program row, write ``PROG_LO`` and then ``PROG_HI``. ``PROG_ADDR``
    advances by one after each ``PROG_HI``.
 4. Set the engines' bits in ``RUN``.
 
-A ``PROG_HI`` write to an engine whose run bit is set gets ERROR and writes
-nothing. Each access to a core register takes about six ``hclk`` cycles,
+A ``PROG_HI`` write that selects an engine that is not halted gets ERROR
+and writes nothing. Each access to a core register takes about six ``hclk`` cycles,
 because it crosses into the ``clk`` domain, so a 512-instruction program
 takes about 1,600 ``hclk`` cycles per set of engines.
 
@@ -66,8 +71,10 @@ Lookup engines
 ==============
 
 Each table port carries one request in two beats and one reply in one beat.
-A lookup engine must return every tag it receives exactly once, or drop it
-after a core reset. It may reorder replies freely and take any latency, but
+A lookup engine must start a new request at every beat with
+``tbl_req_last`` low and discard a request whose beat 1 has not come,
+because a core reset can cut a request between its beats. It must return
+every tag it receives exactly once, or drop it after a core reset. It may reorder replies freely and take any latency, but
 a reply that comes back after three or more core resets may be taken for a
 new request, because the epoch has two bits. The cluster holds at most 64
 requests in flight at once, one for each slot, so a lookup engine needs no
@@ -76,6 +83,17 @@ more than 64 tags in flight.
 The throughput of one header every six cycles was measured with lookup
 latencies from 8 to 64 cycles (``runs/model_throughput.rst``). Longer
 latencies keep more slots waiting and lower it.
+
+Header streams
+==============
+
+Bit 8 of ``tuser`` marks beat 0 of a header on both streams. The source of
+``hdr_in`` must set it on beat 0 and on no other beat. After a core reset
+the cluster discards input beats until one has the bit set, so the rest of a
+header that the reset cut is dropped and counted in ``FRAME_ERR``, and later
+headers keep their framing. A consumer of ``hdr_out`` must restart a header
+at every beat with the bit set, and drop the header before it if that had
+not ended with ``hdr_out_tlast``.
 
 Programs
 ========
