@@ -15,7 +15,7 @@ module ppe_dispatcher
   input  logic [255:0]                     hdr_in_tdata,
   input  logic                             hdr_in_tvalid,
   input  logic                             hdr_in_tlast,
-  input  logic [SEQ_BITS-1:0]              hdr_in_tuser,
+  input  logic [SEQ_BITS:0]                hdr_in_tuser,
   output logic                             hdr_in_ready,
 
   // engine load ports
@@ -68,18 +68,26 @@ module ppe_dispatcher
   logic [CLUSTER_SLOT_BITS-1:0]  seq_slot_q;
   logic [SEQ_BITS-1:0]           seq_number_q;
 
-  logic                          taken_q;
+  logic                          accepted_q;
+  logic                          discarded_q;
   logic [1:0]                    taken_beat_q;
   logic                          taken_last_q;
+  logic                          taken_first_q;
   logic                          frame_bad;
 
   // ---------------------------------------------------------------- input handshake
+  logic first_beat;
   logic taken;
+  logic discard;
+  logic accept;
   logic allocate;
   logic other_channel;
 
+  assign first_beat    = hdr_in_tuser[SEQ_BITS];
   assign taken         = hdr_in_tvalid & ready_q;
-  assign allocate      = taken & (in_beat == 2'd0);
+  assign discard       = taken & (in_beat == 2'd0) & ~first_beat;
+  assign accept        = taken & ~discard;
+  assign allocate      = accept & (in_beat == 2'd0);
   assign other_channel = ~in_channel;
 
   // ---------------------------------------------------------------- engine choice
@@ -169,7 +177,7 @@ module ppe_dispatcher
     end
 
     case (in_beat)
-      2'd0:    ready_next = taken | open_next[in_channel];
+      2'd0:    ready_next = allocate | open_next[in_channel];
       2'd3:    ready_next = ~taken | open_next[other_channel];
       default: ready_next = 1'b1;
     endcase
@@ -193,7 +201,7 @@ module ppe_dispatcher
     if (rst) begin
       in_beat    <= 2'd0;
       in_channel <= 1'b0;
-    end else if (taken) begin
+    end else if (accept) begin
       in_beat <= in_beat + 2'd1;
       if (in_beat == 2'd3)
         in_channel <= ~in_channel;
@@ -201,6 +209,8 @@ module ppe_dispatcher
   end
 
   // ---------------------------------------------------------------- header buffers
+  // A discarded beat is written into beat 0 of the idle channel, whose rows
+  // are not filled, so hdr_in_tuser[8] stays off the gate enables.
   for (genvar c = 0; c < CHANNELS; c++) begin : buffer_channel
     for (genvar b = 0; b < BEATS; b++) begin : buffer_beat
       logic         write;
@@ -242,7 +252,7 @@ module ppe_dispatcher
         end
 
         for (int b = 0; b < BEATS; b++) begin
-          if (taken && (in_channel == 1'(c)) && (in_beat == 2'(b)))
+          if (accept && (in_channel == 1'(c)) && (in_beat == 2'(b)))
             channel_filled[c][b] <= 1'b1;
           else if (send[c] && (channel_row[c] == HDR_ROW_BITS'(2 * b + 1)))
             channel_filled[c][b] <= 1'b0;
@@ -283,7 +293,7 @@ module ppe_dispatcher
   // The table entry is written a cycle after allocation from the landed tuser.
   always_ff @(posedge clk) begin
     if (ready_q && (in_beat == 2'd0))
-      seq_number_q <= hdr_in_tuser;
+      seq_number_q <= hdr_in_tuser[SEQ_BITS-1:0];
     if (allocate)
       seq_slot_q <= {pick_engine, pick_slot};
   end
@@ -359,27 +369,33 @@ module ppe_dispatcher
   assign load_valid = load_valid_q;
 
   // ---------------------------------------------------------------- frame errors
+  // A discarded beat and the last beat of a bad header are never taken in
+  // the same cycle, so one pulse a cycle counts every event.
   always_ff @(posedge clk) begin
-    taken_beat_q <= in_beat;
-    taken_last_q <= hdr_in_tlast;
+    taken_beat_q  <= in_beat;
+    taken_last_q  <= hdr_in_tlast;
+    taken_first_q <= first_beat;
   end
 
   logic beat_bad;
 
-  assign beat_bad = taken_q & (taken_last_q ^ (taken_beat_q == 2'd3));
+  assign beat_bad = (taken_last_q ^ (taken_beat_q == 2'd3))
+                  | (taken_first_q & (taken_beat_q != 2'd0));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken_q   <= 1'b0;
-      frame_bad <= 1'b0;
+      accepted_q  <= 1'b0;
+      discarded_q <= 1'b0;
+      frame_bad   <= 1'b0;
     end else begin
-      taken_q <= taken;
-      if (taken_q)
+      accepted_q  <= accept;
+      discarded_q <= discard;
+      if (accepted_q)
         frame_bad <= (taken_beat_q != 2'd3) & (frame_bad | beat_bad);
     end
   end
 
-  assign frame_error = taken_q & (taken_beat_q == 2'd3) & (frame_bad | beat_bad);
+  assign frame_error = discarded_q | (accepted_q & (taken_beat_q == 2'd3) & (frame_bad | beat_bad));
 
   // ---------------------------------------------------------------- assertions
   for (genvar e = 0; e < ENGINES; e++) begin : engine_checks

@@ -39,7 +39,7 @@ module ppe_output_assembler
   output logic                             hdr_out_valid,
   input  logic                             hdr_out_tready,
   output logic                             hdr_out_tlast,
-  output logic [SEQ_BITS-1:0]              hdr_out_tuser
+  output logic [SEQ_BITS:0]                hdr_out_tuser
 );
 
   logic checking;
@@ -314,6 +314,7 @@ module ppe_output_assembler
   logic                  out_valid_q;
   logic [255:0]          out_data_q;
   logic                  out_last_q;
+  logic                  out_first_q;
   logic [SEQ_BITS-1:0]   out_user_q;
   logic [CHANNEL_BITS-1:0] out_channel;
   logic [1:0]            out_beat;
@@ -364,8 +365,9 @@ module ppe_output_assembler
   end
 
   always_ff @(posedge out_clk) begin
-    out_data_q <= beat_data;
-    out_last_q <= (out_beat == 2'd3);
+    out_data_q  <= beat_data;
+    out_last_q  <= (out_beat == 2'd3);
+    out_first_q <= (out_beat == 2'd0);
     if (out_beat == 2'd0)
       out_user_q <= header_seq[out_channel];
   end
@@ -373,7 +375,7 @@ module ppe_output_assembler
   assign hdr_out_tdata = out_data_q;
   assign hdr_out_valid = out_valid_q;
   assign hdr_out_tlast = out_last_q;
-  assign hdr_out_tuser = out_user_q;
+  assign hdr_out_tuser = {out_first_q, out_user_q};
 
   // ---------------------------------------------------------------- buffer row state
   // A row is busy from its request until the output register takes it, so a
