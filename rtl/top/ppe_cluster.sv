@@ -84,6 +84,7 @@ module ppe_cluster (
 
   // ---------------------------------------------------------------- engine ports
   logic [3:0]    run;
+  logic [3:0]    run_next;
   logic [3:0]    prog_valid;
   logic [7:0]    prog_row;
   logic [63:0]   prog_data;
@@ -147,8 +148,9 @@ module ppe_cluster (
   ppe_dispatcher u_dispatcher (
     .clk           (clk),
     .rst           (core_reset),
-    .rst_early     (core_reset_early),
     .scan_en       (scan_en),
+    .run           (run),
+    .run_next      (run_next),
     .hdr_in_tdata  (hdr_in_tdata),
     .hdr_in_tvalid (hdr_in_tvalid),
     .hdr_in_tlast  (hdr_in_tlast),
@@ -240,6 +242,7 @@ module ppe_cluster (
     .response_error     (response_error),
     .core_ready         (core_ready),
     .run                (run),
+    .run_next           (run_next),
     .prog_valid         (prog_valid),
     .prog_row           (prog_row),
     .prog_data          (prog_data),

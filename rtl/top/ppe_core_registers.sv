@@ -25,6 +25,7 @@ module ppe_core_registers
 
   // engine control
   output logic [ENGINES-1:0]          run,
+  output logic [ENGINES-1:0]          run_next,
   output logic [ENGINES-1:0]          prog_valid,
   output logic [PROG_ROW_BITS-1:0]    prog_row,
   output logic [63:0]                 prog_data,
@@ -39,6 +40,7 @@ module ppe_core_registers
   logic checking;
 
   logic [ENGINES-1:0] run_q;
+  logic [ENGINES-1:0] halted;
 
   // ---------------------------------------------------------------- request handshake
   logic request_sync;
@@ -93,6 +95,7 @@ module ppe_core_registers
   logic                    select_header_count;
   logic                    select_error_count;
   logic [ENGINE_BITS-1:0]  select_engine;
+  logic                    write_run;
   logic                    prog_conflict;
   logic                    prog_write;
   logic                    write_error;
@@ -105,7 +108,8 @@ module ppe_core_registers
   assign select_error_count  = request_address[7:4] == REG_ERR_COUNT[7:4];
   assign select_engine       = request_address[3:2];
 
-  assign prog_conflict = |(request_prog_mask & run_q);
+  assign write_run     = take & request_write & select_run;
+  assign prog_conflict = |(request_prog_mask & ~halted);
   assign write_error   = request_write & select_prog_high & prog_conflict;
   assign prog_write    = take & request_write & select_prog_high & ~prog_conflict;
 
@@ -141,7 +145,7 @@ module ppe_core_registers
     if (select_run)
       read_value = 32'(run_q);
     if (select_status)
-      read_value = 32'({engine_busy, run_q});
+      read_value = 32'({halted, engine_busy, run_q});
     if (select_frame_error)
       read_value = 32'(frame_count);
     if (select_header_count)
@@ -171,15 +175,18 @@ module ppe_core_registers
   assign response_data  = response_data_q;
   assign response_error = response_error_q;
 
-  // ---------------------------------------------------------------- run bits
+  // ---------------------------------------------------------------- run bits and halt
+  assign run_next = write_run ? request_write_data[ENGINES-1:0] : run_q;
+
   always_ff @(posedge clk) begin
     if (rst)
       run_q <= '0;
-    else if (take && request_write && select_run)
-      run_q <= request_write_data[ENGINES-1:0];
+    else
+      run_q <= run_next;
   end
 
-  assign run = run_q;
+  assign run    = run_q;
+  assign halted = ~run_q & ~engine_busy;
 
   // ---------------------------------------------------------------- program port
   logic                      prog_clk;
@@ -212,7 +219,7 @@ module ppe_core_registers
 
   // ---------------------------------------------------------------- assertions
   program_only_halted : assert property (@(posedge clk) disable iff (!checking)
-    (prog_valid_q & run_q) == '0);
+    (prog_valid_q & ~halted) == '0);
 
   ppe_check_enable u_check_enable (
     .clk      (clk),

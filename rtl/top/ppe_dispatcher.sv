@@ -8,8 +8,11 @@ module ppe_dispatcher
 (
   input  logic                             clk,
   input  logic                             rst,
-  input  logic                             rst_early,
   input  logic                             scan_en,
+
+  // run bits now and in the next cycle
+  input  logic [ENGINES-1:0]               run,
+  input  logic [ENGINES-1:0]               run_next,
 
   // header input
   input  logic [255:0]                     hdr_in_tdata,
@@ -101,7 +104,8 @@ module ppe_dispatcher
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      eligible[e] = (|slot_free[e])
+      eligible[e] = run[e]
+                  & (|slot_free[e])
                   & ~(channel_active[other_channel] & (channel_engine[other_channel] == ENGINE_BITS'(e)));
     end
   end
@@ -155,8 +159,9 @@ module ppe_dispatcher
   end
 
   // ---------------------------------------------------------------- ready for the next cycle
-  // Beat 0 being taken always leaves the next beat at 1, where ready is high,
-  // so only the cases without an allocation need the next free-slot state.
+  // An allocation always leaves the next beat at 1, where ready is high, so
+  // only the cases without one need the next free-slot state. The run bits
+  // come a cycle ahead as well, so that ready agrees with the pick.
   logic [CHANNELS-1:0]  idle_next;
   logic [ENGINES-1:0]   free_next;
   logic [ENGINES-1:0]   excluded_next [CHANNELS];
@@ -173,7 +178,7 @@ module ppe_dispatcher
     for (int c = 0; c < CHANNELS; c++) begin
       for (int e = 0; e < ENGINES; e++)
         excluded_next[c][e] = ~idle_next[1 - c] & (channel_engine[1 - c] == ENGINE_BITS'(e));
-      open_next[c] = idle_next[c] & (|(free_next & ~excluded_next[c]));
+      open_next[c] = idle_next[c] & (|(run_next & free_next & ~excluded_next[c]));
     end
 
     case (in_beat)
@@ -183,13 +188,9 @@ module ppe_dispatcher
     endcase
   end
 
-  // The pin must be high in the first cycle out of reset, so the reset-state
-  // value is loaded while the first pipeline flop has already released.
   always_ff @(posedge clk) begin
-    if (rst_early)
+    if (rst)
       ready_q <= 1'b0;
-    else if (rst)
-      ready_q <= 1'b1;
     else
       ready_q <= ready_next;
   end
@@ -410,6 +411,9 @@ module ppe_dispatcher
 
   allocation_from_free_slot : assert property (@(posedge clk) disable iff (!checking)
     allocate |-> eligible[pick_engine] && slot_free[pick_engine][pick_slot]);
+
+  allocation_to_running_engine : assert property (@(posedge clk) disable iff (!checking)
+    allocate |-> run[pick_engine]);
 
   ppe_check_enable u_check_enable (
     .clk      (clk),
