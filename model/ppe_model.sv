@@ -66,14 +66,10 @@ module ppe_model
   logic fabric_pipe_1;
   logic fabric_pipe_2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_sync_1 <= 1'b0;
-      core_sync_2 <= 1'b0;
-    end else begin
-      core_sync_1 <= 1'b1;
-      core_sync_2 <= core_sync_1;
-    end
+  // The synchronizer output is the pin gate of its domain.
+  always_ff @(posedge clk) begin
+    core_sync_1 <= rst_n;
+    core_sync_2 <= core_sync_1;
   end
 
   // Partitions take the first pipeline stage and register it once more.
@@ -82,14 +78,9 @@ module ppe_model
     core_pipe_2 <= core_pipe_1;
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      fabric_sync_1 <= 1'b0;
-      fabric_sync_2 <= 1'b0;
-    end else begin
-      fabric_sync_1 <= 1'b1;
-      fabric_sync_2 <= fabric_sync_1;
-    end
+  always_ff @(posedge hclk) begin
+    fabric_sync_1 <= hresetn;
+    fabric_sync_2 <= fabric_sync_1;
   end
 
   always_ff @(posedge hclk) begin
@@ -195,7 +186,7 @@ module ppe_model
   ppe_model_table_access u_table_access (
     .clk            (clk),
     .rst            (core_pipe_1),
-    .rst_n_async    (core_sync_2),
+    .rst_n_sync     (core_sync_2),
     .eng_req_valid  (req_valid),
     .eng_req_half   (req_half),
     .eng_req_table  (req_table),

@@ -9,7 +9,7 @@ module ppe_model_table_access
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_n_async,
+  input  logic         rst_n_sync,
 
   input  logic [3:0]   eng_req_valid,
   input  logic [3:0]   eng_req_half,
@@ -174,8 +174,8 @@ module ppe_model_table_access
     for (int t = 0; t < TABLES; t++) begin
       request_offered[t] = issue_state[t] == ISSUE_SEND0 || issue_state[t] == ISSUE_SEND1;
       reply_open[t]      = !rst_q && !reply_valid[t];
-      tbl_req_valid[t]   = rst_n_async && request_offered[t];
-      tbl_rsp_ready[t]   = rst_n_async && reply_open[t];
+      tbl_req_valid[t]   = rst_n_sync && request_offered[t];
+      tbl_rsp_ready[t]   = rst_n_sync && reply_open[t];
     end
   end
 
