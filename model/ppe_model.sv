@@ -146,7 +146,6 @@ module ppe_model
     ) u_engine (
       .clk          (clk),
       .rst          (core_pipe_1),
-      .run          (run[e]),
       .prog_valid   (prog_valid[e]),
       .prog_row     (prog_row),
       .prog_data    (prog_data),
@@ -218,6 +217,7 @@ module ppe_model
     .clk              (clk),
     .rst              (core_pipe_2),
     .rst_gate_n       (core_sync_2),
+    .run              (run),
     .hdr_in_tdata     (hdr_in_tdata),
     .hdr_in_tvalid    (hdr_in_tvalid),
     .hdr_in_tready    (hdr_in_tready),

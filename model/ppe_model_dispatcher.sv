@@ -10,6 +10,7 @@ module ppe_model_dispatcher
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_gate_n,
+  input  logic [3:0]   run,
 
   input  logic [255:0] hdr_in_tdata,
   input  logic         hdr_in_tvalid,
@@ -63,7 +64,7 @@ module ppe_model_dispatcher
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++)
-      eligible[e] = allocated[16*e +: 16] != '1
+      eligible[e] = run[e] && allocated[16*e +: 16] != '1
                     && !(channel_busy[!in_channel] && channel_engine[!in_channel] == 2'(e));
     chosen_engine = first_after_4(eligible, last_engine);
     chosen_slot   = lowest_16(~allocated[16*chosen_engine +: 16]);

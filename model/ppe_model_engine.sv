@@ -12,7 +12,6 @@ module ppe_model_engine
   input  logic         clk,
   input  logic         rst,
 
-  input  logic         run,
   input  logic         prog_valid,
   input  logic [7:0]   prog_row,
   input  logic [63:0]  prog_data,
@@ -56,7 +55,6 @@ module ppe_model_engine
 
   // ---------------------------------------------------------------- input registers
   logic              rst_q;
-  logic              run_q;
   logic              prog_valid_q;
   logic [7:0]        prog_row_q;
   logic [63:0]       prog_data_q;
@@ -193,7 +191,7 @@ module ppe_model_engine
       if (wake_valid_q[t])
         woken[wake_slot_q[4*t +: 4]] = 1'b1;
 
-    ready          = occupied & ~inflight & (~waiting | woken) & {SLOTS{run_q}};
+    ready          = occupied & ~inflight & (~waiting | woken);
     priority_ready = ready & woken;
     priority_pick  = (PICK_POLICY == 1) && (priority_ready != '0) && !priority_last;
     pick_valid     = ready != '0;
@@ -447,7 +445,6 @@ module ppe_model_engine
 
     // ---------------------------------------------------------------- control registers
     if (rst_q) begin
-      run_q              <= 1'b0;
       prog_valid_q       <= 1'b0;
       credit_q           <= 1'b1;
       wake_valid_q       <= '0;
@@ -479,7 +476,6 @@ module ppe_model_engine
       done_valid         <= 1'b0;
       trace_valid        <= 1'b0;
     end else begin
-      run_q              <= run;
       prog_valid_q       <= prog_valid;
       credit_q           <= req_credit || (credit_q && !buffer_send);
       wake_valid_q       <= wake_valid;

@@ -94,6 +94,8 @@ module ppe_model_host
   logic              act;
   logic [31:0]       fabric_rdata;
   logic [31:0]       core_read_value;
+  logic [3:0]        holding;
+  logic [3:0]        halted;
   logic              core_write_error;
 
   always_comb begin
@@ -198,13 +200,13 @@ module ppe_model_host
   always_comb begin
     act = request_sync_2 && !request_seen && !rst;
 
+    for (int e = 0; e < ENGINES; e++)
+      holding[e] = allocated[16*e +: 16] != '0;
+    halted = ~run & ~holding;
+
     case (request_address)
       REG_RUN:       core_read_value = {28'b0, run};
-      REG_STATUS: begin
-        core_read_value = {24'b0, 4'b0, run};
-        for (int e = 0; e < ENGINES; e++)
-          core_read_value[4+e] = allocated[16*e +: 16] != '0;
-      end
+      REG_STATUS:    core_read_value = {20'b0, halted, holding, run};
       REG_FRAME_ERR: core_read_value = {16'b0, frame_errors};
       default:
         if (request_address[7:4] == REG_HDR_COUNT[7:4])
@@ -215,7 +217,7 @@ module ppe_model_host
           core_read_value = '0;
     endcase
 
-    core_write_error = request_write && request_address == REG_PROG_HI && (request_mask & run) != '0;
+    core_write_error = request_write && request_address == REG_PROG_HI && (request_mask & ~halted) != '0;
   end
 
   always_ff @(posedge clk) begin
