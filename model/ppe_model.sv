@@ -17,13 +17,13 @@ module ppe_model
   input  logic         hdr_in_tvalid,
   output logic         hdr_in_tready,
   input  logic         hdr_in_tlast,
-  input  logic [7:0]   hdr_in_tuser,
+  input  logic [8:0]   hdr_in_tuser,
 
   output logic [255:0] hdr_out_tdata,
   output logic         hdr_out_tvalid,
   input  logic         hdr_out_tready,
   output logic         hdr_out_tlast,
-  output logic [7:0]   hdr_out_tuser,
+  output logic [8:0]   hdr_out_tuser,
 
   output logic [3:0]   tbl_req_valid,
   input  logic [3:0]   tbl_req_ready,

@@ -29,7 +29,7 @@ module ppe_model_assembler
   output logic         hdr_out_tvalid,
   input  logic         hdr_out_tready,
   output logic         hdr_out_tlast,
-  output logic [7:0]   hdr_out_tuser
+  output logic [8:0]   hdr_out_tuser
 );
 
   localparam int RETURN_STAGES = 5;
@@ -186,7 +186,7 @@ module ppe_model_assembler
     if (out_load) begin
       hdr_out_tdata <= {channel_rows[out_channel][{out_beat, 1'b1}], channel_rows[out_channel][{out_beat, 1'b0}]};
       hdr_out_tlast <= out_beat == 2'd3;
-      hdr_out_tuser <= channel_row_seq[out_channel][{out_beat, 1'b0}];
+      hdr_out_tuser <= {out_beat == '0, channel_row_seq[out_channel][{out_beat, 1'b0}]};
     end
 
     // ---------------------------------------------------------------- control registers

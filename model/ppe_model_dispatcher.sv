@@ -16,7 +16,7 @@ module ppe_model_dispatcher
   input  logic         hdr_in_tvalid,
   output logic         hdr_in_tready,
   input  logic         hdr_in_tlast,
-  input  logic [7:0]   hdr_in_tuser,
+  input  logic [8:0]   hdr_in_tuser,
 
   output logic [3:0]   load_valid,
   output logic [15:0]  load_slot,
@@ -37,7 +37,7 @@ module ppe_model_dispatcher
   // ---------------------------------------------------------------- input stream
   logic [1:0]        in_beat;
   logic              in_channel;
-  logic              in_early_last;
+  logic              in_frame_bad;
   logic [1:0]        last_engine;
 
   // ---------------------------------------------------------------- load channels
@@ -59,6 +59,9 @@ module ppe_model_dispatcher
   logic [3:0]        eligible;
   logic              in_ready;
   logic              take;
+  logic              discard;
+  logic              accept;
+  logic              frame_bad;
   logic [1:0]        chosen_engine;
   logic [3:0]        chosen_slot;
 
@@ -72,7 +75,14 @@ module ppe_model_dispatcher
     in_ready      = !rst && (in_beat != '0 || (!channel_busy[in_channel] && eligible != '0));
     hdr_in_tready = rst_gate_n && in_ready;
     take          = hdr_in_tvalid && in_ready;
-    frame_error   = take && in_beat == 2'd3 && (in_early_last || !hdr_in_tlast);
+    discard       = take && in_beat == '0 && !hdr_in_tuser[8];
+    accept        = take && !discard;
+
+    // A header counts once, on its fourth beat, however many of its beats are wrong.
+    frame_bad     = in_beat == 2'd3 ? !hdr_in_tlast : hdr_in_tlast;
+    if (in_beat != '0)
+      frame_bad = frame_bad || hdr_in_tuser[8];
+    frame_error   = discard || (accept && in_beat == 2'd3 && (in_frame_bad || frame_bad));
   end
 
   // ==========================================================================
@@ -92,7 +102,7 @@ module ppe_model_dispatcher
       if (send[c])
         sent_to_engine[channel_engine[c]] = 1'b1;
       filled_next[c] = (channel_filled[c] & ~(send[c] ? 8'b1 << channel_next[c][2:0] : 8'b0))
-                       | ((take && in_channel == 1'(c)) ? 8'b11 << {in_beat, 1'b0} : 8'b0);
+                       | ((accept && in_channel == 1'(c)) ? 8'b11 << {in_beat, 1'b0} : 8'b0);
     end
   end
 
@@ -102,13 +112,13 @@ module ppe_model_dispatcher
 
   always_ff @(posedge clk) begin
     // ---------------------------------------------------------------- datapath registers
-    if (take) begin
+    if (accept) begin
       channel_rows[in_channel][{in_beat, 1'b0}] <= hdr_in_tdata[127:0];
       channel_rows[in_channel][{in_beat, 1'b1}] <= hdr_in_tdata[255:128];
       if (in_beat == '0)
-        sequence_numbers[8*{chosen_engine, chosen_slot} +: 8] <= hdr_in_tuser;
+        sequence_numbers[8*{chosen_engine, chosen_slot} +: 8] <= hdr_in_tuser[7:0];
     end
-    if (take && in_beat == '0) begin
+    if (accept && in_beat == '0) begin
       channel_engine[in_channel] <= chosen_engine;
       channel_slot[in_channel]   <= chosen_slot;
     end
@@ -124,7 +134,7 @@ module ppe_model_dispatcher
     if (rst) begin
       in_beat         <= '0;
       in_channel      <= 1'b0;
-      in_early_last   <= 1'b0;
+      in_frame_bad    <= 1'b0;
       last_engine     <= 2'd3;
       channel_busy[0] <= 1'b0;
       channel_busy[1] <= 1'b0;
@@ -138,9 +148,9 @@ module ppe_model_dispatcher
       load_valid      <= '0;
       allocated       <= '0;
     end else begin
-      if (take) begin
+      if (accept) begin
         in_beat       <= in_beat + 2'd1;
-        in_early_last <= in_beat != 2'd3 && (in_early_last || hdr_in_tlast);
+        in_frame_bad  <= in_beat != 2'd3 && (in_frame_bad || frame_bad);
         if (in_beat == 2'd3)
           in_channel <= !in_channel;
         if (in_beat == '0)
@@ -149,7 +159,7 @@ module ppe_model_dispatcher
 
       for (int c = 0; c < 2; c++) begin
         channel_filled[c] <= filled_next[c];
-        if (take && in_beat == '0 && in_channel == 1'(c)) begin
+        if (accept && in_beat == '0 && in_channel == 1'(c)) begin
           channel_busy[c] <= 1'b1;
           channel_next[c] <= '0;
         end else if (send[c]) begin
@@ -165,7 +175,7 @@ module ppe_model_dispatcher
       load_valid      <= sent_to_engine;
 
       allocated <= (allocated & ~free)
-                   | ((take && in_beat == '0) ? 64'(1) << {chosen_engine, chosen_slot} : '0);
+                   | ((accept && in_beat == '0) ? 64'(1) << {chosen_engine, chosen_slot} : '0);
     end
   end
 

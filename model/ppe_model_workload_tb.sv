@@ -51,11 +51,11 @@ module ppe_model_workload_tb
   logic         hdr_in_tvalid;
   logic         hdr_in_tready;
   logic         hdr_in_tlast;
-  logic [7:0]   hdr_in_tuser;
+  logic [8:0]   hdr_in_tuser;
   logic [255:0] hdr_out_tdata;
   logic         hdr_out_tvalid;
   logic         hdr_out_tlast;
-  logic [7:0]   hdr_out_tuser;
+  logic [8:0]   hdr_out_tuser;
 
   logic [3:0]   tbl_req_valid;
   logic [255:0] tbl_req_key;
@@ -176,7 +176,7 @@ module ppe_model_workload_tb
     hdr_in_tvalid = streaming;
     hdr_in_tdata  = header_contents(in_header)[256*in_beat +: 256];
     hdr_in_tlast  = in_beat == 2'd3;
-    hdr_in_tuser  = 8'(in_header);
+    hdr_in_tuser  = {in_beat == 2'd0, 8'(in_header)};
   end
 
   always @(posedge clk)
@@ -242,12 +242,14 @@ module ppe_model_workload_tb
       out_beat   <= out_beat + 2'd1;
       if (hdr_out_tlast != (out_beat == 2'd3))
         $fatal(1, "output header %0d: tlast on beat %0d", out_headers, out_beat);
+      if (hdr_out_tuser[8] != (out_beat == 2'd0))
+        $fatal(1, "output header %0d: first-beat flag on beat %0d", out_headers, out_beat);
       if (out_beat == 2'd0 && out_headers <= WARMUP_HEADERS + MEASURED_HEADERS)
         first_beat_cycle[out_headers] <= cycle;
       if (out_beat == 2'd3) begin
-        if (received != header_result(sent_headers[hdr_out_tuser]))
+        if (received != header_result(sent_headers[hdr_out_tuser[7:0]]))
           $fatal(1, "output header %0d (sequence %0d): contents differ from the program's result",
-                 out_headers, hdr_out_tuser);
+                 out_headers, hdr_out_tuser[7:0]);
         out_headers <= out_headers + 1;
       end
     end
