@@ -123,6 +123,36 @@ module ppe_load_queue
   a_no_overflow : assert property (@(posedge clk) disable iff (!checking)
     load_valid |-> count < (POINTER_BITS + 1)'(LOAD_CREDITS));
 
+  // Every beat on the port is recorded in a shadow list twice the queue's
+  // depth, so a beat overwritten in the queue or skipped by a pointer shows
+  // as a slot and row other than the oldest recorded one.
+  localparam int SHADOW = 2 * LOAD_CREDITS;
+
+  logic [SLOT_BITS+HDR_ROW_BITS-1:0] arrival [SHADOW];
+  logic [POINTER_BITS:0]             arrivals;
+  logic [POINTER_BITS:0]             departures;
+
+  always_ff @(posedge clk) begin
+    if (load_valid)
+      arrival[arrivals] <= {load_slot, load_row};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrivals   <= '0;
+      departures <= '0;
+    end else begin
+      if (load_valid)
+        arrivals <= arrivals + 1'b1;
+      if (move)
+        departures <= departures + 1'b1;
+    end
+  end
+
+  a_no_lost_beat : assert property (@(posedge clk) disable iff (!checking)
+    move |-> arrivals != departures
+             && {entry_slot[read_pointer], entry_row[read_pointer]} == arrival[departures]);
+
   ppe_check_enable u_check_enable (
     .clk      (clk),
     .reset    (reset),
