@@ -240,6 +240,35 @@ module ppe_table_access
     );
   end
 
+  // A lookup engine restarts on every beat 0, so a request cut by a reset
+  // must not go on with its beat 1 afterwards.
+  for (genvar table_index = 0; table_index < TABLES; table_index++) begin : g_pin_check
+    logic offered;
+    logic opened;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        offered <= 1'b0;
+        opened  <= 1'b0;
+      end else begin
+        if (tbl_req_valid[table_index])
+          offered <= 1'b1;
+        if (tbl_req_valid[table_index] && tbl_req_ready[table_index])
+          opened <= !tbl_req_last[table_index];
+      end
+    end
+
+    first_offer_is_beat_0 : assert property (
+      @(posedge clk) disable iff (!checking)
+      tbl_req_valid[table_index] && !offered |-> !tbl_req_last[table_index]
+    );
+
+    beat_1_after_beat_0 : assert property (
+      @(posedge clk) disable iff (!checking)
+      tbl_req_valid[table_index] && tbl_req_last[table_index] |-> opened
+    );
+  end
+
   ppe_check_enable u_check_enable (
     .clk      (clk),
     .reset    (reset),
