@@ -84,7 +84,7 @@ module ppe_cluster_tb;
   logic [255:0] hdr_in_tdata;
   logic         hdr_in_tvalid;
   logic         hdr_in_tlast;
-  logic [7:0]   hdr_in_tuser;
+  logic [8:0]   hdr_in_tuser;
   logic         hdr_out_tready;
   logic [3:0]   tbl_req_ready;
   logic [3:0]   tbl_rsp_valid;
@@ -102,7 +102,7 @@ module ppe_cluster_tb;
   logic [255:0] dut_hdr_out_tdata;
   logic         dut_hdr_out_tvalid;
   logic         dut_hdr_out_tlast;
-  logic [7:0]   dut_hdr_out_tuser;
+  logic [8:0]   dut_hdr_out_tuser;
   logic [3:0]   dut_tbl_req_valid;
   logic [255:0] dut_tbl_req_key;
   logic [127:0] dut_tbl_req_hash;
@@ -121,7 +121,7 @@ module ppe_cluster_tb;
   logic [255:0] model_hdr_out_tdata;
   logic         model_hdr_out_tvalid;
   logic         model_hdr_out_tlast;
-  logic [7:0]   model_hdr_out_tuser;
+  logic [8:0]   model_hdr_out_tuser;
   logic [3:0]   model_tbl_req_valid;
   logic [255:0] model_tbl_req_key;
   logic [127:0] model_tbl_req_hash;
@@ -235,6 +235,7 @@ module ppe_cluster_tb;
   ppe_header_source source (
     .clk    (clk),
     .rst_n  (rst_n),
+    .cycle  (cycle),
     .tdata  (hdr_in_tdata),
     .tvalid (hdr_in_tvalid),
     .tready (dut_hdr_in_tready),
@@ -244,7 +245,13 @@ module ppe_cluster_tb;
 
   ppe_header_sink sink (
     .clk    (clk),
-    .tready (hdr_out_tready)
+    .rst_n  (rst_n),
+    .armed  (core_compare),
+    .cycle  (cycle),
+    .tready (hdr_out_tready),
+    .tvalid (dut_hdr_out_tvalid),
+    .tlast  (dut_hdr_out_tlast),
+    .tuser  (dut_hdr_out_tuser)
   );
 
   ppe_lookup_engines tables (

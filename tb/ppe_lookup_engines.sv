@@ -51,6 +51,7 @@ module ppe_lookup_engines
   int          release_engine [4];
 
   bit          have_low [4];
+  bit          reset_since_low [4];
   bit [63:0]   key_low [4];
   bit [31:0]   hash_low [4];
   bit [7:0]    tag_low [4];
@@ -70,6 +71,11 @@ module ppe_lookup_engines
   int          latency_min;
   int          latency_max;
   bit          hold;
+  bit [3:0]    hold_engine;
+  int          cut_table;
+  bit          cut_closed;
+  bit          paired_keys;
+  bit [1:0]    pins_seen;
 
   bit          epoch_known;
   bit [1:0]    epoch;
@@ -86,6 +92,8 @@ module ppe_lookup_engines
   int          stale_replies;
   int          stale_on_reused_row;
   int          discarded;
+  int          requests_cut;
+  int          stale_requests;
 
   event_t      request_log [$];
   event_t      reply_log [$];
@@ -101,6 +109,13 @@ module ppe_lookup_engines
     latency_min         = 8;
     latency_max         = 64;
     hold                = 1'b0;
+    hold_engine         = 4'h0;
+    cut_table           = -1;
+    cut_closed          = 1'b0;
+    paired_keys         = 1'b0;
+    pins_seen           = 2'b11;
+    requests_cut        = 0;
+    stale_requests      = 0;
     epoch_known         = 1'b0;
     epoch               = 2'd0;
     reset_seen          = 1'b0;
@@ -114,6 +129,7 @@ module ppe_lookup_engines
       presenting[t]       = 1'b0;
       release_engine[t]   = -1;
       have_low[t]         = 1'b0;
+      reset_since_low[t]  = 1'b0;
       held[t]             = 1'b0;
       stretch_left[t]     = 0;
       ready_level[t]      = 1'b1;
@@ -167,6 +183,33 @@ module ppe_lookup_engines
   // While held, no new reply is presented; one already presented stays valid.
   function automatic void set_hold(input bit value);
     hold = value;
+  endfunction
+
+  // Replies for the engines in the mask are not presented until released.
+  function automatic void set_hold_engines(input bit [3:0] mask);
+    hold_engine = mask;
+  endfunction
+
+  // The table takes the next beat 0 and then holds its ready low until
+  // released, so the request is cut between its beats.
+  function automatic void cut_after_beat0(input int table_index);
+    cut_table  = table_index;
+    cut_closed = 1'b0;
+  endfunction
+
+  function automatic void release_cut();
+    cut_table  = -1;
+    cut_closed = 1'b0;
+  endfunction
+
+  function automatic bit cut_taken();
+    return cut_closed;
+  endfunction
+
+  // With paired keys on, the high half of every key must be the mate of
+  // its low half, so a key built from two requests shows at once.
+  function automatic void check_paired_keys(input bit value);
+    paired_keys = value;
   endfunction
 
   function automatic void release_oldest(input int table_index, input int engine);
@@ -238,8 +281,15 @@ module ppe_lookup_engines
   endfunction
 
   // ---------------------------------------------------------------- requests
-  // Pins are not judged before the power-on reset has acted.
+  // Pins are not judged before the power-on reset has acted. A core reset
+  // reaches the pins two edges after rst_n is seen low, and a request that
+  // ends before that belongs to the epoch before the reset. The lookup
+  // engine itself is not reset: it drops a cut request at the next beat 0.
   always @(posedge clk) begin
+    bit pins_live;
+
+    pins_live = pins_seen[1];
+    pins_seen = {pins_seen[0], rst_n === 1'b1};
     if (!armed) begin
       foreach (have_low[t])
         have_low[t] = 1'b0;
@@ -265,8 +315,8 @@ module ppe_lookup_engines
             end
           end
       end
-      foreach (have_low[t])
-        have_low[t] = 1'b0;
+      foreach (reset_since_low[t])
+        reset_since_low[t] = 1'b1;
     end else begin
       reset_seen = 1'b0;
     end
@@ -286,13 +336,13 @@ module ppe_lookup_engines
       last = req_last[t];
 
       // a beat offered and not taken is held unchanged
-      if (held[t] && rst_n) begin
+      if (held[t] && pins_live) begin
         if (req_valid[t] !== 1'b1)
           bench_fail($sformatf("cycle %0d: tbl_req_valid[%0d] fell before its beat was taken", cycle, t));
         else if (key !== last_key[t] || hash !== last_hash[t] || tag !== last_tag[t] || last !== last_last[t])
           bench_fail($sformatf("cycle %0d: table %0d request beat changed while waiting for ready", cycle, t));
       end
-      held[t]      = rst_n && req_valid[t] === 1'b1 && !req_ready[t];
+      held[t]      = req_valid[t] === 1'b1 && !req_ready[t];
       last_key[t]  = key;
       last_hash[t] = hash;
       last_tag[t]  = tag;
@@ -303,48 +353,62 @@ module ppe_lookup_engines
           bench_fail($sformatf("cycle %0d: table %0d request beat has unknown bits: key %h hash %h tag %h last %b",
                                cycle, t, key, hash, tag, last));
         if (!last) begin
+          if (have_low[t] && !reset_since_low[t])
+            bench_fail($sformatf("cycle %0d: table %0d got beat 0 twice with no core reset between (tag %02h)",
+                                 cycle, t, tag));
           if (have_low[t])
-            bench_fail($sformatf("cycle %0d: table %0d got beat 0 twice (tag %02h)", cycle, t, tag));
-          have_low[t] = 1'b1;
-          key_low[t]  = key;
-          hash_low[t] = hash;
-          tag_low[t]  = tag;
+            requests_cut++;
+          have_low[t]        = 1'b1;
+          reset_since_low[t] = !rst_n;
+          key_low[t]         = key;
+          hash_low[t]        = hash;
+          tag_low[t]         = tag;
         end else begin
           full_key = {key, key_low[t]};
           row      = int'(tag[5:0]);
           if (!have_low[t])
             bench_fail($sformatf("cycle %0d: table %0d got beat 1 without beat 0 (tag %02h)", cycle, t, tag));
+          if (reset_since_low[t] && rst_n)
+            bench_fail($sformatf("cycle %0d: table %0d got beat 1 (tag %02h) after a core reset, paired with beat 0 from before it (tag %02h)",
+                                 cycle, t, tag, tag_low[t]));
           if (tag !== tag_low[t] || hash !== hash_low[t])
             bench_fail($sformatf("cycle %0d: table %0d tag or hash differs between beats: %02h/%08h then %02h/%08h",
                                  cycle, t, tag_low[t], hash_low[t], tag, hash));
           if (hash !== crc32c(full_key))
             bench_fail($sformatf("cycle %0d: table %0d hash %08h is not CRC-32C %08h of key %032h",
                                  cycle, t, hash, crc32c(full_key), full_key));
+          if (paired_keys && full_key[127:64] !== key_mate(full_key[63:0]))
+            bench_fail($sformatf("cycle %0d: table %0d key %032h (tag %02h) pairs halves of different keys",
+                                 cycle, t, full_key, tag));
           if (!epoch_known) begin
             epoch_known = 1'b1;
             epoch       = tag[7:6];
-          end else if (tag[7:6] !== epoch)
+          end else if (tag[7:6] !== (rst_n ? epoch : epoch - 2'd1))
             bench_fail($sformatf("cycle %0d: table %0d tag %02h carries epoch %0d, expected %0d after %0d core resets",
-                                 cycle, t, tag, tag[7:6], epoch, resets));
-          if (row_busy[row])
+                                 cycle, t, tag, tag[7:6], rst_n ? epoch : epoch - 2'd1, resets));
+          if (row_busy[row] && rst_n)
             bench_fail($sformatf("cycle %0d: cluster slot %0d asks table %0d while its request to table %0d is outstanding",
                                  cycle, row, t, row_table[row]));
-          have_low[t]    = 1'b0;
-          row_busy[row]  = 1'b1;
-          row_table[row] = t;
+          have_low[t] = 1'b0;
+          if (rst_n) begin
+            row_busy[row]  = 1'b1;
+            row_table[row] = t;
+          end else begin
+            stale_requests++;
+          end
 
           reply.tag   = tag;
           reply.data  = reply_data(t, full_key);
           reply.due   = cycle + longint'(latency_draws.range(latency_min, latency_max));
           reply.order = order_counter++;
-          reply.stale = 1'b0;
+          reply.stale = !rst_n;
           reply.bogus = 1'b0;
           reply.resets_since = 0;
           pending[t].push_back(reply);
           requests[t]++;
           if (pending[t].size() + presenting[t] > most_outstanding[t])
             most_outstanding[t] = pending[t].size() + presenting[t];
-          request_log.push_back('{cycle, t, tag, 1'b0, 1'b0});
+          request_log.push_back('{cycle, t, tag, !rst_n, 1'b0});
         end
       end
     end
@@ -364,7 +428,10 @@ module ppe_lookup_engines
           stretch_left[t]--;
         end
       endcase
-      req_ready[t] <= ready_level[t];
+      if (t == cut_table && !cut_closed && armed && req_valid[t] === 1'b1 && req_ready[t] === 1'b1
+          && req_last[t] === 1'b0)
+        cut_closed = 1'b1;
+      req_ready[t] <= ready_level[t] && !(t == cut_table && cut_closed);
     end
   end
 
@@ -404,7 +471,8 @@ module ppe_lookup_engines
             end
         end else if (!hold) begin
           for (int i = 0; i < pending[t].size(); i++)
-            if (pending[t][i].due <= cycle && (pick < 0 || pending[t][i].due < pending[t][pick].due))
+            if (pending[t][i].due <= cycle && !hold_engine[pending[t][i].tag[5:4]]
+                && (pick < 0 || pending[t][i].due < pending[t][pick].due))
               pick = i;
         end
         if (pick >= 0) begin

@@ -28,12 +28,12 @@ module ppe_reset_x_tb;
   logic         hdr_in_tvalid;
   logic         hdr_in_tready;
   logic         hdr_in_tlast;
-  logic [7:0]   hdr_in_tuser;
+  logic [8:0]   hdr_in_tuser;
   logic [255:0] hdr_out_tdata;
   logic         hdr_out_tvalid;
   logic         hdr_out_tready;
   logic         hdr_out_tlast;
-  logic [7:0]   hdr_out_tuser;
+  logic [8:0]   hdr_out_tuser;
   logic [3:0]   tbl_req_valid;
   logic [3:0]   tbl_req_ready;
   logic [255:0] tbl_req_key;
@@ -81,10 +81,10 @@ module ppe_reset_x_tb;
   end
 
   // ---------------------------------------------------------------- control outputs
-  logic [15:0] control;
+  logic [17:0] control;
 
-  assign control = {hdr_in_tready, hdr_out_tvalid, hdr_out_tlast, tbl_req_valid, tbl_rsp_ready,
-                    ahb_hreadyout, ahb_hresp, trace_valid};
+  assign control = {hdr_in_tready, hdr_out_tvalid, hdr_out_tlast, hdr_out_tuser[8], tbl_req_valid,
+                    tbl_rsp_ready, ahb_hreadyout, ahb_hresp, trace_valid};
 
   // ---------------------------------------------------------------- sequence
   initial begin

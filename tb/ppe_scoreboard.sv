@@ -16,12 +16,12 @@ module ppe_scoreboard
   input  logic         in_tvalid,
   input  logic         in_tready,
   input  logic         in_tlast,
-  input  logic [7:0]   in_tuser,
+  input  logic [8:0]   in_tuser,
   input  logic [255:0] out_tdata,
   input  logic         out_tvalid,
   input  logic         out_tready,
   input  logic         out_tlast,
-  input  logic [7:0]   out_tuser
+  input  logic [8:0]   out_tuser
 );
 
   class expectation;
@@ -59,12 +59,13 @@ module ppe_scoreboard
   bit         out_held;
   logic [255:0] held_tdata;
   logic       held_tlast;
-  logic [7:0] held_tuser;
+  logic [8:0] held_tuser;
 
   int         headers_in;
   int         headers_out;
   int         illegal_out;
   int         frame_errors;
+  int         beats_discarded;
   int         lost_at_reset;
   bit         in_reset;
   delivery    deliveries [$];
@@ -77,6 +78,7 @@ module ppe_scoreboard
     headers_out     = 0;
     illegal_out     = 0;
     frame_errors    = 0;
+    beats_discarded = 0;
     lost_at_reset   = 0;
     in_reset        = 1'b0;
   end
@@ -107,10 +109,11 @@ module ppe_scoreboard
 
   // Counters restart with a core reset, as the cluster's do.
   function automatic void clear_counts();
-    headers_in   = 0;
-    headers_out  = 0;
-    illegal_out  = 0;
-    frame_errors = 0;
+    headers_in      = 0;
+    headers_out     = 0;
+    illegal_out     = 0;
+    frame_errors    = 0;
+    beats_discarded = 0;
   endfunction
 
   // ---------------------------------------------------------------- input side
@@ -152,20 +155,27 @@ module ppe_scoreboard
     end else begin
       in_reset = 1'b0;
 
-      // input beats
+      // input beats, framed by tuser[8]
       if (in_tvalid === 1'b1 && in_tready === 1'b1) begin
-        if (in_beat == 0) begin
-          in_sequence    = in_tuser;
-          in_frame_error = 1'b0;
-        end
-        in_header[256*in_beat +: 256] = in_tdata;
-        if (in_tlast !== (in_beat == HEADER_BEATS - 1))
-          in_frame_error = 1'b1;
-        if (in_beat == HEADER_BEATS - 1) begin
-          header_accepted();
-          in_beat = 0;
+        if (in_beat == 0 && in_tuser[8] !== 1'b1) begin
+          frame_errors++;
+          beats_discarded++;
         end else begin
-          in_beat++;
+          if (in_beat == 0) begin
+            in_sequence    = in_tuser[7:0];
+            in_frame_error = 1'b0;
+          end else if (in_tuser[8] !== 1'b0) begin
+            in_frame_error = 1'b1;
+          end
+          in_header[256*in_beat +: 256] = in_tdata;
+          if (in_tlast !== (in_beat == HEADER_BEATS - 1))
+            in_frame_error = 1'b1;
+          if (in_beat == HEADER_BEATS - 1) begin
+            header_accepted();
+            in_beat = 0;
+          end else begin
+            in_beat++;
+          end
         end
       end
 
@@ -185,11 +195,11 @@ module ppe_scoreboard
         if ($isunknown({out_tdata, out_tlast, out_tuser}))
           bench_fail($sformatf("cycle %0d: output beat %0d has unknown bits", cycle, out_beat));
         if (out_beat == 0) begin
-          out_sequence    = out_tuser;
+          out_sequence    = out_tuser[7:0];
           out_first_cycle = cycle;
-        end else if (out_tuser !== out_sequence)
-          bench_fail($sformatf("cycle %0d: hdr_out_tuser %02h on beat %0d, beat 0 had %02h", cycle,
-                               out_tuser, out_beat, out_sequence));
+        end else if (out_tuser[7:0] !== out_sequence)
+          bench_fail($sformatf("cycle %0d: hdr_out_tuser[7:0] %02h on beat %0d, beat 0 had %02h", cycle,
+                               out_tuser[7:0], out_beat, out_sequence));
         if (out_tlast !== (out_beat == HEADER_BEATS - 1))
           bench_fail($sformatf("cycle %0d: hdr_out_tlast is %b on beat %0d", cycle, out_tlast, out_beat));
         out_header[256*out_beat +: 256] = out_tdata;

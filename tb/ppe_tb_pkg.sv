@@ -91,6 +91,11 @@ package ppe_tb_pkg;
     return {high, low};
   endfunction
 
+  // The high half of a paired key follows from its low half.
+  function automatic bit [63:0] key_mate(input bit [63:0] low);
+    return {low[31:0] ^ 32'ha5c3_96e1, low[63:32] ^ 32'h3c5a_0ff1};
+  endfunction
+
   // ---------------------------------------------------------------- random numbers
   class ppe_random;
     bit [63:0] state;
