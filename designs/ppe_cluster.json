@@ -52,6 +52,7 @@
       "tb/ppe_lookup_engines.sv",
       "tb/ppe_scoreboard.sv",
       "tb/ppe_tb_compare.sv",
+      "tb/ppe_pin_timing.sv",
       "tb/ppe_cluster_tb.sv"
     ],
     "inc": [],

@@ -352,6 +352,27 @@ module ppe_cluster_tb;
     .ahb_hready           (ahb_hready)
   );
 
+  // ---------------------------------------------------------------- output timing
+  ppe_pin_timing #(.WIDTH(1),   .NAME("hdr_in_tready"))  hdr_in_tready_timing  (.clock(clk), .outputs(dut_hdr_in_tready));
+  ppe_pin_timing #(.WIDTH(256), .NAME("hdr_out_tdata"))  hdr_out_tdata_timing  (.clock(clk), .outputs(dut_hdr_out_tdata));
+  ppe_pin_timing #(.WIDTH(1),   .NAME("hdr_out_tvalid")) hdr_out_tvalid_timing (.clock(clk), .outputs(dut_hdr_out_tvalid));
+  ppe_pin_timing #(.WIDTH(1),   .NAME("hdr_out_tlast"))  hdr_out_tlast_timing  (.clock(clk), .outputs(dut_hdr_out_tlast));
+  ppe_pin_timing #(.WIDTH(9),   .NAME("hdr_out_tuser"))  hdr_out_tuser_timing  (.clock(clk), .outputs(dut_hdr_out_tuser));
+  ppe_pin_timing #(.WIDTH(4),   .NAME("tbl_req_valid"))  tbl_req_valid_timing  (.clock(clk), .outputs(dut_tbl_req_valid));
+  ppe_pin_timing #(.WIDTH(256), .NAME("tbl_req_key"))    tbl_req_key_timing    (.clock(clk), .outputs(dut_tbl_req_key));
+  ppe_pin_timing #(.WIDTH(128), .NAME("tbl_req_hash"))   tbl_req_hash_timing   (.clock(clk), .outputs(dut_tbl_req_hash));
+  ppe_pin_timing #(.WIDTH(32),  .NAME("tbl_req_tag"))    tbl_req_tag_timing    (.clock(clk), .outputs(dut_tbl_req_tag));
+  ppe_pin_timing #(.WIDTH(4),   .NAME("tbl_req_last"))   tbl_req_last_timing   (.clock(clk), .outputs(dut_tbl_req_last));
+  ppe_pin_timing #(.WIDTH(4),   .NAME("tbl_rsp_ready"))  tbl_rsp_ready_timing  (.clock(clk), .outputs(dut_tbl_rsp_ready));
+  ppe_pin_timing #(.WIDTH(4),   .NAME("trace_valid"))    trace_valid_timing    (.clock(clk), .outputs(dut_trace_valid));
+  ppe_pin_timing #(.WIDTH(16),  .NAME("trace_slot"))     trace_slot_timing     (.clock(clk), .outputs(dut_trace_slot));
+  ppe_pin_timing #(.WIDTH(36),  .NAME("trace_pc"))       trace_pc_timing       (.clock(clk), .outputs(dut_trace_pc));
+  ppe_pin_timing #(.WIDTH(7),   .NAME("scan_out[6:0]"))  scan_out_timing       (.clock(clk), .outputs(dut_scan_out[6:0]));
+  ppe_pin_timing #(.WIDTH(1),   .NAME("ahb_hreadyout"))  ahb_hreadyout_timing  (.clock(hclk), .outputs(dut_ahb_hreadyout));
+  ppe_pin_timing #(.WIDTH(32),  .NAME("ahb_hrdata"))     ahb_hrdata_timing     (.clock(hclk), .outputs(dut_ahb_hrdata));
+  ppe_pin_timing #(.WIDTH(1),   .NAME("ahb_hresp"))      ahb_hresp_timing      (.clock(hclk), .outputs(dut_ahb_hresp));
+  ppe_pin_timing #(.WIDTH(1),   .NAME("scan_out[7]"))    scan_out_hclk_timing  (.clock(hclk), .outputs(dut_scan_out[7]));
+
   // ---------------------------------------------------------------- trace monitor
   bit        trace_valid_at [4][HISTORY];
   bit [3:0]  trace_slot_at [4][HISTORY];
