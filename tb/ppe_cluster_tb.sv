@@ -1120,6 +1120,8 @@ module ppe_cluster_tb;
     for (int e = 0; e < 4; e++)
       pc_visited[e][PATCH_MARKED] = 1'b0;
     set_run(4'hf);
+    for (int i = 0; i < 16; i++)
+      send(header_random.header());
     wait_drained(30000, "fabric_reset");
     if (pc_visited[0][PATCH_MARKED] || pc_visited[1][PATCH_MARKED])
       bench_fail("fabric_reset: an engine outside PROG_MASK ran the written row");
@@ -1175,7 +1177,11 @@ module ppe_cluster_tb;
     watchdog_cycles = 40000;
     tables.set_latency(8, 200);
     load_program(PROG_ONE_TABLE, 4'hf);
-    set_run(4'h0);
+
+    // every request reaches table 0 before any reply, then the replies come in random order
+    tables.set_hold(1'b1);
+    set_run(4'hf);
+
     // Gaps after every beat leave the input idle, with a changing tuser,
     // right after each slot is allocated; every sequence number must stay
     // that of its own beat 0.
@@ -1189,10 +1195,7 @@ module ppe_cluster_tb;
     if (source.pending() != 1)
       bench_fail($sformatf("one_table: %0d headers wait at the input, expected 1 with every slot full",
                            source.pending()));
-    ahb.read_expect(STATUS, 32'h0000_00f0, "STATUS with every slot full");
-    // every request reaches table 0 before any reply, then the replies come in random order
-    tables.set_hold(1'b1);
-    set_run(4'hf);
+    ahb.read_expect(STATUS, 32'h0000_00ff, "STATUS with every slot full");
     start = cycle;
     while (tables.outstanding_current() < 64) begin
       @(negedge clk);
@@ -1280,7 +1283,7 @@ module ppe_cluster_tb;
     ahb.read_expect(PROG_ADDR, 32'h0, "PROG_ADDR");
     ahb.read_expect(PROG_LO, 32'h0, "PROG_LO");
     ahb.read_expect(PROG_HI, 32'h0, "PROG_HI");
-    ahb.read_expect(STATUS, 32'h0, "STATUS");
+    ahb.read_expect(STATUS, 32'h0000_0f00, "STATUS");
     ahb.read_expect(FRAME_ERR, 32'h0, "FRAME_ERR");
     for (int e = 0; e < 4; e++) begin
       ahb.read_expect(HDR_COUNT0 + 8'(4*e), 32'h0, $sformatf("HDR_COUNT%0d", e));
@@ -1308,7 +1311,7 @@ module ppe_cluster_tb;
     ahb.write(STATUS, 32'hffff_ffff);
     ahb.write(HDR_COUNT0, 32'hffff_ffff);
     ahb.write(FRAME_ERR, 32'hffff_ffff);
-    ahb.read_expect(STATUS, 32'h0, "STATUS after a write");
+    ahb.read_expect(STATUS, 32'h0000_0f00, "STATUS after a write");
     ahb.read_expect(HDR_COUNT0, 32'h0, "HDR_COUNT0 after a write");
     ahb.read_expect(FRAME_ERR, 32'h0, "FRAME_ERR after a write");
 
@@ -1379,14 +1382,25 @@ module ppe_cluster_tb;
     ahb.read_expect(PROG_ADDR, 32'h0000_0006, "PROG_ADDR after PROG_HI to a halted engine");
     set_run(4'h0);
 
-    // STATUS shows engines holding headers
+    // STATUS shows engines holding headers, and halted only once they drain
+    tables.set_hold(1'b1);
+    set_run(4'hf);
     for (int i = 0; i < 8; i++)
       send(ethernet_header(random));
     while (source.busy())
       @(negedge clk);
     wait_cycles(40);
-    ahb.read_expect(STATUS, 32'h0000_00f0, "STATUS with two headers in each halted engine");
+    ahb.read_expect(STATUS, 32'h0000_00ff, "STATUS with two headers waiting in each engine");
+    set_run(4'h0);
+    ahb.read_expect(STATUS, 32'h0000_00f0, "STATUS with two headers in each stopped engine");
+    ahb.write(PROG_MASK, 32'h0000_0004);
+    ahb.write(PROG_HI, 32'h0000_0073, 1'b1);
+    ahb.read_expect(PROG_ADDR, 32'h0000_0006, "PROG_ADDR after a PROG_HI to a draining engine");
+    tables.set_hold(1'b0);
+    wait_drained(4000, "program_load drain");
+    ahb.read_expect(STATUS, 32'h0000_0f00, "STATUS with every engine drained");
     set_run(4'hf);
+    ahb.read_expect(STATUS, 32'h0000_000f, "STATUS with every engine running");
     for (int i = 0; i < 56; i++)
       send(ethernet_header(random));
 
@@ -1429,14 +1443,23 @@ module ppe_cluster_tb;
     tables.set_latency(8, 64);
     load_program(PROG_COLLISIONS, 4'hf);
 
-    // every slot starts with a lookup at once, so request buffers fill
-    set_run(4'h0);
-    for (int i = 0; i < 64; i++)
-      send(selector_header(random, 8'h00, 8'h00));
-    while (source.busy())
-      @(negedge clk);
-    wait_cycles(40);
+    // Every slot waits on a lookup. Each engine's slots are then woken two
+    // cycles apart on table 1, so their next lookups fill the request buffer.
+    tables.set_hold(1'b1);
     set_run(4'hf);
+    for (int i = 0; i < 64; i++)
+      send(selector_header(random, 8'h01, 8'd2));
+    while (source.busy() || tables.outstanding_current() < 64) begin
+      @(negedge clk);
+      if (cycle > 20000)
+        bench_fail($sformatf("collisions: only %0d of 64 slots wait on a lookup", tables.outstanding_current()));
+    end
+    for (int e = 0; e < 4; e++)
+      for (int i = 0; i < 16; i++) begin
+        tables.release_oldest(1, e);
+        wait_cycles(2);
+      end
+    tables.set_hold(1'b0);
     wait_drained(20000, "collisions lookup burst");
     if (replays_lookup == 0)
       bench_fail("collisions: no lookup was replayed for a full request buffer");
