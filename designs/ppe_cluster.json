@@ -68,7 +68,9 @@
       "+test=idle_one",
       "+test=program_load",
       "+test=collisions",
-      "+test=isa"
+      "+test=isa",
+      "+test=reset_cuts",
+      "+test=halt_drain"
     ]
   },
   "spec": "doc/plan.rst",

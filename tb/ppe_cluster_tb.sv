@@ -381,6 +381,7 @@ module ppe_cluster_tb;
   bit        slot_pc_known [4][16];
   bit        pc_visited [4][512];
   int        picks [4];
+  int        starts [4];
   int        replays_store;
   int        replays_load;
   int        replays_lookup;
@@ -388,8 +389,10 @@ module ppe_cluster_tb;
   bit [31:0] engine_image [4][512];
 
   initial begin
-    foreach (picks[e])
-      picks[e] = 0;
+    foreach (picks[e]) begin
+      picks[e]  = 0;
+      starts[e] = 0;
+    end
     foreach (slot_pc_known[e, s])
       slot_pc_known[e][s] = 1'b0;
     foreach (pc_visited[e, p])
@@ -422,6 +425,7 @@ module ppe_cluster_tb;
         pc          = dut_trace_pc[9*e +: 9];
         instruction = engine_image[e][pc];
         picks[e]++;
+        starts[e] += (pc == 9'd0);
         pc_visited[e][pc] = 1'b1;
         if (slot_pc_known[e][slot] && slot_pc[e][slot] == pc) begin
           case (instruction[6:0])
@@ -714,7 +718,7 @@ module ppe_cluster_tb;
     while (tables.reply_log.size() < known + count) begin
       @(negedge clk);
       if (cycle - start > limit)
-        bench_fail($sformatf("reply_wake: %0d replies were not taken within %0d cycles", count, limit));
+        bench_fail($sformatf("%s: %0d replies were not taken within %0d cycles", test_name, count, limit));
     end
   endtask
 
@@ -946,7 +950,7 @@ module ppe_cluster_tb;
       bench_fail($sformatf("core_reset: RUN reads %08h after the reset, expected 0", result.rdata));
     for (int e = 0; e < 4; e++)
       ahb.read_expect(HDR_COUNT0 + 8'(4*e), 32'h0, "HDR_COUNT after a core reset");
-    ahb.read_expect(FRAME_ERR, 32'h0, "FRAME_ERR after a core reset");
+    ahb.read_expect(FRAME_ERR, 32'(scoreboard.frame_errors), "FRAME_ERR after a core reset");
     ahb.read_expect(PROG_LO, 32'h1357_2468, "PROG_LO after a core reset");
     set_run(4'hf);
   endtask
@@ -1069,6 +1073,350 @@ module ppe_cluster_tb;
     if (tables.stale_on_reused_row == 0)
       bench_fail("core_reset: no stale reply arrived while its slot was reused");
     check_counters("core_reset");
+  endtask
+
+  // ---------------------------------------------------------------- resets that cut transfers
+  function automatic header_t paired_header(input ppe_random random, input int table_index);
+    header_t header;
+
+    header = selector_header(random, 8'(table_index), 8'(random.range(0, 3)));
+    header[64*3 +: 64] = key_mate(header[64*2 +: 64]);
+    return header;
+  endfunction
+
+  // The reset falls at a negative edge, or three picoseconds before the
+  // next rising edge.
+  task automatic assert_core_reset(input bit before_edge);
+    if (before_edge)
+      #(clk_period_ns - clk_period_ns / 2.0 - 0.003);
+    else
+      #(clk_period_ns * 0.2);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_cleanup();
+    @(negedge clk);
+    scoreboard.clear_counts();
+    tables.reschedule_stale(150, 600);
+  endtask
+
+  function automatic int delivered_whole(input int from, input bit [7:0] sequence_number, input header_t header);
+    for (int i = from; i < scoreboard.deliveries.size(); i++)
+      if (scoreboard.deliveries[i].sequence_number == sequence_number
+          && scoreboard.deliveries[i].input_header == header)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic test_reset_cuts();
+    ppe_random   random;
+    longint      start;
+    bit          found = 1'b0;
+    bit [31:0]   value;
+    int          waiting_id;
+    int          cuts;
+    int          restarts;
+    int          from;
+    int          lost;
+    header_t     pushed [$];
+    bit [7:0]    numbers [$];
+
+    random = generator("reset cut headers");
+
+    watchdog_cycles = 60000;
+    tables.set_latency(8, 64);
+    load_program(PROG_LOOKUP_SELECT, 4'hf);
+    ahb.write(PROG_LO, 32'h1357_2468);
+    set_run(4'hf);
+
+    // reset three picoseconds before an edge with a transfer on every interface
+    tables.ready_random(70);
+    sink.random_ready(80);
+    for (int i = 0; i < 200; i++)
+      send(paired_header(random, random.range(0, 3)));
+    wait_cycles(300);
+    reader_stop = 1'b0;
+    fork
+      core_register_reader();
+    join_none
+    start = cycle;
+    while (!found && cycle - start < 8000) begin
+      @(negedge clk);
+      found = hdr_in_tvalid && dut_hdr_in_tready && dut_hdr_out_tvalid && hdr_out_tready
+              && |(dut_tbl_req_valid & tbl_req_ready) && |(tbl_rsp_valid & dut_tbl_rsp_ready)
+              && ahb.data_valid && ahb.data_phase.select && ahb.data_phase.address[7:4] == 4'h2;
+    end
+    if (!found)
+      bench_fail("reset_cuts: no cycle with transfers on every interface");
+    waiting_id = ahb.data_phase.id;
+    assert_core_reset(1'b1);
+    $display("core reset asserted 3 ps before the edge of cycle %0d, with transfers on every interface", cycle + 1);
+    core_reset_cleanup();
+    reader_stop = 1'b1;
+    while (!reader_results.exists(waiting_id))
+      @(negedge hclk);
+    wait_cycles(20);
+    end_core_reset();
+    wait_drained(20000, "reset_cuts edge reset");
+
+    // reset between the two beats of a table request
+    tables.check_paired_keys(1'b1);
+    tables.cut_after_beat0(2);
+    for (int i = 0; i < 4; i++)
+      send(paired_header(random, 2));
+    start = cycle;
+    while (!tables.cut_taken()) begin
+      @(negedge clk);
+      if (cycle - start > 2000)
+        bench_fail("reset_cuts: table 2 took no beat 0");
+    end
+    wait_cycles(4);
+    if (dut_tbl_req_valid[2] !== 1'b1 || dut_tbl_req_last[2] !== 1'b1)
+      bench_fail("reset_cuts: table 2 is not offered beat 1 of the cut request");
+    cuts = tables.requests_cut;
+    assert_core_reset(1'b0);
+    $display("core reset asserted in cycle %0d between the beats of a table 2 request", cycle);
+    core_reset_cleanup();
+    wait_cycles(20);
+    tables.release_cut();
+    for (int i = 0; i < 40; i++)
+      send(paired_header(random, i % 4));
+    end_core_reset();
+    wait_drained(20000, "reset_cuts table request");
+    if (tables.requests_cut != cuts + 1)
+      bench_fail($sformatf("reset_cuts: table 2 dropped %0d cut requests, expected 1", tables.requests_cut - cuts));
+
+    // reset after beat 1 of an input header, whose source goes on with beats 2 and 3
+    source.follow_reset = 1'b0;
+    source.pause_before(2);
+    send(paired_header(random, 1));
+    start = cycle;
+    while (!(source.paused && source.current_beat() == 2)) begin
+      @(negedge clk);
+      if (cycle - start > 2000)
+        bench_fail("reset_cuts: the input header did not reach beat 2");
+    end
+    wait_cycles(2);
+    assert_core_reset(1'b0);
+    $display("core reset asserted in cycle %0d after beat 1 of an input header", cycle);
+    core_reset_cleanup();
+    wait_cycles(20);
+    source.resume();
+    from = scoreboard.deliveries.size();
+    pushed.delete();
+    numbers.delete();
+    for (int i = 0; i < 12; i++) begin
+      pushed.push_back(paired_header(random, i % 4));
+      numbers.push_back(8'(next_sequence));
+      send(pushed[i]);
+    end
+    end_core_reset();
+    wait_drained(20000, "reset_cuts input header");
+    source.follow_reset = 1'b1;
+    if (scoreboard.beats_discarded != 2)
+      bench_fail($sformatf("reset_cuts: %0d beats were discarded after the reset, expected 2", scoreboard.beats_discarded));
+    foreach (pushed[i])
+      if (!delivered_whole(from, numbers[i], pushed[i]))
+        bench_fail($sformatf("reset_cuts: header %02h sent after the cut header did not come out whole", numbers[i]));
+    ahb.read_expect(FRAME_ERR, 32'd2, "FRAME_ERR after the cut input header");
+
+    // a source that restarts in mid-header, with tuser[8] on beat 2
+    from = scoreboard.deliveries.size();
+    pushed.delete();
+    numbers.delete();
+    for (int i = 0; i < 10; i++) begin
+      pushed.push_back(paired_header(random, i % 4));
+      numbers.push_back(8'(next_sequence));
+      source.push(pushed[i], 8'(next_sequence), 4'b1000, i == 3 ? 2 : HEADER_BEATS);
+      next_sequence++;
+    end
+    wait_drained(20000, "reset_cuts restarted header");
+    lost = 0;
+    foreach (pushed[i])
+      lost += !delivered_whole(from, numbers[i], pushed[i]);
+    $display("reset_cuts: %0d of 10 headers lost to a restart in mid-header", lost);
+    if (lost > 2)
+      bench_fail($sformatf("reset_cuts: %0d headers lost to a restart in mid-header, at most 2 allowed", lost));
+    ahb.read_expect(FRAME_ERR, 32'd5, "FRAME_ERR after the restarted header");
+
+    // reset in the middle of an output header
+    for (int i = 0; i < 8; i++)
+      send(paired_header(random, i % 4));
+    start = cycle;
+    while (sink.current_beat() != 1) begin
+      @(negedge clk);
+      if (cycle - start > 4000)
+        bench_fail("reset_cuts: no output header began");
+    end
+    sink.set_hold(1'b1);
+    wait_cycles(3);
+    if (sink.current_beat() == 0 || dut_hdr_out_tvalid !== 1'b1)
+      bench_fail("reset_cuts: no output header waits in its middle");
+    cuts     = sink.headers_cut;
+    restarts = sink.restarts_seen;
+    assert_core_reset(1'b0);
+    $display("core reset asserted in cycle %0d before beat %0d of an output header", cycle, sink.current_beat());
+    core_reset_cleanup();
+    wait_cycles(20);
+    sink.set_hold(1'b0);
+    for (int i = 0; i < 8; i++)
+      send(paired_header(random, i % 4));
+    end_core_reset();
+    wait_drained(20000, "reset_cuts output header");
+    if (sink.headers_cut != cuts + 1 || sink.restarts_seen != restarts + 1)
+      bench_fail($sformatf("reset_cuts: %0d output headers cut and %0d restarts seen, expected 1 each",
+                           sink.headers_cut - cuts, sink.restarts_seen - restarts));
+    tables.check_paired_keys(1'b0);
+    $display("stale replies taken %0d, stale requests %0d, cut requests %0d", tables.stale_replies,
+             tables.stale_requests, tables.requests_cut);
+    check_counters("reset_cuts");
+  endtask
+
+  // ---------------------------------------------------------------- halt and drain
+  task automatic test_halt_drain();
+    ppe_random   random;
+    longint      start;
+    bit [31:0]   value;
+    bit [31:0]   count;
+    int          held;
+    int          engine_starts;
+    int          program_index;
+    int          runs_of_program;
+    bit [7:0]    patch_row;
+
+    random = generator("halt headers");
+
+    watchdog_cycles = 80000;
+    tables.set_latency(8, 64);
+    load_program(PROG_LOOKUP_SELECT, 4'hf);
+    set_run(4'hf);
+
+    // engine 1 holds headers whose replies wait
+    tables.set_hold_engines(4'b0010);
+    for (int i = 0; i < 24; i++)
+      send(selector_header(random, 8'(random.range(0, 3)), 8'(random.range(0, 4))));
+    while (source.busy())
+      @(negedge clk);
+    wait_cycles(60);
+    held = 0;
+    for (int t = 0; t < 4; t++)
+      held += tables.pending_for_engine(t, 1);
+    if (held == 0)
+      bench_fail("halt_drain: engine 1 holds no header that waits on a reply");
+    set_run(4'b1101);
+    start = cycle;
+    ahb.read(STATUS, value);
+    if (value[3:0] != 4'b1101 || value[5] != 1'b1 || value[9] != 1'b0)
+      bench_fail($sformatf("halt_drain: STATUS %08h with engine 1 stopped and holding %0d headers", value, held));
+
+    // a program write to the draining engine is refused and changes nothing
+    patch_row = 8'(LOOKUP_SELECT_REPLY / 2);
+    ahb.write(PROG_MASK, 32'h0000_0002);
+    ahb.write(PROG_ADDR, 32'(patch_row));
+    ahb.write(PROG_LO, 32'h0);
+    ahb.write(PROG_HI, 32'h0, 1'b1);
+    ahb.read_expect(PROG_ADDR, 32'(patch_row), "PROG_ADDR after a PROG_HI to a draining engine");
+
+    // traffic goes on, and no header is placed in engine 1
+    while (cycle < start + 60)
+      @(negedge clk);
+    engine_starts = starts[1];
+    for (int i = 0; i < 40; i++)
+      send(selector_header(random, 8'(random.range(0, 3)), 8'(random.range(0, 4))));
+    while (source.busy())
+      @(negedge clk);
+    wait_cycles(100);
+    ahb.read(STATUS, value);
+    if (value[5] != 1'b1 || value[9] != 1'b0)
+      bench_fail($sformatf("halt_drain: STATUS %08h while engine 1 still holds its headers", value));
+
+    // the held headers finish, and only then is the engine halted
+    tables.set_hold_engines(4'b0000);
+    start = cycle;
+    do begin
+      ahb.read(STATUS, value);
+      if (value[9] && value[5])
+        bench_fail($sformatf("halt_drain: STATUS %08h shows engine 1 halted while it holds a header", value));
+      if (cycle - start > 4000)
+        bench_fail($sformatf("halt_drain: engine 1 not halted 4000 cycles after its replies (STATUS %08h)", value));
+    end while (!value[9]);
+    if (tables.pending_for_engine(0, 1) + tables.pending_for_engine(1, 1) + tables.pending_for_engine(2, 1)
+        + tables.pending_for_engine(3, 1) != 0)
+      bench_fail("halt_drain: STATUS shows engine 1 halted while its slots wait on replies");
+    ahb.read(HDR_COUNT0 + 8'd4, count);
+    wait_drained(20000, "halt_drain drain");
+    ahb.read_expect(HDR_COUNT0 + 8'd4, count, "HDR_COUNT1 of the halted engine");
+    if (starts[1] != engine_starts)
+      bench_fail($sformatf("halt_drain: engine 1 started %0d headers after its run bit was cleared",
+                           starts[1] - engine_starts));
+    $display("halt_drain: engine 1 held %0d headers waiting on replies, halted by cycle %0d", held, cycle);
+
+    // a new program for the halted engine, which then runs it
+    load_program(PROG_FORWARDING, 4'b0010);
+    set_run(4'hf);
+    for (int i = 0; i < 40; i++)
+      send(ethernet_header(random));
+    wait_drained(20000, "halt_drain new program");
+    program_index = -1;
+    foreach (scoreboard.candidate_names[i])
+      if (scoreboard.candidate_names[i] == "of engine 1")
+        program_index = i;
+    runs_of_program = program_index < 0 ? 0 : scoreboard.candidate_matches[program_index];
+    if (runs_of_program == 0)
+      bench_fail("halt_drain: no header ran the program loaded into the halted engine");
+    $display("halt_drain: %0d headers ran the new program of engine 1", runs_of_program);
+    check_counters("halt_drain");
+
+    // eight header-load rows into engine 0 meet the data of four coincident replies
+    set_run(4'b0001);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int     offset;
+      int     replies;
+      longint taken;
+      longint first_beat;
+
+      offset = attempt - 1;
+      tables.set_hold_engines(4'b0001);
+      for (int t = 0; t < 4; t++)
+        send(selector_header(random, 8'(t), 8'd1));
+      start = cycle;
+      while (!(tables.pending_for_engine(0, 0) > 0 && tables.pending_for_engine(1, 0) > 0
+               && tables.pending_for_engine(2, 0) > 0 && tables.pending_for_engine(3, 0) > 0)) begin
+        @(negedge clk);
+        if (cycle - start > 2000)
+          bench_fail("halt_drain: engine 0 has no slot waiting on every table");
+      end
+      source.pause_before(0);
+      send(selector_header(random, 8'(attempt), 8'd2));
+      wait_cycles(8);
+
+      // the replies are released, and the header offset cycles after them
+      replies = tables.reply_log.size();
+      if (offset < 0)
+        source.resume();
+      wait_cycles(offset < 0 ? -offset : 0);
+      for (int t = 0; t < 4; t++)
+        tables.release_oldest(t, 0);
+      wait_cycles(offset > 0 ? offset : 0);
+      if (offset >= 0)
+        source.resume();
+      wait_replies(replies, 4, 20);
+      taken = tables.reply_log[replies].cycle;
+      for (int k = 1; k < 4; k++)
+        if (tables.reply_log[replies + k].cycle != taken)
+          bench_fail($sformatf("halt_drain: the four replies were taken in cycles %0d and %0d, not together",
+                               taken, tables.reply_log[replies + k].cycle));
+      wait_cycles(10);
+      first_beat = source.first_beat_cycle;
+      if (first_beat - taken != longint'(offset))
+        bench_fail($sformatf("halt_drain: beat 0 taken in cycle %0d, %0d cycles after the replies, expected %0d",
+                             first_beat, first_beat - taken, offset));
+      $display("halt_drain: replies for engine 0 taken in cycle %0d, header beat 0 in cycle %0d", taken, first_beat);
+      tables.set_hold_engines(4'b0000);
+      wait_drained(4000, "halt_drain header load");
+    end
+    set_run(4'hf);
+    check_counters("halt_drain");
   endtask
 
   // ---------------------------------------------------------------- fabric reset
@@ -1565,6 +1913,8 @@ module ppe_cluster_tb;
       "program_load": test_program_load();
       "collisions":   test_collisions();
       "isa":          test_isa();
+      "reset_cuts":   test_reset_cuts();
+      "halt_drain":   test_halt_drain();
       default:        bench_fail($sformatf("unknown test '%s'", test_name));
     endcase
 
