@@ -915,11 +915,13 @@ module ppe_cluster_tb;
   endtask
 
   // Release the core reset with a transfer offered on every interface in the
-  // first cycle after it, then wait for the core registers.
-  task automatic end_core_reset();
+  // first cycle after it, then wait for the core registers. A table that
+  // holds a cut request keeps its ready low until the logic has left reset.
+  task automatic end_core_reset(input int cut_table = -1);
     ahb_result_t result;
     int          id;
     longint      start;
+    bit [3:0]    ready_expected;
 
     tables.ready_always();
     sink.always_ready();
@@ -932,8 +934,16 @@ module ppe_cluster_tb;
     #(clk_period_ns * 0.4);
     rst_n = 1'b1;
     id = ahb.post(1'b0, RUN);
+    ready_expected = (cut_table < 0) ? 4'hf : ~(4'h1 << cut_table);
     @(posedge clk);
-    if (!(hdr_in_tvalid && hdr_out_tready && tbl_req_ready == 4'hf && |tbl_rsp_valid))
+    if (cut_table >= 0)
+      fork
+        begin
+          wait_cycles(8);
+          tables.release_cut();
+        end
+      join_none
+    if (!(hdr_in_tvalid && hdr_out_tready && tbl_req_ready == ready_expected && |tbl_rsp_valid))
       bench_fail($sformatf("core_reset: not every interface offered a transfer in the first cycle after the reset (hdr_in_tvalid %b, hdr_out_tready %b, tbl_req_ready %b, tbl_rsp_valid %b)",
                            hdr_in_tvalid, hdr_out_tready, tbl_req_ready, tbl_rsp_valid));
     ahb.collect(id, result);
@@ -1178,10 +1188,9 @@ module ppe_cluster_tb;
     $display("core reset asserted in cycle %0d between the beats of a table 2 request", cycle);
     core_reset_cleanup();
     wait_cycles(20);
-    tables.release_cut();
     for (int i = 0; i < 40; i++)
       send(paired_header(random, i % 4));
-    end_core_reset();
+    end_core_reset(2);
     wait_drained(20000, "reset_cuts table request");
     if (tables.requests_cut != cuts + 1)
       bench_fail($sformatf("reset_cuts: table 2 dropped %0d cut requests, expected 1", tables.requests_cut - cuts));
