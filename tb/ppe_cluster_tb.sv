@@ -1094,11 +1094,14 @@ module ppe_cluster_tb;
     return header;
   endfunction
 
-  // The reset falls at a negative edge, or three picoseconds before the
-  // next rising edge.
+  // Called at a falling edge, the reset falls a fifth of a cycle later, or
+  // three picoseconds before the next rising edge.
   task automatic assert_core_reset(input bit before_edge);
+    int period_ps;
+
+    period_ps = int'(clk_period_ns * 1000.0);
     if (before_edge)
-      #(clk_period_ns - clk_period_ns / 2.0 - 0.003);
+      #((period_ps - period_ps / 2 - 3) / 1000.0);
     else
       #(clk_period_ns * 0.2);
     rst_n = 1'b0;
@@ -1122,7 +1125,6 @@ module ppe_cluster_tb;
     ppe_random   random;
     longint      start;
     bit          found = 1'b0;
-    bit [31:0]   value;
     int          waiting_id;
     int          cuts;
     int          restarts;
