@@ -1231,14 +1231,16 @@ module ppe_cluster_tb;
         bench_fail($sformatf("reset_cuts: header %02h sent after the cut header did not come out whole", numbers[i]));
     ahb.read_expect(FRAME_ERR, 32'd2, "FRAME_ERR after the cut input header");
 
-    // a source that restarts in mid-header, with tuser[8] on beat 2
+    // A source restarts in mid-header, with tuser[8] on beat 2. The header
+    // after the cut one has tlast on its beat 1, so that only the flag marks
+    // the merged header as a frame error.
     from = scoreboard.deliveries.size();
     pushed.delete();
     numbers.delete();
     for (int i = 0; i < 10; i++) begin
       pushed.push_back(paired_header(random, i % 4));
       numbers.push_back(8'(next_sequence));
-      source.push(pushed[i], 8'(next_sequence), 4'b1000, i == 3 ? 2 : HEADER_BEATS);
+      source.push(pushed[i], 8'(next_sequence), i == 4 ? 4'b0010 : 4'b1000, i == 3 ? 2 : HEADER_BEATS);
       next_sequence++;
     end
     wait_drained(20000, "reset_cuts restarted header");
