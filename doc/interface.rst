@@ -128,7 +128,9 @@ driven from registers of its own clock domain, so each pin changes only
 after a rising edge of its clock. From the cycle in which the core reset
 reaches the pins until the logic leaves reset, ``hdr_in_tready``,
 ``hdr_out_tvalid``, ``tbl_req_valid`` and ``tbl_rsp_ready`` are low. Beats
-taken before the reset reaches the pins are discarded by the reset.
+taken before the reset reaches the pins are discarded by the reset. A table
+request whose beat 1 is taken then carries the epoch from before the reset,
+so its reply is dropped.
 
 Header framing
 --------------
@@ -172,7 +174,7 @@ no effect.
    0x0C   ``PROG_LO``      fabric RW     instruction ``2r`` of the next program write
    0x10   ``PROG_HI``      core   W      instruction ``2r+1``; a write sends the row to the selected engines
    0x14   ``STATUS``       core   R      bits 3:0 run bits; bits 7:4 engine e holds at least one header;
-                                         bits 11:8 engine e is halted
+                                         bits 11:8 engine e is halted; 0x0F00 after reset
    0x18   ``FRAME_ERR``    core   R      framing errors (16 bits, wraps): headers whose ``hdr_in_tlast`` was not
                                          on the fourth beat or whose ``hdr_in_tuser[8]`` was high on beat 1, 2
                                          or 3, and beats discarded for want of ``hdr_in_tuser[8]``
