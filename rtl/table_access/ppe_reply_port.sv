@@ -44,9 +44,9 @@ module ppe_reply_port
   logic                  reply_clk;
 
   // ---------------------------------------------------------------- reply register
-  // The take uses ready before the raw reset gates it at the pin. A reply
-  // taken while only the pin is in reset is cleared by the registered reset,
-  // which follows within two cycles.
+  // The take uses ready before the synchronizer output gates it at the pin.
+  // A reply taken while only the pin is gated is cleared by the registered
+  // reset, which follows within two cycles.
   assign take = response_valid && response_ready;
 
   ppe_clock_gate u_reply_gate (

@@ -190,7 +190,7 @@ module ppe_table_access
     );
   end
 
-  // The raw reset gates the pin handshakes only.
+  // The synchronizer output gates the pin handshakes only.
   assign tbl_req_valid = issue_valid & {TABLES{rst_n_sync}};
   assign tbl_rsp_ready = response_ready & {TABLES{rst_n_sync}};
 

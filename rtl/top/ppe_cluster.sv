@@ -445,8 +445,9 @@ module ppe_cluster (
   );
 
   // ---------------------------------------------------------------- pin handshakes
-  // The synchronizer outputs fall with the reset pins, so nothing is taken or
-  // offered before the pipelined reset reaches the handshake registers.
+  // The synchronizer outputs gate the pins two cycles before the pipelined
+  // reset reaches the handshake registers, so nothing is taken or offered
+  // while the logic behind the pins has yet to see the reset.
   assign hdr_in_tready  = hdr_in_ready & core_sync_n;
   assign hdr_out_tvalid = hdr_out_valid & core_sync_n;
   assign ahb_hreadyout  = ahb_ready & fabric_sync_n;
