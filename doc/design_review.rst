@@ -39,14 +39,14 @@ top-level testbench (``+test=NAME``).
    R7   medium   a store meets a reply write in the cycle its slot    reply data written from a second register, header loads      ``collisions`` (store against reply write, load against
                  may issue again; replay inside the one-cycle loop    queued and moved a cycle ahead, so every loss is known in    readout) with the issue trace compared with the model
                  or a lost store                                      EX from registers
-   R8   medium   no room for the 10-bit tag in a 128-bit request     request store row is the cluster slot, so the row is the     ``one_table`` (every slot looks up one table at once,
+   R8   medium   no room for the 10-bit tag in a 128-bit request      request store row is the cluster slot, so the row is the     ``one_table`` (every slot looks up one table at once,
                  queue; tags in flip-flops cost 19 points of          tag; a 64-bit pending mask issues rows in round-robin order  replies out of order)
                  utilization
    R9   medium   992 table pins on a 140-um edge (7.1 pins/um)        two 64-bit key beats and an 8-bit tag give 720 pins on the   floorplan check in CI (pin sides); global route of the
                                                                       180-um north edge of the table access                        table access
-   R10  medium   16 to 12 slots moves the cell count by 1%, so sizing ``SLOTS`` is the value nearest 113,000 cells among those that first-synthesis cell report and ``SLOTS`` decision
-                 by cells alone can cut each header's time in an      keep 6.0 cycles per header; the remaining difference is      (``runs/slots.rst``)
-                 engine with no throughput check                      reported, not padded
+   R10  medium   16 to 12 slots moves the cell count by 1%, so sizing ``SLOTS`` is the value nearest 113,000 cells among those     first-synthesis cell report and ``SLOTS`` decision
+                 by cells alone can cut each header's time in an      that keep 6.0 cycles per header; the remaining difference    (``runs/slots.rst``)
+                 engine with no throughput check                      is reported, not padded
    ==== ======== ==================================================== ============================================================ =============================================================
 
 Changes during specification
@@ -67,13 +67,48 @@ written. They had the same review, against the same failing cases.
    S2   low      an AHB-Lite address phase in the cycles after        ``ahb_hreadyout`` is low from ``hresetn`` falling until the  ``fabric_reset`` (access in the first cycle after reset)
                  ``hresetn`` rises, while the slave's synchronized    slave's logic leaves reset; integration note for the fabric
                  reset is still asserted, would be taken and lost
-   S3   high     two readout channels: the reference model gave 6.2  three readout channels with a buffer of one header each;     model throughput run (``runs/model_throughput.rst``);
+   S3   high     two readout channels: the reference model gave 6.2   three readout channels with a buffer of one header each;     model throughput run (``runs/model_throughput.rst``);
                  to 6.3 cycles a header at lookup latencies 8 to 64,  while one channel sends, the other two fill                  ``workload``
                  because a header leaves at the arrival rate of its
                  rows and a head from a busy engine waits 8 cycles
    S4   medium   with the raw reset gating the pins, a reset pulse    the synchronizer output gates the pin handshakes, so they    ``core_reset`` and ``fabric_reset``; the crossing check
-                 of one edge lets ready rise again while the          stay low until the pipelined reset holds the registers;     of sign-off (only synchronizers see the raw reset)
+                 of one edge lets ready rise again while the          stay low until the pipelined reset holds the registers;      of sign-off (only synchronizers see the raw reset)
                  pipelined reset has not yet reached the logic, and   the raw reset reaches only the synchronizers
                  the raw reset reaches flip-flops outside
                  synchronizers
+   ==== ======== ==================================================== ============================================================ =============================================================
+
+Second review
+=============
+
+A second reading of the plan against the statement of work gave five more
+cases. Each was worked through the specification as it then stood and given
+a run or check that would show it. The table gives the outcome.
+
+.. table:: Second review
+
+   ==== ======== ==================================================== ============================================================ =============================================================
+   ID   Severity Failing case                                         Fix                                                          Covered by
+   ==== ======== ==================================================== ============================================================ =============================================================
+   C1   high     a core reset after beat 0 of a table request, or in  ``tbl_req_last`` already marked beat 0; the specification    ``reset_cuts`` (a reset between the beats of a request, the
+                 mid-header on either stream, leaves the neighbour    now makes a lookup engine restart on it, and bit 8 of        leftover beats of a cut input header, a source restarting at
+                 pairing later beats wrongly, so every later key or   ``tuser`` marks beat 0 on both streams; the dispatcher       beat 2, a cut output header); lookup-engine models of the
+                 header is shifted                                    discards beats until it sees the flag and counts them in     bench that fail a beat 1 after a reset; table access
+                                                                      ``FRAME_ERR``                                                assertion on the first beat after reset
+   C2   high     the pin gate was the synchronizer output with an     the synchronizers sample the reset pins on both edges with   ``reset_cuts`` (``rst_n`` falls 3 ps before an edge with
+                 asynchronous clear, so a reset just before an edge   no clear, so every pin gate, clock-gate enable and reset     transfers on every interface; every output is checked to
+                 changed ``tbl_req_valid`` and ``hdr_in_tready``      comes from a register and is timed; the ports stop two       change only just after an edge of its clock); the table
+                 inside a running neighbour's setup window, on a      cycles after the pin is seen low; clock-gate enables         access's ``rst_n_sync`` path timed by its budget in every
+                 path that no timing check covered                    already used the pipelined reset                             level's sign-off
+   C3   medium   eight header-load beats against four reply writes    already handled: the header-load queue holds four beats,     ``halt_drain`` (eight load rows into engine 0 against four
+                 to one engine: the load port had no stated wait      returns a credit only when a beat leaves it, and a store's   coincident replies, offsets of -1 to +2 cycles); engine
+                                                                      replay is decided from the queue's state, not from a         assertion that no load beat is lost or written into a full
+                                                                      predicted load                                               queue
+   C4   high     clearing a run bit froze a slot mid-program; a new   the run bit now gates dispatch only; an engine finishes the  ``halt_drain`` (run bit cleared with six headers held,
+                 program loaded then resumed it at the old ``pc``,    headers it holds and is halted once it holds none            ``PROG_HI`` answered ERROR before the halt and performed
+                 and the dispatcher kept placing headers there        (``STATUS`` bits 11:8); ``PROG_HI`` to an engine that is not after it, the new program run); dispatcher and core-register
+                                                                      halted gets ERROR                                            assertions
+   C5   medium   the top's IR analysis might count only the top's     already handled: the top's sign-off counts each partition    the cluster's whole sign-off run (``power`` notes: each
+                 own cells and miss the partitions' 208 mW            instance at the power of its own level's run, and the 3%     ``ppe_engine`` at the power of its own run, each
+                                                                      drop is shared as 1.5% in the top and 1.5% in each partition ``ppe_table_access`` likewise) and its ``ir`` check
    ==== ======== ==================================================== ============================================================ =============================================================
