@@ -188,8 +188,8 @@ The dispatcher places headers only in engines whose run bit is set. An
 engine whose run bit is clear goes on executing the headers that it holds
 until each has been read out, and is halted from the cycle in which its run
 bit is clear and it holds no header. An engine holds a header from the cycle
-after the dispatcher takes its beat 0 until the cycle in which its row 7 is
-on the engine's readout port. Setting the run bit again ends the halt.
+after the dispatcher takes its beat 0 up to and including the cycle in which
+its row 7 is on the engine's readout port. Setting the run bit again ends the halt.
 
 A write to ``PROG_HI`` writes ``{PROG_HI, PROG_LO}`` into program row
 ``PROG_ADDR`` of every engine selected by ``PROG_MASK`` and then increments
