@@ -524,12 +524,15 @@ number.
 
 A beat taken when the next input beat is beat 0, with ``hdr_in_tuser[8]``
 low, is discarded. Nothing is allocated, the next input beat is still beat
-0, and the frame-error counter counts the beat. Reset makes the next input
-beat beat 0, so the rest of a header cut by a core reset is discarded.
+0, and the frame-error counter counts the beat. Such a beat is taken only
+while ``hdr_in_tready`` is high by the rule above, so with no engine running
+it waits. Reset makes the next input beat beat 0, so the rest of a header
+cut by a core reset is discarded.
 
 A header ends with its fourth beat. ``hdr_in_tlast`` is expected on the
 fourth beat only and ``hdr_in_tuser[8]`` on the first only. The frame-error
-counter counts each header in which either is not so, once. Beat ``k``,
+counter counts each header in which either is not so, once. The counter
+takes each event at the end of the cycle after the beat that completes it. Beat ``k``,
 taken in cycle n, fills buffer rows ``2k`` and ``2k+1`` at the end of cycle
 n.
 
