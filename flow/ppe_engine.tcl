@@ -7,6 +7,12 @@
 set macros              {fakeram_256x64 fakeregfile_128x64}
 set partitions          {}
 
+# The 128x64 register file's M4 supply bars reach to 48 nm from its pin
+# edge, past its M4 obstruction, and the router ran pin stubs into them. The
+# flow reads a copy of its LEF whose M4 obstruction covers the whole macro,
+# as the fakeram's does, which routes clean beside bars that start as close.
+set covered_macros      {fakeregfile_128x64}
+
 # ---------------------------------------------------------------- constraints
 set asynchronous_inputs {}
 
@@ -93,6 +99,7 @@ set place_density        0.60
 set route_with_placement 1
 set setup_margin         0
 set buffer_inputs        1
+set output_buffer_cell   BUFx4_ASAP7_75t_L
 set tree_setup_margin    10
 set hold_margin          6
 

@@ -11,15 +11,45 @@ source flow/reports.tcl
 source flow/$level.tcl
 
 # ---------------------------------------------------------------- physical libraries
+# A copy of a macro's LEF whose M4 obstruction covers the whole outline, in
+# the level's build folder. It is written under a temporary name and renamed,
+# since the three view sessions run side by side.
+proc covered_lef {source folder} {
+  set channel [open $source]
+  set text    [read $channel]
+  close $channel
+  if {![regexp {\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $text -> width height]} {
+    error "$source gives no size"
+  }
+  set pattern {(\n\s*OBS\s*\n(?:.*?\n)*?\s*LAYER M4 ;\s*\n\s*RECT)\s[^;]*;}
+  if {![regexp $pattern $text]} {
+    error "$source has no M4 obstruction"
+  }
+  regsub $pattern $text "\\1 0 0 $width $height ;" text
+
+  file mkdir $folder
+  set target  $folder/[file tail $source]
+  set temporary $target.[pid]
+  set channel [open $temporary w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $temporary $target
+  return $target
+}
+
+set build [file dirname [file dirname $stage]]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach macro $macros {
-  read_lef $platform/lef/$macro.lef
+  if {[info exists covered_macros] && $macro in $covered_macros} {
+    read_lef [covered_lef $platform/lef/$macro.lef $build/$level/macros]
+  } else {
+    read_lef $platform/lef/$macro.lef
+  }
 }
 
 # The partitions' abstracts, from their placed layouts in the build folder
-set build [file dirname [file dirname $stage]]
 foreach partition $partitions {
   read_lef $build/$partition/views_slow/$partition.lef
 }
@@ -60,6 +90,11 @@ set_dont_use {
   DFFHQNx3_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
   DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+
+# Repair may size a clock gate up to ICGx5 but not to the DC gates, whose
+# enable needs about 107 ps of setup at SS against 60 ps for the others. An
+# enable that comes from a port has no such time to give.
+set_dont_use {ICGx*DC_ASAP7_75t_*}
 
 # The macro whose instance name begins with the prefix.
 proc macro_named {prefix} {

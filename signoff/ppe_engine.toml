@@ -35,8 +35,11 @@ load_ff   = 5
 name  = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# The flow writes this copy of the kit's LEF, whose M4 obstruction covers the
+# whole macro, and routes against it.
 [[macro]]
 name  = "fakeregfile_128x64"
+lef   = "build/flow/ppe_engine/macros/fakeregfile_128x64.lef"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # ---------------------------------------------------------------- inserted logic
