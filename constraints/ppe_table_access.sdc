@@ -55,7 +55,9 @@ set_output_delay {*}$outside -min 0   [get_ports scan_out]
 # ---------------------------------------------------------------- reset gating
 # rst_n_sync comes from the core reset synchronizer's last flip-flop in the
 # top and gates the table handshakes with no register between, so the path
-# runs on to the table pins. It keeps 400 ps for that flip-flop and its wire
-# to the table access, and the gate shares the rest with the pins' budget.
-set_input_delay  {*}$outside -max 400 [get_ports rst_n_sync]
+# runs on to the table pins. The reply pins' budget leaves 413 ps of the
+# cycle for the whole path. The top keeps 250 ps of it for that flip-flop and
+# its wire to the table access, and the partition 163 ps for its port
+# buffers and the gate.
+set_input_delay  {*}$outside -max 250 [get_ports rst_n_sync]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n_sync]

@@ -188,10 +188,22 @@ detailed_placement
 
 # ---------------------------------------------------------------- port buffers
 # Sign-off wants a buffer at every port that switches. A partition's inputs
-# get one here, ahead of repair, which keeps them. The cluster's ports have
+# get one here, ahead of repair, which keeps them, and so does each output
+# that a gate drives, such as the table pins behind the reset gate. Outputs
+# that leave a buffer or an inverter keep it. The cluster's ports have
 # theirs from synthesis, and its table wires must stay unbuffered.
 if {$buffer_inputs} {
   buffer_ports -inputs
+  set gated 0
+  foreach port [get_ports -filter "direction == output"] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $driver] != 1 || [regexp {^(BUF|INV)} [get_property [get_property $driver instance] ref_name]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $output_buffer_cell -load_pins $port -buffer_name output_buffer -net_name output_buffer
+    incr gated
+  }
+  puts "output buffers: $gated"
 }
 
 # ---------------------------------------------------------------- repair

@@ -54,6 +54,7 @@ set place_density        0.62
 set route_with_placement 1
 set setup_margin         0
 set buffer_inputs        1
+set output_buffer_cell   BUFx4_ASAP7_75t_L
 set tree_setup_margin    10
 set hold_margin          6
 

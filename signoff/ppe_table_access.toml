@@ -34,6 +34,12 @@ name      = ["tbl_rsp_*"]
 input_ns  = [0.0, 0.665]
 output_ns = [0.0, 0.665]
 
+# rst_n_sync runs through the pin gates to the table pins within the cycle,
+# and the top keeps 250 ps of it for its synchronizer and wire.
+[[timing.port]]
+name      = ["rst_n_sync"]
+input_ns  = [0.0, 0.25]
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.856]
