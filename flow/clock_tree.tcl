@@ -165,25 +165,54 @@ detailed_placement
 # ---------------------------------------------------------------- clock gates behind late inputs
 # A clock gate stands near the root of its tree, so its clock comes about
 # 100 ps ahead of the registers' mean arrival, against which the port
-# budgets count. Where an input port reaches a gate's enable late, buffers
-# before the gate's clock pin delay the gate and its registers, one for
-# every 20 ps missed. Since the gate's registers may be port registers, which
-# must stay near the mean arrival, their number is capped.
-estimate_parasitics -placement
-set delayed 0
-foreach path [find_timing_paths -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] \
-                -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  if {![[get_property $path startpoint] is_top_level_port]} {
-    continue
-  }
-  set gate [get_property [get_property $path endpoint] instance]
-  for {set step 0} {$step < min($clock_gate_delays, ceil(-[get_property $path slack] / 20.0))} {incr step} {
-    insert_buffer -buffer_cell $clock_gate_delay_cell -load_pins [get_pins -of_objects $gate -filter "name == CLK"] \
-      -buffer_name clock_gate_delay -net_name clock_gate_delay
-    incr delayed
-  }
+# budgets count. Where an input port reaches a gate's enable within the
+# level's margin, buffers before the gate's clock pin delay the gate and its
+# registers, one for every 20 ps short. Since the gate's registers may be
+# port registers, which must stay near the mean arrival, their number is
+# capped, counting the buffers that the gate has already. A level that sets
+# no margin delays only the gates that miss.
+if {![info exists clock_gate_margin]} {
+  set clock_gate_margin 0
 }
-puts "clock gate delay buffers: $delayed"
+proc delay_late_gates {} {
+  estimate_parasitics -placement
+  set delayed 0
+  foreach path [find_timing_paths -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] \
+                  -slack_max $::clock_gate_margin -group_path_count 1000 -endpoint_path_count 1] {
+    if {![[get_property $path startpoint] is_top_level_port]} {
+      continue
+    }
+    set gate  [get_property [get_property $path endpoint] instance]
+    set clock [get_pins -of_objects $gate -filter "name == CLK"]
+    set held  0
+    set pin   $clock
+    while {1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1 || ![string match clock_gate_delay* [get_full_name [get_property $driver instance]]]} {
+        break
+      }
+      incr held
+      set pin [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+    }
+    set short  [expr {$::clock_gate_margin - [get_property $path slack]}]
+    set wanted [expr {min($::clock_gate_delays, $held + ceil($short / 20.0))}]
+    for {set step $held} {$step < $wanted} {incr step} {
+      insert_buffer -buffer_cell $::clock_gate_delay_cell -load_pins $clock -buffer_name clock_gate_delay -net_name clock_gate_delay
+      incr delayed
+    }
+  }
+  puts "clock gate delay buffers: $delayed"
+
+  # The delayed registers move the mean arrival, so the budgets are read
+  # again to count from it.
+  if {$delayed > 0} {
+    read_constraints func
+    set_propagated_clock [all_clocks]
+  }
+  return $delayed
+}
+
+delay_late_gates
 detailed_placement
 
 # ---------------------------------------------------------------- port buffers
@@ -215,14 +244,26 @@ if {$buffer_inputs} {
 # of them takes the place of several buffers. The larger ones took 112 ps at
 # the slow corner on input paths that have 222 ps in all.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+proc repair_setup_and_hold {} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::tree_setup_margin
+  repair_timing -hold -hold_margin $::hold_margin
+  set_case_analysis 1 [get_ports -quiet {scan_en scan_mode}]
+  repair_timing -hold -hold_margin $::hold_margin
+  set_case_analysis 0 [get_ports -quiet {scan_en scan_mode}]
+}
+
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup_and_hold
 
-set_case_analysis 1 [get_ports -quiet {scan_en scan_mode}]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports -quiet {scan_en scan_mode}]
+# Repair resizes the gates and the enables' logic, and a gate can miss only
+# after it. Such a gate gets its buffer now, and its registers, which move
+# with it, are repaired again.
+if {[delay_late_gates] > 0} {
+  detailed_placement
+  repair_setup_and_hold
+}
 
 # A delay cell that hold repair puts on a long wire can break the slew and
 # load limits, which repair_design mends without undoing the delay.

@@ -46,8 +46,12 @@ set clock_leaf_size     20
 set clock_root_cell     BUFx12f_ASAP7_75t_R
 set clock_cells         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_pin_cell      BUFx4_ASAP7_75t_R
+
+# A gate whose enable comes from a port is delayed when it keeps under 30 ps
+# at the tree, since the routed wires took up to 27 ps from such enables.
 set clock_gate_delay_cell BUFx2_ASAP7_75t_R
 set clock_gate_delays   1
+set clock_gate_margin   30
 
 # ---------------------------------------------------------------- placement
 set place_density        0.62
