@@ -62,10 +62,9 @@ handshake settles before its qualifier is seen. No clock groups and no false
 paths for setup are used.
 
 The raw resets have no clock and reach only their synchronizers, whose
-outputs fall with them and gate the pin handshakes. Each raw reset, and the
-core synchronizer's output where it enters the table access, is bounded to
-one cycle of its own domain, counting the external delay of the outputs that
-it gates, and has no hold check.
+outputs gate the pin handshakes. Each raw reset is bounded to one cycle of
+its own domain, counting the external delay of the outputs that it gates,
+and has no hold check.
 
 .. table:: Bounds on the raw resets
 
@@ -74,7 +73,6 @@ it gates, and has no hold check.
    ============== ===================== ========= ==========================================
    rst_n          ppe_cluster           1111 ps   core synchronizer, through it the core handshakes
    hresetn        ppe_cluster           4000 ps   fabric synchronizer, through it ``ahb_hreadyout``
-   rst_n_async    ppe_table_access      1111 ps   ``tbl_req_valid``, ``tbl_rsp_ready``
    ============== ===================== ========= ==========================================
 
 The partitions' ``rst`` is synchronous. It leaves the top's first reset
@@ -133,6 +131,15 @@ for the top's port buffer and the short wire.
    ``tbl_req_*``  500 ps             55 ps       555 ps
    ``tbl_rsp_*``  610 ps             55 ps       665 ps
    ============== ================== =========== =================
+
+``rst_n_sync`` leaves the top's core reset synchronizer and gates
+``tbl_req_valid`` and ``tbl_rsp_ready`` with no register between, so its
+path ends at the table pins within the cycle. Against the reply pins'
+budget, the whole path has 413 ps. The top keeps 250 ps of it for the
+synchronizer's flip-flop and its wire to the table access, which must
+therefore stand within about 250 um of wire of the pin, and the partition
+163 ps for its two port buffers and the gate. The partition's input delay
+on ``rst_n_sync`` is 250 ps.
 
 Cluster ports
 -------------
@@ -414,9 +421,13 @@ picoseconds worse than the partition alone. The kit's two smaller delay
 cells serve hold repair only.
 
 A clock gate stands near the root and sees its clock about 100 ps before the
-registers' mean. Where an input port reaches a gate's enable late, one
-buffer before the gate's clock pin delays the gate and its registers by
-about 20 ps. More would move port registers over sign-off's port skew limit.
+registers' mean. Where an input port reaches a gate's enable with less than
+30 ps in hand, one buffer before the gate's clock pin delays the gate and
+its registers by about 30 ps. More would move port registers over sign-off's
+port skew limit. The gates are checked again after repair, which resizes
+them and their enables' logic. Repair may not use the DC clock gates
+(ICGx2p67DC to ICGx8DC), whose enable needs about 107 ps of setup at SS,
+against 60 ps for ICGx1 to ICGx5.
 
 At the cluster, the tree builder starts each partition by the latency that
 its view gives, the latest of its registers. Buffers before each
@@ -448,6 +459,10 @@ The SRAM pins lie on M4 at the macros' side edges. The router reaches a pin
 only on a track of its layer, so each engine macro goes down from flush with
 the core's top until its pins lie on the M4 tracks, which repeat every eight
 rows, and moves east until the vertical tracks pass through its pin edges.
+The 128x64 register file's M4 supply bars begin 48 nm from its pin edge,
+outside its M4 obstruction, so the engine reads a copy of its LEF, written
+into the build folder, whose M4 obstruction covers the whole macro, as the
+fakeram's does. Signal wires then reach its pins from the channel alone.
 
 The routed levels reach the figures below, at the slow corner for setup and
 the fast corner for hold, on extracted parasitics, as sign-off gives them.
@@ -460,13 +475,14 @@ only, so every slack through them is an estimate.
    ================== ============ ============ =============== ============= ============
    Level              Setup, SS    Hold, FF     Router markers  Utilization   Cell area
    ================== ============ ============ =============== ============= ============
-   ppe_engine         -9.5 ps      +4.6 ps      181             62.0%         1,399 um2
-   ppe_table_access   -33.9 ps     +7.9 ps      0               61.9%         2,576 um2
+   ppe_engine         +15.2 ps     +8.6 ps      4               61.8%         1,427 um2
+   ppe_table_access   +8.9 ps      +3.9 ps      0               59.9%         2,504 um2
    ppe_cluster        -35.8 ps     -6.4 ps      1,198           not judged    6,454 um2
    ================== ============ ============ =============== ============= ============
 
-The engine's markers lie at the pin edges of its 128x64 register files,
-whose supply bars on M4 pass 12 nm from the pins. The cluster's come from
+The engine's four markers lie between the obstructions of two register
+files that stand back to back 8 nm apart, which sign-off's routing check
+does not count. The cluster's come from
 the band below the lower engines and the table access, where the
 partitions' pins, the upper engines' wires and the east-west wires between
 the engines and the table access meet (``runs/routing.rst``). Its worst

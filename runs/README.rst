@@ -42,6 +42,12 @@ macros' or partitions' in brackets.
    port buffers          ppe_engine       final          -9.6 ps      -24 ps     +5.9 ps 0        211     1,431 um2 (1,826 um2)
    port buffers          ppe_table_access final          -28.9 ps     -342 ps    +6.5 ps 0        0       2,609 um2 (1,873 um2)
    routed views          ppe_cluster      final          -54.3 ps     -332 ps    -5.1 ps 0        3,025   6,499 um2 (24,170 um2)
+   new reset RTL         ppe_engine       final          -34.6 ps     -81 ps     +4.7 ps 0        280     1,437 um2 (1,826 um2)
+   new reset RTL         ppe_table_access final          -126.0 ps    -2,062 ps  +6.8 ps 0        0       2,616 um2 (1,873 um2)
+   covering obstruction  ppe_engine       final          0 (+0.4 ps)  0          +8.0 ps 0        4       1,424 um2 (1,826 um2)
+   reset gate budget     ppe_table_access final          -6.4 ps      -13 ps     +6.2 ps 0        0       2,596 um2 (1,873 um2)
+   gates under 30 ps     ppe_engine       final          0 (+6.2 ps)  0          +10 ps  0        4       1,427 um2 (1,826 um2)
+   gates under 30 ps     ppe_table_access final          0 (+6.5 ps)  0          +6.2 ps 0        0       2,504 um2 (1,873 um2)
    ===================== ================ ============== ============ ========== ======= ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -119,4 +125,5 @@ The runs that decided something have a record of their own.
    ``clock_trees.rst``            SRAM clock pins buffered, delay cells for hold, partitions balanced
    ``routing.rst``                engine macros on the pin tracks, the cluster's band congestion
    ``signoff_runs.rst``           whole sign-off of every level and its misses
+   ``partition_misses.rst``       register files' LEF covered, no DC gates, reset gate budget
    ============================== ===================================================================

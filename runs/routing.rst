@@ -49,7 +49,8 @@ files.
 The 128x64 register file's supply bars on M4 begin 48 nm from its pin edge
 and pass 12 nm from its pins, where the 64x64 file's begin 96 nm in and pass
 36 nm away. The table access, with the 64x64 files, routes without a marker.
-The engine's markers remain a miss.
+The engine's markers remained until the register files were given an M4
+obstruction over their whole outline (``partition_misses.rst``).
 
 Cluster congestion
 ==================
