@@ -86,8 +86,9 @@ only, on each level's placed DEF and with the partitions' views at the top.
 The routed levels were checked by the project's own scripts, which cover
 what sign-off does not measure (``make check-routed``, ``make scan-shift``
 and ``make flat-timing``). Skew and insertion delay are those of the
-registers' mean arrivals at the slow corner, and the cluster's skew is over
-its limit of 60 ps. Each script failed once on its planted fault (the
+registers' mean arrivals at the slow corner. The cluster's skew and the
+table access's are over their limit of 60 ps, the table access's since its
+eight request gates were delayed (``partition_misses.rst``). Each script failed once on its planted fault (the
 ``-bad`` targets).
 
 .. table:: Own checks of the routed levels
@@ -95,8 +96,8 @@ its limit of 60 ps. Each script failed once on its planted fault (the
    ================== ================== =============== ============ ======== ==================
    Level              Skew, insertion    Utilization     SLVT share   Channels Scan shift
    ================== ================== =============== ============ ======== ==================
-   ppe_engine         45.7 ps, 243 ps    62.0%           0%           passed   by the cluster
-   ppe_table_access   59.4 ps, 285 ps    61.9%           0%           passed   by the cluster
+   ppe_engine         43.9 ps, 240 ps    61.8%           0%           passed   by the cluster
+   ppe_table_access   62.4 ps, 292 ps    59.9%           0%           passed   by the cluster
    ppe_cluster        61.6 ps, 534 ps    not judged      0%           passed   8 chains, 0 errors
    ================== ================== =============== ============ ======== ==================
 

@@ -139,7 +139,13 @@ Results
 
 The count after a setup figure is that of the endpoints that miss. Both
 partitions pass the slack, electrical, clocks, routing, DRC and LVS checks,
-and the engine the macro check with the covered LEF. The table access's
+and the engine the macro check with the covered LEF. The project's own
+clock check (``scripts/check_clock.py``) now fails the table access, whose
+registers spread over 62.4 ps at SS against its limit of 60 ps, where they
+spread over 58.7 to 58.9 ps with fewer gates delayed. The latest are the
+request registers behind the delayed gates, at up to 270 ps, and the
+earliest table 3's hash registers, at 207 ps. Sign-off's port skew of the
+same layout is 39.8 ps against 55.5 ps. The table access's
 hold has 3.9 ps in hand, less than the 4 to 6 ps by which flat timing has
 read hold inside a partition worse than the partition alone.
 
