@@ -7,6 +7,12 @@
 set macros              {fakeram_256x64 fakeregfile_128x64}
 set partitions          {}
 
+# The 128x64 register file's M4 supply bars reach to 48 nm from its pin
+# edge, past its M4 obstruction, and the router ran pin stubs into them. The
+# flow reads a copy of its LEF whose M4 obstruction covers the whole macro,
+# as the fakeram's does, which routes clean beside bars that start as close.
+set covered_macros      {fakeregfile_128x64}
+
 # ---------------------------------------------------------------- constraints
 set asynchronous_inputs {}
 
@@ -85,14 +91,19 @@ set clock_leaf_size     20
 set clock_root_cell     BUFx12f_ASAP7_75t_R
 set clock_cells         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_pin_cell      BUFx4_ASAP7_75t_R
+
+# A gate whose enable comes from a port is delayed when it keeps under 30 ps
+# at the tree, since the routed wires took up to 27 ps from such enables.
 set clock_gate_delay_cell BUFx2_ASAP7_75t_R
 set clock_gate_delays   1
+set clock_gate_margin   30
 
 # ---------------------------------------------------------------- placement
 set place_density        0.60
 set route_with_placement 1
 set setup_margin         0
 set buffer_inputs        1
+set output_buffer_cell   BUFx4_ASAP7_75t_L
 set tree_setup_margin    10
 set hold_margin          6
 
