@@ -9,20 +9,22 @@ module ppe_check_enable (
   output logic checking
 );
 
-  // Gate-level runs start every flip-flop at random, so the reset counts only
-  // after it has been high for two cycles in a row. Nothing but assertions
-  // reads the result, and synthesis removes it.
+  // Runs from a random start fill the reset pipeline at random, which can
+  // look like a reset of up to four cycles before the real one arrives. The
+  // reset counts only after five cycles in a row, one more than the longest
+  // pipeline from a reset pin. Nothing but assertions reads the result, and
+  // synthesis removes it.
   int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
     if (reset === 1'b1) begin
-      if (reset_cycles < 2)
+      if (reset_cycles < 5)
         reset_cycles <= reset_cycles + 1;
-    end else if (reset_cycles < 2) begin
+    end else if (reset_cycles < 5) begin
       reset_cycles <= 0;
     end
   end
 
-  assign checking = reset_cycles >= 2 && reset === 1'b0;
+  assign checking = reset_cycles >= 5 && reset === 1'b0;
 
 endmodule
