@@ -96,7 +96,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
-reason = "each raw reset clears its own domain's two-flip-flop reset synchronizer, whose output is pipelined twice more"
+reason = "each raw reset is sampled by its own domain's two-flip-flop reset synchronizer, whose output is pipelined twice more"
 
 [[crossing]]
 scheme = "other"
