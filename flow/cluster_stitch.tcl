@@ -156,6 +156,43 @@ foreach net [lsort -unique $ties] {
   }
 }
 
+# ---------------------------------------------------------------- reset gate
+# The table access's budget leaves 400 ps from the clock for the core
+# synchronizer's last flip-flop and its wire to rst_n_sync. That flip-flop
+# also gates the stream pins at the far edges, so placement would leave it
+# between them. It is fixed in the row under the pin instead, in the first
+# place east of the pin that no fixed cell takes, and detailed placement
+# moves the rest around it.
+set gate_pin [[$block findInst u_table_access] findITerm rst_n_sync]
+set gate_box [$gate_pin getBBox]
+set gate_x   [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+set gate_row {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= $gate_x && [$box xMax] > $gate_x && [$box yMax] <= [$gate_box yMin] &&
+      ($gate_row eq {} || [$box yMax] > [[$gate_row getBBox] yMax])} {
+    set gate_row $row
+  }
+}
+set flop [$block findInst {u_reset_control.u_core_sync.stage2$_DFF_P_}]
+if {$gate_row eq {} || $flop eq "NULL"} {
+  error "no row under rst_n_sync or no core synchronizer flip-flop"
+}
+set site  [[$gate_row getSite] getWidth]
+set width [[$flop getMaster] getWidth]
+set left  [[$gate_row getBBox] xMin]
+set x     [expr {$left + (($gate_x - $left) / $site) * $site}]
+set y     [[$gate_row getBBox] yMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && [$box yMin] == $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+    set x [expr {$left + (([$box xMax] - $left + $site - 1) / $site) * $site}]
+  }
+}
+$flop setOrient [$gate_row getOrient]
+$flop setLocation $x $y
+$flop setPlacementStatus FIRM
+
 read_constraints func
 check_constrained
 
