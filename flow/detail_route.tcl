@@ -14,6 +14,9 @@ set_propagated_clock [all_clocks]
 # The global route is made again from the placed cells of the last stage,
 # which gives the same guides, since the database keeps none.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$::env(LEVEL) eq "ppe_cluster"} {
+  spread_routes
+}
 set overflow [route_overflow]
 
 # ---------------------------------------------------------------- detailed route

@@ -10,6 +10,9 @@ check_constrained
 
 # ---------------------------------------------------------------- global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$::env(LEVEL) eq "ppe_cluster"} {
+  spread_routes
+}
 set overflow [route_overflow]
 write_guides $stage/$level.guide
 write_global_route_segments $stage/$level.segments

@@ -8,7 +8,7 @@ set macros              {}
 set partitions          {ppe_engine ppe_table_access}
 
 # ---------------------------------------------------------------- constraints
-set asynchronous_inputs {rst_n hresetn}
+set asynchronous_inputs {}
 
 # ---------------------------------------------------------------- floorplan
 # The L is set by the engine block, unless the top's own cells at their share
@@ -93,4 +93,38 @@ set tree_setup_margin    10
 set hold_margin          6
 
 # ---------------------------------------------------------------- routing
+# The router packs the wires between the engines and the table access into
+# the strip of the band just under the partitions, where detailed routing
+# cannot close. Global routing gets less capacity there, the less the
+# further down, so that the wires spread into the rest of the band, and
+# detailed routing follows its guides.
 set route_time_limit     1500
+set strip_steps          {0.45 0.3 0.15}
+set strip_step_height    5.4
+
+proc spread_routes {} {
+  set block  [ord::get_db_block]
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
+  set boxes  {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] < $middle} {
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $micron}}]
+    }
+  }
+
+  # Steps under the lowest of them, and up to each one's floor
+  set top [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  foreach box $boxes {
+    lassign $box x0 floor x1
+    set ceiling $floor
+    foreach adjustment $::strip_steps {
+      set bottom [expr {min($ceiling, $top) - $::strip_step_height}]
+      foreach layer {M2 M4 M6} {
+        set_global_routing_region_adjustment [list $x0 $bottom $x1 $ceiling] -layer $layer -adjustment $adjustment
+      }
+      set ceiling $bottom
+    }
+  }
+}
