@@ -30,10 +30,10 @@ read_liberty $::env(PARTITION_VIEWS)
 
 # Flip-flops are limited to DFFHQNx1 and x2, whose scan twins SDFHx1 and x2
 # are swapped in after the floorplan. Scan flops are left to that swap. The
-# reset synchronizers take DFFASRHQNx1, the one flip-flop with a clear, and
-# stay off the chains.
+# reset synchronizers have no clear, so the flip-flop with one is barred as
+# in the partitions.
 set_dont_use {
-  DFFHQNx3_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*
+  DFFHQNx3_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
   SDF*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
