@@ -68,11 +68,12 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[7]}]
 # ---------------------------------------------------------------- raw resets
 # rst_n and hresetn are sampled by the first flip-flop of their domain's
 # synchronizer, which settles whatever the pin does, so each is timed on its
-# own clock with no hold check. In shift mode the pin passes the
-# synchronizer, and the same bound of one cycle of its domain holds through
-# the gating to the pins, output delay included.
-set_input_delay  {*}$core   0 [get_ports rst_n]
-set_input_delay  {*}$fabric 0 [get_ports hresetn]
+# own clock from the clock's edge, not from the registers' mean arrival, and
+# has no hold check. In shift mode the pin passes the synchronizer, and the
+# same bound of one cycle of its domain holds through the gating to the
+# pins, output delay included.
+set_input_delay 0 -clock clk  [get_ports rst_n]
+set_input_delay 0 -clock hclk [get_ports hresetn]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
