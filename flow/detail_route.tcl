@@ -12,7 +12,9 @@ set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- guides
 # The global route is made again from the placed cells of the last stage,
-# which gives the same guides, since the database keeps none.
+# which gives the same guides, since the database keeps none. The cluster's
+# guides alone are spread under its partitions, after the repairs, which
+# priced congested wires with buffers.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$::env(LEVEL) eq "ppe_cluster"} {
   spread_routes

@@ -13,9 +13,6 @@ check_constrained
 
 # ---------------------------------------------------------------- global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {$::env(LEVEL) eq "ppe_cluster"} {
-  spread_routes
-}
 set overflow [route_overflow]
 set crowded  $::route_crowded
 
