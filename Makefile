@@ -316,8 +316,13 @@ flat-timing-bad: $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
 # constraints and taps on each level's placed DEF.
 SIGNOFF_OUT := build/signoff
 
+# The RTL is frozen, so the cluster's run also measures the bench's coverage
+# of the whole RTL.
+DESIGN_CHECKS             := lock,design,bench
+DESIGN_CHECKS_ppe_cluster := lock,design,bench,coverage
+
 design: $(addprefix design.,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$(level).bench))
+$(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level).toml --only $(or $(DESIGN_CHECKS_$(level)),$(DESIGN_CHECKS)) -j $(THREADS) --out $(SIGNOFF_OUT)/$(level).bench))
 
 # ---------------------------------------------------------------- whole sign-off
 # Every level from its sources to GDS and views, the whole sign-off run of

@@ -1,0 +1,54 @@
+==========
+RTL Freeze
+==========
+
+.. sectnum::
+
+Freeze
+======
+
+The RTL is frozen at commit 865b987. The last changes before the freeze came
+from the second review of the plan (``doc/design_review.rst``, cases C1 to C4)
+and from a random-start run of the testbench:
+
+* the reset synchronizers sample both reset pins on the clock, with no clear,
+  so every pin gate, clock-gate enable and reset is driven from a register
+  and timed (C2);
+* bit 8 of ``tuser`` marks beat 0 on both header streams, and the dispatcher
+  discards beats until it sees one (C1);
+* the run bits gate dispatch only, an engine finishes the headers it holds,
+  ``STATUS`` shows the halted engines and program writes reach only halted
+  engines (C4);
+* assertions on the header-load queue (C3), on dispatch to stopped engines,
+  on program writes and on the first table beats after a reset;
+* the assertion enable waits for five reset cycles in a row, since a random
+  start of the reset pipeline looked like a short reset.
+
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test.
+
+Sizes at freeze
+===============
+
+Each partition's outline follows from its measured cell area. The area below
+is that of the synthesized netlist with every flip-flop at the size of its
+scan twin, grown by the share that taps and repair added at detailed
+placement. The core width is fixed by the cluster's floorplan, and the height
+is rounded down to whole rows, so that the utilization target is met at
+placement. The cluster's outline follows from the partitions' (``doc/physical.rst``).
+
+.. table:: Cell area and outline of each level at freeze (synthesis and floorplan of commit 865b987)
+
+   ================ ====== ========= =========== =========== ====== =========== ================== ========
+   Level            Cells  Registers Cell area   Grown area  Target Macro area  Die                Placed
+   ================ ====== ========= =========== =========== ====== =========== ================== ========
+   ppe_engine       5,960  2,169     1,152.8 um2 1,210.4 um2 52%    1,825.8 um2 70.56 x 62.64 um   52.4%
+   ppe_table_access 14,008 2,436     2,152.3 um2 2,270.6 um2 54%    1,872.6 um2 142.24 x 45.36 um  54.3%
+   ppe_cluster      17,364 7,940     not sized   not sized   none   partitions  286.74 x 191.16 um L-shaped
+   ================ ====== ========= =========== =========== ====== =========== ================== ========
+
+The cluster is the L-shaped outline of 286.74 by 191.16 um with its
+northeast quarter of 143.37 by 95.58 um notched out. Four engines and the
+table access take 4 x 4,419.9 and 6,451.8 um2 of it. The whole design
+synthesizes to 5,960 x 4 + 14,008 + 17,364 = 55,212 cells, against the
+estimate of 113,000. The difference is reported, not padded.
