@@ -15,9 +15,10 @@ at the slow and fast corners for hold, with 5% on-chip variation.
 
 Synthesis maps to RVT and LVT cells of the slow libraries. Flip-flops are
 mapped only to DFFHQNx1 and DFFHQNx2, because their scan twins SDFHx1 and
-SDFHx2 replace them after the floorplan. The reset synchronizers of the top
-use DFFASRHQNx1, the one flip-flop with a clear, and stay off the scan
-chains. Registers keep their RTL names and polarity.
+SDFHx2 replace them after the floorplan. The reset synchronizers have no
+clear, so they take the same flip-flops and join the chains, none of which
+ends on a synchronizer's first stage. Registers keep their RTL names and
+polarity.
 
 Clocking
 ========
@@ -61,21 +62,27 @@ no hold check, so that data held by the AHB-Lite request and acknowledge
 handshake settles before its qualifier is seen. No clock groups and no false
 paths for setup are used.
 
-The raw resets have no clock and reach only their synchronizers, whose
-outputs fall with them and gate the pin handshakes. Each raw reset, and the
-core synchronizer's output where it enters the table access, is bounded to
-one cycle of its own domain, counting the external delay of the outputs that
-it gates, and has no hold check.
+The raw resets reach only the first flip-flop of their synchronizers, which
+sample them on their own clock. Each raw reset is timed on its domain's
+clock with no input delay and no hold check, and is bounded to one cycle of
+that domain, which in shift mode, where the pin passes its synchronizer,
+also covers the handshakes that it gates, output delay included.
 
 .. table:: Bounds on the raw resets
 
    ============== ===================== ========= ==========================================
    Port           Level                 Bound     Paths
    ============== ===================== ========= ==========================================
-   rst_n          ppe_cluster           1111 ps   core synchronizer, through it the core handshakes
-   hresetn        ppe_cluster           4000 ps   fabric synchronizer, through it ``ahb_hreadyout``
-   rst_n_async    ppe_table_access      1111 ps   ``tbl_req_valid``, ``tbl_rsp_ready``
+   rst_n          ppe_cluster           1111 ps   core synchronizer, in shift mode the core handshakes
+   hresetn        ppe_cluster           4000 ps   fabric synchronizer, in shift mode ``ahb_hreadyout``
    ============== ===================== ========= ==========================================
+
+The core synchronizer's output enters the table access as ``rst_n_sync``,
+whose input budget leaves 400 ps for that flip-flop and its wire. The
+flip-flop also gates the stream pins at the west and south edges, so the
+cluster fixes it in the row under the table access pin after global
+placement, and the path on to the table pins is timed through the table
+access's view.
 
 The partitions' ``rst`` is synchronous. It leaves the top's first reset
 pipeline flip-flop and is timed as an ordinary input.
@@ -438,6 +445,17 @@ antenna rules, so the antenna check finds nothing, and the router cures what
 it would find. The router's own check of the filled layout gives the count
 of violations in the run table.
 
+Without help, the router packs the cluster's wires between the engines and
+the table access into the strip of the band just under the partitions,
+where the partitions' pins and the upper engines' wires coming down from M7
+meet them, and leaves the rest of the band under a third full. The global
+route that gives the detailed route its guides therefore has less capacity
+on M2, M4 and M6 in three steps of 5.4 um under the lowest partition's
+floor, 45%, 30% and 15% less from the top down, and so has the placed
+cluster's global route. The repair after the clock tree routes without the
+steps, because on their crowded wires it added buffers by the thousand
+(``runs/cluster_band.rst``).
+
 The final stage writes the GDS, with the kit's cell layouts merged in and
 the SRAM macros left empty, since they have no layout, and the DEF that
 sign-off reads. The partitions' GDS files stand in for their blocks in the
@@ -462,15 +480,17 @@ only, so every slack through them is an estimate.
    ================== ============ ============ =============== ============= ============
    ppe_engine         -9.5 ps      +4.6 ps      181             62.0%         1,399 um2
    ppe_table_access   -33.9 ps     +7.9 ps      0               61.9%         2,576 um2
-   ppe_cluster        -35.8 ps     -6.4 ps      1,198           not judged    6,454 um2
+   ppe_cluster        -125.8 ps    -20.5 ps     2,206           not judged    6,524 um2
    ================== ============ ============ =============== ============= ============
 
 The engine's markers lie at the pin edges of its 128x64 register files,
-whose supply bars on M4 pass 12 nm from the pins. The cluster's come from
-the band below the lower engines and the table access, where the
-partitions' pins, the upper engines' wires and the east-west wires between
-the engines and the table access meet (``runs/routing.rst``). Its worst
-setup paths run from the table access's data lanes to the far upper engine.
+whose supply bars on M4 pass 12 nm from the pins. Of the cluster's, 2,068
+lie at the notch floor between the table ports and the notch's obstruction,
+which no wire mends, and 132 in the strip under the lower engines and the
+table access (``runs/cluster_band.rst``). Its worst setup paths run from the
+table access's data lanes to the far upper engine, and its hold misses lie
+at the unbuffered reply pins. The cluster's row rests on the partitions'
+views from the present RTL.
 
 Hand-off views
 ==============
@@ -513,10 +533,17 @@ straps over it, which takes its M4 supply bars up to the M6 straps.
 
 The top grid has the same rails and M5 and M6 straps wherever the top has
 rows. M7 straps run north to south across the whole L, over the partitions
-too, and are the cluster's supply pins. Where an M7 strap crosses a
-partition's M6 straps, vias join them. The vias between M6 and M7 have their
-cuts 78 nm apart, because the default array stands closer than the via
-spacing rule allows.
+too. The core grid's straps end under the upper engines, so each upper
+engine has a grid of its own with M7 straps in line with the core grid's,
+and short pieces of M7 join each pair of straps end to end. Where an M7
+strap crosses a partition's M6 straps, vias join them. The vias between M6
+and M7 have their cuts 78 nm apart, because the default array stands closer
+than the via spacing rule allows.
+
+Every M7 strap is a supply pin along its whole length, since the chip's grid
+drops its vias onto the straps wherever it crosses them. The router makes
+pins only of the straps' pieces that reach the die's edge, so the power
+stage adds the rest.
 
 .. table:: Top supply grid
 

@@ -18,31 +18,34 @@ macros' or partitions' in brackets.
 
 .. table:: Runs
 
-   ===================== ================ ============== ============ ========== ======= ======== ======= =======================
-   Run                   Level            Stage reached  WNS          TNS        Hold    Overflow DRC     Area
-   ===================== ================ ============== ============ ========== ======= ======== ======= =======================
-   first placement, RVT  ppe_table_access detailed place 0 (+38 ps)   0          -6.7 ps not run  not run 2,067 um2 (1,873 um2)
-   first placement       ppe_engine       detailed place 0 (+46 ps)   0          -6.6 ps 0        not run 1,211 um2 (1,826 um2)
-   RVT and LVT           ppe_table_access detailed place 0 (+59 ps)   0          -6.6 ps 0        not run 2,284 um2 (1,873 um2)
-   first synthesis       ppe_cluster      synthesis      met          0          not run not run  not run 15,366 cells
-   52% outline           ppe_engine       detailed place 0 (+51 ps)   0          -6.5 ps 0        not run 1,208 um2 (1,826 um2)
-   54% outline           ppe_table_access detailed place 0 (+39 ps)   0          -6.7 ps 0        not run 2,279 um2 (1,873 um2)
-   synthesis on views    ppe_cluster      synthesis      met (+4 ps)  0          not run not run  not run 17,027 cells
-   cluster run 1         ppe_cluster      global route   -229.9 ps    -9,366 ps  -7.5 ps 6        not run 5,297 um2 (24,140 um2)
-   cluster run 2         ppe_cluster      global route   -157.4 ps    -1,755 ps  -7.4 ps 298      not run 5,328 um2 (24,140 um2)
-   cluster run 3         ppe_cluster      global route   -263.2 ps    -2,712 ps  -7.4 ps 1,110    not run 5,182 um2 (24,144 um2)
-   cluster run 9         ppe_cluster      global route   0 (+62 ps)   0          -7.4 ps 6        not run 5,307 um2 (24,170 um2)
-   SRAMs on one leaf     ppe_engine       clock tree     -39.5 ps     -184 ps    -283 ps not run  not run 1,460 um2 (1,826 um2)
-   delay cells for hold  ppe_engine       clock tree     -18.7 ps     -75 ps     +6.3 ps not run  not run 1,331 um2 (1,826 um2)
-   routed, first         ppe_engine       final          -10.3 ps     -94 ps     +6.1 ps 0        281     1,431 um2 (1,826 um2)
-   routed, first         ppe_table_access final          0 (+4.7 ps)  0          +3.6 ps 0        0       2,551 um2 (1,873 um2)
-   views by the tree     ppe_cluster      global route   -113.1 ps    -117 ps    -46 ps  6        not run 6,602 um2 (24,170 um2)
-   balanced partitions   ppe_cluster      global route   -17.5 ps     -18 ps     -0.5 ps 0        not run 6,520 um2 (24,170 um2)
-   rows off partitions   ppe_cluster      global route   -2,509 ps    -3.0e6 ps  -109 ps 1        not run 9,855 um2 (24,170 um2)
-   port buffers          ppe_engine       final          -9.6 ps      -24 ps     +5.9 ps 0        211     1,431 um2 (1,826 um2)
-   port buffers          ppe_table_access final          -28.9 ps     -342 ps    +6.5 ps 0        0       2,609 um2 (1,873 um2)
-   routed views          ppe_cluster      final          -54.3 ps     -332 ps    -5.1 ps 0        3,025   6,499 um2 (24,170 um2)
-   ===================== ================ ============== ============ ========== ======= ======== ======= =======================
+   ===================== ================ ============== ============ ========== ======== ======== ======= =======================
+   Run                   Level            Stage reached  WNS          TNS        Hold     Overflow DRC     Area
+   ===================== ================ ============== ============ ========== ======== ======== ======= =======================
+   first placement, RVT  ppe_table_access detailed place 0 (+38 ps)   0          -6.7 ps  not run  not run 2,067 um2 (1,873 um2)
+   first placement       ppe_engine       detailed place 0 (+46 ps)   0          -6.6 ps  0        not run 1,211 um2 (1,826 um2)
+   RVT and LVT           ppe_table_access detailed place 0 (+59 ps)   0          -6.6 ps  0        not run 2,284 um2 (1,873 um2)
+   first synthesis       ppe_cluster      synthesis      met          0          not run  not run  not run 15,366 cells
+   52% outline           ppe_engine       detailed place 0 (+51 ps)   0          -6.5 ps  0        not run 1,208 um2 (1,826 um2)
+   54% outline           ppe_table_access detailed place 0 (+39 ps)   0          -6.7 ps  0        not run 2,279 um2 (1,873 um2)
+   synthesis on views    ppe_cluster      synthesis      met (+4 ps)  0          not run  not run  not run 17,027 cells
+   cluster run 1         ppe_cluster      global route   -229.9 ps    -9,366 ps  -7.5 ps  6        not run 5,297 um2 (24,140 um2)
+   cluster run 2         ppe_cluster      global route   -157.4 ps    -1,755 ps  -7.4 ps  298      not run 5,328 um2 (24,140 um2)
+   cluster run 3         ppe_cluster      global route   -263.2 ps    -2,712 ps  -7.4 ps  1,110    not run 5,182 um2 (24,144 um2)
+   cluster run 9         ppe_cluster      global route   0 (+62 ps)   0          -7.4 ps  6        not run 5,307 um2 (24,170 um2)
+   SRAMs on one leaf     ppe_engine       clock tree     -39.5 ps     -184 ps    -283 ps  not run  not run 1,460 um2 (1,826 um2)
+   delay cells for hold  ppe_engine       clock tree     -18.7 ps     -75 ps     +6.3 ps  not run  not run 1,331 um2 (1,826 um2)
+   routed, first         ppe_engine       final          -10.3 ps     -94 ps     +6.1 ps  0        281     1,431 um2 (1,826 um2)
+   routed, first         ppe_table_access final          0 (+4.7 ps)  0          +3.6 ps  0        0       2,551 um2 (1,873 um2)
+   views by the tree     ppe_cluster      global route   -113.1 ps    -117 ps    -46 ps   6        not run 6,602 um2 (24,170 um2)
+   balanced partitions   ppe_cluster      global route   -17.5 ps     -18 ps     -0.5 ps  0        not run 6,520 um2 (24,170 um2)
+   rows off partitions   ppe_cluster      global route   -2,509 ps    -3.0e6 ps  -109 ps  1        not run 9,855 um2 (24,170 um2)
+   port buffers          ppe_engine       final          -9.6 ps      -24 ps     +5.9 ps  0        211     1,431 um2 (1,826 um2)
+   port buffers          ppe_table_access final          -28.9 ps     -342 ps    +6.5 ps  0        0       2,609 um2 (1,873 um2)
+   routed views          ppe_cluster      final          -54.3 ps     -332 ps    -5.1 ps  0        3,025   6,499 um2 (24,170 um2)
+   band steps            ppe_cluster      global route   0 (+21.9 ps) 0          +6.2 ps  284      not run 5,297 um2 (24,170 um2)
+   routed without steps  ppe_cluster      final          -79.6 ps     -684 ps    -11.6 ps 0        4,298   6,524 um2 (24,170 um2)
+   routed with steps     ppe_cluster      final          -141.6 ps    -4,405 ps  -19.3 ps 0        2,206   6,524 um2 (24,170 um2)
+   ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
 brackets where every endpoint meets the clock. The target is a WNS no worse
@@ -80,8 +83,8 @@ only, on each level's placed DEF and with the partitions' views at the top.
 The routed levels were checked by the project's own scripts, which cover
 what sign-off does not measure (``make check-routed``, ``make scan-shift``
 and ``make flat-timing``). Skew and insertion delay are those of the
-registers' mean arrivals at the slow corner, and the cluster's skew is over
-its limit of 60 ps. Each script failed once on its planted fault (the
+registers' mean arrivals at the slow corner, and the cluster's skew is
+within its limit of 60 ps. Each script failed once on its planted fault (the
 ``-bad`` targets).
 
 .. table:: Own checks of the routed levels
@@ -91,7 +94,7 @@ its limit of 60 ps. Each script failed once on its planted fault (the
    ================== ================== =============== ============ ======== ==================
    ppe_engine         45.7 ps, 243 ps    62.0%           0%           passed   by the cluster
    ppe_table_access   59.4 ps, 285 ps    61.9%           0%           passed   by the cluster
-   ppe_cluster        61.6 ps, 534 ps    not judged      0%           passed   8 chains, 0 errors
+   ppe_cluster        38.1 ps, 534 ps    not judged      0%           passed   8 chains, 0 errors
    ================== ================== =============== ============ ======== ==================
 
 Flat timing reads each level's final netlist and parasitics, the engine's at
@@ -119,4 +122,6 @@ The runs that decided something have a record of their own.
    ``clock_trees.rst``            SRAM clock pins buffered, delay cells for hold, partitions balanced
    ``routing.rst``                engine macros on the pin tracks, the cluster's band congestion
    ``signoff_runs.rst``           whole sign-off of every level and its misses
+   ``cluster_band.rst``           less global capacity in steps under the partitions, lanes in order
+   ``cluster_supply.rst``         M7 straps over the upper engines, pins along every strap
    ============================== ===================================================================

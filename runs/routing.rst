@@ -93,4 +93,5 @@ Not checked
 ===========
 
 Moving the table access's engine pins, or the order of its lanes, so that
-the east-west wires cross fewer of the engines' pins, was not tried.
+the east-west wires cross fewer of the engines' pins, was tried later with
+the other changes in ``cluster_band.rst``.
