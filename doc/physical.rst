@@ -535,7 +535,9 @@ The top grid has the same rails and M5 and M6 straps wherever the top has
 rows. M7 straps run north to south across the whole L, over the partitions
 too. The core grid's straps end under the upper engines, so each upper
 engine has a grid of its own with M7 straps in line with the core grid's,
-and short pieces of M7 join each pair of straps end to end. Where an M7
+and short pieces of M7 join each pair of straps end to end. The table
+access, which draws the most current, has M7 straps at half the pitch over
+it, every other one on top of a core grid strap. Where an M7
 strap crosses a partition's M6 straps, vias join them. The vias between M6
 and M7 have their cuts 78 nm apart, because the default array stands closer
 than the via spacing rule allows.
@@ -555,6 +557,7 @@ stage adds the rest.
    M5    vertical     0.12 um    5.4 um   straps in the top's area
    M6    horizontal   0.288 um   5.4 um   straps in the top's area
    M7    vertical     0.544 um   10.8 um  straps over the whole L, supply pins
+   M7    vertical     0.544 um   5.4 um   straps over the table access
    ===== ============ ========== ======== =============================
 
 The static drop limit of 3% on each rail is shared out as 1.5% in each
