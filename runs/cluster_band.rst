@@ -56,14 +56,14 @@ Tries
    the steps and M7 over the east engine 30% and 15% less    11.5%     201%    6,154    not run   0
    ========================================================= ========= ======= ======== ========= ==========
 
-The last five rows ran with the supply grid that reaches the upper engines
+The last four rows ran with the supply grid that reaches the upper engines
 (``cluster_supply.rst``), whose M7 straps cross the lower engines' upper
 part and the channel between the rows. Without them, the strip at 40% and
 45% less with M7 over the east engine at 50% less foretold 4,289 and 3,635
 markers.
 
 Reordering the table access's engine lanes so that no engine's wires cross
-another's made no difference the check could see, and put the far engine
+another's foretold more markers, not fewer, and put the far engine
 ``u_engine0`` on the far lane, where its setup paths are worst, so the lanes
 stay in engine order. Spreading the pins, a soft blockage, the row channel
 and wider halos moved the worst place without lowering the share. Less
