@@ -16,18 +16,18 @@ ppe_cluster,timed_endpoints,37321
 ppe_cluster,wire_length_um,565565
 ppe_engine,bench_cycles_per_header,5.59
 ppe_engine,bench_reply_wake_cycles,4
-ppe_engine,cell_area_um2,1399.42
+ppe_engine,cell_area_um2,1395.76
 ppe_engine,core_area_um2,4134.65
 ppe_engine,die_area_um2,4419.88
 ppe_engine,excepted_endpoints,0
 ppe_engine,exceptions,2
-ppe_engine,hold_slack_ns,0.004601
+ppe_engine,hold_slack_ns,0.008599
 ppe_engine,period_ns,1.111
-ppe_engine,power_mw,38.2376
-ppe_engine,setup_slack_ns,-0.009515
-ppe_engine,synth_cells,5872
-ppe_engine,timed_endpoints,10528
-ppe_engine,wire_length_um,70574.5
+ppe_engine,power_mw,38.1217
+ppe_engine,setup_slack_ns,0.015207
+ppe_engine,synth_cells,5955
+ppe_engine,timed_endpoints,10524
+ppe_engine,wire_length_um,70337.7
 ppe_table_access,bench_cycles_per_header,5.59
 ppe_table_access,bench_reply_wake_cycles,4
 ppe_table_access,cell_area_um2,2576.3
