@@ -32,7 +32,7 @@ SCRIPT_stitch_ppe_cluster    := cluster_stitch
 # $(1) level, $(2) stage
 script_of = $(or $(SCRIPT_$(2)_$(1)),$(SCRIPT_$(2)))
 
-.PHONY: all versions synth views handoff signoff images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+.PHONY: all versions synth views handoff signoff check-partition-power-bad images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -330,10 +330,17 @@ $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level)
 # of the routed layouts. Every step runs, whatever an earlier one gave.
 SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad
 
+# The cluster's IR analysis loads each partition with the power of that
+# partition's whole run, so the cluster runs only once both have one.
+PARTITION_REPORTS := $(foreach level,$(PARTITIONS),$(SIGNOFF_OUT)/$(level).full/report.json)
+
 signoff: handoff
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  echo "---- sign-off $$level"; \
+	  if [ $$level = ppe_cluster ] && ! python3 scripts/check_partition_power.py $(PARTITION_REPORTS); then \
+	    failed=1; echo "FAILED sign-off $$level: a partition has no power of its own"; continue; \
+	  fi; \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level.full > $(SIGNOFF_OUT)/$$level.full.txt 2>&1 || failed=1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.full.txt; \
 	done; \
@@ -342,6 +349,11 @@ signoff: handoff
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED $$step"; }; \
 	done; \
 	test $$failed -eq 0
+
+# The partition power check on a report without power, where it must fail.
+check-partition-power-bad:
+	! python3 scripts/check_partition_power.py tests/cases/partition_report_no_power.json > $(SIGNOFF_OUT)/partition_power_bad.txt
+	grep -q "^FAIL  tests/cases/partition_report_no_power.json: no partition power" $(SIGNOFF_OUT)/partition_power_bad.txt
 
 # ---------------------------------------------------------------- four-state reset check
 # The check passes on the cluster and must fail when the reset is left out.
@@ -389,7 +401,8 @@ cells: synth
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, whatever an earlier one gave, and the last line counts them.
 CI_STEPS := $(addprefix design.,$(LEVELS)) $(LEVELS) equiv $(addprefix early.,$(LEVELS)) \
-            check-floorplan check-floorplan-bad check-flow-stops four-state four-state-bad mutants
+            check-floorplan check-floorplan-bad check-flow-stops four-state four-state-bad mutants \
+            check-partition-power-bad
 
 ci:
 	@passed=0; failed=0; \

@@ -108,7 +108,9 @@ a run or check that would show it. The table gives the outcome.
                  program loaded then resumed it at the old ``pc``,    headers it holds and is halted once it holds none            ``PROG_HI`` answered ERROR before the halt and performed
                  and the dispatcher kept placing headers there        (``STATUS`` bits 11:8); ``PROG_HI`` to an engine that is not after it, the new program run); dispatcher and core-register
                                                                       halted gets ERROR                                            assertions
-   C5   medium   the top's IR analysis might count only the top's     already handled: the top's sign-off counts each partition    the cluster's whole sign-off run (``power`` notes: each
-                 own cells and miss the partitions' 208 mW            instance at the power of its own level's run, and the 3%     ``ppe_engine`` at the power of its own run, each
-                                                                      drop is shared as 1.5% in the top and 1.5% in each partition ``ppe_table_access`` likewise) and its ``ir`` check
+   C5   medium   the top's IR analysis has no stated load for the     sign-off loads each partition instance with the power of its the cluster's whole sign-off run (``power`` notes, ``ir``
+                 partitions; with no partition run, sign-off loaded   own level's whole run; ``make signoff`` runs the partitions  check); ``scripts/check_partition_power.py`` and its failing
+                 none and read 0.22% for the top, against a drop      first and stops the cluster's run when a partition's run has case ``make check-partition-power-bad``, in CI
+                 of 2.2% with the partitions' 208 mW                  no power; the 3% drop is shared as 1.5% in the top and 1.5%
+                                                                      in each partition
    ==== ======== ==================================================== ============================================================ =============================================================
