@@ -92,17 +92,22 @@ name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
 # ---------------------------------------------------------------- crossings
+# Synthesis builds each synchronizer's test bypass as a mux with a consensus
+# term (OA222), which keeps the pin in the logic ahead of the first pipeline
+# flip-flop although scan_mode, held low, takes it out of the function. The
+# consensus form is also free of glitches when the pin changes.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+to     = ["u_reset_control.core_reset_early", "u_reset_control.fabric_reset_early"]
+modes  = ["func"]
+reason = "the test bypass mux passes only the synchronizer's last stage while scan_mode is low; its consensus term keeps the pin in the netlist but not in the function"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
 reason = "each raw reset is sampled by its own domain's two-flip-flop reset synchronizer, whose output is pipelined twice more"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "hresetn"]
-modes  = ["shift"]
-reason = "test mode takes each reset pin past its synchronizer, so that scan controls the resets"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -123,7 +128,7 @@ reason = "the slave answers NONSEQ and SEQ transfers alike and ignores IDLE and 
 
 # ---------------------------------------------------------------- inserted logic
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_engine*/scan_in", "u_table_access/scan_in"]
+hold   = { scan_en = 0, "u_engine0/scan_in" = 0, "u_engine1/scan_in" = 0, "u_engine2/scan_in" = 0, "u_engine3/scan_in" = 0, "u_table_access/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement, through each partition's scan pins"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement; the chains rewire each partition's scan input, which the RTL ties low and which nothing reads while scan_en is low"
