@@ -42,7 +42,10 @@ set_input_delay  {*}$outside -min 0   [get_ports tbl_req_ready*]
 
 # Table replies, at the cluster pins across the notch floor
 set_input_delay  {*}$outside -max 665 [get_ports {tbl_rsp_valid* tbl_rsp_data* tbl_rsp_tag*}]
-set_input_delay  {*}$outside -min 0   [get_ports {tbl_rsp_valid* tbl_rsp_data* tbl_rsp_tag*}]
+# The reply pins reach the table access across the notch floor with no
+# buffer, and at the top its registers take the clock up to 25 ps after the
+# top's mean at FF, so these inputs keep 35 ps of hold in hand here.
+set_input_delay  {*}$outside -min -35 [get_ports {tbl_rsp_valid* tbl_rsp_data* tbl_rsp_tag*}]
 set_output_delay {*}$outside -max 665 [get_ports tbl_rsp_ready*]
 set_output_delay {*}$outside -min 0   [get_ports tbl_rsp_ready*]
 

@@ -158,3 +158,31 @@ it past the obstructions' spacing, was not tried, since it moves the pins
 off their tracks or needs more room in the channels. The cluster was not
 run with the new partitions, so the budget of 250 ps on ``rst_n_sync`` is
 not yet checked from the top's side.
+
+Reply pins at the top
+=====================
+
+The routed cluster missed hold by up to 23.1 ps at FF from the reply pins
+``tbl_rsp_*`` into the table access, 288 endpoints in both modes. Those pins
+meet the table access's pins across the notch floor, where no cell can
+stand, so the top can neither buffer them nor delay them. At the top the
+table access's registers take the clock later than the top's mean arrival,
+from which the pins' budget counts, while the table access alone counts
+from its own mean. The table access's constraints now give the reply pins a
+minimum input delay of -35 ps, so its own hold repair keeps that much in
+hand on those inputs.
+
+.. table:: Reply pins' hold (cluster with the main branch's flow, final stage)
+
+   ================================ ================ ================
+   Figure                           Before           After
+   ================================ ================ ================
+   table access setup, SS           +8.9 ps          +3.2 ps
+   table access hold, FF            +3.9 ps          +4.1 ps
+   table access cell area           2,504 um2        2,577 um2
+   cluster hold, FF                 -6.2 ps          +1.7 ps
+   cluster hold, SS                 -9.3 ps          +22.2 ps
+   ================================ ================ ================
+
+The cluster's setup in this pair of runs is that of the flow before the
+repair on extracted wires, and is not compared here.
