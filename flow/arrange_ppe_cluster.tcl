@@ -112,9 +112,11 @@ spread_pins [ports_of [dict get $pin_sides west]]  $horizontal y 0 $core_margin 
 spread_pins [ports_of [dict get $pin_sides south]] $vertical x 0 $core_margin $east_end
 spread_pins [ports_of [dict get $pin_sides north]] $vertical x $height $core_margin $east_end
 
-# Each table port stands on the notch floor straight above the table access
+# Each table port stands at the notch floor straight above the table access
 # pin on its net, with that pin's layer and size. The notch floor is no edge
-# of the die's bounding box, so the pin is given its exact place.
+# of the die's bounding box, so the pin is given its exact place. The router
+# counts the notch as an obstruction on every layer, and a pin that touches it
+# is a short that no wire mends, so each pin ends the clearance below it.
 foreach name [ports_of [dict get $pin_sides notch]] {
   set pins {}
   foreach term [[[$block findBTerm $name] getNet] getITerms] {
@@ -131,7 +133,7 @@ foreach name [ports_of [dict get $pin_sides notch]] {
   set across [expr {double([$shape getDX]) / $micron}]
   set along  [expr {double([$shape getDY]) / $micron}]
   place_pin -pin_name $name -layer [[$shape getTechLayer] getName] -pin_size [list $across $along] \
-    -location [list [expr {double([$box xCenter]) / $micron}] [expr {$notch_y - $along / 2}]]
+    -location [list [expr {double([$box xCenter]) / $micron}] [expr {$notch_y - $notch_clearance - $along / 2}]]
 
   # A buffer on this wire could only stand south of the table access, so
   # repair leaves it alone.

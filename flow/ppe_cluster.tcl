@@ -44,6 +44,7 @@ set pin_sides {
   notch {tbl_*}
 }
 set pin_layers          {horizontal {M4 M6} vertical {M5 M7}}
+set notch_clearance     0.072
 
 # ---------------------------------------------------------------- routing
 set signal_layers       M2-M7
