@@ -22,11 +22,22 @@ set crowded  $::route_crowded
 # The two smaller delay cells, barred elsewhere, serve hold repair, where one
 # of them takes the place of several buffers. The larger ones took 112 ps at
 # the slow corner on input paths that have 222 ps in all.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+unset_dont_use $delay_cells
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# The cluster's repairs before hold took the delay cells as the smallest
+# buffers and strung them along the long wires between the partitions, up to
+# 19 levels on one path. They serve only hold repair there.
+if {$::env(LEVEL) eq "ppe_cluster"} {
+  set_dont_use $delay_cells
+}
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
+if {$::env(LEVEL) eq "ppe_cluster"} {
+  unset_dont_use $delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports -quiet {scan_en scan_mode}]
 repair_timing -hold -hold_margin $hold_margin
@@ -34,6 +45,9 @@ set_case_analysis 0 [get_ports -quiet {scan_en scan_mode}]
 
 # A delay cell that hold repair puts on a long wire can break the slew and
 # load limits, which repair_design mends without undoing the delay.
+if {$::env(LEVEL) eq "ppe_cluster"} {
+  set_dont_use $delay_cells
+}
 repair_design
 detailed_placement
 check_placement
