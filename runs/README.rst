@@ -51,6 +51,8 @@ macros' or partitions' in brackets.
    reset gate budget     ppe_table_access final          -6.4 ps      -13 ps     +6.2 ps  0        0       2,596 um2 (1,873 um2)
    gates under 30 ps     ppe_engine       final          0 (+6.2 ps)  0          +10 ps   0        4       1,427 um2 (1,826 um2)
    gates under 30 ps     ppe_table_access final          0 (+6.5 ps)  0          +6.2 ps  0        0       2,504 um2 (1,873 um2)
+   port buffer strip     ppe_cluster      global route   -853.9 ps    -1.5e5 ps  -55.0 ps 1        not run 7,985 um2 (24,131 um2)
+   notch pin clearance   ppe_cluster      final          0 (+6.9 ps)  0          -21.1 ps 0        0       6,590 um2 (24,131 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -133,4 +135,5 @@ The runs that decided something have a record of their own.
    ``partition_misses.rst``       register files' LEF covered, no DC gates, reset gate budget
    ``cluster_band.rst``           less global capacity in steps under the partitions, lanes in order
    ``cluster_supply.rst``         M7 straps over the upper engines, pins along every strap
+   ``cluster_route.rst``          table ports clear of the notch floor, delay cells for hold alone
    ============================== ===================================================================
