@@ -8,16 +8,10 @@ Run
 ===
 
 The cluster's routed layout at the frozen RTL missed setup at SS by
-161.0 ps, and its detailed route ended with 2,034 router violations. With so
-many left, the router called the layout far from closing, and the flow's
-repair on extracted wires did nothing.
-
-::
-
-   [WARNING DRT-9950] 1017 violations lie between ports or fixed metal and a notch of the die,
-     which counts as an obstruction (first: tbl_req_hash[0]). No wire mends them.
-   [WARNING DRT-9910] 2034 violations are left after 4 rounds; this layout does not close.
-   [WARNING RCX-0943] The route is far from closing, so nothing is repaired on it.
+161.0 ps, and its detailed route ended with 2,034 router violations. The
+router put half of them between the table ports and the notch, where no
+wire mends them. With so many left, it called the layout far from closing,
+and the flow's repair on extracted wires did nothing.
 
 The runs below started from the floorplan with the partitions' final views,
 four threads each.
@@ -124,9 +118,9 @@ Each table port was given a buffer in rows of its own between the table
 access and the notch floor, fixed and untouchable, with both nets fixed.
 Reply inputs took ``HB2xp67`` or ``HB3xp67`` for hold, since their setup
 has over 130 ps in hand, and the rest ``BUFx2`` or ``BUFx3``. A hard
-placement blockage over the strip stopped detailed placement, which refuses
-fixed cells under one (DPL-9532), so fixed fillers of one site take the
-strip's free sites instead.
+placement blockage over the strip stopped the placement check, which refuses
+fixed cells under one, so fixed fillers take the strip's free sites
+instead.
 
 .. table:: Global route after the tree with the strip
 
