@@ -53,7 +53,10 @@ repair in the global route stage (``flow/route_guides.tcl``).
 
 The one delay cell left was put in by the repair in the clock tree stage,
 which frees them in the same way. That stage left 4,880 of them in the
-layout.
+layout. A run that barred them there as well, from the same placement, left
+2,245, but its routed cluster read -195.2 ps before repair and -14.1 ps
+after its three rounds, against -131.4 ps and +6.9 ps, with hold at -9.2 ps.
+The clock tree stage keeps them.
 
 Result
 ======
