@@ -35,45 +35,50 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $via_cut_pitch
 
 # ---------------------------------------------------------------- partitions
 # A partition's supply pins are its M6 straps. The top's M7 straps cross
-# them and drop vias where they meet. The core grid's straps stop short of
-# the upper engines, so each upper engine gets M7 straps of its own, in line
-# with them.
+# them and drop vias where they meet. The core grid's straps stop at a
+# partition with a grid of its own, so each engine gets M7 straps in line
+# with them, and the table access, which draws the most current, gets them
+# at half the pitch, every other one in line.
 set block     [ord::get_db_block]
 set micron    [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $micron}]
-set m7_pitch  [dict get $strap_pitch M7]
-set lower     {}
-dict for {name place} $engine_places {
-  if {[lindex $place 1] == 0} {
-    lappend lower $name
-    continue
+set m7_width  [dict get $strap_width M7]
+set m7_space  0.256
+set m7_pair   [expr {$m7_width + $m7_space}]
+
+# Sign-off draws a partition's current at the middle of each of its M6 pin
+# shapes, so the top's drop is the run along M6 from there to the nearest
+# join. Each partition gets one more pair of straps astride that middle,
+# moved aside only as far as the spacing to an in-line pair asks.
+foreach name [concat [dict keys $engine_places] u_table_access] {
+  set inst   [$block findInst $name]
+  set left   [expr {double([[$inst getBBox] xMin]) / $micron}]
+  set pitch  [dict get $strap_pitch M7]
+  if {$name eq "u_table_access"} {
+    set pitch [expr {$pitch / 2}]
   }
-  set left  [expr {double([[[$block findInst $name] getBBox] xMin]) / $micron}]
-  set phase [expr {fmod(fmod($core_left + 1.0 - $left, $m7_pitch) + $m7_pitch, $m7_pitch)}]
+  set phase  [expr {fmod(fmod($core_left + 1.0 - $left, $pitch) + $pitch, $pitch)}]
   define_pdn_grid -name $name -macro -instances $name
-  add_pdn_stripe -grid $name -layer M7 -width [dict get $strap_width M7] -spacing 0.256 -pitch $m7_pitch -offset $phase
+  add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing $m7_space -pitch $pitch -offset $phase
+
+  set pins   [[$inst findITerm VDD] getBBox]
+  set middle [expr {double([$pins xMin] + [$pins xMax]) / 2 / $micron - $left}]
+  set inline [expr {$phase + $m7_pair / 2 + round(($middle - $phase - $m7_pair / 2) / $pitch) * $pitch}]
+  set centre $middle
+  if {abs($middle - $inline) < 2 * $m7_pair} {
+    set centre [expr {$middle < $inline ? $inline - 2 * $m7_pair : $inline + 2 * $m7_pair}]
+  }
+  add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing $m7_space -pitch $pitch \
+    -offset [expr {$centre - $m7_pair / 2}] -number_of_straps 1
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $via_cut_pitch
 }
-define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $lower
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $via_cut_pitch
-
-# The table access draws the most current of the partitions, so its grid
-# has M7 straps at half the core grid's pitch, every other one on top of a
-# core grid strap. That halves the run along its M6 straps to the nearest
-# join.
-set left  [expr {double([[[$block findInst u_table_access] getBBox] xMin]) / $micron}]
-set phase [expr {fmod(fmod($core_left + 1.0 - $left, $m7_pitch / 2) + $m7_pitch / 2, $m7_pitch / 2)}]
-define_pdn_grid -name u_table_access -macro -instances u_table_access
-add_pdn_stripe -grid u_table_access -layer M7 -width [dict get $strap_width M7] -spacing 0.256 \
-  -pitch [expr {$m7_pitch / 2}] -offset $phase
-add_pdn_connect -grid u_table_access -layers {M6 M7} -cut_pitch $via_cut_pitch
 
 pdngen
 
-# Short pieces of M7 join each upper engine's strap to the core grid's strap
-# beneath it, and the table access's straps to those under it.
+# Short pieces of M7 join each partition's straps end to end to the core
+# grid's straps and to the next partition's in line with them.
 set m7    [[ord::get_db_tech] findLayer M7]
-set width [expr {round([dict get $strap_width M7] * $micron)}]
+set width [expr {round($m7_width * $micron)}]
 foreach net {VDD VSS} {
   set ends {}
   foreach wire [[$block findNet $net] getSWires] {
