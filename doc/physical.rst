@@ -550,14 +550,24 @@ straps over it, which takes its M4 supply bars up to the M6 straps.
 
 The top grid has the same rails and M5 and M6 straps wherever the top has
 rows. M7 straps run north to south across the whole L, over the partitions
-too. The core grid's straps end under the upper engines, so each upper
-engine has a grid of its own with M7 straps in line with the core grid's,
+too. Each partition has a grid of its own, at whose edges the core grid's
+straps end. An engine's grid has M7 straps in line with the core grid's,
 and short pieces of M7 join each pair of straps end to end. The table
 access, which draws the most current, has M7 straps at half the pitch over
-it, every other one on top of a core grid strap. Where an M7
-strap crosses a partition's M6 straps, vias join them. The vias between M6
-and M7 have their cuts 78 nm apart, because the default array stands closer
-than the via spacing rule allows.
+it, every other one in line with a core grid strap. Where an M7 strap
+crosses a partition's M6 straps, vias join them. The vias between M6 and M7
+have their cuts 78 nm apart, because the default array stands closer than
+the via spacing rule allows.
+
+Sign-off draws a partition's current at the middle of each of its M6 pin
+shapes, so the top's share of the drop lies on the M6 run from there to the
+nearest via. Each partition's grid therefore has one more pair of M7 straps
+astride that middle, VSS to the west and VDD to the east, 0.4 um from it.
+Where an in-line pair stands too close for the straps' spacing, the pair
+moves away from it just as far as the spacing needs, 0.07 um at the west
+engines and 0.14 um at the table access. The engines of a column share
+their middle, so their extra straps are joined end to end across the
+channel like the others.
 
 Every M7 strap is a supply pin along its whole length, since the chip's grid
 drops its vias onto the straps wherever it crosses them. The router makes
@@ -575,6 +585,7 @@ stage adds the rest.
    M6    horizontal   0.288 um   5.4 um   straps in the top's area
    M7    vertical     0.544 um   10.8 um  straps over the whole L, supply pins
    M7    vertical     0.544 um   5.4 um   straps over the table access
+   M7    vertical     0.544 um   none     one pair astride each partition's middle
    ===== ============ ========== ======== =============================
 
 The static drop limit of 3% on each rail is shared out as 1.5% in each
