@@ -76,8 +76,107 @@ The drop halved, and is still over the top's share. The run before could
 not see the upper engines' load at all, since nothing joined them, and the
 upper east engine is now the worst place on VDD.
 
+Partition loads
+===============
+
+The grid above, in a cluster run from the frozen RTL, read 2.23% on VDD at
+the upper east engine and 2.47% on VSS at the table access. The power notes
+of that run say that each engine counts with the 38.12 mW of its own whole
+run and the table access with its 54.94 mW, so the figure holds without a
+scratch configuration.
+
+::
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.2334 % (at most 1.5), 15.6 mV at u_engine1 (106.974, 159.104)
+           fail drop/VSS: 2.4726 % (at most 1.5), 17.3 mV at u_table_access (214.542, 69.62)
+
+Diagnosis
+---------
+
+Sign-off ties each partition's supply pin to the middle of each of its M6
+pin shapes and draws the partition's current there, a twelfth of an
+engine's and an eighth of the table access's on each strap. The current
+files show all of it coming along M6 from the nearest V6 vias on either
+side, and the voltage files put nearly all of the drop on that run. The M7
+straps carry none, since each is fed along its whole length. At the table
+access, 7.7 mA of each VDD strap's 9.8 mA came over the 1.06 um from the
+nearest VDD strap, where 1 um of a 0.288 um strap comes to 1.3 ohm.
+
+.. table:: Drop at each partition's middle before the change
+
+   ============== ======== ======== ================= =================
+   Partition      VDD      VSS      Nearest VDD strap Nearest VSS strap
+   ============== ======== ======== ================= =================
+   west engines   7.1 mV   10.4 mV  1.13 um           1.93 um
+   east engines   15.6 mV  14.0 mV  3.91 um           3.11 um
+   table access   12.9 mV  17.3 mV  1.06 um           1.86 um
+   ============== ======== ======== ================= =================
+
+Change
+------
+
+Each partition's grid got one more pair of M7 straps astride the middle of
+its pins, VSS 0.4 um to the west and VDD 0.4 um to the east, moved away
+from an in-line pair where the spacing asked for it. The lower engines got
+grids of their own for this, with straps in line with the core grid's as
+the upper engines have. A second run instead moved the in-line pair nearest
+each middle onto it, so that the count of straps over the partitions stayed
+the same, and left unjoined the straps that this cut short. Three more runs
+went as far as the global route after detailed placement. One kept the
+added pair but did not join it across the channel, one made it 0.288 um
+wide, and one rebuilt the old straps as partition grids with no pair.
+
+.. table:: Cluster supply grid before and after the pair over the middles
+
+   ============================================ ============= ============= =============
+   Figure                                       Before        Added pair    Moved pair
+   ============================================ ============= ============= =============
+   static drop on VDD                           2.23%         0.87%         not run
+   static drop on VSS                           2.47%         0.45%         not run
+   worst place on VDD                           u_engine1     table access  not run
+   worst place on VSS                           table access  u_engine1     not run
+   M7 supply pins, VDD and VSS                  92, 92        151, 153      not run
+   V6 via arrays, VDD and VSS                   802, 805      858, 861      802, 805
+   overflow after detailed placement            188           231           203
+   of it in the band                            170           205           182
+   share over capacity after the tree           16%           19%           18%
+   router's markers off the notch floor         0             0             17
+   router's markers in all                      2,034         2,034         2,051
+   ============================================ ============= ============= =============
+
+Overflow is that of the global route after detailed placement (the route
+stage) in gcell edges, and the band is the part of the congestion report
+below the lower partitions' floor at 52.92 um. The share over capacity is
+the global route's after the clock tree and its repair. The markers on the
+notch floor are the 2,034 between the table ports and the notch, which no
+run moves.
+
+The added pair's build was run twice, the second time from a clean
+rebuild with the pending row removed, and read the same.
+
+::
+
+   PASS  ir           2 of 2 items passed
+           pass drop/VDD: 0.87357 % (at most 1.5), 6.11 mV at u_table_access (214.542, 70.004)
+           pass drop/VSS: 0.445 % (at most 1.5), 3.12 mV at u_engine1 (106.974, 158.72)
+           note: static, with ideal supplies: VDD over its 151 pin shapes on M7; VSS over its 153 pin shapes on M7
+
+With the added pair each partition's drop fell to between 2.5 and 6.1 mV.
+The worst is the table access's VDD, whose strap of the pair stands 0.54 um
+from the middle. The global route reads more overflow, and the runs beside
+it show how far that moves with the grid alone. The old straps rebuilt as
+partition grids read 169 edges in all and 158 in the band, the added pair
+not joined across the channel 199 and 190, and the pair at 0.288 um 249
+and 196. Every run with straps over the middles read more in the band than
+the two without, by 12 to 47 edges. The moved pair left 17 markers in the strip at
+the table access's southwest corner, (129, 40) to (134, 42) um, where the
+added pair's detailed route closed as before, so the added pair stays.
+
 Not checked
 ===========
 
-Wider M7 straps or a closer pitch over the engines were not tried, and no
-drop was run with the partitions' loads before the final layout.
+Wider M7 straps were not tried, since the straps carry none of the drop.
+The drop with each partition's current spread along its M6 straps, as its
+own grid draws it, was not run. The moved pair's drop was not run, since
+its detailed route decided against it.
