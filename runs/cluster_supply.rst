@@ -152,8 +152,8 @@ the global route's after the clock tree and its repair. The markers on the
 notch floor are the 2,034 between the table ports and the notch, which no
 run moves.
 
-The added pair's build was run twice, the second time from a clean
-rebuild with the pending row removed, and read the same.
+The added pair's layout was built twice, the second time after the moved
+pair's run, and with the pending row removed it read the same.
 
 ::
 
