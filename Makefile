@@ -212,11 +212,11 @@ check-flow-stops: $(BUILD)/ppe_engine/scan/ppe_engine.odb
 	done
 
 # ---------------------------------------------------------------- pictures
-# One small picture of each level's last layout, and the cluster's
-# congestion map, both committed.
-IMAGE_DEF_ppe_engine       := $(BUILD)/ppe_engine/detail/ppe_engine.def
-IMAGE_DEF_ppe_table_access := $(BUILD)/ppe_table_access/detail/ppe_table_access.def
-IMAGE_DEF_ppe_cluster      := $(BUILD)/ppe_cluster/route/ppe_cluster.def
+# One small picture of each level's routed layout, and the cluster's
+# congestion map after global routing, both committed.
+IMAGE_DEF_ppe_engine       := $(BUILD)/ppe_engine/final/ppe_engine.def
+IMAGE_DEF_ppe_table_access := $(BUILD)/ppe_table_access/final/ppe_table_access.def
+IMAGE_DEF_ppe_cluster      := $(BUILD)/ppe_cluster/final/ppe_cluster.def
 IMAGE_WIDTH_ppe_engine       := 520
 IMAGE_WIDTH_ppe_table_access := 640
 IMAGE_WIDTH_ppe_cluster      := 800
