@@ -30,15 +30,15 @@ ppe_engine,timed_endpoints,10524
 ppe_engine,wire_length_um,70337.7
 ppe_table_access,bench_cycles_per_header,5.59
 ppe_table_access,bench_reply_wake_cycles,4
-ppe_table_access,cell_area_um2,2471.25
+ppe_table_access,cell_area_um2,2544.6
 ppe_table_access,core_area_um2,6051.28
 ppe_table_access,die_area_um2,6451.82
 ppe_table_access,excepted_endpoints,0
 ppe_table_access,exceptions,2
-ppe_table_access,hold_slack_ns,0.003895
+ppe_table_access,hold_slack_ns,-0.000591
 ppe_table_access,period_ns,1.111
-ppe_table_access,power_mw,54.9426
-ppe_table_access,setup_slack_ns,0.008925
+ppe_table_access,power_mw,55.0586
+ppe_table_access,setup_slack_ns,0.00743
 ppe_table_access,synth_cells,14000
 ppe_table_access,timed_endpoints,12618
-ppe_table_access,wire_length_um,181497
+ppe_table_access,wire_length_um,182355
