@@ -484,30 +484,29 @@ outside its M4 obstruction, so the engine reads a copy of its LEF, written
 into the build folder, whose M4 obstruction covers the whole macro, as the
 fakeram's does. Signal wires then reach its pins from the channel alone.
 
-The routed levels reach the figures below, at the slow corner for setup and
-the fast corner for hold, on extracted parasitics, as sign-off gives them.
-The cluster's rest on the partitions' views, and flat timing across the
-hierarchy reads its setup 18 ps worse. The SRAM macros have typical views
-only, so every slack through them is an estimate.
+The routed levels reach the figures below in their whole sign-off runs, at
+the slow corner for setup and the fast corner for hold, on extracted
+parasitics. The cluster's rest on the partitions' views, and flat timing
+across the hierarchy reads its setup 15 ps worse and its hold 1.7 ps worse.
+The SRAM macros have typical views only, so every slack through them is an
+estimate.
 
 .. table:: Routed levels
 
    ================== ============ ============ =============== ============= ============
    Level              Setup, SS    Hold, FF     Router markers  Utilization   Cell area
    ================== ============ ============ =============== ============= ============
-   ppe_engine         +15.2 ps     +8.6 ps      4               61.8%         1,427 um2
-   ppe_table_access   +8.9 ps      +3.9 ps      0               59.9%         2,504 um2
-   ppe_cluster        -125.8 ps    -20.5 ps     2,206           not judged    6,524 um2
+   ppe_engine         +15.2 ps     +8.6 ps      0               61.8%         1,396 um2
+   ppe_table_access   +7.4 ps      -0.6 ps      0               61.7%         2,545 um2
+   ppe_cluster        +22.4 ps     +3.2 ps      0               not judged    6,379 um2
    ================== ============ ============ =============== ============= ============
 
-The engine's four markers lie between the obstructions of two register
-files that stand back to back 8 nm apart, which sign-off's routing check
-does not count. Of the cluster's, 2,068
-lie at the notch floor between the table ports and the notch's obstruction,
-which no wire mends, and 132 in the strip under the lower engines and the
-table access (``runs/cluster_band.rst``). Its worst setup paths run from the
-table access's data lanes to the far upper engine, and its hold misses lie
-at the unbuffered reply pins.
+The engine's router leaves four markers between the obstructions of two
+register files that stand back to back 8 nm apart, which sign-off's routing
+check does not count. The table access misses hold at one input of the
+engines' request ports by 0.6 ps. The cluster's table ports stop 72 nm
+short of the notch floor, which the router takes as an obstruction
+(``runs/cluster_route.rst``).
 
 Hand-off views
 ==============

@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
 global_connect
 check_supplies
 
-# The reset synchronizers' DFFASRHQNx1 have no scan twin and stay off the
-# chains.
+# Every flip-flop has a scan twin, the reset synchronizers' too, so none
+# may be left plain.
 set plain [llength [get_cells -quiet -filter "ref_name =~ DFFHQN*"]]
 if {$plain > 0} {
   error "$plain flip-flops have no scan twin"

@@ -53,6 +53,8 @@ macros' or partitions' in brackets.
    gates under 30 ps     ppe_table_access final          0 (+6.5 ps)  0          +6.2 ps  0        0       2,504 um2 (1,873 um2)
    port buffer strip     ppe_cluster      global route   -853.9 ps    -1.5e5 ps  -55.0 ps 1        not run 7,985 um2 (24,131 um2)
    notch pin clearance   ppe_cluster      final          0 (+6.9 ps)  0          -21.1 ps 0        0       6,590 um2 (24,131 um2)
+   reply hold margin     ppe_table_access final          0 (+3.2 ps)  0          +4.1 ps  0        0       2,577 um2 (1,873 um2)
+   partition grids       ppe_cluster      final          0 (+5.7 ps)  0          +1.7 ps  0        0       6,424 um2 (24,131 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -88,14 +90,14 @@ only, on each level's placed DEF and with the partitions' views at the top.
    ppe_cluster        by sign-off                   partial, all passed   1,463 passed, 0 failed
    ================== ============================= ===================== ========================
 
-The routed levels were checked by the project's own scripts, which cover
-what sign-off does not measure (``make check-routed``, ``make scan-shift``
-and ``make flat-timing``). Skew and insertion delay are those of the
-registers' mean arrivals at the slow corner. The table access's skew is
-over its limit of 60 ps since its eight request gates were delayed
-(``partition_misses.rst``), and the cluster's is within it. Each script
-failed once on its planted fault (the
-``-bad`` targets).
+The routed levels of the final builds were checked by the project's own
+scripts, which cover what sign-off does not measure (``make check-routed``,
+``make scan-shift`` and ``make flat-timing``). Skew and insertion delay are
+those of the registers' mean arrivals at the slow corner. The table
+access's skew and insertion are over the limits of 60 ps and 300 ps, since
+its eight request gates were delayed and its reply inputs carry delay
+cells for hold (``partition_misses.rst``). Each script failed once on its
+planted fault (the ``-bad`` targets).
 
 .. table:: Own checks of the routed levels
 
@@ -103,16 +105,15 @@ failed once on its planted fault (the
    Level              Skew, insertion    Utilization     SLVT share   Channels Scan shift
    ================== ================== =============== ============ ======== ==================
    ppe_engine         43.9 ps, 240 ps    61.8%           0%           passed   by the cluster
-   ppe_table_access   62.4 ps, 292 ps    59.9%           0%           passed   by the cluster
-   ppe_cluster        38.1 ps, 534 ps    not judged      0%           passed   8 chains, 0 errors
+   ppe_table_access   73.2 ps, 309 ps    61.7%           0%           passed   by the cluster
+   ppe_cluster        29.5 ps, 492 ps    not judged      0%           passed   8 chains, 0 errors
    ================== ================== =============== ============ ======== ==================
 
 Flat timing reads each level's final netlist and parasitics, the engine's at
-all four places. Its worst setup slack at SS in the functional mode is
--53.5 ps, from the table access's data lane to ``u_engine0``, against -35.8 ps
-in the top's sign-off on the partitions' views, and its worst hold slack at
-FF is -0.1 ps, at table access registers behind the unbuffered reply pins,
-against -6.4 ps (``signoff_runs.rst``).
+all four places, in both modes at both corners. Its worst setup slack at SS
+in the functional mode is +7.1 ps, against +22.4 ps in the top's sign-off on
+the partitions' views, and its worst hold slack at FF is +1.5 ps, against
++3.2 ps (``signoff_runs.rst``).
 
 Records
 =======

@@ -1,19 +1,19 @@
 name,figure,value
 ppe_cluster,bench_cycles_per_header,5.59
 ppe_cluster,bench_reply_wake_cycles,4
-ppe_cluster,cell_area_um2,6454.19
+ppe_cluster,cell_area_um2,6378.79
 ppe_cluster,core_area_um2,35652.2
 ppe_cluster,die_area_um2,54813.2
-ppe_cluster,excepted_endpoints,710
+ppe_cluster,excepted_endpoints,704
 ppe_cluster,exceptions,11
-ppe_cluster,hold_slack_ns,-0.006445
+ppe_cluster,hold_slack_ns,0.003207
 ppe_cluster,max_delays_ns,5.111
 ppe_cluster,period_ns,1.111
-ppe_cluster,power_mw,217.885
-ppe_cluster,setup_slack_ns,-0.035775
-ppe_cluster,synth_cells,17201
-ppe_cluster,timed_endpoints,37321
-ppe_cluster,wire_length_um,565565
+ppe_cluster,power_mw,217.637
+ppe_cluster,setup_slack_ns,0.022352
+ppe_cluster,synth_cells,17358
+ppe_cluster,timed_endpoints,37330
+ppe_cluster,wire_length_um,593464
 ppe_engine,bench_cycles_per_header,5.59
 ppe_engine,bench_reply_wake_cycles,4
 ppe_engine,cell_area_um2,1395.76

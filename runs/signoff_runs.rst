@@ -7,14 +7,154 @@ Sign-off Runs
 Runs
 ====
 
-Each level was signed off whole, on its final DEF and GDS, engine and table
-access first, one run at a time. The cluster's run reads the partitions'
-routed views and GDS. The excerpts below are the verdict lines and the
-failing items, shortened. Every miss stands in ``signoff/pending`` with its
-figure and cause.
+Each level was signed off whole at the frozen RTL, on the layouts built at
+commit ce4256c: the engine and the table access first, then the cluster,
+which reads the partitions' routed views, GDS and power. Each run wrote its
+figures into ``runs/signoff.csv`` (``--record``). The excerpts below are the
+verdict lines and the failing items, shortened. Every miss stands in
+``signoff/pending`` with its figure and cause. The first pass, before the
+freeze, is kept at the end.
 
 Engine
 ======
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  power        3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS ppe_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Table access
+============
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.000591 ns (at least 0), eng_req_key[122] to g_engine[1].u_request.g_half[1].half_key[58] ...
+           fail hold/shift/FF: -0.000591 ns (at least 0), eng_req_key[122] to g_engine[1].u_request.g_half[1].half_key[58 ...
+   PASS  power        3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF FAIL ppe_table_access (not signed off): 26 passed; failed: slack; not applicable: frozen, antenna, rebuilt, leve
+
+The one hold miss lies at an input of the engines' request ports, where the
+flow read +4.1 ps. An ECO of one delay cell on the routed database would
+mend it; it was not run, since the cluster's run had started on this layout.
+
+Cluster
+=======
+
+::
+
+   PASS  crossings    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 725 ports meet logic with no buffer or pad between: hdr_in_tvalid, tbl_req_hash[0], tbl_req ...
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row ppe_cluster:slack: remove the row
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       1 of 2 items passed
+           fail ppe_table_access: build/signoff/ppe_table_access.full/report.json says FAIL
+   SIGNOFF FAIL ppe_cluster (not signed off): 26 passed; failed: slack; open: electrical, levels; not applicable: frozen, a
+
+The only failing item of the cluster's run is a pending row that the run
+found nothing under, for slack, which was removed after it. Both open
+items, the unbuffered table ports and the table access's run, stand in
+``signoff/pending``.
+
+.. table:: Figures of the whole runs
+
+   ========================= ========== ================ ===========
+   Figure                    ppe_engine ppe_table_access ppe_cluster
+   ========================= ========== ================ ===========
+   setup slack, func, SS     +15.2 ps   +7.4 ps          +22.4 ps
+   setup slack, func, FF     +112.5 ps  +98.0 ps         +254.6 ps
+   hold slack, func, SS      +28.6 ps   +7.1 ps          +22.4 ps
+   hold slack, func, FF      +8.6 ps    -0.6 ps          +3.2 ps
+   clock latency             193 ps     233 ps           440 ps
+   clock skew                44 ps      73 ps            27 ps
+   port skew                 28 ps      53 ps            14 ps
+   router violations         0          0                0
+   cell area                 1,396 um2  2,545 um2        6,379 um2
+   power (estimate)          38.1 mW    55.1 mW          217.6 mW
+   static IR drop (estimate) 0.41%      0.64%            0.88%
+   lines covered             100.0%     100.0%           99.6%
+   mutants caught            93%        100%             90%
+   ========================= ========== ================ ===========
+
+Flat timing
+===========
+
+Flat timing (``make flat-timing``) read each level's final netlist and
+parasitics, the engine's at its four places, against the top's own sign-off
+on the partitions' views. It passes in both modes at both corners and reads
+setup 15 ps worse at SS, since the views leave out the paths inside the
+partitions.
+
+.. table:: Flat timing against the top's sign-off
+
+   ====== ====== =========== =========== ============ ============
+   Mode   Corner Flat setup  Top setup   Flat hold    Top hold
+   ====== ====== =========== =========== ============ ============
+   func   SS     +7.1 ps     +22.4 ps    +18.1 ps     +22.4 ps
+   func   FF     +231.4 ps   +254.6 ps   +1.5 ps      +3.2 ps
+   shift  SS     +183.2 ps   +196.6 ps   +18.1 ps     +22.4 ps
+   shift  FF     +338.7 ps   +341.5 ps   +1.5 ps      +3.2 ps
+   ====== ====== =========== =========== ============ ============
+
+Not checked
+===========
+
+The decks ran on a sample of each die's windows (engine 36 of 56, table
+access 36 of 75, cluster 116 of 580); other windows were not checked. The
+LVS check traces metal and vias to the cells' pins, since the kit has no
+LVS deck, and does not look inside the partitions at the top. Power and IR
+drop rest on the SRAMs' typical-only views and are estimates. The cluster's
+IR drop counts each partition's power as drawn at the middle of each of its
+M6 supply pins (``cluster_supply.rst``).
+
+First pass
+==========
+
+The runs below were made before the RTL freeze, on the partitions of commit
+204891c and the cluster of commit c964365.
+
+Engine
+------
 
 ::
 
@@ -37,7 +177,7 @@ The routing, DRC and LVS misses lie at the pin edges of the 128x64 register
 files (``routing.rst``).
 
 Table access
-============
+------------
 
 ::
 
@@ -72,7 +212,7 @@ Routing, DRC and LVS pass, as do clocks, power, IR drop and equivalence.
    ========================== ============ ==================
 
 Cluster
-=======
+-------
 
 ::
 
@@ -127,7 +267,7 @@ limit with markers in the band below the partitions, which the routing, DRC
 and LVS checks count.
 
 Not checked
-===========
+-----------
 
 In the whole runs the gate-level runs failed on assertions of the cluster
 bench from random start states, in logic outside the partition under test.
@@ -136,7 +276,7 @@ changes that answer the cluster's structure, crossings and equivalence
 misses were not run again.
 
 Gate-level runs after the fix
-=============================
+-----------------------------
 
 The gate-level runs of all three levels failed on RTL assertions of the
 levels simulated beside the netlist, which fired in the first cycles from

@@ -10,62 +10,86 @@ its own 250 MHz clock loads programs. The cluster has three levels: the top
 (`ppe_cluster`), the engine partition (`ppe_engine`, placed four times) and
 the table-access partition (`ppe_table_access`).
 
-![Cluster floorplan](doc/images/ppe_cluster.png)
+![Routed cluster](doc/images/ppe_cluster.png)
 
-The L-shaped cluster, 286.74 by 191.16 um with its northeast quarter notched
-out for the lookup engines: four engines in the west half, the table access
-against the notch floor and the top logic along the south edge.
+The routed L-shaped cluster, 286.74 by 191.16 um with its northeast quarter
+notched out for the lookup engines: four engines in the west half, the table
+access against the notch floor and the top logic along the south edge.
 
 ## Targets and results
 
-The table sets the specification's targets against the measured results.
-Testbench figures come from commit 1aec28f. Layout figures come from the
-whole sign-off runs of every level recorded in `runs/signoff_runs.rst`
-(engine and table access from commit 204891c, cluster from commit c964365)
-and from the project's own checks in `runs/README.rst`. Slacks are at the
-slow corner (SS, 0.63 V, 100 C) with scan flip-flops, clock gates, 5% on-chip
-variation and 33 ps of setup uncertainty, on extracted parasitics. SRAM
-figures rest on the macros' typical-only views and are estimates.
+The table sets the specification's targets against the measured results. The
+RTL is frozen at commit 865b987. Every figure below comes from the layouts
+built at commit ce4256c (later commits change only records, comments and the
+pending list; the one comment in a stage script that changed, in
+`flow/scan.tcl`, gave byte-identical databases when its stages ran again) and
+from the whole sign-off run of each level on them (`runs/signoff_runs.rst`),
+or from the project's own checks of the same layouts (`runs/README.rst`).
+Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+corner (FF) for hold, with scan flip-flops, clock gates, 5% on-chip variation
+and 33 ps of setup uncertainty, on extracted parasitics. Figures that rest on
+the SRAMs' typical-only views (timing through the macros, power and IR drop)
+are estimates.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Throughput, cycles per header | at most 6.0 | 5.59 (testbench `workload` run on the RTL) | yes |
-| Reply to fetch address | at most 5 cycles | 4 (testbench `reply_wake` run on the RTL) | yes |
-| Core clock 900 MHz, setup at SS | WNS at least 0 | engine -9.5 ps, table access -33.9 ps, cluster -35.8 ps | no |
-| Hold at SS and FF | at least 0 | engine +4.6 ps, table access +7.9 ps, cluster -6.4 ps | no |
-| Engine utilization | 52% | 52.3% placed, 62.0% routed | placed only |
-| Table-access utilization | 54% | 54.0% placed, 61.9% routed | placed only |
+| Throughput, cycles per header | at most 6.0 | 5.59 (testbench `workload` run) | yes |
+| Reply to fetch address | at most 5 cycles | 4 (testbench `reply_wake` run) | yes |
+| Core clock 900 MHz, setup at SS | slack at least 0 | engine +15.2 ps, table access +7.4 ps, cluster +22.4 ps | yes |
+| Hold at SS and FF | slack at least 0 | engine +8.6 ps, table access -0.6 ps (one endpoint), cluster +3.2 ps | no |
+| Engine utilization | 52% | 52.4% placed, 61.8% routed | placed |
+| Table-access utilization | 54% | 54.3% placed, 61.7% routed | placed |
 | Channels between partitions | at most 12 um | 0, 11.88 and 1.15 um | yes |
 | Cluster outline | 3:2 L, northeast quarter notched | 286.74 x 191.16 um, notch 143.37 x 95.58 um | yes |
-| SLVT share | at most 32% of cells | 0% | yes |
-| Static IR drop, each level's share | 1.5% per rail | engine and table access pass; cluster 5.0% (VDD), 4.6% (VSS) | no |
-| Scan chains | 8 at the pins, at most 3,000 flip-flops | 8, longest about 2,700; shift simulation passes | yes |
-| Cells, about 113,000 | engine 21,000, table access 19,000, top 10,000 | 5,872, 14,120 and about 17,400 (about 55,000) | reported, not padded |
-| DRC and LVS | clean | table access clean; engine 1 DRC marker and 1 LVS short; cluster 237 DRC markers and 163 LVS shorts after a detailed route cut off at its time limit | no |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL at every level | no |
+| SLVT share | at most 32% of cells | 0% at every level | yes |
+| Static IR drop, each level's share | 1.5% per rail | engine 0.41%, table access 0.64%, cluster 0.88% (VDD) and 0.45% (VSS) with each partition at its own run's power | yes |
+| Scan chains | 8 at the pins, at most 3,000 flip-flops | 8, longest 2,697; shift simulation passes on every chain | yes |
+| Clock skew (own check) | at most 60 ps | engine 43.9 ps, table access 73.2 ps, cluster 29.5 ps | no |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | yes |
+| Cells, about 113,000 | engine 21,000, table access 19,000, top 10,000 | 5,960, 14,008 and 17,364 (55,212 in all) | reported, not padded |
+| DRC and LVS | clean | clean at every level (DRC on sampled windows) | yes |
+| Sign-off | SIGNOFF PASS at every level | engine PASS, table access FAIL (hold -0.6 ps), cluster FAIL, whose only failing item is a pending row that the run found nothing under (since removed), with two items open | no |
 
 ## Status
 
-The design is not signed off. The specification, reference model, RTL and
-testbench are complete: all ten testbench runs pass on the RTL with the issue
-trace and every output compared with the cycle-exact model in every cycle,
-coverage is 98% of lines and branches, and the mutant check passes with three
-survivors that no test at the pins can see (`runs/mutants.rst`). The
-gate-level runs pass at every level on the synthesized and final netlists,
-from three random starts and from all ones (commit 253f2f7). Every level
-has been placed, routed, extracted and taken through a whole sign-off run.
-The open items, each with its figure and cause, are listed in
-`signoff/pending`. The main ones are below.
+The design is not signed off. The engine passes its whole sign-off run.
+The table access misses hold by 0.6 ps at FF on one endpoint, which an ECO
+of one delay cell would mend; that ECO was not run. The cluster's open items
+are listed below, each with its figure and cause in `signoff/pending`.
 
-* Setup misses of 10 to 36 ps at SS on partition port paths and on the data
-  lane from the table access to the far upper engine.
-* Routing at the pin edges of the engine's register files, whose supply bars
-  lie 12 nm from the pins, and the cluster's detailed route, which stopped at
-  its time limit in the band below the partitions.
-* Static IR drop of the cluster grid at the table access, fed only at the M7
-  pin shapes.
+* 725 cluster ports meet logic with no buffer: the 724 table ports reach
+  the table access's pins across the notch floor, where no cell can stand,
+  and every try at a row of port buffers between the table access and the
+  notch floor moved the placement and broke setup by 290 to 870 ps
+  (`runs/cluster_route.rst`); `hdr_in_tvalid` drives a gate of the
+  dispatcher directly, for a cause not yet traced.
+* The table access's own run fails on its 0.6 ps hold miss, so the
+  cluster's check of its partitions' runs stays open.
+* The table access's clock spread, 73.2 ps against the project's 60 ps, and
+  its insertion delay, 309 ps against 300 ps, from the delayed gates of its
+  request ports and the hold cells on its reply inputs.
 
-RTL freeze has not been declared. The ECO revision has not been started.
+Every other check of every level passes: timing at both corners in both
+modes, clocks, routing, DRC and LVS, IR drop, power, equivalence with the
+RTL, crossings, the testbench, gate-level runs, coverage and mutants. Flat
+timing across the hierarchy passes too, with setup 15 ps worse than the
+top's own run (`runs/signoff_runs.rst`).
+
+The RTL is frozen at commit 865b987 (`runs/rtl_freeze.rst`). The last
+changes before the freeze answered a second review of the plan
+(`doc/design_review.rst`, cases C1 to C5): the resets are synchronized on
+both edges so that every pin and gate is timed, bit 8 of `tuser` marks the
+first beat of a header on both streams, clearing a run bit drains the
+engine before it halts, and the cluster's sign-off waits for the partitions'
+own power. After the freeze an RTL change needs a reason from a report, a
+review finding or a failing test.
+
+The testbench's twelve runs pass on the RTL with the issue trace and every
+output compared with the cycle-exact model in every cycle, and the
+gate-level runs pass on the synthesized and final netlists at every level.
+The mutant check passes; its survivors, each a known weakness of the
+testbench, are listed in `runs/mutants.rst`. The ECO revision (woken slots
+first) has not been started.
 
 ## Building and testing
 
@@ -77,11 +101,18 @@ says which tool runs each step. The test command is
     make ci
 
 It runs the RTL checks and the testbench of every level through `signoff`,
-the partition flows through placement, the cluster through global route, the
-equivalence check of each placed partition against its RTL, the early
-sign-off of every level, the floorplan check and its failing case, the
-flow-stop cases and the four-state reset check. `make mutants` runs the
-mutant analysis and `make images` draws the layout pictures.
+with coverage at the cluster, the partition flows through placement, the
+cluster through global route, the equivalence check of each placed partition
+against its RTL, the early sign-off of every level, the floorplan check and
+its failing case, the flow-stop cases, the four-state reset check, the
+mutants and the partition power check's failing case.
+
+`make signoff` builds every level to GDS and hand-off views, runs the whole
+sign-off of each level, partitions first, and then the project's own checks
+of the routed layouts (clock skew and insertion, utilization, channels and
+SLVT share, the scan shift simulation and flat timing, each with its failing
+case). `make handoff` builds the views alone and `make images` draws the
+layout pictures.
 
 ## Repository
 
@@ -94,6 +125,7 @@ mutant analysis and `make images` draws the layout pictures.
 | `tests/` | test programs and their assembler, faulty inputs for the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage |
+| `scripts/` | the project's own checks of placed and routed layouts |
 | `tools/` | tool command lines, synthesis scripts and tool notes |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs and records of the runs that decided something |
