@@ -76,3 +76,8 @@ max = 6.0
 [[goal]]
 figure = "bench_reply_wake_cycles"
 max = 5
+
+# Outline at RTL freeze: the 3:2 bounding box of the L, 286.74 x 191.16 um, set by the partitions' outlines and channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 54814

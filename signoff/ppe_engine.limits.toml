@@ -32,3 +32,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: the frozen cell area at 52% utilization of the area beside the macros, 70.56 x 62.64 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4420

@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: the frozen cell area at 54% utilization of the area beside the macros, 142.24 x 45.36 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6452
