@@ -130,6 +130,9 @@ CORNERS := slow typical fast
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
 
 views_of = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views_$(corner)/$(1).lib)
+
+# The slow session writes the abstract too.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views_slow/$(level).lef: $(BUILD)/$(level)/views_slow/$(level).lib))
 $(foreach level,$(LEVELS),$(eval $(level).views: $(call views_of,$(level))))
 views: $(addsuffix .views,$(PARTITIONS))
 
