@@ -402,16 +402,31 @@ cells: synth
 	  $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/results.txt)
 
 # ---------------------------------------------------------------- continuous integration
-# Every step runs, whatever an earlier one gave, and the last line counts them.
-CI_STEPS := $(addprefix design.,$(LEVELS)) $(LEVELS) equiv $(addprefix early.,$(LEVELS)) \
-            check-floorplan check-floorplan-bad check-flow-stops four-state four-state-bad mutants \
-            check-partition-power-bad
+# Every step runs, whatever an earlier one gave, and the last line counts
+# them. Two lanes run side by side: the layout steps, and the testbench,
+# reset and mutant steps, which share no files with them. Each step keeps its
+# log, and a failed step's tail is shown.
+CI_FLOW  := $(LEVELS) equiv $(addprefix early.,$(LEVELS)) check-floorplan check-floorplan-bad check-flow-stops
+CI_TESTS := $(addprefix design.,$(LEVELS)) four-state four-state-bad mutants check-partition-power-bad
+CI_LOGS  := $(SIGNOFF_OUT)/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "---- $$step"; \
-	  if $(MAKE) --no-print-directory VIEW_STAGE=detail $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory VIEW_STAGE=detail $$step > $(CI_LOGS)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo "$$result $$step $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	}; \
+	lane $(CI_FLOW) > $(CI_LOGS)/flow.txt & \
+	lane $(CI_TESTS) > $(CI_LOGS)/tests.txt & \
+	wait; \
+	cat $(CI_LOGS)/flow.txt $(CI_LOGS)/tests.txt; \
+	for step in $$(awk '$$1 == "FAILED" {print $$2}' $(CI_LOGS)/flow.txt $(CI_LOGS)/tests.txt); do \
+	  echo "---- $$step"; tail -20 $(CI_LOGS)/$$step.log; \
 	done; \
+	passed=$$(cat $(CI_LOGS)/flow.txt $(CI_LOGS)/tests.txt | grep -c '^passed'); \
+	failed=$$(cat $(CI_LOGS)/flow.txt $(CI_LOGS)/tests.txt | grep -c '^FAILED'); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FLOW) $(CI_TESTS))
