@@ -32,7 +32,7 @@ SCRIPT_stitch_ppe_cluster    := cluster_stitch
 # $(1) level, $(2) stage
 script_of = $(or $(SCRIPT_$(2)_$(1)),$(SCRIPT_$(2)))
 
-.PHONY: all versions synth views handoff signoff check-partition-power-bad images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+.PHONY: all versions eco-rtl synth views handoff signoff check-partition-power-bad images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -313,6 +313,26 @@ flat-timing-bad: $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
 	! python3 scripts/compare_flat.py $(FLAT)/bad $(SIGNOFF_OUT)/ppe_cluster.full/report.json > $(FLAT)/bad/compare.txt
 	cat $(FLAT)/bad/compare.txt
 	grep -q "^func   slow .* FAIL$$" $(FLAT)/bad/compare.txt
+
+# ---------------------------------------------------------------- ECO revision
+# The revision after netlist freeze (woken slots first) lives in eco/ as
+# patches against the frozen RTL. They are applied to a copy, so the base
+# RTL and its layouts stay as they are. A patch that no longer applies
+# exactly stops the build.
+ECO        := build/eco
+ECO_RTL    := $(ECO)/rtl
+ECO_INPUTS := $(shell find rtl -type f) $(sort $(wildcard eco/*.patch))
+
+$(ECO)/rtl.applied: $(ECO_INPUTS)
+	rm -rf $(ECO_RTL) $@
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO_RTL)
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+	  patch -d $(ECO) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-rtl: $(ECO)/rtl.applied
 
 # ---------------------------------------------------------------- sign-off runs
 # Lock, sources and bench are run at every level. The early run judges the
