@@ -10,7 +10,12 @@ module ppe_cluster_tb;
   import ppe_tb_pkg::*;
   import ppe_programs_pkg::*;
 
+  // The ECO revision's bench is built with PPE_PICK_POLICY set to 1.
+`ifdef PPE_PICK_POLICY
+  localparam int PICK_POLICY = `PPE_PICK_POLICY;
+`else
   localparam int PICK_POLICY = 0;
+`endif
 
   // ---------------------------------------------------------------- register map
   localparam bit [7:0] RUN        = 8'h00;
@@ -450,6 +455,104 @@ module ppe_cluster_tb;
     return trace_valid_at[engine][index];
   endfunction
 
+  // ---------------------------------------------------------------- reply to issue
+  // Cycles from each live reply's handshake to its slot's fetch address, the
+  // trace cycle less two, as reply_wake_cycles counts them.
+  longint reply_taken [4][16];
+  bit     reply_open [4][16];
+  int     replies_seen;
+  int     live_replies;
+  longint reply_issue_sum;
+  int     reply_issue_count;
+
+  initial begin
+    foreach (reply_open[e, s])
+      reply_open[e][s] = 1'b0;
+    replies_seen      = 0;
+    live_replies      = 0;
+    reply_issue_sum   = 0;
+    reply_issue_count = 0;
+  end
+
+  always @(negedge clk) begin
+    bit [3:0] slot;
+    bit [8:0] pc;
+    bit [7:0] tag;
+
+    for (int e = 0; e < 4; e++)
+      if (traced(e, cycle - 1, slot, pc) && reply_open[e][slot]) begin
+        reply_issue_sum += cycle - 1 - reply_taken[e][slot] - 2;
+        reply_issue_count++;
+        reply_open[e][slot] = 1'b0;
+      end
+    while (replies_seen < tables.reply_log.size()) begin
+      tag = tables.reply_log[replies_seen].tag;
+      if (rst_n && core_compare && !tables.reply_log[replies_seen].stale && !tables.reply_log[replies_seen].bogus) begin
+        reply_taken[tag[5:4]][tag[3:0]] = tables.reply_log[replies_seen].cycle;
+        reply_open[tag[5:4]][tag[3:0]]  = 1'b1;
+        live_replies++;
+      end
+      replies_seen++;
+    end
+    if (!rst_n)
+      foreach (reply_open[e, s])
+        reply_open[e][s] = 1'b0;
+  end
+
+  // ---------------------------------------------------------------- woken picks
+  // Read from the model's issue select in every cycle outside its reset.
+  // A pick is moved when the woken-first order takes another slot than
+  // round-robin would, and held when a woken slot loses the woken-first
+  // order to the pick of the cycle before. An engine reset counts when it
+  // begins just after a woken slot was ready, with priority_last set under
+  // the woken-first pick.
+  int woken_cycles;
+  int four_woken_cycles;
+  int picks_moved;
+  int picks_held;
+  int resets_on_woken;
+
+  initial begin
+    woken_cycles      = 0;
+    four_woken_cycles = 0;
+    picks_moved       = 0;
+    picks_held        = 0;
+    resets_on_woken   = 0;
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_woken_picks
+    bit          engine_reset_q = 1'b0;
+    logic [15:0] woken_ready_q  = '0;
+
+    always @(posedge clk) begin
+      logic [15:0] ready;
+      logic [15:0] woken_ready;
+      logic [3:0]  last;
+      logic [3:0]  pick;
+      logic        engine_reset;
+
+      ready        = model.g_engine[e].u_engine.ready;
+      woken_ready  = model.g_engine[e].u_engine.priority_ready;
+      last         = model.g_engine[e].u_engine.last;
+      pick         = model.g_engine[e].u_engine.pick_slot;
+      engine_reset = model.g_engine[e].u_engine.rst;
+      if (core_compare && !engine_reset) begin
+        woken_cycles      += (woken_ready != '0);
+        four_woken_cycles += ($countones(woken_ready) >= 4);
+        if (model.g_engine[e].u_engine.priority_pick && pick != ppe_model_pkg::first_after_16(ready, last))
+          picks_moved++;
+        if (woken_ready != '0 && model.g_engine[e].u_engine.priority_last
+            && pick != ppe_model_pkg::first_after_16(woken_ready, last))
+          picks_held++;
+      end
+      if (core_compare && engine_reset && !engine_reset_q
+          && (PICK_POLICY == 1 ? model.g_engine[e].u_engine.priority_last : woken_ready_q != '0))
+        resets_on_woken++;
+      engine_reset_q <= engine_reset;
+      woken_ready_q  <= engine_reset ? '0 : woken_ready;
+    end
+  end
+
   // ---------------------------------------------------------------- watchdog
   initial
     watchdog_cycles = 200000;
@@ -657,6 +760,8 @@ module ppe_cluster_tb;
              tables.most_outstanding[0], tables.most_outstanding[1], tables.most_outstanding[2],
              tables.most_outstanding[3]);
     $display("comparisons: %0d core cycles, %0d fabric cycles", compare.core_compares, compare.fabric_compares);
+    $display("woken picks: %0d engine cycles with a woken ready slot, %0d with four or more, %0d picks moved, %0d held, %0d engine resets just after a woken pick",
+             woken_cycles, four_woken_cycles, picks_moved, picks_held, resets_on_woken);
   endfunction
 
   // ---------------------------------------------------------------- workload
@@ -668,6 +773,7 @@ module ppe_cluster_tb;
     longint    input_done;
     longint    span;
     real       figure;
+    real       reply_issue;
 
     random = generator("workload headers");
 
@@ -692,6 +798,15 @@ module ppe_cluster_tb;
     $display("output headers %0d to %0d: first beats %0d cycles apart", first, last, span);
     if (figure > 6.0)
       bench_fail($sformatf("cycles_per_header %0.2f is above 6.0", figure));
+
+    // every live reply's slot issued again before the drain ended
+    if (reply_issue_count == 0 || reply_issue_count != live_replies)
+      bench_fail($sformatf("workload: %0d of %0d live replies were followed by an issue of their slot",
+                           reply_issue_count, live_replies));
+    reply_issue = real'(reply_issue_sum) / real'(reply_issue_count);
+    $display("FIGURE reply_issue_cycles %0.2f", reply_issue);
+    $display("%0d replies: %0.2f cycles on average from the handshake to the slot's fetch address",
+             reply_issue_count, reply_issue);
 
     check_counters("workload");
     ahb.read_expect(STATUS, 32'h0000_000f, "STATUS after the workload");
@@ -759,6 +874,9 @@ module ppe_cluster_tb;
         if (left[s] && s != int'(slot) && ((s - last - 1) & 15) < ((int'(slot) - last - 1) & 15))
           bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d past woken slot %0d (last %0d)",
                                engine, slot, pick, s, last));
+      if (PICK_POLICY == 1 && pick == taken + 3 && !left[slot])
+        bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d, the wake-up cycle, ahead of woken slots %b",
+                             engine, slot, pick, left));
       if (left[slot]) begin
         left[slot] = 1'b0;
         delays = {delays, $sformatf(" slot %0d: %0d", slot, pick + 3 - taken - 2)};
@@ -768,10 +886,36 @@ module ppe_cluster_tb;
     $display("coincident replies to engine %0d at cycle %0d, cycles to the fetch address:%s", engine, taken, delays);
   endfunction
 
+  // Two slots woken in consecutive cycles, the first in cycle taken + 3. Under
+  // the woken-first pick the first goes in its wake-up cycle and the second
+  // then waits for its round-robin turn. Returns whether the second was
+  // passed over in its own wake-up cycle.
+  function automatic bit check_consecutive_picks(input int engine, input bit [3:0] first, input bit [3:0] second,
+                                                 input longint taken);
+    bit [3:0] slot;
+    bit [8:0] pc;
+    bit [3:0] picked;
+
+    if (!traced(engine, taken + 6, picked, pc))
+      bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while slot %0d was woken", engine,
+                           taken + 3, first));
+    if (PICK_POLICY == 1 && picked != first)
+      bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d, the wake-up cycle of slot %0d",
+                           engine, picked, taken + 3, first));
+    if (!traced(engine, taken + 7, slot, pc))
+      bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while slot %0d was woken", engine,
+                           taken + 4, second));
+    $display("replies to engine %0d slots %0d and %0d in cycles %0d and %0d: slots %0d and %0d picked in their wake-up cycles",
+             engine, first, second, taken, taken + 1, picked, slot);
+    return slot != second;
+  endfunction
+
   task automatic test_reply_wake();
     ppe_random random;
     int        worst  = 0;
     int        events = 0;
+    int        pairs  = 0;
+    int        passed_over = 0;
 
     random = generator("reply wake headers");
 
@@ -875,6 +1019,58 @@ module ppe_cluster_tb;
     if (events < 4)
       bench_fail($sformatf("reply_wake: only %0d coincident reply events could be set up", events));
 
+    // two replies to one engine in consecutive cycles under full load
+    for (int attempt = 0; attempt < 40 && pairs < 6; attempt++) begin
+      int     engine       = -1;
+      int     first_table  = -1;
+      int     second_table = -1;
+      int     replies;
+      longint start;
+
+      tables.set_hold(1'b1);
+      start = cycle;
+      while (engine < 0 && cycle - start < 600) begin
+        @(negedge clk);
+        if (!(tables.is_presenting(0) || tables.is_presenting(1) || tables.is_presenting(2) || tables.is_presenting(3)))
+          for (int e = 0; e < 4 && engine < 0; e++)
+            for (int a = 0; a < 4 && engine < 0; a++)
+              for (int b = 0; b < 4 && engine < 0; b++)
+                if (a != b && tables.pending_for_engine(a, e) > 0 && tables.pending_for_engine(b, e) > 0) begin
+                  engine       = e;
+                  first_table  = attempt % 2 == 0 ? a : b;
+                  second_table = attempt % 2 == 0 ? b : a;
+                end
+      end
+      if (engine < 0) begin
+        tables.set_hold(1'b0);
+        wait_cycles(50);
+        continue;
+      end
+
+      wait_cycles(3);
+      @(negedge clk);
+      replies = tables.reply_log.size();
+      tables.release_oldest(first_table, engine);
+      @(negedge clk);
+      tables.release_oldest(second_table, engine);
+      wait_replies(replies, 2, 20);
+      wait_cycles(45);
+      tables.set_hold(1'b0);
+      if (tables.reply_log[replies].table_index == first_table
+          && tables.reply_log[replies + 1].cycle == tables.reply_log[replies].cycle + 1) begin
+        passed_over += check_consecutive_picks(engine, tables.reply_log[replies].tag[3:0],
+                                               tables.reply_log[replies + 1].tag[3:0], tables.reply_log[replies].cycle);
+        pairs++;
+      end
+      wait_cycles(100);
+    end
+    $display("reply_wake: %0d pairs of consecutive replies, the second slot passed over in %0d", pairs, passed_over);
+    if (pairs < 6)
+      bench_fail($sformatf("reply_wake: only %0d pairs of consecutive replies could be set up", pairs));
+    if (PICK_POLICY == 1 && (passed_over == 0 || picks_held == 0 || picks_moved == 0))
+      bench_fail($sformatf("reply_wake: the woken-first pick was never held back or never moved a pick (%0d pairs passed over, %0d held, %0d moved)",
+                           passed_over, picks_held, picks_moved));
+
     wait_drained(30000, "reply_wake");
     check_counters("reply_wake");
   endtask
@@ -968,6 +1164,7 @@ module ppe_cluster_tb;
   task automatic test_core_reset();
     ppe_random   random;
     longint      start;
+    int          woken_before;
     bit          found = 1'b0;
     int          waiting_id;
     bit [31:0]   value;
@@ -1074,6 +1271,36 @@ module ppe_cluster_tb;
       wait_cycles(12);
       end_core_reset();
     end
+
+    // Resets that reach the engines a few cycles after a live reply, while
+    // its slot is woken and picked.
+    woken_before = resets_on_woken;
+    for (int round = 0; round < 16 && resets_on_woken == woken_before; round++) begin
+      int replies;
+      bit live = 1'b0;
+
+      for (int i = 0; i < 8; i++)
+        send(ethernet_header(random));
+      wait_cycles(80);
+      replies = tables.reply_log.size();
+      start   = cycle;
+      while (!live && cycle - start < 2000) begin
+        @(negedge clk);
+        for (int k = replies; k < tables.reply_log.size(); k++)
+          live |= !tables.reply_log[k].stale && !tables.reply_log[k].bogus;
+        replies = tables.reply_log.size();
+      end
+      if (!live)
+        continue;
+      wait_cycles(round % 4);
+      assert_core_reset(1'b0);
+      $display("core reset asserted in cycle %0d, %0d cycles after a live reply", cycle, round % 4);
+      core_reset_cleanup();
+      wait_cycles(12);
+      end_core_reset();
+    end
+    if (resets_on_woken == woken_before)
+      bench_fail("core_reset: no engine reset arrived just after a woken slot was picked");
 
     for (int i = 0; i < 120; i++)
       send(ethernet_header(random));
