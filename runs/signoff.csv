@@ -1,5 +1,6 @@
 name,figure,value
 ppe_cluster,bench_cycles_per_header,5.59
+ppe_cluster,bench_reply_issue_cycles,6.64
 ppe_cluster,bench_reply_wake_cycles,4
 ppe_cluster,cell_area_um2,6378.79
 ppe_cluster,core_area_um2,35652.2
@@ -15,6 +16,7 @@ ppe_cluster,synth_cells,17358
 ppe_cluster,timed_endpoints,37330
 ppe_cluster,wire_length_um,593464
 ppe_engine,bench_cycles_per_header,5.59
+ppe_engine,bench_reply_issue_cycles,6.64
 ppe_engine,bench_reply_wake_cycles,4
 ppe_engine,cell_area_um2,1395.76
 ppe_engine,core_area_um2,4134.65
@@ -29,6 +31,7 @@ ppe_engine,synth_cells,5955
 ppe_engine,timed_endpoints,10524
 ppe_engine,wire_length_um,70337.7
 ppe_table_access,bench_cycles_per_header,5.59
+ppe_table_access,bench_reply_issue_cycles,6.64
 ppe_table_access,bench_reply_wake_cycles,4
 ppe_table_access,cell_area_um2,2544.6
 ppe_table_access,core_area_um2,6051.28
