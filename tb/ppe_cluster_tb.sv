@@ -1844,6 +1844,10 @@ module ppe_cluster_tb;
   endtask
 
   // ---------------------------------------------------------------- instruction set
+  // Selectors 1 to 14 pick hand-made illegal instructions and 15 to 54 the
+  // table of opcodes one bit from a legal one.
+  localparam int ILLEGAL_SELECTORS = 14 + (ISA_NO_ILLEGAL - ISA_OPCODE_TABLE) / 2;
+
   task automatic test_isa();
     ppe_random random;
     header_t   reference;
@@ -1874,7 +1878,7 @@ module ppe_cluster_tb;
     load_program(PROG_ISA, 4'hf);
     set_run(4'hf);
     send(reference);
-    for (int k = 1; k <= 15; k++)
+    for (int k = 1; k <= ILLEGAL_SELECTORS + 1; k++)
       send(selector_header(random, 8'(k), 8'(random.next())));
     for (int i = 0; i < 12; i++)
       send(selector_header(random, 8'h00, 8'(random.next())));
@@ -1890,7 +1894,7 @@ module ppe_cluster_tb;
             bench_fail($sformatf("isa: reference header word %0d is %016h, expected %016h", EXPECT_WORD[k],
                                  header_word(output_header, EXPECT_WORD[k]), EXPECT_VALUE[k]));
         checked++;
-      end else if (selector >= 1 && selector <= 14) begin
+      end else if (selector >= 1 && selector <= ILLEGAL_SELECTORS) begin
         if (!scoreboard.deliveries[i].illegal || output_header[8*127 +: 8] != selector
             || output_header[8*126 +: 8] == 8'h55)
           bench_fail($sformatf("isa: header with illegal selector %0d did not end at its illegal instruction",
@@ -1898,7 +1902,7 @@ module ppe_cluster_tb;
         checked++;
       end
     end
-    if (checked != 16 || scoreboard.illegal_out != 14)
+    if (checked != ILLEGAL_SELECTORS + 2 || scoreboard.illegal_out != ILLEGAL_SELECTORS)
       bench_fail($sformatf("isa: %0d headers checked by hand, %0d ended on an illegal instruction", checked,
                            scoreboard.illegal_out));
     check_counters("isa");

@@ -15,10 +15,10 @@ package ppe_programs_pkg;
   localparam int PROG_PATCH         = 6;
   localparam int PROG_WORKLOAD      = 7;
   localparam int PROGRAM_COUNT      = 8;
-  localparam int IMAGE_WORDS        = 390;
+  localparam int IMAGE_WORDS        = 477;
 
-  localparam int PROGRAM_START [PROGRAM_COUNT] = '{0, 29, 52, 295, 327, 356, 365, 376};
-  localparam int PROGRAM_LENGTH [PROGRAM_COUNT] = '{29, 23, 243, 32, 29, 9, 11, 14};
+  localparam int PROGRAM_START [PROGRAM_COUNT] = '{0, 29, 52, 382, 414, 443, 452, 463};
+  localparam int PROGRAM_LENGTH [PROGRAM_COUNT] = '{29, 23, 330, 32, 29, 9, 11, 14};
 
   // ---------------------------------------------------------------- labels
   localparam int COLLISIONS_START       = 0;
@@ -45,21 +45,23 @@ package ppe_programs_pkg;
   localparam int ISA_BRANCH12           = 62;
   localparam int ISA_COUNT_LOOP         = 64;
   localparam int ISA_ILLEGAL_SELECT     = 182;
-  localparam int ISA_ILLEGAL_ECALL      = 212;
-  localparam int ISA_ILLEGAL_EBREAK     = 214;
-  localparam int ISA_ILLEGAL_CSR        = 216;
-  localparam int ISA_ILLEGAL_CUSTOM     = 218;
-  localparam int ISA_ILLEGAL_BRANCH     = 220;
-  localparam int ISA_ILLEGAL_LOAD       = 222;
-  localparam int ISA_ILLEGAL_STORE      = 224;
-  localparam int ISA_ILLEGAL_RD         = 226;
-  localparam int ISA_ILLEGAL_RS1        = 228;
-  localparam int ISA_ILLEGAL_RS2        = 230;
-  localparam int ISA_ILLEGAL_ZERO       = 232;
-  localparam int ISA_ILLEGAL_OPCODE     = 234;
-  localparam int ISA_ILLEGAL_JALR_RD    = 236;
-  localparam int ISA_ILLEGAL_BRANCH_RS2 = 238;
-  localparam int ISA_AFTER_ILLEGAL      = 240;
+  localparam int ISA_OPCODE_TABLE       = 218;
+  localparam int ISA_NO_ILLEGAL         = 298;
+  localparam int ISA_ILLEGAL_ECALL      = 299;
+  localparam int ISA_ILLEGAL_EBREAK     = 301;
+  localparam int ISA_ILLEGAL_CSR        = 303;
+  localparam int ISA_ILLEGAL_CUSTOM     = 305;
+  localparam int ISA_ILLEGAL_BRANCH     = 307;
+  localparam int ISA_ILLEGAL_LOAD       = 309;
+  localparam int ISA_ILLEGAL_STORE      = 311;
+  localparam int ISA_ILLEGAL_RD         = 313;
+  localparam int ISA_ILLEGAL_RS1        = 315;
+  localparam int ISA_ILLEGAL_RS2        = 317;
+  localparam int ISA_ILLEGAL_ZERO       = 319;
+  localparam int ISA_ILLEGAL_OPCODE     = 321;
+  localparam int ISA_ILLEGAL_JALR_RD    = 323;
+  localparam int ISA_ILLEGAL_BRANCH_RS2 = 325;
+  localparam int ISA_AFTER_ILLEGAL      = 327;
   localparam int LOAD_HEAVY_START       = 0;
   localparam int LOOKUP_SELECT_START    = 0;
   localparam int LOOKUP_SELECT_TABLE0   = 9;
@@ -313,33 +315,120 @@ package ppe_programs_pkg;
     32'hffff9f8b,
     32'h06100fa3,
     32'h00100113,
-    32'h06208863,
+    32'h1c208663,
     32'h00200113,
-    32'h06208863,
+    32'h1c208663,
     32'h00300113,
-    32'h06208863,
+    32'h1c208663,
     32'h00400113,
-    32'h06208863,
+    32'h1c208663,
     32'h00500113,
-    32'h06208863,
+    32'h1c208663,
     32'h00600113,
-    32'h06208863,
+    32'h1c208663,
     32'h00700113,
-    32'h06208863,
+    32'h1c208663,
     32'h00800113,
-    32'h06208863,
+    32'h1c208663,
     32'h00900113,
-    32'h06208863,
+    32'h1c208663,
     32'h00a00113,
-    32'h06208863,
+    32'h1c208663,
     32'h00b00113,
-    32'h06208863,
+    32'h1c208663,
     32'h00c00113,
-    32'h06208863,
+    32'h1c208663,
     32'h00d00113,
-    32'h06208863,
+    32'h1c208663,
     32'h00e00113,
-    32'h06208863,
+    32'h1c208663,
+    32'h03700113,
+    32'h1420fc63,
+    32'hff108093,
+    32'h00309093,
+    32'h00000117,
+    32'h00110133,
+    32'h00c10067,
+    32'h00208081,
+    32'h1b00006f,
+    32'h00208082,
+    32'h1a80006f,
+    32'h00208087,
+    32'h1a00006f,
+    32'h00208089,
+    32'h1980006f,
+    32'h0020808a,
+    32'h1900006f,
+    32'h0020808d,
+    32'h1880006f,
+    32'h0020808e,
+    32'h1800006f,
+    32'h00208091,
+    32'h1780006f,
+    32'h00208092,
+    32'h1700006f,
+    32'h00208095,
+    32'h1680006f,
+    32'h00208096,
+    32'h1600006f,
+    32'h0020809b,
+    32'h1580006f,
+    32'h0020809f,
+    32'h1500006f,
+    32'h002080a1,
+    32'h1480006f,
+    32'h002080a2,
+    32'h1400006f,
+    32'h002080a7,
+    32'h1380006f,
+    32'h002080ab,
+    32'h1300006f,
+    32'h002080af,
+    32'h1280006f,
+    32'h002080b1,
+    32'h1200006f,
+    32'h002080b2,
+    32'h1180006f,
+    32'h002080b5,
+    32'h1100006f,
+    32'h002080b6,
+    32'h1080006f,
+    32'h002080bb,
+    32'h1000006f,
+    32'h002080bf,
+    32'h0f80006f,
+    32'h002080c3,
+    32'h0f00006f,
+    32'h002080c7,
+    32'h0e80006f,
+    32'h002080cb,
+    32'h0e00006f,
+    32'h002080cf,
+    32'h0d80006f,
+    32'h002080d3,
+    32'h0d00006f,
+    32'h002080d7,
+    32'h0c80006f,
+    32'h002080e1,
+    32'h0c00006f,
+    32'h002080e2,
+    32'h0b80006f,
+    32'h002080e5,
+    32'h0b00006f,
+    32'h002080e6,
+    32'h0a80006f,
+    32'h002080eb,
+    32'h0a00006f,
+    32'h002080ed,
+    32'h0980006f,
+    32'h002080ee,
+    32'h0900006f,
+    32'h002080f3,
+    32'h0880006f,
+    32'h002080f7,
+    32'h0800006f,
+    32'h002080ff,
+    32'h0780006f,
     32'h0000100b,
     32'h00000073,
     32'h06c0006f,

@@ -1,10 +1,11 @@
 # ============================================================================
 # isa.s
-# Every supported instruction and fourteen illegal ones
+# Every supported instruction and illegal ones
 # ============================================================================
 
-# Header byte 0 selects an illegal instruction, or none when zero. The
-# .expect lines hold the result for the header whose byte i is i.
+# Header byte 0 selects an illegal instruction, or none when it is zero or
+# above 54. The .expect lines hold the result for the header whose byte i
+# is i.
 
 start:
         lbu     x1, 0(x0)
@@ -284,6 +285,101 @@ illegal_select:
         beq     x1, x2, illegal_jalr_rd
         li      x2, 14
         beq     x1, x2, illegal_branch_rs2
+        li      x2, 55
+        bgeu    x1, x2, no_illegal
+
+# Selectors 15 to 54 jump into the table below, two words an entry.
+        addi    x1, x1, -15
+        slli    x1, x1, 3
+        auipc   x2, 0
+        add     x2, x2, x1
+        jalr    x0, 12(x2)
+
+# ---------------------------------------------------------------- opcodes one bit from a legal one
+# Every entry names rd x1, rs1 x1 and rs2 x2, with funct3 zero.
+opcode_table:
+        .word   0x00208081          # 0x01, next to LOAD
+        j       after_illegal
+        .word   0x00208082          # 0x02, next to LOAD
+        j       after_illegal
+        .word   0x00208087          # 0x07, next to AUIPC, LOAD, MISC-MEM
+        j       after_illegal
+        .word   0x00208089          # 0x09, next to custom-0
+        j       after_illegal
+        .word   0x0020808a          # 0x0a, next to custom-0
+        j       after_illegal
+        .word   0x0020808d          # 0x0d, next to MISC-MEM
+        j       after_illegal
+        .word   0x0020808e          # 0x0e, next to MISC-MEM
+        j       after_illegal
+        .word   0x00208091          # 0x11, next to OP-IMM
+        j       after_illegal
+        .word   0x00208092          # 0x12, next to OP-IMM
+        j       after_illegal
+        .word   0x00208095          # 0x15, next to AUIPC
+        j       after_illegal
+        .word   0x00208096          # 0x16, next to AUIPC
+        j       after_illegal
+        .word   0x0020809b          # 0x1b, next to OP-IMM, custom-0
+        j       after_illegal
+        .word   0x0020809f          # 0x1f, next to AUIPC, MISC-MEM
+        j       after_illegal
+        .word   0x002080a1          # 0x21, next to STORE
+        j       after_illegal
+        .word   0x002080a2          # 0x22, next to STORE
+        j       after_illegal
+        .word   0x002080a7          # 0x27, next to LUI, JALR, STORE
+        j       after_illegal
+        .word   0x002080ab          # 0x2b, next to STORE, custom-0
+        j       after_illegal
+        .word   0x002080af          # 0x2f, next to JAL, MISC-MEM
+        j       after_illegal
+        .word   0x002080b1          # 0x31, next to OP
+        j       after_illegal
+        .word   0x002080b2          # 0x32, next to OP
+        j       after_illegal
+        .word   0x002080b5          # 0x35, next to LUI
+        j       after_illegal
+        .word   0x002080b6          # 0x36, next to LUI
+        j       after_illegal
+        .word   0x002080bb          # 0x3b, next to OP
+        j       after_illegal
+        .word   0x002080bf          # 0x3f, next to LUI
+        j       after_illegal
+        .word   0x002080c3          # 0x43, next to BRANCH, LOAD
+        j       after_illegal
+        .word   0x002080c7          # 0x47, next to JALR
+        j       after_illegal
+        .word   0x002080cb          # 0x4b, next to custom-0
+        j       after_illegal
+        .word   0x002080cf          # 0x4f, next to JAL, MISC-MEM
+        j       after_illegal
+        .word   0x002080d3          # 0x53, next to OP-IMM
+        j       after_illegal
+        .word   0x002080d7          # 0x57, next to AUIPC
+        j       after_illegal
+        .word   0x002080e1          # 0x61, next to BRANCH
+        j       after_illegal
+        .word   0x002080e2          # 0x62, next to BRANCH
+        j       after_illegal
+        .word   0x002080e5          # 0x65, next to JALR
+        j       after_illegal
+        .word   0x002080e6          # 0x66, next to JALR
+        j       after_illegal
+        .word   0x002080eb          # 0x6b, next to JAL, BRANCH
+        j       after_illegal
+        .word   0x002080ed          # 0x6d, next to JAL
+        j       after_illegal
+        .word   0x002080ee          # 0x6e, next to JAL
+        j       after_illegal
+        .word   0x002080f3          # 0x73, next to BRANCH, OP
+        j       after_illegal
+        .word   0x002080f7          # 0x77, next to LUI, JALR
+        j       after_illegal
+        .word   0x002080ff          # 0x7f, next to JAL
+        j       after_illegal
+
+no_illegal:
         done
 
 illegal_ecall:
