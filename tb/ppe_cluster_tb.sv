@@ -1585,6 +1585,92 @@ module ppe_cluster_tb;
                            tables.most_outstanding[0], tables.out_of_order));
     $display("one_table: %0d replies injected for slots waiting on another table", injected);
     check_counters("one_table");
+    table_order_after_reset(random);
+  endtask
+
+  // A core reset between transfers, with the core registers answering again
+  // at the end.
+  longint reset_released;
+
+  task automatic pulse_core_reset();
+    ahb_result_t result;
+    longint      start;
+
+    @(negedge clk);
+    assert_core_reset(1'b0);
+    core_reset_cleanup();
+    wait_cycles(8);
+    release_core_reset();
+    reset_released = cycle;
+    start = cycle;
+    do begin
+      ahb.transfer(1'b0, RUN, 32'h0, 3'b010, result);
+      if (cycle - start > 2000)
+        bench_fail($sformatf("%s: core registers still answer ERROR 2000 cycles after the reset", test_name));
+    end while (result.error);
+  endtask
+
+  // Every store arbiter's pointer is reset to engine 3, so when engines 0 to
+  // 2 ask table 3 in one cycle, engine 0 is granted first. Engine 0 is the
+  // last engine granted there before the reset, so a pointer that kept its
+  // value would grant engine 1 first and complete engine 0's request a
+  // cycle late. The model checks the grant order on the table 3 pins.
+  task automatic table_order_after_reset(input ppe_random random);
+    int        replies;
+    longint    start;
+    longint    asked [3];
+    bit [3:0]  slot;
+    bit [8:0]  pc;
+
+    source.set_gaps(0, 0);
+    set_run(4'h0);
+    load_program(PROG_TABLE_ORDER, 4'hf);
+
+    // engine 0 alone asks table 3
+    set_run(4'b0001);
+    send(selector_header(random, 8'd3, 8'h00));
+    wait_drained(2000, "one_table before the reset");
+
+    pulse_core_reset();
+    set_run(4'hf);
+    tables.set_hold(1'b1);
+    for (int e = 0; e < 3; e++)
+      send(selector_header(random, 8'(e), 8'h00));
+    start = cycle;
+    while (!(tables.pending_for_engine(0, 0) == 1 && tables.pending_for_engine(1, 1) == 1
+             && tables.pending_for_engine(2, 2) == 1)) begin
+      @(negedge clk);
+      if (cycle - start > 2000)
+        bench_fail("one_table: engines 0 to 2 do not each wait on tables 0 to 2 after the reset");
+    end
+
+    // one reply for each engine in one cycle
+    wait_cycles(4);
+    replies = tables.reply_log.size();
+    for (int e = 0; e < 3; e++)
+      tables.release_oldest(e, e);
+    wait_replies(replies, 3, 20);
+    for (int k = 1; k < 3; k++)
+      if (tables.reply_log[replies + k].cycle != tables.reply_log[replies].cycle)
+        bench_fail($sformatf("one_table: the three replies were taken in cycles %0d and %0d, not together",
+                             tables.reply_log[replies].cycle, tables.reply_log[replies + k].cycle));
+    tables.set_hold(1'b0);
+    wait_cycles(20);
+
+    // the lookups on table 3 issued in one cycle
+    for (int e = 0; e < 3; e++) begin
+      asked[e] = -1;
+      for (longint at = tables.reply_log[replies].cycle; at < cycle && asked[e] < 0; at++)
+        if (traced(e, at, slot, pc) && pc == 9'(TABLE_ORDER_SECOND))
+          asked[e] = at;
+    end
+    if (asked[0] < 0 || asked[0] != asked[1] || asked[0] != asked[2])
+      bench_fail($sformatf("one_table: engines 0 to 2 issued their table 3 lookups in cycles %0d, %0d and %0d",
+                           asked[0], asked[1], asked[2]));
+    $display("one_table: engines 0 to 2 asked table 3 together in cycle %0d, %0d cycles after the reset",
+             asked[0] - 2, asked[0] - 2 - reset_released);
+    wait_drained(2000, "one_table after the reset");
+    check_counters("one_table after the reset");
   endtask
 
   // ---------------------------------------------------------------- idle cluster

@@ -13,12 +13,13 @@ package ppe_programs_pkg;
   localparam int PROG_LOOKUP_SELECT = 4;
   localparam int PROG_ONE_TABLE     = 5;
   localparam int PROG_PATCH         = 6;
-  localparam int PROG_WORKLOAD      = 7;
-  localparam int PROGRAM_COUNT      = 8;
-  localparam int IMAGE_WORDS        = 477;
+  localparam int PROG_TABLE_ORDER   = 7;
+  localparam int PROG_WORKLOAD      = 8;
+  localparam int PROGRAM_COUNT      = 9;
+  localparam int IMAGE_WORDS        = 494;
 
-  localparam int PROGRAM_START [PROGRAM_COUNT] = '{0, 29, 52, 382, 414, 443, 452, 463};
-  localparam int PROGRAM_LENGTH [PROGRAM_COUNT] = '{29, 23, 330, 32, 29, 9, 11, 14};
+  localparam int PROGRAM_START [PROGRAM_COUNT] = '{0, 29, 52, 382, 414, 443, 452, 463, 480};
+  localparam int PROGRAM_LENGTH [PROGRAM_COUNT] = '{29, 23, 330, 32, 29, 9, 11, 17, 14};
 
   // ---------------------------------------------------------------- labels
   localparam int COLLISIONS_START       = 0;
@@ -75,6 +76,11 @@ package ppe_programs_pkg;
   localparam int PATCH_PATCH            = 4;
   localparam int PATCH_RESUME           = 6;
   localparam int PATCH_MARKED           = 9;
+  localparam int TABLE_ORDER_START      = 0;
+  localparam int TABLE_ORDER_TABLE0     = 9;
+  localparam int TABLE_ORDER_TABLE1     = 11;
+  localparam int TABLE_ORDER_TABLE2     = 13;
+  localparam int TABLE_ORDER_SECOND     = 15;
   localparam int WORKLOAD_START         = 0;
 
   // ---------------------------------------------------------------- instruction image
@@ -542,6 +548,23 @@ package ppe_programs_pkg;
     32'h0000100b,
     32'h02200313,
     32'hff1ff06f,
+    32'h00004283,
+    32'h0032f293,
+    32'h00028e63,
+    32'h00100313,
+    32'h00628e63,
+    32'h00200313,
+    32'h00628e63,
+    32'h0070020b,
+    32'h01c0006f,
+    32'h0040020b,
+    32'h0140006f,
+    32'h0050020b,
+    32'h00c0006f,
+    32'h0060020b,
+    32'h0040006f,
+    32'h00b0028b,
+    32'h0000100b,
     32'h00002083,
     32'h00c02103,
     32'h002081b3,
@@ -588,7 +611,8 @@ package ppe_programs_pkg;
       4: return "lookup_select";
       5: return "one_table";
       6: return "patch";
-      7: return "workload";
+      7: return "table_order";
+      8: return "workload";
       default: return "unknown";
     endcase
   endfunction
