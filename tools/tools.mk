@@ -34,6 +34,11 @@ draw = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(1).tcl
 # $(1) file list, $(2) bench top, $(3) seed
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# The cluster bench starts every register at zero, as its sign-off runs do.
+# From a four-state start the epoch, which has no reset, stays unknown and
+# puts X on the request tags, which the bench's lookup engines refuse.
+simulate_bench = poppy sim -f $(1) --top $(2) --seed $(3) --x-initial 0 --threads 1 --build-threads 4
+
 # ---------------------------------------------------------------- equivalence
 # The reference is the RTL as word-level cells, without the scan output that
 # only the layout drives. eqcheck refuses linked paths, so it runs in the real
