@@ -32,7 +32,7 @@ SCRIPT_stitch_ppe_cluster    := cluster_stitch
 # $(1) level, $(2) stage
 script_of = $(or $(SCRIPT_$(2)_$(1)),$(SCRIPT_$(2)))
 
-.PHONY: all versions synth views handoff signoff check-partition-power-bad images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+.PHONY: all versions synth views handoff signoff check-partition-power-bad images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad enable-checks enable-checks-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -376,6 +376,55 @@ four-state-bad: $(FOUR_STATE)/files.f
 	! $(call simulate,$<,ppe_reset_x_tb,1) +skip_reset > $(FOUR_STATE)/bad.txt 2>&1
 	grep -q "RESET X FAIL" $(FOUR_STATE)/bad.txt
 
+# ---------------------------------------------------------------- enable checks
+# The cluster bench with checks bound to clock-gate enables, bank reads and
+# readout buffer rows. Every run passes on the RTL. Each fault in
+# tests/cases/enable_faults is planted in a copy of one RTL file, and the run
+# that the fault names must then fail with the check that it names.
+ENABLE_CHECKS := build/enable_checks
+ENABLE_TESTS  := workload reply_wake backpressure core_reset fabric_reset one_table idle_one program_load \
+                 collisions isa reset_cuts halt_drain
+ENABLE_FAULTS := $(sort $(wildcard tests/cases/enable_faults/*.sed))
+bench_of       = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
+
+$(ENABLE_CHECKS)/files.f: $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/macros/*.sv) designs/ppe_cluster.json
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) $(ICG_MODEL) $(filter-out tb/ppe_cluster_tb.sv,$(call bench_of,ppe_cluster)) \
+	  tb/ppe_enable_checks.sv tb/ppe_cluster_tb.sv > $@
+
+enable-checks: $(ENABLE_CHECKS)/files.f
+	@failed=0; \
+	for test in $(ENABLE_TESTS); do \
+	  if $(call simulate_bench,$<,ppe_cluster_tb,1) +test=$$test > $(ENABLE_CHECKS)/$$test.txt 2>&1 \
+	     && [ "$$(tail -1 $(ENABLE_CHECKS)/$$test.txt)" = "BENCH PASS" ]; then \
+	    echo "passed $$test"; \
+	  else \
+	    echo "FAILED $$test"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+enable-checks-bad: $(ENABLE_CHECKS)/files.f
+	@test -n "$(ENABLE_FAULTS)" || { echo "FAILED: no faults in tests/cases/enable_faults"; exit 1; }
+	@failed=0; \
+	for fault in $(ENABLE_FAULTS); do \
+	  name=$$(basename $$fault .sed); module=$${name%%.*}; dir=$(ENABLE_CHECKS)/$$name; \
+	  source=$$(ls rtl/*/$$module.sv); test=$$(sed -n 's/^# test: //p' $$fault); expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  sed -f $$fault $$source > $$dir/$$module.sv; \
+	  sed "s|^$$source\$$|$$dir/$$module.sv|" $< > $$dir/files.f; \
+	  if cmp -s $$source $$dir/$$module.sv || ! grep -q "^$$dir/$$module.sv\$$" $$dir/files.f; then \
+	    echo "FAILED $$name: the fault is not planted"; failed=1; \
+	  elif $(call simulate_bench,$$dir/files.f,ppe_cluster_tb,1) +test=$$test > $$dir/run.txt 2>&1; then \
+	    echo "FAILED $$name: test $$test passed"; failed=1; \
+	  elif grep -q -F "$$expect" $$dir/run.txt; then \
+	    echo "caught $$name"; \
+	  else \
+	    echo "FAILED $$name: no $$expect in $$dir/run.txt"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # ---------------------------------------------------------------- mutants
 mutants:
 	signoff run signoff/ppe_cluster.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ppe_cluster.mutants
@@ -404,8 +453,8 @@ cells: synth
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, whatever an earlier one gave, and the last line counts them.
 CI_STEPS := $(addprefix design.,$(LEVELS)) $(LEVELS) equiv $(addprefix early.,$(LEVELS)) \
-            check-floorplan check-floorplan-bad check-flow-stops four-state four-state-bad mutants \
-            check-partition-power-bad
+            check-floorplan check-floorplan-bad check-flow-stops four-state four-state-bad enable-checks \
+            enable-checks-bad mutants check-partition-power-bad
 
 ci:
 	@passed=0; failed=0; \
