@@ -1618,7 +1618,7 @@ module ppe_cluster_tb;
   task automatic table_order_after_reset(input ppe_random random);
     int        replies;
     longint    start;
-    longint    asked [3];
+    longint    picked [3];
     bit [3:0]  slot;
     bit [8:0]  pc;
 
@@ -1657,18 +1657,18 @@ module ppe_cluster_tb;
     tables.set_hold(1'b0);
     wait_cycles(20);
 
-    // the lookups on table 3 issued in one cycle
+    // the lookups on table 3 picked in one cycle, as the trace shows two cycles later
     for (int e = 0; e < 3; e++) begin
-      asked[e] = -1;
-      for (longint at = tables.reply_log[replies].cycle; at < cycle && asked[e] < 0; at++)
+      picked[e] = -1;
+      for (longint at = tables.reply_log[replies].cycle; at < cycle && picked[e] < 0; at++)
         if (traced(e, at, slot, pc) && pc == 9'(TABLE_ORDER_SECOND))
-          asked[e] = at;
+          picked[e] = at - 2;
     end
-    if (asked[0] < 0 || asked[0] != asked[1] || asked[0] != asked[2])
-      bench_fail($sformatf("one_table: engines 0 to 2 issued their table 3 lookups in cycles %0d, %0d and %0d",
-                           asked[0], asked[1], asked[2]));
-    $display("one_table: engines 0 to 2 asked table 3 together in cycle %0d, %0d cycles after the reset",
-             asked[0] - 2, asked[0] - 2 - reset_released);
+    if (picked[0] < 0 || picked[0] != picked[1] || picked[0] != picked[2])
+      bench_fail($sformatf("one_table: engines 0 to 2 picked their table 3 lookups in cycles %0d, %0d and %0d",
+                           picked[0], picked[1], picked[2]));
+    $display("one_table: engines 0 to 2 picked their table 3 lookups together in cycle %0d, %0d cycles after the reset",
+             picked[0], picked[0] - reset_released);
     wait_drained(2000, "one_table after the reset");
     check_counters("one_table after the reset");
   endtask
