@@ -134,9 +134,9 @@ module ppe_buffer_row_check #(
 endmodule
 
 // ---------------------------------------------------------------- sequence numbers
-// The sequence-table write is a valid bit that forms the entries' gate
-// enables, so the core reset clears it like every other valid bit: it is low
-// from the second cycle of a reset on.
+// A sequence-table write left by a beat taken as the core reset arrives is
+// discarded by the reset, so the write is low from the reset's second cycle
+// on.
 module ppe_sequence_write_check (
   input  logic clk,
   input  logic rst,
