@@ -72,3 +72,162 @@ testbench.
    cluster 93       the core reset left out of the sequence-table      after a reset, a write that was due lands once more in the entry
                     write enable                                       of its slot, which the next allocation of that slot writes again
    ================ ================================================== ================================================================
+
+Survivors answered at the frozen RTL
+====================================
+
+Each level's mutant check ran alone (``signoff run signoff/LEVEL.toml
+--only mutants -j 4``, default seed), first with the bench of commit
+cda890e and then with the new tests, the table access at commit b140a05 and
+the engine and cluster at commit 6864ab8, which changes only a printed
+message. The first runs left the survivors of the whole runs above once
+more. The draws did not change, since the RTL did not.
+
+The mutant runs start every register that has no reset at all ones. That is
+why table access 90 never showed: the pointer it leaves unreset powers up as
+3, which is also its reset value, and no run had a core reset after a grant
+on table 3 followed by several engines asking that table at once. The new ``one_table`` phase first lets engine 0 alone be granted on
+table 3, so that the pointer holds 0 when the core reset comes.
+
+The sign-off bench may not reach inside the design (its ``bench/inside``
+item failed on a ``bind`` tried in a scratch copy), so the checks that look
+at enables and bank reads are bound in ``tb/ppe_enable_checks.sv`` and run
+by ``make enable-checks`` in the simulator, outside the sign-off command.
+``make enable-checks-bad`` plants each survivor's change, by hand, in a copy
+of its RTL file and expects the named check to fail. The sign-off mutant
+check does not see these checks, so the eight survivors that they answer
+still stand in its count.
+
+The table lists every survivor with its answer.
+
+.. table:: Survivors before and after the new tests
+
+   ================ ====================================================== ============== ============================================================
+   Mutant           Change                                                 After          Answer
+   ================ ====================================================== ============== ============================================================
+   engine 22        ``opcode[5]`` stuck at 1 in the branch decode          caught (isa)   the ``isa`` run ends 40 more headers on an illegal
+                                                                                          instruction, one for every opcode one bit from a legal one,
+                                                                                          0x43 among them, and the model compares every pick
+   table access 90  reset lost on the pointer of table 3, half 0           caught         engines 0 to 2 ask table 3 in one cycle after a core reset;
+                                                                           (one_table)    the mutant grants engine 1 first and completes engine 0's
+                                                                                          request a cycle late (``tbl_req_valid differs: dut 0000
+                                                                                          model 1000`` in cycle 3223)
+   table access 98  ``state == SEND0`` stuck at 1 in the key gate of       survives       no test at the pins can see it, see below; the enable
+                    table 1                                                               checks catch it (``key_gate_on_ready``)
+   engine 0 and 95  bank O read for every instruction in MA                survives       enable checks (``odd_read_always``)
+   engine 94        EX stage gate enable stuck at 1                        survives       enable checks (``ex_gate_open``)
+   cluster 5        ``read3_valid`` set in every cycle after a reset       survives       enable checks (``readout_valid_after_reset``)
+   cluster 13       inverted clock into the gate of buffer row 0 of        survives       enable checks (``row_clock_inverted``)
+                    readout channel 2
+   cluster 21       ``take`` inverted in the program-row gate enable       survives       enable checks (``prog_gate_take_inverted``)
+   cluster 93       core reset lost on ``seq_write_q``                     survives       no test at the pins can see it, see below; the enable
+                                                                                          checks catch it (``sequence_write_not_reset``)
+   ================ ====================================================== ============== ============================================================
+
+The bars' figures moved as below. Each run took about 2.5 minutes at a
+partition and 8.7 minutes at the cluster.
+
+.. table:: Mutants caught, before and after
+
+   ================ ================= ================= ================== ==================
+   Level            All, before       All, after        Control, before    Control, after
+   ================ ================= ================= ================== ==================
+   engine           28 of 30 (93%)    29 of 30 (97%)    18 of 20 (90%)     18 of 20 (90%)
+   table access     30 of 30 (100%)   30 of 30 (100%)   18 of 20 (90%)     19 of 20 (95%)
+   cluster          27 of 30 (90%)    27 of 30 (90%)    19 of 20 (95%)     19 of 20 (95%)
+   ================ ================= ================= ================== ==================
+
+Survivors 98 and 93 change no value at the pins under any input. With
+``state == SEND0`` held high, the key register of a table is loaded in
+every cycle in which ``tbl_req_ready`` is high. Outside ``HASH`` and
+``SEND0`` it then loads the store's high half, which it already holds. The
+store is read only on a pick, which is followed by ``HASH``, where both
+designs load beat 0, and a core reset, which lasts two cycles or more, loads
+the high half into both through the reset term of the gate.
+
+Without the reset on ``seq_write_q``, a beat 0 that the dispatcher takes in
+the first cycle of a core reset leaves the write high in the second. The
+entry that it writes gets the same sequence number from the reset term of
+every entry's gate, and the write is low again once the reset has cleared
+the dispatcher's ready register.
+
+Enable checks
+=============
+
+Each check below is bound into every instance of its module. Each gate
+check asserts both ways: the gate is open in a cycle only when its
+registers are loaded or the core reset is high, and it is open whenever
+they are.
+
+.. table:: Enable checks and their grounds
+
+   ============================== ====================================== ======================================================
+   Check                          Condition                              Ground in ``doc/plan.rst``
+   ============================== ====================================== ======================================================
+   pipeline gates of the engine   fetch address, IF, RD, RR, EX, MA, MD  "Clock gating and scan": each stage's data registers
+                                  and WB gates open with the valid bit   are gated by the valid bit of the instruction
+                                  entering the stage (``ex_commit`` for  entering the stage, with the core reset ORed in
+                                  MA)
+   engine program row, reply      open with ``prog_valid``,              "Done, trace and program ports", "Reply port" and
+   and readout data registers     ``data_valid``, reply register 1's     "Readout port": each register is loaded from its
+                                  valid and the third readout valid      port or the register before it
+   readout pipeline               readout valids equal the port's        "Readout port": the request is in the readout register
+                                  requests one, two and three cycles     in cycle n+1 and the bank-read register in cycle n+2,
+                                  before, cleared by the reset           and its data on ``read_data`` in cycle n+4
+   bank reads                     bank E or O read only for the          "Header vector": word w lies in bank w[0], a
+                                  readout, a LOOKUP in MA, or a load in  ``LOOKUP`` reads both banks, and the readout comes
+                                  MA of a word of that bank              first at the read port
+   table key and hash registers   key gate open in ``HASH``, or in       "Issue to the lookup engines": ``HASH`` loads beat 0,
+                                  ``SEND0`` with ``tbl_req_ready``; hash the hash and the tag, and ``SEND0`` loads beat 1 when
+                                  gate open in ``HASH``                  ready
+   core program-row registers     gate open when the core side takes a   "AHB-Lite slave and crossing": the core side acts once
+                                  transfer                               on each rising request
+   readout buffer rows            a row changes only at a rising edge,   "Sizes": state in cycle n is the value after the edge
+                                  and holds the arrived data through the that starts it; "Output assembler": row k is written
+                                  cycle after its write                  at the end of cycle m+5
+   sequence-table write           low from the second cycle of a core    "Resets": what the logic does in the cycles before the
+                                  reset on                               pipelined reset arrives is discarded by that reset
+   ============================== ====================================== ======================================================
+
+The table of faults shows the run that each planted fault fails and the
+check that reports it. Every fault is planted in the module's RTL, so it
+acts in every instance, where the mutant acted in one.
+
+.. table:: Planted faults (``make enable-checks-bad``)
+
+   =============================================== ============== ==========================================================
+   Fault in ``tests/cases/enable_faults``          Run            Check that fails
+   =============================================== ============== ==========================================================
+   ``ppe_memory_stage.odd_read_always``            ``workload``   ``u_bank_read_check.odd_bank_read_taken``
+   ``ppe_execute.ex_gate_open``                    ``workload``   ``u_ex_gate_check.gate_open_without_load``
+   ``ppe_header_vector.readout_valid_after_reset`` ``workload``   ``u_bank_read_check.readout_pipeline_follows_port``
+   ``ppe_output_assembler.row_clock_inverted``     ``workload``   buffer row 0 of channel 2 changed between edges
+   ``ppe_core_registers.prog_gate_take_inverted``  ``isa``        ``u_prog_gate_check.gate_open_without_load``
+   ``ppe_table_issue.key_gate_on_ready``           ``workload``   ``u_key_gate_check.gate_open_without_load``
+   ``ppe_dispatcher.sequence_write_not_reset``     ``core_reset`` ``u_sequence_write_check.sequence_write_cleared_by_reset``
+   =============================================== ============== ==========================================================
+
+Every run of ``make enable-checks`` passed on the RTL at commit 6864ab8,
+and ``make enable-checks-bad`` reported every fault caught. At the same
+commit the sign-off command's ``design`` and ``bench`` checks passed at all
+three levels, and the cluster's ``coverage`` stayed at 99.6% of lines and
+99.0% of branches.
+
+What was not checked
+--------------------
+
+* Mutants were drawn with the default seed only.
+* The enable checks run in the simulator. The sign-off command runs the
+  bench in Verilator without them. Built once by hand in Verilator 5.046,
+  the bench with the checks passed all twelve runs on the RTL, but no
+  planted fault was run there.
+* Each planted fault is written by hand after the mutant's description and
+  acts in every instance of its module. None was taken from the mutated
+  netlist itself.
+* Gates without a check: the header-load queue and request buffer entries,
+  the slots' ``pc`` and reply-word registers, the dispatcher's and done
+  queue's entries, the sequence-table entries, the top's output register and
+  the AHB-Lite request register.
+* The cluster bench fails in the simulator from a four-state start, at the
+  first table request, because the epoch stays unknown (``tools/README.rst``).
+  It runs from a zero start there.

@@ -87,8 +87,11 @@ review finding or a failing test.
 The testbench's twelve runs pass on the RTL with the issue trace and every
 output compared with the cycle-exact model in every cycle, and the
 gate-level runs pass on the synthesized and final netlists at every level.
-The mutant check passes; its survivors, each a known weakness of the
-testbench, are listed in `runs/mutants.rst`. The ECO revision (woken slots
+The mutant check passes. Of its survivors, engine 22 and table access 90
+are now caught by the `isa` and `one_table` runs. The others change nothing
+at the pins, and checks bound into the RTL (`make enable-checks`, outside
+the sign-off command) catch each of them when it is planted by hand. All are
+listed in `runs/mutants.rst`. The ECO revision (woken slots
 first) has not been started.
 
 ## Building and testing
@@ -105,7 +108,8 @@ with coverage at the cluster, the partition flows through placement, the
 cluster through global route, the equivalence check of each placed partition
 against its RTL, the early sign-off of every level, the floorplan check and
 its failing case, the flow-stop cases, the four-state reset check, the
-mutants and the partition power check's failing case.
+enable checks and their planted faults, the mutants and the partition power
+check's failing case.
 
 `make signoff` builds every level to GDS and hand-off views, runs the whole
 sign-off of each level, partitions first, and then the project's own checks
@@ -121,7 +125,7 @@ layout pictures.
 | `doc/` | specification (`plan.rst`), interfaces and registers (`interface.rst`), physical design (`physical.rst`), design review (`design_review.rst`), integration notes |
 | `rtl/` | SystemVerilog of the three levels and the wrappers for SRAMs, clock gates and synchronizers |
 | `model/` | cycle-exact reference model and its throughput bench |
-| `tb/` | top-level testbench, behavioural SRAM models, four-state reset bench |
+| `tb/` | top-level testbench, behavioural SRAM models, four-state reset bench, checks bound into the RTL |
 | `tests/` | test programs and their assembler, faulty inputs for the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage |
