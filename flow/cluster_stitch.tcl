@@ -162,7 +162,9 @@ foreach net [lsort -unique $ties] {
 # also gates the stream pins at the far edges, so placement would leave it
 # between them. It is fixed in the row under the pin instead, in the first
 # place east of the pin that no fixed cell takes, and detailed placement
-# moves the rest around it.
+# moves the rest around it. The inverter and the test bypass between the
+# flip-flop and the pin follow it in the same row, since their other loads
+# would draw them away as well.
 set gate_pin [[$block findInst u_table_access] findITerm rst_n_sync]
 set gate_box [$gate_pin getBBox]
 set gate_x   [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
@@ -178,20 +180,106 @@ set flop [$block findInst {u_reset_control.u_core_sync.stage2$_DFF_P_}]
 if {$gate_row eq {} || $flop eq "NULL"} {
   error "no row under rst_n_sync or no core synchronizer flip-flop"
 }
+# The cell that drives a net, and the first cell ahead of a net that is not
+# a buffer.
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return {}
+}
+set bypass [driver_of [$gate_pin getNet]]
+while {$bypass ne {} && [regexp {^(BUF|HB)} [[$bypass getMaster] getName]]} {
+  set bypass [driver_of [[$bypass findITerm A] getNet]]
+}
+set inverter {}
+foreach term [expr {$bypass eq {} ? {} : [$bypass getITerms]}] {
+  if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+    set cell [driver_of [$term getNet]]
+    if {$cell ne {} && [string match INV* [[$cell getMaster] getName]] &&
+        [driver_of [[$cell findITerm A] getNet]] eq $flop} {
+      set inverter $cell
+    }
+  }
+}
+if {$inverter eq {}} {
+  error "no inverter and test bypass between the core synchronizer and rst_n_sync"
+}
+
 set site  [[$gate_row getSite] getWidth]
-set width [[$flop getMaster] getWidth]
 set left  [[$gate_row getBBox] xMin]
 set x     [expr {$left + (($gate_x - $left) / $site) * $site}]
 set y     [[$gate_row getBBox] yMin]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst isFixed] && [$box yMin] == $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
-    set x [expr {$left + (([$box xMax] - $left + $site - 1) / $site) * $site}]
+foreach cell [list $flop $inverter $bypass] {
+  set width [[$cell getMaster] getWidth]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [$box yMin] == $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+      set x [expr {$left + (([$box xMax] - $left + $site - 1) / $site) * $site}]
+    }
   }
+  $cell setOrient [$gate_row getOrient]
+  $cell setLocation $x $y
+  $cell setPlacementStatus FIRM
+  set x [expr {$x + $width}]
 }
-$flop setOrient [$gate_row getOrient]
-$flop setLocation $x $y
-$flop setPlacementStatus FIRM
+
+# ---------------------------------------------------------------- port buffers
+# Every port that switches meets a buffer, which repair may not take out,
+# since setup repair otherwise drops one that stands on a critical path. The
+# wire between port and buffer is left alone for that. A port that lacks a
+# buffer gets one beside the cells of its net. The table ports have theirs in
+# the strip already.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+set added 0
+if {$buffer_ports} {
+  set db    [ord::get_db]
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    set net  [$term getNet]
+    if {$name in {clk hclk} || [string match tbl_* $name] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set cells [lmap pin [$net getITerms] {$pin getInst}]
+    if {[llength $cells] == 1 && [is_buffer [lindex $cells 0]]} {
+      $net setDoNotTouch 1
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin [$net getITerms] {
+      set box [$pin getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+    }
+    set count  [llength [$net getITerms]]
+    set base   [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] ${base}_buffer]
+    set inner  [odb::dbNet_create $block ${base}_inner]
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $inner
+    }
+    if {[$term getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr added
+  }
+  global_connect
+  puts "port buffers added: $added"
+}
 
 read_constraints func
 check_constrained
