@@ -41,7 +41,7 @@ set table_x [snap_up [expr {$east_x + $engine_width + $table_channel}] $grid_x]
 if {$table_x + $table_width > $width - $core_margin + 1e-6} {
   error "the table access ends [format %.3f [expr {$table_x + $table_width - $width + $core_margin}]] um beyond the core"
 }
-set table_y [expr {$core_margin + [snap_down [expr {$notch_y - 2 * $core_margin - $table_height}] $row_height] - $strip_rows * $row_height}]
+set table_y [expr {$core_margin + [snap_down [expr {$notch_y - 2 * $core_margin - $table_height}] $row_height]}]
 set table_access [instances_of ppe_table_access]
 place_macro -macro_name [$table_access getName] -orientation R0 -exact -location [list $table_x $table_y]
 $table_access setPlacementStatus FIRM
@@ -128,6 +128,9 @@ foreach name [ports_of [dict get $pin_sides notch]] {
   place_pin -pin_name $name -layer [[$shape getTechLayer] getName] -pin_size [list $across $along] \
     -location [list [expr {double([$box xCenter]) / $micron}] [expr {$notch_y - $notch_clearance - $along / 2}]]
 
+  # A buffer on this wire could only stand south of the table access, so
+  # repair leaves it alone.
+  [[$block findBTerm $name] getNet] setDoNotTouch 1
 }
 
 # ---------------------------------------------------------------- channels
@@ -138,21 +141,17 @@ foreach name [ports_of [dict get $pin_sides notch]] {
 # The trace fence under the trace pins is left out of it.
 set channel_y0 [expr {$lower_y + $engine_height}]
 set channel_x1 [expr {$east_x + $engine_width}]
-if {$trace_fence_rows == 0} {
-  create_blockage -soft -region [list $west_x $channel_y0 $channel_x1 $upper_y]
-} else {
-  set trace_x {}
-  foreach name [ports_of trace_*] {
-    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    lappend trace_x [expr {double([$box xCenter]) / $micron}]
-  }
-  set fence [list [snap_down [tcl::mathfunc::min {*}$trace_x] $grid_x] \
-    [expr {$upper_y - $partition_halo - $trace_fence_rows * $row_height}] \
-    [snap_up [tcl::mathfunc::max {*}$trace_x] $grid_x] $upper_y]
-  lassign $fence fence_x0 fence_y0 fence_x1
-  create_blockage -soft -region [list $west_x $channel_y0 $channel_x1 $fence_y0]
-  create_blockage -soft -region [list $west_x $fence_y0 $fence_x0 $upper_y]
-  if {$fence_x1 < $channel_x1} {
-    create_blockage -soft -region [list $fence_x1 $fence_y0 $channel_x1 $upper_y]
-  }
+set trace_x {}
+foreach name [ports_of trace_*] {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  lappend trace_x [expr {double([$box xCenter]) / $micron}]
+}
+set fence [list [snap_down [tcl::mathfunc::min {*}$trace_x] $grid_x] \
+  [expr {$upper_y - $partition_halo - $trace_fence_rows * $row_height}] \
+  [snap_up [tcl::mathfunc::max {*}$trace_x] $grid_x] $upper_y]
+lassign $fence fence_x0 fence_y0 fence_x1
+create_blockage -soft -region [list $west_x $channel_y0 $channel_x1 $fence_y0]
+create_blockage -soft -region [list $west_x $fence_y0 $fence_x0 $upper_y]
+if {$fence_x1 < $channel_x1} {
+  create_blockage -soft -region [list $fence_x1 $fence_y0 $channel_x1 $upper_y]
 }

@@ -96,168 +96,27 @@ tapcell -distance $tap_distance \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 # ---------------------------------------------------------------- trace fence
-if {$trace_fence_rows > 0} {
-  set region [odb::dbRegion_create [ord::get_db_block] trace_region]
-  lassign $fence x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
-    [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region trace_group]
-  foreach cell [get_cells $trace_cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    $group addInst $inst
-    foreach term [$inst getITerms] {
-      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-        foreach load [[$term getNet] getITerms] {
-          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "ppe_engine"} {
-            $group addInst [$load getInst]
-          }
+set region [odb::dbRegion_create [ord::get_db_block] trace_region]
+lassign $fence x0 y0 x1 y1
+odb::dbBox_create $region [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+  [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region trace_group]
+foreach cell [get_cells $trace_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  $group addInst $inst
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      foreach load [[$term getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "ppe_engine"} {
+          $group addInst [$load getInst]
         }
       }
-    }
-  }
-}
-
-# ---------------------------------------------------------------- table port buffers
-# Without a strip the table ports stay unbuffered, and repair leaves their
-# wires alone.
-set strip_rows_found {}
-set placed 0
-if {$strip_rows == 0} {
-  foreach term [[ord::get_db_block] getBTerms] {
-    if {[string match tbl_* [$term getName]]} {
-      [$term getNet] setDoNotTouch 1
-    }
-  }
-} else {
-  # The strip's rows between the table access and the core's edge, with the
-  # sites that taps already take.
-  set block       [ord::get_db_block]
-  set table_box   [[$block findInst u_table_access] getBBox]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= [$table_box yMax] && [$box xMax] > [$table_box xMin] && [$box xMin] < [$table_box xMax]} {
-      lappend strip_rows_found $row
-    }
-  }
-  if {[llength $strip_rows_found] == 0} {
-    error "no rows between the table access and the notch floor"
-  }
-  set taken [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach row $strip_rows_found {
-      if {[$box yMin] == [[$row getBBox] yMin] && [$inst isPlaced]} {
-        dict lappend taken $row [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-
-  # A free place for a cell of the given width in a row, nearest to x.
-  proc strip_place {row x width} {
-    global taken
-    set box   [$row getBBox]
-    set site  [[$row getSite] getWidth]
-    set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
-    for {set step 0} {$step < 200} {incr step} {
-      foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-        if {$left < [$box xMin] || $left + $width > [$box xMax]} {
-          continue
-        }
-        set free 1
-        foreach span [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}] {
-          if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
-            set free 0
-            break
-          }
-        }
-        if {$free} {
-          return [list $step $left]
-        }
-      }
-    }
-    return {}
-  }
-
-  # Each port's buffer stands in the row where it comes nearest to the port.
-  set db      [ord::get_db]
-  set ports   {}
-  foreach term [$block getBTerms] {
-    if {[string match tbl_* [$term getName]]} {
-      set box [[lindex [$term getBPins] 0] getBBox]
-      lappend ports [list [$box xCenter] $term]
-    }
-  }
-  foreach entry [lsort -integer -index 0 $ports] {
-    lassign $entry x term
-    set name [$term getName]
-    set master {}
-    foreach {pattern cell} $strip_cells {
-      if {[string match $pattern $name]} {
-        set master [$db findMaster $cell]
-        break
-      }
-    }
-    set width [$master getWidth]
-    set best {}
-    foreach row $strip_rows_found {
-      set spot [strip_place $row [expr {$x - $width / 2}] $width]
-      if {$spot ne "" && ($best eq "" || [lindex $spot 0] < [lindex $best 0])} {
-        set best [list {*}$spot $row]
-      }
-    }
-    if {$best eq ""} {
-      error "no place in the strip for the buffer of $name"
-    }
-    lassign $best step left row
-
-    # The port keeps its net, and the buffer's other side takes the table
-    # access pin.
-    set outer  [$term getNet]
-    set base   [string map {[ _ ] {}} $name]
-    set buffer [odb::dbInst_create $block $master ${base}_buffer]
-    set inner  [odb::dbNet_create $block ${base}_inner]
-    foreach pin [$outer getITerms] {
-      $pin disconnect
-      $pin connect $inner
-    }
-    if {[$term getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $outer
-      [$buffer findITerm Y] connect $inner
-    } else {
-      [$buffer findITerm A] connect $inner
-      [$buffer findITerm Y] connect $outer
-    }
-    $buffer setOrient [$row getOrient]
-    $buffer setLocation $left [[$row getBBox] yMin]
-    $buffer setPlacementStatus FIRM
-    $outer setDoNotTouch 1
-    $inner setDoNotTouch 1
-    dict lappend taken $row [list $left [expr {$left + $width}]]
-    incr placed
-  }
-
-  # The strip's free sites are closed to every other cell.
-  foreach row $strip_rows_found {
-    set box   [$row getBBox]
-    set edge  [$box xMin]
-    foreach span [lsort -integer -index 0 [dict get $taken $row]] {
-      if {[lindex $span 0] > $edge} {
-        create_blockage -region [list [expr {double($edge) / $micron}] [expr {double([$box yMin]) / $micron}] \
-          [expr {double([lindex $span 0]) / $micron}] [expr {double([$box yMax]) / $micron}]]
-      }
-      set edge [expr {max($edge, [lindex $span 1])}]
-    }
-    if {$edge < [$box xMax]} {
-      create_blockage -region [list [expr {double($edge) / $micron}] [expr {double([$box yMin]) / $micron}] \
-        [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
     }
   }
 }
 
 set report [open $stage/outline.txt a]
-puts $report [format "strip_rows      %d" [llength $strip_rows_found]]
-puts $report [format "strip_buffers   %d" $placed]
 set free 0.0
 foreach row [[ord::get_db_block] getRows] {
   set box  [$row getBBox]

@@ -230,56 +230,54 @@ foreach cell [list $flop $inverter $bypass] {
 # Every port that switches meets a buffer, which repair may not take out,
 # since setup repair otherwise drops one that stands on a critical path. The
 # wire between port and buffer is left alone for that. A port that lacks a
-# buffer gets one beside the cells of its net. The table ports have theirs in
-# the strip already.
+# buffer gets one beside the cells of its net. The table ports stay
+# unbuffered, since no cell can stand between them and the table access.
 proc is_buffer {inst} {
   regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
 set added 0
-if {$buffer_ports} {
-  set db    [ord::get_db]
-  foreach term [$block getBTerms] {
-    set name [$term getName]
-    set net  [$term getNet]
-    if {$name in {clk hclk} || [string match tbl_* $name] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
-        [llength [$net getITerms]] == 0} {
-      continue
-    }
-    set cells [lmap pin [$net getITerms] {$pin getInst}]
-    if {[llength $cells] == 1 && [is_buffer [lindex $cells 0]]} {
-      $net setDoNotTouch 1
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach pin [$net getITerms] {
-      set box [$pin getBBox]
-      incr sum_x [$box xCenter]
-      incr sum_y [$box yCenter]
-    }
-    set count  [llength [$net getITerms]]
-    set base   [string map {[ _ ] {}} $name]
-    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] ${base}_buffer]
-    set inner  [odb::dbNet_create $block ${base}_inner]
-    foreach pin [$net getITerms] {
-      $pin disconnect
-      $pin connect $inner
-    }
-    if {[$term getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-    } else {
-      [$buffer findITerm A] connect $inner
-      [$buffer findITerm Y] connect $net
-    }
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $buffer setPlacementStatus PLACED
-    $net setDoNotTouch 1
-    incr added
+set db    [ord::get_db]
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set net  [$term getNet]
+  if {$name in {clk hclk} || [string match tbl_* $name] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+      [llength [$net getITerms]] == 0} {
+    continue
   }
-  global_connect
-  puts "port buffers added: $added"
+  set cells [lmap pin [$net getITerms] {$pin getInst}]
+  if {[llength $cells] == 1 && [is_buffer [lindex $cells 0]]} {
+    $net setDoNotTouch 1
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin [$net getITerms] {
+    set box [$pin getBBox]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+  }
+  set count  [llength [$net getITerms]]
+  set base   [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] ${base}_buffer]
+  set inner  [odb::dbNet_create $block ${base}_inner]
+  foreach pin [$net getITerms] {
+    $pin disconnect
+    $pin connect $inner
+  }
+  if {[$term getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 1
+  incr added
 }
+global_connect
+puts "port buffers added: $added"
 
 read_constraints func
 check_constrained

@@ -46,18 +46,8 @@ set pin_sides {
 set pin_layers          {horizontal {M4 M6} vertical {M5 M7}}
 set notch_clearance     0.072
 
-# ---------------------------------------------------------------- port strip
-# Every table port gets its buffer in a strip of rows between the table
-# access and the notch floor, straight under the port. The table access
-# stands that many rows lower, which puts its north edge on a boundary of the
-# global router's cells, and the rows' halo leaves half of them free. Reply
-# inputs take a delay cell, whose delay the reply pins' hold wants and their
-# setup can spare.
-set strip_rows          8
-set strip_cells         {tbl_rsp_valid* HB1xp67_ASAP7_75t_R tbl_rsp_data* HB1xp67_ASAP7_75t_R
-                         tbl_rsp_tag* HB1xp67_ASAP7_75t_R * BUFx2_ASAP7_75t_R}
+# ---------------------------------------------------------------- port buffers
 set port_buffer_cell    BUFx2_ASAP7_75t_R
-set buffer_ports        1
 
 # ---------------------------------------------------------------- trace fence
 # The trace register and its output inverters stand in the channel under the
