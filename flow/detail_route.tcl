@@ -30,6 +30,14 @@ detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_time_limit $route_t
 # Port paths keep only a fifth of the cycle, and the routed wires cost them a
 # few picoseconds more than the global route foretold. Rounds of repair on
 # extracted parasitics, each routed again, win that back.
+# The port budgets count from the register nearest the mean clock arrival,
+# picked when the constraints are read. Picked before any wire was timed, it
+# came 7 ps after the mean at FF on the extracted wires, and repair read the
+# hold of every input that much better than sign-off. The constraints are
+# therefore read again once the wires are extracted.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints func
+set_propagated_clock [all_clocks]
 repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 

@@ -30,6 +30,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connectio
 write_spef $stage/$level.spef
 read_spef $stage/$level.spef
 
+# The budgets' reference register is picked again on the extracted wires,
+# as sign-off picks it.
+read_constraints func
+set_propagated_clock [all_clocks]
+
 # ---------------------------------------------------------------- netlist and constraints
 write_verilog $stage/$level.v
 write_sdc     $stage/$level.sdc
