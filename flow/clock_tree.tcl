@@ -170,15 +170,19 @@ detailed_placement
 # registers, one for every 20 ps short. Since the gate's registers may be
 # port registers, which must stay near the mean arrival, their number is
 # capped, counting the buffers that the gate has already. A level that sets
-# no margin delays only the gates that miss.
+# no margin delays only the gates that miss. The second look, after repair,
+# takes the level's recheck margin, by default the same.
 if {![info exists clock_gate_margin]} {
   set clock_gate_margin 0
 }
-proc delay_late_gates {} {
+if {![info exists clock_gate_recheck_margin]} {
+  set clock_gate_recheck_margin $clock_gate_margin
+}
+proc delay_late_gates {margin} {
   estimate_parasitics -placement
   set delayed 0
   foreach path [find_timing_paths -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] \
-                  -slack_max $::clock_gate_margin -group_path_count 1000 -endpoint_path_count 1] {
+                  -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
     if {![[get_property $path startpoint] is_top_level_port]} {
       continue
     }
@@ -194,7 +198,7 @@ proc delay_late_gates {} {
       incr held
       set pin [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
     }
-    set short  [expr {$::clock_gate_margin - [get_property $path slack]}]
+    set short  [expr {$margin - [get_property $path slack]}]
     set wanted [expr {min($::clock_gate_delays, $held + ceil($short / 20.0))}]
     for {set step $held} {$step < $wanted} {incr step} {
       insert_buffer -buffer_cell $::clock_gate_delay_cell -load_pins $clock -buffer_name clock_gate_delay -net_name clock_gate_delay
@@ -212,7 +216,7 @@ proc delay_late_gates {} {
   return $delayed
 }
 
-delay_late_gates
+delay_late_gates $clock_gate_margin
 detailed_placement
 
 # ---------------------------------------------------------------- port buffers
@@ -260,7 +264,7 @@ repair_setup_and_hold
 # Repair resizes the gates and the enables' logic, and a gate can miss only
 # after it. Such a gate gets its buffer now, and its registers, which move
 # with it, are repaired again.
-if {[delay_late_gates] > 0} {
+if {[delay_late_gates $clock_gate_recheck_margin] > 0} {
   detailed_placement
   repair_setup_and_hold
 }

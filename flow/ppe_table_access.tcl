@@ -47,11 +47,15 @@ set clock_root_cell     BUFx12f_ASAP7_75t_R
 set clock_cells         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_pin_cell      BUFx4_ASAP7_75t_R
 
-# A gate whose enable comes from a port is delayed when it keeps under 30 ps
-# at the tree, since the routed wires took up to 27 ps from such enables.
-set clock_gate_delay_cell BUFx2_ASAP7_75t_R
-set clock_gate_delays   1
-set clock_gate_margin   30
+# A gate whose enable comes from a port is delayed when it keeps under 15 ps
+# at the tree, since such enables lost up to 12 ps from there to the routed
+# layout. After repair only a gate that misses is delayed. Each delay puts
+# the gate's 71 registers about 25 ps after the others, and with all eight
+# gates delayed the registers spread over 72 ps.
+set clock_gate_delay_cell      BUFx2_ASAP7_75t_R
+set clock_gate_delays          1
+set clock_gate_margin          15
+set clock_gate_recheck_margin  0
 
 # ---------------------------------------------------------------- placement
 set place_density        0.62
