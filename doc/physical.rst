@@ -431,10 +431,13 @@ cells serve hold repair only.
 
 A clock gate stands near the root and sees its clock about 100 ps before the
 registers' mean. Where an input port reaches a gate's enable with less than
-30 ps in hand, one buffer before the gate's clock pin delays the gate and
-its registers by about 30 ps. More would move port registers over sign-off's
-port skew limit. The gates are checked again after repair, which resizes
-them and their enables' logic. Repair may not use the DC clock gates
+30 ps in hand (15 ps in the table access), one buffer before the gate's
+clock pin delays the gate and its registers by about 30 ps. More would move
+port registers over sign-off's port skew limit. The gates are checked again
+after repair, which resizes them and their enables' logic. The table access
+then delays only a gate that misses, since each delay puts the gate's 71
+registers about 25 ps after the others, and with all eight request gates
+delayed its registers spread over 72 ps. Repair may not use the DC clock gates
 (ICGx2p67DC to ICGx8DC), whose enable needs about 107 ps of setup at SS,
 against 60 ps for ICGx1 to ICGx5.
 
@@ -486,7 +489,9 @@ fakeram's does. Signal wires then reach its pins from the channel alone.
 
 The routed levels reach the figures below in their whole sign-off runs, at
 the slow corner for setup and the fast corner for hold, on extracted
-parasitics. The cluster's rest on the partitions' views, and flat timing
+parasitics. The table access's come from the sign-off run of its slack,
+clocks and routing on its layout with fewer delayed clock gates
+(``runs/table_access_hold.rst``), which no whole run has judged yet. The cluster's rest on the partitions' views, and flat timing
 across the hierarchy reads its setup 15 ps worse and its hold 1.7 ps worse.
 The SRAM macros have typical views only, so every slack through them is an
 estimate.
@@ -497,14 +502,13 @@ estimate.
    Level              Setup, SS    Hold, FF     Router markers  Utilization   Cell area
    ================== ============ ============ =============== ============= ============
    ppe_engine         +15.2 ps     +8.6 ps      0               61.8%         1,396 um2
-   ppe_table_access   +7.4 ps      -0.6 ps      0               61.7%         2,545 um2
+   ppe_table_access   +8.6 ps      +6.4 ps      0               61.9%         2,555 um2
    ppe_cluster        +22.4 ps     +3.2 ps      0               not judged    6,379 um2
    ================== ============ ============ =============== ============= ============
 
 The engine's router leaves four markers between the obstructions of two
 register files that stand back to back 8 nm apart, which sign-off's routing
-check does not count. The table access misses hold at one input of the
-engines' request ports by 0.6 ps. The cluster's table ports stop 72 nm
+check does not count. The cluster's table ports stop 72 nm
 short of the notch floor, which the router takes as an obstruction
 (``runs/cluster_route.rst``).
 

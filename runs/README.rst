@@ -55,6 +55,8 @@ macros' or partitions' in brackets.
    notch pin clearance   ppe_cluster      final          0 (+6.9 ps)  0          -21.1 ps 0        0       6,590 um2 (24,131 um2)
    reply hold margin     ppe_table_access final          0 (+3.2 ps)  0          +4.1 ps  0        0       2,577 um2 (1,873 um2)
    partition grids       ppe_cluster      final          0 (+5.7 ps)  0          +1.7 ps  0        0       6,424 um2 (24,131 um2)
+   reference on wires    ppe_table_access final          0 (+3.8 ps)  0          +4.6 ps  0        0       2,579 um2 (1,873 um2)
+   gates under 15 ps     ppe_table_access final          0 (+4.9 ps)  0          +6.3 ps  0        0       2,587 um2 (1,873 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -94,10 +96,10 @@ The routed levels of the final builds were checked by the project's own
 scripts, which cover what sign-off does not measure (``make check-routed``,
 ``make scan-shift`` and ``make flat-timing``). Skew and insertion delay are
 those of the registers' mean arrivals at the slow corner. The table
-access's skew and insertion are over the limits of 60 ps and 300 ps, since
-its eight request gates were delayed and its reply inputs carry delay
-cells for hold (``partition_misses.rst``). Each script failed once on its
-planted fault (the ``-bad`` targets).
+access's row is that of its layout with seven request gates delayed in
+place of eight (``table_access_hold.rst``), on which the cluster has not
+been built again. Each script failed once on its planted fault (the
+``-bad`` targets).
 
 .. table:: Own checks of the routed levels
 
@@ -105,7 +107,7 @@ planted fault (the ``-bad`` targets).
    Level              Skew, insertion    Utilization     SLVT share   Channels Scan shift
    ================== ================== =============== ============ ======== ==================
    ppe_engine         43.9 ps, 240 ps    61.8%           0%           passed   by the cluster
-   ppe_table_access   73.2 ps, 309 ps    61.7%           0%           passed   by the cluster
+   ppe_table_access   55.7 ps, 289 ps    61.9%           0%           passed   by the cluster
    ppe_cluster        29.5 ps, 492 ps    not judged      0%           passed   8 chains, 0 errors
    ================== ================== =============== ============ ======== ==================
 
@@ -137,4 +139,5 @@ The runs that decided something have a record of their own.
    ``cluster_band.rst``           less global capacity in steps under the partitions, lanes in order
    ``cluster_supply.rst``         M7 straps over the upper engines, pins along every strap
    ``cluster_route.rst``          table ports clear of the notch floor, delay cells for hold alone
+   ``table_access_hold.rst``      budgets' reference picked on extracted wires, seven gates delayed
    ============================== ===================================================================
