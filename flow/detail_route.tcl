@@ -35,7 +35,9 @@ detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_time_limit $route_t
 # came 7 ps after the mean at FF on the extracted wires, and repair read the
 # hold of every input that much better than sign-off. The constraints are
 # therefore read again once the wires are extracted.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $stage/$level.spef
+read_spef $stage/$level.spef
 read_constraints func
 set_propagated_clock [all_clocks]
 repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin $hold_margin \
