@@ -122,9 +122,9 @@ Results
 The before column gives the whole run of the layouts of commit ce4256c,
 which the rebuild from cda890e reproduced, and the flow's figures of that
 rebuild. The after column gives the final layout of this record, built at
-commit 51b63d3, with sign-off's figures from its run of slack, electrical,
-clocks, routing and placement. Delay cells are the HB1xp67 and HB2xp67 cells
-of the final netlist.
+commit 51b63d3 and again, to the same files, at 1658d4d, with sign-off's
+figures from its run of slack, electrical, clocks, routing and placement.
+Delay cells are the HB1xp67 and HB2xp67 cells of the final netlist.
 
 .. table:: Table access before and after
 
