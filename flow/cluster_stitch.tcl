@@ -230,8 +230,9 @@ foreach cell [list $flop $inverter $bypass] {
 # Every port that switches meets a buffer, which repair may not take out,
 # since setup repair otherwise drops one that stands on a critical path. The
 # wire between port and buffer is left alone for that. A port that lacks a
-# buffer gets one beside the cells of its net. The table ports stay
-# unbuffered, since no cell can stand between them and the table access.
+# buffer gets one in the row nearest to its pin, so that the held wire stays
+# short. The table ports stay unbuffered, since no cell can stand between
+# them and the table access.
 proc is_buffer {inst} {
   regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
@@ -249,14 +250,18 @@ foreach term [$block getBTerms] {
     $net setDoNotTouch 1
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  foreach pin [$net getITerms] {
-    set box [$pin getBBox]
-    incr sum_x [$box xCenter]
-    incr sum_y [$box yCenter]
+  set pin_box [[lindex [$term getBPins] 0] getBBox]
+  set pin_x   [$pin_box xCenter]
+  set pin_y   [$pin_box yCenter]
+  set spot    {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x   [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [[$db findMaster $port_buffer_cell] getWidth])}]
+    set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$spot eq {} || $distance < [lindex $spot 0]} {
+      set spot [list $distance $x [$box yMin]]
+    }
   }
-  set count  [llength [$net getITerms]]
   set base   [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] ${base}_buffer]
   set inner  [odb::dbNet_create $block ${base}_inner]
@@ -271,7 +276,7 @@ foreach term [$block getBTerms] {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $net
   }
-  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setLocation [lindex $spot 1] [lindex $spot 2]
   $buffer setPlacementStatus PLACED
   $net setDoNotTouch 1
   incr added
