@@ -156,7 +156,9 @@ Cluster ports
 The cluster's budgets are the specification's, in both modes, since the
 wires and registers outside do not follow the shift clock. The trace and
 scan ports, which the specification leaves to the project, take half the
-core cycle.
+core cycle. In the functional mode the scan inputs have no setup check,
+because no register takes its scan input while ``scan_en`` is low, and the
+shift mode times the chains.
 
 .. table:: Cluster port budgets
 
@@ -382,7 +384,13 @@ The cluster's pins stand on the edges of the L as listed below. Pins on a
 side edge take M4 and M6, pins on the north and south edges M5 and M7. Each
 table pin stands on the notch floor straight above the table access pin on
 its net, on that pin's layer, 1.08 um away, and repair leaves these wires
-unbuffered.
+unbuffered. Every other switching port gets a buffer before detailed
+placement, and repair leaves the wire between port and buffer alone.
+
+The pins on the north edge stand over the upper engines, where no cell of
+the top can stand. The trace register and the inverters on its outputs are
+therefore fenced in the top six rows of the channel between the engine
+rows, under the trace pins, so that each trace output crosses one engine.
 
 .. table:: Cluster pin edges
 
