@@ -17,7 +17,8 @@ set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- base layout
 # The fillers leave, so that the new cells find free sites, and come back
-# after routing wherever no new cell stands. Every other cell is locked.
+# after routing wherever no new cell stands. The global route is made again
+# from the placed cells, since the database keeps none.
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -84,24 +85,20 @@ proc new_cell {master name wiring} {
   return $cell
 }
 
-proc output_of {cell} {
-  foreach term [$cell getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getNet]
-    }
-  }
-}
-
 # ---------------------------------------------------------------- candidates
 # Each slot's ready nets hand their loads, the search's, to a candidate net
 # of the same polarity: candidate = ready & (woken | ~priority_pick).
 set pick_low [new_net u_issue_select.priority_pick_n]
 set candidate_of {}
+set inverted_slots {}
 dict for {slot roots} $ready_roots {
   foreach root $roots {
     lassign $root name polarity
     set ready [net_named $name]
-    set candidate [new_net u_issue_select.candidate_$slot]
+    set candidate [new_net u_issue_select.candidate_${slot}_[llength [lsearch -all $candidate_of $slot]]]
+    if {$polarity eq "-"} {
+      dict set inverted_slots $slot 1
+    }
     foreach term [$ready getITerms] {
       if {![$term isOutputSignal]} {
         $term disconnect
@@ -156,7 +153,7 @@ for {set slot 0} {$slot < 16} {incr slot} {
   set woken [new_net u_issue_select.woken_$slot]
   new_cell NAND2x1 u_issue_select.eco_woken_$slot [list A [lindex $halves 0] B [lindex $halves 1] Y $woken]
   dict set woken_of $slot $woken
-  if {[lindex $candidate_of [expr {[lsearch -exact $candidate_of $slot] + 1}] 1] eq "-"} {
+  if {[dict exists $inverted_slots $slot]} {
     set asleep [new_net u_issue_select.woken_n_$slot]
     new_cell AND2x2 u_issue_select.eco_woken_n_$slot [list A [lindex $halves 0] B [lindex $halves 1] Y $asleep]
     dict set asleep_of $slot $asleep
@@ -212,10 +209,11 @@ new_cell OA21x2 u_issue_select.eco_priority_pick [list A1 [lindex $halves 0] A2 
 # An inverted ready net takes ~candidate = ~ready | (~woken & priority_pick).
 foreach {slot entry} $candidate_of {
   lassign $entry ready polarity candidate
+  set name u_issue_select.eco_[string range [$candidate getName] [string length u_issue_select.] end]
   if {$polarity eq "+"} {
-    new_cell OA21x2 u_issue_select.eco_candidate_$slot [list A1 [dict get $woken_of $slot] A2 $pick_low B $ready Y $candidate]
+    new_cell OA21x2 $name [list A1 [dict get $woken_of $slot] A2 $pick_low B $ready Y $candidate]
   } else {
-    new_cell AO21x2 u_issue_select.eco_candidate_$slot [list A1 [dict get $asleep_of $slot] A2 $pick B $ready Y $candidate]
+    new_cell AO21x2 $name [list A1 [dict get $asleep_of $slot] A2 $pick B $ready Y $candidate]
   }
 }
 
@@ -276,40 +274,21 @@ set flop [new_cell SDFHx1 {u_issue_select.priority_last$_DFF_P_} [list \
 $flop setLocation {*}[$neighbour getLocation]
 
 # ---------------------------------------------------------------- legalize
-# Only new and resized cells move. The others are locked and placed again
-# as they were.
+# Only the new cells move. The base cells are locked and placed again as
+# they were.
 global_connect
-set locked {}
-set removed {}
 dict for {name entry} $base {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    lappend removed $name
-  } elseif {[[$inst getMaster] getName] eq [lindex $entry 1]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  [$block findInst $name] setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+dict for {name entry} $base {
+  [$block findInst $name] setPlacementStatus PLACED
 }
 check_placement
-set added {}
-set resized {}
-foreach inst [$block getInsts] {
-  if {[dict exists $base [$inst getName]]} {
-    if {[[$inst getMaster] getName] ne [lindex [dict get $base [$inst getName]] 1]} {
-      lappend resized $inst
-    }
-  } elseif {[[$inst getMaster] getType] ne "CORE_SPACER" && [$inst getPlacementStatus] eq "PLACED"} {
-    lappend added $inst
-  }
-}
 
 # Touched nets lose their wires and are routed anew.
 set touched {}
-foreach cell [concat $added $resized] {
+foreach cell $added {
   foreach term [$cell getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -334,8 +313,11 @@ detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_time_limit $route_t
 # ---------------------------------------------------------------- threshold swaps
 # The loop is timed on extracted wires, and every RVT gate on a path under
 # the margin takes its LVT twin, whose layout is the same, so nothing moves
-# and no wire changes. Registers and the clock tree keep their cells.
-set swap_margin 5.0
+# and no wire changes. Registers and clock gates keep their cells. A cell
+# keeps its twin only where hold has 12 ps in hand, since sign-off reads
+# hold at the inputs up to 5 ps worse than the flow's 6 ps margin.
+set swap_margin      15.0
+set swap_hold_margin 12.0
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 set swapped {}
 for {set round 0} {$round < 12} {incr round} {
@@ -348,7 +330,7 @@ for {set round 0} {$round < 12} {incr round} {
       }
       set inst   [sta::sta_to_db_inst [$pin instance]]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_R$} $master -> stem] || [string match SDF* $stem] || [string match ICG* $stem]} {
+      if {![regexp {^(.*)_ASAP7_75t_R$} $master -> stem] || [regexp {^(SDF|ICG)} $stem]} {
         continue
       }
       set twin [$db findMaster ${stem}_ASAP7_75t_L]
@@ -363,12 +345,23 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
 }
+set kept {}
+foreach name $swapped {
+  set inst [$block findInst $name]
+  set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? [[$term getMTerm] getName] : [continue]}}] 0]
+  if {[get_property [get_pins $name/$output] slack_min] < $swap_hold_margin} {
+    $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _R]]
+  } else {
+    lappend kept $name
+  }
+}
+set swapped $kept
 
 # ---------------------------------------------------------------- fillers
 # The base fillers return where no new cell stands, under their own names,
 # and new ones close the gaps left beside the new cells.
 set taken {}
-foreach cell [concat $added $resized] {
+foreach cell $added {
   lappend taken [$cell getBBox]
 }
 set returned 0
@@ -400,7 +393,7 @@ check_supplies
 # ---------------------------------------------------------------- chain record
 # The base chain with the priority flip-flop ahead of its neighbour.
 set base_chain [open $build/$level/stitch/chain.txt]
-set header [gets $base_chain]
+gets $base_chain
 set members {}
 while {[gets $base_chain line] >= 0} {
   lappend members $line
@@ -435,9 +428,7 @@ write_timing_summary $stage/timing.txt
 set report [open $stage/timing.txt a]
 puts $report [format "%-24s %10d" "cells added" [llength $added]]
 puts $report [format "%-24s %10d" "base cells moved" [llength $moved]]
-puts $report [format "%-24s %10d" "base cells removed" [llength $removed]]
-puts $report [format "%-24s %10d" "base cells resized" [llength $resized]]
-puts $report [format "%-24s %10d" "LVT swaps" [llength $swapped]]
+puts $report [format "%-24s %10d" "LVT twins" [llength $swapped]]
 puts $report [format "%-24s %10d" "fillers kept" $returned]
 puts $report [format "%-24s %10d" "fillers before" [llength $fillers]]
 puts $report [format "%-24s %10s" "chain neighbour" [$neighbour getName]]
@@ -447,7 +438,7 @@ puts $report [format "%-24s %10d" "router violations" $violations]
 puts $report [format "%-24s %10d" "wiring faults" $opens]
 close $report
 set listing [open $stage/added.txt w]
-foreach cell [concat $added $resized] {
+foreach cell $added {
   set box [$cell getBBox]
   puts $listing [format "%-44s %-24s %8.3f %8.3f" [$cell getName] [[$cell getMaster] getName] \
     [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
