@@ -268,10 +268,11 @@ $(SCAN)/cells.v: scripts/scan_cells.py
 	mkdir -p $(SCAN)
 	python3 scripts/scan_cells.py $@ $(CELL_MODELS)
 
-# $(1) file list, $(2) cluster netlist
+# $(1) file list, $(2) cluster netlist, and optionally $(3) engine netlist
+# and $(4) chain record in place of the base ones
 scan_list = { echo "--timescale 1ns/10ps"; echo scripts/scan_shift_tb.sv; echo $(SCAN)/cells.v; ls tb/macros/*.sv; \
-  echo $(call FINAL_OF,ppe_engine).v; echo $(call FINAL_OF,ppe_table_access).v; echo $(2); \
-  awk '{print "+length" $$2 "=" $$4}' $(BUILD)/ppe_cluster/stitch/chain.txt; } > $(1)
+  echo $(or $(3),$(call FINAL_OF,ppe_engine).v); echo $(call FINAL_OF,ppe_table_access).v; echo $(2); \
+  awk '{print "+length" $$2 "=" $$4}' $(or $(4),$(BUILD)/ppe_cluster/stitch/chain.txt); } > $(1)
 
 scan-shift: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
 	$(call scan_list,$(SCAN)/shift.f,$(call FINAL_OF,ppe_cluster).v)
@@ -293,10 +294,10 @@ scan-shift-bad: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(leve
 FLAT := $(BUILD)/flat
 FLAT_RUNS := func:slow func:fast shift:slow shift:fast
 
-# $(1) output folder, $(2) constraints folder
+# $(1) output folder, $(2) constraints folder, $(3) more settings
 flat_runs = for run in $(FLAT_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run\#\#*:}; \
-	  MODE=$$mode CORNER=$$corner BUILD=$(BUILD) SDC_DIR=$(2) OUT=$(1)/$$mode.$$corner.txt \
+	  MODE=$$mode CORNER=$$corner BUILD=$(BUILD) SDC_DIR=$(2) OUT=$(1)/$$mode.$$corner.txt $(3) \
 	    $(call place_and_route,../scripts/flat_timing,$(1)) || exit 1; \
 	done
 
@@ -333,6 +334,98 @@ $(ECO)/rtl.applied: $(ECO_INPUTS)
 	touch $@
 
 eco-rtl: $(ECO)/rtl.applied
+
+# ---------------------------------------------------------------- layout ECO
+# The revision patched into the routed engine. The select loop's nets are
+# found in the base netlist and the priority pick is added there, then the
+# engine gets its own final stage and views. A synthesis of the patched RTL
+# is the netlist that sign-off and the equivalence check compare it with.
+# The cluster keeps its routed top, and its GDS merge takes the ECO engine.
+ENGINE_ECO  := $(BUILD)/ppe_engine_eco
+CLUSTER_ECO := $(BUILD)/ppe_cluster_eco
+ENGINE_BASE := $(BUILD)/ppe_engine/final/ppe_engine
+eco_rtl_of   = $(patsubst rtl/%,$(ECO_RTL)/%,$(call rtl_of,$(1)))
+engine_libs  = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS_ppe_engine)))
+
+$(ENGINE_ECO)/synth/synth.v: $(ECO)/rtl.applied tools/synth_ppe_engine.tcl $(call sdc_of,ppe_engine)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,ppe_engine,$(@D),$(call eco_rtl_of,ppe_engine))
+
+$(ENGINE_ECO)/nets.tcl: $(ENGINE_BASE).odb scripts/select_nets.py
+	mkdir -p $(@D)
+	python3 scripts/select_nets.py $(ENGINE_BASE).v $@
+
+$(ENGINE_ECO)/droute/ppe_engine.odb: $(ENGINE_ECO)/nets.tcl $(ENGINE_BASE).odb flow/eco_engine.tcl flow/setup.tcl flow/ppe_engine.tcl \
+                                     flow/checks.tcl flow/reports.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	LEVEL=ppe_engine STAGE_DIR=$(@D) INPUT_DB=$(ENGINE_BASE).odb ECO_NETS=$(ENGINE_ECO)/nets.tcl \
+	  $(call place_and_route,eco_engine,$(@D)) || { tail -5 $(@D)/screen.txt; exit 1; }
+
+$(ENGINE_ECO)/final/ppe_engine.odb: $(ENGINE_ECO)/droute/ppe_engine.odb flow/final.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	LEVEL=ppe_engine STAGE_DIR=$(@D) INPUT_DB=$< \
+	  $(call place_and_route,final,$(@D)) || { tail -5 $(@D)/screen.txt; exit 1; }
+
+# One corner a session, as for the base views.
+define eco_view_rules
+$(ENGINE_ECO)/views_$(1)/ppe_engine.lib: $(ENGINE_ECO)/final/ppe_engine.odb flow/views.tcl
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	LEVEL=ppe_engine CORNER=$(1) STAGE_DIR=$$(@D) INPUT_DB=$(ENGINE_ECO)/final/ppe_engine.odb SPEF=$(ENGINE_ECO)/final/ppe_engine.spef \
+	  $$(call place_and_route,views,$$(@D)) || { tail -5 $$(@D)/screen.txt; exit 1; }
+endef
+$(foreach corner,$(CORNERS),$(eval $(call eco_view_rules,$(corner))))
+$(ENGINE_ECO)/views_slow/ppe_engine.lef: $(ENGINE_ECO)/views_slow/ppe_engine.lib
+
+# The ECO netlist against the patched RTL, as for the base partitions.
+$(ENGINE_ECO)/equiv/passed: $(ENGINE_ECO)/final/ppe_engine.odb $(ENGINE_ECO)/synth/synth.v
+	rm -rf $(ENGINE_ECO)/equiv
+	tools/equiv_inputs.sh ppe_engine $(ENGINE_ECO)/equiv $(ENGINE_ECO)/final/ppe_engine.v $(ENGINE_ECO)/synth/stages \
+	  $(CELL_LIBS) $(engine_libs)
+	$(call reference,ppe_engine,$(ENGINE_ECO)/equiv,$(call eco_rtl_of,ppe_engine),$(engine_libs))
+	$(call equivalence,ppe_engine,$(ENGINE_ECO)/equiv) || { tail -3 $(ENGINE_ECO)/equiv/equivalence.out; exit 1; }
+	tail -1 $(ENGINE_ECO)/equiv/equivalence.out
+	touch $@
+
+# The cluster's GDS with the ECO engine in place of the base one.
+$(CLUSTER_ECO)/final/ppe_cluster.gds: $(BUILD)/ppe_cluster/final/ppe_cluster.odb $(ENGINE_ECO)/final/ppe_engine.odb flow/eco_cluster.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	LEVEL=ppe_cluster STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/ppe_cluster/final/ppe_cluster.odb ENGINE_GDS=$(ENGINE_ECO)/final/ppe_engine.gds \
+	  $(call place_and_route,eco_cluster,$(@D)) || { tail -5 $(@D)/screen.txt; exit 1; }
+
+# The scan shift with the ECO engine at all four places. Chains 0 to 3 each
+# run through one engine, so each is longer by what the ECO added to the
+# engine's chain. The bad run keeps the base lengths and must fail on
+# exactly those four chains.
+ENGINE_CHAINS := 0 1 2 3
+
+$(SCAN)/eco_chain.txt: $(BUILD)/ppe_cluster/stitch/chain.txt $(ENGINE_ECO)/droute/ppe_engine.odb
+	mkdir -p $(@D)
+	added=$$(( $$(awk 'NR == 1 {print $$4}' $(ENGINE_ECO)/droute/chain.txt) - $$(awk 'NR == 1 {print $$4}' $(BUILD)/ppe_engine/stitch/chain.txt) )); \
+	awk -v added=$$added -v engines="$(ENGINE_CHAINS)" 'BEGIN {split(engines, list); for (i in list) through[list[i]] = 1} \
+	  {if ($$2 in through) $$4 += added; print}' $< > $@
+
+scan-shift-eco: $(SCAN)/cells.v $(SCAN)/eco_chain.txt $(ENGINE_ECO)/final/ppe_engine.odb $(foreach level,ppe_table_access ppe_cluster,$(call FINAL_OF,$(level)).odb)
+	$(call scan_list,$(SCAN)/eco_shift.f,$(call FINAL_OF,ppe_cluster).v,$(ENGINE_ECO)/final/ppe_engine.v,$(SCAN)/eco_chain.txt)
+	$(call simulate,$(SCAN)/eco_shift.f,scan_shift_tb,1) > $(SCAN)/eco_shift.txt 2>&1 || { tail -12 $(SCAN)/eco_shift.txt; exit 1; }
+	grep -A9 "^chain 0:" $(SCAN)/eco_shift.txt
+
+scan-shift-eco-bad: $(SCAN)/cells.v $(ENGINE_ECO)/final/ppe_engine.odb $(foreach level,ppe_table_access ppe_cluster,$(call FINAL_OF,$(level)).odb)
+	$(call scan_list,$(SCAN)/eco_bad.f,$(call FINAL_OF,ppe_cluster).v,$(ENGINE_ECO)/final/ppe_engine.v)
+	! $(call simulate,$(SCAN)/eco_bad.f,scan_shift_tb,1) > $(SCAN)/eco_bad.txt 2>&1
+	grep "^chain [0-3]:" $(SCAN)/eco_bad.txt
+	grep -q "^4 passed, 4 failed" $(SCAN)/eco_bad.txt
+
+# Flat timing with the ECO engine at all four places, beside the top's own
+# slack in the ECO cluster's slack run.
+flat-timing-eco: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach level,ppe_table_access ppe_cluster,$(call FINAL_OF,$(level)).odb)
+	mkdir -p $(FLAT)/eco
+	$(call flat_runs,$(FLAT)/eco,constraints,ENGINE_FINAL=$(ENGINE_ECO)/final)
+	python3 scripts/compare_flat.py $(FLAT)/eco $(SIGNOFF_OUT)/ppe_cluster_eco.slack/report.json
+
+.PHONY: eco-engine eco-equiv eco-cluster scan-shift-eco scan-shift-eco-bad flat-timing-eco
+eco-engine: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach corner,$(CORNERS),$(ENGINE_ECO)/views_$(corner)/ppe_engine.lib) $(ENGINE_ECO)/synth/synth.v
+eco-equiv: $(ENGINE_ECO)/equiv/passed
+eco-cluster: $(CLUSTER_ECO)/final/ppe_cluster.gds
 
 # ---------------------------------------------------------------- sign-off runs
 # Lock, sources and bench are run at every level. The early run judges the

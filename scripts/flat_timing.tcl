@@ -6,11 +6,17 @@
 # MODE and CORNER name one session, BUILD the flow's build folder, SDC_DIR
 # the constraints' folder and OUT the result file. Each level's final
 # netlist and extracted parasitics are read, the engine's at each of its
-# four places.
+# four places. ENGINE_FINAL, where set, is the folder of another final
+# engine, such as the ECO's.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build    $::env(BUILD)
 set mode     $::env(MODE)
 set corner   $::env(CORNER)
+set finals   [dict create ppe_engine $build/ppe_engine/final ppe_table_access $build/ppe_table_access/final \
+                ppe_cluster $build/ppe_cluster/final]
+if {[info exists ::env(ENGINE_FINAL)]} {
+  dict set finals ppe_engine $::env(ENGINE_FINAL)
+}
 
 # ---------------------------------------------------------------- libraries
 set process [dict get {slow SS fast FF} $corner]
@@ -26,18 +32,18 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 
 # ---------------------------------------------------------------- netlists and parasitics
-foreach level {ppe_engine ppe_table_access ppe_cluster} {
-  read_verilog $build/$level/final/$level.v
+dict for {level folder} $finals {
+  read_verilog $folder/$level.v
 }
 link_design ppe_cluster
-read_spef $build/ppe_cluster/final/ppe_cluster.spef
+read_spef [dict get $finals ppe_cluster]/ppe_cluster.spef
 set engines 0
 foreach inst [get_cells -filter "ref_name == ppe_engine"] {
-  read_spef -path [get_full_name $inst] $build/ppe_engine/final/ppe_engine.spef
+  read_spef -path [get_full_name $inst] [dict get $finals ppe_engine]/ppe_engine.spef
   incr engines
 }
 foreach inst [get_cells -filter "ref_name == ppe_table_access"] {
-  read_spef -path [get_full_name $inst] $build/ppe_table_access/final/ppe_table_access.spef
+  read_spef -path [get_full_name $inst] [dict get $finals ppe_table_access]/ppe_table_access.spef
 }
 if {$engines != 4} {
   error "the cluster holds $engines engines, not 4"

@@ -1,0 +1,20 @@
+# ============================================================================
+# eco_cluster.tcl
+# Cluster GDS around the ECO engine
+# ============================================================================
+
+# The top's routed layout is the base one, since the engine keeps its
+# outline and pins. Only the merge takes the ECO engine's GDS.
+source flow/setup.tcl
+read_db $::env(INPUT_DB)
+
+# ---------------------------------------------------------------- layout
+set cells [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds]
+foreach partition $partitions {
+  if {$partition eq "ppe_engine"} {
+    lappend cells $::env(ENGINE_GDS)
+  } else {
+    lappend cells $build/$partition/final/$partition.gds
+  }
+}
+write_gds -tech $platform/KLayout/asap7.lyt -cells $cells -allow_empty {fake.*} -blocks $partitions $stage/$level.gds
