@@ -151,6 +151,9 @@ value  = "cells_added + cells_moved"
 max    = 300
 
 # The latency that the woken-first pick cuts: from a reply's handshake to
-# its slot's fetch address, averaged over the workload run.
+# its slot's fetch address, averaged over the workload run. The base reads
+# 6.64 cycles (runs/signoff.csv), and the ECO is held to the 5 cycles that
+# bound the reply's wake-up.
 [[goal]]
 figure = "bench_reply_issue_cycles"
+max    = 5.0
