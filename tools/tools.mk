@@ -42,3 +42,7 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 reference   = gatesyn ref --top $(1) $(addprefix --lib ,$(CELL_LIBS) $(4)) --remove-port scan_out \
                 --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1
 equivalence = (cd $$(realpath $(2)) && eqcheck --config job.yaml > equivalence.out 2>&1)
+
+# A check that ended with a difference found, not with no answer.
+# $(1) folder
+difference = grep -q "Verdict: NOT-EQUIVALENT" $(1)/equivalence.out
