@@ -386,6 +386,17 @@ $(ENGINE_ECO)/equiv/passed: $(ENGINE_ECO)/final/ppe_engine.odb $(ENGINE_ECO)/syn
 	tail -1 $(ENGINE_ECO)/equiv/equivalence.out
 	touch $@
 
+# The same check against the base RTL must find the changed pick: it passes
+# only when the equivalence check ends with a difference.
+eco-equiv-bad: $(ENGINE_ECO)/final/ppe_engine.odb
+	rm -rf $(ENGINE_ECO)/equiv_base
+	tools/equiv_inputs.sh ppe_engine $(ENGINE_ECO)/equiv_base $(ENGINE_ECO)/final/ppe_engine.v $(BUILD)/ppe_engine/synth/stages \
+	  $(CELL_LIBS) $(engine_libs)
+	$(call reference,ppe_engine,$(ENGINE_ECO)/equiv_base,$(call rtl_of,ppe_engine),$(engine_libs))
+	! $(call equivalence,ppe_engine,$(ENGINE_ECO)/equiv_base)
+	$(call difference,$(ENGINE_ECO)/equiv_base)
+	tail -1 $(ENGINE_ECO)/equiv_base/equivalence.out
+
 # The cluster's GDS with the ECO engine in place of the base one.
 $(CLUSTER_ECO)/final/ppe_cluster.gds: $(BUILD)/ppe_cluster/final/ppe_cluster.odb $(ENGINE_ECO)/final/ppe_engine.odb flow/eco_cluster.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -422,7 +433,7 @@ flat-timing-eco: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach level,ppe_table_ac
 	$(call flat_runs,$(FLAT)/eco,constraints,ENGINE_FINAL=$(ENGINE_ECO)/final)
 	python3 scripts/compare_flat.py $(FLAT)/eco $(SIGNOFF_OUT)/ppe_cluster_eco.slack/report.json
 
-.PHONY: eco-engine eco-equiv eco-cluster scan-shift-eco scan-shift-eco-bad flat-timing-eco
+.PHONY: eco-engine eco-equiv eco-equiv-bad eco-cluster scan-shift-eco scan-shift-eco-bad flat-timing-eco
 eco-engine: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach corner,$(CORNERS),$(ENGINE_ECO)/views_$(corner)/ppe_engine.lib) $(ENGINE_ECO)/synth/synth.v
 eco-equiv: $(ENGINE_ECO)/equiv/passed
 eco-cluster: $(CLUSTER_ECO)/final/ppe_cluster.gds

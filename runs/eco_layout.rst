@@ -1,0 +1,174 @@
+==========
+Layout ECO
+==========
+
+.. sectnum::
+
+Patch
+=====
+
+The woken-first pick was patched into the routed base engine
+(``build/flow/ppe_engine/final``) by ``flow/eco_engine.tcl``, and the patched
+engine then ran the usual final stage and views (``make eco-engine``). No
+tool computed the patch. ``scripts/select_nets.py`` simulates the base
+netlist on 4,096 random states of its registers and finds the nets whose
+values equal each slot's ready term, the wake decode's halves and the slot
+state. Every slot has one ready net that no other ready net drives. Ten of
+them carry ready inverted. ``woken`` itself had been merged away by
+synthesis and was rebuilt from the lanes' decoded halves, seven of which
+had to be decoded again.
+
+The loads of each ready net, which are the search's, moved to a new
+candidate net of the same polarity. The priority tree does not read the
+ready nets, whose arrival is late in the cycle, and uses occupied and not
+in flight in their place, which gives the same function. The cells added
+are listed below by function.
+
+.. table:: Cells added by the ECO
+
+   ================================== ===== =====================================
+   Function                           Cells Cells
+   ================================== ===== =====================================
+   upper slot halves decoded again    7     NOR2x2
+   woken and its complement           58    AOI22x1, NAND2x1, AND2x2
+   occupied and not in flight, woken  32    OR2x2, AOI21x1
+   any woken ready slot, pick         10    NOR3x1, NOR2x1, NAND3x1, OAI21x1, OA21x2
+   candidates                         16    OA21x2, AO21x2
+   ``priority_last`` and its input    2     NOR2x1, SDFHx1
+   total                              125
+   ================================== ===== =====================================
+
+The new cells are LVT and joined the select group. The legalizer keeps
+other cells out of the select box and kept the spare box west of it fully
+empty, so on a first try it put the cells 20 um away on either side. In
+the group they stand in the select box's free sites, between x = 55.9 and
+61.7 um and y = 2.2 and 14.3 um. Only they were legalized, with every base
+cell locked, and no base cell moved. The fillers under them went, and
+filler placement closed the gaps after routing.
+
+``priority_last`` is a scan twin on ``clknet_leaf_23_clk``, the leaf of its
+nearest select register, with that register's scan enable. It stands in
+the chain ahead of ``u_issue_select.inflight[4]``, whose scan input came
+straight from its predecessor, so the chain has 2,170 flip-flops
+(``build/flow/ppe_engine_eco/droute/chain.txt``). The nets whose pins
+changed lost their wires, and the incremental global route and detailed
+route wired them again.
+
+Select loop
+===========
+
+The patch puts the priority pick between the wake register and the search,
+in a loop that had 124.6 ps in hand. The tries that led to the patch above
+are given in the table below, each as the worst slack from the wake
+register and slot state to the fetch address register, ``last`` and
+``inflight``, at SS.
+
+.. table:: Select loop slack of the tries
+
+   ====================================================== ============== ============
+   Try                                                    Slack at SS    Timed on
+   ====================================================== ============== ============
+   RVT cells left outside the select box, tree on ready   -890.6 ps      global route
+   RVT cells in the select group, tree on ready           -285.7 ps      global route
+   RVT, tree on occupied and not in flight                -251.4 ps      extraction
+   LVT cells, the pick in both polarities                 -73.4 ps       extraction
+   each slot's term in one AOI21, one level less          -90.0 ps       extraction
+   the same with LVT twins on paths under 15 ps           +18.4 ps       extraction
+   ====================================================== ============== ============
+
+The fifth try was slower than the fourth because its worst path ran
+through the wake decode's halves, each of which now drives four more gates
+than in the base. The last step came from the threshold. Every RVT gate on a path under 15 ps of slack took
+its LVT twin, of the same layout, after detailed routing: 281 cells, of
+which 127 are hold cells on input ports. A twin is taken back where
+hold would keep less than 12 ps, since sign-off reads hold at the inputs up
+to 5 ps worse than the flow's 6 ps margin. A first run that let hold cells
+go to 6 ps read +3.7 ps of hold at FF in sign-off.
+
+The table below compares each endpoint group's worst path before and after
+the ECO, on each final stage's extracted parasitics at SS.
+
+.. table:: Select loop slack by endpoint
+
+   ============== ============ ============ ======================================
+   Endpoints      Base         ECO          Worst endpoint after the ECO
+   ============== ============ ============ ======================================
+   ``fetch_slot`` +124.6 ps    +29.0 ps     ``fetch_slot[3]``
+   ``fetch_pc``   +136.3 ps    +18.4 ps     ``fetch_pc[6]``
+   ``last``       +141.9 ps    +83.5 ps     ``last[9]``
+   ``inflight``   +207.8 ps    +79.1 ps     ``inflight[6]``
+   ============== ============ ============ ======================================
+
+The worst path after the ECO, from ``report_checks`` on the final stage's
+parasitics, runs through the new cells as follows::
+
+   Fanout  Delay   Time   Description
+        9  155.9  367.2 ^ u_issue_select.wake_slot_q[7]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+        9   81.6  448.9 v _06840_/Y (INVx1_ASAP7_75t_L)
+        4   49.7  498.5 ^ u_issue_select.eco_wake_upper_1_1/Y (NOR2x2_ASAP7_75t_L)
+        3   47.5  546.0 v u_issue_select.eco_woken_none_01_5/Y (AOI22x1_ASAP7_75t_L)
+        1   37.1  583.1 ^ u_issue_select.eco_counts_5/Y (AOI21x1_ASAP7_75t_L)
+        1   33.9  617.0 v u_issue_select.eco_priority_none_1/Y (NOR3x1_ASAP7_75t_L)
+        2   43.4  660.4 ^ u_issue_select.eco_priority_any_0/Y (NAND3x1_ASAP7_75t_L)
+       10   62.1  722.6 ^ u_issue_select.eco_priority_pick/Y (OA21x2_ASAP7_75t_L)
+       12   60.2  782.8 ^ u_issue_select.eco_candidate_0_0/Y (AO21x2_ASAP7_75t_L)
+      ...
+                18.4   slack (MET)
+
+The wake register keeps its RVT flip-flops, and the path leaves the one
+above 156 ps after its clock edge.
+
+Results
+=======
+
+The ECO engine's figures are set beside the base's in the table below. The
+sign-off figures come from ``signoff run signoff/ppe_engine_eco.toml --only
+slack,electrical,logic`` (``build/signoff/eco.slack``) and ``--only
+frozen,bench,placement,goals`` (``build/signoff/eco.goals``), the base's
+from its whole run in ``runs/signoff.csv``. The base's reply to issue comes
+from ``signoff run signoff/ppe_engine.toml --only bench`` on the same
+bench. The flow's figures come from each final stage.
+
+.. table:: Base and ECO engine
+
+   ===================================== ============== ==============
+   Figure                                Base           ECO
+   ===================================== ============== ==============
+   setup slack at SS, sign-off           +15.2 ps       +15.2 ps
+   hold slack at FF, sign-off            +8.6 ps        +6.1 ps
+   worst setup slack, flow               +6.2 ps        +5.2 ps
+   worst hold slack, flow                +10.1 ps       +10.1 ps
+   select loop slack at SS, flow         +124.6 ps      +18.4 ps
+   cells added                                          125
+   cells moved                                          0
+   cells resized (LVT twins)                            281
+   nets rerouted                                        685
+   cell area                             1,427.0 um2    1,441.7 um2
+   utilization, routed                   61.8%          62.4%
+   clock skew at SS (own check)          43.9 ps        47.3 ps
+   latest clock arrival at SS            240.1 ps       244.1 ps
+   scan chain                            2,169          2,170
+   router violations                     4              4
+   cycles per header                     5.59           5.62
+   reply to fetch address, cycles        4              4
+   reply to issue, cycles                6.64           4.13
+   ===================================== ============== ==============
+
+The four router violations are the base's, on M1 to M4 between the abutted
+register file and header bank, which the router cannot reach.
+
+Sign-off passed size, structure, frozen, equiv, rtl, crossings, electrical
+and slack on the ECO engine, and bench with its 13 items. The frozen check
+against the routed base found the ports, pins, outline and placement
+unchanged and the clock tree changed only by the listed flip-flop. The
+equivalence check proved the ECO's final netlist equal to a reference from
+the patched RTL (``make eco-equiv``, exit 0). Placement and the five goals
+passed, the outline's among them.
+
+Not run
+=======
+
+The ECO engine has had no whole sign-off run, so DRC, LVS, routing,
+antennas, power, IR drop, gate-level simulation, coverage, mutants, the
+clock checks and the lock are not judged on it. The goal on the reply to
+issue has no bound.
