@@ -55,6 +55,7 @@ macros' or partitions' in brackets.
    notch pin clearance   ppe_cluster      final          0 (+6.9 ps)  0          -21.1 ps 0        0       6,590 um2 (24,131 um2)
    reply hold margin     ppe_table_access final          0 (+3.2 ps)  0          +4.1 ps  0        0       2,577 um2 (1,873 um2)
    partition grids       ppe_cluster      final          0 (+5.7 ps)  0          +1.7 ps  0        0       6,424 um2 (24,131 um2)
+   woken-first ECO       ppe_engine       final          0 (+5.2 ps)  0          +10.1 ps 0        4       1,442 um2 (1,826 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -137,4 +138,5 @@ The runs that decided something have a record of their own.
    ``cluster_band.rst``           less global capacity in steps under the partitions, lanes in order
    ``cluster_supply.rst``         M7 straps over the upper engines, pins along every strap
    ``cluster_route.rst``          table ports clear of the notch floor, delay cells for hold alone
+   ``eco_layout.rst``             woken-first pick patched into the routed engine, LVT twins on the loop
    ============================== ===================================================================

@@ -162,7 +162,9 @@ and slack on the ECO engine, and bench with its 13 items. The frozen check
 against the routed base found the ports, pins, outline and placement
 unchanged and the clock tree changed only by the listed flip-flop. The
 equivalence check proved the ECO's final netlist equal to a reference from
-the patched RTL (``make eco-equiv``, exit 0). Placement and the five goals
+the patched RTL (``make eco-equiv``, exit 0), and the same netlist against
+the base RTL ended with a difference at ``trace_pc[0]``
+(``make eco-equiv-bad``, exit 1), as it must. Placement and the five goals
 passed, the outline's among them.
 
 Not run
