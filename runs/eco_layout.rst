@@ -27,7 +27,7 @@ are listed below by function.
 .. table:: Cells added by the ECO
 
    ================================== ===== =====================================
-   Function                           Cells Cells
+   Function                           Count Cells
    ================================== ===== =====================================
    upper slot halves decoded again    7     NOR2x2
    woken and its complement           58    AOI22x1, NAND2x1, AND2x2
@@ -76,14 +76,15 @@ register and slot state to the fetch address register, ``last`` and
    the same with LVT twins on paths under 15 ps           +18.4 ps       extraction
    ====================================================== ============== ============
 
-The fifth try was slower than the fourth because its worst path ran
-through the wake decode's halves, each of which now drives four more gates
-than in the base. The last step came from the threshold. Every RVT gate on a path under 15 ps of slack took
-its LVT twin, of the same layout, after detailed routing: 281 cells, of
-which 127 are hold cells on input ports. A twin is taken back where
-hold would keep less than 12 ps, since sign-off reads hold at the inputs up
-to 5 ps worse than the flow's 6 ps margin. A first run that let hold cells
-go to 6 ps read +3.7 ps of hold at FF in sign-off.
+The fifth try is one level shorter but read worse than the fourth, since
+its worst path ran through a base gate of the wake decode (``_06867_``),
+which the ECO gave four more loads, and took 98 ps there. The last step
+came from the threshold voltage. Every RVT gate on a path under 15 ps of
+slack took its LVT twin, of the same layout, after detailed routing: 281
+cells, of which 127 are hold cells on input ports. A twin is taken back
+where hold would keep less than 12 ps, since sign-off reads hold at the
+inputs up to 5 ps worse than the flow's 6 ps margin. A first run that let
+hold cells go to 6 ps read +3.7 ps of hold at FF in sign-off.
 
 The table below compares each endpoint group's worst path before and after
 the ECO, on each final stage's extracted parasitics at SS.
@@ -155,7 +156,8 @@ bench. The flow's figures come from each final stage.
    ===================================== ============== ==============
 
 The four router violations are the base's, on M1 to M4 between the abutted
-register file and header bank, which the router cannot reach.
+register file and header bank, where the pins are hemmed in by the macros'
+obstructions.
 
 Sign-off passed size, structure, frozen, equiv, rtl, crossings, electrical
 and slack on the ECO engine, and bench with its 13 items. The frozen check
@@ -167,10 +169,17 @@ the base RTL ended with a difference at ``trace_pc[0]``
 (``make eco-equiv-bad``, exit 1), as it must. Placement and the five goals
 passed, the outline's among them.
 
+A third run, ``--only routing,antenna,clocks,parasitics,drc,lvs``
+(``build/signoff/eco.layout``), passed routing, clocks, parasitics, LVS and
+DRC. The DRC deck ran on 36 of the die's 56 windows, and antennas are not
+applicable, since the kit has no antenna rules.
+
 Not run
 =======
 
-The ECO engine has had no whole sign-off run, so DRC, LVS, routing,
-antennas, power, IR drop, gate-level simulation, coverage, mutants, the
-clock checks and the lock are not judged on it. The goal on the reply to
-issue has no bound.
+The ECO engine has had no whole sign-off run. Of its checks, the lock,
+design, coverage, mutants, gate-level simulation, macros, grid, power, IR
+drop, corners, SDC, constrained, exceptions, rebuilt, levels, faults and
+record were not run, and DRC covered 36 of 56 windows. The lock expects a
+limits file of each configuration's own name, which the ECO configurations
+do not have, since they include their levels' locked limits as they are.
