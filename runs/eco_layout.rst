@@ -177,9 +177,10 @@ applicable, since the kit has no antenna rules.
 Not run
 =======
 
-The ECO engine has had no whole sign-off run. Of its checks, the lock,
-design, coverage, mutants, gate-level simulation, macros, grid, power, IR
-drop, corners, SDC, constrained, exceptions, rebuilt, levels, faults and
-record were not run, and DRC covered 36 of 56 windows. The lock expects a
-limits file of each configuration's own name, which the ECO configurations
-do not have, since they include their levels' locked limits as they are.
+Lock and design pass for both ECO configurations
+(``build/signoff/eco.lock``, ``build/signoff/cluster_eco.lock``).
+
+The ECO engine has had no whole sign-off run. Of its checks, coverage,
+mutants, gate-level simulation, macros, grid, power, IR drop, corners,
+SDC, constrained, exceptions, rebuilt, levels, faults and record were not
+run, and DRC covered 36 of 56 windows.
