@@ -172,7 +172,10 @@ passed, the outline's among them.
 A third run, ``--only routing,antenna,clocks,parasitics,drc,lvs``
 (``build/signoff/eco.layout``), passed routing, clocks, parasitics, LVS and
 DRC. The DRC deck ran on 36 of the die's 56 windows, and antennas are not
-applicable, since the kit has no antenna rules.
+applicable, since the kit has no antenna rules. The gate-level runs
+(``--only gatesim``, ``build/signoff/eco.gatesim``) passed all 20 items,
+the bench on the synthesized and the final ECO netlists from random starts
+and from all ones.
 
 Not run
 =======
@@ -181,6 +184,6 @@ Lock and design pass for both ECO configurations
 (``build/signoff/eco.lock``, ``build/signoff/cluster_eco.lock``).
 
 The ECO engine has had no whole sign-off run. Of its checks, coverage,
-mutants, gate-level simulation, macros, grid, power, IR drop, corners,
-SDC, constrained, exceptions, rebuilt, levels, faults and record were not
-run, and DRC covered 36 of 56 windows.
+mutants, macros, grid, power, IR drop, corners, SDC, constrained,
+exceptions, rebuilt, levels, faults and record were not run, and DRC
+covered 36 of 56 windows.
