@@ -153,6 +153,8 @@ bench. The flow's figures come from each final stage.
    cycles per header                     5.59           5.62
    reply to fetch address, cycles        4              4
    reply to issue, cycles                6.64           4.13
+   power, workload run                   38.12 mW       38.15 mW
+   static IR drop                        0.41%          0.41%
    ===================================== ============== ==============
 
 The four router violations are the base's, on M1 to M4 between the abutted
@@ -175,7 +177,11 @@ DRC. The DRC deck ran on 36 of the die's 56 windows, and antennas are not
 applicable, since the kit has no antenna rules. The gate-level runs
 (``--only gatesim``, ``build/signoff/eco.gatesim``) passed all 20 items,
 the bench on the synthesized and the final ECO netlists from random starts
-and from all ones.
+and from all ones. A fourth run, ``--only
+grid,power,ir,macros,corners,sdc,constrained,exceptions``
+(``build/signoff/eco.power``), passed all eight. The LVT twins and the new
+cells add 0.03 mW to the workload's power, of which the macros take
+35.5 mW.
 
 Not run
 =======
@@ -184,6 +190,5 @@ Lock and design pass for both ECO configurations
 (``build/signoff/eco.lock``, ``build/signoff/cluster_eco.lock``).
 
 The ECO engine has had no whole sign-off run. Of its checks, coverage,
-mutants, macros, grid, power, IR drop, corners, SDC, constrained,
-exceptions, rebuilt, levels, faults and record were not run, and DRC
-covered 36 of 56 windows.
+mutants, rebuilt, levels, faults and record were not run, and DRC covered
+36 of 56 windows.
