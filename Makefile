@@ -397,11 +397,13 @@ eco-equiv-bad: $(ENGINE_ECO)/final/ppe_engine.odb
 	$(call difference,$(ENGINE_ECO)/equiv_base)
 	tail -1 $(ENGINE_ECO)/equiv_base/equivalence.out
 
-# The cluster's GDS with the ECO engine in place of the base one.
+# The cluster's GDS with the ECO engine in place of the base one. The top's
+# DEF, written again, must equal the base's byte for byte.
 $(CLUSTER_ECO)/final/ppe_cluster.gds: $(BUILD)/ppe_cluster/final/ppe_cluster.odb $(ENGINE_ECO)/final/ppe_engine.odb flow/eco_cluster.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	LEVEL=ppe_cluster STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/ppe_cluster/final/ppe_cluster.odb ENGINE_GDS=$(ENGINE_ECO)/final/ppe_engine.gds \
 	  $(call place_and_route,eco_cluster,$(@D)) || { tail -5 $(@D)/screen.txt; exit 1; }
+	cmp $(BUILD)/ppe_cluster/final/ppe_cluster.def $(@D)/ppe_cluster.def
 
 # The scan shift with the ECO engine at all four places. Chains 0 to 3 each
 # run through one engine, so each is longer by what the ECO added to the

@@ -4,9 +4,11 @@
 # ============================================================================
 
 # The top's routed layout is the base one, since the engine keeps its
-# outline and pins. Only the merge takes the ECO engine's GDS.
+# outline and pins. Its DEF is written again beside the GDS, which alone
+# takes the ECO engine.
 source flow/setup.tcl
 read_db $::env(INPUT_DB)
+write_def $stage/$level.def
 
 # ---------------------------------------------------------------- layout
 set cells [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds]

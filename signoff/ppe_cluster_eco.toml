@@ -7,10 +7,11 @@ include = "signoff/ppe_cluster.limits.toml"
 design  = "designs/ppe_cluster_eco.json"
 
 # The top's own netlist and routed layout are the base ones, since the ECO
-# engine keeps its outline, pins and budgets. Only the GDS is merged again.
+# engine keeps its outline, pins and budgets. The ECO stage writes the base
+# layout's DEF again and merges the GDS around the ECO engine.
 [files]
 synth = "build/flow/ppe_cluster/synth/synth.v"
-def   = "build/flow/ppe_cluster/final/ppe_cluster.def"
+def   = "build/flow/ppe_cluster_eco/final/ppe_cluster.def"
 gds   = "build/flow/ppe_cluster_eco/final/ppe_cluster.gds"
 
 # ---------------------------------------------------------------- modes
