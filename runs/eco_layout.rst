@@ -183,6 +183,55 @@ grid,power,ir,macros,corners,sdc,constrained,exceptions``
 cells add 0.03 mW to the workload's power, of which the macros take
 35.5 mW.
 
+Cluster
+=======
+
+The cluster keeps its routed top. ``flow/eco_cluster.tcl`` reads the base
+cluster's final database, writes its DEF again and merges the GDS with the
+ECO engine's in place of the base one (``make eco-cluster``, 11 s). The
+rule then compares the DEF with the base's, which it equals byte for byte.
+The same comparison fails on a copy with ``u_engine1`` moved by 48 nm. The
+base cluster came from the build of the current main: its stages ran again
+from synthesis in this worktree, and the detailed route and final stage
+were found up to date, since the stages before them gave the same
+databases.
+
+Sign-off cannot run its frozen check on the cluster, since the ECO's
+layout equals its start, and stops with "frozen.start is the final layout
+itself". A ``tool:`` row in ``signoff/pending`` names the comparison above
+as its stand-in. The cluster's own slack run
+(``build/signoff/ppe_cluster_eco.slack``, ``--only slack,frozen``) passed
+slack on the ECO engine's views, with the frozen check open. Its goals run
+(``build/signoff/ppe_cluster_eco.goals``, ``--only
+frozen,bench,placement,goals``) passed the bench's 16 items, placement and
+four goals: 5.62 cycles per header, 4 cycles from reply to fetch address,
+4.13 cycles from reply to issue and the outline. The goal on cells added
+and moved has no figure without the frozen check, and a second ``tool:``
+row stands for it.
+
+The scan shift and flat timing ran with the ECO engine at all four places.
+The results are given in the table below, with the base's from
+``runs/README.rst``.
+
+.. table:: Cluster with the ECO engines
+
+   ====================================== ============== ==============
+   Figure                                 Base           ECO
+   ====================================== ============== ==============
+   top's setup slack at SS, sign-off      +22.4 ps       +24.7 ps
+   top's hold slack at FF, sign-off       +3.2 ps        +3.2 ps
+   flat setup slack at SS, functional     +7.1 ps        +8.4 ps
+   flat hold slack at FF, functional      +1.5 ps        +1.7 ps
+   chains 0 to 3 (through the engines)    2,697          2,698
+   scan shift, chains passed              8 of 8         8 of 8
+   ====================================== ============== ==============
+
+``make scan-shift-eco`` takes each engine chain's length from the ECO
+engine's chain record, one more than the base's. ``make scan-shift-eco-bad``
+runs the same netlists with the base lengths and fails on exactly chains 0
+to 3, with 120 to 135 of 256 bits wrong on each. ``make flat-timing-eco``
+passed all five of its items against the ECO cluster's slack run.
+
 Not run
 =======
 
