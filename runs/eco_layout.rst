@@ -179,9 +179,10 @@ applicable, since the kit has no antenna rules. The gate-level runs
 the bench on the synthesized and the final ECO netlists from random starts
 and from all ones. A fourth run, ``--only
 grid,power,ir,macros,corners,sdc,constrained,exceptions``
-(``build/signoff/eco.power``), passed all eight. The LVT twins and the new
-cells add 0.03 mW to the workload's power, of which the macros take
-35.5 mW.
+(``build/signoff/eco.power``), passed all eight. The workload's power
+rose by 0.03 mW to 38.15 mW, of which the macros take 35.5 mW. Lock and
+design pass for both ECO configurations (``build/signoff/eco.lock``,
+``build/signoff/cluster_eco.lock``).
 
 Cluster
 =======
@@ -235,9 +236,10 @@ passed all five of its items against the ECO cluster's slack run.
 Not run
 =======
 
-Lock and design pass for both ECO configurations
-(``build/signoff/eco.lock``, ``build/signoff/cluster_eco.lock``).
-
-The ECO engine has had no whole sign-off run. Of its checks, coverage,
-mutants, rebuilt, levels, faults and record were not run, and DRC covered
-36 of 56 windows.
+Neither ECO configuration has had a whole sign-off run. Of the engine's
+checks, coverage, mutants, rebuilt, levels, faults and record were not run,
+and DRC covered 36 of 56 windows. Of the cluster's, only lock, design,
+slack, bench, placement, goals and the open frozen check ran. Its levels
+check needs a whole passing run of the ECO engine. Its electrical check
+would meet the 725 unbuffered ports that ``signoff/pending`` lists for the
+base cluster, under a key that does not cover the ECO configuration.
