@@ -118,6 +118,17 @@ SLVT share, the scan shift simulation and flat timing, each with its failing
 case). `make handoff` builds the views alone and `make images` draws the
 layout pictures.
 
+The woken-first revision is patched into the routed engine by
+`make eco-engine`, which writes the ECO engine's layout, final stage and
+views to `build/flow/ppe_engine_eco`. `make eco-equiv` proves its netlist
+equal to the patched RTL, and `make eco-equiv-bad` shows the same check
+failing against the base RTL. `make eco-cluster` merges the cluster's GDS
+around it, and `make scan-shift-eco` and `make flat-timing-eco` run the
+cluster's scan shift and flat timing with it, the first with its failing
+case `make scan-shift-eco-bad`. Their sign-off configurations are
+`signoff/ppe_engine_eco.toml` and `signoff/ppe_cluster_eco.toml`, and
+`runs/eco_layout.rst` records the runs.
+
 ## Repository
 
 | Folder | Contents |
