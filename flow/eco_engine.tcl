@@ -348,7 +348,11 @@ for {set round 0} {$round < 12} {incr round} {
 set kept {}
 foreach name $swapped {
   set inst [$block findInst $name]
-  set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? [[$term getMTerm] getName] : [continue]}}] 0]
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set output [[$term getMTerm] getName]
+    }
+  }
   if {[get_property [get_pins $name/$output] slack_min] < $swap_hold_margin} {
     $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _R]]
   } else {
