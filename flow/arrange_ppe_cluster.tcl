@@ -56,13 +56,6 @@ dict for {between gap} $gaps {
   }
 }
 
-# ---------------------------------------------------------------- channels
-# The channel between the engine rows carries the upper engines' wires down
-# to M7. Global placement keeps the top's logic out of it, which would
-# otherwise pull wires back across the lower engines. The blockage is soft,
-# so that its rows keep their taps and repair may still put repeaters there.
-create_blockage -soft -region [list $west_x [expr {$lower_y + $engine_height}] [expr {$east_x + $engine_width}] $upper_y]
-
 # ---------------------------------------------------------------- notch
 # The router works on the die's bounding box, so the notch is closed to it on
 # every layer that the top may use.
@@ -138,4 +131,27 @@ foreach name [ports_of [dict get $pin_sides notch]] {
   # A buffer on this wire could only stand south of the table access, so
   # repair leaves it alone.
   [[$block findBTerm $name] getNet] setDoNotTouch 1
+}
+
+# ---------------------------------------------------------------- channels
+# The channel between the engine rows carries the upper engines' wires down
+# to M7. Global placement keeps the top's logic out of it, which would
+# otherwise pull wires back across the lower engines. The blockage is soft,
+# so that its rows keep their taps and repair may still put repeaters there.
+# The trace fence under the trace pins is left out of it.
+set channel_y0 [expr {$lower_y + $engine_height}]
+set channel_x1 [expr {$east_x + $engine_width}]
+set trace_x {}
+foreach name [ports_of trace_*] {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  lappend trace_x [expr {double([$box xCenter]) / $micron}]
+}
+set fence [list [snap_down [tcl::mathfunc::min {*}$trace_x] $grid_x] \
+  [expr {$upper_y - $partition_halo - $trace_fence_rows * $row_height}] \
+  [snap_up [tcl::mathfunc::max {*}$trace_x] $grid_x] $upper_y]
+lassign $fence fence_x0 fence_y0 fence_x1
+create_blockage -soft -region [list $west_x $channel_y0 $channel_x1 $fence_y0]
+create_blockage -soft -region [list $west_x $fence_y0 $fence_x0 $upper_y]
+if {$fence_x1 < $channel_x1} {
+  create_blockage -soft -region [list $fence_x1 $fence_y0 $channel_x1 $upper_y]
 }

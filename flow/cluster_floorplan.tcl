@@ -95,6 +95,27 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# ---------------------------------------------------------------- trace fence
+set region [odb::dbRegion_create [ord::get_db_block] trace_region]
+lassign $fence x0 y0 x1 y1
+odb::dbBox_create $region [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+  [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region trace_group]
+foreach cell [get_cells $trace_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  $group addInst $inst
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      foreach load [[$term getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "ppe_engine"} {
+          $group addInst [$load getInst]
+        }
+      }
+    }
+  }
+}
+
 set report [open $stage/outline.txt a]
 set free 0.0
 foreach row [[ord::get_db_block] getRows] {

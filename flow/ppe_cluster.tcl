@@ -46,6 +46,15 @@ set pin_sides {
 set pin_layers          {horizontal {M4 M6} vertical {M5 M7}}
 set notch_clearance     0.072
 
+# ---------------------------------------------------------------- port buffers
+set port_buffer_cell    BUFx2_ASAP7_75t_R
+
+# ---------------------------------------------------------------- trace fence
+# The trace register and its output inverters stand in the channel under the
+# trace pins, so that an output crosses one engine and no more.
+set trace_cells         {u_trace_register.*}
+set trace_fence_rows    6
+
 # ---------------------------------------------------------------- routing
 set signal_layers       M2-M7
 set clock_layers        M4-M7
