@@ -184,6 +184,15 @@ rose by 0.03 mW to 38.15 mW, of which the macros take 35.5 mW. Lock and
 design pass for both ECO configurations (``build/signoff/eco.lock``,
 ``build/signoff/cluster_eco.lock``).
 
+The ECO ran again after main moved to commit 0371527, whose final stage
+picks the port budgets' reference register on extracted wires, in a build
+of its own (``make BUILD=build/main/flow eco-engine eco-equiv``). The base
+engine's DEF and the ECO engine's DEF and GDS came out byte for byte as
+above, with the same 125 cells, 281 twins and +18.4 ps on the select loop,
+and the equivalence check passed again. That final stage reads worst setup
++12.7 ps and hold +7.8 ps for the ECO engine, against +11.4 ps and +9.3 ps
+for the base.
+
 Cluster
 =======
 
