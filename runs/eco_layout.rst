@@ -201,10 +201,11 @@ cluster's final database, writes its DEF again and merges the GDS with the
 ECO engine's in place of the base one (``make eco-cluster``, 11 s). The
 rule then compares the DEF with the base's, which it equals byte for byte.
 The same comparison fails on a copy with ``u_engine1`` moved by 48 nm. The
-base cluster came from the build of the current main: its stages ran again
-from synthesis in this worktree, and the detailed route and final stage
-were found up to date, since the stages before them gave the same
-databases.
+base cluster came from the build of main at commit 12d62a9: its stages ran
+again from synthesis in this worktree, and the detailed route and final
+stage were found up to date, since the stages before them gave the same
+databases. The cluster runs below were not repeated at 0371527, whose
+cluster flow and constraints changed.
 
 Sign-off cannot run its frozen check on the cluster, since the ECO's
 layout equals its start, and stops with "frozen.start is the final layout
