@@ -57,6 +57,7 @@ macros' or partitions' in brackets.
    partition grids       ppe_cluster      final          0 (+5.7 ps)  0          +1.7 ps  0        0       6,424 um2 (24,131 um2)
    reference on wires    ppe_table_access final          0 (+3.8 ps)  0          +4.6 ps  0        0       2,579 um2 (1,873 um2)
    gates under 15 ps     ppe_table_access final          0 (+4.9 ps)  0          +6.3 ps  0        0       2,587 um2 (1,873 um2)
+   woken-first ECO       ppe_engine       final          0 (+5.2 ps)  0          +10.1 ps 0        4       1,442 um2 (1,826 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -140,4 +141,5 @@ The runs that decided something have a record of their own.
    ``cluster_supply.rst``         M7 straps over the upper engines, pins along every strap
    ``cluster_route.rst``          table ports clear of the notch floor, delay cells for hold alone
    ``table_access_hold.rst``      budgets' reference picked on extracted wires, seven gates delayed
+   ``eco_layout.rst``             woken-first pick patched into the routed engine, LVT twins on the loop
    ============================== ===================================================================
