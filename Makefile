@@ -433,7 +433,7 @@ scan-shift-eco-bad: $(SCAN)/cells.v $(ENGINE_ECO)/final/ppe_engine.odb $(foreach
 flat-timing-eco: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach level,ppe_table_access ppe_cluster,$(call FINAL_OF,$(level)).odb)
 	mkdir -p $(FLAT)/eco
 	$(call flat_runs,$(FLAT)/eco,constraints,ENGINE_FINAL=$(ENGINE_ECO)/final)
-	python3 scripts/compare_flat.py $(FLAT)/eco $(SIGNOFF_OUT)/ppe_cluster_eco.slack/report.json
+	python3 scripts/compare_flat.py $(FLAT)/eco $(SIGNOFF_OUT)/ppe_cluster_eco.full/report.json
 
 .PHONY: eco-engine eco-equiv eco-equiv-bad eco-cluster scan-shift-eco scan-shift-eco-bad flat-timing-eco
 eco-engine: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach corner,$(CORNERS),$(ENGINE_ECO)/views_$(corner)/ppe_engine.lib) $(ENGINE_ECO)/synth/synth.v
@@ -454,25 +454,48 @@ design: $(addprefix design.,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level).toml --only $(or $(DESIGN_CHECKS_$(level)),$(DESIGN_CHECKS)) -j $(THREADS) --out $(SIGNOFF_OUT)/$(level).bench))
 
 # ---------------------------------------------------------------- whole sign-off
-# Every level from its sources to GDS and views, the whole sign-off run of
-# each level, partitions first, one at a time, and the project's own checks
-# of the routed layouts. Every step runs, whatever an earlier one gave.
-SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad
+# Both revisions from their sources to GDS and views: the base at every
+# level, and the ECO engine with the cluster around it. The partitions' whole
+# runs go side by side, then the two clusters' runs, and last the project's
+# own checks of the routed layouts. Every step runs, whatever an earlier one
+# gave.
+SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
+                  eco-equiv eco-equiv-bad scan-shift-eco scan-shift-eco-bad flat-timing-eco
+PARTITION_RUNS := ppe_engine ppe_table_access ppe_engine_eco
+CLUSTER_RUNS   := ppe_cluster ppe_cluster_eco
+PARTITION_JOBS ?= 4
+CLUSTER_JOBS   ?= 6
 
-# The cluster's IR analysis loads each partition with the power of that
+# A cluster's IR analysis loads each partition with the power of that
 # partition's whole run, so the cluster runs only once both have one.
-PARTITION_REPORTS := $(foreach level,$(PARTITIONS),$(SIGNOFF_OUT)/$(level).full/report.json)
+PARTITION_REPORTS             := $(foreach level,$(PARTITIONS),$(SIGNOFF_OUT)/$(level).full/report.json)
+PARTITION_REPORTS_ppe_cluster := $(PARTITION_REPORTS)
+PARTITION_REPORTS_ppe_cluster_eco := $(SIGNOFF_OUT)/ppe_engine_eco.full/report.json $(SIGNOFF_OUT)/ppe_table_access.full/report.json
 
-signoff: handoff
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  echo "---- sign-off $$level"; \
-	  if [ $$level = ppe_cluster ] && ! python3 scripts/check_partition_power.py $(PARTITION_REPORTS); then \
-	    failed=1; echo "FAILED sign-off $$level: a partition has no power of its own"; continue; \
-	  fi; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level.full > $(SIGNOFF_OUT)/$$level.full.txt 2>&1 || failed=1; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.full.txt; \
+# $(1) configurations, $(2) jobs of each; the runs go side by side.
+define whole_runs
+	pids=""; \
+	for config in $(1); do \
+	  signoff run signoff/$$config.toml -j $(2) --out $(SIGNOFF_OUT)/$$config.full > $(SIGNOFF_OUT)/$$config.full.txt 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(1); do echo "---- sign-off $$config"; tail -1 $(SIGNOFF_OUT)/$$config.full.txt; done
+endef
+
+signoff: handoff eco-engine eco-cluster
+	@mkdir -p $(SIGNOFF_OUT); failed=0; \
+	$(call whole_runs,$(PARTITION_RUNS),$(PARTITION_JOBS)); \
+	ready=""; \
+	for config in $(CLUSTER_RUNS); do \
+	  case $$config in \
+	    ppe_cluster)     reports="$(PARTITION_REPORTS_ppe_cluster)" ;; \
+	    ppe_cluster_eco) reports="$(PARTITION_REPORTS_ppe_cluster_eco)" ;; \
+	  esac; \
+	  if python3 scripts/check_partition_power.py $$reports; then ready="$$ready $$config"; \
+	  else failed=1; echo "FAILED sign-off $$config: a partition has no power of its own"; fi; \
+	done; \
+	$(call whole_runs,$$ready,$(CLUSTER_JOBS)); \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "---- $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED $$step"; }; \

@@ -229,10 +229,10 @@ foreach cell [list $flop $inverter $bypass] {
 # ---------------------------------------------------------------- port buffers
 # Every port that switches meets a buffer, which repair may not take out,
 # since setup repair otherwise drops one that stands on a critical path. The
-# wire between port and buffer is left alone for that. A port that lacks a
-# buffer gets one in the row nearest to its pin, so that the held wire stays
-# short. The table ports stay unbuffered, since no cell can stand between
-# them and the table access.
+# wire between port and buffer is left alone for that. Each port buffer
+# stands in the row nearest to its pin, so that the held wire stays short,
+# and a port that lacks one gets it there. The table ports stay unbuffered,
+# since no cell can stand between them and the table access.
 proc is_buffer {inst} {
   regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
@@ -243,11 +243,6 @@ foreach term [$block getBTerms] {
   set net  [$term getNet]
   if {$name in {clk hclk} || [string match tbl_* $name] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
       [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set cells [lmap pin [$net getITerms] {$pin getInst}]
-  if {[llength $cells] == 1 && [is_buffer [lindex $cells 0]]} {
-    $net setDoNotTouch 1
     continue
   }
   set pin_box [[lindex [$term getBPins] 0] getBBox]
@@ -261,6 +256,15 @@ foreach term [$block getBTerms] {
     if {$spot eq {} || $distance < [lindex $spot 0]} {
       set spot [list $distance $x [$box yMin]]
     }
+  }
+  set cells [lmap pin [$net getITerms] {$pin getInst}]
+  if {[llength $cells] == 1 && [is_buffer [lindex $cells 0]]} {
+    set buffer [lindex $cells 0]
+    if {![$buffer isFixed]} {
+      $buffer setLocation [lindex $spot 1] [lindex $spot 2]
+    }
+    $net setDoNotTouch 1
+    continue
   }
   set base   [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] ${base}_buffer]
