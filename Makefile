@@ -458,12 +458,14 @@ $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level)
 # level, and the ECO engine with the cluster around it. The partitions' whole
 # runs go side by side, then the two clusters' runs, and last the project's
 # own checks of the routed layouts. Every step runs, whatever an earlier one
-# gave.
+# gave. SIGNOFF_FLAGS=--record writes each run's figures into
+# runs/signoff.csv.
 SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
                   eco-equiv eco-equiv-bad scan-shift-eco scan-shift-eco-bad flat-timing-eco
 PARTITION_RUNS := ppe_engine ppe_table_access ppe_engine_eco
 CLUSTER_RUNS   := ppe_cluster ppe_cluster_eco
 PARTITION_JOBS ?= 4
+SIGNOFF_FLAGS  ?=
 CLUSTER_JOBS   ?= 6
 
 # A cluster's IR analysis loads each partition with the power of that
@@ -476,7 +478,7 @@ PARTITION_REPORTS_ppe_cluster_eco := $(SIGNOFF_OUT)/ppe_engine_eco.full/report.j
 define whole_runs
 	pids=""; \
 	for config in $(1); do \
-	  signoff run signoff/$$config.toml -j $(2) --out $(SIGNOFF_OUT)/$$config.full > $(SIGNOFF_OUT)/$$config.full.txt 2>&1 & \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $(2) --out $(SIGNOFF_OUT)/$$config.full > $(SIGNOFF_OUT)/$$config.full.txt 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
