@@ -40,7 +40,11 @@ write_spef $stage/$level.spef
 read_spef $stage/$level.spef
 read_constraints func
 set_propagated_clock [all_clocks]
-repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin $hold_margin \
+# The cluster keeps 20 ps, since flat timing, whose budgets count from the
+# mean arrival of every level's registers, reads its port paths up to 15 ps
+# worse than the top's own timing on the partitions' views.
+set routed_setup_margin [expr {$::env(LEVEL) eq "ppe_cluster" ? 20 : 5}]
+repair_routed_timing -rounds 3 -setup_margin $routed_setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 # ---------------------------------------------------------------- fillers

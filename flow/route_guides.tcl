@@ -49,6 +49,16 @@ if {$::env(LEVEL) eq "ppe_cluster"} {
   set_dont_use $delay_cells
 }
 repair_design
+
+# Every mode holds scan_en and scan_mode by case analysis, so the timer sees
+# no transition on their trees and repair leaves them as built, while
+# sign-off reads their slews all the same. The cluster's trees, which cross
+# the engines, are repaired once more with both free and a fifth in hand.
+if {$::env(LEVEL) eq "ppe_cluster"} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 detailed_placement
 check_placement
 global_route -end_incremental
