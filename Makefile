@@ -140,9 +140,35 @@ ppe_engine: ppe_engine.detail ppe_engine.views
 ppe_table_access: ppe_table_access.detail ppe_table_access.views
 ppe_cluster: ppe_cluster.route
 
-# The set handed to integration for every level: GDS, DEF, netlist, SPEF
-# and SDC from the final stage, Liberty at three corners and the LEF.
-handoff: $(foreach level,$(LEVELS),$(level).final $(level).views)
+# The set handed to integration for every level of both revisions: GDS,
+# DEF, netlist and SPEF from the final stage, Liberty at three corners, the
+# LEF, and the constraints of each mode written flat. The ECO revision has
+# its own engine and the cluster's GDS around it; the table access and the
+# top's own netlist, parasitics and views are the base's.
+HANDOFF     := build/handoff
+MODES       := func shift
+handoff_dir  = $(HANDOFF)/$(1)/$(2)
+
+# $(1) revision, $(2) level, $(3) final folder, $(4) views folder, $(5) GDS
+define handoff_rules
+$(call handoff_dir,$(1),$(2))/collected: $(3)/$(2).odb $(foreach corner,$(CORNERS),$(4)/views_$(corner)/$(2).lib) $(5) flow/handoff_sdc.tcl
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(5) $(3)/$(2).def $(3)/$(2).v $(3)/$(2).spef $(4)/views_slow/$(2).lef $$(@D)/
+	$$(foreach corner,$(CORNERS),cp $(4)/views_$$(corner)/$(2).lib $$(@D)/$(2)_$$(corner).lib;)
+	$$(foreach mode,$(MODES),LEVEL=$(2) STAGE_DIR=$(3) INPUT_DB=$(3)/$(2).odb MODE=$$(mode) OUTPUT=$$(@D)/$(2).$$(mode).sdc \
+	  $$(call place_and_route,handoff_sdc,$$(@D)) || exit 1;)
+	touch $$@
+endef
+# The final stage writes the GDS beside its database.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final/$(level).gds: $(BUILD)/$(level)/final/$(level).odb))
+$(eval $(BUILD)/ppe_engine_eco/final/ppe_engine.gds: $(BUILD)/ppe_engine_eco/final/ppe_engine.odb)
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,base,$(level),$(BUILD)/$(level)/final,$(BUILD)/$(level),$(BUILD)/$(level)/final/$(level).gds)))
+$(eval $(call handoff_rules,eco,ppe_engine,$(BUILD)/ppe_engine_eco/final,$(BUILD)/ppe_engine_eco,$(BUILD)/ppe_engine_eco/final/ppe_engine.gds))
+$(eval $(call handoff_rules,eco,ppe_table_access,$(BUILD)/ppe_table_access/final,$(BUILD)/ppe_table_access,$(BUILD)/ppe_table_access/final/ppe_table_access.gds))
+$(eval $(call handoff_rules,eco,ppe_cluster,$(BUILD)/ppe_cluster/final,$(BUILD)/ppe_cluster,$(BUILD)/ppe_cluster_eco/final/ppe_cluster.gds))
+
+handoff: $(foreach revision,base eco,$(foreach level,$(LEVELS),$(call handoff_dir,$(revision),$(level))/collected))
 
 FORCE:
 
