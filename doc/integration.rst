@@ -113,3 +113,57 @@ Eight scan chains run between ``scan_in`` and ``scan_out``. Chain 7 is in the
 ``hclk`` domain and the others in the ``clk`` domain. With ``scan_mode``
 high, both reset pins reach the flip-flops directly and every clock gate is
 open while ``scan_en`` is high. Shift runs at 100 MHz on both clocks.
+
+The chains' lengths in the base revision are given below. The ECO revision
+adds one flip-flop to each engine, so chains 0 to 3 are one longer there.
+
+.. table:: Scan chains
+
+   ======== ======== ======== ========================================
+   Chain    Clock    Length   Path
+   ======== ======== ======== ========================================
+   0 to 3   clk      2,697    engine 0 to 3, then top flip-flops
+   4        clk      2,697    table access, then top flip-flops
+   5        clk      2,697    top flip-flops
+   6        clk      2,694    top flip-flops
+   7        hclk     176      top flip-flops of the fabric domain
+   ======== ======== ======== ========================================
+
+Pins, clocks and supplies
+=========================
+
+Every cluster port has the budget given in ``doc/physical.rst`` (section
+Cluster ports), counted from the mean clock arrival at the block's
+registers. The hand-off constraints give each budget with that reference.
+The clock tree inside the block starts at the ``clk`` and ``hclk`` pins. At
+SS the registers of the top see ``clk`` 445 to 524 ps after the pin, and
+those of ``hclk`` 232 to 254 ps, so a neighbour that clocks its own port
+registers from the same source must allow for that insertion. ``VDD`` and
+``VSS`` reach the block on its M7 straps. The block keeps its static drop
+within 1.5% on each rail, and its partitions within another 1.5%, of the
+3% that the chip allows.
+
+Revisions
+=========
+
+Two revisions are delivered. The base revision picks issue slots in
+round-robin order. The ECO revision picks a slot that a reply has just
+woken ahead of that order, but never twice running, which cuts the mean
+time from a reply to its slot's next issue from 6.64 to 4.13 cycles in the
+workload run. The ECO revision differs from the base in the engine alone,
+whose outline, pins, clock tree and port budgets are the same. The top's
+netlist, placement, routing and timing views are shared, and only its GDS
+takes the ECO engine. Integration chooses a revision by taking that
+revision's folder of views. The ECO revision awaits the customer's
+approval.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each level of both revisions under
+``build/handoff/REVISION/LEVEL``: GDS, DEF, netlist, SPEF, the abstract LEF,
+Liberty at SS, TT and FF, and the constraints of the functional and shift
+modes, written flat. The SRAMs inside the partitions have typical views
+only, so every timing figure through them is an estimate. The ECO
+revision's cluster Liberty is the base's, since the ECO engine keeps the
+base's port budgets.

@@ -62,6 +62,25 @@ and buffer, so that no repair can take the buffer out. The first version
 took the supply ports for switching ports and buffered ``VDD`` and ``VSS``,
 which the router refused, and now skips every net that is not a signal.
 
+A buffer added beside its loads left the held wire from the port long.
+Sign-off then found the scan and mode inputs' buffers at 0.55 ns and 0.49 ns
+of slew against 0.32 ns, and two buffers of AHB inputs that global
+placement had left in the band at 0.42 ns. Every port buffer, found or
+added, now stands in the row nearest to its pin, and repair buffers the
+wire from it onwards.
+
+The scan enable's tree
+======================
+
+With the port buffers at their pins, sign-off found 45 pins of the scan
+enable's tree in the output assembler over the slew limit, the worst at
+0.365 ns, where one BUFx2 drove 45 scan enables. The flow's timer read
+22 ps there, because both modes hold ``scan_en`` and ``scan_mode`` by case
+analysis and the timer then gives their nets no transition, so no repair
+ever saw the tree. Sign-off reads the slews regardless. The cluster's stage
+after the tree now repairs slew and load once more with both inputs free
+and a fifth of the limit in hand.
+
 The reset gate
 ==============
 
