@@ -204,8 +204,9 @@ The same comparison fails on a copy with ``u_engine1`` moved by 48 nm. The
 base cluster came from the build of main at commit 12d62a9: its stages ran
 again from synthesis in this worktree, and the detailed route and final
 stage were found up to date, since the stages before them gave the same
-databases. The cluster runs below were not repeated at 0371527, whose
-cluster flow and constraints changed.
+databases. At 0371527, whose cluster flow and constraints changed,
+the make targets below ran again in their own build, and the sign-off runs
+did not.
 
 Sign-off cannot run its frozen check on the cluster, since the ECO's
 layout equals its start, and stops with "frozen.start is the final layout
@@ -242,6 +243,14 @@ engine's chain record, one more than the base's. ``make scan-shift-eco-bad``
 runs the same netlists with the base lengths and fails on exactly chains 0
 to 3, with 120 to 135 of 256 bits wrong on each. ``make flat-timing-eco``
 passed all five of its items against the ECO cluster's slack run.
+
+At 0371527 (``make BUILD=build/main/flow eco-cluster scan-shift-eco
+scan-shift-eco-bad flat-timing-eco``, 13 minutes with the table access and
+the cluster built again) the top's DEF again equalled the base's, the
+shift passed on all eight chains, its bad case failed on chains 0 to 3,
+and flat timing read +7.6 ps of setup at SS and +7.1 ps of hold at FF in
+the functional mode. Its top columns there still came from the slack run
+on the 12d62a9 cluster.
 
 Not run
 =======
