@@ -57,6 +57,14 @@ macros' or partitions' in brackets.
    partition grids       ppe_cluster      final          0 (+5.7 ps)  0          +1.7 ps  0        0       6,424 um2 (24,131 um2)
    reference on wires    ppe_table_access final          0 (+3.8 ps)  0          +4.6 ps  0        0       2,579 um2 (1,873 um2)
    gates under 15 ps     ppe_table_access final          0 (+4.9 ps)  0          +6.3 ps  0        0       2,587 um2 (1,873 um2)
+   strip, 8 rows         ppe_cluster      clock route    -1,086.5 ps  not kept   -41.6 ps 6        not run not kept
+   strip, 9 rows         ppe_cluster      clock route    -624.1 ps    not kept   -37.0 ps 7        not run not kept
+   strip, spread guides  ppe_cluster      clock route    -2,696.8 ps  not kept   -64.5 ps 287      not run not kept
+   fence, port buffers   ppe_cluster      clock route    -249.5 ps    not kept   +0.9 ps  0        not run not kept
+   buffers at pins       ppe_cluster      final          0 (+12.5 ps) 0          +9.0 ps  0        0       not kept
+   scan enable repaired  ppe_cluster      final          0 (+7.8 ps)  0          +10.3 ps 0        0       not kept
+   20 ps routed margin   ppe_cluster      final          0 (+26.5 ps) 0          +10.3 ps 0        0       6,348 um2 (24,131 um2)
+   woken-first ECO       ppe_engine       final          0 (+12.7 ps) 0          +7.8 ps  0        0       1,442 um2 (1,826 um2)
    woken-first ECO       ppe_engine       final          0 (+5.2 ps)  0          +10.1 ps 0        4       1,442 um2 (1,826 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
@@ -64,7 +72,11 @@ The WNS column gives the worst negative slack, with the worst slack in
 brackets where every endpoint meets the clock. The target is a WNS no worse
 than -56 ps at every level. Cluster runs 1 to 5 left the notch open to the
 router, so their overflow is no measure, and runs 4 to 8 are listed in
-``cluster_floorplan.rst`` by overflow and WNS alone.
+``cluster_floorplan.rst`` by overflow and WNS alone. The stage "clock
+route" is the global route after the clock tree, with its repairs, where the
+cluster's tries at a port buffer strip were judged (``cluster_ports.rst``);
+the scratch builds of those tries were not kept, so their TNS and area are
+missing.
 
 The engine's select loop, from the wake register and slot state to the fetch
 address register, has 167 ps of slack through 13 levels of logic at the 52%
@@ -141,5 +153,7 @@ The runs that decided something have a record of their own.
    ``cluster_supply.rst``         M7 straps over the upper engines, pins along every strap
    ``cluster_route.rst``          table ports clear of the notch floor, delay cells for hold alone
    ``table_access_hold.rst``      budgets' reference picked on extracted wires, seven gates delayed
+   ``cluster_ports.rst``          scan inputs untimed in function, trace fence, port buffers at pins, no strip
+   ``eco_revision.rst``           woken-first pick as an RTL patch, its tests and figures
    ``eco_layout.rst``             woken-first pick patched into the routed engine, LVT twins on the loop
    ============================== ===================================================================
