@@ -103,6 +103,16 @@ to     = ["u_reset_control.core_reset_early", "u_reset_control.fabric_reset_earl
 modes  = ["func"]
 reason = "the test bypass mux passes only the synchronizer's last stage while scan_mode is low; its consensus term keeps the pin in the netlist but not in the function"
 
+# The functional constraints give the scan inputs no setup check, which
+# makes them asynchronous inputs there, although they only ever reach scan
+# flip-flops' SI pins and the partitions' scan inputs.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_engine*.scan_in", "u_table_access.scan_in"]
+modes  = ["func"]
+reason = "scan_en is held low in the functional mode, so no register takes its scan input; sign-off's equivalence check with scan_en at 0 proves it"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
