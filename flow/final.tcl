@@ -10,6 +10,19 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------- fence
+# The cluster's trace fence guides placement alone. Its region reaches past
+# the last row into the partitions' halo, where the placement check stops,
+# so the final database drops it.
+if {$::env(LEVEL) eq "ppe_cluster"} {
+  foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # ---------------------------------------------------------------- layout
 # The database and DEF are written before extraction, which drops the
 # router's patches. The SRAM macros have no layout, and a partition's GDS
