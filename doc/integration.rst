@@ -136,8 +136,8 @@ Every cluster port has the budget given in ``doc/physical.rst`` (section
 Cluster ports), counted from the mean clock arrival at the block's
 registers. The hand-off constraints give each budget with that reference.
 The clock tree inside the block starts at the ``clk`` and ``hclk`` pins. At
-SS the registers of the top see ``clk`` 445 to 524 ps after the pin, and
-those of ``hclk`` 232 to 254 ps, so a neighbour that clocks its own port
+SS the registers of the top see ``clk`` 417 to 497 ps after the pin, and
+those of ``hclk`` 221 to 240 ps, so a neighbour that clocks its own port
 registers from the same source must allow for that insertion. ``VDD`` and
 ``VSS`` reach the block on its M7 straps. The block keeps its static drop
 within 1.5% on each rail, and its partitions within another 1.5%, of the
@@ -167,3 +167,16 @@ modes, written flat. The SRAMs inside the partitions have typical views
 only, so every timing figure through them is an estimate. The ECO
 revision's cluster Liberty is the base's, since the ECO engine keeps the
 base's port budgets.
+
+What was run
+============
+
+Both revisions were built from a clean checkout and signed off whole, each
+partition configuration with SIGNOFF PASS (``runs/signoff_runs.rst``). The
+clusters' runs remain open on the 724 table ports, which have no buffer in
+the top, and the ECO cluster's on its frozen check and one goal, which the
+sign-off command cannot judge on an unchanged top. Scan shift through every
+chain and flat timing across the levels were run on both revisions. DRC ran
+on the windows that the sign-off command samples, not on the whole die, and
+every figure through the SRAMs rests on their typical views alone.
+

@@ -497,10 +497,9 @@ fakeram's does. Signal wires then reach its pins from the channel alone.
 
 The routed levels reach the figures below in their whole sign-off runs, at
 the slow corner for setup and the fast corner for hold, on extracted
-parasitics. The table access's come from the sign-off run of its slack,
-clocks and routing on its layout with fewer delayed clock gates
-(``runs/table_access_hold.rst``), which no whole run has judged yet. The cluster's rest on the partitions' views, and flat timing
-across the hierarchy reads its setup 15 ps worse and its hold 1.7 ps worse.
+parasitics, of the clean run (``runs/signoff_runs.rst``). The cluster's rest
+on the partitions' views, and flat timing across the hierarchy reads its
+setup 19.7 ps worse and its hold 0.1 ps worse.
 The SRAM macros have typical views only, so every slack through them is an
 estimate.
 
@@ -511,7 +510,8 @@ estimate.
    ================== ============ ============ =============== ============= ============
    ppe_engine         +15.2 ps     +8.6 ps      0               61.8%         1,396 um2
    ppe_table_access   +8.6 ps      +6.4 ps      0               61.9%         2,555 um2
-   ppe_cluster        +22.4 ps     +3.2 ps      0               not judged    6,379 um2
+   ppe_cluster        +31.8 ps     +10.2 ps     0               not judged    6,303 um2
+   ppe_engine, ECO    +15.2 ps     +6.1 ps      0               62.4%         1,410 um2
    ================== ============ ============ =============== ============= ============
 
 The engine's router leaves four markers between the obstructions of two
@@ -523,9 +523,11 @@ short of the notch floor, which the router takes as an obstruction
 Hand-off views
 ==============
 
-``make handoff`` builds, for every level, the GDS, DEF, netlist, SPEF and
-SDC of the final stage, and the abstract LEF and Liberty views at the slow,
-typical and fast corners. Each Liberty view is written in a session of its
+``make handoff`` builds, for every level of both revisions, the GDS, DEF,
+netlist and SPEF of the final stage, the abstract LEF, Liberty views at the
+slow, typical and fast corners, and the constraints of the functional and
+shift modes written flat, and collects them under
+``build/handoff/REVISION/LEVEL``. Each Liberty view is written in a session of its
 own, with the level's final netlist, its extracted parasitics and its
 propagated trees, because a session with several corners loaded would give
 the fast view the slow clock-to-output. The views are written from

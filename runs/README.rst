@@ -108,11 +108,10 @@ only, on each level's placed DEF and with the partitions' views at the top.
 The routed levels of the final builds were checked by the project's own
 scripts, which cover what sign-off does not measure (``make check-routed``,
 ``make scan-shift`` and ``make flat-timing``). Skew and insertion delay are
-those of the registers' mean arrivals at the slow corner. The table
-access's row is that of its layout with seven request gates delayed in
-place of eight (``table_access_hold.rst``), on which the cluster has not
-been built again. Each script failed once on its planted fault (the
-``-bad`` targets).
+those of the registers' mean arrivals at the slow corner. The figures are
+those of the clean run (``signoff_runs.rst``), whose own checks also ran the
+scan shift and flat timing with the ECO engine. Each script failed once on
+its planted fault (the ``-bad`` targets).
 
 .. table:: Own checks of the routed levels
 
@@ -121,14 +120,16 @@ been built again. Each script failed once on its planted fault (the
    ================== ================== =============== ============ ======== ==================
    ppe_engine         43.9 ps, 240 ps    61.8%           0%           passed   by the cluster
    ppe_table_access   55.7 ps, 289 ps    61.9%           0%           passed   by the cluster
-   ppe_cluster        29.5 ps, 492 ps    not judged      0%           passed   8 chains, 0 errors
+   ppe_cluster        46.3 ps, 497 ps    not judged      0%           passed   8 chains, 0 errors
+   ppe_engine, ECO    47.3 ps, 244 ps    62.4%           0%           passed   8 chains, 0 errors
    ================== ================== =============== ============ ======== ==================
 
 Flat timing reads each level's final netlist and parasitics, the engine's at
 all four places, in both modes at both corners. Its worst setup slack at SS
-in the functional mode is +7.1 ps, against +22.4 ps in the top's sign-off on
-the partitions' views, and its worst hold slack at FF is +1.5 ps, against
-+3.2 ps (``signoff_runs.rst``).
+in the functional mode is +12.1 ps, against +31.8 ps in the top's sign-off
+on the partitions' views, and its worst hold slack at FF is +10.1 ps,
+against +10.2 ps. With the ECO engine the setup slack is +18.4 ps
+(``signoff_runs.rst``).
 
 Records
 =======

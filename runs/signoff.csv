@@ -2,19 +2,35 @@ name,figure,value
 ppe_cluster,bench_cycles_per_header,5.59
 ppe_cluster,bench_reply_issue_cycles,6.64
 ppe_cluster,bench_reply_wake_cycles,4
-ppe_cluster,cell_area_um2,6378.79
+ppe_cluster,cell_area_um2,6302.93
 ppe_cluster,core_area_um2,35652.2
 ppe_cluster,die_area_um2,54813.2
-ppe_cluster,excepted_endpoints,704
-ppe_cluster,exceptions,11
-ppe_cluster,hold_slack_ns,0.003207
+ppe_cluster,excepted_endpoints,712
+ppe_cluster,exceptions,12
+ppe_cluster,hold_slack_ns,0.010174
 ppe_cluster,max_delays_ns,5.111
 ppe_cluster,period_ns,1.111
-ppe_cluster,power_mw,217.637
-ppe_cluster,setup_slack_ns,0.022352
-ppe_cluster,synth_cells,17358
-ppe_cluster,timed_endpoints,37330
-ppe_cluster,wire_length_um,593464
+ppe_cluster,power_mw,217.478
+ppe_cluster,setup_slack_ns,0.031751
+ppe_cluster,synth_cells,17002
+ppe_cluster,timed_endpoints,37322
+ppe_cluster,wire_length_um,598339
+ppe_cluster_eco,bench_cycles_per_header,5.62
+ppe_cluster_eco,bench_reply_issue_cycles,4.13
+ppe_cluster_eco,bench_reply_wake_cycles,4
+ppe_cluster_eco,cell_area_um2,6302.93
+ppe_cluster_eco,core_area_um2,35652.2
+ppe_cluster_eco,die_area_um2,54813.2
+ppe_cluster_eco,excepted_endpoints,712
+ppe_cluster_eco,exceptions,12
+ppe_cluster_eco,hold_slack_ns,0.010174
+ppe_cluster_eco,max_delays_ns,5.111
+ppe_cluster_eco,period_ns,1.111
+ppe_cluster_eco,power_mw,217.554
+ppe_cluster_eco,setup_slack_ns,0.031751
+ppe_cluster_eco,synth_cells,17002
+ppe_cluster_eco,timed_endpoints,37322
+ppe_cluster_eco,wire_length_um,598339
 ppe_engine,bench_cycles_per_header,5.59
 ppe_engine,bench_reply_issue_cycles,6.64
 ppe_engine,bench_reply_wake_cycles,4
@@ -30,18 +46,34 @@ ppe_engine,setup_slack_ns,0.015207
 ppe_engine,synth_cells,5955
 ppe_engine,timed_endpoints,10524
 ppe_engine,wire_length_um,70337.7
+ppe_engine_eco,bench_cycles_per_header,5.62
+ppe_engine_eco,bench_reply_issue_cycles,4.13
+ppe_engine_eco,bench_reply_wake_cycles,4
+ppe_engine_eco,cell_area_um2,1410.43
+ppe_engine_eco,core_area_um2,4134.65
+ppe_engine_eco,die_area_um2,4419.88
+ppe_engine_eco,eco_cells_added_moved,125
+ppe_engine_eco,excepted_endpoints,0
+ppe_engine_eco,exceptions,2
+ppe_engine_eco,hold_slack_ns,0.006126
+ppe_engine_eco,period_ns,1.111
+ppe_engine_eco,power_mw,38.1458
+ppe_engine_eco,setup_slack_ns,0.015207
+ppe_engine_eco,synth_cells,5989
+ppe_engine_eco,timed_endpoints,10528
+ppe_engine_eco,wire_length_um,72694.6
 ppe_table_access,bench_cycles_per_header,5.59
 ppe_table_access,bench_reply_issue_cycles,6.64
 ppe_table_access,bench_reply_wake_cycles,4
-ppe_table_access,cell_area_um2,2544.6
+ppe_table_access,cell_area_um2,2554.47
 ppe_table_access,core_area_um2,6051.28
 ppe_table_access,die_area_um2,6451.82
 ppe_table_access,excepted_endpoints,0
 ppe_table_access,exceptions,2
-ppe_table_access,hold_slack_ns,-0.000591
+ppe_table_access,hold_slack_ns,0.006411
 ppe_table_access,period_ns,1.111
-ppe_table_access,power_mw,55.0586
-ppe_table_access,setup_slack_ns,0.00743
+ppe_table_access,power_mw,55.0597
+ppe_table_access,setup_slack_ns,0.008558
 ppe_table_access,synth_cells,14000
 ppe_table_access,timed_endpoints,12618
-ppe_table_access,wire_length_um,182355
+ppe_table_access,wire_length_um,182606

@@ -4,8 +4,197 @@ Sign-off Runs
 
 .. sectnum::
 
+Clean run
+=========
+
+The release candidate was built and signed off by ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh checkout of commit f5df3d5 with an empty
+build folder. It built both revisions of every level in 11 minutes, ran the
+whole sign-off of the three partition configurations side by side
+(``ppe_engine``, ``ppe_table_access``, ``ppe_engine_eco``), then both
+clusters' runs. The clusters' runs failed on one item, a crossing the
+configurations did not list (below), and were stopped. Commit 4f461df added
+that entry to both cluster configurations and changed nothing else that a
+run reads. Both clusters' runs were then made again on the same build, and
+the project's own checks followed. The layouts of that build equal those of
+the work copy byte for byte, stage by stage. Each run wrote its figures into
+``runs/signoff.csv``. The checkout stood outside the work folder, so the
+lock check found nothing to compare and says N/A; it passes for every
+configuration in the work copy at the same commit.
+
+Partitions
+----------
+
+The three partition runs give SIGNOFF PASS. Their verdict lines are below;
+every check of each is PASS or, with the reason given, N/A.
+
+::
+
+   SIGNOFF PASS ppe_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ppe_table_access: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ppe_engine_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. table:: Partition figures of the clean run
+
+   ===================== =========== =========== ======== ========== ============ =================
+   Configuration         Setup, SS   Hold, FF    IR drop  Power      Synth cells  ECO cells
+   ===================== =========== =========== ======== ========== ============ =================
+   ``ppe_engine``        +15.2 ps    +8.6 ps     0.41%    38.1 mW    5,955        not applicable
+   ``ppe_table_access``  +8.6 ps     +6.4 ps     0.64%    55.1 mW    14,000       not applicable
+   ``ppe_engine_eco``    +15.2 ps    +6.1 ps     0.41%    38.1 mW    5,989        125 added, 0 moved
+   ===================== =========== =========== ======== ========== ============ =================
+
+Clusters
+--------
+
+Both clusters' first runs failed on one item, ``crossings``: the
+functional constraints give the scan inputs no setup check, which makes
+them asynchronous inputs to sign-off, and no ``[[crossing]]`` entry named
+them. Commit 4f461df lists them as a static crossing in that mode, with the
+equivalence check as the reason. The second runs on the same build are
+excerpted below, the items that did not pass first.
+
+::
+
+   ERROR placement    3 of 4 items passed
+           error legal: check_placement gave no verdict ...
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 724 ports meet logic with no buffer or pad between: tbl_req_hash[0], ...
+   PASS  crossings    7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 116 of the die's 580 windows; --seed draws others
+   PASS  levels       2 of 2 items passed
+   SIGNOFF FAIL ppe_cluster (not signed off): 26 passed; failed: placement; open: electrical; not applicable: lock, frozen, ...
+
+   ERROR placement    3 of 4 items passed
+   OPEN  frozen       0 of 1 items passed
+   OPEN  electrical   12 of 13 items passed
+   OPEN  goals        4 of 5 items passed
+           error eco_cells_added_moved: this run measured no figure cells_added ...
+   SIGNOFF FAIL ppe_cluster_eco (not signed off): 25 passed; failed: placement; open: frozen, electrical, goals; ...
+
+The placement check's run of the kit's placement checker ended in an
+internal error (``vector::_M_range_check: __n (which is 463) >= this->size()
+(which is 226)``) on the trace fence's region, which reaches from the
+channel's top rows into the upper engines' halo, where no row stands. The
+same database with the region and its group removed passed that checker.
+Commit ea37844 drops both in the cluster's final stage, after placement has
+used them. The final stages were run again on the same build, which left
+every other stage and both partitions byte for byte as they were, and the
+placement check then passed on the base cluster (``--only placement``). A
+run of placement, grid, routing, slack, electrical and LVS on it passed
+every item but the port buffers; LVS had not ended when these records were
+written. The whole runs
+were not made again, for lack of time: DRC alone took 89 minutes on each
+cluster.
+
+The open items are those of ``signoff/pending``: the 724 table ports at
+both clusters, and at the ECO cluster the frozen check, which stops because
+its top DEF is the base's byte for byte, and the goal on cells added and
+moved, which rests on it. The ECO engine's own run holds that goal at 125.
+
+.. table:: Cluster figures of the clean run
+
+   ===================== =========== =========== ======== ========== ============ ==============
+   Configuration         Setup, SS   Hold, FF    IR drop  Power      Top cells    All levels
+   ===================== =========== =========== ======== ========== ============ ==============
+   ``ppe_cluster``       +31.8 ps    +10.2 ps    0.88%    217.5 mW   17,002       54,754
+   ``ppe_cluster_eco``   +31.8 ps    +10.2 ps    0.88%    217.6 mW   17,002       54,890
+   ===================== =========== =========== ======== ========== ============ ==============
+
+The project's own checks passed: clock skew and insertion of every routed
+level, utilization, channels and SLVT share, the scan shift simulation
+through all eight chains of both revisions, flat timing of the base (setup
++12.1 ps at SS against +31.8 ps at the top, hold +10.1 ps at FF) and of the
+ECO revision (setup +18.4 ps at SS, hold +10.1 ps at FF), the ECO netlist's equivalence with the patched RTL,
+and every planted fault of these checks.
+
+Worst paths
+-----------
+
+Each level's five worst paths of the functional mode are listed below, at
+SS for setup and FF for hold, from the whole runs.
+
+.. table:: Five worst setup paths at SS
+
+   ===================== ======== =========================================== ==============================================================
+   Level                 Slack    From                                        To
+   ===================== ======== =========================================== ==============================================================
+   ``ppe_engine``        +15.2 ps ``load_valid``                              ``u_load_queue.g_entry[3].u_entry_gate.u_icg``
+   ``ppe_engine``        +15.9 ps ``load_valid``                              ``u_load_queue.g_entry[1].u_entry_gate.u_icg``
+   ``ppe_engine``        +16.7 ps ``load_valid``                              ``u_load_queue.g_entry[0].u_entry_gate.u_icg``
+   ``ppe_engine``        +17.7 ps ``load_valid``                              ``u_load_queue.g_entry[2].u_entry_gate.u_icg``
+   ``ppe_engine``        +18.1 ps ``prog_data[0]``                            ``u_fetch.prog_data_q[0]``
+   ``ppe_table_access``  +8.6 ps  ``eng_req_valid[1]``                        ``g_engine[1].u_request.g_half[1].u_gate.u_icg``
+   ``ppe_table_access``  +12.4 ps ``eng_req_key[117]``                        ``g_engine[1].u_request.g_half[1].half_key[53]``
+   ``ppe_table_access``  +15.3 ps ``eng_req_half[0]``                         ``g_engine[0].u_request.g_half[1].half_valid``
+   ``ppe_table_access``  +15.9 ps ``eng_req_key[38]``                         ``g_engine[0].u_request.g_half[1].half_key[38]``
+   ``ppe_table_access``  +16.4 ps ``eng_req_key[55]``                         ``g_engine[0].u_request.g_half[1].half_key[55]``
+   ``ppe_engine_eco``    +15.2 ps ``load_valid``                              ``u_load_queue.g_entry[3].u_entry_gate.u_icg``
+   ``ppe_engine_eco``    +15.9 ps ``load_valid``                              ``u_load_queue.g_entry[1].u_entry_gate.u_icg``
+   ``ppe_engine_eco``    +16.7 ps ``load_valid``                              ``u_load_queue.g_entry[0].u_entry_gate.u_icg``
+   ``ppe_engine_eco``    +17.7 ps ``load_valid``                              ``u_load_queue.g_entry[2].u_entry_gate.u_icg``
+   ``ppe_engine_eco``    +24.3 ps ``load_valid``                              ``u_load_queue.write_pointer[1]``
+   ``ppe_cluster``       +31.8 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][1]``
+   ``ppe_cluster``       +34.3 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][0]``
+   ``ppe_cluster``       +37.0 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][6]``
+   ``ppe_cluster``       +37.3 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][15]``
+   ``ppe_cluster``       +39.3 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[2][15]``
+   ===================== ======== =========================================== ==============================================================
+
+.. table:: Five worst hold paths at FF
+
+   ===================== ======== =========================================== ==============================================================
+   Level                 Slack    From                                        To
+   ===================== ======== =========================================== ==============================================================
+   ``ppe_engine``        +8.6 ps  ``data_word[30]``                           ``u_header_vector.reply1_data[30]``
+   ``ppe_engine``        +8.9 ps  ``data_word[59]``                           ``u_header_vector.reply1_data[59]``
+   ``ppe_engine``        +9.1 ps  ``data_word[9]``                            ``u_header_vector.reply1_data[9]``
+   ``ppe_engine``        +9.1 ps  ``load_data[19]``                           ``u_load_queue.g_entry[2].data[19]``
+   ``ppe_engine``        +9.1 ps  ``wake_valid[1]``                           ``u_issue_select.wake_valid_q[1]``
+   ``ppe_table_access``  +6.4 ps  ``eng_req_key[129]``                        ``g_engine[2].u_request.g_half[1].half_key[1]``
+   ``ppe_table_access``  +6.5 ps  ``eng_req_key[172]``                        ``g_engine[2].u_request.g_half[0].half_key[44]``
+   ``ppe_table_access``  +6.5 ps  ``eng_req_key[79]``                         ``g_engine[1].u_request.g_half[1].half_key[15]``
+   ``ppe_table_access``  +6.6 ps  ``eng_req_key[64]``                         ``g_engine[1].u_request.g_half[1].half_key[0]``
+   ``ppe_table_access``  +6.7 ps  ``eng_req_key[172]``                        ``g_engine[2].u_request.g_half[1].half_key[44]``
+   ``ppe_engine_eco``    +6.1 ps  ``prog_data[45]``                           ``u_fetch.prog_data_q[45]``
+   ``ppe_engine_eco``    +6.2 ps  ``prog_data[16]``                           ``u_fetch.prog_data_q[16]``
+   ``ppe_engine_eco``    +6.5 ps  ``prog_data[39]``                           ``u_fetch.prog_data_q[39]``
+   ``ppe_engine_eco``    +6.6 ps  ``data_word[61]``                           ``u_header_vector.reply1_data[61]``
+   ``ppe_engine_eco``    +6.8 ps  ``prog_data[12]``                           ``u_fetch.prog_data_q[12]``
+   ``ppe_cluster``       +10.2 ps ``u_dispatcher...buffer_beat[1].data[135]`` ``u_dispatcher.buffer_channel[0].buffer_beat[0].data[7]``
+   ``ppe_cluster``       +10.3 ps ``tbl_req_ready[2]``                        ``u_table_access``
+   ``ppe_cluster``       +10.4 ps ``u_dispatcher...buffer_beat[1].data[82]``  ``u_dispatcher.buffer_channel[1].buffer_beat[2].data[210]``
+   ``ppe_cluster``       +10.6 ps ``u_dispatcher...buffer_beat[1].data[4]``   ``u_dispatcher.buffer_channel[1].buffer_beat[0].data[30]``
+   ``ppe_cluster``       +10.6 ps ``u_output_assembler...row[5].data[75]``    ``u_output_assembler.buffer_channel[2].buffer_row[7].data[75]``
+   ===================== ======== =========================================== ==============================================================
+
+Margins
+-------
+
+Every thin margin above is a port path of a partition, set by its budget.
+The engine's worst setup runs from ``load_valid`` to the enables of the
+load queue's clock gates, which the port budget leaves 255 ps for. Delaying
+those four gates' clocks, as the table access does for its request gates,
+would widen it, at a cost in clock spread. The table access's worst setup
+is the one request gate that is not delayed, and its hold margin at the
+request inputs is the routed repair's 6 ps less what setup allowed. Its
+inputs' hold would widen with delay cells at the pins, which take setup
+slack that these paths have only 12 to 16 ps of. The ECO engine's hold at
+the program inputs came down from +8.6 ps by its LVT swaps, which a swap
+guard of 12 ps in place of 6 ps, or fewer swaps off the select loop, would
+win back. The cluster's worst setup is the first-beat flag into the dispatcher's slot
+bookkeeping, which a register on ``hdr_in_tuser[8]`` at the pin would widen
+by a cycle's worth, at the cost of an RTL change after the freeze. Its hold
+margin is the routed repair's, and scan hops such as the first hold path
+would widen with a delay cell each.
+
+Run at commit ce4256c
+=====================
+
 Runs
-====
+----
 
 Each level was signed off whole at the frozen RTL, on the layouts built at
 commit ce4256c: the engine and the table access first, then the cluster,
@@ -16,7 +205,7 @@ verdict lines and the failing items, shortened. Every miss stands in
 freeze, is kept at the end.
 
 Engine
-======
+------
 
 ::
 
@@ -38,7 +227,7 @@ Engine
    SIGNOFF PASS ppe_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Table access
-============
+------------
 
 ::
 
@@ -66,7 +255,7 @@ flow read +4.1 ps. An ECO of one delay cell on the routed database would
 mend it; it was not run, since the cluster's run had started on this layout.
 
 Cluster
-=======
+-------
 
 ::
 
@@ -117,7 +306,7 @@ items, the unbuffered table ports and the table access's run, stand in
    ========================= ========== ================ ===========
 
 Flat timing
-===========
+-----------
 
 Flat timing (``make flat-timing``) read each level's final netlist and
 parasitics, the engine's at its four places, against the top's own sign-off
@@ -137,7 +326,7 @@ partitions.
    ====== ====== =========== =========== ============ ============
 
 Not checked
-===========
+-----------
 
 The decks ran on a sample of each die's windows (engine 36 of 56, table
 access 36 of 75, cluster 116 of 580); other windows were not checked. The
@@ -148,7 +337,7 @@ IR drop counts each partition's power as drawn at the middle of each of its
 M6 supply pins (``cluster_supply.rst``).
 
 First pass
-==========
+----------
 
 The runs below were made before the RTL freeze, on the partitions of commit
 204891c and the cluster of commit c964365.

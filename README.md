@@ -18,81 +18,112 @@ access against the notch floor and the top logic along the south edge.
 
 ## Targets and results
 
-The table sets the specification's targets against the measured results. The
-RTL is frozen at commit 865b987. Every figure below comes from the layouts
-built at commit ce4256c (later commits change only records, comments and the
-pending list; the one comment in a stage script that changed, in
-`flow/scan.tcl`, gave byte-identical databases when its stages ran again) and
-from the whole sign-off run of each level on them (`runs/signoff_runs.rst`),
-or from the project's own checks of the same layouts (`runs/README.rst`).
-Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
-corner (FF) for hold, with scan flip-flops, clock gates, 5% on-chip variation
-and 33 ps of setup uncertainty, on extracted parasitics. Figures that rest on
-the SRAMs' typical-only views (timing through the macros, power and IR drop)
-are estimates.
+The table sets the specification's targets against the measured results of
+one clean run: `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout
+of commit f5df3d5 with an empty build folder, which built both revisions of
+every level and ran the whole sign-off of each configuration
+(`runs/signoff_runs.rst`). Two later commits answered that run. Commit
+4f461df lists the scan inputs as a crossing in the cluster configurations,
+after which both clusters' whole runs were made again on the same build.
+Commit ea37844 drops the trace fence's region from the cluster's final
+database, after which the clusters' final stages, the placement check and
+the project's own checks ran again. Later commits change only records and
+documents. The RTL is frozen at commit 865b987, and the ECO
+revision is the patch in `eco/` on top of it. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan
+flip-flops, clock gates, 5% on-chip variation and 33 ps of setup
+uncertainty, on extracted parasitics. Figures that rest on the SRAMs'
+typical-only views (timing through the macros, power and IR drop) are
+estimates.
 
-| Target | Specification | Measured | Met |
-|---|---|---|---|
-| Throughput, cycles per header | at most 6.0 | 5.59 (testbench `workload` run) | yes |
-| Reply to fetch address | at most 5 cycles | 4 (testbench `reply_wake` run) | yes |
-| Core clock 900 MHz, setup at SS | slack at least 0 | engine +15.2 ps, table access +7.4 ps, cluster +22.4 ps | yes |
-| Hold at SS and FF | slack at least 0 | engine +8.6 ps, table access -0.6 ps (one endpoint), cluster +3.2 ps | no |
-| Engine utilization | 52% | 52.4% placed, 61.8% routed | placed |
-| Table-access utilization | 54% | 54.3% placed, 61.7% routed | placed |
-| Channels between partitions | at most 12 um | 0, 11.88 and 1.15 um | yes |
-| Cluster outline | 3:2 L, northeast quarter notched | 286.74 x 191.16 um, notch 143.37 x 95.58 um | yes |
-| SLVT share | at most 32% of cells | 0% at every level | yes |
-| Static IR drop, each level's share | 1.5% per rail | engine 0.41%, table access 0.64%, cluster 0.88% (VDD) and 0.45% (VSS) with each partition at its own run's power | yes |
-| Scan chains | 8 at the pins, at most 3,000 flip-flops | 8, longest 2,697; shift simulation passes on every chain | yes |
-| Clock skew (own check) | at most 60 ps | engine 43.9 ps, table access 73.2 ps, cluster 29.5 ps | no |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | yes |
-| Cells, about 113,000 | engine 21,000, table access 19,000, top 10,000 | 5,960, 14,008 and 17,364 (55,212 in all) | reported, not padded |
-| DRC and LVS | clean | clean at every level (DRC on sampled windows) | yes |
-| Sign-off | SIGNOFF PASS at every level | engine PASS, table access FAIL (hold -0.6 ps), cluster FAIL, whose only failing item is a pending row that the run found nothing under (since removed), with two items open | no |
+| Target | Specification | Base | ECO revision | Met |
+|---|---|---|---|---|
+| Throughput, cycles per header | at most 6.0 | 5.59 | 5.62 | yes |
+| Reply to fetch address | at most 5 cycles | 4 | 4 | yes |
+| Reply to the woken slot's next issue, mean | reduced by the ECO | 6.64 cycles | 4.13 cycles | yes |
+| Core clock 900 MHz, setup at SS | slack at least 0 | engine +15.2 ps, table access +8.6 ps, cluster +31.8 ps | engine +15.2 ps, cluster +31.8 ps | yes |
+| Hold at FF | slack at least 0 | engine +8.6 ps, table access +6.4 ps, cluster +10.2 ps | engine +6.1 ps, cluster +10.2 ps | yes |
+| Flat timing across the levels | slack at least 0 | setup +12.1 ps at SS, hold +10.1 ps at FF | setup +18.4 ps at SS, hold +10.1 ps at FF | yes |
+| ECO size | at most 300 cells added or moved | not applicable | 125 added, 0 moved | yes |
+| Engine utilization | 52% | 52.4% placed, 61.8% routed | 62.4% routed | placed |
+| Table-access utilization | 54% | 54.3% placed, 61.9% routed | the base's | placed |
+| Channels between partitions | at most 12 um | 0, 11.88 and 1.15 um | the base's | yes |
+| Cluster outline | 3:2 L, northeast quarter notched | 286.74 x 191.16 um, notch 143.37 x 95.58 um | the base's | yes |
+| SLVT share | at most 32% of cells | 0% at every level | 0% | yes |
+| Static IR drop, each level's share | 1.5% per rail | engine 0.41%, table access 0.64%, cluster 0.88% with each partition at its own run's power | engine 0.41%, cluster 0.88% | yes |
+| Scan chains | 8 at the pins, at most 3,000 flip-flops | 8, longest 2,697, shift simulation passes | 8, longest 2,698, passes | yes |
+| Clock skew (own check) | at most 60 ps | engine 43.9 ps, table access 55.7 ps, cluster 46.3 ps | engine 47.3 ps | yes |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | 99.6%, 99.0% | yes |
+| Cells, about 113,000 | engine 21,000, table access 19,000, top 10,000 | 5,955, 14,000 and 17,002 (54,754 in all) | engine 5,989 | reported, not padded |
+| DRC and LVS | clean | clean at every level (DRC on sampled windows) | clean | yes |
+| Port buffers | a buffer at every switching port | 724 table ports unbuffered in the top | the same | no |
+| Sign-off | SIGNOFF PASS at every level | engine PASS, table access PASS, cluster FAIL (placement, since mended) and OPEN (port buffers) | engine PASS, cluster FAIL (placement, since mended) and OPEN (port buffers, frozen, one goal) | no |
 
 ## Status
 
-The design is not signed off. The engine passes its whole sign-off run.
-The table access misses hold by 0.6 ps at FF on one endpoint, which an ECO
-of one delay cell would mend; that ECO was not run. The cluster's open items
-are listed below, each with its figure and cause in `signoff/pending`.
+The design is not signed off. The engine, in both revisions, and the table
+access pass their whole sign-off runs. The clusters' whole runs ended FAIL on one item,
+the placement check, which stopped without a verdict on the trace fence's
+region. The region reaches past the last row, and the check passes once the
+final stage drops it (commit ea37844, `runs/signoff_runs.rst`). Every other
+item that keeps the clusters open is listed with its figure and cause in
+`signoff/pending`:
 
-* 725 cluster ports meet logic with no buffer: the 724 table ports reach
-  the table access's pins across the notch floor, where no cell can stand,
-  and every try at a row of port buffers between the table access and the
-  notch floor moved the placement and broke setup by 290 to 870 ps
-  (`runs/cluster_route.rst`); `hdr_in_tvalid` drives a gate of the
-  dispatcher directly, for a cause not yet traced.
-* The table access's own run fails on its 0.6 ps hold miss, so the
-  cluster's check of its partitions' runs stays open.
-* The table access's clock spread, 73.2 ps against the project's 60 ps, and
-  its insertion delay, 309 ps against 300 ps, from the delayed gates of its
-  request ports and the hold cells on its reply inputs.
+* The 724 table ports reach the table access's pins across the notch floor
+  with no buffer in the top. Each pin meets the table access's own port
+  buffer inside the partition. Three tries at a strip of buffers between
+  the table access and the notch floor, each placed by script under its
+  port, crowded the band under the partitions at the global route after the
+  clock tree and missed setup by 624 to 2,697 ps (`runs/cluster_ports.rst`),
+  after five earlier tries (`runs/cluster_route.rst`). The same item holds
+  the ECO cluster open.
+* The ECO cluster's frozen check and the goal on cells added and moved,
+  which rests on it, cannot run: sign-off stops because the ECO cluster's
+  top DEF is the base's byte for byte. `make eco-cluster` compares the two
+  DEFs in its place, and the ECO engine's own run holds the goal at 125
+  cells. These rows start with `tool:`.
+Every other check of every configuration passes: timing at both corners in
+both modes, clocks, routing, DRC and LVS, IR drop, power, equivalence with
+the RTL (the ECO engine with the patched RTL), crossings, the testbench,
+gate-level runs, coverage and mutants. The project's own checks pass too:
+the clock skew and insertion, utilization, channels and SLVT share of every
+routed level, the scan shift simulation through every chain of both
+revisions, flat timing of both revisions, the equivalence of the ECO netlist
+with the patched RTL and its failing case against the base RTL, and every
+planted fault of these checks. The clean run's lock check had nothing to
+compare, since the checkout stood outside the work folder; the lock check
+passes for every configuration in the work copy at the same commit.
 
-Every other check of every level passes: timing at both corners in both
-modes, clocks, routing, DRC and LVS, IR drop, power, equivalence with the
-RTL, crossings, the testbench, gate-level runs, coverage and mutants. Flat
-timing across the hierarchy passes too, with setup 15 ps worse than the
-top's own run (`runs/signoff_runs.rst`).
+This session closed the table access's hold miss (the flow now picks the
+budgets' reference register on extracted wires, as sign-off does) and its
+clock spread (seven request gates delayed instead of eight), gave every
+switching port of the cluster but the table ports a buffer at its pin,
+fenced the trace register under the trace pins, took the scan inputs out of
+the functional mode's setup checks with the equivalence check as the proof,
+and had the cluster's scan enable tree repaired for slew.
 
 The RTL is frozen at commit 865b987 (`runs/rtl_freeze.rst`). The last
 changes before the freeze answered a second review of the plan
-(`doc/design_review.rst`, cases C1 to C5): the resets are synchronized on
-both edges so that every pin and gate is timed, bit 8 of `tuser` marks the
-first beat of a header on both streams, clearing a run bit drains the
-engine before it halts, and the cluster's sign-off waits for the partitions'
-own power. After the freeze an RTL change needs a reason from a report, a
-review finding or a failing test.
+(`doc/design_review.rst`, cases C1 to C5). After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test.
 
 The testbench's twelve runs pass on the RTL with the issue trace and every
-output compared with the cycle-exact model in every cycle, and the
-gate-level runs pass on the synthesized and final netlists at every level.
-The mutant check passes. Of its survivors, engine 22 and table access 90
-are now caught by the `isa` and `one_table` runs. The others change nothing
-at the pins, and checks bound into the RTL (`make enable-checks`, outside
-the sign-off command) catch each of them when it is planted by hand. All are
-listed in `runs/mutants.rst`. The ECO revision (woken slots
-first) has not been started.
+output compared with the cycle-exact model in every cycle, at pick policy 0
+for the base and 1 for the ECO revision, and the gate-level runs pass on
+the synthesized and final netlists at every level. The mutant check passes.
+Of its survivors, engine 22 and table access 90 are now caught by the `isa`
+and `one_table` runs. The others change nothing at the pins, and checks
+bound into the RTL (`make enable-checks`, outside the sign-off command)
+catch each of them when it is planted by hand. All are listed in
+`runs/mutants.rst`.
+
+The ECO revision (woken slots first, `runs/eco_revision.rst` and
+`runs/eco_layout.rst`) is a script on the routed base engine that adds 125
+cells and one flip-flop, which joins an existing clock leaf and scan chain,
+and swaps 281 cells on paths under 15 ps of slack to their LVT twins. The
+engine's outline, pins, clock tree and port budgets are unchanged, and so
+are the table access and the top. Release 1.0 is tagged on the records of
+this run, from these databases, and it is not signed off.
 
 ## Building and testing
 
@@ -111,12 +142,16 @@ its failing case, the flow-stop cases, the four-state reset check, the
 enable checks and their planted faults, the mutants and the partition power
 check's failing case.
 
-`make signoff` builds every level to GDS and hand-off views, runs the whole
-sign-off of each level, partitions first, and then the project's own checks
-of the routed layouts (clock skew and insertion, utilization, channels and
-SLVT share, the scan shift simulation and flat timing, each with its failing
-case). `make handoff` builds the views alone and `make images` draws the
-layout pictures.
+`make signoff` builds both revisions of every level to GDS and hand-off
+views, runs the whole sign-off of each configuration, the partitions side by
+side and then both clusters, and then the project's own checks of the routed
+layouts (clock skew and insertion, utilization, channels and SLVT share, the
+scan shift simulation and flat timing of both revisions, the ECO netlist's
+equivalence with the patched RTL, each with its failing case).
+`SIGNOFF_FLAGS=--record` writes the runs' figures into `runs/signoff.csv`.
+`make handoff` builds and collects the views alone, under
+`build/handoff/REVISION/LEVEL`, and `make images` draws the layout
+pictures.
 
 The woken-first revision is patched into the routed engine by
 `make eco-engine`, which writes the ECO engine's layout, final stage and
