@@ -84,8 +84,7 @@ used them. The final stages were run again on the same build, which left
 every other stage and both partitions byte for byte as they were, and the
 placement check then passed on the base cluster (``--only placement``). A
 run of placement, grid, routing, slack, electrical and LVS on it passed
-every item but the port buffers; LVS had not ended when these records were
-written. The whole runs
+every item but the port buffers, which are pending. The whole runs
 were not made again, for lack of time: DRC alone took 89 minutes on each
 cluster.
 
