@@ -82,7 +82,7 @@ same database with the region and its group removed passed that checker.
 Commit ea37844 drops both in the cluster's final stage, after placement has
 used them. The final stages were run again on the same build, which left
 every other stage and both partitions byte for byte as they were, and the
-placement check then passed on the base cluster (``--only placement``). A
+placement check then passed on both clusters (``--only placement``). A
 run of placement, grid, routing, slack, electrical and LVS on it passed
 every item but the port buffers, which are pending. The whole runs
 were not made again, for lack of time: DRC alone took 89 minutes on each
