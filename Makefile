@@ -366,7 +366,8 @@ eco-rtl: $(ECO)/rtl.applied
 # found in the base netlist and the priority pick is added there, then the
 # engine gets its own final stage and views. A synthesis of the patched RTL
 # is the netlist that sign-off and the equivalence check compare it with.
-# The cluster keeps its routed top, and its GDS merge takes the ECO engine.
+# The cluster keeps its routed top, and its own final stage takes the ECO
+# engine.
 ENGINE_ECO  := $(BUILD)/ppe_engine_eco
 CLUSTER_ECO := $(BUILD)/ppe_cluster_eco
 ENGINE_BASE := $(BUILD)/ppe_engine/final/ppe_engine
@@ -423,13 +424,33 @@ eco-equiv-bad: $(ENGINE_ECO)/final/ppe_engine.odb
 	$(call difference,$(ENGINE_ECO)/equiv_base)
 	tail -1 $(ENGINE_ECO)/equiv_base/equivalence.out
 
-# The cluster's GDS with the ECO engine in place of the base one. The top's
-# DEF, written again, must equal the base's byte for byte.
-$(CLUSTER_ECO)/final/ppe_cluster.gds: $(BUILD)/ppe_cluster/final/ppe_cluster.odb $(ENGINE_ECO)/final/ppe_engine.odb flow/eco_cluster.tcl
+# The ECO cluster's own final stage: the base top's routed DEF read with the
+# ECO engine's abstract, written again as a database and DEF, and the GDS
+# merged around the ECO engine. Its DEF must equal the base's outside the
+# header. Sign-off's frozen check stops on a DEF that equals its start, so
+# this comparison stands in for it. The bad case moves one engine in a copy
+# and passes only when the comparison fails on it.
+ECO_TOP := $(CLUSTER_ECO)/final/ppe_cluster
+
+$(ECO_TOP).odb: $(BUILD)/ppe_cluster/final/ppe_cluster.odb $(BUILD)/ppe_table_access/views_slow/ppe_table_access.lef \
+                $(BUILD)/ppe_table_access/final/ppe_table_access.gds $(ENGINE_ECO)/views_slow/ppe_engine.lef \
+                $(ENGINE_ECO)/final/ppe_engine.gds flow/eco_cluster.tcl flow/ppe_cluster.tcl scripts/compare_def.py
 	rm -rf $(@D) && mkdir -p $(@D)
-	LEVEL=ppe_cluster STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/ppe_cluster/final/ppe_cluster.odb ENGINE_GDS=$(ENGINE_ECO)/final/ppe_engine.gds \
+	LEVEL=ppe_cluster STAGE_DIR=$(@D) INPUT_DEF=$(BUILD)/ppe_cluster/final/ppe_cluster.def \
+	  ENGINE_LEF=$(ENGINE_ECO)/views_slow/ppe_engine.lef ENGINE_GDS=$(ENGINE_ECO)/final/ppe_engine.gds \
 	  $(call place_and_route,eco_cluster,$(@D)) || { tail -5 $(@D)/screen.txt; exit 1; }
-	cmp $(BUILD)/ppe_cluster/final/ppe_cluster.def $(@D)/ppe_cluster.def
+	python3 scripts/compare_def.py $(BUILD)/ppe_cluster/final/ppe_cluster.def $(ECO_TOP).def > $(@D)/frozen.txt \
+	  || { cat $(@D)/frozen.txt; exit 1; }
+	tail -1 $(@D)/frozen.txt
+
+$(ECO_TOP).def $(ECO_TOP).gds: $(ECO_TOP).odb
+
+eco-cluster-bad: $(ECO_TOP).odb
+	sed -f tests/cases/eco_cluster_bad.sed $(ECO_TOP).def > $(CLUSTER_ECO)/final/bad.def
+	! cmp -s $(ECO_TOP).def $(CLUSTER_ECO)/final/bad.def
+	! python3 scripts/compare_def.py $(BUILD)/ppe_cluster/final/ppe_cluster.def $(CLUSTER_ECO)/final/bad.def > $(CLUSTER_ECO)/final/bad.txt
+	grep FAIL $(CLUSTER_ECO)/final/bad.txt
+	grep -q "^FAIL  components/u_engine1: was .*, is .*71760" $(CLUSTER_ECO)/final/bad.txt
 
 # The scan shift with the ECO engine at all four places. Chains 0 to 3 each
 # run through one engine, so each is longer by what the ECO added to the
@@ -461,10 +482,10 @@ flat-timing-eco: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach level,ppe_table_ac
 	$(call flat_runs,$(FLAT)/eco,constraints,ENGINE_FINAL=$(ENGINE_ECO)/final)
 	python3 scripts/compare_flat.py $(FLAT)/eco $(SIGNOFF_OUT)/ppe_cluster_eco.full/report.json
 
-.PHONY: eco-engine eco-equiv eco-equiv-bad eco-cluster scan-shift-eco scan-shift-eco-bad flat-timing-eco
+.PHONY: eco-engine eco-equiv eco-equiv-bad eco-cluster eco-cluster-bad scan-shift-eco scan-shift-eco-bad flat-timing-eco
 eco-engine: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach corner,$(CORNERS),$(ENGINE_ECO)/views_$(corner)/ppe_engine.lib) $(ENGINE_ECO)/synth/synth.v
 eco-equiv: $(ENGINE_ECO)/equiv/passed
-eco-cluster: $(CLUSTER_ECO)/final/ppe_cluster.gds
+eco-cluster: $(ECO_TOP).odb $(ECO_TOP).def $(ECO_TOP).gds
 
 # ---------------------------------------------------------------- sign-off runs
 # Lock, sources and bench are run at every level. The early run judges the
@@ -487,7 +508,7 @@ $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level)
 # gave. SIGNOFF_FLAGS=--record writes each run's figures into
 # runs/signoff.csv.
 SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
-                  eco-equiv eco-equiv-bad scan-shift-eco scan-shift-eco-bad flat-timing-eco
+                  eco-equiv eco-equiv-bad eco-cluster-bad scan-shift-eco scan-shift-eco-bad flat-timing-eco
 PARTITION_RUNS := ppe_engine ppe_table_access ppe_engine_eco
 CLUSTER_RUNS   := ppe_cluster ppe_cluster_eco
 PARTITION_JOBS ?= 4

@@ -1,13 +1,32 @@
 # ============================================================================
 # eco_cluster.tcl
-# Cluster GDS around the ECO engine
+# Cluster final stage around the ECO engine
 # ============================================================================
 
 # The top's routed layout is the base one, since the engine keeps its
-# outline and pins. Its DEF is written again beside the GDS, which alone
-# takes the ECO engine.
-source flow/setup.tcl
-read_db $::env(INPUT_DB)
+# outline and pins. It is read from the base DEF, not the base database,
+# which holds the base engine's abstract.
+set level    $::env(LEVEL)
+set stage    $::env(STAGE_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build    [file dirname [file dirname $stage]]
+source flow/$level.tcl
+
+# ---------------------------------------------------------------- physical libraries
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach partition $partitions {
+  if {$partition eq "ppe_engine"} {
+    read_lef $::env(ENGINE_LEF)
+  } else {
+    read_lef $build/$partition/views_slow/$partition.lef
+  }
+}
+
+# ---------------------------------------------------------------- database
+read_def $::env(INPUT_DEF)
+write_db  $stage/$level.odb
 write_def $stage/$level.def
 
 # ---------------------------------------------------------------- layout
