@@ -7,8 +7,11 @@ include = "signoff/ppe_cluster.limits.toml"
 design  = "designs/ppe_cluster_eco.json"
 
 # The top's own netlist and routed layout are the base ones, since the ECO
-# engine keeps its outline, pins and budgets. The ECO stage writes the base
-# layout's DEF again and merges the GDS around the ECO engine.
+# engine keeps its outline, pins and budgets. The ECO cluster's final stage
+# reads the base top's DEF with the ECO engine's abstract, writes its own
+# database and DEF, and merges the GDS around the ECO engine. Sign-off is
+# given that DEF, not the database, because its OpenROAD cannot read the
+# router's database (schema revision 0.139 against its 0.129).
 [files]
 synth = "build/flow/ppe_cluster/synth/synth.v"
 def   = "build/flow/ppe_cluster_eco/final/ppe_cluster.def"
@@ -148,6 +151,8 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 
 # ---------------------------------------------------------------- ECO against the base
 # The routed base cluster is the start, and nothing of the top may change.
+# The check stops while the ECO cluster's DEF equals the start byte for
+# byte, and make eco-cluster compares the two in its place.
 [frozen]
 start  = "build/flow/ppe_cluster/final/ppe_cluster.def"
 keep   = ["ports", "pins", "outline", "clock_tree", "netlist", "placement"]
