@@ -196,30 +196,96 @@ for the base.
 Cluster
 =======
 
-The cluster keeps its routed top. ``flow/eco_cluster.tcl`` reads the base
-cluster's final database, writes its DEF again and merges the GDS with the
-ECO engine's in place of the base one (``make eco-cluster``, 11 s). The
-rule then compares the DEF with the base's, which it equals byte for byte.
-The same comparison fails on a copy with ``u_engine1`` moved by 48 nm. The
-base cluster came from the build of main at commit 12d62a9: its stages ran
-again from synthesis in this worktree, and the detailed route and final
-stage were found up to date, since the stages before them gave the same
-databases. At 0371527, whose cluster flow and constraints changed,
-the make targets below ran again in their own build, and the sign-off runs
-did not.
+The cluster keeps its routed top, since the ECO engine keeps its outline
+and pins. The base cluster came from the build of main at commit 12d62a9:
+its stages ran again from synthesis in this worktree, and the detailed
+route and final stage were found up to date, since the stages before them
+gave the same databases. At 0371527, whose cluster flow and constraints
+changed, the make targets below ran again in their own build, and the
+sign-off runs did not.
 
-Sign-off cannot run its frozen check on the cluster, since the ECO's
-layout equals its start, and stops with "frozen.start is the final layout
-itself". A ``tool:`` row in ``signoff/pending`` names the comparison above
-as its stand-in. The cluster's own slack run
-(``build/signoff/ppe_cluster_eco.slack``, ``--only slack,frozen``) passed
-slack on the ECO engine's views, with the frozen check open. Its goals run
-(``build/signoff/ppe_cluster_eco.goals``, ``--only
-frozen,bench,placement,goals``) passed the bench's 16 items, placement and
-four goals: 5.62 cycles per header, 4 cycles from reply to fetch address,
-4.13 cycles from reply to issue and the outline. The goal on cells added
-and moved has no figure without the frozen check, and a second ``tool:``
-row stands for it.
+Final stage of the ECO cluster
+------------------------------
+
+The ECO cluster has a final stage of its own, ``flow/eco_cluster.tcl``
+(``make eco-cluster``, 28 s). It reads the technology and standard-cell
+LEFs, the table access's abstract and the ECO engine's abstract
+(``build/flow/ppe_engine_eco/views_slow/ppe_engine.lef``), then the base
+top's routed DEF, and writes the ECO cluster's own database and DEF in
+``build/flow/ppe_cluster_eco/final``. The base database is not read,
+because it was built with the base engine's abstract. The GDS is merged
+around the ECO engine as before. Sign-off is given the DEF
+(``files.def``), not the database, because the OpenROAD that sign-off runs
+refuses the router's database with "incompatible database schema revision
+0.139 > 0.129".
+
+The new DEF is the base's byte for byte (SHA-256 ``cbc93bc5...`` for
+both). A DEF names each engine's master, ``ppe_engine``, and not its
+abstract, and the ECO engine's abstract equals the base's byte for byte
+too, since the ECO keeps the engine's outline, pins and obstructions. The
+merged GDS holds the same 201 structures and 2,134,262 elements as the
+GDS of the previous stage, which read the base database, in another order.
+
+The rule's byte comparison gave way to ``scripts/compare_def.py``, which
+compares the two DEFs statement by statement in every section outside the
+header (version, divider and bus characters) and names the first changed
+statements. It fails when a file cannot be read or lacks the outline,
+components, pins, nets or special nets. The stage's report
+(``build/flow/ppe_cluster_eco/final/frozen.txt``, commit 3795d4c, from an
+empty ECO cluster folder with the base cluster and ECO engine built) reads
+as follows::
+
+   pass  components: 360154 equal
+   pass  diearea: 1 equal
+   pass  nets: 47443 equal
+   pass  pins: 1422 equal
+   pass  specialnets: 2 equal
+   ...
+   13 passed, 0 failed
+
+``make eco-cluster-bad`` moves ``u_engine1`` by 48 nm in a copy of the new
+DEF (``tests/cases/eco_cluster_bad.sed``) and passes only when the
+comparison fails on it, which it did::
+
+   FAIL  components/u_engine1: was '+ FIXED ( 71712 127440 ) N', is '+ FIXED ( 71760 127440 ) N'
+
+Sign-off's frozen check compares the start and the final layout as files
+before it reads either, and stops when they are equal. It stopped again on
+the new DEF (``signoff run signoff/ppe_cluster_eco.toml --only
+frozen,goals``, ``build/signoff/ecoc.frozen``)::
+
+   OPEN  frozen       0 of 1 items passed, 13 s
+           error run: frozen.start is the final layout itself
+   ERROR goals        0 of 5 items passed, 0 s
+           error eco_cells_added_moved: this run measured no figure cells_added; it has none
+
+The other four goals failed in that run only because it measured no bench
+or placement figure. With bench and placement added (``--only
+frozen,bench,placement,goals``, ``build/signoff/ecoc.goals``), the bench
+passed its 16 items, placement its 4, and four goals passed at 5.62 cycles
+per header, 4 cycles from reply to fetch address, 4.13 cycles from reply
+to issue and a die area of 54,813 um2. The goal on cells added and moved
+still had no figure. Both ``tool:`` rows in ``signoff/pending`` stay, with
+the messages above and the section comparison as the stand-in. The stage
+before and after the change is compared in the table below.
+
+.. table:: ECO cluster stage before and after
+
+   =============================== ============================= ==================================
+   Item                            Before (dacbda8)              After (3795d4c)
+   =============================== ============================= ==================================
+   input of the top                base database                 base DEF, ECO engine's abstract
+   written                         DEF, GDS                      database, DEF, GDS
+   DEF against the base            equal byte for byte           equal byte for byte
+   own check                       ``cmp`` of the two DEFs       13 sections compared, 0 differ
+   failing case                    run by hand                   ``make eco-cluster-bad``
+   sign-off frozen check           stops, equal files            stops, equal files
+   goal on cells added and moved   no figure                     no figure
+   =============================== ============================= ==================================
+
+Earlier, the cluster's own slack run (``build/signoff/ppe_cluster_eco.slack``,
+``--only slack,frozen``) passed slack on the ECO engine's views, with the
+frozen check open.
 
 The scan shift and flat timing ran with the ECO engine at all four places.
 The results are given in the table below, with the base's from
@@ -262,3 +328,9 @@ slack, bench, placement, goals and the open frozen check ran. Its levels
 check needs a whole passing run of the ECO engine. Its electrical check
 would meet the 725 unbuffered ports that ``signoff/pending`` lists for the
 base cluster, under a key that does not cover the ECO configuration.
+
+With the ECO cluster's final stage (commit 3795d4c), only ``make
+eco-cluster``, ``make eco-cluster-bad`` and the two sign-off runs above
+ran. ``make signoff`` and ``make handoff`` did not. The ECO revision's
+hand-off still copies the top's DEF from the base's final stage, which
+equals the new one byte for byte.
