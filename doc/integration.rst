@@ -152,10 +152,12 @@ woken ahead of that order, but never twice running, which cuts the mean
 time from a reply to its slot's next issue from 6.64 to 4.13 cycles in the
 workload run. The ECO revision differs from the base in the engine alone,
 whose outline, pins, clock tree and port budgets are the same. The top's
-netlist, placement, routing and timing views are shared, and only its GDS
-takes the ECO engine. Integration chooses a revision by taking that
-revision's folder of views. The ECO revision awaits the customer's
-approval.
+netlist, placement, routing and timing views are shared. The ECO
+revision's top has a final stage of its own, which reads the base top's
+routed DEF with the ECO engine's abstract, so its DEF equals the base's
+byte for byte and only its GDS takes the ECO engine. Integration chooses a
+revision by taking that revision's folder of views. The ECO revision
+awaits the customer's approval.
 
 Hand-off views
 ==============

@@ -78,10 +78,11 @@ item that keeps the clusters open is listed with its figure and cause in
   after five earlier tries (`runs/cluster_route.rst`). The same item holds
   the ECO cluster open.
 * The ECO cluster's frozen check and the goal on cells added and moved,
-  which rests on it, cannot run: sign-off stops because the ECO cluster's
-  top DEF is the base's byte for byte. `make eco-cluster` compares the two
-  DEFs in its place, and the ECO engine's own run holds the goal at 125
-  cells. These rows start with `tool:`.
+  which rests on it, cannot run: sign-off stops because the DEF of the ECO
+  cluster's own final stage is the base's byte for byte. `make eco-cluster`
+  compares the two DEFs section by section in its place (failing case
+  `make eco-cluster-bad`), and the ECO engine's own run holds the goal at
+  125 cells. These rows start with `tool:`.
 Every other check of every configuration passes: timing at both corners in
 both modes, clocks, routing, DRC and LVS, IR drop, power, equivalence with
 the RTL (the ECO engine with the patched RTL), crossings, the testbench,
@@ -147,7 +148,8 @@ views, runs the whole sign-off of each configuration, the partitions side by
 side and then both clusters, and then the project's own checks of the routed
 layouts (clock skew and insertion, utilization, channels and SLVT share, the
 scan shift simulation and flat timing of both revisions, the ECO netlist's
-equivalence with the patched RTL, each with its failing case).
+equivalence with the patched RTL, the ECO cluster's DEF against the base's,
+each with its failing case).
 `SIGNOFF_FLAGS=--record` writes the runs' figures into `runs/signoff.csv`.
 `make handoff` builds and collects the views alone, under
 `build/handoff/REVISION/LEVEL`, and `make images` draws the layout
@@ -157,8 +159,9 @@ The woken-first revision is patched into the routed engine by
 `make eco-engine`, which writes the ECO engine's layout, final stage and
 views to `build/flow/ppe_engine_eco`. `make eco-equiv` proves its netlist
 equal to the patched RTL, and `make eco-equiv-bad` shows the same check
-failing against the base RTL. `make eco-cluster` merges the cluster's GDS
-around it, and `make scan-shift-eco` and `make flat-timing-eco` run the
+failing against the base RTL. `make eco-cluster` runs the cluster's own
+final stage around it, which writes the top's database and DEF and merges
+the GDS, and `make scan-shift-eco` and `make flat-timing-eco` run the
 cluster's scan shift and flat timing with it, the first with its failing
 case `make scan-shift-eco-bad`. Their sign-off configurations are
 `signoff/ppe_engine_eco.toml` and `signoff/ppe_cluster_eco.toml`, and
