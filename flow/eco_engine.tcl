@@ -313,16 +313,24 @@ detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_time_limit $route_t
 # ---------------------------------------------------------------- threshold swaps
 # The loop is timed on extracted wires, and every RVT gate on a path under
 # the margin takes its LVT twin, whose layout is the same, so nothing moves
-# and no wire changes. Registers and clock gates keep their cells. A cell
-# keeps its twin only where hold has 12 ps in hand, since sign-off reads
-# hold at the inputs up to 5 ps worse than the flow's 6 ps margin.
+# and no wire changes. Only paths through a new cell's output count, the
+# priority flip-flop's among them. The rest of the engine keeps its
+# signed-off cells, although some of its port paths also lie under the
+# margin. Registers and clock gates keep their cells. A cell keeps its twin
+# only where hold has 12 ps in hand, since sign-off reads hold at the
+# inputs up to 5 ps worse than the flow's 6 ps margin.
 set swap_margin      15.0
 set swap_hold_margin 12.0
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+set eco_outputs [get_pins -of_objects [get_cells [lmap cell $added {$cell getName}]] -filter "direction == output"]
+if {[llength $eco_outputs] != [llength $added]} {
+  error "[llength $eco_outputs] outputs found on [llength $added] new cells"
+}
 set swapped {}
 for {set round 0} {$round < 12} {incr round} {
   set found 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 4 -slack_max $swap_margin] {
+  foreach path [find_timing_paths -path_delay max -through $eco_outputs -group_path_count 400 -endpoint_path_count 4 \
+                  -slack_max $swap_margin] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[$pin is_top_level_port]} {
@@ -346,6 +354,7 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 set kept {}
+set taken_back 0
 foreach name $swapped {
   set inst [$block findInst $name]
   foreach term [$inst getITerms] {
@@ -355,6 +364,7 @@ foreach name $swapped {
   }
   if {[get_property [get_pins $name/$output] slack_min] < $swap_hold_margin} {
     $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _R]]
+    incr taken_back
   } else {
     lappend kept $name
   }
@@ -433,6 +443,7 @@ set report [open $stage/timing.txt a]
 puts $report [format "%-24s %10d" "cells added" [llength $added]]
 puts $report [format "%-24s %10d" "base cells moved" [llength $moved]]
 puts $report [format "%-24s %10d" "LVT twins" [llength $swapped]]
+puts $report [format "%-24s %10d" "twins taken back, hold" $taken_back]
 puts $report [format "%-24s %10d" "fillers kept" $returned]
 puts $report [format "%-24s %10d" "fillers before" [llength $fillers]]
 puts $report [format "%-24s %10s" "chain neighbour" [$neighbour getName]]
