@@ -392,6 +392,17 @@ $(ENGINE_ECO)/final/ppe_engine.odb: $(ENGINE_ECO)/droute/ppe_engine.odb flow/fin
 	LEVEL=ppe_engine STAGE_DIR=$(@D) INPUT_DB=$< \
 	  $(call place_and_route,final,$(@D)) || { tail -5 $(@D)/screen.txt; exit 1; }
 
+# Every threshold swap must lie on a path through the ECO's own cells. The
+# bad case lists one more swap, a hold cell on a program data port.
+eco-swaps: $(ENGINE_ECO)/droute/ppe_engine.odb
+	python3 scripts/check_eco_swaps.py $(ENGINE_ECO)/droute/ppe_engine.v $(ENGINE_ECO)/droute/added.txt
+
+eco-swaps-bad: $(ENGINE_ECO)/droute/ppe_engine.odb
+	mkdir -p $(ENGINE_ECO)/swaps_bad
+	cat $(ENGINE_ECO)/droute/added.txt tests/cases/eco_swap_outside.txt > $(ENGINE_ECO)/swaps_bad/added.txt
+	! python3 scripts/check_eco_swaps.py $(ENGINE_ECO)/droute/ppe_engine.v $(ENGINE_ECO)/swaps_bad/added.txt > $(ENGINE_ECO)/swaps_bad/check.txt
+	grep "^FAIL  input593 " $(ENGINE_ECO)/swaps_bad/check.txt
+
 # One corner a session, as for the base views.
 define eco_view_rules
 $(ENGINE_ECO)/views_$(1)/ppe_engine.lib: $(ENGINE_ECO)/final/ppe_engine.odb flow/views.tcl
@@ -461,7 +472,7 @@ flat-timing-eco: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach level,ppe_table_ac
 	$(call flat_runs,$(FLAT)/eco,constraints,ENGINE_FINAL=$(ENGINE_ECO)/final)
 	python3 scripts/compare_flat.py $(FLAT)/eco $(SIGNOFF_OUT)/ppe_cluster_eco.full/report.json
 
-.PHONY: eco-engine eco-equiv eco-equiv-bad eco-cluster scan-shift-eco scan-shift-eco-bad flat-timing-eco
+.PHONY: eco-engine eco-swaps eco-swaps-bad eco-equiv eco-equiv-bad eco-cluster scan-shift-eco scan-shift-eco-bad flat-timing-eco
 eco-engine: $(ENGINE_ECO)/final/ppe_engine.odb $(foreach corner,$(CORNERS),$(ENGINE_ECO)/views_$(corner)/ppe_engine.lib) $(ENGINE_ECO)/synth/synth.v
 eco-equiv: $(ENGINE_ECO)/equiv/passed
 eco-cluster: $(CLUSTER_ECO)/final/ppe_cluster.gds
@@ -487,7 +498,7 @@ $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level)
 # gave. SIGNOFF_FLAGS=--record writes each run's figures into
 # runs/signoff.csv.
 SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
-                  eco-equiv eco-equiv-bad scan-shift-eco scan-shift-eco-bad flat-timing-eco
+                  eco-swaps eco-swaps-bad eco-equiv eco-equiv-bad scan-shift-eco scan-shift-eco-bad flat-timing-eco
 PARTITION_RUNS := ppe_engine ppe_table_access ppe_engine_eco
 CLUSTER_RUNS   := ppe_cluster ppe_cluster_eco
 PARTITION_JOBS ?= 4
