@@ -66,6 +66,7 @@ macros' or partitions' in brackets.
    20 ps routed margin   ppe_cluster      final          0 (+26.5 ps) 0          +10.3 ps 0        0       6,348 um2 (24,131 um2)
    woken-first ECO       ppe_engine       final          0 (+12.7 ps) 0          +7.8 ps  0        0       1,442 um2 (1,826 um2)
    woken-first ECO       ppe_engine       final          0 (+5.2 ps)  0          +10.1 ps 0        4       1,442 um2 (1,826 um2)
+   ECO swaps confined    ppe_engine       final          0 (+5.1 ps)  0          +9.0 ps  0        4       1,442 um2 (1,826 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in

@@ -79,12 +79,9 @@ register and slot state to the fetch address register, ``last`` and
 The fifth try is one level shorter but read worse than the fourth, since
 its worst path ran through a base gate of the wake decode (``_06867_``),
 which the ECO gave four more loads, and took 98 ps there. The last step
-came from the threshold voltage. Every RVT gate on a path under 15 ps of
-slack took its LVT twin, of the same layout, after detailed routing: 281
-cells, of which 127 are hold cells on input ports. A twin is taken back
-where hold would keep less than 12 ps, since sign-off reads hold at the
-inputs up to 5 ps worse than the flow's 6 ps margin. A first run that let
-hold cells go to 6 ps read +3.7 ps of hold at FF in sign-off.
+came from the threshold voltage. RVT gates on paths under 15 ps of slack
+took their LVT twins, of the same layout, after detailed routing. Section
+3 gives the rule and its results.
 
 The table below compares each endpoint group's worst path before and after
 the ECO, on each final stage's extracted parasitics at SS.
@@ -99,6 +96,10 @@ the ECO, on each final stage's extracted parasitics at SS.
    ``last``       +141.9 ps    +83.5 ps     ``last[9]``
    ``inflight``   +207.8 ps    +79.1 ps     ``inflight[6]``
    ============== ============ ============ ======================================
+
+These are the figures of the run at commit fb9d5dc. The run at 7eb43eb,
+with the swaps confined to the ECO's paths, reads +29.1, +18.4, +83.4 and
++79.0 ps on the same endpoints.
 
 The worst path after the ECO, from ``report_checks`` on the final stage's
 parasitics, runs through the new cells as follows::
@@ -119,43 +120,140 @@ parasitics, runs through the new cells as follows::
 The wake register keeps its RVT flip-flops, and the path leaves the one
 above 156 ps after its clock edge.
 
+Threshold swaps
+===============
+
+A swap gives an RVT gate its LVT twin, whose layout is the same, so no
+cell moves and no wire changes. The swaps run after detailed routing, on
+extracted parasitics, in up to 12 rounds. In each round every RVT gate on a
+path under 15 ps of setup slack at SS takes its twin. Registers and clock
+gates keep their cells. A twin is taken back where hold at its output keeps
+less than 12 ps, since sign-off reads hold at the inputs up to 5 ps worse
+than the flow's 6 ps margin. A first run that let hold go to 6 ps read
++3.7 ps of hold at FF in sign-off.
+
+Up to commit fb9d5dc every path of the engine under the margin counted, and
+132 of the 281 twins went to the engine's input port paths, which the ECO
+does not change: 127 hold cells (HB1xp67, HB2xp67) and five buffers on the
+``data_word`` (51), ``prog_data`` (49) and ``load_data`` (32) inputs. Those
+paths belong to the signed-off base, so the late change would have needed
+a new review of them. Since commit 7eb43eb a path counts only if it passes
+through the output of a cell that the ECO added. That covers the loop from
+the wake register and slot state through the pick and the candidate gates
+to ``fetch_pc``, ``fetch_slot``, ``last`` and ``inflight``, the ready nets
+whose loads moved to the candidate gates, and the paths into and out of
+``priority_last``.
+
+``make eco-swaps`` checks the result on the routed ECO netlist with
+``scripts/check_eco_swaps.py``. The script collects every gate on a path
+through an added cell, from the cell's fan-in and fan-out up to registers,
+ports and macros, and fails on a swapped cell outside that set. At 7eb43eb
+it passed with all 129 twins inside. It failed on the listing of the
+fb9d5dc run with 132 cells outside, all of them fed from input ports, and
+``make eco-swaps-bad``, which adds a swap of ``input593`` (the port buffer
+of ``prog_data[0]``) to the listing, failed as it must.
+
+The two runs are compared in the table below with the base engine. All
+three were built in one build folder from the same base layout. The flow's
+figures come from each final stage, and the sign-off figures from
+``signoff run signoff/ppe_engine_eco.toml --only slack,electrical``
+(``build/signoff/swap_before.slack`` and ``build/signoff/swap.slack``) and,
+for the base, from its whole run. Flat timing ran as ``make
+flat-timing-eco`` runs it, in the functional mode.
+
+.. table:: Threshold swaps before and after confining them
+
+   ====================================== ============ ============ ============
+   Figure                                 Base         fb9d5dc      7eb43eb
+   ====================================== ============ ============ ============
+   LVT twins                                           281          129
+   on paths through the ECO's cells                    149          129
+   elsewhere, on input port paths                      132          0
+   twins taken back for hold                           not counted  0
+   select loop slack at SS, flow          +124.6 ps    +18.4 ps     +18.4 ps
+   worst setup slack at SS, flow          +11.4 ps     +12.7 ps     +5.1 ps
+   worst hold slack at FF, flow           +9.3 ps      +7.8 ps      +9.0 ps
+   setup slack at SS, sign-off            +15.2 ps     +15.2 ps     +12.0 ps
+   hold slack at FF, sign-off             +8.6 ps      +6.1 ps      +7.7 ps
+   electrical, sign-off                   passed       passed       passed
+   flat setup slack at SS                 +12.1 ps     +18.4 ps     +18.4 ps
+   flat hold slack at FF                  +10.1 ps     +10.1 ps     +10.1 ps
+   ====================================== ============ ============ ============
+
+The select loop reads +18.4 ps in both runs, on the same path through the
+same cells, so confining the swaps cost it nothing. Of the 149 twins that
+the fb9d5dc run put on the ECO's paths, 22 are base gates that the 7eb43eb
+run leaves RVT, and two gates took twins only in the later run. The routing
+of both runs is the same, and their DEFs differ only in the cells' masters.
+
+No path outside the change needed a swap, but two of them lost slack to
+the ECO's routing, which the fb9d5dc twins had hidden. The router rewired
+570 base nets, 483 of them with no pin changed and 12 of them clock nets.
+The wire from ``input593`` runs on M3 at x = 62.5 um, beside the select
+box. It kept its shape, but the tracks next to it now carry rerouted wires,
+so its load rose by 0.64 fF. ``prog_data[0]`` became the engine's worst
+setup path at sign-off, +12.0 ps against +18.1 ps on the base
+(``prog_data[11]`` follows at +13.7 ps)::
+
+   base      1  2.9723  0.0719  0.0540  1.1212 ^ input593/Y (HB1xp67_ASAP7_75t_R)
+   7eb43eb   1  3.6083  0.0863  0.0602  1.1275 ^ input593/Y (HB1xp67_ASAP7_75t_R)
+   7eb43eb                                0.0120   slack (MET)
+
+The worst hold path at FF is ``wake_valid[1]`` to its register, at +7.7 ps
+against +9.1 ps on the base. Its capture clock comes 1.5 ps later, since the
+rewired leaf ``clkbuf_leaf_16_clk`` drives 15.52 fF in place of 14.88 fF.
+At fb9d5dc the worst hold path had been ``prog_data[45]`` at +6.1 ps,
+through three twins (``input632``, ``hold2643``, ``hold2887``).
+
+Flat setup at SS is the select loop of the four engines in both ECO runs.
+The base's worst flat path, from the dispatcher to ``scan_out[3]``, does not
+depend on the swaps. Its output budget is taken at the register nearest the
+mean clock arrival, which is ``u_engine0/u_memory_stage.wb_value[24]`` with
+the base engine and a register of the output assembler with the ECO
+engine. The second shares more of the launch clock's path, and the path
+reads +21.5 ps with 20.1 ps of reconvergence credit in place of 10.7 ps.
+
 Results
 =======
 
 The ECO engine's figures are set beside the base's in the table below. The
-sign-off figures come from ``signoff run signoff/ppe_engine_eco.toml --only
-slack,electrical,logic`` (``build/signoff/eco.slack``) and ``--only
-frozen,bench,placement,goals`` (``build/signoff/eco.goals``), the base's
-from its whole run in ``runs/signoff.csv``. The base's reply to issue comes
-from ``signoff run signoff/ppe_engine.toml --only bench`` on the same
-bench. The flow's figures come from each final stage.
+middle column is the run with 281 twins. Its sign-off figures come from
+``signoff run signoff/ppe_engine_eco.toml --only slack,electrical,logic``
+(``build/signoff/eco.slack``) and ``--only frozen,bench,placement,goals``
+(``build/signoff/eco.goals``), the base's from its whole run in
+``runs/signoff.csv``. The base's reply to issue comes from ``signoff run
+signoff/ppe_engine.toml --only bench`` on the same bench. The last column
+is the run at commit 7eb43eb with the swaps confined (section 3), where
+only the figures shown were measured. Its flow figures come from the newer
+final stage, which reads +11.4 ps and +9.3 ps on the base. The flow's
+figures come from each final stage.
 
 .. table:: Base and ECO engine
 
-   ===================================== ============== ==============
-   Figure                                Base           ECO
-   ===================================== ============== ==============
-   setup slack at SS, sign-off           +15.2 ps       +15.2 ps
-   hold slack at FF, sign-off            +8.6 ps        +6.1 ps
-   worst setup slack, flow               +6.2 ps        +5.2 ps
-   worst hold slack, flow                +10.1 ps       +10.1 ps
-   select loop slack at SS, flow         +124.6 ps      +18.4 ps
-   cells added                                          125
-   cells moved                                          0
-   cells resized (LVT twins)                            281
-   nets rerouted                                        685
-   cell area                             1,427.0 um2    1,441.7 um2
-   utilization, routed                   61.8%          62.4%
-   clock skew at SS (own check)          43.9 ps        47.3 ps
-   latest clock arrival at SS            240.1 ps       244.1 ps
-   scan chain                            2,169          2,170
-   router violations                     4              4
-   cycles per header                     5.59           5.62
-   reply to fetch address, cycles        4              4
-   reply to issue, cycles                6.64           4.13
-   power, workload run                   38.12 mW       38.15 mW
-   static IR drop                        0.41%          0.41%
-   ===================================== ============== ==============
+   ===================================== ============== ============== ==============
+   Figure                                Base           ECO, 281 twins ECO, 7eb43eb
+   ===================================== ============== ============== ==============
+   setup slack at SS, sign-off           +15.2 ps       +15.2 ps       +12.0 ps
+   hold slack at FF, sign-off            +8.6 ps        +6.1 ps        +7.7 ps
+   worst setup slack, flow               +6.2 ps        +5.2 ps        +5.1 ps
+   worst hold slack, flow                +10.1 ps       +10.1 ps       +9.0 ps
+   select loop slack at SS, flow         +124.6 ps      +18.4 ps       +18.4 ps
+   cells added                                          125            125
+   cells moved                                          0              0
+   cells resized (LVT twins)                            281            129
+   nets rerouted                                        685            the same
+   cell area                             1,427.0 um2    1,441.7 um2    1,441.7 um2
+   utilization, routed                   61.8%          62.4%          62.4%
+   clock skew at SS (own check)          43.9 ps        47.3 ps        not run
+   latest clock arrival at SS            240.1 ps       244.1 ps       not run
+   scan chain                            2,169          2,170          2,170
+   router violations                     4              4              4
+   cycles per header                     5.59           5.62           not run
+   reply to fetch address, cycles        4              4              not run
+   reply to issue, cycles                6.64           4.13           not run
+   power, workload run                   38.12 mW       38.15 mW       not run
+   static IR drop                        0.41%          0.41%          not run
+   ===================================== ============== ============== ==============
 
 The four router violations are the base's, on M1 to M4 between the abutted
 register file and header bank, where the pins are hemmed in by the macros'
@@ -192,6 +290,11 @@ above, with the same 125 cells, 281 twins and +18.4 ps on the select loop,
 and the equivalence check passed again. That final stage reads worst setup
 +12.7 ps and hold +7.8 ps for the ECO engine, against +11.4 ps and +9.3 ps
 for the base.
+
+At 7eb43eb, ``--only slack,electrical`` (``build/signoff/swap.slack``)
+passed all 36 slack items and 13 electrical items, and ``--only
+frozen,equiv`` (``build/signoff/swap.frozen``) passed both checks, with the
+clock tree changed only by the listed flip-flop.
 
 Cluster
 =======
@@ -262,3 +365,17 @@ slack, bench, placement, goals and the open frozen check ran. Its levels
 check needs a whole passing run of the ECO engine. Its electrical check
 would meet the 725 unbuffered ports that ``signoff/pending`` lists for the
 base cluster, under a key that does not cover the ECO configuration.
+
+At commit 7eb43eb only the engine's slack, electrical, frozen and equiv
+checks ran, with ``make eco-swaps`` and ``make eco-swaps-bad``. The engine's
+other checks, the equivalence with the patched RTL, the own clock checks,
+power and IR drop were not run again, nor was the ECO cluster (``make
+eco-cluster``, its scan shift and its sign-off). ``make flat-timing-eco``
+was not run, since it compares against the ECO cluster's whole sign-off
+report (``build/signoff/ppe_cluster_eco.full/report.json``), which this
+build folder does not hold. Flat timing ran instead with the rule's own
+commands, each mode and corner in a session of its own
+(``scripts/flat_timing.tcl`` with ``ENGINE_FINAL`` set to the ECO engine),
+for the base, the fb9d5dc engine and the 7eb43eb engine, and its figures
+were read from the result files. The shift mode read +57.0 ps of setup at
+SS and +10.1 ps of hold at FF in all three.
