@@ -27,12 +27,17 @@ every level and ran the whole sign-off of each configuration
 after which both clusters' whole runs were made again on the same build.
 Commit ea37844 drops the trace fence's region from the cluster's final
 database, after which the clusters' final stages, the placement check and
-the project's own checks ran again. Later commits change only records and
-documents. The RTL is frozen at commit 865b987, and the ECO
-revision is the patch in `eco/` on top of it. Slacks are at the slow corner
-(SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with scan
-flip-flops, clock gates, 5% on-chip variation and 33 ps of setup
-uncertainty, on extracted parasitics. Figures that rest on the SRAMs'
+the project's own checks ran again. Commit 7eb43eb confines the ECO's
+threshold swaps to the paths through its own cells. Its ECO engine was
+built again and passed the sign-off checks slack, electrical, frozen and
+equiv, and flat timing ran with it. The ECO column names that commit where
+its figures differ from the clean run's (`runs/eco_layout.rst`, section 3).
+Commit d6ef7cf adds the check of the swaps (`make eco-swaps`). Other later
+commits change only records and documents. The RTL is frozen at commit
+865b987, and the ECO revision is the patch in `eco/` on top of it. Slacks
+are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner
+(FF) for hold, with scan flip-flops, clock gates, 5% on-chip variation and
+33 ps of setup uncertainty, on extracted parasitics. Figures that rest on the SRAMs'
 typical-only views (timing through the macros, power and IR drop) are
 estimates.
 
@@ -41,10 +46,10 @@ estimates.
 | Throughput, cycles per header | at most 6.0 | 5.59 | 5.62 | yes |
 | Reply to fetch address | at most 5 cycles | 4 | 4 | yes |
 | Reply to the woken slot's next issue, mean | reduced by the ECO | 6.64 cycles | 4.13 cycles | yes |
-| Core clock 900 MHz, setup at SS | slack at least 0 | engine +15.2 ps, table access +8.6 ps, cluster +31.8 ps | engine +15.2 ps, cluster +31.8 ps | yes |
-| Hold at FF | slack at least 0 | engine +8.6 ps, table access +6.4 ps, cluster +10.2 ps | engine +6.1 ps, cluster +10.2 ps | yes |
-| Flat timing across the levels | slack at least 0 | setup +12.1 ps at SS, hold +10.1 ps at FF | setup +18.4 ps at SS, hold +10.1 ps at FF | yes |
-| ECO size | at most 300 cells added or moved | not applicable | 125 added, 0 moved | yes |
+| Core clock 900 MHz, setup at SS | slack at least 0 | engine +15.2 ps, table access +8.6 ps, cluster +31.8 ps | engine +12.0 ps (commit 7eb43eb), cluster +31.8 ps | yes |
+| Hold at FF | slack at least 0 | engine +8.6 ps, table access +6.4 ps, cluster +10.2 ps | engine +7.7 ps (commit 7eb43eb), cluster +10.2 ps | yes |
+| Flat timing across the levels | slack at least 0 | setup +12.1 ps at SS, hold +10.1 ps at FF | setup +18.4 ps at SS, hold +10.1 ps at FF, the same at commit 7eb43eb | yes |
+| ECO size | at most 300 cells added or moved | not applicable | 125 added, 0 moved, 129 resized to their LVT twins (commit 7eb43eb) | yes |
 | Engine utilization | 52% | 52.4% placed, 61.8% routed | 62.4% routed | placed |
 | Table-access utilization | 54% | 54.3% placed, 61.9% routed | the base's | placed |
 | Channels between partitions | at most 12 um | 0, 11.88 and 1.15 um | the base's | yes |
@@ -57,7 +62,7 @@ estimates.
 | Cells, about 113,000 | engine 21,000, table access 19,000, top 10,000 | 5,955, 14,000 and 17,002 (54,754 in all) | engine 5,989 | reported, not padded |
 | DRC and LVS | clean | clean at every level (DRC on sampled windows) | clean | yes |
 | Port buffers | a buffer at every switching port | 724 table ports unbuffered in the top | the same | no |
-| Sign-off | SIGNOFF PASS at every level | engine PASS, table access PASS, cluster FAIL (placement, since mended) and OPEN (port buffers) | engine PASS, cluster FAIL (placement, since mended) and OPEN (port buffers, frozen, one goal) | no |
+| Sign-off | SIGNOFF PASS at every level | engine PASS, table access PASS, cluster FAIL (placement, since mended) and OPEN (port buffers) | engine PASS (with 281 twins; slack, electrical, frozen and equiv pass at commit 7eb43eb), cluster FAIL (placement, since mended) and OPEN (port buffers, frozen, one goal) | no |
 
 ## Status
 
@@ -120,10 +125,11 @@ catch each of them when it is planted by hand. All are listed in
 The ECO revision (woken slots first, `runs/eco_revision.rst` and
 `runs/eco_layout.rst`) is a script on the routed base engine that adds 125
 cells and one flip-flop, which joins an existing clock leaf and scan chain,
-and swaps 281 cells on paths under 15 ps of slack to their LVT twins. The
-engine's outline, pins, clock tree and port budgets are unchanged, and so
-are the table access and the top. Release 1.0 is tagged on the records of
-this run, from these databases, and it is not signed off.
+and swaps 129 cells to their LVT twins, each on a path through the ECO's
+cells with under 15 ps of slack. No base cell moves. The engine's outline,
+pins, clock tree and port budgets are unchanged, and so are the table
+access and the top. Release 1.0 is tagged on the records of the clean run,
+whose ECO engine had 281 twins, and it is not signed off.
 
 ## Building and testing
 
@@ -155,8 +161,10 @@ pictures.
 
 The woken-first revision is patched into the routed engine by
 `make eco-engine`, which writes the ECO engine's layout, final stage and
-views to `build/flow/ppe_engine_eco`. `make eco-equiv` proves its netlist
-equal to the patched RTL, and `make eco-equiv-bad` shows the same check
+views to `build/flow/ppe_engine_eco`. `make eco-swaps` checks that every
+cell swapped to its LVT twin lies on a path through the ECO's cells, and
+`make eco-swaps-bad` shows it failing on one swap outside. `make eco-equiv`
+proves its netlist equal to the patched RTL, and `make eco-equiv-bad` shows the same check
 failing against the base RTL. `make eco-cluster` merges the cluster's GDS
 around it, and `make scan-shift-eco` and `make flat-timing-eco` run the
 cluster's scan shift and flat timing with it, the first with its failing
