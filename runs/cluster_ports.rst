@@ -128,15 +128,138 @@ left the whole row of cells under it free, and did not help. The spread
 guides of the detailed route, given to this route as well, made it far
 worse.
 
-The cause is not found. The strip moves the table access 2.16 um down and
-adds 724 fixed cells and 724 nets in a part of the die that carries no other
-wire, and every run with it crowded the band under the partitions. The
-strip is out of the flow again. Its scripts are kept in commit 2fd7dd8.
+These runs did not find the cause, which section Strip diagnosis gives.
+The strip moves the table access 2.16 um down and adds 724 fixed cells and
+724 nets in a part of the die that carries no other wire, and every run with
+it crowded the band under the partitions. The strip is out of the flow
+again. Its scripts are kept in commit 2fd7dd8.
+
+Strip diagnosis
+===============
+
+The strip was built once more on the flow of commit fb9d5dc, with the flow
+changes of commit 7c5d6a1 reversed by hand (8 rows, everything else as at
+fb9d5dc), from the floorplan to the global route after the clock tree. Two
+more variants took its parts apart. In the first, the table access stood 8
+rows lower and the strip's rows were closed by the same hard blockages, but
+the table ports kept their plain held wires. In the second, the table access
+stood as low, and the rows above it were removed with their taps instead of
+closed. The baseline is the base build of fb9d5dc. None of the variants is
+committed, and each ran once.
+
+``spread_routes`` is called by the placed global route
+(``flow/global_route.tcl``) and by the detailed route
+(``flow/detail_route.tcl``) alone. The stage after the clock tree
+(``flow/route_guides.tcl``) lays no step, so the steps cannot explain its
+route. The overflow that the strip adds there is not in the strip just under
+the partitions' floors either (324 to 386 gcell edges over tracks after
+repair) but in the band below it (223 to 894) and under the table access
+(680 to 1,645). The hypothesis that the strip moves the steps under that hot
+spot is therefore refuted for this stage.
+
+The first route of the stage is not where the band overflows. The router's
+count of its first routes rose from 13,677 to 16,566 gcell edges, but that
+count is taken before the router's own passes against congestion, and the
+route that repair starts from kept 0 and 2 edges over. The overflow comes
+with the repairs that follow. The gcell edges over their tracks were counted
+on the route's segments with the capacities of
+``scripts/congestion_map.py``, in the band under the partitions, the gcells
+within 8 um of the table access's southwest corner and the band under the
+table access. The table below gives the figures of the four runs.
+
+.. table:: Global route after the clock tree, one run of each
+
+   ========================================== ========== ========== ============= ============
+   Figure                                     Baseline   Strip      Rows closed,  Rows
+                                                                    no buffers    removed
+   ========================================== ========== ========== ============= ============
+   routing estimates in global placement      4          1          1             4
+   last estimate, top 1% over its target      1.29       2.94       2.71          1.30
+   top cell area under the table, um2         2,000      1,678      1,664         1,930
+   top cell area under the engines, um2       3,170      3,689      3,454         3,294
+   router's count of first routes, edges      13,677     16,566     17,606        13,016
+   band edges over tracks, first route        27         94         84            33
+   hold endpoints under 6 ps, first route     19         687        339           664
+   setup after the slew and wire repair       -64.0 ps   -377.2 ps  -364.6 ps     -157.1 ps
+   cells added by the stage's repairs         12,264     13,822     28,265        14,871
+   band edges over tracks, after repair       1,433      3,371      15,618        1,792
+   setup at SS                                +8.3 ps    -155.3 ps  -769.0 ps     -176.1 ps
+   hold at FF                                 +9.1 ps    -6.0 ps    -30.3 ps      +2.2 ps
+   ========================================== ========== ========== ============= ============
+
+The cause is the hard blockages over the strip's free sites, through global
+placement. With them, global placement made one routing estimate, found its
+top 1% at 2.7 to 2.9 times its target, and ended at its overflow target
+without the routability passes that spread the crowded places, with the port
+buffers and without them. With the rows removed instead, it made four
+passes, as in the baseline. Without those passes the top's logic left the
+band under the table access (16% less cell area in the strip run) for the
+band under the engines, the strip just under their floors (32% more) and the
+table access's southwest corner (2.4 times as much), and the repairs after
+the route put their cells there as well. The run without port buffers found
+4,364 long wires against 3,035 and added more than twice the cells of the
+baseline.
+
+Hold repair adds to it in the strip run. It placed 2,607 more hold buffers
+than the baseline over the clock tree and this stage, 1,217 of them on the
+``hdr_in_tdata`` inputs to the dispatcher, whose clock came 15 ps later at
+FF. Hold repair grew about as much with the rows removed (664 endpoints
+under the margin, 1,842 more hold buffers), while the band there overflowed
+only a quarter more than in the baseline, so the hold buffers alone do not
+explain the overflow.
+
+The port buffers themselves cost little. The 1,448 strip nets route in 2.4
+mm, the longest in 3.4 um, none detours round the table access, and no
+repair cell stands in the strip. On the 2,865 gcell edges over tracks that
+only the strip run has, 72% of the wires belong to the lanes between the
+engines and the table access (their repair buffers included), 23% to other
+repair buffers' nets, 0.3% to clock nets, and none to a port net. The
+repairs placed their cells as follows.
+
+.. table:: Cells added by the repairs of the stage, by region
+
+   =================================== ========== ========== ============= ============
+   Region                              Baseline   Strip      Rows closed,  Rows
+                                                             no buffers    removed
+   =================================== ========== ========== ============= ============
+   band under the engines              5,170      7,052      16,455        6,680
+   strip just under their floors       1,646      1,131      3,772         2,099
+   table access's southwest corner     312        629        1,356         442
+   band under the table access         3,340      3,737      4,406         3,701
+   channel between the engine rows     1,796      1,273      2,276         1,949
+   strip above the table access        0          0          0             0
+   =================================== ========== ========== ============= ============
+
+A lower table access has a cost of its own. With the rows removed, setup
+missed by 176 ps on the path from ``u_reset_control.u_core_sync.stage2``,
+which stands fixed under the table access's ``rst_n_sync`` pin, across the
+band to ``hdr_in_tready``. The strip run missed by 155 ps on the same path,
+which met in the baseline with more than 38 ps. The strip run's report of
+the stage reads as follows.
+
+::
+
+   setup WNS                    -155.3 ps
+   worst hold slack               -6.0 ps
+   cell area                    6606.1 um2
+    slack ps levels  start                                                        end
+     -155.3     14  u_reset_control.u_core_sync.stage2$_DFF_P_/QN                hdr_in_tready
+     -126.4     16  rst_n                                                        hdr_in_tready
+   route overflow                    2 gcell edges
+   die over routable              17.6 %
+
+A run with the strip's rows
+left open to every cell was stopped, since global placement put cells there,
+the router counted 59,626 edges over in its first routes, and the slew and
+wire repair inserted 36,240 buffers.
 
 Not checked
 ===========
 
 Each setting ran once. The scan exception alone moved the route after the
 tree from +11.0 to -31.8 ps, so a single run tells a change of about 50 ps
-from chance. The table ports stay unbuffered, and the item stays in the
-pending list with these tries.
+from chance. The diagnosis did not find why the blockages stop the
+routability passes of global placement, did not try a strip whose free sites
+are closed in another way (soft blockages, or filler cells placed before
+global placement), and ran no detailed route of any variant. The table ports
+stay unbuffered, and the item stays in the pending list with these tries.
