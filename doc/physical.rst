@@ -127,10 +127,10 @@ immediate change.
 Table ports
 -----------
 
-The table access lies just under the notch floor, and its table pins face
-the cluster's port buffers and table pins across a few micrometres. Its
-table ports take the specification's budgets and a top share of 55 ps (a
-twentieth of the period) for the top's port buffer and the short wire.
+The table access lies against the notch floor, and its table pins face the
+cluster's table pins across a few micrometres. Its table ports take the
+specification's budgets and a top share of 55 ps (a twentieth of the period)
+for the top's port buffer and the short wire.
 
 .. table:: Table port budgets of the table access
 
@@ -190,10 +190,8 @@ Floorplan
 
 The cluster is an L, a 3:2 rectangle with its northeast quarter notched out
 for the lookup engines. The four engines stand two by two in the west half,
-the table access lies in the southeast quarter under the notch floor, and
-a band of top logic runs along the whole south edge under them. Rows of port
-buffers run between the table access and the notch floor, and filled rows
-of the same height along the north edge of the west half.
+the table access lies in the southeast quarter against the notch floor, and
+a band of top logic runs along the whole south edge under them.
 
 .. figure:: images/ppe_cluster.png
 
@@ -337,12 +335,12 @@ synthesized netlist.
    half width from the area at 50% top density          126.41 um
    die, rounded to sites and pairs of rows              286.74 x 191.16 um
    notch                                                143.37 x 95.58 um
-   top rows, outside the partitions                     14,968 um2
+   top rows, outside the partitions                     15,237 um2
    ==================================================== ===================
 
 The engine block sets the outline. The top's own cells fill a quarter of
-its rows at the floorplan. The band is 51 um high under the engines and
-47 um under the table access, from the south edge of the die.
+its rows at the floorplan and 35% after repair. The band is 52 um high under
+the engines and 49 um under the table access, from the south edge of the die.
 The partitions stand as listed below.
 
 .. table:: Partition places
@@ -350,11 +348,11 @@ The partitions stand as listed below.
    ================== ==================== =========== ==================================
    Instance           Lower left corner    Orientation Place
    ================== ==================== =========== ==================================
-   ``u_engine0``      (1.15, 125.28) um    R0          northwest, west column
-   ``u_engine1``      (71.71, 125.28) um   R0          northwest, east column
-   ``u_engine2``      (1.15, 50.76) um     R0          west half, lower row, west column
-   ``u_engine3``      (71.71, 50.76) um    R0          west half, lower row, east column
-   ``u_table_access`` (143.42, 46.98) um   R0          southeast, under the notch floor
+   ``u_engine0``      (1.15, 127.44) um    R0          northwest, west column
+   ``u_engine1``      (71.71, 127.44) um   R0          northwest, east column
+   ``u_engine2``      (1.15, 52.92) um     R0          west half, lower row, west column
+   ``u_engine3``      (71.71, 52.92) um    R0          west half, lower row, east column
+   ``u_table_access`` (143.42, 48.87) um   R0          southeast, against the notch floor
    ================== ==================== =========== ==================================
 
 The partitions' x positions lie on a grid of 0.144 um, which the pins' M3
@@ -385,32 +383,14 @@ Cluster pins
 The cluster's pins stand on the edges of the L as listed below. Pins on a
 side edge take M4 and M6, pins on the north and south edges M5 and M7. Each
 table pin stands on the notch floor straight above the table access pin on
-its net, on that pin's layer. Every switching port meets a buffer of the
-top, and repair leaves the wire between port and buffer alone.
+its net, on that pin's layer, 1.08 um away, and repair leaves these wires
+unbuffered. Every other switching port gets a buffer before detailed
+placement, and repair leaves the wire between port and buffer alone.
 
-The table access stands eight rows (2.16 um) lower than the notch floor
-allows, and every engine stands as much lower, so that the partitions'
-floors stay level with one another and the band keeps its shape against
-them. Of the rows under the notch floor, four are the table access's halo
-and four carry the table ports' buffers. The stitching stage, after global
-placement, puts each table port's buffer in the free site of these rows
-nearest its pin, fixes it, holds its wire to the table access pin as well,
-and fills the rows' other sites, so that no other cell stands there. Reply
-inputs take a delay cell (HB1xp67) for hold, the rest BUFx2. Global
-placement keeps its cells out of these rows with a soft blockage, since
-fixed cells there before it made the placer raise its target density to
-0.71 and skip its routability passes (``runs/cluster_ports.rst``).
-
-The same eight rows stand free along the north edge of the west half, and
-are filled too. The north ports keep their buffers in the top rows of the
-channel between the engine rows, like the ports of the west and south
-edges, which stand in the row nearest their pins. Buffers at the north pins
-slowed the lanes from the table access to the upper engines by about
-100 ps at the global route.
-
-The trace register and the inverters on its outputs are fenced in the top
-six rows of the channel between the engine rows, under the trace pins, so
-that each trace output crosses one engine.
+The pins on the north edge stand over the upper engines, where no cell of
+the top can stand. The trace register and the inverters on its outputs are
+therefore fenced in the top six rows of the channel between the engine
+rows, under the trace pins, so that each trace output crosses one engine.
 
 .. table:: Cluster pin edges
 
