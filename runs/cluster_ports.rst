@@ -253,6 +253,65 @@ left open to every cell was stopped, since global placement put cells there,
 the router counted 59,626 edges over in its first routes, and the slew and
 wire repair inserted 36,240 buffers.
 
+Port rows
+=========
+
+The strip came back with every partition set lower by the same number of
+rows, so that the partitions' floors stay level and the band keeps its shape
+against them, as the plan now asks. Rows as high stand free along the north
+edge of the west half. Each try went from the floorplan on the partitions'
+final views at four threads and was judged at the global route after the
+clock tree. The baseline is the same stage of commit fb9d5dc.
+
+The first try dropped every partition by 19 rows (5.13 um, nine of the
+router's 0.57 um gcells, so that the gcell grid kept its place under the
+partitions), put the buffers of the north ports and of the table ports in
+the rows under their pins before global placement, and closed the rows'
+free sites with hard blockages. It overflowed as the strip had. Its global
+placement made one routability estimate, as in the strip diagnosis above.
+Filler cells in place of the blockages gave the same single estimate, and so
+did soft blockages. The placer's log showed why: its timing passes raised
+the target density from 0.50 to 0.71, where the baseline's went to 0.54, and
+it then skipped its routability passes. A run with the same rows and no port
+buffers at all kept the target at 0.50 and made all its passes, so the
+fixed port buffers in the rows before global placement set it off. Asking
+for the routability passes outright (``-routability_driven``) brought them
+back, with 19 rows and with 8. The buffers then moved to the stitching stage,
+after global placement, which leaves the placer's target at 0.50 without the
+option.
+
+The north ports' buffers at their pins slowed the lanes from the table
+access to the upper east engine, ``u_table_access/eng_data_word`` to
+``u_engine1/data_word``, by about 150 ps in two runs against a third without
+them. The north ports therefore keep their buffers in the top rows of the
+channel between the engine rows, and the north rows are filled. The chain
+ends were also moved to the flip-flop of each chain's run nearest its scan
+output, after one run missed by 121 ps on ``scan_out[1]`` from a flip-flop at
+the far southeast corner of the band.
+
+.. table:: Global route after the clock tree, one run of each
+
+   ================================================= ========= ========= ============== ========= ======== =========
+   Try                                               Rows      Routab.   First routes   Setup     Hold     Cell
+                                                               estimates over, edges    at SS     at FF    area um2
+   ================================================= ========= ========= ============== ========= ======== =========
+   baseline, no port rows                            0         4         13,677         +8.3 ps   +9.1 ps  6,318
+   buffers before placement, hard blockages          19        1         16,734         -654.4    -72.8    7,855
+   the same, filler cells in place of blockages      19        1         not judged     \-        \-       \-
+   fillers, routability passes asked for             19        5         14,331         -510.7    -11.1    7,373
+   fillers, routability passes asked for             8         4         14,416         -67.3     +6.1     6,690
+   soft blockages, buffers before placement, asked   8         \-        \-             -259.2    +5.8     \-
+   buffers at the stitching, rows filled then        8         3         12,010         -125.8    +4.0     6,762
+   the same, chain ends nearest the scan outputs     8         3         16,103         -139.6    -7.3     \-
+   the same, table port buffers only                 8         3         17,416         -25.3     +11.6    \-
+   ================================================= ========= ========= ============== ========= ======== =========
+
+The 19-row drop cost the band 5.13 um of height, and its setup fell by about
+450 ps against the 8-row drop with the same settings, so the drop is held to
+eight rows (2.16 um): four for the partitions' halo and four for buffers.
+That is not a whole number of gcells, which the diagnosis above showed does
+not matter at this stage.
+
 Not checked
 ===========
 
