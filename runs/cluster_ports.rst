@@ -267,10 +267,10 @@ The first try dropped every partition by 19 rows (5.13 um, nine of the
 router's 0.57 um gcells, so that the gcell grid kept its place under the
 partitions), put the buffers of the north ports and of the table ports in
 the rows under their pins before global placement, and closed the rows'
-free sites with hard blockages. It overflowed as the strip had. Its global
-placement made one routability estimate, as in the strip diagnosis above.
-Filler cells in place of the blockages gave the same single estimate, and so
-did soft blockages. The placer's log showed why: its timing passes raised
+free sites with hard blockages. It overflowed as the strip had. Filler
+cells in place of the blockages left global placement with a single
+routability estimate, as the blockages had in the strip diagnosis above,
+and so did soft blockages. The placer's log showed why: its timing passes raised
 the target density from 0.50 to 0.71, where the baseline's went to 0.54, and
 it then skipped its routability passes. A run with the same rows and no port
 buffers at all kept the target at 0.50 and made all its passes, so the
@@ -296,7 +296,7 @@ the far southeast corner of the band.
                                                                estimates over, edges    at SS     at FF    area um2
    ================================================= ========= ========= ============== ========= ======== =========
    baseline, no port rows                            0         4         13,677         +8.3 ps   +9.1 ps  6,318
-   buffers before placement, hard blockages          19        1         16,734         -654.4    -72.8    7,855
+   buffers before placement, hard blockages          19        not kept  16,734         -654.4    -72.8    7,855
    the same, filler cells in place of blockages      19        1         not judged     \-        \-       \-
    fillers, routability passes asked for             19        5         14,331         -510.7    -11.1    7,373
    fillers, routability passes asked for             8         4         14,416         -67.3     +6.1     6,690
@@ -306,19 +306,56 @@ the far southeast corner of the band.
    the same, table port buffers only                 8         3         17,416         -25.3     +11.6    \-
    ================================================= ========= ========= ============== ========= ======== =========
 
-The 19-row drop cost the band 5.13 um of height, and its setup fell by about
-450 ps against the 8-row drop with the same settings, so the drop is held to
-eight rows (2.16 um): four for the partitions' halo and four for buffers.
-That is not a whole number of gcells, which the diagnosis above showed does
-not matter at this stage.
+The same recipe with a drop of 19 rows read -2,322.1 ps at the same stage,
+so the band cannot give up 5.13 um of height, and the drop stays at eight
+rows (2.16 um): four for the partitions' halo and four for buffers. That is
+not a whole number of gcells, which the strip diagnosis showed does not
+matter at this stage.
+
+Three of the tries were routed in detail. The first, with fillers and the
+routability passes asked for, ended with 1,380 markers around the table
+access's southwest corner and -132.2 ps. The second, with the north and
+table ports' buffers placed by the stitching stage, was stopped when the
+router's count fell from 76,256 to 12,277 in five iterations, where the
+baseline's reaches zero in four. The third, with the table ports' buffers
+alone (commit 5035705), routed with no marker and missed setup at SS on the
+far engine's lanes to the table access. The figures below come from the
+flow's own timing of the extracted layout.
+
+.. table:: Routed cluster with the table port buffers
+
+   ==================================== ==================== ====================
+   Figure                               Baseline (fb9d5dc)   Port rows (5035705)
+   ==================================== ==================== ====================
+   router's markers after repair        0                    0
+   setup at SS, final stage             +26.5 ps             -138.5 ps
+   hold at FF, final stage              +10.3 ps             +8.4 ps
+   top cell area                        6,348 um2            6,546 um2
+   ==================================== ==================== ====================
+
+::
+
+    slack ps levels  start                                                        end
+     -138.5     14  u_engine0/req_table[0]                                       u_table_access/eng_req_table[0]
+     -118.0     13  u_table_access/eng_data_word[57]                             u_engine0/data_word[57]
+      -87.9     13  u_engine0/req_key[29]                                        u_table_access/eng_req_key[29]
+      -77.0     21  u_reset_control.core_reset$_DFF_P_/QN                        u_dispatcher.ready_q$_DFF_P_/D
+
+The global route after the tree had read -25.3 ps for the same layout, so
+the detailed route, whose global route lays the capacity steps under the
+partitions, lost the rest on the lanes of ``u_engine0``, the engine farthest
+from the table access. Commit 86fc883 takes the port rows out again, and
+the flow is the one of commit fb9d5dc. The 724 table ports stay unbuffered
+in ``signoff/pending`` with this figure, after three tries based on a
+diagnosis.
 
 Not checked
 ===========
 
 Each setting ran once. The scan exception alone moved the route after the
 tree from +11.0 to -31.8 ps, so a single run tells a change of about 50 ps
-from chance. The diagnosis did not find why the blockages stop the
-routability passes of global placement, did not try a strip whose free sites
-are closed in another way (soft blockages, or filler cells placed before
-global placement), and ran no detailed route of any variant. The table ports
-stay unbuffered, and the item stays in the pending list with these tries.
+from chance. The diagnosis did not find inside the placer why fixed cells in
+the port rows raise its target density. No try moved the capacity steps of
+the detailed route's global route with the partitions' floors, and no try
+reached sign-off's timing of the routed port rows. The table ports stay
+unbuffered, and the item stays in the pending list with these tries.
