@@ -67,6 +67,12 @@ macros' or partitions' in brackets.
    woken-first ECO       ppe_engine       final          0 (+12.7 ps) 0          +7.8 ps  0        0       1,442 um2 (1,826 um2)
    woken-first ECO       ppe_engine       final          0 (+5.2 ps)  0          +10.1 ps 0        4       1,442 um2 (1,826 um2)
    ECO swaps confined    ppe_engine       final          0 (+5.1 ps)  0          +9.0 ps  0        4       1,442 um2 (1,826 um2)
+   rows 19, blockages    ppe_cluster      clock route    -654.4 ps    -2.9e5 ps  -72.8 ps 0        not run 7,855 um2 (24,131 um2)
+   rows 19, routability  ppe_cluster      clock route    -510.7 ps    -28,744 ps -11.1 ps 0        not run 7,373 um2 (24,131 um2)
+   rows 8, routability   ppe_cluster      detailed route -132.2 ps    -6,038 ps  +8.5 ps  3,636    1,380   6,690 um2 (24,131 um2)
+   rows 8, stitched      ppe_cluster      clock route    -125.8 ps    -847 ps    +4.0 ps  9        stopped 6,762 um2 (24,131 um2)
+   rows 8, table only    ppe_cluster      final          -138.5 ps    -1,635 ps  +8.4 ps  3        0       6,546 um2 (24,131 um2)
+   rows 19, table only   ppe_cluster      clock route    -2,322.1 ps  -1.2e6 ps  -175 ps  4        not run not kept
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -77,7 +83,11 @@ router, so their overflow is no measure, and runs 4 to 8 are listed in
 route" is the global route after the clock tree, with its repairs, where the
 cluster's tries at a port buffer strip were judged (``cluster_ports.rst``);
 the scratch builds of those tries were not kept, so their TNS and area are
-missing.
+missing. The "rows" runs drop every partition by that many rows for port
+buffers (``cluster_ports.rst``, section Port rows). The one routed with the
+routability passes stopped at its time limit with markers, so its DRC and
+overflow are the detailed route's, and the stitched one was stopped in
+detailed routing as it did not converge.
 
 The engine's select loop, from the wake register and slot state to the fetch
 address register, has 167 ps of slack through 13 levels of logic at the 52%
