@@ -341,6 +341,19 @@ flow's own timing of the extracted layout.
       -87.9     13  u_engine0/req_key[29]                                        u_table_access/eng_req_key[29]
       -77.0     21  u_reset_control.core_reset$_DFF_P_/QN                        u_dispatcher.ready_q$_DFF_P_/D
 
+Sign-off's electrical and slack checks ran on that layout alone
+(``--only electrical,slack``). The port buffer item passed, with a buffer
+at every table port, but two repair buffers' inputs broke the slew limit
+and setup missed at SS.
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+     fail slew/func/SS: 2 pins over; worst load_slew20150/A 0.4413 ns (at most 0.32), load_slew29345/A 0.4213 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+     fail setup/func/SS: -0.12413 ns (at least 0), u_engine0/req_table[0] to u_table_access/eng_req_table[0]; 38 of 17864 endpoints miss, by 1.06 ns in all
+   figures: period_ns=1.111 setup_slack_ns=-0.12413 hold_slack_ns=0.007441
+
 The global route after the tree had read -25.3 ps for the same layout, so
 the detailed route, whose global route lays the capacity steps under the
 partitions, lost the rest on the lanes of ``u_engine0``, the engine farthest
