@@ -173,8 +173,9 @@ base's port budgets.
 What was run
 ============
 
-Both revisions were built from a clean checkout and signed off whole, each
-partition configuration with SIGNOFF PASS (``runs/signoff_runs.rst``). The
+Both revisions were built from a clean checkout of commit 6a31791 and ran
+the whole sign-off, each partition configuration ending SIGNOFF PASS
+(``runs/signoff_runs.rst``, section 1). The
 clusters' runs remain open on the 724 table ports, which have no buffer in
 the top, and the ECO cluster's on its frozen check and one goal, which the
 sign-off command cannot judge on an unchanged top. Scan shift through every

@@ -26,7 +26,7 @@ ppe_cluster_eco,exceptions,12
 ppe_cluster_eco,hold_slack_ns,0.010174
 ppe_cluster_eco,max_delays_ns,5.111
 ppe_cluster_eco,period_ns,1.111
-ppe_cluster_eco,power_mw,217.554
+ppe_cluster_eco,power_mw,217.553
 ppe_cluster_eco,setup_slack_ns,0.031751
 ppe_cluster_eco,synth_cells,17002
 ppe_cluster_eco,timed_endpoints,37322
@@ -55,10 +55,10 @@ ppe_engine_eco,die_area_um2,4419.88
 ppe_engine_eco,eco_cells_added_moved,125
 ppe_engine_eco,excepted_endpoints,0
 ppe_engine_eco,exceptions,2
-ppe_engine_eco,hold_slack_ns,0.006126
+ppe_engine_eco,hold_slack_ns,0.007727
 ppe_engine_eco,period_ns,1.111
-ppe_engine_eco,power_mw,38.1458
-ppe_engine_eco,setup_slack_ns,0.015207
+ppe_engine_eco,power_mw,38.1455
+ppe_engine_eco,setup_slack_ns,0.012048
 ppe_engine_eco,synth_cells,5989
 ppe_engine_eco,timed_endpoints,10528
 ppe_engine_eco,wire_length_um,72694.6

@@ -7,9 +7,189 @@ Sign-off Runs
 Clean run
 =========
 
-The release candidate was built and signed off by ``make signoff
-SIGNOFF_FLAGS=--record`` in a fresh checkout of commit f5df3d5 with an empty
-build folder. It built both revisions of every level in 11 minutes, ran the
+The design was built and signed off by ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh checkout of commit 6a31791 with an empty
+build folder, placed beside the locked limits so that the lock check
+compared them. The run took 121 minutes. It built both revisions of every
+level, ran the whole sign-off of the three partition configurations side by
+side, then both clusters' whole runs, then the project's own checks. Every
+configuration's run wrote its figures into ``runs/signoff.csv``. The flow
+of that commit is the one of the earlier clean run (section 2), with the
+ECO's threshold swaps confined to its own paths (commit 7eb43eb) and the
+ECO cluster's own final stage (commit 3795d4c), and the base layouts came
+out as they did there.
+
+Partitions
+----------
+
+The three partition runs give SIGNOFF PASS, the lock check included.
+
+::
+
+   SIGNOFF PASS ppe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ppe_table_access: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ppe_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. table:: Partition figures of the clean run
+
+   ===================== =========== =========== ======== ========== ============ ============================
+   Configuration         Setup, SS   Hold, FF    IR drop  Power      Synth cells  ECO cells
+   ===================== =========== =========== ======== ========== ============ ============================
+   ``ppe_engine``        +15.2 ps    +8.6 ps     0.41%    38.1 mW    5,955        not applicable
+   ``ppe_table_access``  +8.6 ps     +6.4 ps     0.64%    55.1 mW    14,000       not applicable
+   ``ppe_engine_eco``    +12.0 ps    +7.7 ps     0.41%    38.1 mW    5,989        125 added, 0 moved, 129 swaps
+   ===================== =========== =========== ======== ========== ============ ============================
+
+Clusters
+--------
+
+Both clusters end SIGNOFF OPEN, with every open item on the pending list.
+The lines below are the items that did not pass.
+
+::
+
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 724 ports meet logic with no buffer or pad between: tbl_req_hash[0], ...
+   SIGNOFF OPEN ppe_cluster (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+   OPEN  electrical   12 of 13 items passed
+   OPEN  goals        4 of 5 items passed
+           error eco_cells_added_moved: this run measured no figure cells_added ...
+   SIGNOFF OPEN ppe_cluster_eco (not signed off): 27 passed; open: frozen, electrical, goals; not applicable: antenna, rebuilt, faults, record
+
+The 724 table ports meet the table access's pins with no buffer in the top
+(``runs/cluster_ports.rst``). The ECO cluster's own final stage writes the
+base top's DEF again byte for byte, since the ECO engine keeps its outline,
+pins and abstract, and sign-off's frozen check stops on a start equal to the
+final layout, so the goal on cells added and moved, which rests on it, has
+no figure. ``make eco-cluster`` compares the two DEFs section by section in
+its place, and the ECO engine's own run holds the goal at 125 cells.
+
+.. table:: Cluster figures of the clean run
+
+   ===================== =========== =========== ======== ========== ============ ==============
+   Configuration         Setup, SS   Hold, FF    IR drop  Power      Top cells    All levels
+   ===================== =========== =========== ======== ========== ============ ==============
+   ``ppe_cluster``       +31.8 ps    +10.2 ps    0.88%    217.5 mW   17,002       54,754
+   ``ppe_cluster_eco``   +31.8 ps    +10.2 ps    0.88%    217.6 mW   17,002       54,890
+   ===================== =========== =========== ======== ========== ============ ==============
+
+DRC took 86 minutes on each cluster and passed on the 116 of the die's 580
+windows that the command samples. LVS passed, tracing the GDS's metal and
+vias to the cells' pins, since the kit has no LVS deck. Routing, placement,
+the grid, IR drop, mutants and coverage (99.6% of lines, 99.0% of branches)
+passed too.
+
+Own checks
+----------
+
+The project's own checks passed, and each failed on its planted fault.
+
+.. table:: Own checks of the clean run
+
+   ================================ ==================================================================
+   Check                            Result
+   ================================ ==================================================================
+   clock skew and insertion         engine 43.9 ps, table access 55.7 ps, cluster 46.3 ps at SS
+   layout (utilization, channels,   10, 13 and 8 items passed at engine, table access and cluster
+   SLVT share)
+   scan shift, base                 8 chains, longest 2,697 flip-flops, 0 of 256 bits wrong in each
+   scan shift, ECO                  8 chains, longest 2,698 flip-flops, 0 of 256 bits wrong in each
+   flat timing, base                setup +12.1 ps at SS, hold +10.1 ps at FF, functional mode
+   flat timing, ECO                 setup +18.4 ps at SS, hold +10.1 ps at FF, functional mode
+   ECO swaps                        129 swapped, all on paths through the ECO's 125 cells
+   ECO equivalence                  equivalent to the patched RTL, not equivalent to the base RTL
+   ECO cluster DEF                  equal to the base's section by section, a moved engine fails
+   ================================ ==================================================================
+
+Worst paths
+-----------
+
+Each level's five worst paths of the functional mode are listed below, at
+SS for setup and FF for hold, from the whole runs.
+
+.. table:: Five worst setup paths at SS
+
+   ===================== ======== =========================================== ==============================================================
+   Level                 Slack    From                                        To
+   ===================== ======== =========================================== ==============================================================
+   ``ppe_engine``        +15.2 ps ``load_valid``                              ``u_load_queue.g_entry[3].u_entry_gate.u_icg``
+   ``ppe_engine``        +15.9 ps ``load_valid``                              ``u_load_queue.g_entry[1].u_entry_gate.u_icg``
+   ``ppe_engine``        +16.7 ps ``load_valid``                              ``u_load_queue.g_entry[0].u_entry_gate.u_icg``
+   ``ppe_engine``        +17.7 ps ``load_valid``                              ``u_load_queue.g_entry[2].u_entry_gate.u_icg``
+   ``ppe_engine``        +18.1 ps ``prog_data[0]``                            ``u_fetch.prog_data_q[0]``
+   ``ppe_table_access``  +8.6 ps  ``eng_req_valid[1]``                        ``g_engine[1].u_request.g_half[1].u_gate.u_icg``
+   ``ppe_table_access``  +12.4 ps ``eng_req_key[117]``                        ``g_engine[1].u_request.g_half[1].half_key[53]``
+   ``ppe_table_access``  +15.3 ps ``eng_req_half[0]``                         ``g_engine[0].u_request.g_half[1].half_valid``
+   ``ppe_table_access``  +15.9 ps ``eng_req_key[38]``                         ``g_engine[0].u_request.g_half[1].half_key[38]``
+   ``ppe_table_access``  +16.4 ps ``eng_req_key[55]``                         ``g_engine[0].u_request.g_half[1].half_key[55]``
+   ``ppe_engine_eco``    +12.0 ps ``prog_data[0]``                            ``u_fetch.prog_data_q[0]``
+   ``ppe_engine_eco``    +13.7 ps ``prog_data[11]``                           ``u_fetch.prog_data_q[11]``
+   ``ppe_engine_eco``    +15.2 ps ``load_valid``                              ``u_load_queue.g_entry[3].u_entry_gate.u_icg``
+   ``ppe_engine_eco``    +15.9 ps ``load_valid``                              ``u_load_queue.g_entry[1].u_entry_gate.u_icg``
+   ``ppe_engine_eco``    +16.7 ps ``load_valid``                              ``u_load_queue.g_entry[0].u_entry_gate.u_icg``
+   ``ppe_cluster``       +31.8 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][1]``
+   ``ppe_cluster``       +34.3 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][0]``
+   ``ppe_cluster``       +37.0 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][6]``
+   ``ppe_cluster``       +37.3 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][15]``
+   ``ppe_cluster``       +39.3 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[2][15]``
+   ===================== ======== =========================================== ==============================================================
+
+.. table:: Five worst hold paths at FF
+
+   ===================== ======== =========================================== ==============================================================
+   Level                 Slack    From                                        To
+   ===================== ======== =========================================== ==============================================================
+   ``ppe_engine``        +8.6 ps  ``data_word[30]``                           ``u_header_vector.reply1_data[30]``
+   ``ppe_engine``        +8.9 ps  ``data_word[59]``                           ``u_header_vector.reply1_data[59]``
+   ``ppe_engine``        +9.1 ps  ``data_word[9]``                            ``u_header_vector.reply1_data[9]``
+   ``ppe_engine``        +9.1 ps  ``load_data[19]``                           ``u_load_queue.g_entry[2].data[19]``
+   ``ppe_engine``        +9.1 ps  ``wake_valid[1]``                           ``u_issue_select.wake_valid_q[1]``
+   ``ppe_table_access``  +6.4 ps  ``eng_req_key[129]``                        ``g_engine[2].u_request.g_half[1].half_key[1]``
+   ``ppe_table_access``  +6.5 ps  ``eng_req_key[172]``                        ``g_engine[2].u_request.g_half[0].half_key[44]``
+   ``ppe_table_access``  +6.5 ps  ``eng_req_key[79]``                         ``g_engine[1].u_request.g_half[1].half_key[15]``
+   ``ppe_table_access``  +6.6 ps  ``eng_req_key[64]``                         ``g_engine[1].u_request.g_half[1].half_key[0]``
+   ``ppe_table_access``  +6.7 ps  ``eng_req_key[172]``                        ``g_engine[2].u_request.g_half[1].half_key[44]``
+   ``ppe_engine_eco``    +7.7 ps  ``wake_valid[1]``                           ``u_issue_select.wake_valid_q[1]``
+   ``ppe_engine_eco``    +8.4 ps  ``wake_valid[3]``                           ``u_issue_select.wake_valid_q[3]``
+   ``ppe_engine_eco``    +8.8 ps  ``data_word[30]``                           ``u_header_vector.reply1_data[30]``
+   ``ppe_engine_eco``    +9.1 ps  ``data_word[59]``                           ``u_header_vector.reply1_data[59]``
+   ``ppe_engine_eco``    +9.2 ps  ``prog_row[3]``                             ``u_fetch.prog_row_q[3]``
+   ``ppe_cluster``       +10.2 ps ``u_dispatcher...buffer_beat[1].data[135]`` ``u_dispatcher.buffer_channel[0].buffer_beat[0].data[7]``
+   ``ppe_cluster``       +10.3 ps ``tbl_req_ready[2]``                        ``u_table_access``
+   ``ppe_cluster``       +10.4 ps ``u_dispatcher...buffer_beat[1].data[82]``  ``u_dispatcher.buffer_channel[1].buffer_beat[2].data[210]``
+   ``ppe_cluster``       +10.6 ps ``u_dispatcher...buffer_beat[1].data[4]``   ``u_dispatcher.buffer_channel[1].buffer_beat[0].data[30]``
+   ``ppe_cluster``       +10.6 ps ``u_output_assembler...row[5].data[75]``    ``u_output_assembler.buffer_channel[2].buffer_row[7].data[75]``
+   ===================== ======== =========================================== ==============================================================
+
+Margins
+-------
+
+Every thin margin above is a port path of a partition, set by its budget.
+The engine's worst setup runs from ``load_valid`` to the enables of the
+load queue's clock gates, which the port budget leaves 255 ps for. Delaying
+those four gates' clocks, as the table access does for its request gates,
+would widen it, at a cost in clock spread. The table access's worst setup
+is the one request gate that is not delayed, and its hold margin at the
+request inputs is the routed repair's 6 ps less what setup allowed. Its
+inputs' hold would widen with delay cells at the pins, which take setup
+slack that these paths have only 12 to 16 ps of. The ECO engine's setup at
+the program inputs came down from +18.1 ps to +12.0 ps, and its hold at the
+wake inputs from +9.1 ps to +7.7 ps, because its detailed route rewired
+nearby nets (``runs/eco_layout.rst``, section 3). The cluster's worst setup
+is the first-beat flag into the dispatcher's slot bookkeeping, which a register on ``hdr_in_tuser[8]`` at the pin would widen
+by a cycle's worth, at the cost of an RTL change after the freeze. Its hold
+margin is the routed repair's, and scan hops such as the first hold path
+would widen with a delay cell each.
+
+Clean run at commit f5df3d5
+===========================
+
+The records of release 1.0 (commit fb9d5dc), which is not signed off, came
+from ``make signoff SIGNOFF_FLAGS=--record`` in a fresh checkout of commit
+f5df3d5 with an empty build folder. It built both revisions of every level in 11 minutes, ran the
 whole sign-off of the three partition configurations side by side
 (``ppe_engine``, ``ppe_table_access``, ``ppe_engine_eco``), then both
 clusters' runs. The clusters' runs failed on one item, a crossing the
@@ -18,9 +198,8 @@ that entry to both cluster configurations and changed nothing else that a
 run reads. Both clusters' runs were then made again on the same build, and
 the project's own checks followed. The layouts of that build equal those of
 the work copy byte for byte, stage by stage. Each run wrote its figures into
-``runs/signoff.csv``. The checkout stood outside the work folder, so the
-lock check found nothing to compare and says N/A; it passes for every
-configuration in the work copy at the same commit.
+``runs/signoff.csv``. The checkout stood apart from the locked limits, so
+the lock check found nothing to compare and says N/A.
 
 Partitions
 ----------
@@ -108,86 +287,6 @@ through all eight chains of both revisions, flat timing of the base (setup
 +12.1 ps at SS against +31.8 ps at the top, hold +10.1 ps at FF) and of the
 ECO revision (setup +18.4 ps at SS, hold +10.1 ps at FF), the ECO netlist's equivalence with the patched RTL,
 and every planted fault of these checks.
-
-Worst paths
------------
-
-Each level's five worst paths of the functional mode are listed below, at
-SS for setup and FF for hold, from the whole runs.
-
-.. table:: Five worst setup paths at SS
-
-   ===================== ======== =========================================== ==============================================================
-   Level                 Slack    From                                        To
-   ===================== ======== =========================================== ==============================================================
-   ``ppe_engine``        +15.2 ps ``load_valid``                              ``u_load_queue.g_entry[3].u_entry_gate.u_icg``
-   ``ppe_engine``        +15.9 ps ``load_valid``                              ``u_load_queue.g_entry[1].u_entry_gate.u_icg``
-   ``ppe_engine``        +16.7 ps ``load_valid``                              ``u_load_queue.g_entry[0].u_entry_gate.u_icg``
-   ``ppe_engine``        +17.7 ps ``load_valid``                              ``u_load_queue.g_entry[2].u_entry_gate.u_icg``
-   ``ppe_engine``        +18.1 ps ``prog_data[0]``                            ``u_fetch.prog_data_q[0]``
-   ``ppe_table_access``  +8.6 ps  ``eng_req_valid[1]``                        ``g_engine[1].u_request.g_half[1].u_gate.u_icg``
-   ``ppe_table_access``  +12.4 ps ``eng_req_key[117]``                        ``g_engine[1].u_request.g_half[1].half_key[53]``
-   ``ppe_table_access``  +15.3 ps ``eng_req_half[0]``                         ``g_engine[0].u_request.g_half[1].half_valid``
-   ``ppe_table_access``  +15.9 ps ``eng_req_key[38]``                         ``g_engine[0].u_request.g_half[1].half_key[38]``
-   ``ppe_table_access``  +16.4 ps ``eng_req_key[55]``                         ``g_engine[0].u_request.g_half[1].half_key[55]``
-   ``ppe_engine_eco``    +15.2 ps ``load_valid``                              ``u_load_queue.g_entry[3].u_entry_gate.u_icg``
-   ``ppe_engine_eco``    +15.9 ps ``load_valid``                              ``u_load_queue.g_entry[1].u_entry_gate.u_icg``
-   ``ppe_engine_eco``    +16.7 ps ``load_valid``                              ``u_load_queue.g_entry[0].u_entry_gate.u_icg``
-   ``ppe_engine_eco``    +17.7 ps ``load_valid``                              ``u_load_queue.g_entry[2].u_entry_gate.u_icg``
-   ``ppe_engine_eco``    +24.3 ps ``load_valid``                              ``u_load_queue.write_pointer[1]``
-   ``ppe_cluster``       +31.8 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][1]``
-   ``ppe_cluster``       +34.3 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][0]``
-   ``ppe_cluster``       +37.0 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][6]``
-   ``ppe_cluster``       +37.3 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[3][15]``
-   ``ppe_cluster``       +39.3 ps ``hdr_in_tuser[8]``                         ``u_dispatcher.slot_free[2][15]``
-   ===================== ======== =========================================== ==============================================================
-
-.. table:: Five worst hold paths at FF
-
-   ===================== ======== =========================================== ==============================================================
-   Level                 Slack    From                                        To
-   ===================== ======== =========================================== ==============================================================
-   ``ppe_engine``        +8.6 ps  ``data_word[30]``                           ``u_header_vector.reply1_data[30]``
-   ``ppe_engine``        +8.9 ps  ``data_word[59]``                           ``u_header_vector.reply1_data[59]``
-   ``ppe_engine``        +9.1 ps  ``data_word[9]``                            ``u_header_vector.reply1_data[9]``
-   ``ppe_engine``        +9.1 ps  ``load_data[19]``                           ``u_load_queue.g_entry[2].data[19]``
-   ``ppe_engine``        +9.1 ps  ``wake_valid[1]``                           ``u_issue_select.wake_valid_q[1]``
-   ``ppe_table_access``  +6.4 ps  ``eng_req_key[129]``                        ``g_engine[2].u_request.g_half[1].half_key[1]``
-   ``ppe_table_access``  +6.5 ps  ``eng_req_key[172]``                        ``g_engine[2].u_request.g_half[0].half_key[44]``
-   ``ppe_table_access``  +6.5 ps  ``eng_req_key[79]``                         ``g_engine[1].u_request.g_half[1].half_key[15]``
-   ``ppe_table_access``  +6.6 ps  ``eng_req_key[64]``                         ``g_engine[1].u_request.g_half[1].half_key[0]``
-   ``ppe_table_access``  +6.7 ps  ``eng_req_key[172]``                        ``g_engine[2].u_request.g_half[1].half_key[44]``
-   ``ppe_engine_eco``    +6.1 ps  ``prog_data[45]``                           ``u_fetch.prog_data_q[45]``
-   ``ppe_engine_eco``    +6.2 ps  ``prog_data[16]``                           ``u_fetch.prog_data_q[16]``
-   ``ppe_engine_eco``    +6.5 ps  ``prog_data[39]``                           ``u_fetch.prog_data_q[39]``
-   ``ppe_engine_eco``    +6.6 ps  ``data_word[61]``                           ``u_header_vector.reply1_data[61]``
-   ``ppe_engine_eco``    +6.8 ps  ``prog_data[12]``                           ``u_fetch.prog_data_q[12]``
-   ``ppe_cluster``       +10.2 ps ``u_dispatcher...buffer_beat[1].data[135]`` ``u_dispatcher.buffer_channel[0].buffer_beat[0].data[7]``
-   ``ppe_cluster``       +10.3 ps ``tbl_req_ready[2]``                        ``u_table_access``
-   ``ppe_cluster``       +10.4 ps ``u_dispatcher...buffer_beat[1].data[82]``  ``u_dispatcher.buffer_channel[1].buffer_beat[2].data[210]``
-   ``ppe_cluster``       +10.6 ps ``u_dispatcher...buffer_beat[1].data[4]``   ``u_dispatcher.buffer_channel[1].buffer_beat[0].data[30]``
-   ``ppe_cluster``       +10.6 ps ``u_output_assembler...row[5].data[75]``    ``u_output_assembler.buffer_channel[2].buffer_row[7].data[75]``
-   ===================== ======== =========================================== ==============================================================
-
-Margins
--------
-
-Every thin margin above is a port path of a partition, set by its budget.
-The engine's worst setup runs from ``load_valid`` to the enables of the
-load queue's clock gates, which the port budget leaves 255 ps for. Delaying
-those four gates' clocks, as the table access does for its request gates,
-would widen it, at a cost in clock spread. The table access's worst setup
-is the one request gate that is not delayed, and its hold margin at the
-request inputs is the routed repair's 6 ps less what setup allowed. Its
-inputs' hold would widen with delay cells at the pins, which take setup
-slack that these paths have only 12 to 16 ps of. The ECO engine's hold at
-the program inputs came down from +8.6 ps by its LVT swaps, which a swap
-guard of 12 ps in place of 6 ps, or fewer swaps off the select loop, would
-win back. The cluster's worst setup is the first-beat flag into the dispatcher's slot
-bookkeeping, which a register on ``hdr_in_tuser[8]`` at the pin would widen
-by a cycle's worth, at the cost of an RTL change after the freeze. Its hold
-margin is the routed repair's, and scan hops such as the first hold path
-would widen with a delay cell each.
 
 Run at commit ce4256c
 =====================

@@ -19,37 +19,28 @@ access against the notch floor and the top logic along the south edge.
 ## Targets and results
 
 The table sets the specification's targets against the measured results of
-one clean run: `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout
-of commit f5df3d5 with an empty build folder, which built both revisions of
-every level and ran the whole sign-off of each configuration
-(`runs/signoff_runs.rst`). Two later commits answered that run. Commit
-4f461df lists the scan inputs as a crossing in the cluster configurations,
-after which both clusters' whole runs were made again on the same build.
-Commit ea37844 drops the trace fence's region from the cluster's final
-database, after which the clusters' final stages, the placement check and
-the project's own checks ran again. Commit 7eb43eb confines the ECO's
-threshold swaps to the paths through its own cells. Its ECO engine was
-built again and passed the sign-off checks slack, electrical, frozen and
-equiv, and flat timing ran with it. The ECO column names that commit where
-its figures differ from the clean run's (`runs/eco_layout.rst`, section 3).
-Commit d6ef7cf adds the check of the swaps (`make eco-swaps`). Other later
+one clean run: `make signoff SIGNOFF_FLAGS=--record` in a fresh checkout of
+commit 6a31791 with an empty build folder, placed beside the locked limits
+so that the lock check compared them, which built both revisions of every
+level and ran the whole sign-off of each configuration and the project's
+own checks in 121 minutes (`runs/signoff_runs.rst`, section 1). Later
 commits change only records and documents. The RTL is frozen at commit
 865b987, and the ECO revision is the patch in `eco/` on top of it. Slacks
 are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner
 (FF) for hold, with scan flip-flops, clock gates, 5% on-chip variation and
-33 ps of setup uncertainty, on extracted parasitics. Figures that rest on the SRAMs'
-typical-only views (timing through the macros, power and IR drop) are
-estimates.
+33 ps of setup uncertainty, on extracted parasitics. Figures that rest on
+the SRAMs' typical-only views (timing through the macros, power and IR
+drop) are estimates.
 
 | Target | Specification | Base | ECO revision | Met |
 |---|---|---|---|---|
 | Throughput, cycles per header | at most 6.0 | 5.59 | 5.62 | yes |
 | Reply to fetch address | at most 5 cycles | 4 | 4 | yes |
 | Reply to the woken slot's next issue, mean | reduced by the ECO | 6.64 cycles | 4.13 cycles | yes |
-| Core clock 900 MHz, setup at SS | slack at least 0 | engine +15.2 ps, table access +8.6 ps, cluster +31.8 ps | engine +12.0 ps (commit 7eb43eb), cluster +31.8 ps | yes |
-| Hold at FF | slack at least 0 | engine +8.6 ps, table access +6.4 ps, cluster +10.2 ps | engine +7.7 ps (commit 7eb43eb), cluster +10.2 ps | yes |
-| Flat timing across the levels | slack at least 0 | setup +12.1 ps at SS, hold +10.1 ps at FF | setup +18.4 ps at SS, hold +10.1 ps at FF, the same at commit 7eb43eb | yes |
-| ECO size | at most 300 cells added or moved | not applicable | 125 added, 0 moved, 129 resized to their LVT twins (commit 7eb43eb) | yes |
+| Core clock 900 MHz, setup at SS | slack at least 0 | engine +15.2 ps, table access +8.6 ps, cluster +31.8 ps | engine +12.0 ps, cluster +31.8 ps | yes |
+| Hold at FF | slack at least 0 | engine +8.6 ps, table access +6.4 ps, cluster +10.2 ps | engine +7.7 ps, cluster +10.2 ps | yes |
+| Flat timing across the levels | slack at least 0 | setup +12.1 ps at SS, hold +10.1 ps at FF | setup +18.4 ps at SS, hold +10.1 ps at FF | yes |
+| ECO size | at most 300 cells added or moved | not applicable | 125 added, 0 moved, 129 resized to their LVT twins, all on the ECO's paths | yes |
 | Engine utilization | 52% | 52.4% placed, 61.8% routed | 62.4% routed | placed |
 | Table-access utilization | 54% | 54.3% placed, 61.9% routed | the base's | placed |
 | Channels between partitions | at most 12 um | 0, 11.88 and 1.15 um | the base's | yes |
@@ -57,56 +48,59 @@ estimates.
 | SLVT share | at most 32% of cells | 0% at every level | 0% | yes |
 | Static IR drop, each level's share | 1.5% per rail | engine 0.41%, table access 0.64%, cluster 0.88% with each partition at its own run's power | engine 0.41%, cluster 0.88% | yes |
 | Scan chains | 8 at the pins, at most 3,000 flip-flops | 8, longest 2,697, shift simulation passes | 8, longest 2,698, passes | yes |
-| Clock skew (own check) | at most 60 ps | engine 43.9 ps, table access 55.7 ps, cluster 46.3 ps | engine 47.3 ps | yes |
+| Clock skew (own check) | at most 60 ps | engine 43.9 ps, table access 55.7 ps, cluster 46.3 ps | engine 47.3 ps (run of commit f5df3d5) | yes |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | 99.6%, 99.0% | yes |
 | Cells, about 113,000 | engine 21,000, table access 19,000, top 10,000 | 5,955, 14,000 and 17,002 (54,754 in all) | engine 5,989 | reported, not padded |
 | DRC and LVS | clean | clean at every level (DRC on sampled windows) | clean | yes |
-| Port buffers | a buffer at every switching port | 724 table ports unbuffered in the top | the same | no |
-| Sign-off | SIGNOFF PASS at every level | engine PASS, table access PASS, cluster FAIL (placement, since mended) and OPEN (port buffers) | engine PASS (with 281 twins; slack, electrical, frozen and equiv pass at commit 7eb43eb), cluster FAIL (placement, since mended) and OPEN (port buffers, frozen, one goal) | no |
+| Port buffers | a buffer at every switching port | 724 table ports unbuffered in the top (with buffers, commit 5035705: setup -124.1 ps) | the same | no |
+| Sign-off | SIGNOFF PASS at every level | engine PASS, table access PASS, cluster OPEN (port buffers) | engine PASS, cluster OPEN (port buffers, frozen, one goal) | no |
 
 ## Status
 
-The design is not signed off. The engine, in both revisions, and the table
-access pass their whole sign-off runs. The clusters' whole runs ended FAIL on one item,
-the placement check, which stopped without a verdict on the trace fence's
-region. The region reaches past the last row, and the check passes once the
-final stage drops it (commit ea37844, `runs/signoff_runs.rst`). Every other
-item that keeps the clusters open is listed with its figure and cause in
-`signoff/pending`:
+The design is not signed off. In the clean run the engine, in both
+revisions, and the table access end SIGNOFF PASS, and both clusters end
+SIGNOFF OPEN, each open item on `signoff/pending` with its figure and cause:
 
 * The 724 table ports reach the table access's pins across the notch floor
   with no buffer in the top. Each pin meets the table access's own port
-  buffer inside the partition. Three tries at a strip of buffers between
-  the table access and the notch floor, each placed by script under its
-  port, crowded the band under the partitions at the global route after the
-  clock tree and missed setup by 624 to 2,697 ps (`runs/cluster_ports.rst`),
-  after five earlier tries (`runs/cluster_route.rst`). The same item holds
-  the ECO cluster open.
+  buffer inside the partition. The best try (commit 5035705) set every
+  partition eight rows lower and put a buffer under each table port in the
+  rows below the notch floor, placed after global placement, since fixed
+  cells there before it made the placer skip its routability passes. It
+  routed with no marker and passed the port buffer check, but missed setup
+  by 124.1 ps at sign-off on the far engine's lanes to the table access, so
+  the flow went back to the unbuffered ports (`runs/cluster_ports.rst`,
+  sections Strip diagnosis and Port rows). Buffers of the north ports at
+  their pins, in rows freed along the north edge, slowed the lanes to the
+  upper engines by about 150 ps at the global route and were not kept. The
+  same item holds the ECO cluster open.
 * The ECO cluster's frozen check and the goal on cells added and moved,
   which rests on it, cannot run: sign-off stops because the DEF of the ECO
   cluster's own final stage is the base's byte for byte. `make eco-cluster`
   compares the two DEFs section by section in its place (failing case
   `make eco-cluster-bad`), and the ECO engine's own run holds the goal at
   125 cells. These rows start with `tool:`.
-Every other check of every configuration passes: timing at both corners in
-both modes, clocks, routing, DRC and LVS, IR drop, power, equivalence with
-the RTL (the ECO engine with the patched RTL), crossings, the testbench,
-gate-level runs, coverage and mutants. The project's own checks pass too:
-the clock skew and insertion, utilization, channels and SLVT share of every
-routed level, the scan shift simulation through every chain of both
-revisions, flat timing of both revisions, the equivalence of the ECO netlist
-with the patched RTL and its failing case against the base RTL, and every
-planted fault of these checks. The clean run's lock check had nothing to
-compare, since the checkout stood outside the work folder; the lock check
-passes for every configuration in the work copy at the same commit.
 
-This session closed the table access's hold miss (the flow now picks the
-budgets' reference register on extracted wires, as sign-off does) and its
-clock spread (seven request gates delayed instead of eight), gave every
-switching port of the cluster but the table ports a buffer at its pin,
-fenced the trace register under the trace pins, took the scan inputs out of
-the functional mode's setup checks with the equivalence check as the proof,
-and had the cluster's scan enable tree repaired for slew.
+Every other check of every configuration passes, the lock check included:
+timing at both corners in both modes, clocks, routing, DRC (on the windows
+that the command samples) and LVS (the metal traced to the cells' pins, as
+the kit has no LVS deck), IR drop, power, equivalence with the RTL (the ECO
+engine with the patched RTL), crossings, the testbench, gate-level runs,
+coverage and mutants. The project's own checks pass too: the clock skew and
+insertion, utilization, channels and SLVT share of every routed base level,
+the scan shift simulation through every chain of both revisions, flat timing
+of both revisions, the confinement of the ECO's threshold swaps, the
+equivalence of the ECO netlist with the patched RTL and its failing case
+against the base RTL, the ECO cluster's DEF against the base's, and every
+planted fault of these checks.
+
+The table access picks its budgets' reference register on extracted wires,
+as sign-off does, and delays seven of its request gates' clocks. Every
+switching port of the cluster but the table ports meets a buffer, the trace
+register is fenced under the trace pins, the functional constraints give
+the scan inputs no setup check, with the equivalence check as the proof, and
+the cluster's scan enable tree is repaired for slew
+(`runs/table_access_hold.rst`, `runs/cluster_ports.rst`).
 
 The RTL is frozen at commit 865b987 (`runs/rtl_freeze.rst`). The last
 changes before the freeze answered a second review of the plan
@@ -129,8 +123,16 @@ cells and one flip-flop, which joins an existing clock leaf and scan chain,
 and swaps 129 cells to their LVT twins, each on a path through the ECO's
 cells with under 15 ps of slack. No base cell moves. The engine's outline,
 pins, clock tree and port budgets are unchanged, and so are the table
-access and the top. Release 1.0 is tagged on the records of the clean run,
-whose ECO engine had 281 twins, and it is not signed off.
+access and the top.
+
+## Releases
+
+| Release | Commit | Records from | Signed off |
+|---|---|---|---|
+| 1.0 | fb9d5dc | the clean run of commit f5df3d5, whose ECO engine had 281 LVT twins | no: both clusters open |
+
+No release followed the clean run of commit 6a31791, since both clusters
+are still open, and `signoff run --release` was not run.
 
 ## Building and testing
 
