@@ -20,8 +20,10 @@ proc instances_of {master} {
 # Two columns and two rows in the west half, the upper row flush with the
 # north edge of the core. Every engine is in R0 with its pins facing south,
 # the upper row's into the channel between the rows and the lower row's into
-# the band of top logic.
-set upper_y [expr {$core_margin + [snap_down [expr {$height - 2 * $core_margin - $engine_height}] $row_height]}]
+# the band of top logic. The upper row leaves the port rows free under the
+# north edge.
+set drop    [expr {$port_rows * $row_height}]
+set upper_y [expr {$core_margin + [snap_down [expr {$height - 2 * $core_margin - $engine_height}] $row_height] - $drop}]
 set lower_y [expr {$core_margin + [snap_up [expr {$upper_y - $channel - $engine_height - $core_margin}] $row_height]}]
 set engines [instances_of ppe_engine]
 if {[llength $engines] != [dict size $engine_places]} {
@@ -35,13 +37,13 @@ foreach inst $engines {
 }
 
 # ---------------------------------------------------------------- table access
-# In the southeast quarter beside the engine block and against the notch
-# floor, with its table pins facing the notch.
+# In the southeast quarter beside the engine block, the port rows under the
+# notch floor, with its table pins facing the notch.
 set table_x [snap_up [expr {$east_x + $engine_width + $table_channel}] $grid_x]
 if {$table_x + $table_width > $width - $core_margin + 1e-6} {
   error "the table access ends [format %.3f [expr {$table_x + $table_width - $width + $core_margin}]] um beyond the core"
 }
-set table_y [expr {$core_margin + [snap_down [expr {$notch_y - 2 * $core_margin - $table_height}] $row_height]}]
+set table_y [expr {$core_margin + [snap_down [expr {$notch_y - 2 * $core_margin - $table_height}] $row_height] - $drop}]
 set table_access [instances_of ppe_table_access]
 place_macro -macro_name [$table_access getName] -orientation R0 -exact -location [list $table_x $table_y]
 $table_access setPlacementStatus FIRM
@@ -128,8 +130,8 @@ foreach name [ports_of [dict get $pin_sides notch]] {
   place_pin -pin_name $name -layer [[$shape getTechLayer] getName] -pin_size [list $across $along] \
     -location [list [expr {double([$box xCenter]) / $micron}] [expr {$notch_y - $notch_clearance - $along / 2}]]
 
-  # A buffer on this wire could only stand south of the table access, so
-  # repair leaves it alone.
+  # Its buffer comes with the stitching, and until then nothing else may
+  # touch the wire.
   [[$block findBTerm $name] getNet] setDoNotTouch 1
 }
 

@@ -116,12 +116,23 @@ foreach cell [get_cells $trace_cells] {
   }
 }
 
+# ---------------------------------------------------------------- port rows
+# Global placement keeps its cells out of the port rows, as out of the
+# channel between the engine rows. The port buffers come with the stitching,
+# since fixed cells there before global placement made it raise its target
+# density and skip its routability passes.
+foreach row [port_rows_of [ord::get_db_block]] {
+  set box [$row getBBox]
+  create_blockage -soft -region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $micron}}]
+}
+
 set report [open $stage/outline.txt a]
 set free 0.0
 foreach row [[ord::get_db_block] getRows] {
   set box  [$row getBBox]
   set free [expr {$free + double([$box dx]) * [$box dy] / $micron / $micron}]
 }
+puts $report [format "port_rows       %d" [llength [port_rows_of [ord::get_db_block]]]]
 puts $report [format "row_area_um2    %.1f" $free]
 puts $report [format "top_share       %.3f" [expr {$top_area / $free}]]
 close $report

@@ -108,6 +108,23 @@ foreach chain $fabric_chains {
 set report [open $stage/chain.txt w]
 set ties {}
 dict for {chain run} $runs {
+  # The chain ends on the flip-flop of its run nearest to its scan output,
+  # which stands on the north edge and has half a cycle.
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set nearest {}
+  set index   0
+  foreach inst $run {
+    set box      [$inst getBBox]
+    set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $index]
+    }
+    incr index
+  }
+  if {$nearest ne {}} {
+    set run [concat [lrange $run [expr {[lindex $nearest 1] + 1}] end] [lrange $run 0 [lindex $nearest 1]]]
+  }
+
   if {[llength $run] > 1 && [string match *stage1* [[lindex $run end] getName]]} {
     set run [lreplace $run end-1 end [lindex $run end] [lindex $run end-1]]
   }
@@ -229,64 +246,191 @@ foreach cell [list $flop $inverter $bypass] {
 # ---------------------------------------------------------------- port buffers
 # Every port that switches meets a buffer, which repair may not take out,
 # since setup repair otherwise drops one that stands on a critical path. The
-# wire between port and buffer is left alone for that. Each port buffer
-# stands in the row nearest to its pin, so that the held wire stays short,
-# and a port that lacks one gets it there. The table ports stay unbuffered,
-# since no cell can stand between them and the table access.
+# wire between port and buffer is left alone for that. A table port gets its
+# buffer in the free site of the port rows nearest its pin, fixed, and its
+# other wire, down to the table access's pin, is held as well. Every other
+# port buffer stands in the row outside the port rows nearest to its pin,
+# and a port that lacks one gets it there.
 proc is_buffer {inst} {
   regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
-set added 0
-set db    [ord::get_db]
-foreach term [$block getBTerms] {
-  set name [$term getName]
-  set net  [$term getNet]
-  if {$name in {clk hclk} || [string match tbl_* $name] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
-      [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set pin_box [[lindex [$term getBPins] 0] getBBox]
-  set pin_x   [$pin_box xCenter]
-  set pin_y   [$pin_box yCenter]
-  set spot    {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set x   [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [[$db findMaster $port_buffer_cell] getWidth])}]
-    set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
-    if {$spot eq {} || $distance < [lindex $spot 0]} {
-      set spot [list $distance $x [$box yMin]]
+set db        [ord::get_db]
+set port_rows [port_rows_of $block]
+set taken     [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach row $port_rows {
+    set row_box [$row getBBox]
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      dict lappend taken $row [list [$box xMin] [$box xMax]]
     }
   }
+}
+
+# A free place for a cell in a row, nearest to x, and its distance in sites.
+proc free_place {row x width} {
+  global taken
+  set box   [$row getBBox]
+  set site  [[$row getSite] getWidth]
+  set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+  for {set step 0} {$step < 2000} {incr step} {
+    foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+      if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}] {
+        if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [list $step $left]
+      }
+    }
+  }
+  return {}
+}
+
+proc in_rows {name} {
+  foreach pattern [dict get $::pin_sides notch] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Ports in the order of their pins, so that neighbours share rows evenly.
+set terms {}
+foreach term [$block getBTerms] {
+  lappend terms [list [[[lindex [$term getBPins] 0] getBBox] xCenter] $term]
+}
+set added    0
+set in_row   0
+set farthest 0
+foreach entry [lsort -integer -index 0 $terms] {
+  set term [lindex $entry 1]
+  set name [$term getName]
+  set net  [$term getNet]
+  if {$name in {clk hclk} || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set input    [expr {[$term getIoType] eq "INPUT"}]
+  set row_port [in_rows $name]
+  set pin_box  [[lindex [$term getBPins] 0] getBBox]
+  set pin_x    [$pin_box xCenter]
+  set pin_y    [$pin_box yCenter]
+
+  # The buffer: the port's own, or a new one.
   set cells [lmap pin [$net getITerms] {$pin getInst}]
   if {[llength $cells] == 1 && [is_buffer [lindex $cells 0]]} {
     set buffer [lindex $cells 0]
+    set inner  {}
+  } else {
+    set master [$db findMaster $port_buffer_cell]
+    foreach pattern $port_delay_ports {
+      if {$input && [string match $pattern $name]} {
+        set master [$db findMaster $port_delay_cell]
+      }
+    }
+    set base   [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block $master ${base}_buffer]
+    set inner  [odb::dbNet_create $block ${base}_inner]
+    $net setDoNotTouch 0
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $inner
+    }
+    [$buffer findITerm [expr {$input ? "A" : "Y"}]] connect $net
+    [$buffer findITerm [expr {$input ? "Y" : "A"}]] connect $inner
+    incr added
+  }
+
+  if {$row_port} {
+    set width [[$buffer getMaster] getWidth]
+    set best  {}
+    foreach row $port_rows {
+      set spot [free_place $row [expr {$pin_x - $width / 2}] $width]
+      if {$spot eq {}} {
+        continue
+      }
+      set distance [expr {abs([lindex $spot 1] + $width / 2 - $pin_x) + abs([[$row getBBox] yMax] - $pin_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance [lindex $spot 1] $row]
+      }
+    }
+    if {$best eq {}} {
+      error "no place in the port rows for the buffer of $name"
+    }
+    lassign $best distance left row
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $left [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    dict lappend taken $row [list $left [expr {$left + $width}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {[string match tbl_* $name] && $inner ne {}} {
+      $inner setDoNotTouch 1
+    }
+    incr in_row
+  } else {
+    set spot {}
+    foreach row [$block getRows] {
+      if {$row in $port_rows} {
+        continue
+      }
+      set box [$row getBBox]
+      set x   [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [[$buffer getMaster] getWidth])}]
+      set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
+      if {$spot eq {} || $distance < [lindex $spot 0]} {
+        set spot [list $distance $x [$box yMin]]
+      }
+    }
     if {![$buffer isFixed]} {
       $buffer setLocation [lindex $spot 1] [lindex $spot 2]
+      $buffer setPlacementStatus PLACED
     }
-    $net setDoNotTouch 1
-    continue
   }
-  set base   [string map {[ _ ] {}} $name]
-  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] ${base}_buffer]
-  set inner  [odb::dbNet_create $block ${base}_inner]
-  foreach pin [$net getITerms] {
-    $pin disconnect
-    $pin connect $inner
-  }
-  if {[$term getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-  $buffer setLocation [lindex $spot 1] [lindex $spot 2]
-  $buffer setPlacementStatus PLACED
   $net setDoNotTouch 1
-  incr added
+}
+puts "port buffers added: $added, in the port rows: $in_row, farthest [format %.2f [expr {double($farthest) / $micron}]] um from its pin"
+
+# The port rows' free sites are filled, so that no repair or legalization
+# puts a cell there. A cell that global placement left in them is legalized
+# out by detailed placement.
+set fill_cells [lmap name $port_fill_cells {$db findMaster $name}]
+set filled     0
+foreach row $port_rows {
+  set box   [$row getBBox]
+  set spans [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+  lappend spans [list [$box xMax] [$box xMax]]
+  set edge  [$box xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    while {$edge < [lindex $span 0]} {
+      set fill {}
+      foreach master $fill_cells {
+        if {[$master getWidth] <= [lindex $span 0] - $edge} {
+          set fill $master
+          break
+        }
+      }
+      if {$fill eq {}} {
+        error "a gap of [expr {[lindex $span 0] - $edge}] in the port row at [$box yMin] that no fill cell closes"
+      }
+      set inst [odb::dbInst_create $block $fill port_fill_$filled]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $edge [$box yMin]
+      $inst setPlacementStatus FIRM
+      set edge [expr {$edge + [$fill getWidth]}]
+      incr filled
+    }
+    set edge [expr {max($edge, [lindex $span 1])}]
+  }
 }
 global_connect
-puts "port buffers added: $added"
+puts "port row fill cells: $filled"
 
 read_constraints func
 check_constrained

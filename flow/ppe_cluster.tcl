@@ -47,7 +47,47 @@ set pin_layers          {horizontal {M4 M6} vertical {M5 M7}}
 set notch_clearance     0.072
 
 # ---------------------------------------------------------------- port buffers
+# The table access stands eight rows lower than the notch floor allows, four
+# for its halo and four for the table ports' buffers, and every engine stands
+# as much lower, so that the partitions' floors stay level and the band keeps
+# its shape against them. That leaves as many rows along the north edge of
+# the west half. Buffers of the north ports there slowed the lanes from the
+# table access to the upper engines by about 100 ps, so the north ports keep
+# theirs in the channel between the engine rows, and the north rows are
+# filled. Reply inputs take a delay cell, which the reply pins' hold wants
+# and their setup can spare.
 set port_buffer_cell    BUFx2_ASAP7_75t_R
+set port_rows           8
+set port_delay_cell     HB1xp67_ASAP7_75t_R
+set port_delay_ports    {tbl_rsp_*}
+set port_fill_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# The rows over the upper engines and over the table access.
+proc port_rows_of {block} {
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
+  set floors {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && ([$box yMin] > $middle || [[$inst getMaster] getName] eq "ppe_table_access")} {
+      lappend floors [list [$box xMin] [$box yMax] [$box xMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach floor $floors {
+      lassign $floor x0 y x1
+      if {[$box yMin] >= $y && [$box xMin] < $x1 && [$box xMax] > $x0} {
+        lappend rows $row
+        break
+      }
+    }
+  }
+  if {[llength $rows] == 0} {
+    error "no port rows"
+  }
+  return $rows
+}
 
 # ---------------------------------------------------------------- trace fence
 # The trace register and its output inverters stand in the channel under the

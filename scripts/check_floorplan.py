@@ -20,7 +20,7 @@ TARGETS = {
     "ppe_table_access": {"utilization": 0.54, "sides": {"tbl_*": "top", "*": "bottom"}},
 }
 CLUSTER = {
-    "ratio": 1.5, "channel": 12.0, "band": 24.0, "top_layer": 7, "crossing": "M7",
+    "ratio": 1.5, "channel": 12.0, "band": 24.0, "port_rows": 7.0, "top_layer": 7, "crossing": "M7",
     "sides": [("hdr_in_*", "west"), ("hdr_out_*", "south"), ("clk", "south"), ("rst_n", "south"), ("ahb_*", "north"),
               ("scan_*", "north"), ("trace_*", "north"), ("hclk", "north"), ("hresetn", "north"), ("tbl_*", "notch")],
     "chains": {"clk": 7, "hclk": 1},
@@ -311,10 +311,16 @@ def check_cluster(design, sizes, settings, flow_text, segments, checks):
     checks.expect("partitions/engines", len(engines) == 4 and len(columns) == 2 and len(levels) == 2
                   and all(boxes[name][2] <= half_x + 1e-3 for name in engines),
                   f"{len(engines)} engines in columns at {columns} and rows at {levels}, west half ends at {half_x:.2f}")
+    # The port rows under the north edge and the notch floor are equally
+    # high, so that every partition stands lower by the same height.
     table = boxes[tables[0]] if len(tables) == 1 else None
-    checks.expect("partitions/table_access", table is not None and table[0] >= half_x - 1e-3 and table[3] <= half_y + 1e-3
-                  and half_y - table[3] <= near + 1.08,
-                  f"{[round(value, 2) for value in table]} against the notch floor at {half_y:.2f}" if table else f"{len(tables)} table access instances")
+    north_gap = top - max(boxes[name][3] for name in engines) if engines else None
+    notch_gap = half_y - table[3] if table else None
+    checks.expect("partitions/table_access", table is not None and north_gap is not None and table[0] >= half_x - 1e-3
+                  and 0 <= notch_gap <= CLUSTER["port_rows"] and abs(notch_gap - north_gap) < 1e-3,
+                  f"{[round(value, 2) for value in table]}, {notch_gap:.2f} um under the notch floor at {half_y:.2f}, "
+                  f"the upper engines {north_gap:.2f} um under the north edge" if table and north_gap is not None
+                  else f"{len(tables)} table access instances")
 
     # Channels: facing partitions stand at most 12 um apart
     for name, box in sorted(boxes.items()):
