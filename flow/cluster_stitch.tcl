@@ -246,11 +246,11 @@ foreach cell [list $flop $inverter $bypass] {
 # ---------------------------------------------------------------- port buffers
 # Every port that switches meets a buffer, which repair may not take out,
 # since setup repair otherwise drops one that stands on a critical path. The
-# wire between port and buffer is left alone for that. A table port gets its
-# buffer in the free site of the port rows nearest its pin, fixed, and its
-# other wire, down to the table access's pin, is held as well. Every other
-# port buffer stands in the row outside the port rows nearest to its pin,
-# and a port that lacks one gets it there.
+# wire between port and buffer is left alone for that. A table port or a
+# north port gets its buffer in the free site of the port rows nearest its
+# pin, fixed. A table port's other wire, down to the table access's pin, is
+# held as well. Every other port buffer stands in the row outside the port
+# rows nearest to its pin, and a port that lacks one gets it there.
 proc is_buffer {inst} {
   regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
@@ -294,9 +294,11 @@ proc free_place {row x width} {
 }
 
 proc in_rows {name} {
-  foreach pattern [dict get $::pin_sides notch] {
-    if {[string match $pattern $name]} {
-      return 1
+  foreach side $::port_row_sides {
+    foreach pattern [dict get $::pin_sides $side] {
+      if {[string match $pattern $name]} {
+        return 1
+      }
     }
   }
   return 0
@@ -365,6 +367,9 @@ foreach entry [lsort -integer -index 0 $terms] {
       error "no place in the port rows for the buffer of $name"
     }
     lassign $best distance left row
+    if {[$buffer getGroup] ne "NULL"} {
+      [$buffer getGroup] removeInst $buffer
+    }
     $buffer setOrient [$row getOrient]
     $buffer setLocation $left [[$row getBBox] yMin]
     $buffer setPlacementStatus FIRM

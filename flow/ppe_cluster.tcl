@@ -51,13 +51,12 @@ set notch_clearance     0.072
 # for its halo and four for the table ports' buffers, and every engine stands
 # as much lower, so that the partitions' floors stay level and the band keeps
 # its shape against them. That leaves as many rows along the north edge of
-# the west half. Buffers of the north ports there slowed the lanes from the
-# table access to the upper engines by about 100 ps, so the north ports keep
-# theirs in the channel between the engine rows, and the north rows are
-# filled. Reply inputs take a delay cell, which the reply pins' hold wants
-# and their setup can spare.
+# the west half, which take the north ports' buffers. Every other cell is
+# kept out of the port rows. Reply inputs take a delay cell, which the reply
+# pins' hold wants and their setup can spare.
 set port_buffer_cell    BUFx2_ASAP7_75t_R
 set port_rows           8
+set port_row_sides      {north notch}
 set port_delay_cell     HB1xp67_ASAP7_75t_R
 set port_delay_ports    {tbl_rsp_*}
 set port_fill_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
