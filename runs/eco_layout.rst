@@ -421,6 +421,28 @@ and flat timing read +7.6 ps of setup at SS and +7.1 ps of hold at FF in
 the functional mode. Its top columns there still came from the slack run
 on the 12d62a9 cluster.
 
+Frozen check from the base netlist
+==================================
+
+The frozen check now starts from the base top's final netlist
+(``build/flow/ppe_cluster/final/ppe_cluster.v``) and keeps the four kinds
+that a netlist can judge: ports, netlist, clock tree and logic. The top's
+places, pins and outline stay with ``scripts/compare_def.py`` in ``make
+eco-cluster``. The goal on the top's cells is now the sum of cells added,
+removed and resized, at most 0, since the top keeps the base netlist. The
+engine's own run keeps the goal on cells added and moved.
+
+Run on the clean run's layouts of commit 6a31791 (``signoff run
+signoff/ppe_cluster_eco.toml --only frozen,goals``, 85 s), the check ran
+and passed::
+
+   PASS  frozen       4 of 4 items passed, 82 s
+   figures: eco_top_cells_changed=0
+
+The goals of that run that need the bench or the placement had no figure,
+since those checks were left out. Both ``tool:`` rows are taken out of
+``signoff/pending``.
+
 Not run
 =======
 

@@ -150,21 +150,22 @@ stage  = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement; the chains rewire each partition's scan input, which the RTL ties low and which nothing reads while scan_en is low"
 
 # ---------------------------------------------------------------- ECO against the base
-# The routed base cluster is the start, and nothing of the top may change.
-# The check stops while the ECO cluster's DEF equals the start byte for
-# byte, and make eco-cluster compares the two in its place.
+# The base top's final netlist is the start, and the top's ports, cells,
+# connections and clock tree may not change. A netlist holds no placement,
+# so the top's places, pins and outline are compared by make eco-cluster
+# (scripts/compare_def.py), which fails on a top with one partition moved.
 [frozen]
-start  = "build/flow/ppe_cluster/final/ppe_cluster.def"
-keep   = ["ports", "pins", "outline", "clock_tree", "netlist", "placement"]
+start  = "build/flow/ppe_cluster/final/ppe_cluster.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the ECO changes only the engine inside its outline, and the top's layout is reused as routed"
 
 # ---------------------------------------------------------------- goals
 # Throughput and the reply's wake-up come from the locked limits. The top
-# adds and moves no cell, and the engines' own counts are in their run.
+# keeps the base netlist, and the engines' own counts are in their run.
 [[goal]]
-figure = "eco_cells_added_moved"
-value  = "cells_added + cells_moved"
-max    = 300
+figure = "eco_top_cells_changed"
+value  = "cells_added + cells_removed + cells_resized"
+max    = 0
 
 # The latency that the woken-first pick cuts: from a reply's handshake to
 # its slot's fetch address, averaged over the workload run. The base reads
