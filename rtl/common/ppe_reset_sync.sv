@@ -7,6 +7,7 @@ module ppe_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic scan_mode,
+  output logic synced_n,
   output logic sync_reset_n
 );
 
@@ -17,6 +18,8 @@ module ppe_reset_sync (
     stage1 <= reset_n;
     stage2 <= stage1;
   end
+
+  assign synced_n = stage2;
 
   // In test mode the pin drives the reset directly, so scan controls it.
   assign sync_reset_n = scan_mode ? reset_n : stage2;

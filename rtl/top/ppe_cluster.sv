@@ -61,9 +61,8 @@ module ppe_cluster (
 );
 
   // ---------------------------------------------------------------- resets
-  logic core_sync_n;
+  logic core_synced_n;
   logic core_reset_early;
-  logic core_reset;
   logic fabric_sync_n;
   logic fabric_reset_early;
   logic fabric_reset;
@@ -74,12 +73,51 @@ module ppe_cluster (
     .hclk               (hclk),
     .hresetn            (hresetn),
     .scan_mode          (scan_mode),
-    .core_sync_n        (core_sync_n),
+    .core_synced_n      (core_synced_n),
     .core_reset_early   (core_reset_early),
-    .core_reset         (core_reset),
     .fabric_sync_n      (fabric_sync_n),
     .fabric_reset_early (fabric_reset_early),
     .fabric_reset       (fabric_reset)
+  );
+
+  // Second stage of the core reset, one flip-flop beside each unit
+  logic dispatcher_reset;
+  logic assembler_reset;
+  logic registers_reset;
+  logic trace_reset;
+
+  ppe_reset_stage u_reset_dispatcher (.clk(clk), .reset_in(core_reset_early), .reset(dispatcher_reset));
+  ppe_reset_stage u_reset_assembler  (.clk(clk), .reset_in(core_reset_early), .reset(assembler_reset));
+  ppe_reset_stage u_reset_registers  (.clk(clk), .reset_in(core_reset_early), .reset(registers_reset));
+  ppe_reset_stage u_reset_trace      (.clk(clk), .reset_in(core_reset_early), .reset(trace_reset));
+
+  // Pin gates, one copy beside each group of handshake pins
+  logic hdr_in_gate_n;
+  logic hdr_out_gate_n;
+  logic table_gate_n;
+
+  ppe_pin_gate u_gate_hdr_in (
+    .clk       (clk),
+    .sync_n    (core_synced_n),
+    .reset_n   (rst_n),
+    .scan_mode (scan_mode),
+    .gate_n    (hdr_in_gate_n)
+  );
+
+  ppe_pin_gate u_gate_hdr_out (
+    .clk       (clk),
+    .sync_n    (core_synced_n),
+    .reset_n   (rst_n),
+    .scan_mode (scan_mode),
+    .gate_n    (hdr_out_gate_n)
+  );
+
+  ppe_pin_gate u_gate_table (
+    .clk       (clk),
+    .sync_n    (core_synced_n),
+    .reset_n   (rst_n),
+    .scan_mode (scan_mode),
+    .gate_n    (table_gate_n)
   );
 
   // ---------------------------------------------------------------- engine ports
@@ -117,6 +155,18 @@ module ppe_cluster (
   logic [15:0]   eng_data_slot;
   logic [255:0]  eng_data_word;
 
+  logic [3:0]    access_req_valid;
+  logic [3:0]    access_req_half;
+  logic [7:0]    access_req_table;
+  logic [15:0]   access_req_slot;
+  logic [255:0]  access_req_key;
+  logic [3:0]    access_req_credit;
+  logic [15:0]   access_wake_valid;
+  logic [63:0]   access_wake_slot;
+  logic [3:0]    access_data_valid;
+  logic [15:0]   access_data_slot;
+  logic [255:0]  access_data_word;
+
   // ---------------------------------------------------------------- top links
   logic [3:0]    release_valid;
   logic [15:0]   release_slot;
@@ -147,7 +197,7 @@ module ppe_cluster (
   // ---------------------------------------------------------------- dispatcher
   ppe_dispatcher u_dispatcher (
     .clk           (clk),
-    .rst           (core_reset),
+    .rst           (dispatcher_reset),
     .scan_en       (scan_en),
     .run           (run),
     .run_next      (run_next),
@@ -173,7 +223,7 @@ module ppe_cluster (
   // ---------------------------------------------------------------- output assembler
   ppe_output_assembler u_output_assembler (
     .clk            (clk),
-    .rst            (core_reset),
+    .rst            (assembler_reset),
     .scan_en        (scan_en),
     .done_valid     (done_valid),
     .done_slot      (done_slot),
@@ -228,7 +278,7 @@ module ppe_cluster (
   // ---------------------------------------------------------------- core registers
   ppe_core_registers u_core_registers (
     .clk                (clk),
-    .rst                (core_reset),
+    .rst                (registers_reset),
     .scan_en            (scan_en),
     .request            (request),
     .request_address    (request_address),
@@ -255,7 +305,7 @@ module ppe_cluster (
   // ---------------------------------------------------------------- trace
   ppe_trace_register u_trace_register (
     .clk          (clk),
-    .rst          (core_reset),
+    .rst          (trace_reset),
     .engine_valid (engine_trace_valid),
     .engine_slot  (engine_trace_slot),
     .engine_pc    (engine_trace_pc),
@@ -413,25 +463,138 @@ module ppe_cluster (
     .trace_pc     (engine_trace_pc[35:27])
   );
 
+  // ---------------------------------------------------------------- lane stages
+  ppe_lane_stage u_lane_stage0 (
+    .clk               (clk),
+    .rst_early         (core_reset_early),
+    .scan_en           (scan_en),
+    .engine_req_valid  (eng_req_valid[0]),
+    .engine_req_half   (eng_req_half[0]),
+    .engine_req_table  (eng_req_table[1:0]),
+    .engine_req_slot   (eng_req_slot[3:0]),
+    .engine_req_key    (eng_req_key[63:0]),
+    .engine_req_credit (eng_req_credit[0]),
+    .table_req_valid   (access_req_valid[0]),
+    .table_req_half    (access_req_half[0]),
+    .table_req_table   (access_req_table[1:0]),
+    .table_req_slot    (access_req_slot[3:0]),
+    .table_req_key     (access_req_key[63:0]),
+    .table_req_credit  (access_req_credit[0]),
+    .table_wake_valid  (access_wake_valid[3:0]),
+    .table_wake_slot   (access_wake_slot[15:0]),
+    .table_data_valid  (access_data_valid[0]),
+    .table_data_slot   (access_data_slot[3:0]),
+    .table_data_word   (access_data_word[63:0]),
+    .engine_wake_valid (eng_wake_valid[3:0]),
+    .engine_wake_slot  (eng_wake_slot[15:0]),
+    .engine_data_valid (eng_data_valid[0]),
+    .engine_data_slot  (eng_data_slot[3:0]),
+    .engine_data_word  (eng_data_word[63:0])
+  );
+
+  ppe_lane_stage u_lane_stage1 (
+    .clk               (clk),
+    .rst_early         (core_reset_early),
+    .scan_en           (scan_en),
+    .engine_req_valid  (eng_req_valid[1]),
+    .engine_req_half   (eng_req_half[1]),
+    .engine_req_table  (eng_req_table[3:2]),
+    .engine_req_slot   (eng_req_slot[7:4]),
+    .engine_req_key    (eng_req_key[127:64]),
+    .engine_req_credit (eng_req_credit[1]),
+    .table_req_valid   (access_req_valid[1]),
+    .table_req_half    (access_req_half[1]),
+    .table_req_table   (access_req_table[3:2]),
+    .table_req_slot    (access_req_slot[7:4]),
+    .table_req_key     (access_req_key[127:64]),
+    .table_req_credit  (access_req_credit[1]),
+    .table_wake_valid  (access_wake_valid[7:4]),
+    .table_wake_slot   (access_wake_slot[31:16]),
+    .table_data_valid  (access_data_valid[1]),
+    .table_data_slot   (access_data_slot[7:4]),
+    .table_data_word   (access_data_word[127:64]),
+    .engine_wake_valid (eng_wake_valid[7:4]),
+    .engine_wake_slot  (eng_wake_slot[31:16]),
+    .engine_data_valid (eng_data_valid[1]),
+    .engine_data_slot  (eng_data_slot[7:4]),
+    .engine_data_word  (eng_data_word[127:64])
+  );
+
+  ppe_lane_stage u_lane_stage2 (
+    .clk               (clk),
+    .rst_early         (core_reset_early),
+    .scan_en           (scan_en),
+    .engine_req_valid  (eng_req_valid[2]),
+    .engine_req_half   (eng_req_half[2]),
+    .engine_req_table  (eng_req_table[5:4]),
+    .engine_req_slot   (eng_req_slot[11:8]),
+    .engine_req_key    (eng_req_key[191:128]),
+    .engine_req_credit (eng_req_credit[2]),
+    .table_req_valid   (access_req_valid[2]),
+    .table_req_half    (access_req_half[2]),
+    .table_req_table   (access_req_table[5:4]),
+    .table_req_slot    (access_req_slot[11:8]),
+    .table_req_key     (access_req_key[191:128]),
+    .table_req_credit  (access_req_credit[2]),
+    .table_wake_valid  (access_wake_valid[11:8]),
+    .table_wake_slot   (access_wake_slot[47:32]),
+    .table_data_valid  (access_data_valid[2]),
+    .table_data_slot   (access_data_slot[11:8]),
+    .table_data_word   (access_data_word[191:128]),
+    .engine_wake_valid (eng_wake_valid[11:8]),
+    .engine_wake_slot  (eng_wake_slot[47:32]),
+    .engine_data_valid (eng_data_valid[2]),
+    .engine_data_slot  (eng_data_slot[11:8]),
+    .engine_data_word  (eng_data_word[191:128])
+  );
+
+  ppe_lane_stage u_lane_stage3 (
+    .clk               (clk),
+    .rst_early         (core_reset_early),
+    .scan_en           (scan_en),
+    .engine_req_valid  (eng_req_valid[3]),
+    .engine_req_half   (eng_req_half[3]),
+    .engine_req_table  (eng_req_table[7:6]),
+    .engine_req_slot   (eng_req_slot[15:12]),
+    .engine_req_key    (eng_req_key[255:192]),
+    .engine_req_credit (eng_req_credit[3]),
+    .table_req_valid   (access_req_valid[3]),
+    .table_req_half    (access_req_half[3]),
+    .table_req_table   (access_req_table[7:6]),
+    .table_req_slot    (access_req_slot[15:12]),
+    .table_req_key     (access_req_key[255:192]),
+    .table_req_credit  (access_req_credit[3]),
+    .table_wake_valid  (access_wake_valid[15:12]),
+    .table_wake_slot   (access_wake_slot[63:48]),
+    .table_data_valid  (access_data_valid[3]),
+    .table_data_slot   (access_data_slot[15:12]),
+    .table_data_word   (access_data_word[255:192]),
+    .engine_wake_valid (eng_wake_valid[15:12]),
+    .engine_wake_slot  (eng_wake_slot[63:48]),
+    .engine_data_valid (eng_data_valid[3]),
+    .engine_data_slot  (eng_data_slot[15:12]),
+    .engine_data_word  (eng_data_word[255:192])
+  );
+
   // ---------------------------------------------------------------- table access
   ppe_table_access u_table_access (
     .clk            (clk),
     .rst            (core_reset_early),
-    .rst_n_sync     (core_sync_n),
+    .rst_n_sync     (table_gate_n),
     .scan_en        (scan_en),
     .scan_in        (1'b0),
     .scan_out       (),
-    .eng_req_valid  (eng_req_valid),
-    .eng_req_half   (eng_req_half),
-    .eng_req_table  (eng_req_table),
-    .eng_req_slot   (eng_req_slot),
-    .eng_req_key    (eng_req_key),
-    .eng_req_credit (eng_req_credit),
-    .eng_wake_valid (eng_wake_valid),
-    .eng_wake_slot  (eng_wake_slot),
-    .eng_data_valid (eng_data_valid),
-    .eng_data_slot  (eng_data_slot),
-    .eng_data_word  (eng_data_word),
+    .eng_req_valid  (access_req_valid),
+    .eng_req_half   (access_req_half),
+    .eng_req_table  (access_req_table),
+    .eng_req_slot   (access_req_slot),
+    .eng_req_key    (access_req_key),
+    .eng_req_credit (access_req_credit),
+    .eng_wake_valid (access_wake_valid),
+    .eng_wake_slot  (access_wake_slot),
+    .eng_data_valid (access_data_valid),
+    .eng_data_slot  (access_data_slot),
+    .eng_data_word  (access_data_word),
     .tbl_req_valid  (tbl_req_valid),
     .tbl_req_ready  (tbl_req_ready),
     .tbl_req_key    (tbl_req_key),
@@ -445,11 +608,11 @@ module ppe_cluster (
   );
 
   // ---------------------------------------------------------------- pin handshakes
-  // The synchronizer outputs gate the pins two cycles before the pipelined
-  // reset reaches the handshake registers, so nothing is taken or offered
-  // while the logic behind the pins has yet to see the reset.
-  assign hdr_in_tready  = hdr_in_ready & core_sync_n;
-  assign hdr_out_tvalid = hdr_out_valid & core_sync_n;
+  // The gates close the pins a cycle before the pipelined reset reaches the
+  // handshake registers, so nothing is taken or offered while the logic
+  // behind the pins has yet to see the reset.
+  assign hdr_in_tready  = hdr_in_ready & hdr_in_gate_n;
+  assign hdr_out_tvalid = hdr_out_valid & hdr_out_gate_n;
   assign ahb_hreadyout  = ahb_ready & fabric_sync_n;
 
   // ---------------------------------------------------------------- scan
