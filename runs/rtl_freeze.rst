@@ -52,3 +52,46 @@ northeast quarter of 143.37 by 95.58 um notched out. Four engines and the
 table access take 4 x 4,419.9 and 6,451.8 um2 of it. The whole design
 synthesizes to 5,960 x 4 + 14,008 + 17,364 = 55,212 cells, against the
 estimate of 113,000. The difference is reported, not padded.
+
+Change after the freeze
+=======================
+
+The top's RTL changed after the freeze at commit 6e8f680. The engine's and
+the table access's RTL are unchanged, and so is the ECO patch. The reason is
+recorded in ``runs/cluster_ports.rst`` (sections Strip diagnosis and Port
+rows). Every layout of the frozen RTL with a buffer at each table port missed
+setup at SS on the lanes between the far engine and the table access (best
+-124.1 ps at sign-off), since those lanes cross ``u_engine2`` on M7 and then
+about 150 um of the band in one cycle from one partition's port register to
+the other's. The same layouts missed by 77 ps on the top's logic reset to the
+dispatcher.
+
+The change is confined to the top, as follows.
+
+.. table:: Top RTL changes after the freeze
+
+   ================================ ======================================================== =======
+   Change                           Reason                                                   Finding
+   ================================ ======================================================== =======
+   lane stage, one per engine       two cycles between each engine and the table access      R12
+   reset stage beside each unit     no reset wire crosses the band in the cycle it is used   R11
+   pin gate copy beside pin group   no gate wire across the band, no chain data in shift     R14
+   ================================ ======================================================== =======
+
+The request side of the lane stage is a buffer of one request with a credit
+on each side, so that neither credit loop is longer than five cycles. The
+reply wake path grows from four cycles to five, the bound, counted from the
+handshake at the pins. The pin gates close the handshakes one cycle later
+than before, a cycle ahead of the logic reset, whose latency is unchanged.
+
+.. table:: Top synthesis before and after the change
+
+   ========================= ========= ========= ============ =======
+   Commit                    Cells     Registers Cell area    Ceiling
+   ========================= ========= ========= ============ =======
+   6a31791 (before)          17,007    7,940     20,437.6 um2 20,000
+   6e8f680 (after)           18,768    8,858     20,778.9 um2 20,000
+   ========================= ========= ========= ============ =======
+
+The lane stage's request buffer loads through two clock gates per stage.
+With enable multiplexers in their place, the top synthesized to 19,757 cells.
