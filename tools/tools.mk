@@ -22,6 +22,14 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 synthesize = gatesyn --run-record $(2)/record.json tools/synth_$(1).tcl $(2) $(3) > $(2)/log.txt 2>&1
 
 # ---------------------------------------------------------------- layout
+# Warnings of the router's timer that concern a partition's timing model and
+# no constraint line, which the flow's constraint check passes over. The
+# budgets' helper sets off the first timing update after the clock tree
+# while the constraints are read. STA-3792 then names the table access's rst
+# and rst_n_sync, whose flip-flops in the top load the same synchronizer
+# output and switch in the same cycle, as the reset pipeline intends.
+export MODEL_NOTES := STA-3792
+
 # $(1) stage script, $(2) stage folder. LEVEL, STAGE_DIR, NETLIST and
 # INPUT_DB come from the environment.
 place_and_route = laypnr -no_splash -threads $(THREADS) -exit -log $(2)/log.txt flow/$(1).tcl > $(2)/screen.txt 2>&1
