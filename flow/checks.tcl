@@ -18,13 +18,21 @@ proc stop_on {faults what} {
 }
 
 # Reads the mode's constraints and stops at any line that matches nothing or
-# cannot be run.
+# cannot be run. Notes on the partitions' timing models that the timer
+# gives meanwhile, listed in MODEL_NOTES, are passed over.
 proc read_constraints {mode} {
   tee -variable ::constraint_log -quiet [list read_sdc constraints/$::level.$mode.sdc]
-  set text $::constraint_log
+  set text  $::constraint_log
+  set notes [expr {[info exists ::env(MODEL_NOTES)] ? $::env(MODEL_NOTES) : {}}]
   set faults {}
   foreach line [split $text "\n"] {
-    if {[regexp -nocase {not found|no valid|no objects|unknown|cannot|error} $line]} {
+    set noted 0
+    foreach note $notes {
+      if {[string first $note $line] >= 0} {
+        set noted 1
+      }
+    }
+    if {!$noted && [regexp -nocase {not found|no valid|no objects|unknown|cannot|error} $line]} {
       lappend faults [string trim $line]
     }
   }

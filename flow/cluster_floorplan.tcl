@@ -116,6 +116,146 @@ foreach cell [get_cells $trace_cells] {
   }
 }
 
+# ---------------------------------------------------------------- lane stages
+# The engine and table access pins of a lane stage are those that reach its
+# registers through one cell at most. Wide nets, such as the clock, the
+# reset and the key select, are passed over.
+proc partition_pins_of {insts} {
+  set pins  {}
+  set seen  [dict create]
+  set front $insts
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach inst $front {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[[$cell getMaster] isBlock]} {
+            lappend pins $other
+          } elseif {![dict exists $seen $cell]} {
+            dict set seen $cell 1
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  lsort -unique $pins
+}
+
+# The mean place of some pins, in microns.
+proc mean_place {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  list [expr {$x / [llength $pins] / $::micron}] [expr {$y / [llength $pins] / $::micron}]
+}
+
+set stages [dict create]
+foreach cell [get_cells $lane_stage_cells] {
+  regexp {^([^.]+)\.} [get_full_name $cell] -> name
+  dict lappend stages $name [sta::sta_to_db_inst $cell]
+}
+if {[dict size $stages] == 0} {
+  error "no cell matches $lane_stage_cells"
+}
+
+# Each lane stage's fence is centred halfway along its lanes' route: from
+# the mean of its engine pins down into the band, along the band and up to
+# the mean of its table access pins. The fences' tops stand a little below
+# the lowest partition floor, so that the strip under the floors keeps room
+# for the pins' wires.
+set floors {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend floors [expr {double([[$inst getBBox] yMin]) / $micron}]
+  }
+}
+set fence_top [snap_down [expr {[tcl::mathfunc::min {*}$floors] - $partition_halo - $lane_stage_gap}] $row_height]
+set fences {}
+dict for {name insts} $stages {
+  set engines {}
+  set tables  {}
+  foreach pin [partition_pins_of $insts] {
+    switch [[[$pin getInst] getMaster] getName] {
+      ppe_engine       {lappend engines $pin}
+      ppe_table_access {lappend tables $pin}
+    }
+  }
+  set engine_names [lsort -unique [lmap pin $engines {[$pin getInst] getName}]]
+  if {[llength $engine_names] != 1 || [llength $tables] == 0} {
+    error "$name reaches engines {$engine_names} and [llength $tables] table access pins"
+  }
+
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQN(x[12])(_ASAP7_75t_[RL])$} [$master getName] -> size flavour]} {
+      set master [$db findMaster SDFH$size$flavour]
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  }
+  set fence_height [snap_up [expr {sqrt($area / $lane_stage_density / $lane_stage_aspect)}] $row_height]
+  set fence_width  [snap_up [expr {$area / $lane_stage_density / $fence_height}] $grid_x]
+  set along_y      [expr {$fence_top - $fence_height / 2}]
+
+  lassign [mean_place $engines] engine_x engine_y
+  lassign [mean_place $tables] table_x table_y
+  set down  [expr {$engine_y - $along_y}]
+  set route [expr {$down + abs($table_x - $engine_x) + $table_y - $along_y}]
+  set along [expr {min(max($route / 2 - $down, 0), abs($table_x - $engine_x))}]
+  set middle_x [expr {$engine_x + ($table_x > $engine_x ? $along : -$along)}]
+  lappend fences [list $middle_x $name $engine_names $insts $fence_width $fence_height $route]
+}
+
+# Fences that would overlap are pushed apart along the band, each by half.
+set fences [lsort -real -index 0 $fences]
+for {set index 1} {$index < [llength $fences]} {incr index} {
+  set west [lindex $fences [expr {$index - 1}]]
+  set east [lindex $fences $index]
+  set overlap [expr {[lindex $west 0] + [lindex $west 4] / 2 - [lindex $east 0] + [lindex $east 4] / 2}]
+  if {$overlap > 0} {
+    lset fences [expr {$index - 1}] 0 [expr {[lindex $west 0] - $overlap / 2}]
+    lset fences $index 0 [expr {[lindex $east 0] + $overlap / 2}]
+  }
+}
+
+set report [open $stage/outline.txt a]
+foreach entry $fences {
+  lassign $entry middle_x name engine_name insts fence_width fence_height route
+  set x0 [snap_down [expr {$middle_x - $fence_width / 2}] $grid_x]
+  set y0 [expr {$fence_top - $fence_height}]
+  set region [odb::dbRegion_create [ord::get_db_block] ${name}_region]
+  odb::dbBox_create $region [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+    [expr {round(($x0 + $fence_width) * $micron)}] [expr {round($fence_top * $micron)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_group]
+  foreach inst $insts {
+    $group addInst $inst
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        foreach load [[$term getNet] getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] && [[$load getInst] getGroup] eq "NULL"} {
+            $group addInst [$load getInst]
+          }
+        }
+      }
+    }
+  }
+  puts $report [format "%-15s %s, fence %.2f %.2f %.2f %.2f, route %.1f um" $name $engine_name $x0 $y0 \
+    [expr {$x0 + $fence_width}] $fence_top $route]
+}
+close $report
+
 # ---------------------------------------------------------------- port rows
 # Global placement keeps its cells out of the port rows, as out of the
 # channel between the engine rows. The port buffers come with the stitching,

@@ -173,74 +173,122 @@ foreach net [lsort -unique $ties] {
   }
 }
 
-# ---------------------------------------------------------------- reset gate
-# The table access's budget leaves 400 ps from the clock for the core
-# synchronizer's last flip-flop and its wire to rst_n_sync. That flip-flop
-# also gates the stream pins at the far edges, so placement would leave it
-# between them. It is fixed in the row under the pin instead, in the first
-# place east of the pin that no fixed cell takes, and detailed placement
-# moves the rest around it. The inverter and the test bypass between the
-# flip-flop and the pin follow it in the same row, since their other loads
-# would draw them away as well.
-set gate_pin [[$block findInst u_table_access] findITerm rst_n_sync]
-set gate_box [$gate_pin getBBox]
-set gate_x   [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
-set gate_row {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] <= $gate_x && [$box xMax] > $gate_x && [$box yMax] <= [$gate_box yMin] &&
-      ($gate_row eq {} || [$box yMax] > [[$gate_row getBBox] yMax])} {
-    set gate_row $row
-  }
-}
-set flop [$block findInst {u_reset_control.u_core_sync.stage2$_DFF_P_}]
-if {$gate_row eq {} || $flop eq "NULL"} {
-  error "no row under rst_n_sync or no core synchronizer flip-flop"
-}
-# The cell that drives a net, and the first cell ahead of a net that is not
-# a buffer.
-proc driver_of {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
+# ---------------------------------------------------------------- pin gates
+# Each copy of the core pin gate is fixed beside the pins that it gates,
+# since placement would leave it between them and the synchronizer. The
+# bypass and the cells between the copy and its pin follow it in the same
+# row. The table access's copy stands in the row under its rst_n_sync pin,
+# whose budget leaves 250 ps for the copy and its wire, and the stream pins'
+# copies in the row nearest their pin.
+
+# A flip-flop and the cells after it, up to a net that fans out or reaches a
+# port or a partition. The chain's next scan input does not count.
+proc gate_cells {flop} {
+  set cells [list $flop]
+  set net   [[$flop findITerm QN] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] ne "SI" && [$term getInst] ni $loads} {
+        lappend loads [$term getInst]
+      }
+    }
+    set cell [lindex $loads 0]
+    if {[llength $loads] != 1 || [[$cell getMaster] isBlock]} {
+      break
+    }
+    lappend cells $cell
+    foreach term [$cell getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
     }
   }
-  return {}
-}
-set bypass [driver_of [$gate_pin getNet]]
-while {$bypass ne {} && [regexp {^(BUF|HB)} [[$bypass getMaster] getName]]} {
-  set bypass [driver_of [[$bypass findITerm A] getNet]]
-}
-set inverter {}
-foreach term [expr {$bypass eq {} ? {} : [$bypass getITerms]}] {
-  if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-    set cell [driver_of [$term getNet]]
-    if {$cell ne {} && [string match INV* [[$cell getMaster] getName]] &&
-        [driver_of [[$cell findITerm A] getNet]] eq $flop} {
-      set inverter $cell
-    }
-  }
-}
-if {$inverter eq {}} {
-  error "no inverter and test bypass between the core synchronizer and rst_n_sync"
+  return $cells
 }
 
-set site  [[$gate_row getSite] getWidth]
-set left  [[$gate_row getBBox] xMin]
-set x     [expr {$left + (($gate_x - $left) / $site) * $site}]
-set y     [[$gate_row getBBox] yMin]
-foreach cell [list $flop $inverter $bypass] {
-  set width [[$cell getMaster] getWidth]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isFixed] && [$box yMin] == $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
-      set x [expr {$left + (([$box xMax] - $left + $site - 1) / $site) * $site}]
+foreach {pattern target} $pin_gates {
+  set flops [get_cells -quiet $pattern -filter "ref_name =~ SDFH*"]
+  if {[llength $flops] != 1} {
+    error "[llength $flops] flip-flops match $pattern"
+  }
+  set flop  [sta::sta_to_db_inst [lindex $flops 0]]
+  set cells [gate_cells $flop]
+
+  # The row under a partition pin, or the row nearest a port
+  set gate_row {}
+  if {[regexp {^(.+)/(.+)$} $target -> owner pin_name]} {
+    set pin_box [[[$block findInst $owner] findITerm $pin_name] getBBox]
+    set pin_x   [$pin_box xCenter]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $pin_x && [$box xMax] > $pin_x && [$box yMax] <= [$pin_box yMin] &&
+          ($gate_row eq {} || [$box yMax] > [[$gate_row getBBox] yMax])} {
+        set gate_row $row
+      }
+    }
+  } else {
+    set pin_box [[lindex [[$block findBTerm $target] getBPins] 0] getBBox]
+    set pin_x   [$pin_box xCenter]
+    set nearest {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set x   [expr {min(max($pin_x, [$box xMin]), [$box xMax])}]
+      set distance [expr {abs($x - $pin_x) + abs([$box yCenter] - [$pin_box yCenter])}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest  $distance
+        set gate_row $row
+      }
     }
   }
-  $cell setOrient [$gate_row getOrient]
-  $cell setLocation $x $y
-  $cell setPlacementStatus FIRM
-  set x [expr {$x + $width}]
+  if {$gate_row eq {}} {
+    error "no row beside $target"
+  }
+
+  set site [[$gate_row getSite] getWidth]
+  set left [[$gate_row getBBox] xMin]
+  set x    [expr {$left + ((max($pin_x, $left) - $left) / $site) * $site}]
+  set y    [[$gate_row getBBox] yMin]
+  foreach cell $cells {
+    set width [[$cell getMaster] getWidth]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst isFixed] && [$box yMin] == $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+        set x [expr {$left + (([$box xMax] - $left + $site - 1) / $site) * $site}]
+      }
+    }
+    $cell setOrient [$gate_row getOrient]
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+  }
+  puts "pin gate [$flop getName]: [llength $cells] cells beside $target"
+}
+
+# ---------------------------------------------------------------- reset stages
+# Each unit's second reset flip-flop moves to the middle of its unit's
+# registers, so that the reset's wide tree starts inside the unit. Detailed
+# placement legalizes it there.
+proc median {values} {
+  set values [lsort -integer $values]
+  lindex $values [expr {[llength $values] / 2}]
+}
+
+foreach {pattern unit} $reset_stages {
+  set flops [get_cells -quiet $pattern -filter "ref_name =~ SDFH*"]
+  if {[llength $flops] != 1} {
+    error "[llength $flops] flip-flops match $pattern"
+  }
+  set flop      [sta::sta_to_db_inst [lindex $flops 0]]
+  set registers [lmap cell [get_cells -quiet $unit.* -filter "ref_name =~ SDFH*"] {sta::sta_to_db_inst $cell}]
+  if {[llength $registers] == 0} {
+    error "no register matches $unit.*"
+  }
+  set x [median [lmap cell $registers {[$cell getBBox] xMin}]]
+  set y [median [lmap cell $registers {[$cell getBBox] yMin}]]
+  $flop setLocation $x $y
+  puts [format "reset stage %s: amid %d registers of %s at %.2f %.2f" [$flop getName] [llength $registers] $unit \
+    [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
 }
 
 # ---------------------------------------------------------------- port buffers

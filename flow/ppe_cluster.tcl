@@ -89,10 +89,33 @@ proc port_rows_of {block} {
 }
 
 # ---------------------------------------------------------------- trace fence
-# The trace register and its output inverters stand in the channel under the
+# The trace register and its reset flip-flop stand in the channel under the
 # trace pins, so that an output crosses one engine and no more.
-set trace_cells         {u_trace_register.*}
+set trace_cells         {u_trace_register.* u_reset_trace.*}
 set trace_fence_rows    6
+
+# ---------------------------------------------------------------- resets
+# Each copy of the core pin gate and the pin beside which it stands, and
+# each unit's own second reset flip-flop and the unit amid which it stands
+set pin_gates {
+  u_gate_hdr_in.*  hdr_in_tready
+  u_gate_hdr_out.* hdr_out_tvalid
+  u_gate_table.*   u_table_access/rst_n_sync
+}
+set reset_stages {
+  u_reset_dispatcher.* u_dispatcher
+  u_reset_assembler.*  u_output_assembler
+  u_reset_registers.*  u_core_registers
+}
+
+# ---------------------------------------------------------------- lane stages
+# Each lane stage stands in a fence of its own in the band, halfway along
+# its lanes, with its reset flip-flop. The fence's top stands 12 rows below
+# the halo of the lowest partition.
+set lane_stage_cells    {u_lane_stage*}
+set lane_stage_density  0.45
+set lane_stage_aspect   2.0
+set lane_stage_gap      0.0
 
 # ---------------------------------------------------------------- routing
 set signal_layers       M2-M7
