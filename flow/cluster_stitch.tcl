@@ -9,6 +9,291 @@ read_db $::env(INPUT_DB)
 set block  [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# ---------------------------------------------------------------- lane stages
+# The lanes of a stage run from its registers to the engine and table access
+# pins that they drive or are driven by, through one cell of logic at most
+# and through the buffers that global placement put on the long wires. The
+# search goes on in one direction from each register, so that it does not
+# turn back through a shared tree such as the reset's. It gives the pins,
+# the buffers and the other cells on the way.
+proc lanes_of {insts} {
+  set pins    {}
+  set buffers {}
+  set cells   {}
+  set seen    [dict create]
+  set front   {}
+  foreach inst $insts {
+    lappend front [list $inst out 0] [list $inst in 0]
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+      lassign $entry inst way logic
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$term getMTerm] getName] in {SE SI CLK} ||
+            [$term isOutputSignal] != ($way eq "out")} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell   [$other getInst]
+          set master [[$cell getMaster] getName]
+          set buffer [regexp {^(BUF|HB)} $master]
+          set kept   [expr {$buffer || [string match INV* $master]}]
+          if {[$other isOutputSignal] == ($way eq "out")} {
+            continue
+          } elseif {[[$cell getMaster] isBlock]} {
+            lappend pins $other
+          } elseif {![dict exists $seen $cell] && ($kept || ($logic == 0 && ![regexp {^(SDF|ICG)} $master]))} {
+            dict set seen $cell 1
+            lappend [expr {$buffer ? "buffers" : "cells"}] $cell
+            lappend next [list $cell $way [expr {$logic + !$kept}]]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  list [lsort -unique $pins] $buffers $cells
+}
+
+proc mean_place {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+}
+
+# Global placement leaves a stage anywhere along its lanes, where the wire
+# is the same, and mostly at the table access, where the band has room.
+# Each stage moves into a box halfway along its lanes' route instead, from
+# the mean of its engine pins down into the band, along it and up to the
+# mean of its table access pins, so that each cycle carries half the wire.
+# Fences there before global placement pushed the top's units apart. The box
+# stands in the lower part of the band, below the strip under the
+# partitions' floors that the lanes and the partitions' pins crowd. The stage
+# takes its registers, clock gates and the logic and inverters on its lanes
+# along. The buffers that global placement put on the lanes go, since they
+# stand where the stage was, and detailed placement's repair buffers the
+# lanes again.
+set stages [dict create]
+foreach cell [get_cells $lane_stage_cells] {
+  regexp {^([^.]+)\.} [get_full_name $cell] -> name
+  dict lappend stages $name [sta::sta_to_db_inst $cell]
+}
+if {[dict size $stages] == 0} {
+  error "no cell matches $lane_stage_cells"
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set floors {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend floors [[$inst getBBox] yMin]
+  }
+}
+set box_top [expr {[tcl::mathfunc::min {*}$floors] - round(($partition_halo + $lane_stage_depth) * $micron)}]
+set box_top [expr {[[$block getCoreArea] yMin] + ($box_top - [[$block getCoreArea] yMin]) / $row_height * $row_height}]
+set boxes   {}
+set members [dict create]
+set removed 0
+dict for {name insts} $stages {
+  lassign [lanes_of $insts] pins buffers cells
+  set engines {}
+  set tables  {}
+  foreach pin $pins {
+    switch [[[$pin getInst] getMaster] getName] {
+      ppe_engine       {lappend engines $pin}
+      ppe_table_access {lappend tables $pin}
+    }
+  }
+  set engine_names [lsort -unique [lmap pin $engines {[$pin getInst] getName}]]
+  if {[llength $engine_names] != 1 || [llength $tables] == 0} {
+    error "$name reaches engines {$engine_names} and [llength $tables] table access pins"
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers [get_cells [lmap inst $buffers {$inst getName}]]
+    incr removed [llength $buffers]
+  }
+  set cells [concat $insts $cells]
+  dict set members $name $cells
+
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+  set box_height [expr {int(ceil(sqrt($area / $lane_stage_density / $lane_stage_aspect) / $row_height)) * $row_height}]
+  set box_width  [expr {round($area / $lane_stage_density / $box_height)}]
+  set along_y    [expr {$box_top - $box_height / 2}]
+
+  lassign [mean_place $engines] engine_x engine_y
+  lassign [mean_place $tables] table_x table_y
+  set down  [expr {$engine_y - $along_y}]
+  set route [expr {$down + abs($table_x - $engine_x) + $table_y - $along_y}]
+  set along [expr {min(max($route / 2 - $down, 0), abs($table_x - $engine_x))}]
+  set middle_x [expr {$engine_x + ($table_x > $engine_x ? $along : -$along)}]
+  lappend boxes [list $middle_x $name $engine_names $box_width $box_height $route]
+}
+puts "lane buffers removed: $removed"
+
+# Boxes that would overlap are pushed apart along the band, each by half.
+set boxes [lsort -real -index 0 $boxes]
+for {set index 1} {$index < [llength $boxes]} {incr index} {
+  set west [lindex $boxes [expr {$index - 1}]]
+  set east [lindex $boxes $index]
+  set overlap [expr {[lindex $west 0] + [lindex $west 3] / 2 - [lindex $east 0] + [lindex $east 3] / 2}]
+  if {$overlap > 0} {
+    lset boxes [expr {$index - 1}] 0 [expr {[lindex $west 0] - $overlap / 2}]
+    lset boxes $index 0 [expr {[lindex $east 0] + $overlap / 2}]
+  }
+}
+
+# The cells keep their order from global placement, scaled into the box.
+set report [open $stage/lane_stages.txt w]
+foreach entry $boxes {
+  lassign $entry middle_x name engine_name box_width box_height route
+  set cells [dict get $members $name]
+  set x0 [expr {round($middle_x - $box_width / 2)}]
+  set y0 [expr {$box_top - $box_height}]
+  set xs [lmap cell $cells {[$cell getBBox] xMin}]
+  set ys [lmap cell $cells {[$cell getBBox] yMin}]
+  set left   [tcl::mathfunc::min {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set spread_x [expr {max([tcl::mathfunc::max {*}$xs] - $left, 1)}]
+  set spread_y [expr {max([tcl::mathfunc::max {*}$ys] - $bottom, 1)}]
+  foreach cell $cells x $xs y $ys {
+    set width [[$cell getMaster] getWidth]
+    $cell setLocation [expr {$x0 + round(double($x - $left) / $spread_x * ($box_width - $width))}] \
+      [expr {$y0 + round(double($y - $bottom) / $spread_y * ($box_height - $row_height))}]
+  }
+  puts $report [format "%-15s %-10s %4d cells, box %.2f %.2f %.2f %.2f, route %.1f um" $name $engine_name [llength $cells] \
+    [expr {double($x0) / $micron}] [expr {double($y0) / $micron}] [expr {double($x0 + $box_width) / $micron}] \
+    [expr {double($box_top) / $micron}] [expr {$route / $micron}]]
+}
+close $report
+
+# ---------------------------------------------------------------- pin gates
+# Each copy of the core pin gate is fixed beside the pins that it gates,
+# since placement would leave it between them and the synchronizer. The
+# bypass and the cells between the copy and its pin follow it in the same
+# row. The table access's copy stands in the row under its rst_n_sync pin,
+# whose budget leaves 250 ps for the copy and its wire, and the stream pins'
+# copies in the row nearest their pin.
+
+# A flip-flop and the cells after it, up to a net that fans out or reaches a
+# port or a partition. The chain's next scan input does not count.
+proc gate_cells {flop} {
+  set cells [list $flop]
+  set net   [[$flop findITerm QN] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] ne "SI" && [$term getInst] ni $loads} {
+        lappend loads [$term getInst]
+      }
+    }
+    set cell [lindex $loads 0]
+    if {[llength $loads] != 1 || [[$cell getMaster] isBlock]} {
+      break
+    }
+    lappend cells $cell
+    foreach term [$cell getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+foreach {pattern target} $pin_gates {
+  set flops [get_cells -quiet $pattern -filter "ref_name =~ SDFH*"]
+  if {[llength $flops] != 1} {
+    error "[llength $flops] flip-flops match $pattern"
+  }
+  set flop  [sta::sta_to_db_inst [lindex $flops 0]]
+  set cells [gate_cells $flop]
+
+  # The row under a partition pin, or the row nearest a port
+  set gate_row {}
+  if {[regexp {^(.+)/(.+)$} $target -> owner pin_name]} {
+    set pin_box [[[$block findInst $owner] findITerm $pin_name] getBBox]
+    set pin_x   [$pin_box xCenter]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $pin_x && [$box xMax] > $pin_x && [$box yMax] <= [$pin_box yMin] &&
+          ($gate_row eq {} || [$box yMax] > [[$gate_row getBBox] yMax])} {
+        set gate_row $row
+      }
+    }
+  } else {
+    set pin_box [[lindex [[$block findBTerm $target] getBPins] 0] getBBox]
+    set pin_x   [$pin_box xCenter]
+    set nearest {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set x   [expr {min(max($pin_x, [$box xMin]), [$box xMax])}]
+      set distance [expr {abs($x - $pin_x) + abs([$box yCenter] - [$pin_box yCenter])}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest  $distance
+        set gate_row $row
+      }
+    }
+  }
+  if {$gate_row eq {}} {
+    error "no row beside $target"
+  }
+
+  set site [[$gate_row getSite] getWidth]
+  set left [[$gate_row getBBox] xMin]
+  set x    [expr {$left + ((max($pin_x, $left) - $left) / $site) * $site}]
+  set y    [[$gate_row getBBox] yMin]
+  foreach cell $cells {
+    set width [[$cell getMaster] getWidth]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst isFixed] && [$box yMin] == $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+        set x [expr {$left + (([$box xMax] - $left + $site - 1) / $site) * $site}]
+      }
+    }
+    $cell setOrient [$gate_row getOrient]
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+  }
+  puts "pin gate [$flop getName]: [llength $cells] cells beside $target"
+}
+
+# ---------------------------------------------------------------- reset stages
+# Each unit's second reset flip-flop moves to the middle of its unit's
+# registers, so that the reset's wide tree starts inside the unit. Detailed
+# placement legalizes it there.
+proc median {values} {
+  set values [lsort -integer $values]
+  lindex $values [expr {[llength $values] / 2}]
+}
+
+foreach {pattern unit} $reset_stages {
+  set flops [get_cells -quiet $pattern -filter "ref_name =~ SDFH*"]
+  if {[llength $flops] != 1} {
+    error "[llength $flops] flip-flops match $pattern"
+  }
+  set flop      [sta::sta_to_db_inst [lindex $flops 0]]
+  set registers [lmap cell [get_cells -quiet $unit.* -filter "ref_name =~ SDFH*"] {sta::sta_to_db_inst $cell}]
+  if {[llength $registers] == 0} {
+    error "no register matches $unit.*"
+  }
+  set x [median [lmap cell $registers {[$cell getBBox] xMin}]]
+  set y [median [lmap cell $registers {[$cell getBBox] yMin}]]
+  $flop setLocation $x $y
+  puts [format "reset stage %s: amid %d registers of %s at %.2f %.2f" [$flop getName] [llength $registers] $unit \
+    [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+}
+
 # ---------------------------------------------------------------- clock domains
 # The clock port that a clock pin reaches back to, through clock gates and
 # buffers.
@@ -171,124 +456,6 @@ foreach net [lsort -unique $ties] {
     odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
     odb::dbNet_destroy $net
   }
-}
-
-# ---------------------------------------------------------------- pin gates
-# Each copy of the core pin gate is fixed beside the pins that it gates,
-# since placement would leave it between them and the synchronizer. The
-# bypass and the cells between the copy and its pin follow it in the same
-# row. The table access's copy stands in the row under its rst_n_sync pin,
-# whose budget leaves 250 ps for the copy and its wire, and the stream pins'
-# copies in the row nearest their pin.
-
-# A flip-flop and the cells after it, up to a net that fans out or reaches a
-# port or a partition. The chain's next scan input does not count.
-proc gate_cells {flop} {
-  set cells [list $flop]
-  set net   [[$flop findITerm QN] getNet]
-  while {[llength [$net getBTerms]] == 0} {
-    set loads {}
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal] && [[$term getMTerm] getName] ne "SI" && [$term getInst] ni $loads} {
-        lappend loads [$term getInst]
-      }
-    }
-    set cell [lindex $loads 0]
-    if {[llength $loads] != 1 || [[$cell getMaster] isBlock]} {
-      break
-    }
-    lappend cells $cell
-    foreach term [$cell getITerms] {
-      if {[$term isOutputSignal]} {
-        set net [$term getNet]
-      }
-    }
-  }
-  return $cells
-}
-
-foreach {pattern target} $pin_gates {
-  set flops [get_cells -quiet $pattern -filter "ref_name =~ SDFH*"]
-  if {[llength $flops] != 1} {
-    error "[llength $flops] flip-flops match $pattern"
-  }
-  set flop  [sta::sta_to_db_inst [lindex $flops 0]]
-  set cells [gate_cells $flop]
-
-  # The row under a partition pin, or the row nearest a port
-  set gate_row {}
-  if {[regexp {^(.+)/(.+)$} $target -> owner pin_name]} {
-    set pin_box [[[$block findInst $owner] findITerm $pin_name] getBBox]
-    set pin_x   [$pin_box xCenter]
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {[$box xMin] <= $pin_x && [$box xMax] > $pin_x && [$box yMax] <= [$pin_box yMin] &&
-          ($gate_row eq {} || [$box yMax] > [[$gate_row getBBox] yMax])} {
-        set gate_row $row
-      }
-    }
-  } else {
-    set pin_box [[lindex [[$block findBTerm $target] getBPins] 0] getBBox]
-    set pin_x   [$pin_box xCenter]
-    set nearest {}
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      set x   [expr {min(max($pin_x, [$box xMin]), [$box xMax])}]
-      set distance [expr {abs($x - $pin_x) + abs([$box yCenter] - [$pin_box yCenter])}]
-      if {$nearest eq {} || $distance < $nearest} {
-        set nearest  $distance
-        set gate_row $row
-      }
-    }
-  }
-  if {$gate_row eq {}} {
-    error "no row beside $target"
-  }
-
-  set site [[$gate_row getSite] getWidth]
-  set left [[$gate_row getBBox] xMin]
-  set x    [expr {$left + ((max($pin_x, $left) - $left) / $site) * $site}]
-  set y    [[$gate_row getBBox] yMin]
-  foreach cell $cells {
-    set width [[$cell getMaster] getWidth]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$inst isFixed] && [$box yMin] == $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
-        set x [expr {$left + (([$box xMax] - $left + $site - 1) / $site) * $site}]
-      }
-    }
-    $cell setOrient [$gate_row getOrient]
-    $cell setLocation $x $y
-    $cell setPlacementStatus FIRM
-    set x [expr {$x + $width}]
-  }
-  puts "pin gate [$flop getName]: [llength $cells] cells beside $target"
-}
-
-# ---------------------------------------------------------------- reset stages
-# Each unit's second reset flip-flop moves to the middle of its unit's
-# registers, so that the reset's wide tree starts inside the unit. Detailed
-# placement legalizes it there.
-proc median {values} {
-  set values [lsort -integer $values]
-  lindex $values [expr {[llength $values] / 2}]
-}
-
-foreach {pattern unit} $reset_stages {
-  set flops [get_cells -quiet $pattern -filter "ref_name =~ SDFH*"]
-  if {[llength $flops] != 1} {
-    error "[llength $flops] flip-flops match $pattern"
-  }
-  set flop      [sta::sta_to_db_inst [lindex $flops 0]]
-  set registers [lmap cell [get_cells -quiet $unit.* -filter "ref_name =~ SDFH*"] {sta::sta_to_db_inst $cell}]
-  if {[llength $registers] == 0} {
-    error "no register matches $unit.*"
-  }
-  set x [median [lmap cell $registers {[$cell getBBox] xMin}]]
-  set y [median [lmap cell $registers {[$cell getBBox] yMin}]]
-  $flop setLocation $x $y
-  puts [format "reset stage %s: amid %d registers of %s at %.2f %.2f" [$flop getName] [llength $registers] $unit \
-    [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
 }
 
 # ---------------------------------------------------------------- port buffers

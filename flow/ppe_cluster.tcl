@@ -109,13 +109,14 @@ set reset_stages {
 }
 
 # ---------------------------------------------------------------- lane stages
-# Each lane stage stands in a fence of its own in the band, halfway along
-# its lanes, with its reset flip-flop. The fence's top stands 12 rows below
-# the halo of the lowest partition.
+# Each lane stage moves after global placement into a box of its own in the
+# band, halfway along its lanes, with its reset flip-flop. The box is three
+# times as high as it is wide, so that the lanes leave it over much of the
+# band's height, and its top stands 40 rows under the partitions' halo.
 set lane_stage_cells    {u_lane_stage*}
 set lane_stage_density  0.45
-set lane_stage_aspect   2.0
-set lane_stage_gap      0.0
+set lane_stage_aspect   0.33
+set lane_stage_depth    10.8
 
 # ---------------------------------------------------------------- routing
 set signal_layers       M2-M7
