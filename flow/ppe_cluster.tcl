@@ -201,3 +201,55 @@ proc spread_routes {} {
     }
   }
 }
+
+# ---------------------------------------------------------------- partition clocks
+# The tree starts each partition early by the latency that its view gives,
+# the latest of its registers, while port budgets on both sides of the
+# boundary count from the mean. Buffers before a partition's clock pin bring
+# the mean of its registers, read from its own final clock report, up to the
+# mean of the top's registers at the slow corner, within one buffer's delay.
+# The clock tree stage balances on placed wires, and the stage after it
+# once more on the global route, whose clock wires run longer in the band
+# than at the partitions' pins.
+proc mid_arrival {pin corner} {
+  tee -variable ::arrival_text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $::arrival_text -> early late]} {
+    error "no clock arrives at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc balance_partition_clocks {file parasitics} {
+  set report [open $file w]
+  foreach block_inst [[ord::get_db_block] getInsts] {
+    set master [[$block_inst getMaster] getName]
+    if {$master ni $::partitions} {
+      continue
+    }
+    set inst  [get_cells [$block_inst getName]]
+    set inner {}
+    set clock_report [open $::build/$master/final/clock.txt]
+    gets $clock_report
+    while {[gets $clock_report line] >= 0} {
+      lassign $line clock corner kind early late
+      if {$corner eq "slow" && $kind eq "register"} {
+        lappend inner [expr {($early + $late) / 2}]
+      }
+    }
+    close $clock_report
+    set inner [expr {[tcl::mathop::+ {*}$inner] / [llength $inner]}]
+
+    set pin [get_pins -of_objects $inst -filter "name == clk"]
+    for {set added 0} {$added < 12} {incr added} {
+      estimate_parasitics $parasitics
+      set gap [expr {[mean_clock_arrival clk slow] - [mid_arrival $pin slow] - $inner}]
+      if {$gap < $::partition_clock_step} {
+        break
+      }
+      insert_buffer -buffer_cell $::partition_clock_cell -load_pins $pin -buffer_name partition_clock_delay \
+        -net_name partition_clock_delay
+    }
+    puts $report [format "%-16s %3d buffers, %6.1f ps left" [get_full_name $inst] $added $gap]
+  }
+  close $report
+}

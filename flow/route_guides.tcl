@@ -59,6 +59,12 @@ if {$::env(LEVEL) eq "ppe_cluster"} {
   repair_design -slew_margin 20
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
+
+# The clock wires of the global route run longer in the band than at the
+# partitions' pins, so the partition clocks are balanced once more.
+if {[llength $partitions] > 0} {
+  balance_partition_clocks $stage/partition_clocks.txt -global_routing
+}
 detailed_placement
 check_placement
 global_route -end_incremental
