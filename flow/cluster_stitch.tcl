@@ -140,12 +140,13 @@ dict for {name insts} $stages {
 }
 puts "lane buffers removed: $removed"
 
-# Boxes that would overlap are pushed apart along the band, each by half.
+# Boxes that would stand closer than a box's width are pushed apart along
+# the band, each by half, so that the lanes pass between them.
 set boxes [lsort -real -index 0 $boxes]
 for {set index 1} {$index < [llength $boxes]} {incr index} {
   set west [lindex $boxes [expr {$index - 1}]]
   set east [lindex $boxes $index]
-  set overlap [expr {[lindex $west 0] + [lindex $west 3] / 2 - [lindex $east 0] + [lindex $east 3] / 2}]
+  set overlap [expr {[lindex $west 0] + [lindex $west 3] - [lindex $east 0] + [lindex $east 3]}]
   if {$overlap > 0} {
     lset boxes [expr {$index - 1}] 0 [expr {[lindex $west 0] - $overlap / 2}]
     lset boxes $index 0 [expr {[lindex $east 0] + $overlap / 2}]

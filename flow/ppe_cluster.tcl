@@ -112,9 +112,10 @@ set reset_stages {
 # Each lane stage moves after global placement into a box of its own in the
 # band, halfway along its lanes, with its reset flip-flop. The box is three
 # times as high as it is wide, so that the lanes leave it over much of the
-# band's height, and its top stands 40 rows under the partitions' halo.
+# band's height, and its top stands 40 rows under the partitions' halo. Its
+# cells fill 30% of it, since every register there ends two long wires.
 set lane_stage_cells    {u_lane_stage*}
-set lane_stage_density  0.45
+set lane_stage_density  0.30
 set lane_stage_aspect   0.33
 set lane_stage_depth    10.8
 
