@@ -140,16 +140,35 @@ dict for {name insts} $stages {
 }
 puts "lane buffers removed: $removed"
 
-# Boxes that would stand closer than a box's width are pushed apart along
-# the band, each by half, so that the lanes pass between them.
+# The band under the east engine column carries every lane to the table
+# access, and the upper east engine's lanes come down into it across the
+# lower east engine's pins. The detailed route's markers gathered there
+# around the boxes, so a box whose middle falls under that column moves to
+# the nearer side of it. Boxes then stand at least a box's width apart, each
+# moving east of its western neighbour as far as that takes.
+set column {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ppe_engine"} {
+    lappend column [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set column_x0 [tcl::mathfunc::max {*}[lmap span $column {lindex $span 0}]]
+set column_x1 [tcl::mathfunc::max {*}[lmap span $column {lindex $span 1}]]
+for {set index 0} {$index < [llength $boxes]} {incr index} {
+  lassign [lindex $boxes $index] middle_x name engine_name box_width
+  if {$middle_x > $column_x0 && $middle_x < $column_x1} {
+    set west_x [expr {$column_x0 - $box_width / 2}]
+    set east_x [expr {$column_x1 + $box_width / 2}]
+    lset boxes $index 0 [expr {$middle_x - $column_x0 < $column_x1 - $middle_x ? $west_x : $east_x}]
+  }
+}
 set boxes [lsort -real -index 0 $boxes]
 for {set index 1} {$index < [llength $boxes]} {incr index} {
   set west [lindex $boxes [expr {$index - 1}]]
   set east [lindex $boxes $index]
-  set overlap [expr {[lindex $west 0] + [lindex $west 3] - [lindex $east 0] + [lindex $east 3]}]
-  if {$overlap > 0} {
-    lset boxes [expr {$index - 1}] 0 [expr {[lindex $west 0] - $overlap / 2}]
-    lset boxes $index 0 [expr {[lindex $east 0] + $overlap / 2}]
+  set nearest [expr {[lindex $west 0] + [lindex $west 3] + [lindex $east 3]}]
+  if {[lindex $east 0] < $nearest} {
+    lset boxes $index 0 $nearest
   }
 }
 

@@ -171,8 +171,11 @@ set hold_margin          6
 # the strip of the band just under the partitions, where detailed routing
 # cannot close. Global routing gets less capacity there, the less the
 # further down, so that the wires spread into the rest of the band, and
-# detailed routing follows its guides.
-set route_time_limit     1500
+# detailed routing follows its guides. The lane stages' boxes gather wires
+# around them, and the first detailed route with them fell from 72,537
+# markers to 1,935 in six iterations, about half each time, when the 25
+# minutes ran out, so the cluster's route gets an hour.
+set route_time_limit     3600
 set strip_steps          {0.45 0.3 0.15}
 set strip_step_height    5.4
 
