@@ -28,7 +28,7 @@ module ppe_header_sink
   bit          hold;
   int          beat;
   bit          cut;
-  bit [1:0]    reset_seen;
+  bit [2:0]    reset_seen;
   int          headers_cut;
   int          restarts_seen;
   ppe_random   random = new(seed_of("header sink"));
@@ -42,7 +42,7 @@ module ppe_header_sink
     hold          = 1'b0;
     beat          = 0;
     cut           = 1'b0;
-    reset_seen    = 2'b11;
+    reset_seen    = 3'b111;
     headers_cut   = 0;
     restarts_seen = 0;
     tready        = 1'b1;
@@ -91,12 +91,12 @@ module ppe_header_sink
   // ---------------------------------------------------------------- first-beat flag
   // tuser[8] is high on beat 0 only. A core reset may cut a header, and the
   // next beat after it must then start a header. Beats are still taken at
-  // the two edges before the reset reaches the pins, so the cut is counted
-  // from the edge at which rst_n was seen low two edges before.
+  // the three edges before the reset reaches the pins, so the cut is counted
+  // from the edge at which rst_n was seen low three edges before.
   always @(posedge clk) begin
     bit first;
 
-    if (armed && !reset_seen[1] && beat != 0 && !cut) begin
+    if (armed && !reset_seen[2] && beat != 0 && !cut) begin
       cut = 1'b1;
       headers_cut++;
     end
@@ -110,7 +110,7 @@ module ppe_header_sink
       cut  = 1'b0;
       beat = (tlast === 1'b1) ? 0 : first ? 1 : (beat + 1) % HEADER_BEATS;
     end
-    reset_seen = {reset_seen[0], rst_n === 1'b1};
+    reset_seen = {reset_seen[1:0], rst_n === 1'b1};
   end
 
 endmodule

@@ -32,6 +32,7 @@ module ppe_lookup_engines
     bit        stale;
     bit        bogus;
     int        resets_since;
+    longint    offered;
   } reply_t;
 
   typedef struct {
@@ -40,6 +41,7 @@ module ppe_lookup_engines
     bit [7:0] tag;
     bit       stale;
     bit       bogus;
+    longint   offered;
   } event_t;
 
   typedef enum int { READY_ALWAYS, READY_RANDOM, READY_STRETCHES } ready_mode_t;
@@ -75,7 +77,7 @@ module ppe_lookup_engines
   int          cut_table;
   bit          cut_closed;
   bit          paired_keys;
-  bit [1:0]    pins_seen;
+  bit [2:0]    pins_seen;
 
   bit          epoch_known;
   bit [1:0]    epoch;
@@ -113,7 +115,7 @@ module ppe_lookup_engines
     cut_table           = -1;
     cut_closed          = 1'b0;
     paired_keys         = 1'b0;
-    pins_seen           = 2'b11;
+    pins_seen           = 3'b111;
     requests_cut        = 0;
     stale_requests      = 0;
     epoch_known         = 1'b0;
@@ -282,14 +284,14 @@ module ppe_lookup_engines
 
   // ---------------------------------------------------------------- requests
   // Pins are not judged before the power-on reset has acted. A core reset
-  // reaches the pins two edges after rst_n is seen low, and a request that
+  // reaches the pins three edges after rst_n is seen low, and a request that
   // ends before that belongs to the epoch before the reset. The lookup
   // engine itself is not reset: it drops a cut request at the next beat 0.
   always @(posedge clk) begin
     bit pins_live;
 
-    pins_live = pins_seen[1];
-    pins_seen = {pins_seen[0], rst_n === 1'b1};
+    pins_live = pins_seen[2];
+    pins_seen = {pins_seen[1:0], rst_n === 1'b1};
     if (!armed) begin
       foreach (have_low[t])
         have_low[t] = 1'b0;
@@ -408,7 +410,7 @@ module ppe_lookup_engines
           requests[t]++;
           if (pending[t].size() + presenting[t] > most_outstanding[t])
             most_outstanding[t] = pending[t].size() + presenting[t];
-          request_log.push_back('{cycle, t, tag, !rst_n, 1'b0});
+          request_log.push_back('{cycle, t, tag, !rst_n, 1'b0, cycle});
         end
       end
     end
@@ -457,7 +459,7 @@ module ppe_lookup_engines
           stale_replies++;
           stale_on_reused_row += row_busy[row];
         end
-        reply_log.push_back('{cycle, t, current[t].tag, current[t].stale, current[t].bogus});
+        reply_log.push_back('{cycle, t, current[t].tag, current[t].stale, current[t].bogus, current[t].offered});
         presenting[t] = 1'b0;
       end
 
@@ -476,8 +478,9 @@ module ppe_lookup_engines
               pick = i;
         end
         if (pick >= 0) begin
-          current[t]    = pending[t][pick];
-          presenting[t] = 1'b1;
+          current[t]         = pending[t][pick];
+          current[t].offered = cycle + 1;
+          presenting[t]      = 1'b1;
           pending[t].delete(pick);
         end
       end

@@ -1,6 +1,6 @@
 // ============================================================================
 // ppe_pin_timing.sv
-// Outputs change only just after their clock edges
+// Output changes away from clock edges, and the reset pin gate
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -47,6 +47,61 @@ module ppe_pin_timing
       if (before_edge !== after_edge)
         bench_fail($sformatf("%s changed between %0.3f ns and %0.3f ns, away from a rising edge of its clock: %h then %h",
                              NAME, previous_edge + MARGIN_NS, $realtime, after_edge, before_edge));
+    end
+  end
+
+endmodule
+
+// ---------------------------------------------------------------- pin gate
+// The handshake pins are gated by a copy of the reset synchronizer's output,
+// so they are low from the third rising edge at which rst_n is seen low. They
+// also stay low for the one cycle between the gate's rise and the logic
+// leaving reset, which needs rst_n to have been low for four edges or more.
+module ppe_pin_gate_timing
+  import ppe_tb_pkg::*;
+(
+  input  logic       clock,
+  input  logic       rst_n,
+  input  logic       hdr_in_tready,
+  input  logic       hdr_out_tvalid,
+  input  logic [3:0] tbl_req_valid,
+  input  logic [3:0] tbl_rsp_ready
+);
+
+  localparam real MARGIN_NS = 0.001;
+  localparam int  GATE_EDGE = 3;
+  localparam int  RESET_EDGE = 4;
+
+  logic [RESET_EDGE+2:0] seen_low;
+  logic [9:0]            handshakes;
+  longint                gated_cycles;
+  longint                release_cycles;
+
+  initial begin
+    seen_low       = '0;
+    gated_cycles   = 0;
+    release_cycles = 0;
+  end
+
+  // seen_low[0] is the edge just passed, seen_low[k] the edge k before it.
+  always begin
+    bit gated;
+    bit releasing;
+
+    @(posedge clock);
+    seen_low = {seen_low[RESET_EDGE+1:0], rst_n === 1'b0};
+    gated     = seen_low[GATE_EDGE-1];
+    releasing = !gated && seen_low[GATE_EDGE +: RESET_EDGE] == '1;
+    #(MARGIN_NS);
+    handshakes = {hdr_in_tready, hdr_out_tvalid, tbl_req_valid, tbl_rsp_ready};
+    if (gated || releasing) begin
+      gated_cycles   += gated;
+      release_cycles += releasing;
+      if (handshakes !== '0)
+        bench_fail($sformatf("%0s %0.3f ns: handshake pins %b (hdr_in_tready, hdr_out_tvalid, tbl_req_valid, tbl_rsp_ready) not low %0s",
+                             gated ? "gated" : "releasing", $realtime, handshakes,
+                             gated ? "from the third edge with rst_n low"
+                                   : "in the cycle before the logic leaves reset"));
     end
   end
 
