@@ -378,6 +378,15 @@ module ppe_cluster_tb;
   ppe_pin_timing #(.WIDTH(1),   .NAME("ahb_hresp"))      ahb_hresp_timing      (.clock(hclk), .outputs(dut_ahb_hresp));
   ppe_pin_timing #(.WIDTH(1),   .NAME("scan_out[7]"))    scan_out_hclk_timing  (.clock(hclk), .outputs(dut_scan_out[7]));
 
+  ppe_pin_gate_timing pin_gate (
+    .clock          (clk),
+    .rst_n          (rst_n),
+    .hdr_in_tready  (dut_hdr_in_tready),
+    .hdr_out_tvalid (dut_hdr_out_tvalid),
+    .tbl_req_valid  (dut_tbl_req_valid),
+    .tbl_rsp_ready  (dut_tbl_rsp_ready)
+  );
+
   // ---------------------------------------------------------------- trace monitor
   bit        trace_valid_at [4][HISTORY];
   bit [3:0]  trace_slot_at [4][HISTORY];
@@ -765,13 +774,30 @@ module ppe_cluster_tb;
   endfunction
 
   // ---------------------------------------------------------------- workload
+  // Mean interval between the first beats of two output headers, after the
+  // warm-up and while input was still offered.
+  function automatic real steady_cycles_per_header(input int first, input int last, input longint input_done,
+                                                   input string figure_name);
+    longint span;
+    real    figure;
+
+    if (scoreboard.deliveries[last].first_beat > input_done)
+      bench_fail($sformatf("%s: output header %0d left after the input ran dry", test_name, last));
+    span   = scoreboard.deliveries[last].first_beat - scoreboard.deliveries[first].first_beat;
+    figure = real'(span) / real'(last - first);
+    $display("FIGURE %s %0.2f", figure_name, figure);
+    $display("output headers %0d to %0d: first beats %0d cycles apart", first, last, span);
+    if (figure > 6.0)
+      bench_fail($sformatf("%s %0.2f is above 6.0", figure_name, figure));
+    return figure;
+  endfunction
+
   task automatic test_workload();
     ppe_random random;
     int        total = 560;
     int        first = 64;
     int        last  = 464;
     longint    input_done;
-    longint    span;
     real       figure;
     real       reply_issue;
 
@@ -789,15 +815,7 @@ module ppe_cluster_tb;
     input_done = cycle;
     wait_drained(20000, "workload");
 
-    // steady part: after the warm-up, while input was still offered
-    if (scoreboard.deliveries[last].first_beat > input_done)
-      bench_fail($sformatf("workload: output header %0d left after the input ran dry", last));
-    span   = scoreboard.deliveries[last].first_beat - scoreboard.deliveries[first].first_beat;
-    figure = real'(span) / real'(last - first);
-    $display("FIGURE cycles_per_header %0.2f", figure);
-    $display("output headers %0d to %0d: first beats %0d cycles apart", first, last, span);
-    if (figure > 6.0)
-      bench_fail($sformatf("cycles_per_header %0.2f is above 6.0", figure));
+    figure = steady_cycles_per_header(first, last, input_done, "cycles_per_header");
 
     // every live reply's slot issued again before the drain ended
     if (reply_issue_count == 0 || reply_issue_count != live_replies)
@@ -810,6 +828,42 @@ module ppe_cluster_tb;
 
     check_counters("workload");
     ahb.read_expect(STATUS, 32'h0000_000f, "STATUS after the workload");
+  endtask
+
+  // ---------------------------------------------------------------- four tables
+  // Every header sends one lookup to each table, so each engine's request
+  // credit loop, and not the header streams, sets the rate.
+  task automatic test_four_tables();
+    ppe_random random;
+    int        total = 400;
+    int        first = 64;
+    int        last  = 320;
+    longint    input_done;
+    real       figure;
+    int        requests [4];
+
+    random = generator("four table headers");
+
+    watchdog_cycles = 40000;
+    tables.set_latency(8, 64);
+    load_program(PROG_FOUR_TABLES, 4'hf);
+    set_run(4'hf);
+    foreach (requests[t])
+      requests[t] = tables.requests[t];
+
+    for (int i = 0; i < total; i++)
+      send(random.header());
+    while (source.busy())
+      @(negedge clk);
+    input_done = cycle;
+    wait_drained(20000, "four_tables");
+
+    figure = steady_cycles_per_header(first, last, input_done, "four_table_cycles_per_header");
+    for (int t = 0; t < 4; t++)
+      if (tables.requests[t] - requests[t] != total)
+        bench_fail($sformatf("four_tables: table %0d got %0d requests for %0d headers", t,
+                             tables.requests[t] - requests[t], total));
+    check_counters("four_tables");
   endtask
 
   // ---------------------------------------------------------------- reply wake-up
@@ -846,8 +900,14 @@ module ppe_cluster_tb;
     return -1;
   endfunction
 
-  // From the pick of cycle 3 after the handshake on, every slot woken there is
-  // ready: each cycle picks a slot, and no pick passes over a woken slot.
+  // A reply taken in cycle 0 passes the reply register, the wake lane and
+  // the lane stage, so its slot can first be picked in cycle 4 and is in the
+  // fetch address register in cycle 5. The trace shows a pick three cycles
+  // after it is made.
+  localparam int WAKE_PICK = 4;
+
+  // From the pick of the wake-up cycle on, every slot woken there is ready:
+  // each cycle picks a slot, and no pick passes over a woken slot.
   function automatic void check_woken_picks(input int engine, input bit [15:0] woken, input longint taken);
     bit [15:0] left = woken;
     bit [3:0]  slot;
@@ -855,7 +915,7 @@ module ppe_cluster_tb;
     int        last = -1;
     string     delays = "";
 
-    for (longint at = taken + 5; at > taken - 200; at--)
+    for (longint at = taken + WAKE_PICK + 2; at > taken - 200; at--)
       if (traced(engine, at, slot, pc)) begin
         last = int'(slot);
         break;
@@ -863,10 +923,10 @@ module ppe_cluster_tb;
     if (last < 0)
       bench_fail($sformatf("reply_wake: engine %0d picked nothing before the coincident replies", engine));
 
-    for (longint pick = taken + 3; left != 0; pick++) begin
-      if (pick > taken + 38)
-        bench_fail($sformatf("reply_wake: engine %0d woken slots %b not all picked 38 cycles after the replies",
-                             engine, left));
+    for (longint pick = taken + WAKE_PICK; left != 0; pick++) begin
+      if (pick > taken + WAKE_PICK + 35)
+        bench_fail($sformatf("reply_wake: engine %0d woken slots %b not all picked %0d cycles after the replies",
+                             engine, left, WAKE_PICK + 35));
       if (!traced(engine, pick + 3, slot, pc))
         bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while woken slots %b were ready",
                              engine, pick, left));
@@ -874,7 +934,7 @@ module ppe_cluster_tb;
         if (left[s] && s != int'(slot) && ((s - last - 1) & 15) < ((int'(slot) - last - 1) & 15))
           bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d past woken slot %0d (last %0d)",
                                engine, slot, pick, s, last));
-      if (PICK_POLICY == 1 && pick == taken + 3 && !left[slot])
+      if (PICK_POLICY == 1 && pick == taken + WAKE_PICK && !left[slot])
         bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d, the wake-up cycle, ahead of woken slots %b",
                              engine, slot, pick, left));
       if (left[slot]) begin
@@ -886,7 +946,7 @@ module ppe_cluster_tb;
     $display("coincident replies to engine %0d at cycle %0d, cycles to the fetch address:%s", engine, taken, delays);
   endfunction
 
-  // Two slots woken in consecutive cycles, the first in cycle taken + 3. Under
+  // Two slots woken in consecutive cycles, the first in the wake-up cycle. Under
   // the woken-first pick the first goes in its wake-up cycle and the second
   // then waits for its round-robin turn. Returns whether the second was
   // passed over in its own wake-up cycle.
@@ -896,15 +956,15 @@ module ppe_cluster_tb;
     bit [8:0] pc;
     bit [3:0] picked;
 
-    if (!traced(engine, taken + 6, picked, pc))
+    if (!traced(engine, taken + WAKE_PICK + 3, picked, pc))
       bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while slot %0d was woken", engine,
-                           taken + 3, first));
+                           taken + WAKE_PICK, first));
     if (PICK_POLICY == 1 && picked != first)
       bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d, the wake-up cycle of slot %0d",
-                           engine, picked, taken + 3, first));
-    if (!traced(engine, taken + 7, slot, pc))
+                           engine, picked, taken + WAKE_PICK, first));
+    if (!traced(engine, taken + WAKE_PICK + 4, slot, pc))
       bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while slot %0d was woken", engine,
-                           taken + 4, second));
+                           taken + WAKE_PICK + 1, second));
     $display("replies to engine %0d slots %0d and %0d in cycles %0d and %0d: slots %0d and %0d picked in their wake-up cycles",
              engine, first, second, taken, taken + 1, picked, slot);
     return slot != second;
@@ -958,6 +1018,53 @@ module ppe_cluster_tb;
       if (delay > worst)
         worst = delay;
       wait_drained(2000, "reply_wake single");
+    end
+
+    // Back-to-back replies on one table. The table access takes at most one
+    // reply every two cycles, so B, offered in the cycle after A was taken,
+    // waits a cycle, and its figure counts from its own handshake.
+    for (int t = 0; t < 4; t++) begin
+      int       table_index;
+      bit [7:0] tags [2];
+      int       requests;
+      int       replies;
+      int       delay;
+      longint   taken [2];
+
+      requests = tables.request_log.size();
+      replies  = tables.reply_log.size();
+      for (int k = 0; k < 2; k++) begin
+        send(selector_header(random, 8'(t), 8'h00));
+        wait_request(requests + k, 400, table_index, tags[k]);
+        if (table_index != t)
+          bench_fail($sformatf("reply_wake: header for table %0d asked table %0d", t, table_index));
+      end
+      wait_cycles(30);
+      @(negedge clk);
+      tables.release_oldest(t, int'(tags[0][5:4]));
+      @(negedge clk);
+      tables.release_oldest(t, int'(tags[1][5:4]));
+      wait_replies(replies, 2, 20);
+      taken[0] = tables.reply_log[replies].cycle;
+      taken[1] = tables.reply_log[replies + 1].cycle;
+      if (tables.reply_log[replies].tag != tags[0] || tables.reply_log[replies + 1].tag != tags[1]
+          || tables.reply_log[replies + 1].offered != taken[0] + 1 || taken[1] != taken[0] + 2)
+        bench_fail($sformatf("reply_wake: on table %0d reply A was taken in cycle %0d, B offered in cycle %0d and taken in cycle %0d, not back to back",
+                             t, taken[0], tables.reply_log[replies + 1].offered, taken[1]));
+      wait_cycles(30);
+      for (int k = 0; k < 2; k++) begin
+        delay = first_trace(int'(tags[k][5:4]), tags[k][3:0], taken[k], 30);
+        if (delay < 0)
+          bench_fail($sformatf("reply_wake: slot %0d of engine %0d not on the trace after its reply", tags[k][3:0],
+                               tags[k][5:4]));
+        delay -= 2;
+        $display("reply %0s on table %0d for engine %0d slot %0d offered in cycle %0d, taken in cycle %0d: %0d cycles to the fetch address",
+                 k == 0 ? "A" : "B", t, tags[k][5:4], tags[k][3:0], tables.reply_log[replies + k].offered, taken[k],
+                 delay);
+        if (delay > worst)
+          worst = delay;
+      end
+      wait_drained(2000, "reply_wake back to back");
     end
     $display("FIGURE reply_wake_cycles %0d", worst);
     if (worst > 5)
@@ -2234,6 +2341,7 @@ module ppe_cluster_tb;
 
     case (test_name)
       "workload":     test_workload();
+      "four_tables":  test_four_tables();
       "reply_wake":   test_reply_wake();
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();

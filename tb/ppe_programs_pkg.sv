@@ -8,18 +8,19 @@ package ppe_programs_pkg;
   // ---------------------------------------------------------------- program numbers
   localparam int PROG_COLLISIONS    = 0;
   localparam int PROG_FORWARDING    = 1;
-  localparam int PROG_ISA           = 2;
-  localparam int PROG_LOAD_HEAVY    = 3;
-  localparam int PROG_LOOKUP_SELECT = 4;
-  localparam int PROG_ONE_TABLE     = 5;
-  localparam int PROG_PATCH         = 6;
-  localparam int PROG_TABLE_ORDER   = 7;
-  localparam int PROG_WORKLOAD      = 8;
-  localparam int PROGRAM_COUNT      = 9;
-  localparam int IMAGE_WORDS        = 494;
+  localparam int PROG_FOUR_TABLES   = 2;
+  localparam int PROG_ISA           = 3;
+  localparam int PROG_LOAD_HEAVY    = 4;
+  localparam int PROG_LOOKUP_SELECT = 5;
+  localparam int PROG_ONE_TABLE     = 6;
+  localparam int PROG_PATCH         = 7;
+  localparam int PROG_TABLE_ORDER   = 8;
+  localparam int PROG_WORKLOAD      = 9;
+  localparam int PROGRAM_COUNT      = 10;
+  localparam int IMAGE_WORDS        = 499;
 
-  localparam int PROGRAM_START [PROGRAM_COUNT] = '{0, 29, 52, 382, 414, 443, 452, 463, 480};
-  localparam int PROGRAM_LENGTH [PROGRAM_COUNT] = '{29, 23, 330, 32, 29, 9, 11, 17, 14};
+  localparam int PROGRAM_START [PROGRAM_COUNT] = '{0, 29, 52, 57, 387, 419, 448, 457, 468, 485};
+  localparam int PROGRAM_LENGTH [PROGRAM_COUNT] = '{29, 23, 5, 330, 32, 29, 9, 11, 17, 14};
 
   // ---------------------------------------------------------------- labels
   localparam int COLLISIONS_START       = 0;
@@ -29,6 +30,7 @@ package ppe_programs_pkg;
   localparam int FORWARDING_START       = 0;
   localparam int FORWARDING_NOT_IPV4    = 17;
   localparam int FORWARDING_EXPIRED     = 20;
+  localparam int FOUR_TABLES_START      = 0;
   localparam int ISA_START              = 0;
   localparam int ISA_JAL_TARGET         = 11;
   localparam int ISA_BRANCH0            = 38;
@@ -136,6 +138,11 @@ package ppe_programs_pkg;
     32'h0000100b,
     32'h00200393,
     32'h04700a23,
+    32'h0000100b,
+    32'h0000060b,
+    32'h0050068b,
+    32'h00a0070b,
+    32'h00f0078b,
     32'h0000100b,
     32'h00004083,
     32'h2c009a63,
@@ -583,7 +590,7 @@ package ppe_programs_pkg;
 
   // ---------------------------------------------------------------- expected words
   localparam int EXPECT_COUNT = 14;
-  localparam int EXPECT_PROGRAM [EXPECT_COUNT] = '{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
+  localparam int EXPECT_PROGRAM [EXPECT_COUNT] = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3};
   localparam int EXPECT_WORD [EXPECT_COUNT] = '{8, 9, 10, 11, 12, 13, 14, 4, 5, 6, 15, 7, 0, 1};
   localparam logic [63:0] EXPECT_VALUE [EXPECT_COUNT] = '{
     64'h00011ffc12345000,
@@ -606,13 +613,14 @@ package ppe_programs_pkg;
     case (number)
       0: return "collisions";
       1: return "forwarding";
-      2: return "isa";
-      3: return "load_heavy";
-      4: return "lookup_select";
-      5: return "one_table";
-      6: return "patch";
-      7: return "table_order";
-      8: return "workload";
+      2: return "four_tables";
+      3: return "isa";
+      4: return "load_heavy";
+      5: return "lookup_select";
+      6: return "one_table";
+      7: return "patch";
+      8: return "table_order";
+      9: return "workload";
       default: return "unknown";
     endcase
   endfunction
