@@ -59,6 +59,7 @@ module ppe_model
 
   logic core_sync_1;
   logic core_sync_2;
+  logic core_gate;
   logic core_pipe_1;
   logic core_pipe_2;
   logic fabric_sync_1;
@@ -66,18 +67,25 @@ module ppe_model
   logic fabric_pipe_1;
   logic fabric_pipe_2;
 
-  // The synchronizer output is the pin gate of its domain.
   always_ff @(posedge clk) begin
     core_sync_1 <= rst_n;
     core_sync_2 <= core_sync_1;
   end
 
-  // Partitions take the first pipeline stage and register it once more.
+  // The core pin gate is a register of the synchronizer output. The top has
+  // one copy for each group of handshake pins, all equal outside scan mode.
+  always_ff @(posedge clk)
+    core_gate <= core_sync_2;
+
+  // Partitions take the first pipeline stage and register it once more. The
+  // top's units and lane stages each have their own second stage, all equal
+  // to core_pipe_2.
   always_ff @(posedge clk) begin
     core_pipe_1 <= !core_sync_2;
     core_pipe_2 <= core_pipe_1;
   end
 
+  // The fabric synchronizer output is the pin gate of its domain.
   always_ff @(posedge hclk) begin
     fabric_sync_1 <= hresetn;
     fabric_sync_2 <= fabric_sync_1;
@@ -124,6 +132,19 @@ module ppe_model
   logic [3:0]   data_valid;
   logic [15:0]  data_slot;
   logic [255:0] data_word;
+
+  logic [3:0]   eng_req_valid;
+  logic [3:0]   eng_req_half;
+  logic [7:0]   eng_req_table;
+  logic [15:0]  eng_req_slot;
+  logic [255:0] eng_req_key;
+  logic [3:0]   eng_req_credit;
+
+  logic [15:0]  eng_wake_valid;
+  logic [63:0]  eng_wake_slot;
+  logic [3:0]   eng_data_valid;
+  logic [15:0]  eng_data_slot;
+  logic [255:0] eng_data_word;
 
   logic [3:0]   engine_trace_valid;
   logic [15:0]  engine_trace_slot;
@@ -179,24 +200,118 @@ module ppe_model
   end
 
   // ==========================================================================
+  // Lane stages
+  // ==========================================================================
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_lane_stage
+    logic        pending;
+    logic        sending_high;
+    logic        table_credit;
+    logic        engine_credit;
+    logic [1:0]  request_table;
+    logic [3:0]  request_slot;
+    logic [63:0] key_low;
+    logic [63:0] key_high;
+    logic        send_low;
+    logic        low_in;
+    logic        high_in;
+
+    logic [3:0]  lane_wake_valid;
+    logic [15:0] lane_wake_slot;
+    logic        lane_data_valid;
+    logic [3:0]  lane_data_slot;
+    logic [63:0] lane_data_word;
+
+    // ---------------------------------------------------------------- request buffer
+    assign low_in   = req_valid[e] && !req_half[e];
+    assign high_in  = req_valid[e] && req_half[e];
+    assign send_low = pending && table_credit && !sending_high;
+
+    always_ff @(posedge clk) begin
+      if (low_in) begin
+        request_table <= req_table[2*e +: 2];
+        request_slot  <= req_slot[4*e +: 4];
+        key_low       <= req_key[64*e +: 64];
+      end
+      if (high_in)
+        key_high <= req_key[64*e +: 64];
+
+      if (core_pipe_2) begin
+        pending       <= 1'b0;
+        sending_high  <= 1'b0;
+        table_credit  <= 1'b1;
+        engine_credit <= 1'b0;
+      end else begin
+        pending       <= low_in || (pending && !send_low);
+        sending_high  <= send_low;
+        table_credit  <= eng_req_credit[e] || (table_credit && !send_low);
+        engine_credit <= sending_high;
+      end
+    end
+
+    assign eng_req_valid[e]        = send_low || sending_high;
+    assign eng_req_half[e]         = sending_high;
+    assign eng_req_table[2*e +: 2] = request_table;
+    assign eng_req_slot[4*e +: 4]  = request_slot;
+    assign eng_req_key[64*e +: 64] = sending_high ? key_high : key_low;
+    assign req_credit[e]           = engine_credit;
+
+    // ---------------------------------------------------------------- wake and data lanes
+    always_ff @(posedge clk) begin
+      lane_wake_slot <= eng_wake_slot[16*e +: 16];
+      lane_data_slot <= eng_data_slot[4*e +: 4];
+      lane_data_word <= eng_data_word[64*e +: 64];
+      if (core_pipe_2) begin
+        lane_wake_valid <= '0;
+        lane_data_valid <= 1'b0;
+      end else begin
+        lane_wake_valid <= eng_wake_valid[4*e +: 4];
+        lane_data_valid <= eng_data_valid[e];
+      end
+    end
+
+    assign wake_valid[4*e +: 4]  = lane_wake_valid;
+    assign wake_slot[16*e +: 16] = lane_wake_slot;
+    assign data_valid[e]         = lane_data_valid;
+    assign data_slot[4*e +: 4]   = lane_data_slot;
+    assign data_word[64*e +: 64] = lane_data_word;
+
+    // ---------------------------------------------------------------- checks
+    // One credit circulates on each side of the stage, so a second request or
+    // a second table credit means that a credit loop is broken.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (core_pipe_2)
+        checks_armed <= 1'b1;
+      if (checks_armed && !core_pipe_2) begin
+        if (low_in && (pending || sending_high))
+          $error("ppe_model: lane stage %0d took a request while it held one", e);
+        if (eng_req_credit[e] && table_credit)
+          $error("ppe_model: lane stage %0d got a table access credit while it held one", e);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Table access
   // ==========================================================================
 
   ppe_model_table_access u_table_access (
     .clk            (clk),
     .rst            (core_pipe_1),
-    .rst_n_sync     (core_sync_2),
-    .eng_req_valid  (req_valid),
-    .eng_req_half   (req_half),
-    .eng_req_table  (req_table),
-    .eng_req_slot   (req_slot),
-    .eng_req_key    (req_key),
-    .eng_req_credit (req_credit),
-    .eng_wake_valid (wake_valid),
-    .eng_wake_slot  (wake_slot),
-    .eng_data_valid (data_valid),
-    .eng_data_slot  (data_slot),
-    .eng_data_word  (data_word),
+    .rst_n_sync     (core_gate),
+    .eng_req_valid  (eng_req_valid),
+    .eng_req_half   (eng_req_half),
+    .eng_req_table  (eng_req_table),
+    .eng_req_slot   (eng_req_slot),
+    .eng_req_key    (eng_req_key),
+    .eng_req_credit (eng_req_credit),
+    .eng_wake_valid (eng_wake_valid),
+    .eng_wake_slot  (eng_wake_slot),
+    .eng_data_valid (eng_data_valid),
+    .eng_data_slot  (eng_data_slot),
+    .eng_data_word  (eng_data_word),
     .tbl_req_valid  (tbl_req_valid),
     .tbl_req_ready  (tbl_req_ready),
     .tbl_req_key    (tbl_req_key),
@@ -216,7 +331,7 @@ module ppe_model
   ppe_model_dispatcher u_dispatcher (
     .clk              (clk),
     .rst              (core_pipe_2),
-    .rst_gate_n       (core_sync_2),
+    .rst_gate_n       (core_gate),
     .run              (run),
     .hdr_in_tdata     (hdr_in_tdata),
     .hdr_in_tvalid    (hdr_in_tvalid),
@@ -237,7 +352,7 @@ module ppe_model
   ppe_model_assembler u_assembler (
     .clk                (clk),
     .rst                (core_pipe_2),
-    .rst_gate_n         (core_sync_2),
+    .rst_gate_n         (core_gate),
     .done_valid         (done_valid),
     .done_slot          (done_slot),
     .done_illegal       (done_illegal),
