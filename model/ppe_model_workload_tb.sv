@@ -8,7 +8,8 @@ module ppe_model_workload_tb
   import ppe_model_pkg::*;
 #(
   parameter int LATENCY     = 64,
-  parameter int PICK_POLICY = 0
+  parameter int PICK_POLICY = 0,
+  parameter bit FOUR_TABLES = 1'b0
 );
 
   localparam int  WARMUP_HEADERS   = 64;
@@ -37,6 +38,28 @@ module ppe_model_workload_tb
     32'h02702C23,   // sw   x7, 56(x0)
     32'h0000100B    // DONE
   };
+
+  // One lookup to each table, each key holding the reply before it.
+  localparam logic [31:0] FOUR_TABLE_PROGRAM [12] = '{
+    32'h00002083,   // lw   x1, 0(x0)
+    32'h00C02103,   // lw   x2, 12(x0)
+    32'h002081B3,   // add  x3, x1, x2
+    32'h00302823,   // sw   x3, 16(x0)
+    32'h0040020B,   // LOOKUP table=0 pair=1 word=4
+    32'h0090030B,   // LOOKUP table=1 pair=2 word=6
+    32'h00E0040B,   // LOOKUP table=2 pair=3 word=8
+    32'h0130050B,   // LOOKUP table=3 pair=4 word=10
+    32'h05002383,   // lw   x7, 80(x0)
+    32'h00138393,   // addi x7, x7, 1
+    32'h04702C23,   // sw   x7, 88(x0)
+    32'h0000100B    // DONE
+  };
+
+  localparam int PROGRAM_ROWS = FOUR_TABLES ? 6 : 7;
+
+  function automatic logic [31:0] instruction(input int index);
+    return FOUR_TABLES ? FOUR_TABLE_PROGRAM[index] : PROGRAM[index];
+  endfunction
 
   // ==========================================================================
   // Model and pins
@@ -158,6 +181,13 @@ module ppe_model_workload_tb
     x2 = header[96 +: 32];
     header_result[128 +: 32] = x1 + x2;
     header_result[256 +: 64] = lookup_reply(header_result[128 +: 128], 0);
+    if (FOUR_TABLES) begin
+      for (int t = 1; t < TABLES; t++)
+        header_result[256 + 128*t +: 64] = lookup_reply(header_result[128 + 128*t +: 128], t);
+      x7 = header_result[640 +: 32];
+      header_result[704 +: 32] = x7 + 32'd1;
+      return header_result;
+    end
     x4 = header_result[256 +: 32];
     x5 = header_result[288 +: 32];
     header_result[320 +: 32] = x4 ^ x5;
@@ -380,11 +410,11 @@ module ppe_model_workload_tb
     // ---------------------------------------------------------------- program load
     ahb_write(REG_PROG_MASK, 32'hF);
     ahb_write(REG_PROG_ADDR, 32'h0);
-    for (int row = 0; row < 7; row++) begin
-      ahb_write(REG_PROG_LO, PROGRAM[2*row]);
-      ahb_write(REG_PROG_HI, PROGRAM[2*row + 1]);
+    for (int row = 0; row < PROGRAM_ROWS; row++) begin
+      ahb_write(REG_PROG_LO, instruction(2*row));
+      ahb_write(REG_PROG_HI, instruction(2*row + 1));
     end
-    ahb_expect(REG_PROG_ADDR, 32'd7);
+    ahb_expect(REG_PROG_ADDR, 32'(PROGRAM_ROWS));
     ahb_write(REG_RUN, 32'hF);
     ahb_expect(REG_RUN, 32'hF);
 
@@ -399,11 +429,14 @@ module ppe_model_workload_tb
 
     cycles_per_header = real'(first_beat_cycle[WARMUP_HEADERS + MEASURED_HEADERS] - first_beat_cycle[WARMUP_HEADERS])
                         / real'(MEASURED_HEADERS);
-    $display("latency %0d, pick policy %0d, headers in %0d, headers out %0d",
-             LATENCY, PICK_POLICY, in_header, out_headers);
+    $display("latency %0d, pick policy %0d, %s program, headers in %0d, headers out %0d",
+             LATENCY, PICK_POLICY, FOUR_TABLES ? "four-table" : "workload", in_header, out_headers);
     report_limits();
     $display("FIGURE cycles_per_header %.2f", cycles_per_header);
-    if (cycles_per_header > HEADER_LIMIT)
+
+    // The four-table program has no limit of its own. Its figure is compared
+    // between commits, so only its results are checked here.
+    if (!FOUR_TABLES && cycles_per_header > HEADER_LIMIT)
       $fatal(1, "FAIL cycles_per_header %.2f is above %.1f", cycles_per_header, HEADER_LIMIT);
     $display("PASS");
     $finish;
