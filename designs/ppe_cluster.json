@@ -60,12 +60,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=four_tables",
       "+test=reply_wake",
       "+test=backpressure",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=one_table",
-      "+test=idle_one",
       "+test=program_load",
       "+test=collisions",
       "+test=isa",

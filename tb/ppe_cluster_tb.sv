@@ -562,6 +562,65 @@ module ppe_cluster_tb;
     end
   end
 
+  // ---------------------------------------------------------------- lane stages
+  // Read from the model's lane stages, which the cluster's match at every
+  // pin: a request beat not yet sent, the engine's credit on its way, the
+  // table access's credit out, a wake-up or reply data. Each core reset
+  // records what the stages held in the cycle in which it cleared them.
+  localparam int HELD_REQUEST       = 0;
+  localparam int HELD_ENGINE_CREDIT = 1;
+  localparam int HELD_TABLE_CREDIT  = 2;
+  localparam int HELD_WAKE          = 3;
+  localparam int HELD_DATA          = 4;
+
+  logic [4:0] lane_state [4];
+  bit   [4:0] lane_held [4];
+  bit   [4:0] lane_held_ever;
+  int         lane_resets;
+  longint     lane_busy_cycles;
+  bit         lane_reset_q;
+
+  for (genvar e = 0; e < 4; e++) begin : g_lane_state
+    assign lane_state[e] = {model.g_lane_stage[e].lane_data_valid, |model.g_lane_stage[e].lane_wake_valid,
+                            !model.g_lane_stage[e].table_credit, model.g_lane_stage[e].engine_credit,
+                            model.g_lane_stage[e].pending || model.g_lane_stage[e].sending_high};
+  end
+
+  initial begin
+    foreach (lane_held[e])
+      lane_held[e] = '0;
+    lane_held_ever   = '0;
+    lane_resets      = 0;
+    lane_busy_cycles = 0;
+    lane_reset_q     = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    bit busy;
+    busy = 1'b0;
+    for (int e = 0; e < 4; e++)
+      busy |= lane_state[e] != '0;
+    if (core_compare && model.core_pipe_2 === 1'b1 && !lane_reset_q) begin
+      lane_resets++;
+      for (int e = 0; e < 4; e++) begin
+        lane_held[e]    = lane_state[e];
+        lane_held_ever |= lane_state[e];
+      end
+    end
+    lane_busy_cycles += core_compare && busy && model.core_pipe_2 !== 1'b1;
+    lane_reset_q = model.core_pipe_2 === 1'b1;
+  end
+
+  function automatic string held_names(input bit [4:0] held);
+    string names = "";
+    if (held[HELD_REQUEST])       names = {names, " request"};
+    if (held[HELD_ENGINE_CREDIT]) names = {names, " engine-credit"};
+    if (held[HELD_TABLE_CREDIT])  names = {names, " table-credit-out"};
+    if (held[HELD_WAKE])          names = {names, " wake"};
+    if (held[HELD_DATA])          names = {names, " data"};
+    return names == "" ? " nothing" : names;
+  endfunction
+
   // ---------------------------------------------------------------- watchdog
   initial
     watchdog_cycles = 200000;
@@ -769,6 +828,8 @@ module ppe_cluster_tb;
              tables.most_outstanding[0], tables.most_outstanding[1], tables.most_outstanding[2],
              tables.most_outstanding[3]);
     $display("comparisons: %0d core cycles, %0d fabric cycles", compare.core_compares, compare.fabric_compares);
+    $display("pin gate: %0d cycles gated and %0d release cycles checked; %0d core resets reached the lane stages",
+             pin_gate.gated_cycles, pin_gate.release_cycles, lane_resets);
     $display("woken picks: %0d engine cycles with a woken ready slot, %0d with four or more, %0d picks moved, %0d held, %0d engine resets just after a woken pick",
              woken_cycles, four_woken_cycles, picks_moved, picks_held, resets_on_woken);
   endfunction
@@ -832,25 +893,39 @@ module ppe_cluster_tb;
 
   // ---------------------------------------------------------------- four tables
   // Every header sends one lookup to each table, so each engine's request
-  // credit loop, and not the header streams, sets the rate.
+  // credit loop, and not the header streams, sets the rate. The run begins
+  // with the lone headers of idle_one.
   task automatic test_four_tables();
     ppe_random random;
     int        total = 400;
-    int        first = 64;
-    int        last  = 320;
+    int        first;
+    int        last;
     longint    input_done;
+    longint    start;
     real       figure;
     int        requests [4];
+    bit [31:0] value;
+
+    test_idle_one();
 
     random = generator("four table headers");
 
     watchdog_cycles = 40000;
     tables.set_latency(8, 64);
+    set_run(4'h0);
+    start = cycle;
+    do begin
+      ahb.read(STATUS, value);
+      if (cycle - start > 2000)
+        bench_fail($sformatf("four_tables: engines not halted 2000 cycles after RUN was cleared (STATUS %08h)", value));
+    end while (value[11:8] != 4'hf);
     load_program(PROG_FOUR_TABLES, 4'hf);
     set_run(4'hf);
     foreach (requests[t])
       requests[t] = tables.requests[t];
 
+    first = scoreboard.deliveries.size() + 64;
+    last  = first + 256;
     for (int i = 0; i < total; i++)
       send(random.header());
     while (source.busy())
@@ -1409,6 +1484,38 @@ module ppe_cluster_tb;
     if (resets_on_woken == woken_before)
       bench_fail("core_reset: no engine reset arrived just after a woken slot was picked");
 
+    // Resets in mid-traffic with short lookups, so that the lane stages hold
+    // request beats, credits and wake-ups when the reset reaches them. Each
+    // must find something there, and between them they must find every kind.
+    tables.set_latency(8, 24);
+    lane_held_ever = '0;
+    for (int round = 0; round < 16 && !(round >= 4 && lane_held_ever == '1); round++) begin
+      int       resets;
+      bit [4:0] held = '0;
+
+      for (int i = 0; i < 24; i++)
+        send(ethernet_header(random));
+      wait_cycles(80 + random.range(0, 7));
+      resets = lane_resets;
+      assert_core_reset(1'b0);
+      core_reset_cleanup();
+      while (lane_resets == resets)
+        @(negedge clk);
+      foreach (lane_held[e])
+        held |= lane_held[e];
+      $display("core reset reached the lane stages in cycle %0d: stages held%s |%s |%s |%s", cycle,
+               held_names(lane_held[0]), held_names(lane_held[1]), held_names(lane_held[2]), held_names(lane_held[3]));
+      if (held == '0)
+        bench_fail("core_reset: a core reset in mid-traffic found every lane stage empty");
+      wait_cycles(12);
+      end_core_reset();
+    end
+    if (lane_held_ever != '1)
+      bench_fail($sformatf("core_reset: the lane stages never held%s when a core reset reached them",
+                           held_names(~lane_held_ever)));
+    if (pin_gate.release_cycles == 0)
+      bench_fail("core_reset: the pin gate's release cycle was never checked");
+
     for (int i = 0; i < 120; i++)
       send(ethernet_header(random));
     wait_drained(40000, "core_reset");
@@ -1777,8 +1884,9 @@ module ppe_cluster_tb;
   // Fabric reset while a program write waits in the crossing. Returns whether
   // engines 2 and 3 then run the written row, and checks they agree.
   task automatic prog_hi_under_reset(input bit [63:0] row_data, input int delay, output bit performed);
-    int        id;
-    longint    start;
+    int          id;
+    longint      start;
+    longint      busy_before;
     ahb_result_t result;
 
     ahb.write(PROG_MASK, 32'h0000_000c);
@@ -1795,9 +1903,17 @@ module ppe_cluster_tb;
     @(posedge hclk);
     #(HCLK_PERIOD_NS * 0.3);
     hresetn = 1'b0;
+    busy_before = lane_busy_cycles;
     $display("fabric reset asserted in hclk cycle %0d, %0d cycles into the PROG_HI data phase", hcycle, delay);
     ahb.collect(id, result);
     wait_hclk(6);
+
+    // The core runs on through the fabric reset.
+    if (lane_busy_cycles == busy_before || scoreboard.outstanding() == 0)
+      bench_fail($sformatf("fabric_reset: the core was idle during the fabric reset (%0d headers in the cluster, %0d cycles with a lane stage busy)",
+                           scoreboard.outstanding(), lane_busy_cycles - busy_before));
+    $display("fabric reset: %0d headers in the cluster, a lane stage busy in %0d core cycles", scoreboard.outstanding(),
+             lane_busy_cycles - busy_before);
 
     // an AHB access in the first cycle after the reset ends
     @(posedge hclk);
