@@ -586,12 +586,14 @@ four-state-bad: $(FOUR_STATE)/files.f
 	grep -q "RESET X FAIL" $(FOUR_STATE)/bad.txt
 
 # ---------------------------------------------------------------- enable checks
-# The cluster bench with checks bound to clock-gate enables, bank reads and
-# readout buffer rows. Every run passes on the RTL. Each fault in
+# The cluster bench with checks bound to clock-gate enables, bank reads,
+# readout buffer rows, the lane stages, the reset copies and the reply data
+# writes. Every run passes on the RTL. Each fault in
 # tests/cases/enable_faults is planted in a copy of one RTL file, and the run
-# that the fault names must then fail with the check that it names.
+# that the fault names must then fail, by its exit code or by a last line
+# other than BENCH PASS, with the check that it names.
 ENABLE_CHECKS := build/enable_checks
-ENABLE_TESTS  := workload reply_wake backpressure core_reset fabric_reset one_table idle_one program_load \
+ENABLE_TESTS  := workload four_tables reply_wake backpressure core_reset fabric_reset one_table idle_one program_load \
                  collisions isa reset_cuts halt_drain
 ENABLE_FAULTS := $(sort $(wildcard tests/cases/enable_faults/*.sed))
 bench_of       = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
@@ -599,7 +601,7 @@ bench_of       = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 $(ENABLE_CHECKS)/files.f: $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/macros/*.sv) designs/ppe_cluster.json
 	mkdir -p $(@D)
 	printf '%s\n' $(RTL_FILES) $(ICG_MODEL) $(filter-out tb/ppe_cluster_tb.sv,$(call bench_of,ppe_cluster)) \
-	  tb/ppe_enable_checks.sv tb/ppe_cluster_tb.sv > $@
+	  tb/ppe_enable_checks.sv tb/ppe_lane_checks.sv tb/ppe_cluster_tb.sv > $@
 
 enable-checks: $(ENABLE_CHECKS)/files.f
 	@failed=0; \
@@ -624,7 +626,8 @@ enable-checks-bad: $(ENABLE_CHECKS)/files.f
 	  sed "s|^$$source\$$|$$dir/$$module.sv|" $< > $$dir/files.f; \
 	  if cmp -s $$source $$dir/$$module.sv || ! grep -q "^$$dir/$$module.sv\$$" $$dir/files.f; then \
 	    echo "FAILED $$name: the fault is not planted"; failed=1; \
-	  elif $(call simulate_bench,$$dir/files.f,ppe_cluster_tb,1) +test=$$test > $$dir/run.txt 2>&1; then \
+	  elif $(call simulate_bench,$$dir/files.f,ppe_cluster_tb,1) +test=$$test > $$dir/run.txt 2>&1 \
+	       && [ "$$(tail -1 $$dir/run.txt)" = "BENCH PASS" ]; then \
 	    echo "FAILED $$name: test $$test passed"; failed=1; \
 	  elif grep -q -F "$$expect" $$dir/run.txt; then \
 	    echo "caught $$name"; \

@@ -214,6 +214,12 @@ bind ppe_table_issue ppe_gate_check u_key_gate_check (
 bind ppe_table_issue ppe_gate_check u_hash_gate_check (
   .clk (clk), .reset (reset), .enable (u_hash_gate.enable), .loads (state == HASH));
 
+bind ppe_lane_stage ppe_gate_check u_low_gate_check (
+  .clk (clk), .reset (reset_q), .enable (u_low_gate.enable), .loads (engine_req_valid && !engine_req_half));
+
+bind ppe_lane_stage ppe_gate_check u_high_gate_check (
+  .clk (clk), .reset (reset_q), .enable (u_high_gate.enable), .loads (engine_req_valid && engine_req_half));
+
 bind ppe_core_registers ppe_gate_check u_prog_gate_check (
   .clk (clk), .reset (rst), .enable (u_prog_gate.enable), .loads (take));
 
