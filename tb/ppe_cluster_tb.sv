@@ -580,10 +580,17 @@ module ppe_cluster_tb;
   longint     lane_busy_cycles;
   bit         lane_reset_q;
 
+  // Engines that send beat 0 to their stage in the next cycle, and engines
+  // with a request waiting for their credit.
+  logic [3:0] engine_sending;
+  logic [3:0] engine_buffered;
+
   for (genvar e = 0; e < 4; e++) begin : g_lane_state
     assign lane_state[e] = {model.g_lane_stage[e].lane_data_valid, |model.g_lane_stage[e].lane_wake_valid,
                             !model.g_lane_stage[e].table_credit, model.g_lane_stage[e].engine_credit,
                             model.g_lane_stage[e].pending || model.g_lane_stage[e].sending_high};
+    assign engine_sending[e]  = model.g_engine[e].u_engine.buffer_send;
+    assign engine_buffered[e] = model.g_engine[e].u_engine.buffer_count != '0;
   end
 
   initial begin
@@ -1484,29 +1491,62 @@ module ppe_cluster_tb;
     if (resets_on_woken == woken_before)
       bench_fail("core_reset: no engine reset arrived just after a woken slot was picked");
 
-    // Resets in mid-traffic with short lookups, so that the lane stages hold
-    // request beats, credits and wake-ups when the reset reaches them. Each
-    // must find something there, and between them they must find every kind.
+    // Resets in mid-traffic, each timed from the model so that it reaches one
+    // lane stage four cycles later while the stage holds the engine's credit,
+    // a request beat, or a wake-up with its reply data. Falling after the
+    // falling edge of cycle c, rst_n reaches the stages' registers in cycle
+    // c + 4. An engine that sends beat 0 in cycle c leaves its credit in the
+    // stage then. One whose stage returns its credit in cycle c sends again
+    // in c + 1, so beat 1 is in the stage. A reply released in cycle c is
+    // taken in c + 1 and wakes its slot from the stage in c + 4.
     tables.set_latency(8, 24);
     lane_held_ever = '0;
-    for (int round = 0; round < 16 && !(round >= 4 && lane_held_ever == '1); round++) begin
+    for (int round = 0; round < 6; round++) begin
+      int       kind = round % 3;
+      int       engine = -1;
+      int       table_index = -1;
       int       resets;
-      bit [4:0] held = '0;
+      bit [4:0] expected;
 
       for (int i = 0; i < 24; i++)
         send(ethernet_header(random));
-      wait_cycles(80 + random.range(0, 7));
+      if (kind == 2)
+        tables.set_hold(1'b1);
+      wait_cycles(60);
+      start = cycle;
+      while (engine < 0) begin
+        @(negedge clk);
+        if (cycle - start > 2000)
+          bench_fail($sformatf("core_reset: no cycle found to time a reset into the lane stages (round %0d)", round));
+        for (int e = 0; e < 4 && engine < 0; e++)
+          case (kind)
+            0: if (engine_sending[e]) engine = e;
+            1: if (lane_state[e][HELD_ENGINE_CREDIT] && engine_buffered[e]) engine = e;
+            default:
+              for (int t = 0; t < 4 && engine < 0; t++)
+                if (!tables.is_presenting(t) && tables.pending_for_engine(t, e) > 0 && dut_tbl_rsp_ready[t] === 1'b1) begin
+                  engine      = e;
+                  table_index = t;
+                end
+          endcase
+      end
+      if (kind == 2)
+        tables.release_oldest(table_index, engine);
       resets = lane_resets;
       assert_core_reset(1'b0);
+      expected = kind == 0 ? (5'b1 << HELD_ENGINE_CREDIT) | (5'b1 << HELD_REQUEST)
+               : kind == 1 ? 5'b1 << HELD_REQUEST : 5'b1 << HELD_WAKE;
+      $display("core reset asserted in cycle %0d, timed to find%s in the lane stage of engine %0d", cycle,
+               held_names(expected), engine);
       core_reset_cleanup();
       while (lane_resets == resets)
         @(negedge clk);
-      foreach (lane_held[e])
-        held |= lane_held[e];
-      $display("core reset reached the lane stages in cycle %0d: stages held%s |%s |%s |%s", cycle,
+      $display("core reset reached the lane stages in cycle %0d: stages held%s |%s |%s |%s", cycle - 1,
                held_names(lane_held[0]), held_names(lane_held[1]), held_names(lane_held[2]), held_names(lane_held[3]));
-      if (held == '0)
-        bench_fail("core_reset: a core reset in mid-traffic found every lane stage empty");
+      if ((lane_held[engine] & expected) == '0)
+        bench_fail($sformatf("core_reset: the lane stage of engine %0d held%s when the reset reached it, expected%s",
+                             engine, held_names(lane_held[engine]), held_names(expected)));
+      tables.set_hold(1'b0);
       wait_cycles(12);
       end_core_reset();
     end
