@@ -32,7 +32,7 @@ SCRIPT_stitch_ppe_cluster    := cluster_stitch
 # $(1) level, $(2) stage
 script_of = $(or $(SCRIPT_$(2)_$(1)),$(SCRIPT_$(2)))
 
-.PHONY: all versions eco-rtl synth views handoff signoff check-partition-power-bad images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad enable-checks enable-checks-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+.PHONY: all versions eco-rtl synth views handoff signoff check-partition-power-bad images check-routed check-routed-bad scan-shift scan-shift-bad scan-shift-gate-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad enable-checks enable-checks-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -284,8 +284,9 @@ check-routed-bad: $(call FINAL_OF,ppe_engine).odb
 
 # ---------------------------------------------------------------- scan shift
 # Every cluster chain shifted from its scan input to its scan output, on the
-# final netlists with zero-delay cell models written from the kit's. The bad
-# run cuts chain 7 at its input and must fail.
+# final netlists with zero-delay cell models written from the kit's, with the
+# handshake pins checked low throughout. The bad run cuts chain 7 at its
+# input and must fail.
 SCAN        := $(BUILD)/scan
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
@@ -304,6 +305,7 @@ scan-shift: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).
 	$(call scan_list,$(SCAN)/shift.f,$(call FINAL_OF,ppe_cluster).v)
 	$(call simulate,$(SCAN)/shift.f,scan_shift_tb,1) > $(SCAN)/shift.txt 2>&1 || { tail -12 $(SCAN)/shift.txt; exit 1; }
 	grep -A9 "^chain 0:" $(SCAN)/shift.txt
+	grep -q "^handshake pins: 0 of" $(SCAN)/shift.txt
 
 scan-shift-bad: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
 	sed -f tests/cases/scan_shift_bad.sed $(call FINAL_OF,ppe_cluster).v > $(SCAN)/bad.v
@@ -311,6 +313,22 @@ scan-shift-bad: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(leve
 	! $(call simulate,$(SCAN)/bad.f,scan_shift_tb,1) > $(SCAN)/bad.txt 2>&1
 	grep "^chain 7:" $(SCAN)/bad.txt
 	grep -q "^7 passed, 1 failed" $(SCAN)/bad.txt
+
+# The handshake pins must stay low through the shift with rst_n low, since
+# in scan mode the pin drives every pin gate past its copy flip-flop. The
+# bad run drives hdr_in_tready from that copy, whose chain data must then
+# show on the pin while every chain still shifts.
+scan-shift-gate-bad: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
+	net=$$(sed -n '/u_gate_hdr_in[.]copy_n/,/;/s/.*[.]QN(\([^)]*\)).*/\1/p' $(call FINAL_OF,ppe_cluster).v | head -1); \
+	  test -n "$$net" || { echo "FAILED: no output net of u_gate_hdr_in's copy in the netlist"; exit 1; }; \
+	  sed "s/COPY_NET/$$net/" tests/cases/scan_gate_bad.sed > $(SCAN)/gate_bad.sed
+	sed -f $(SCAN)/gate_bad.sed $(call FINAL_OF,ppe_cluster).v > $(SCAN)/gate_bad.v
+	grep -q "hdr_in_tready_bypassed" $(SCAN)/gate_bad.v && grep -q "^ assign hdr_in_tready = " $(SCAN)/gate_bad.v
+	$(call scan_list,$(SCAN)/gate_bad.f,$(SCAN)/gate_bad.v)
+	! $(call simulate,$(SCAN)/gate_bad.f,scan_shift_tb,1) > $(SCAN)/gate_bad.txt 2>&1
+	grep "^handshake pins:" $(SCAN)/gate_bad.txt
+	grep -q "^handshake pins: [1-9][0-9]* of" $(SCAN)/gate_bad.txt
+	grep -q "^8 passed, 0 failed" $(SCAN)/gate_bad.txt
 
 # ---------------------------------------------------------------- flat timing
 # The cluster timed flat, with each level's final netlist and parasitics,
@@ -518,7 +536,7 @@ $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level)
 # own checks of the routed layouts. Every step runs, whatever an earlier one
 # gave. SIGNOFF_FLAGS=--record writes each run's figures into
 # runs/signoff.csv.
-SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
+SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad scan-shift-gate-bad flat-timing flat-timing-bad \
                   eco-swaps eco-swaps-bad eco-equiv eco-equiv-bad eco-cluster-bad scan-shift-eco scan-shift-eco-bad flat-timing-eco
 PARTITION_RUNS := ppe_engine ppe_table_access ppe_engine_eco
 CLUSTER_RUNS   := ppe_cluster ppe_cluster_eco

@@ -21,30 +21,37 @@ module scan_shift_tb;
   logic hclk;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
+  logic              hdr_in_tready;
+  logic              hdr_out_tvalid;
+  logic [3:0]        tbl_req_valid;
+  logic [3:0]        tbl_rsp_ready;
 
+  // rst_n is held low through the shift, as a tester does. In scan mode the
+  // pin itself gates the handshakes, so they stay low whatever the chains
+  // carry.
   ppe_cluster dut (
     .clk            (clk),
-    .rst_n          (1'b1),
+    .rst_n          (1'b0),
     .hclk           (hclk),
     .hresetn        (1'b1),
     .hdr_in_tdata   ('0),
     .hdr_in_tvalid  (1'b0),
-    .hdr_in_tready  (),
+    .hdr_in_tready  (hdr_in_tready),
     .hdr_in_tlast   (1'b0),
     .hdr_in_tuser   ('0),
     .hdr_out_tdata  (),
-    .hdr_out_tvalid (),
+    .hdr_out_tvalid (hdr_out_tvalid),
     .hdr_out_tready (1'b0),
     .hdr_out_tlast  (),
     .hdr_out_tuser  (),
-    .tbl_req_valid  (),
+    .tbl_req_valid  (tbl_req_valid),
     .tbl_req_ready  ('0),
     .tbl_req_key    (),
     .tbl_req_hash   (),
     .tbl_req_tag    (),
     .tbl_req_last   (),
     .tbl_rsp_valid  ('0),
-    .tbl_rsp_ready  (),
+    .tbl_rsp_ready  (tbl_rsp_ready),
     .tbl_rsp_data   ('0),
     .tbl_rsp_tag    ('0),
     .ahb_hsel       (1'b0),
@@ -87,6 +94,41 @@ module scan_shift_tb;
   logic [15:0] state [CHAINS];
   logic sent [CHAINS][$];
 
+  // ---------------------------------------------------------------- handshake pins
+  // Sampled at every falling edge and a tenth of a period after every rising
+  // edge while the chains shift.
+  logic [9:0] handshakes;
+  int         pin_samples;
+  int         pin_errors;
+  bit         shifting;
+
+  assign handshakes = {hdr_in_tready, hdr_out_tvalid, tbl_req_valid, tbl_rsp_ready};
+
+  task automatic sample_pins(input string when);
+    pin_samples++;
+    if (handshakes !== '0) begin
+      if (pin_errors < 5)
+        $display("handshake pins %b (hdr_in_tready, hdr_out_tvalid, tbl_req_valid, tbl_rsp_ready) at %0.1f ns, %s",
+                 handshakes, $realtime, when);
+      pin_errors++;
+    end
+  endtask
+
+  initial begin
+    pin_samples = 0;
+    pin_errors  = 0;
+    shifting    = 1'b0;
+    forever begin
+      @(posedge clk);
+      #(PERIOD / 10);
+      if (shifting)
+        sample_pins("after a rising edge");
+      @(negedge clk);
+      if (shifting)
+        sample_pins("at a falling edge");
+    end
+  end
+
   // ---------------------------------------------------------------- shift and compare
   // A bit driven after falling edge k is at the chain's output after rising
   // edge k + length - 1, and is compared at falling edge k + length.
@@ -104,7 +146,8 @@ module scan_shift_tb;
       state[chain] = 16'hace1 + 16'(chain * 977);
       errors[chain] = 0;
     end
-    scan_in = '0;
+    scan_in  = '0;
+    shifting = 1'b1;
 
     for (int edge_index = 0; edge_index < longest + CHECKED; edge_index++) begin
       @(negedge clk);
@@ -125,13 +168,18 @@ module scan_shift_tb;
       end
     end
 
+    shifting = 1'b0;
+
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: %0d flip-flops, %0d of %0d bits wrong", chain, length[chain], errors[chain], CHECKED);
       failed += errors[chain] != 0;
     end
+    $display("handshake pins: %0d of %0d samples not low", pin_errors, pin_samples);
     if (failed != 0 || compared != CHAINS * CHECKED)
       $error("scan shift: %0d chains failed", failed);
+    if (pin_errors != 0 || pin_samples < 2 * longest)
+      $error("scan shift: handshake pins not low during shift with rst_n low");
     $display("%0d passed, %0d failed", CHAINS - failed, failed);
     $finish;
   end
