@@ -28,8 +28,8 @@ top-level testbench (``+test=NAME``).
    R3   high     a 24-um spine between engine rows breaks the 12-um   top logic band along the south edge; all engines in R0 with  global route of the cluster with partition abstracts
                  channel limit, and about 850 nets cross east in      pins south; upper engines' wires cross the lower engines on  (overflow and congestion map in ``runs/``); floorplan check
                  18 um of horizontal tracks                           M7; key in two 64-bit beats, 8-bit tag                       in CI (channel widths, pin sides)
-   R4   high     gating the pipeline on "no issue" freezes a lone     each stage gated by the valid bit entering it; reset ORed    ``idle_one``; four-state reset simulation
-                 slot's instruction in FA; gated valid bits stay      into every gate enable; enable flops not behind their gates  (``scripts/four_state_reset``)
+   R4   high     gating the pipeline on "no issue" freezes a lone     each stage gated by the valid bit entering it; reset ORed    ``idle_one`` (the first part of ``four_tables``); four-state
+                 slot's instruction in FA; gated valid bits stay      into every gate enable; enable flops not behind their gates  reset simulation (``make four-state``)
                  unknown through a synchronous reset
    R5   high     ``rst_n`` falls mid-cycle with valid and ready high; every pin handshake is ANDed with its raw reset              ``core_reset`` and ``fabric_reset`` (reset asserted
                  the beat is retired by the master and lost                                                                        mid-cycle during transfers on every interface)
@@ -113,4 +113,44 @@ a run or check that would show it. The table gives the outcome.
                  none and read 0.22% for the top, against a drop      first and stops the cluster's run when a partition's run has case ``make check-partition-power-bad``, in CI
                  of 2.2% with the partitions' 208 mW                  no power; the 3% drop is shared as 1.5% in the top and 1.5%
                                                                       in each partition
+   ==== ======== ==================================================== ============================================================ =============================================================
+
+Change after the freeze
+=======================
+
+Layouts of the frozen RTL gave four more cases, all in the top, and the
+top's RTL changed for them (``runs/rtl_freeze.rst``, section Change after
+the freeze). The engine and the table access did not change. The table
+gives each case with its fix and the tests and runs that cover it.
+
+.. table:: Change after the freeze
+
+   ==== ======== ==================================================== ============================================================ =============================================================
+   ID   Severity Failing case                                         Fix                                                          Covered by
+   ==== ======== ==================================================== ============================================================ =============================================================
+   R11  high     the core reset's second stage was one flip-flop for  one second-stage flip-flop beside each unit (dispatcher,     the routed cluster's setup at SS with the port rows;
+                 the whole top, so its wires crossed the band in the  output assembler, core registers, trace registers and each   four-state reset check (``make four-state``); ``core_reset``
+                 cycle in which the units used them; the routed       lane stage), all fed from ``core_reset_early``; the logic    (core resets in mid-traffic with request beats, credits and
+                 cluster with port buffers missed setup at SS by 77   reset's latency from ``rst_n`` is unchanged                  wake-ups in the lane stages) and ``fabric_reset`` (the fabric
+                 ps on the reset to the dispatcher                                                                                 reset alone with the core busy), with the trace and every
+                                                                                                                                   output compared; enable checks that the second stages stay
+                                                                                                                                   equal
+   R12  high     the lanes from the far engine cross ``u_engine2`` on a lane stage per engine: a buffer of one request with a      model throughput run with the four-table program
+                 M7 and about 150 um of the band in one cycle; with a credit on each side, and one register on each wake lane and  (``FOUR_TABLES`` in ``model/ppe_model_workload_tb.sv``);
+                 buffer at each table port the routed cluster missed  the data lane; both credit loops stay at 5 cycles            ``four_tables`` (``bench_four_table_cycles_per_header`` at
+                 setup at SS by 124.1 ps; a plain register on each                                                                 most 6.0); enable checks that each lane stage holds what the
+                 lane would stretch the request credit loop to 7                                                                   model's holds in every cycle and is empty after its reset
+                 cycles, 7.0 cycles per header with a lookup to each
+                 table
+   R13  medium   the lane stage adds a cycle to the reply wake path,  the wake path is exactly 5 cycles, counted from each reply's ``reply_wake`` (``bench_reply_wake_cycles`` at most 5,
+                 which leaves no spare cycle on the bound of 5; a     own handshake at the pins; the woken slot reaches MA in      back-to-back replies on one table, four coincident replies to
+                 reply offered in the cycle after its table took one  cycle 10 at the earliest, after the write                    one engine under full load); enable check that the reply data
+                 waits a cycle for ``tbl_rsp_ready``, and the data of                                                              is in the header vector before the woken slot's first MA
+                 the fourth of four coincident replies is written                                                                  access, for every wake-up and each of four coincident ones
+                 only at the end of cycle 8
+   R14  medium   the pin gate was the synchronizer output, whose      a copy of the gate in one flip-flop beside each group of     scan shift simulation with ``rst_n`` low and the handshake
+                 wires reached the handshake pins across the band; a  handshake pins, with the scan bypass after it, so that in    pins checked low (``make scan-shift``, failing case ``make
+                 registered copy of it is a scan flip-flop, which     scan mode ``rst_n`` drives the gates; the handshakes are     scan-shift-gate-bad``); the shift mode's timing of the
+                 would put chain data on the handshakes during shift  gated from the third rising edge at which ``rst_n`` is seen  ``rst_n`` bound; the pin gate's timing checked in every bench
+                                                                      low                                                          run (``tb/ppe_pin_timing.sv``)
    ==== ======== ==================================================== ============================================================ =============================================================
