@@ -586,7 +586,8 @@ check-partition-power-bad:
 	grep -q "^FAIL  tests/cases/partition_report_no_power.json: no partition power" $(SIGNOFF_OUT)/partition_power_bad.txt
 
 # ---------------------------------------------------------------- four-state reset check
-# The check passes on the cluster and must fail when the reset is left out.
+# The check passes on the cluster and must fail when the reset is left out,
+# and when one lane stage register loses its reset.
 FOUR_STATE := build/four_state
 ICG_MODEL  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL_FILES  := rtl/ppe_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/table_access/*.sv rtl/top/*.sv))
@@ -602,6 +603,11 @@ four-state: $(FOUR_STATE)/files.f
 four-state-bad: $(FOUR_STATE)/files.f
 	! $(call simulate,$<,ppe_reset_x_tb,1) +skip_reset > $(FOUR_STATE)/bad.txt 2>&1
 	grep -q "RESET X FAIL" $(FOUR_STATE)/bad.txt
+	sed -f tests/cases/four_state_pending.sed rtl/top/ppe_lane_stage.sv > $(FOUR_STATE)/ppe_lane_stage.sv
+	! cmp -s rtl/top/ppe_lane_stage.sv $(FOUR_STATE)/ppe_lane_stage.sv
+	sed 's|^rtl/top/ppe_lane_stage.sv$$|$(FOUR_STATE)/ppe_lane_stage.sv|' $< > $(FOUR_STATE)/pending.f
+	! $(call simulate,$(FOUR_STATE)/pending.f,ppe_reset_x_tb,1) > $(FOUR_STATE)/pending.txt 2>&1
+	grep -q "RESET X FAIL" $(FOUR_STATE)/pending.txt
 
 # ---------------------------------------------------------------- enable checks
 # The cluster bench with checks bound to clock-gate enables, bank reads,

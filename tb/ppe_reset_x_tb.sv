@@ -86,6 +86,29 @@ module ppe_reset_x_tb;
   assign control = {hdr_in_tready, hdr_out_tvalid, hdr_out_tlast, hdr_out_tuser[8], tbl_req_valid,
                     tbl_rsp_ready, ahb_hreadyout, ahb_hresp, trace_valid};
 
+  // ---------------------------------------------------------------- top control registers
+  // The lane stages' control registers, the second reset stages and the pin
+  // gate copies sit behind the table access or the pin gates, which can
+  // hide an unknown value from the pins, so they are checked by name.
+  logic [47:0] top_control;
+
+  assign top_control = {
+    dut.u_lane_stage0.pending, dut.u_lane_stage0.sending_high, dut.u_lane_stage0.table_credit,
+    dut.u_lane_stage0.engine_credit, dut.u_lane_stage0.engine_wake_valid, dut.u_lane_stage0.engine_data_valid,
+    dut.u_lane_stage0.reset_q,
+    dut.u_lane_stage1.pending, dut.u_lane_stage1.sending_high, dut.u_lane_stage1.table_credit,
+    dut.u_lane_stage1.engine_credit, dut.u_lane_stage1.engine_wake_valid, dut.u_lane_stage1.engine_data_valid,
+    dut.u_lane_stage1.reset_q,
+    dut.u_lane_stage2.pending, dut.u_lane_stage2.sending_high, dut.u_lane_stage2.table_credit,
+    dut.u_lane_stage2.engine_credit, dut.u_lane_stage2.engine_wake_valid, dut.u_lane_stage2.engine_data_valid,
+    dut.u_lane_stage2.reset_q,
+    dut.u_lane_stage3.pending, dut.u_lane_stage3.sending_high, dut.u_lane_stage3.table_credit,
+    dut.u_lane_stage3.engine_credit, dut.u_lane_stage3.engine_wake_valid, dut.u_lane_stage3.engine_data_valid,
+    dut.u_lane_stage3.reset_q,
+    dut.u_reset_dispatcher.reset, dut.u_reset_assembler.reset, dut.u_reset_registers.reset, dut.u_reset_trace.reset,
+    dut.u_gate_hdr_in.copy_n, dut.u_gate_hdr_out.copy_n, dut.u_gate_table.copy_n,
+    dut.u_reset_control.core_reset_early};
+
   // ---------------------------------------------------------------- sequence
   initial begin
     int unknown_cycles;
@@ -105,15 +128,15 @@ module ppe_reset_x_tb;
     unknown_cycles = 0;
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
       @(negedge clk);
-      if ($isunknown(control)) begin
+      if ($isunknown(control) || $isunknown(top_control)) begin
         if (unknown_cycles == 0)
-          $display("cycle %0d after reset: control outputs %b", cycle, control);
+          $display("cycle %0d after reset: control outputs %b, top control registers %b", cycle, control, top_control);
         unknown_cycles++;
       end
     end
 
     if (unknown_cycles != 0) begin
-      $display("%0d of %0d cycles with an unknown control output", unknown_cycles, CHECK_CYCLES);
+      $display("%0d of %0d cycles with an unknown control output or register", unknown_cycles, CHECK_CYCLES);
       $error("RESET X FAIL");
     end else begin
       $display("no control output unknown in %0d cycles after reset", CHECK_CYCLES);

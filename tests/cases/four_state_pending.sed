@@ -1,0 +1,2 @@
+# The lane stage's pending flag left out of its reset
+s/      pending       <= 1'b0;/      pending       <= pending;/
