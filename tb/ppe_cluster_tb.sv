@@ -1331,6 +1331,13 @@ module ppe_cluster_tb;
     if (!(hdr_in_tvalid && hdr_out_tready && tbl_req_ready == ready_expected && |tbl_rsp_valid))
       bench_fail($sformatf("core_reset: not every interface offered a transfer in the first cycle after the reset (hdr_in_tvalid %b, hdr_out_tready %b, tbl_req_ready %b, tbl_rsp_valid %b)",
                            hdr_in_tvalid, hdr_out_tready, tbl_req_ready, tbl_rsp_valid));
+
+    // The pin gate opens three edges after rst_n is seen high and the logic
+    // leaves reset one edge later. The offers still stand in that cycle.
+    repeat (4) @(posedge clk);
+    if (!(hdr_in_tvalid && hdr_out_tready && |tbl_rsp_valid))
+      bench_fail($sformatf("core_reset: a header beat or a table reply was no longer offered in the first cycle out of reset (hdr_in_tvalid %b, hdr_out_tready %b, tbl_rsp_valid %b)",
+                           hdr_in_tvalid, hdr_out_tready, tbl_rsp_valid));
     ahb.collect(id, result);
     $display("core reset released in cycle %0d; the AHB read of RUN started with it answered %s", cycle,
              okay_or_error(result.error));
