@@ -214,6 +214,18 @@ bind ppe_table_issue ppe_gate_check u_key_gate_check (
 bind ppe_table_issue ppe_gate_check u_hash_gate_check (
   .clk (clk), .reset (reset), .enable (u_hash_gate.enable), .loads (state == HASH));
 
+bind ppe_load_queue ppe_gate_check u_entry0_gate_check (
+  .clk (clk), .reset (reset), .enable (g_entry[0].u_entry_gate.enable), .loads (load_valid && write_pointer == 0));
+
+bind ppe_load_queue ppe_gate_check u_entry1_gate_check (
+  .clk (clk), .reset (reset), .enable (g_entry[1].u_entry_gate.enable), .loads (load_valid && write_pointer == 1));
+
+bind ppe_load_queue ppe_gate_check u_entry2_gate_check (
+  .clk (clk), .reset (reset), .enable (g_entry[2].u_entry_gate.enable), .loads (load_valid && write_pointer == 2));
+
+bind ppe_load_queue ppe_gate_check u_entry3_gate_check (
+  .clk (clk), .reset (reset), .enable (g_entry[3].u_entry_gate.enable), .loads (load_valid && write_pointer == 3));
+
 bind ppe_lane_stage ppe_gate_check u_low_gate_check (
   .clk (clk), .reset (reset_q), .enable (u_low_gate.enable), .loads (engine_req_valid && !engine_req_half));
 
