@@ -231,3 +231,182 @@ What was not checked
 * The cluster bench fails in the simulator from a four-state start, at the
   first table request, because the epoch stays unknown (``tools/README.rst``).
   It runs from a zero start there.
+
+Top change after the freeze
+===========================
+
+The top's RTL changed after the freeze (``runs/rtl_freeze.rst``, section
+Change after the freeze): a lane stage on each engine's lanes to the table
+access, a second reset stage beside each unit and a copy of the pin gate
+beside each group of handshake pins. The bench followed it. The pin
+checker, the lookup engines and the header sink judge the pins one edge
+later into a reset, ``core_reset`` times six resets into busy lane stages,
+and ``four_tables`` took the place of ``idle_one`` among the twelve runs,
+with ``idle_one``'s lone headers as its first part.
+
+Sign-off draws
+--------------
+
+``make mutants`` ran at commit f73026d with the default seed, and
+``signoff run signoff/ppe_cluster.toml --only mutants --seed 2`` ran once
+at commit 75ef09b, whose runs differ from the later ones only in the check
+of the offers in the first cycle out of reset. Both passed the bars.
+
+.. table:: Mutants caught at the cluster
+
+   ============================= ================= ==================
+   Run                           All               Control
+   ============================= ================= ==================
+   frozen RTL, default seed      27 of 30 (90%)    19 of 20 (95%)
+   changed top, default seed     27 of 30 (90%)    DEFAULT_CONTROL
+   changed top, seed 2           28 of 30 (93%)    18 of 20 (90%)
+   ============================= ================= ==================
+
+Thirteen mutants of the two draws fell in the new RTL, and the runs caught
+every one but 93 of the default draw.
+
+.. table:: Mutants in the new RTL
+
+   ====== ==== ======================================================== ==================
+   Draw   No.  Change                                                   Caught by
+   ====== ==== ======================================================== ==================
+   seed 1 19   ``engine_req_half`` stuck at 0 in lane stage 1's beat 0  ``four_tables``
+               key gate
+   seed 1 28   pin gate copy of ``hdr_out`` stuck at 1                  ``reset_cuts``
+   seed 1 29   second reset stage of the core registers stuck at 0      ``fabric_reset``
+   seed 1 30   ``hdr_out_tvalid`` stuck at 0                            ``fabric_reset``
+   seed 1 93   dispatcher's second reset stage stuck at 0 as the        survives
+               condition of ``seq_write_q``
+   seed 2 1    ``send_low`` stuck at 1 in lane stage 1                  ``one_table``
+   seed 2 19   pin gate copy of ``hdr_in`` inverted                     ``one_table``
+   seed 2 26   ``hdr_in_ready`` stuck at 1 ahead of its gate            ``one_table``
+   seed 2 27   ``core_reset_early`` stuck at 0                          ``one_table``
+   seed 2 92   ``pending`` of lane stage 1 stuck at 1                   ``one_table``
+   seed 2 100  data lane valid of lane stage 3 inverted                 ``one_table``
+   seed 2 102  next ``pending`` of lane stage 3 inverted                ``one_table``
+   seed 2 109  beat 0 key gate enable of lane stage 1 inverted          ``one_table``
+   ====== ==== ======================================================== ==================
+
+Survivor 93 is the change of the earlier survivor 93, the core reset lost
+on ``seq_write_q``, now reached through the dispatcher's own reset stage.
+It still changes no value at the pins, and the planted fault
+``sequence_write_not_reset`` still answers it. The default draw's other
+survivors, 5, 13 and 22, are the earlier 5, 13 and 21 in unchanged modules.
+
+The second draw left four survivors in unchanged modules. Each now has a
+bound check that catches it when planted by hand, except 10, which no input
+can show.
+
+.. table:: Survivors of the second draw
+
+   ===== ================================================= ==========================================================
+   No.   Change                                            Answer
+   ===== ================================================= ==========================================================
+   10    bit 6 of the sequence number ORed so far stuck at none possible: one slot at most matches the lookup, so
+         0 in one step of the output assembler's lookup    the value ORed before the matching step is always zero
+   17    reset term left out of a header-load queue entry  new gate checks on the queue's entries
+         gate in engine 0                                  (``entry_gate_no_reset``)
+   106   bank E read in every cycle in engine 1            bank read check (``even_read_always``)
+   108   a buffer row's busy flag cleared in every cycle   the output assembler's arrival assertion
+                                                           (``row_busy_never_set``); a request can then land on a row
+                                                           whose data has not left, which no run sets up
+   ===== ================================================= ==========================================================
+
+Faults planted in the new RTL
+-----------------------------
+
+Since a draw of 50 reaches few of the new module's expressions, 33 faults
+were planted by hand, one at a time, in copies of ``ppe_lane_stage.sv``,
+``ppe_reset_stage.sv``, ``ppe_pin_gate.sv`` and ``ppe_cluster.sv``, and each
+copy ran the twelve runs in the simulator until one failed. They cover a
+lost or wrong reset on every control register of the lane stage, each term
+of its send and credit logic, its key mux and half flag, its gate enables,
+every second reset stage and pin gate copy cut, the bypass inverted or
+taken out, and each handshake pin left ungated.
+
+.. table:: Faults planted in the new RTL
+
+   ================================== ===== ============================================================
+   Outcome                            Count Faults
+   ================================== ===== ============================================================
+   a difference at the pins or a      28    every fault not named below; the ungated pins and open gate
+   bench check                              copies fail the pin gate check in ``core_reset``, and the
+                                            lost resets of ``pending`` and ``sending_high`` send a stale
+                                            request in ``core_reset``
+   only the engine's own assertions   2     the engine's credit kept by the lane stage's reset, which
+                                            merges with the credit that the engine resets to; the wake
+                                            lanes' valids kept, which wake a slot that the reset has
+                                            freed
+   no difference                      3     the data lane's valid kept, whose stale write lands in a
+                                            free slot's row that the next header load overwrites; the
+                                            beat 1 key gate without its reset term; ``send_low`` without
+                                            ``~sending_high``, which the credit protocol never needs
+   ================================== ===== ============================================================
+
+The bound checks in ``tb/ppe_lane_checks.sv`` catch the first four of the
+last five when planted: each lane stage must hold what the model's lane
+stage holds in every cycle and be empty after its reset, and its gates are
+checked like the others. ``send_low`` without ``~sending_high`` changes
+nothing while each side of the stage has one credit, since beat 0 can then
+neither arrive nor find the table access's credit back in the cycle in
+which beat 1 leaves.
+
+Bound checks of the change
+--------------------------
+
+These checks are bound in ``tb/ppe_lane_checks.sv`` and
+``tb/ppe_enable_checks.sv`` and run with ``make enable-checks``.
+
+.. table:: Checks added for the change
+
+   ============================== ======================================================================
+   Check                          Condition
+   ============================== ======================================================================
+   lane stage against the model   request beat held, engine credit, table credit out, wake and data
+                                  valids equal the model's in every cycle
+   lane stage reset               empty, with the table access's credit held, the cycle after its reset
+   second reset stages            the eight second stages of the top are equal in every cycle
+   pin gate copies                the three copies are equal, and each gate equals its copy outside scan
+                                  mode
+   reply write (R13)              a woken slot's reply data is written into the header vector in a cycle
+                                  before the slot's first MA access; ``reply_wake`` fails unless four
+                                  events of four coincident wake-ups were checked
+   lane stage and load queue      open exactly when their registers load or the reset is high
+   gates
+   ============================== ======================================================================
+
+In ``reply_wake`` the check saw four events of four coincident wake-ups, and
+in ``halt_drain`` the smallest margin, two cycles: the fourth reply's data
+written at the end of cycle 8 and its slot in MA in cycle 10, at both pick
+policies.
+
+.. table:: Planted faults added for the change (``make enable-checks-bad``)
+
+   =============================================== ============== ==========================================================
+   Fault in ``tests/cases/enable_faults``          Run            Check that fails
+   =============================================== ============== ==========================================================
+   ``ppe_cluster.hdr_in_ungated``                  ``core_reset`` pin gate check of the bench (``tb/ppe_pin_timing.sv``)
+   ``ppe_cluster.trace_reset_cut``                 ``core_reset`` ``second_stages_equal``
+   ``ppe_lane_stage.engine_credit_kept``           ``core_reset`` ``reset_empties_stage``
+   ``ppe_lane_stage.wake_valid_kept``              ``core_reset`` ``reset_empties_stage``
+   ``ppe_lane_stage.data_valid_kept``              ``core_reset`` ``reset_empties_stage``
+   ``ppe_lane_stage.data_lane_dropped``            ``reply_wake`` reply write before the slot's first MA access
+   ``ppe_lane_stage.high_gate_no_reset``           ``core_reset`` ``u_high_gate_check.gate_closed_on_load``
+   ``ppe_load_queue.entry_gate_no_reset``          ``core_reset`` ``u_entry0_gate_check.gate_closed_on_load``
+   ``ppe_header_vector.even_read_always``          ``workload``   ``u_bank_read_check.even_bank_read_taken``
+   ``ppe_output_assembler.row_busy_never_set``     ``workload``   ``data_into_requested_row``
+   =============================================== ============== ==========================================================
+
+A planted fault now counts as caught only when its run also fails to end
+with BENCH PASS, since the bench's own checks report through its last line
+and not through the simulator's exit code.
+
+What was not checked
+--------------------
+
+* The sign-off draws ran with the default seed and seed 2 only, and the
+  second at an earlier commit of the bench.
+* The 33 faults in the new RTL were run in the simulator and not through
+  the sign-off command, which strips the RTL's assertions from its mutant
+  runs.
+* Mutant 10 of the second draw has no answer.
