@@ -258,7 +258,7 @@ of the offers in the first cycle out of reset. Both passed the bars.
    Run                           All               Control
    ============================= ================= ==================
    frozen RTL, default seed      27 of 30 (90%)    19 of 20 (95%)
-   changed top, default seed     27 of 30 (90%)    DEFAULT_CONTROL
+   changed top, default seed     27 of 30 (90%)    19 of 20 (95%)
    changed top, seed 2           28 of 30 (93%)    18 of 20 (90%)
    ============================= ================= ==================
 
