@@ -150,3 +150,142 @@ These figures come from the reference model at the commit that introduced
 the three channels, with the workload program above and fixed lookup
 latencies. The margin at latency 64 is 3%, and the engines' replays and empty
 issue cycles set it there.
+
+Third run: lane stage
+=====================
+
+The specification now places a lane stage in the top between each engine
+and the table access (section "Lane stages"). It holds one request with a
+credit on each side and registers the wake and data lanes. The engine's
+credit loop stays at 5 cycles, a request reaches the table access one cycle
+later, and a reply reaches the fetch address register five cycles after its
+handshake in place of four. The core pin gates also move one register later,
+which matters only around a reset. The figures of the lane stage come from
+the model of commit 74db1f7 with the bench of commit 45e5685.
+
+A second program was added to the bench for this run, selected by
+``-GFOUR_TABLES=1``. It makes one lookup to each of the four tables per
+header, and each key holds the reply of the lookup before it. The bench
+checks every output header against the program's result, and this check was
+seen to fail once with a wrong table number in the expected reply. The
+program has no limit of its own, and the bench applies the 6.0 limit to the
+workload program only.
+
+.. table:: Four-table program
+
+   ===== ======================================
+   Index Instruction
+   ===== ======================================
+   0     ``lw x1, 0(x0)``
+   1     ``lw x2, 12(x0)``
+   2     ``add x3, x1, x2``
+   3     ``sw x3, 16(x0)``
+   4     ``LOOKUP`` table 0, pair 1, word 4
+   5     ``LOOKUP`` table 1, pair 2, word 6
+   6     ``LOOKUP`` table 2, pair 3, word 8
+   7     ``LOOKUP`` table 3, pair 4, word 10
+   8     ``lw x7, 80(x0)``
+   9     ``addi x7, x7, 1``
+   10    ``sw x7, 88(x0)``
+   11    ``DONE``
+   ===== ======================================
+
+Each figure was built and run with Verilator 5.046 as in the first run, with
+``-GFOUR_TABLES=0`` or ``1``. The figures before the change come from the
+model files of commit 865b987, written into a scratch folder with
+``git show``, run with the bench of commit 45e5685. The four-state simulator ran
+all 30 cases of the two tables below and gave the same figures.
+
+.. table:: Workload program, cycles per header
+
+   ======= ====== ============ =========== ======
+   Latency Policy 865b987      Lane stage  Result
+   ======= ====== ============ =========== ======
+   8       0      5.57         5.44        pass
+   8       1      5.64         5.41        pass
+   32      0      5.54         5.57        pass
+   32      1      5.53         5.58        pass
+   64      0      5.83         5.68        pass
+   64      1      5.75         5.73        pass
+   ======= ====== ============ =========== ======
+
+The column "plain register" below comes from a copy of the changed model in
+which the lane stage registers the beats and the credit once each, with no
+buffer. Its engine credit loop is 7 cycles. That copy was run once for this
+table and is not committed.
+
+.. table:: Four-table program, cycles per header
+
+   ======= ====== ============ =========== ===============
+   Latency Policy 865b987      Lane stage  Plain register
+   ======= ====== ============ =========== ===============
+   8       0      6.12         5.99        7.24
+   8       1      6.12         6.05        7.16
+   32      0      6.11         6.17        7.27
+   32      1      6.03         6.20        7.15
+   64      0      7.20         7.22        7.64
+   64      1      7.25         7.29        7.54
+   ======= ====== ============ =========== ===============
+
+At latency 8 the engines' request ports set the rate of the four-table
+program. An engine sends one request every five cycles, so four lookups
+take 20 cycles of its port and four engines give 5.0 cycles per header at
+best. About half of the instructions in EX are replayed, four in five of
+them lookups that find the request buffer full or the readout port busy. A plain register stretches the
+loop to 7 cycles, which gives 7.0 at best and 7.16 to 7.24 measured. The
+lane stage keeps the loop at 5 cycles and is 0.07 to 0.13 faster than
+865b987 there. The lines below are from the bench at latency 8, policy 0.
+
+::
+
+   865b987:         input held for a free slot 609, output idle 847
+                    FIGURE cycles_per_header 6.12
+   lane stage:      input held for a free slot 585, output idle 794
+                    FIGURE cycles_per_header 5.99
+   plain register:  input held for a free slot 1163, output idle 1292
+                    FIGURE cycles_per_header 7.24
+
+At latencies 32 and 64 the lane stage is 0.02 to 0.17 slower than 865b987,
+so the aim of no loss is missed in those four cases. Each lookup's round
+trip is two cycles longer, one for the request and one for the wake-up, and
+a header with four lookups holds its slot about eight cycles longer. At
+these latencies the slots set the rate. At latency 32, policy 0, the
+dispatcher waited for a free slot in 662 of the measured cycles against
+624 before.
+
+To see whether the difference is systematic, the four-state simulator ran
+the four-table program on both models at 13 more latencies with both
+policies. The differences have both signs, from 0.13 faster to 0.08 slower,
+with a mean of 0.01 faster, and the largest loss of the tables above (0.17
+at latency 32, policy 1) is not repeated at 31 or 33.
+
+.. table:: Four-table program at further latencies (four-state simulator)
+
+   ======= =========== =========== =========== ===========
+   Latency 865b987 p0  Lane p0     865b987 p1  Lane p1
+   ======= =========== =========== =========== ===========
+   12      6.09        5.99        6.09        6.05
+   16      6.07        6.00        6.07        6.12
+   20      6.06        6.08        5.97        6.05
+   24      6.03        6.04        6.04        6.00
+   28      6.10        6.08        6.05        6.01
+   30      6.04        6.06        6.08        6.01
+   31      6.25        6.12        6.10        6.13
+   33      6.18        6.19        6.11        6.14
+   34      6.22        6.24        6.14        6.22
+   36      6.23        6.23        6.27        6.18
+   40      6.26        6.22        6.25        6.22
+   48      6.49        6.55        6.49        6.54
+   56      6.86        6.84        6.85        6.87
+   ======= =========== =========== =========== ===========
+
+The model's lane stage has two checks, a beat 0 taken while a request is
+held and a table access credit received while one is held. Neither fired in
+any run. Each was seen to fail once on a copy of the model, the first with
+the engine's credit returned a cycle early and the second with the table
+credit never spent.
+
+Not run: the cluster testbench against the RTL, since the RTL of the lane
+stage is not part of this commit. Scan mode is not modelled, so the gates'
+bypass is untested here. Latencies other than 8, 32 and 64 were run in the
+four-state simulator only.
