@@ -23,8 +23,9 @@ The cluster is built as three levels in ASAP7.
    ===================== ========= ========================================================= ==========================================
    Level                 Instances Units                                                     Macros per instance
    ===================== ========= ========================================================= ==========================================
-   ``ppe_cluster``       1         dispatcher, output assembler, AHB-Lite slave, crossing,   none
-                                   reset synchronizers, counters, trace registers
+   ``ppe_cluster``       1         dispatcher, output assembler, lane stages, AHB-Lite       none
+                                   slave, crossing, reset synchronizers and pipeline, pin
+                                   gates, counters, trace registers
    ``ppe_engine``        4         issue select, pipeline, header vector, request buffer,    1 ``fakeram_256x64``, 4 ``fakeregfile_128x64``
                                    reply port, load and readout ports
    ``ppe_table_access``  1         request arbiters, request stores, pending masks,          8 ``fakeregfile_64x64``
@@ -358,8 +359,9 @@ Table access
 Request stores
 --------------
 
-Each engine's requests arrive as two beats on its request port. The table
-access holds one request register for each engine with two halves. A beat on
+Each engine's requests arrive from its lane stage as two beats on the
+table access's request port of that engine. The table access holds one
+request register for each engine with two halves. A beat on
 the port in cycle n fills its half at the end of cycle n, so it is eligible
 in cycle n+1.
 
@@ -371,8 +373,8 @@ register holds that half for that table. Its pointer is the engine granted
 last and is reset to 3. The granted half is written into its store at the end
 of the cycle and leaves the request register. At the end of the cycle in
 which the later of the two halves is written, the row's bits in the table's pending mask
-and waiting mask are set, and ``req_credit`` to the engine is high in the
-next cycle.
+and waiting mask are set, and ``eng_req_credit`` to the engine's lane stage
+is high in the next cycle.
 
 Issue to the lookup engines
 ---------------------------
@@ -404,8 +406,9 @@ Replies
 Each table has one reply register. A reply is taken in a cycle in which
 ``tbl_rsp_valid`` and ``tbl_rsp_ready`` are both high, and it is in the reply
 register in the next cycle (cycle 1 below, counting the handshake as cycle
-0). ``tbl_rsp_ready`` is high in a cycle exactly when the logic is out of reset
-and the reply register is empty in that cycle, so a table takes at most one reply every two cycles.
+0). ``tbl_rsp_ready`` is high in a cycle exactly when the pin gate is high, the
+logic is out of reset and the reply register is empty in that cycle, so a
+table takes at most one reply every two cycles.
 
 In cycle 1 the reply is checked. It is accepted if its tag's epoch equals
 the current epoch and the waiting bit of its row for this table is set. An
@@ -423,9 +426,10 @@ cycle of the grant.
 Reply wake path
 ---------------
 
-A reply is at the engine's fetch address register four cycles after it is
-taken at the pins. This meets the 5-cycle bound with one cycle to spare,
-and every accepted reply meets it, because wake lanes are never shared.
+A reply is at the engine's fetch address register five cycles after it is
+taken at the pins. This meets the 5-cycle bound with no cycle to spare, and
+every accepted reply meets it, because wake lanes are never shared. The
+bound counts from the handshake.
 
 .. table:: Reply timing
 
@@ -435,14 +439,24 @@ and every accepted reply meets it, because wake lanes are never shared.
    0     handshake at the ``tbl_rsp_`` pins                   pins
    1     reply register, check                                table access
    2     wake lane register; data lane register when granted  table access
-   3     engine wake register; reply data register 1          engine
-   4     fetch address register holds the slot if picked      engine
+   3     wake and data lane registers of the lane stage       top
+   4     engine wake register; reply data register 1          engine
+   5     fetch address register holds the slot if picked      engine
    ===== ==================================================== ====================
 
 The data of the fourth of four replies for one engine in one cycle is
-granted in cycle 4, in reply data register 2 in cycle 7 and written at the
-end of cycle 7. A slot picked in cycle 3 reaches MA in cycle 9, so its first
-header access is in cycle 9 at the earliest, after the data is written.
+granted in cycle 4. It is in the data lane register in cycle 5, in the lane
+stage in cycle 6, in reply data register 1 in cycle 7 and in reply data
+register 2 in cycle 8, and it is written at the end of cycle 8. A slot picked
+in cycle 4 reaches MA in cycle 10, so its first header access is in cycle 10
+at the earliest, after the data is written.
+
+A reply offered in the cycle after its table took one waits for
+``tbl_rsp_ready``, because the reply register is full in that cycle. When
+the earlier reply is granted its data lane at once, the later one is taken
+in the next cycle. It then reaches the fetch address register five cycles
+after its own handshake and six after it was first offered. While the
+earlier reply waits for its data lane, the later one waits as long.
 
 Epoch
 -----
@@ -465,41 +479,102 @@ Resets
 ``rst_n`` and ``hresetn`` are synchronized to their own clocks on both
 assertion and release. Each goes to a synchronizer of two flip-flops without
 a clear in its own domain, so the clock must run while the reset pin is low,
-and a reset pulse must span at least two rising edges. The synchronizer
-output, the pin gate, is low from the second rising edge at which the pin is
-seen low until the second rising edge at which it is seen high. It gates
-every handshake at the pins of its domain. It is then pipelined by two more
-flip-flops before it reaches the logic, in the top and in each partition, so
-every flip-flop of a domain enters and leaves reset in the same cycle. The
-raw reset reaches nothing but the synchronizers, and every path from a
-synchronizer output is timed, because each pin, clock-gate enable and reset
-is driven from registers of its own clock.
+and a reset pulse must span at least two rising edges. The raw reset reaches
+nothing but the synchronizers and, in scan mode, the pin gates. Every path
+from a synchronizer output is timed, because each pin, clock-gate enable and
+reset is driven from registers of its own clock.
 
-No transfer is taken or offered at the pins from two cycles before the logic
-enters reset until the pipelined reset holds the handshake registers low. The
-logic behind the pins sees the pin values ungated. What it does in the two
-cycles before the pipelined reset arrives is discarded by that reset and
-cannot be seen at the pins. A reset of one domain leaves the other running.
+The core synchronizer (``u_reset_control.u_core_sync``) drives the pin gates
+and the reset pipeline. Each group of handshake pins has its own copy of the
+pin gate, a flip-flop loaded from the synchronizer output and placed beside
+its pins.
+
+.. table:: Core pin gates
+
+   ==================== ==================================================================
+   Flip-flop            Gates
+   ==================== ==================================================================
+   ``u_gate_hdr_in``    ``hdr_in_tready``
+   ``u_gate_hdr_out``   ``hdr_out_tvalid``
+   ``u_gate_table``     the table access's ``rst_n_sync`` pin, which gates ``tbl_req_valid``
+                        and ``tbl_rsp_ready`` inside the table access
+   ==================== ==================================================================
+
+Each gate is ``scan_mode ? rst_n : copy``. In scan mode the pin drives the
+gates directly, so the copies, which are scan flip-flops, never put chain
+data on a handshake during shift.
+
+The first pipeline flip-flop, ``u_reset_control.core_reset_early``, is loaded
+from the synchronizer output and drives the ``rst`` pin of every partition.
+Each partition registers it once more. In the top, every unit has its own
+second-stage flip-flop loaded from ``core_reset_early``.
+
+.. table:: Second stage of the core reset in the top
+
+   ============================ ==========================================================
+   Flip-flop                    Unit
+   ============================ ==========================================================
+   ``u_reset_dispatcher``       dispatcher
+   ``u_reset_assembler``        output assembler
+   ``u_reset_registers``        core registers and the core side of the AHB-Lite crossing
+   ``u_reset_trace``            trace registers
+   ``u_lane_stageN.reset_q``    lane stage of engine N
+   ============================ ==========================================================
+
+Every reset flip-flop of the core domain therefore enters and leaves reset
+in the same cycle. The table below counts the rising edges of ``clk`` at
+which ``rst_n`` is seen low on assertion, or high on release. The same edges
+apply in both directions.
+
+.. table:: Core reset latency
+
+   ==== ========================================================================
+   Edge State from this edge on
+   ==== ========================================================================
+   1    first synchronizer flip-flop
+   2    synchronizer output
+   3    pin gates; ``core_reset_early`` and the partitions' ``rst`` pins
+   4    every second stage, so the logic of the top and the partitions
+   ==== ========================================================================
+
+The fabric domain has one synchronizer, whose output is its pin gate and
+gates ``ahb_hreadyout`` from the second edge. It is pipelined by two more
+flip-flops, so the fabric logic enters and leaves reset at the fourth edge.
+
+The logic behind the pins sees the pin values ungated. No transfer is taken
+or offered at the core pins from one cycle before the core logic enters
+reset, and at the fabric pins from two cycles before. What the logic does in
+those cycles is discarded by the reset and cannot be seen at the pins. On
+release the core gates rise one cycle before the core logic leaves reset,
+and the fabric gate two cycles before. In those cycles the pins stay as in
+reset, because the logic is still in reset. A reset of one domain leaves the
+other running.
+
+The table below gives the pins during a core reset and in the first cycle
+after the core logic leaves it. ``ahb_hreadyout`` is given for a fabric
+reset.
 
 .. table:: Pins during reset and after
 
-   ======================== ================================================ ============================================
-   Pin                      From the pin gate's fall to the end of reset     First cycle after the reset ends
-   ======================== ================================================ ============================================
-   ``hdr_in_tready``        low                                              low, until the logic leaves reset
-   ``hdr_out_tvalid``       low                                              low
-   ``tbl_req_valid``        low                                              low
-   ``tbl_rsp_ready``        low                                              low, until the logic leaves reset
-   ``ahb_hreadyout``        low                                              low, until the logic leaves reset
-   ``trace_valid``          low (pipeline reset)                             low
-   ======================== ================================================ ============================================
+   ==================== ============================== ============================== =====================================
+   Pin                  From the gate's fall to its    From the gate's rise until the First cycle after the logic leaves
+                        rise                           logic leaves reset             reset
+   ==================== ============================== ============================== =====================================
+   ``hdr_in_tready``    low                            low                            low, since the run bits are cleared
+   ``hdr_out_tvalid``   low                            low                            low
+   ``tbl_req_valid``    low                            low                            low
+   ``tbl_rsp_ready``    low                            low                            high
+   ``trace_valid``      not gated; low from the end of low                            low
+                        the first cycle in reset
+   ``ahb_hreadyout``    low                            low                            high
+   ==================== ============================== ============================== =====================================
 
-The pin gate rises at the second rising edge at which the pin is seen high,
-and the logic's reset ends two edges later. In the top, the second pipeline
-flip-flop is in the top. For a partition, the first is in the top and the
-second in the partition. During a core reset, AHB-Lite transfers to core
+``hdr_in_tready`` rises for beat 0 once ``RUN`` is written and the rule of the
+dispatcher holds. ``tbl_rsp_ready`` is high from the first cycle, because the
+reply registers are empty. During a core reset, AHB-Lite transfers to core
 registers get an ERROR response and transfers to the fabric registers
-complete normally. During a fabric reset the core keeps running, and a
+complete normally. Core registers are reached again once the core-ready flag
+is set after the reset. During a fabric reset the core keeps running, and a
 program write that has not reached the core domain is dropped whole.
 
 Dispatcher
@@ -571,6 +646,87 @@ register is loaded at the end of a cycle in which it is empty or its beat is
 taken, and the current channel holds both rows of its next beat. The rows are
 then empty. After beat 3, the next channel in turn becomes current.
 
+Lane stages
+-----------
+
+Every lane between engine ``e`` and the table access passes through the
+engine's lane stage in the top (``ppe_lane_stage``, instances
+``u_lane_stage0`` to ``u_lane_stage3``). The engine port of the stage is the
+engine's own ``req_*``, ``req_credit``, ``wake_*`` and ``data_*``, and the
+table port is the table access's ``eng_req_*[e]``, ``eng_req_credit[e]``,
+``eng_wake_*[e]`` and ``eng_data_*[e]``. The stage holds the registers
+below.
+
+.. table:: Lane stage registers
+
+   ===================== ====== ======= ===================================================================
+   Register              Bits   Reset   Meaning
+   ===================== ====== ======= ===================================================================
+   ``pending``           1      0       a request is held whose beat 0 has not gone to the table access
+   ``sending_high``      1      0       beat 0 went in the last cycle, beat 1 goes in this one
+   ``table_credit``      1      1       the stage holds the table access's credit
+   ``engine_credit``     1      0       drives the engine's ``req_credit``
+   ``request_table``     2      none    table of the held request
+   ``request_slot``      4      none    slot of the held request
+   ``key_low``           64     none    key bits 63:0
+   ``key_high``          64     none    key bits 127:64
+   wake lane register    4+16   valid 0 ``eng_wake_valid[e]`` and ``eng_wake_slot[e]`` of the last cycle
+   data lane register    1+4+64 valid 0 ``eng_data_valid[e]``, ``eng_data_slot[e]`` and ``eng_data_word[e]``
+                                        of the last cycle
+   ===================== ====== ======= ===================================================================
+
+The wake and data lane registers are loaded in every cycle, so the engine's
+``wake_*`` and ``data_*`` in cycle n+1 are the table access's lanes in
+cycle n.
+
+On the request side the stage is a buffer of one request with a credit on
+each side. In every cycle the following rules hold.
+
+* A beat on the engine port is stored at the end of the cycle. Beat 0
+  writes ``key_low``, ``request_table`` and ``request_slot`` and sets
+  ``pending``. Beat 1 writes ``key_high``.
+* Beat 0 goes to the table access in a cycle in which ``pending`` and
+  ``table_credit`` are set and ``sending_high`` is clear, with
+  ``req_half`` = 0, ``key_low`` and the held table and slot. At the end of
+  that cycle ``pending`` and ``table_credit`` clear and ``sending_high``
+  sets.
+* Beat 1 goes in the cycle in which ``sending_high`` is set, with
+  ``req_half`` = 1 and ``key_high``. At the end of that cycle
+  ``sending_high`` clears and ``engine_credit`` sets for one cycle, so the
+  engine's ``req_credit`` is high in the next cycle.
+* ``table_credit`` sets at the end of every cycle in which
+  ``eng_req_credit[e]`` is high.
+* In every other cycle ``req_valid`` at the table port is low.
+
+Each side of the stage has one credit. The engine's credit returns when beat
+1 leaves the stage, and the stage's credit when the table access has written
+both halves. The table below follows one request with no contention at the
+table access, from a cycle n in which the engine holds its credit and its
+request buffer is not empty.
+
+.. table:: Credit loops of one request
+
+   ===== ====================================================================================
+   Cycle Event
+   ===== ====================================================================================
+   n     engine credit held; the engine clears it at the end of the cycle
+   n+1   beat 0 on the engine port
+   n+2   beat 1 on the engine port; beat 0 to the table access with ``table_credit``
+   n+3   beat 1 to the table access
+   n+4   engine's ``req_credit`` high; the later half granted at the table access
+   n+5   engine credit held again; ``eng_req_credit[e]`` high
+   n+6   ``table_credit`` held again
+   n+7   earliest cycle for beat 0 of the engine's next request to go to the table access
+   ===== ====================================================================================
+
+The engine's credit loop is 5 cycles, as without the stage, so an engine
+sends at most one request every five cycles. The table access's credit loop,
+from the cycle in which beat 0 takes the credit to the cycle in which the
+stage holds it again, is 4 cycles. The credit is back a cycle before the
+next request can use it, so a grant of the later half delayed by one cycle
+at the table access does not slow the engine. A request reaches the table access
+one cycle later than it would without the stage.
+
 AHB-Lite slave and crossing
 ---------------------------
 
@@ -620,5 +776,7 @@ Reference model
 
 The cycle-exact reference model in ``model/`` follows this specification. It
 has the ports of ``ppe_cluster`` except scan, and its ``PICK_POLICY``
-parameter selects the pick. The testbench compares every engine's issue
+parameter selects the pick. It holds one core pin gate for the three copies
+and one second reset stage for all units of the top, which are equal outside
+scan mode. The testbench compares every engine's issue
 trace, and the output stream, with the model in every cycle.
