@@ -47,8 +47,8 @@ module ppe_lane_stage
 
   // ---------------------------------------------------------------- request buffer
   // One request, both beats. The engine's credit comes back when beat 1
-  // leaves, and beat 0 leaves only on the table access's credit, so each
-  // loop stays at five cycles.
+  // leaves, and beat 0 leaves only on the table access's credit, so neither
+  // loop is longer than five cycles.
   logic                  pending;
   logic                  sending_high;
   logic                  table_credit;
