@@ -26,15 +26,16 @@ just after a rising edge of its own clock, and a neighbour that is not in
 reset sees no change inside its setup window. A reset must be held low for
 at least two rising edges of its own clock, and the clock must run during
 and for four cycles after the reset, because the logic behind the
-synchronizer is reset synchronously. The ports stop two cycles after the
-reset pin is seen low, and a beat taken in those two cycles is discarded.
+synchronizer is reset synchronously. The core ports stop three cycles after
+``rst_n`` is seen low, ``ahb_hreadyout`` two cycles after ``hresetn``, and a
+beat taken in those cycles is discarded.
 
 .. table:: Reset behaviour seen by neighbours
 
    ================ =========================================================================================
    Reset            Effect
    ================ =========================================================================================
-   ``rst_n``        both streams and all table ports stop two cycles after the pin is seen low; headers in
+   ``rst_n``        both streams and all table ports stop three cycles after the pin is seen low; headers in
                     the cluster are lost, and an output header may be cut; the run bits, counters and lookups
                     in flight are cleared; AHB-Lite transfers to core registers get ERROR until the core
                     leaves reset; the epoch advances when it does

@@ -121,9 +121,10 @@ held, with its data, until it is taken. ``hdr_in_tready`` and
 and ``tbl_req_valid`` fall only after their beat is taken, or when a core
 reset reaches the pins.
 
-A reset reaches the pins of its domain in the cycle that follows the second
-rising edge at which the reset pin is seen low, and leaves them in the cycle
-that follows the second rising edge at which it is seen high. Every pin is
+A core reset reaches the pins in the cycle that follows the third rising
+edge at which ``rst_n`` is seen low, and leaves them in the cycle that
+follows the third rising edge at which it is seen high. A fabric reset
+reaches and leaves ``ahb_hreadyout`` one edge earlier, at the second. Every pin is
 driven from registers of its own clock domain, so each pin changes only
 after a rising edge of its clock. From the cycle in which the core reset
 reaches the pins until the logic leaves reset, ``hdr_in_tready``,
@@ -253,11 +254,18 @@ Partition ports
 The partitions' ports are registered on both sides of every boundary, so a
 wire between partitions, or between a partition and top logic, has a full
 cycle. ``rst`` is the core reset after the top's synchronizer and first
-pipeline flip-flop, active high. ``rst_n_sync`` is the output of the core
-reset synchronizer, a register of the ``clk`` domain. It is used only to
-gate the table handshakes at the pins, and crosses the boundary without a
-register so that the table pins are gated in the same cycle as the stream
-pins.
+pipeline flip-flop, active high. ``rst_n_sync`` is the table ports' copy of
+the core pin gate, a flip-flop of the top beside the table access's reset
+pin, fed from the synchronizer output, with ``rst_n`` in its place while
+``scan_mode`` is high. It is used only to gate the table handshakes at the
+pins, and crosses the boundary without a register so that the table pins
+are gated in the same cycle as the stream pins.
+
+Each engine's request, wake and data lanes pass through its lane stage in
+the top (specification, section "Lane stages"). The engine's
+``req_credit`` therefore comes from the lane stage, when it has sent the
+last request on, and the table access's ``eng_req_credit`` goes to the lane
+stage.
 
 .. table:: ppe_engine ports
 
@@ -289,7 +297,7 @@ pins.
    ``req_table``       out   2     table
    ``req_slot``        out   4     requesting slot
    ``req_key``         out   64    key half
-   ``req_credit``      in    1     the table access has taken the last request
+   ``req_credit``      in    1     the lane stage has sent the last request on
    ``wake_valid``      in    4     wake lane of table t
    ``wake_slot``       in    16    slot on lane t, bits 4t+3:4t
    ``data_valid``      in    1     reply data lane
@@ -307,7 +315,7 @@ pins.
    =================== ===== ===== ==============================================================
    ``clk``             in    1     core clock
    ``rst``             in    1     core reset, registered once more inside
-   ``rst_n_sync``      in    1     synchronizer output, gates ``tbl_req_valid`` and ``tbl_rsp_ready``
+   ``rst_n_sync``      in    1     pin gate copy, gates ``tbl_req_valid`` and ``tbl_rsp_ready``
    ``scan_en``         in    1     shift enable and clock-gate test enable
    ``scan_in``         in    1     chain input
    ``scan_out``        out   1     chain output
@@ -316,7 +324,7 @@ pins.
    ``eng_req_table``   in    8     its table, bits 2e+1:2e
    ``eng_req_slot``    in    16    its slot, bits 4e+3:4e
    ``eng_req_key``     in    256   its key half, bits 64e+63:64e
-   ``eng_req_credit``  out   4     request of engine e taken
+   ``eng_req_credit``  out   4     request from engine e's lane stage taken
    ``eng_wake_valid``  out   16    wake lane of table t to engine e, bit 4e+t
    ``eng_wake_slot``   out   64    its slot, bits 16e+4t+3:16e+4t
    ``eng_data_valid``  out   4     data lane of engine e
@@ -342,5 +350,5 @@ The testbench prints two figures that the specification's limits bound.
    ``reply_wake_cycles``     cycles from the rising edge that takes a reply at the ``tbl_rsp_`` pins to
                              the first cycle in which ``trace`` shows that slot's fetch address register
                              entry, minus the two cycles of trace delay, with no other slot of the
-                             engine ready; at most 5 (4 by design)
+                             engine ready; at most 5 (exactly 5 by design)
    ========================= ===========================================================================
