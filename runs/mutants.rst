@@ -386,6 +386,7 @@ policies.
    Fault in ``tests/cases/enable_faults``          Run            Check that fails
    =============================================== ============== ==========================================================
    ``ppe_cluster.hdr_in_ungated``                  ``core_reset`` pin gate check of the bench (``tb/ppe_pin_timing.sv``)
+   ``ppe_reply_port.ready_late``                   ``core_reset`` the same check, in the first cycle out of reset
    ``ppe_cluster.trace_reset_cut``                 ``core_reset`` ``second_stages_equal``
    ``ppe_lane_stage.engine_credit_kept``           ``core_reset`` ``reset_empties_stage``
    ``ppe_lane_stage.wake_valid_kept``              ``core_reset`` ``reset_empties_stage``

@@ -835,8 +835,8 @@ module ppe_cluster_tb;
              tables.most_outstanding[0], tables.most_outstanding[1], tables.most_outstanding[2],
              tables.most_outstanding[3]);
     $display("comparisons: %0d core cycles, %0d fabric cycles", compare.core_compares, compare.fabric_compares);
-    $display("pin gate: %0d cycles gated and %0d release cycles checked; %0d core resets reached the lane stages",
-             pin_gate.gated_cycles, pin_gate.release_cycles, lane_resets);
+    $display("pin gate: %0d cycles gated, %0d release cycles and %0d first cycles out of reset checked; %0d core resets reached the lane stages",
+             pin_gate.gated_cycles, pin_gate.release_cycles, pin_gate.first_cycles, lane_resets);
     $display("woken picks: %0d engine cycles with a woken ready slot, %0d with four or more, %0d picks moved, %0d held, %0d engine resets just after a woken pick",
              woken_cycles, four_woken_cycles, picks_moved, picks_held, resets_on_woken);
   endfunction

@@ -57,6 +57,8 @@ endmodule
 // so they are low from the third rising edge at which rst_n is seen low. They
 // also stay low for the one cycle between the gate's rise and the logic
 // leaving reset, which needs rst_n to have been low for four edges or more.
+// In the first cycle out of such a reset only tbl_rsp_ready is high, since
+// the run bits are cleared and the reply registers are empty.
 module ppe_pin_gate_timing
   import ppe_tb_pkg::*;
 (
@@ -72,28 +74,38 @@ module ppe_pin_gate_timing
   localparam int  GATE_EDGE = 3;
   localparam int  RESET_EDGE = 4;
 
-  logic [RESET_EDGE+2:0] seen_low;
+  logic [RESET_EDGE+3:0] seen_low;
   logic [9:0]            handshakes;
   longint                gated_cycles;
   longint                release_cycles;
+  longint                first_cycles;
 
   initial begin
     seen_low       = '0;
     gated_cycles   = 0;
     release_cycles = 0;
+    first_cycles   = 0;
   end
 
   // seen_low[0] is the edge just passed, seen_low[k] the edge k before it.
   always begin
     bit gated;
     bit releasing;
+    bit first_out;
 
     @(posedge clock);
-    seen_low = {seen_low[RESET_EDGE+1:0], rst_n === 1'b0};
+    seen_low = {seen_low[RESET_EDGE+2:0], rst_n === 1'b0};
     gated     = seen_low[GATE_EDGE-1];
     releasing = !gated && seen_low[GATE_EDGE +: RESET_EDGE] == '1;
+    first_out = seen_low[GATE_EDGE:0] == '0 && seen_low[GATE_EDGE+1 +: RESET_EDGE] == '1;
     #(MARGIN_NS);
     handshakes = {hdr_in_tready, hdr_out_tvalid, tbl_req_valid, tbl_rsp_ready};
+    if (first_out) begin
+      first_cycles++;
+      if (handshakes !== 10'b00_0000_1111)
+        bench_fail($sformatf("%0.3f ns: handshake pins %b (hdr_in_tready, hdr_out_tvalid, tbl_req_valid, tbl_rsp_ready) in the first cycle out of reset, expected 0000001111",
+                             $realtime, handshakes));
+    end
     if (gated || releasing) begin
       gated_cycles   += gated;
       release_cycles += releasing;
