@@ -1502,10 +1502,11 @@ module ppe_cluster_tb;
     // lane stage four cycles later while the stage holds the engine's credit,
     // a request beat, or a wake-up with its reply data. Falling after the
     // falling edge of cycle c, rst_n reaches the stages' registers in cycle
-    // c + 4. An engine that sends beat 0 in cycle c leaves its credit in the
-    // stage then. One whose stage returns its credit in cycle c sends again
-    // in c + 1, so beat 1 is in the stage. A reply released in cycle c is
-    // taken in c + 1 and wakes its slot from the stage in c + 4.
+    // c + 4. An engine with a request waiting and its credit held in cycle c
+    // gets that credit back from the stage in c + 4. One whose stage returns
+    // its credit in cycle c, with a request waiting, has beat 1 in the stage
+    // in c + 4. A reply released in cycle c is taken in c + 1 and wakes its
+    // slot from the stage in c + 4.
     tables.set_latency(8, 24);
     lane_held_ever = '0;
     for (int round = 0; round < 6; round++) begin
