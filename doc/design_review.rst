@@ -155,10 +155,11 @@ gives each case with its fix and the tests and runs that cover it.
                                                                       low                                                          run (``tb/ppe_pin_timing.sv``)
    ==== ======== ==================================================== ============================================================ =============================================================
 
-At commit f73026d the four-state reset check and its failing cases, the
-twelve bench runs at both pick policies, the enable checks with their
-planted faults and the mutant check passed on the changed top
-(``runs/mutants.rst``, section Top change after the freeze). The bench
+At commit d5690e8 the four-state reset check and its failing cases, the
+twelve bench runs at both pick policies and the enable checks with their
+planted faults passed on the changed top, and the mutant check passed at
+commit f73026d (``runs/mutants.rst``, section Top change after the
+freeze). The bench
 gave 5 cycles for ``bench_reply_wake_cycles`` and 5.79 and 5.83 cycles
 per header for ``four_tables`` at pick policies 0 and 1. For the model
 bench's own four-table program, which also loads, adds and stores around
