@@ -158,16 +158,15 @@ gives each case with its fix and the tests and runs that cover it.
 At commit d5690e8 the four-state reset check and its failing cases, the
 twelve bench runs at both pick policies and the enable checks with their
 planted faults passed on the changed top, and the mutant check passed at
-commit f73026d (``runs/mutants.rst``, section Top change after the
-freeze). The bench
-gave 5 cycles for ``bench_reply_wake_cycles`` and 5.79 and 5.83 cycles
-per header for ``four_tables`` at pick policies 0 and 1. For the model
-bench's own four-table program, which also loads, adds and stores around
-its lookups, the model bench gives 5.99, 6.17 and 7.22 cycles per header at
-lookup latencies of 8, 32 and 64 cycles, and the cluster bench gave 6.11,
-6.18 and 7.38 in runs by hand at the same fixed latencies, against 5.64,
-5.68 and 6.45 for the program of ``four_tables``. The scan shift
-simulation ran on the cluster's netlist after scan stitching, with the
+commit f73026d (``runs/mutants.rst``, section Top change after the freeze).
+The bench gave 5 cycles for ``bench_reply_wake_cycles`` and 5.79 and 5.83
+cycles per header for ``four_tables`` at pick policies 0 and 1. For the
+model bench's own four-table program, which also loads, adds and stores
+around its lookups, the model bench gives 5.99, 6.17 and 7.22 cycles per
+header at lookup latencies of 8, 32 and 64 cycles, and the cluster bench
+gave 6.11, 6.18 and 7.38 in runs by hand at the same fixed latencies,
+against 5.64, 5.68 and 6.45 for the program of ``four_tables``. The scan
+shift simulation ran on the cluster's netlist after scan stitching, with the
 handshake pins low in all 6,167 samples and its failing case showing the
 copy's chain data on ``hdr_in_tready``, but not on a routed layout of the
 changed top. The routed cluster's setup at SS with the port rows and the
