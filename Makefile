@@ -32,7 +32,7 @@ SCRIPT_stitch_ppe_cluster    := cluster_stitch
 # $(1) level, $(2) stage
 script_of = $(or $(SCRIPT_$(2)_$(1)),$(SCRIPT_$(2)))
 
-.PHONY: all versions eco-rtl synth views handoff signoff check-partition-power-bad images check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad enable-checks enable-checks-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
+.PHONY: all versions eco-rtl synth views handoff signoff check-partition-power-bad images check-routed check-routed-bad scan-shift scan-shift-bad scan-shift-gate-bad flat-timing flat-timing-bad cells ci early equiv four-state four-state-bad enable-checks enable-checks-bad mutants check-floorplan check-floorplan-bad check-flow-stops design $(LEVELS) FORCE \
         $(addprefix early.,$(LEVELS)) $(addprefix design.,$(LEVELS))
 .DELETE_ON_ERROR:
 
@@ -284,8 +284,9 @@ check-routed-bad: $(call FINAL_OF,ppe_engine).odb
 
 # ---------------------------------------------------------------- scan shift
 # Every cluster chain shifted from its scan input to its scan output, on the
-# final netlists with zero-delay cell models written from the kit's. The bad
-# run cuts chain 7 at its input and must fail.
+# final netlists with zero-delay cell models written from the kit's, with the
+# handshake pins checked low throughout. The bad run cuts chain 7 at its
+# input and must fail.
 SCAN        := $(BUILD)/scan
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
@@ -304,6 +305,7 @@ scan-shift: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).
 	$(call scan_list,$(SCAN)/shift.f,$(call FINAL_OF,ppe_cluster).v)
 	$(call simulate,$(SCAN)/shift.f,scan_shift_tb,1) > $(SCAN)/shift.txt 2>&1 || { tail -12 $(SCAN)/shift.txt; exit 1; }
 	grep -A9 "^chain 0:" $(SCAN)/shift.txt
+	grep -q "^handshake pins: 0 of" $(SCAN)/shift.txt
 
 scan-shift-bad: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
 	sed -f tests/cases/scan_shift_bad.sed $(call FINAL_OF,ppe_cluster).v > $(SCAN)/bad.v
@@ -311,6 +313,22 @@ scan-shift-bad: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(leve
 	! $(call simulate,$(SCAN)/bad.f,scan_shift_tb,1) > $(SCAN)/bad.txt 2>&1
 	grep "^chain 7:" $(SCAN)/bad.txt
 	grep -q "^7 passed, 1 failed" $(SCAN)/bad.txt
+
+# The handshake pins must stay low through the shift with rst_n low, since
+# in scan mode the pin drives every pin gate past its copy flip-flop. The
+# bad run drives hdr_in_tready from that copy, whose chain data must then
+# show on the pin while every chain still shifts.
+scan-shift-gate-bad: $(SCAN)/cells.v $(foreach level,$(LEVELS),$(call FINAL_OF,$(level)).odb)
+	net=$$(sed -n '/u_gate_hdr_in[.]copy_n/,/;/s/.*[.]QN(\([^)]*\)).*/\1/p' $(call FINAL_OF,ppe_cluster).v | head -1); \
+	  test -n "$$net" || { echo "FAILED: no output net of u_gate_hdr_in's copy in the netlist"; exit 1; }; \
+	  sed "s/COPY_NET/$$net/" tests/cases/scan_gate_bad.sed > $(SCAN)/gate_bad.sed
+	sed -f $(SCAN)/gate_bad.sed $(call FINAL_OF,ppe_cluster).v > $(SCAN)/gate_bad.v
+	grep -q "hdr_in_tready_bypassed" $(SCAN)/gate_bad.v && grep -q "^ assign hdr_in_tready = " $(SCAN)/gate_bad.v
+	$(call scan_list,$(SCAN)/gate_bad.f,$(SCAN)/gate_bad.v)
+	! $(call simulate,$(SCAN)/gate_bad.f,scan_shift_tb,1) > $(SCAN)/gate_bad.txt 2>&1
+	grep "^handshake pins:" $(SCAN)/gate_bad.txt
+	grep -q "^handshake pins: [1-9][0-9]* of" $(SCAN)/gate_bad.txt
+	grep -q "^8 passed, 0 failed" $(SCAN)/gate_bad.txt
 
 # ---------------------------------------------------------------- flat timing
 # The cluster timed flat, with each level's final netlist and parasitics,
@@ -518,7 +536,7 @@ $(foreach level,$(LEVELS),$(eval design.$(level): ; signoff run signoff/$(level)
 # own checks of the routed layouts. Every step runs, whatever an earlier one
 # gave. SIGNOFF_FLAGS=--record writes each run's figures into
 # runs/signoff.csv.
-SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
+SIGNOFF_CHECKS := check-routed check-routed-bad scan-shift scan-shift-bad scan-shift-gate-bad flat-timing flat-timing-bad \
                   eco-swaps eco-swaps-bad eco-equiv eco-equiv-bad eco-cluster-bad scan-shift-eco scan-shift-eco-bad flat-timing-eco
 PARTITION_RUNS := ppe_engine ppe_table_access ppe_engine_eco
 CLUSTER_RUNS   := ppe_cluster ppe_cluster_eco
@@ -568,7 +586,8 @@ check-partition-power-bad:
 	grep -q "^FAIL  tests/cases/partition_report_no_power.json: no partition power" $(SIGNOFF_OUT)/partition_power_bad.txt
 
 # ---------------------------------------------------------------- four-state reset check
-# The check passes on the cluster and must fail when the reset is left out.
+# The check passes on the cluster and must fail when the reset is left out,
+# and when one lane stage register loses its reset.
 FOUR_STATE := build/four_state
 ICG_MODEL  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL_FILES  := rtl/ppe_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/table_access/*.sv rtl/top/*.sv))
@@ -584,14 +603,21 @@ four-state: $(FOUR_STATE)/files.f
 four-state-bad: $(FOUR_STATE)/files.f
 	! $(call simulate,$<,ppe_reset_x_tb,1) +skip_reset > $(FOUR_STATE)/bad.txt 2>&1
 	grep -q "RESET X FAIL" $(FOUR_STATE)/bad.txt
+	sed -f tests/cases/four_state_pending.sed rtl/top/ppe_lane_stage.sv > $(FOUR_STATE)/ppe_lane_stage.sv
+	! cmp -s rtl/top/ppe_lane_stage.sv $(FOUR_STATE)/ppe_lane_stage.sv
+	sed 's|^rtl/top/ppe_lane_stage.sv$$|$(FOUR_STATE)/ppe_lane_stage.sv|' $< > $(FOUR_STATE)/pending.f
+	! $(call simulate,$(FOUR_STATE)/pending.f,ppe_reset_x_tb,1) > $(FOUR_STATE)/pending.txt 2>&1
+	grep -q "RESET X FAIL" $(FOUR_STATE)/pending.txt
 
 # ---------------------------------------------------------------- enable checks
-# The cluster bench with checks bound to clock-gate enables, bank reads and
-# readout buffer rows. Every run passes on the RTL. Each fault in
+# The cluster bench with checks bound to clock-gate enables, bank reads,
+# readout buffer rows, the lane stages, the reset copies and the reply data
+# writes. Every run passes on the RTL. Each fault in
 # tests/cases/enable_faults is planted in a copy of one RTL file, and the run
-# that the fault names must then fail with the check that it names.
+# that the fault names must then fail, by its exit code or by a last line
+# other than BENCH PASS, with the check that it names.
 ENABLE_CHECKS := build/enable_checks
-ENABLE_TESTS  := workload reply_wake backpressure core_reset fabric_reset one_table idle_one program_load \
+ENABLE_TESTS  := workload four_tables reply_wake backpressure core_reset fabric_reset one_table idle_one program_load \
                  collisions isa reset_cuts halt_drain
 ENABLE_FAULTS := $(sort $(wildcard tests/cases/enable_faults/*.sed))
 bench_of       = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
@@ -599,7 +625,7 @@ bench_of       = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 $(ENABLE_CHECKS)/files.f: $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/macros/*.sv) designs/ppe_cluster.json
 	mkdir -p $(@D)
 	printf '%s\n' $(RTL_FILES) $(ICG_MODEL) $(filter-out tb/ppe_cluster_tb.sv,$(call bench_of,ppe_cluster)) \
-	  tb/ppe_enable_checks.sv tb/ppe_cluster_tb.sv > $@
+	  tb/ppe_enable_checks.sv tb/ppe_lane_checks.sv tb/ppe_cluster_tb.sv > $@
 
 enable-checks: $(ENABLE_CHECKS)/files.f
 	@failed=0; \
@@ -624,7 +650,8 @@ enable-checks-bad: $(ENABLE_CHECKS)/files.f
 	  sed "s|^$$source\$$|$$dir/$$module.sv|" $< > $$dir/files.f; \
 	  if cmp -s $$source $$dir/$$module.sv || ! grep -q "^$$dir/$$module.sv\$$" $$dir/files.f; then \
 	    echo "FAILED $$name: the fault is not planted"; failed=1; \
-	  elif $(call simulate_bench,$$dir/files.f,ppe_cluster_tb,1) +test=$$test > $$dir/run.txt 2>&1; then \
+	  elif $(call simulate_bench,$$dir/files.f,ppe_cluster_tb,1) +test=$$test > $$dir/run.txt 2>&1 \
+	       && [ "$$(tail -1 $$dir/run.txt)" = "BENCH PASS" ]; then \
 	    echo "FAILED $$name: test $$test passed"; failed=1; \
 	  elif grep -q -F "$$expect" $$dir/run.txt; then \
 	    echo "caught $$name"; \

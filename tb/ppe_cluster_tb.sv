@@ -378,6 +378,15 @@ module ppe_cluster_tb;
   ppe_pin_timing #(.WIDTH(1),   .NAME("ahb_hresp"))      ahb_hresp_timing      (.clock(hclk), .outputs(dut_ahb_hresp));
   ppe_pin_timing #(.WIDTH(1),   .NAME("scan_out[7]"))    scan_out_hclk_timing  (.clock(hclk), .outputs(dut_scan_out[7]));
 
+  ppe_pin_gate_timing pin_gate (
+    .clock          (clk),
+    .rst_n          (rst_n),
+    .hdr_in_tready  (dut_hdr_in_tready),
+    .hdr_out_tvalid (dut_hdr_out_tvalid),
+    .tbl_req_valid  (dut_tbl_req_valid),
+    .tbl_rsp_ready  (dut_tbl_rsp_ready)
+  );
+
   // ---------------------------------------------------------------- trace monitor
   bit        trace_valid_at [4][HISTORY];
   bit [3:0]  trace_slot_at [4][HISTORY];
@@ -552,6 +561,72 @@ module ppe_cluster_tb;
       woken_ready_q  <= engine_reset ? '0 : woken_ready;
     end
   end
+
+  // ---------------------------------------------------------------- lane stages
+  // Read from the model's lane stages, which the cluster's match at every
+  // pin: a request beat not yet sent, the engine's credit on its way, the
+  // table access's credit out, a wake-up or reply data. Each core reset
+  // records what the stages held in the cycle in which it cleared them.
+  localparam int HELD_REQUEST       = 0;
+  localparam int HELD_ENGINE_CREDIT = 1;
+  localparam int HELD_TABLE_CREDIT  = 2;
+  localparam int HELD_WAKE          = 3;
+  localparam int HELD_DATA          = 4;
+
+  logic [4:0] lane_state [4];
+  bit   [4:0] lane_held [4];
+  bit   [4:0] lane_held_ever;
+  int         lane_resets;
+  longint     lane_busy_cycles;
+  bit         lane_reset_q;
+
+  // Engines that send beat 0 to their stage in the next cycle, and engines
+  // with a request waiting for their credit.
+  logic [3:0] engine_sending;
+  logic [3:0] engine_buffered;
+
+  for (genvar e = 0; e < 4; e++) begin : g_lane_state
+    assign lane_state[e] = {model.g_lane_stage[e].lane_data_valid, |model.g_lane_stage[e].lane_wake_valid,
+                            !model.g_lane_stage[e].table_credit, model.g_lane_stage[e].engine_credit,
+                            model.g_lane_stage[e].pending || model.g_lane_stage[e].sending_high};
+    assign engine_sending[e]  = model.g_engine[e].u_engine.buffer_send;
+    assign engine_buffered[e] = model.g_engine[e].u_engine.buffer_count != '0;
+  end
+
+  initial begin
+    foreach (lane_held[e])
+      lane_held[e] = '0;
+    lane_held_ever   = '0;
+    lane_resets      = 0;
+    lane_busy_cycles = 0;
+    lane_reset_q     = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    bit busy;
+    busy = 1'b0;
+    for (int e = 0; e < 4; e++)
+      busy |= lane_state[e] != '0;
+    if (core_compare && model.core_pipe_2 === 1'b1 && !lane_reset_q) begin
+      lane_resets++;
+      for (int e = 0; e < 4; e++) begin
+        lane_held[e]    = lane_state[e];
+        lane_held_ever |= lane_state[e];
+      end
+    end
+    lane_busy_cycles += core_compare && busy && model.core_pipe_2 !== 1'b1;
+    lane_reset_q = model.core_pipe_2 === 1'b1;
+  end
+
+  function automatic string held_names(input bit [4:0] held);
+    string names = "";
+    if (held[HELD_REQUEST])       names = {names, " request"};
+    if (held[HELD_ENGINE_CREDIT]) names = {names, " engine-credit"};
+    if (held[HELD_TABLE_CREDIT])  names = {names, " table-credit-out"};
+    if (held[HELD_WAKE])          names = {names, " wake"};
+    if (held[HELD_DATA])          names = {names, " data"};
+    return names == "" ? " nothing" : names;
+  endfunction
 
   // ---------------------------------------------------------------- watchdog
   initial
@@ -760,18 +835,37 @@ module ppe_cluster_tb;
              tables.most_outstanding[0], tables.most_outstanding[1], tables.most_outstanding[2],
              tables.most_outstanding[3]);
     $display("comparisons: %0d core cycles, %0d fabric cycles", compare.core_compares, compare.fabric_compares);
+    $display("pin gate: %0d cycles gated, %0d release cycles and %0d first cycles out of reset checked; %0d core resets reached the lane stages",
+             pin_gate.gated_cycles, pin_gate.release_cycles, pin_gate.first_cycles, lane_resets);
     $display("woken picks: %0d engine cycles with a woken ready slot, %0d with four or more, %0d picks moved, %0d held, %0d engine resets just after a woken pick",
              woken_cycles, four_woken_cycles, picks_moved, picks_held, resets_on_woken);
   endfunction
 
   // ---------------------------------------------------------------- workload
+  // Mean interval between the first beats of two output headers, after the
+  // warm-up and while input was still offered.
+  function automatic real steady_cycles_per_header(input int first, input int last, input longint input_done,
+                                                   input string figure_name);
+    longint span;
+    real    figure;
+
+    if (scoreboard.deliveries[last].first_beat > input_done)
+      bench_fail($sformatf("%s: output header %0d left after the input ran dry", test_name, last));
+    span   = scoreboard.deliveries[last].first_beat - scoreboard.deliveries[first].first_beat;
+    figure = real'(span) / real'(last - first);
+    $display("FIGURE %s %0.2f", figure_name, figure);
+    $display("output headers %0d to %0d: first beats %0d cycles apart", first, last, span);
+    if (figure > 6.0)
+      bench_fail($sformatf("%s %0.2f is above 6.0", figure_name, figure));
+    return figure;
+  endfunction
+
   task automatic test_workload();
     ppe_random random;
     int        total = 560;
     int        first = 64;
     int        last  = 464;
     longint    input_done;
-    longint    span;
     real       figure;
     real       reply_issue;
 
@@ -789,15 +883,7 @@ module ppe_cluster_tb;
     input_done = cycle;
     wait_drained(20000, "workload");
 
-    // steady part: after the warm-up, while input was still offered
-    if (scoreboard.deliveries[last].first_beat > input_done)
-      bench_fail($sformatf("workload: output header %0d left after the input ran dry", last));
-    span   = scoreboard.deliveries[last].first_beat - scoreboard.deliveries[first].first_beat;
-    figure = real'(span) / real'(last - first);
-    $display("FIGURE cycles_per_header %0.2f", figure);
-    $display("output headers %0d to %0d: first beats %0d cycles apart", first, last, span);
-    if (figure > 6.0)
-      bench_fail($sformatf("cycles_per_header %0.2f is above 6.0", figure));
+    figure = steady_cycles_per_header(first, last, input_done, "cycles_per_header");
 
     // every live reply's slot issued again before the drain ended
     if (reply_issue_count == 0 || reply_issue_count != live_replies)
@@ -810,6 +896,56 @@ module ppe_cluster_tb;
 
     check_counters("workload");
     ahb.read_expect(STATUS, 32'h0000_000f, "STATUS after the workload");
+  endtask
+
+  // ---------------------------------------------------------------- four tables
+  // Every header sends one lookup to each table, so each engine's request
+  // credit loop, and not the header streams, sets the rate. The run begins
+  // with the lone headers of idle_one.
+  task automatic test_four_tables();
+    ppe_random random;
+    int        total = 400;
+    int        first;
+    int        last;
+    longint    input_done;
+    longint    start;
+    real       figure;
+    int        requests [4];
+    bit [31:0] value;
+
+    test_idle_one();
+
+    random = generator("four table headers");
+
+    watchdog_cycles = 40000;
+    tables.set_latency(8, 64);
+    set_run(4'h0);
+    start = cycle;
+    do begin
+      ahb.read(STATUS, value);
+      if (cycle - start > 2000)
+        bench_fail($sformatf("four_tables: engines not halted 2000 cycles after RUN was cleared (STATUS %08h)", value));
+    end while (value[11:8] != 4'hf);
+    load_program(PROG_FOUR_TABLES, 4'hf);
+    set_run(4'hf);
+    foreach (requests[t])
+      requests[t] = tables.requests[t];
+
+    first = scoreboard.deliveries.size() + 64;
+    last  = first + 256;
+    for (int i = 0; i < total; i++)
+      send(random.header());
+    while (source.busy())
+      @(negedge clk);
+    input_done = cycle;
+    wait_drained(20000, "four_tables");
+
+    figure = steady_cycles_per_header(first, last, input_done, "four_table_cycles_per_header");
+    for (int t = 0; t < 4; t++)
+      if (tables.requests[t] - requests[t] != total)
+        bench_fail($sformatf("four_tables: table %0d got %0d requests for %0d headers", t,
+                             tables.requests[t] - requests[t], total));
+    check_counters("four_tables");
   endtask
 
   // ---------------------------------------------------------------- reply wake-up
@@ -846,8 +982,14 @@ module ppe_cluster_tb;
     return -1;
   endfunction
 
-  // From the pick of cycle 3 after the handshake on, every slot woken there is
-  // ready: each cycle picks a slot, and no pick passes over a woken slot.
+  // A reply taken in cycle 0 passes the reply register, the wake lane and
+  // the lane stage, so its slot can first be picked in cycle 4 and is in the
+  // fetch address register in cycle 5. The trace shows a pick three cycles
+  // after it is made.
+  localparam int WAKE_PICK = 4;
+
+  // From the pick of the wake-up cycle on, every slot woken there is ready:
+  // each cycle picks a slot, and no pick passes over a woken slot.
   function automatic void check_woken_picks(input int engine, input bit [15:0] woken, input longint taken);
     bit [15:0] left = woken;
     bit [3:0]  slot;
@@ -855,7 +997,7 @@ module ppe_cluster_tb;
     int        last = -1;
     string     delays = "";
 
-    for (longint at = taken + 5; at > taken - 200; at--)
+    for (longint at = taken + WAKE_PICK + 2; at > taken - 200; at--)
       if (traced(engine, at, slot, pc)) begin
         last = int'(slot);
         break;
@@ -863,10 +1005,10 @@ module ppe_cluster_tb;
     if (last < 0)
       bench_fail($sformatf("reply_wake: engine %0d picked nothing before the coincident replies", engine));
 
-    for (longint pick = taken + 3; left != 0; pick++) begin
-      if (pick > taken + 38)
-        bench_fail($sformatf("reply_wake: engine %0d woken slots %b not all picked 38 cycles after the replies",
-                             engine, left));
+    for (longint pick = taken + WAKE_PICK; left != 0; pick++) begin
+      if (pick > taken + WAKE_PICK + 35)
+        bench_fail($sformatf("reply_wake: engine %0d woken slots %b not all picked %0d cycles after the replies",
+                             engine, left, WAKE_PICK + 35));
       if (!traced(engine, pick + 3, slot, pc))
         bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while woken slots %b were ready",
                              engine, pick, left));
@@ -874,7 +1016,7 @@ module ppe_cluster_tb;
         if (left[s] && s != int'(slot) && ((s - last - 1) & 15) < ((int'(slot) - last - 1) & 15))
           bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d past woken slot %0d (last %0d)",
                                engine, slot, pick, s, last));
-      if (PICK_POLICY == 1 && pick == taken + 3 && !left[slot])
+      if (PICK_POLICY == 1 && pick == taken + WAKE_PICK && !left[slot])
         bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d, the wake-up cycle, ahead of woken slots %b",
                              engine, slot, pick, left));
       if (left[slot]) begin
@@ -886,7 +1028,7 @@ module ppe_cluster_tb;
     $display("coincident replies to engine %0d at cycle %0d, cycles to the fetch address:%s", engine, taken, delays);
   endfunction
 
-  // Two slots woken in consecutive cycles, the first in cycle taken + 3. Under
+  // Two slots woken in consecutive cycles, the first in the wake-up cycle. Under
   // the woken-first pick the first goes in its wake-up cycle and the second
   // then waits for its round-robin turn. Returns whether the second was
   // passed over in its own wake-up cycle.
@@ -896,15 +1038,15 @@ module ppe_cluster_tb;
     bit [8:0] pc;
     bit [3:0] picked;
 
-    if (!traced(engine, taken + 6, picked, pc))
+    if (!traced(engine, taken + WAKE_PICK + 3, picked, pc))
       bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while slot %0d was woken", engine,
-                           taken + 3, first));
+                           taken + WAKE_PICK, first));
     if (PICK_POLICY == 1 && picked != first)
       bench_fail($sformatf("reply_wake: engine %0d picked slot %0d in cycle %0d, the wake-up cycle of slot %0d",
-                           engine, picked, taken + 3, first));
-    if (!traced(engine, taken + 7, slot, pc))
+                           engine, picked, taken + WAKE_PICK, first));
+    if (!traced(engine, taken + WAKE_PICK + 4, slot, pc))
       bench_fail($sformatf("reply_wake: engine %0d issued a bubble in cycle %0d while slot %0d was woken", engine,
-                           taken + 4, second));
+                           taken + WAKE_PICK + 1, second));
     $display("replies to engine %0d slots %0d and %0d in cycles %0d and %0d: slots %0d and %0d picked in their wake-up cycles",
              engine, first, second, taken, taken + 1, picked, slot);
     return slot != second;
@@ -958,6 +1100,53 @@ module ppe_cluster_tb;
       if (delay > worst)
         worst = delay;
       wait_drained(2000, "reply_wake single");
+    end
+
+    // Back-to-back replies on one table. The table access takes at most one
+    // reply every two cycles, so B, offered in the cycle after A was taken,
+    // waits a cycle, and its figure counts from its own handshake.
+    for (int t = 0; t < 4; t++) begin
+      int       table_index;
+      bit [7:0] tags [2];
+      int       requests;
+      int       replies;
+      int       delay;
+      longint   taken [2];
+
+      requests = tables.request_log.size();
+      replies  = tables.reply_log.size();
+      for (int k = 0; k < 2; k++) begin
+        send(selector_header(random, 8'(t), 8'h00));
+        wait_request(requests + k, 400, table_index, tags[k]);
+        if (table_index != t)
+          bench_fail($sformatf("reply_wake: header for table %0d asked table %0d", t, table_index));
+      end
+      wait_cycles(30);
+      @(negedge clk);
+      tables.release_oldest(t, int'(tags[0][5:4]));
+      @(negedge clk);
+      tables.release_oldest(t, int'(tags[1][5:4]));
+      wait_replies(replies, 2, 20);
+      taken[0] = tables.reply_log[replies].cycle;
+      taken[1] = tables.reply_log[replies + 1].cycle;
+      if (tables.reply_log[replies].tag != tags[0] || tables.reply_log[replies + 1].tag != tags[1]
+          || tables.reply_log[replies + 1].offered != taken[0] + 1 || taken[1] != taken[0] + 2)
+        bench_fail($sformatf("reply_wake: on table %0d reply A was taken in cycle %0d, B offered in cycle %0d and taken in cycle %0d, not back to back",
+                             t, taken[0], tables.reply_log[replies + 1].offered, taken[1]));
+      wait_cycles(30);
+      for (int k = 0; k < 2; k++) begin
+        delay = first_trace(int'(tags[k][5:4]), tags[k][3:0], taken[k], 30);
+        if (delay < 0)
+          bench_fail($sformatf("reply_wake: slot %0d of engine %0d not on the trace after its reply", tags[k][3:0],
+                               tags[k][5:4]));
+        delay -= 2;
+        $display("reply %0s on table %0d for engine %0d slot %0d offered in cycle %0d, taken in cycle %0d: %0d cycles to the fetch address",
+                 k == 0 ? "A" : "B", t, tags[k][5:4], tags[k][3:0], tables.reply_log[replies + k].offered, taken[k],
+                 delay);
+        if (delay > worst)
+          worst = delay;
+      end
+      wait_drained(2000, "reply_wake back to back");
     end
     $display("FIGURE reply_wake_cycles %0d", worst);
     if (worst > 5)
@@ -1142,6 +1331,13 @@ module ppe_cluster_tb;
     if (!(hdr_in_tvalid && hdr_out_tready && tbl_req_ready == ready_expected && |tbl_rsp_valid))
       bench_fail($sformatf("core_reset: not every interface offered a transfer in the first cycle after the reset (hdr_in_tvalid %b, hdr_out_tready %b, tbl_req_ready %b, tbl_rsp_valid %b)",
                            hdr_in_tvalid, hdr_out_tready, tbl_req_ready, tbl_rsp_valid));
+
+    // The pin gate opens three edges after rst_n is seen high and the logic
+    // leaves reset one edge later. The offers still stand in that cycle.
+    repeat (4) @(posedge clk);
+    if (!(hdr_in_tvalid && hdr_out_tready && |tbl_rsp_valid))
+      bench_fail($sformatf("core_reset: a header beat or a table reply was no longer offered in the first cycle out of reset (hdr_in_tvalid %b, hdr_out_tready %b, tbl_rsp_valid %b)",
+                           hdr_in_tvalid, hdr_out_tready, tbl_rsp_valid));
     ahb.collect(id, result);
     $display("core reset released in cycle %0d; the AHB read of RUN started with it answered %s", cycle,
              okay_or_error(result.error));
@@ -1301,6 +1497,72 @@ module ppe_cluster_tb;
     end
     if (resets_on_woken == woken_before)
       bench_fail("core_reset: no engine reset arrived just after a woken slot was picked");
+
+    // Resets in mid-traffic, each timed from the model so that it reaches one
+    // lane stage four cycles later while the stage holds the engine's credit,
+    // a request beat, or a wake-up with its reply data. Falling after the
+    // falling edge of cycle c, rst_n reaches the stages' registers in cycle
+    // c + 4. An engine with a request waiting and its credit held in cycle c
+    // gets that credit back from the stage in c + 4. One whose stage returns
+    // its credit in cycle c, with a request waiting, has beat 1 in the stage
+    // in c + 4. A reply released in cycle c is taken in c + 1 and wakes its
+    // slot from the stage in c + 4.
+    tables.set_latency(8, 24);
+    lane_held_ever = '0;
+    for (int round = 0; round < 6; round++) begin
+      int       kind = round % 3;
+      int       engine = -1;
+      int       table_index = -1;
+      int       resets;
+      bit [4:0] expected;
+
+      for (int i = 0; i < 24; i++)
+        send(ethernet_header(random));
+      if (kind == 2)
+        tables.set_hold(1'b1);
+      wait_cycles(60);
+      start = cycle;
+      while (engine < 0) begin
+        @(negedge clk);
+        if (cycle - start > 2000)
+          bench_fail($sformatf("core_reset: no cycle found to time a reset into the lane stages (round %0d)", round));
+        for (int e = 0; e < 4 && engine < 0; e++)
+          case (kind)
+            0: if (engine_sending[e]) engine = e;
+            1: if (lane_state[e][HELD_ENGINE_CREDIT] && engine_buffered[e]) engine = e;
+            default:
+              for (int t = 0; t < 4 && engine < 0; t++)
+                if (!tables.is_presenting(t) && tables.pending_for_engine(t, e) > 0 && dut_tbl_rsp_ready[t] === 1'b1) begin
+                  engine      = e;
+                  table_index = t;
+                end
+          endcase
+      end
+      if (kind == 2)
+        tables.release_oldest(table_index, engine);
+      resets = lane_resets;
+      assert_core_reset(1'b0);
+      expected = kind == 0 ? (5'b1 << HELD_ENGINE_CREDIT) | (5'b1 << HELD_REQUEST)
+               : kind == 1 ? 5'b1 << HELD_REQUEST : 5'b1 << HELD_WAKE;
+      $display("core reset asserted in cycle %0d, timed to find%s in the lane stage of engine %0d", cycle,
+               held_names(expected), engine);
+      core_reset_cleanup();
+      while (lane_resets == resets)
+        @(negedge clk);
+      $display("core reset reached the lane stages in cycle %0d: stages held%s |%s |%s |%s", cycle - 1,
+               held_names(lane_held[0]), held_names(lane_held[1]), held_names(lane_held[2]), held_names(lane_held[3]));
+      if ((lane_held[engine] & expected) == '0)
+        bench_fail($sformatf("core_reset: the lane stage of engine %0d held%s when the reset reached it, expected%s",
+                             engine, held_names(lane_held[engine]), held_names(expected)));
+      tables.set_hold(1'b0);
+      wait_cycles(12);
+      end_core_reset();
+    end
+    if (lane_held_ever != '1)
+      bench_fail($sformatf("core_reset: the lane stages never held%s when a core reset reached them",
+                           held_names(~lane_held_ever)));
+    if (pin_gate.release_cycles == 0)
+      bench_fail("core_reset: the pin gate's release cycle was never checked");
 
     for (int i = 0; i < 120; i++)
       send(ethernet_header(random));
@@ -1670,8 +1932,9 @@ module ppe_cluster_tb;
   // Fabric reset while a program write waits in the crossing. Returns whether
   // engines 2 and 3 then run the written row, and checks they agree.
   task automatic prog_hi_under_reset(input bit [63:0] row_data, input int delay, output bit performed);
-    int        id;
-    longint    start;
+    int          id;
+    longint      start;
+    longint      busy_before;
     ahb_result_t result;
 
     ahb.write(PROG_MASK, 32'h0000_000c);
@@ -1688,9 +1951,17 @@ module ppe_cluster_tb;
     @(posedge hclk);
     #(HCLK_PERIOD_NS * 0.3);
     hresetn = 1'b0;
+    busy_before = lane_busy_cycles;
     $display("fabric reset asserted in hclk cycle %0d, %0d cycles into the PROG_HI data phase", hcycle, delay);
     ahb.collect(id, result);
     wait_hclk(6);
+
+    // The core runs on through the fabric reset.
+    if (lane_busy_cycles == busy_before || scoreboard.outstanding() == 0)
+      bench_fail($sformatf("fabric_reset: the core was idle during the fabric reset (%0d headers in the cluster, %0d cycles with a lane stage busy)",
+                           scoreboard.outstanding(), lane_busy_cycles - busy_before));
+    $display("fabric reset: %0d headers in the cluster, a lane stage busy in %0d core cycles", scoreboard.outstanding(),
+             lane_busy_cycles - busy_before);
 
     // an AHB access in the first cycle after the reset ends
     @(posedge hclk);
@@ -2234,6 +2505,7 @@ module ppe_cluster_tb;
 
     case (test_name)
       "workload":     test_workload();
+      "four_tables":  test_four_tables();
       "reply_wake":   test_reply_wake();
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();
