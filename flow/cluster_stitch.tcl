@@ -199,16 +199,18 @@ close $report
 # ---------------------------------------------------------------- pin gates
 # Each copy of the core pin gate is fixed beside the pins that it gates,
 # since placement would leave it between them and the synchronizer. The
-# bypass and the cells between the copy and its pin follow it in the same
+# bypass and the logic between the copy and its pin follow it in the same
 # row. The table access's copy stands in the row under its rst_n_sync pin,
 # whose budget leaves 250 ps for the copy and its wire, and the stream pins'
 # copies in the row nearest their pin.
 
 # A flip-flop and the cells after it, up to a net that fans out or reaches a
-# port or a partition. The chain's next scan input does not count.
+# port or a partition. The chain's next scan input does not count. The
+# buffers that global placement put on the way are listed apart.
 proc gate_cells {flop} {
-  set cells [list $flop]
-  set net   [[$flop findITerm QN] getNet]
+  set cells   [list $flop]
+  set buffers {}
+  set net     [[$flop findITerm QN] getNet]
   while {[llength [$net getBTerms]] == 0} {
     set loads {}
     foreach term [$net getITerms] {
@@ -220,14 +222,18 @@ proc gate_cells {flop} {
     if {[llength $loads] != 1 || [[$cell getMaster] isBlock]} {
       break
     }
-    lappend cells $cell
+    if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+      lappend buffers $cell
+    } else {
+      lappend cells $cell
+    }
     foreach term [$cell getITerms] {
       if {[$term isOutputSignal]} {
         set net [$term getNet]
       }
     }
   }
-  return $cells
+  list $cells $buffers
 }
 
 foreach {pattern target} $pin_gates {
@@ -235,8 +241,14 @@ foreach {pattern target} $pin_gates {
   if {[llength $flops] != 1} {
     error "[llength $flops] flip-flops match $pattern"
   }
-  set flop  [sta::sta_to_db_inst [lindex $flops 0]]
-  set cells [gate_cells $flop]
+  set flop [sta::sta_to_db_inst [lindex $flops 0]]
+  lassign [gate_cells $flop] cells buffers
+
+  # The buffers would stand in series beside the pin, where they only add
+  # delay, and in shift mode the pin's long wire from rst_n ends there.
+  if {[llength $buffers] > 0} {
+    remove_buffers [get_cells [lmap inst $buffers {$inst getName}]]
+  }
 
   # The row under a partition pin, or the row nearest a port
   set gate_row {}
@@ -637,40 +649,28 @@ foreach entry [lsort -integer -index 0 $terms] {
 }
 puts "port buffers added: $added, in the port rows: $in_row, farthest [format %.2f [expr {double($farthest) / $micron}]] um from its pin"
 
-# The port rows' free sites are filled, so that no repair or legalization
-# puts a cell there. A cell that global placement left in them is legalized
-# out by detailed placement.
-set fill_cells [lmap name $port_fill_cells {$db findMaster $name}]
-set filled     0
+# The port rows' free sites are closed by hard blockages, so that no repair
+# or legalization puts a cell there, until the detailed route's fillers
+# close them as every other row. A cell that global placement left in them
+# is legalized out by detailed placement. Fillers here in their place made
+# every round of the repair on extracted wires fail, for want of a filler
+# of the other threshold.
+set closed 0
 foreach row $port_rows {
   set box   [$row getBBox]
   set spans [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
   lappend spans [list [$box xMax] [$box xMax]]
   set edge  [$box xMin]
   foreach span [lsort -integer -index 0 $spans] {
-    while {$edge < [lindex $span 0]} {
-      set fill {}
-      foreach master $fill_cells {
-        if {[$master getWidth] <= [lindex $span 0] - $edge} {
-          set fill $master
-          break
-        }
-      }
-      if {$fill eq {}} {
-        error "a gap of [expr {[lindex $span 0] - $edge}] in the port row at [$box yMin] that no fill cell closes"
-      }
-      set inst [odb::dbInst_create $block $fill port_fill_$filled]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $edge [$box yMin]
-      $inst setPlacementStatus FIRM
-      set edge [expr {$edge + [$fill getWidth]}]
-      incr filled
+    if {$edge < [lindex $span 0]} {
+      odb::dbBlockage_create $block $edge [$box yMin] [lindex $span 0] [$box yMax]
+      incr closed
     }
     set edge [expr {max($edge, [lindex $span 1])}]
   }
 }
 global_connect
-puts "port row fill cells: $filled"
+puts "port row blockages: $closed"
 
 read_constraints func
 check_constrained

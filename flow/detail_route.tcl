@@ -49,7 +49,20 @@ repair_routed_timing -rounds 3 -setup_margin $routed_setup_margin -hold_margin $
 
 # ---------------------------------------------------------------- fillers
 # Plain fillers close every row. Decap cells are left out, since placed after
-# routing they can break the spacing to wires.
+# routing they can break the spacing to wires. The hard blockages that kept
+# the cluster's port rows free go first, so that those rows are filled too.
+if {$::env(LEVEL) eq "ppe_cluster"} {
+  set rows [lmap row [port_rows_of [ord::get_db_block]] {$row getBBox}]
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    foreach row $rows {
+      if {![$blockage isSoft] && [$box yMin] == [$row yMin] && [$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax]} {
+        odb::dbBlockage_destroy $blockage
+        break
+      }
+    }
+  }
+}
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
