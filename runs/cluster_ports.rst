@@ -362,13 +362,287 @@ the flow is the one of commit fb9d5dc. The 724 table ports stay unbuffered
 in ``signoff/pending`` with this figure, after three tries based on a
 diagnosis.
 
+Lane stages
+===========
+
+The top's RTL then changed after the freeze (``runs/rtl_freeze.rst``). Each
+engine's lanes pass through a lane stage of the top, which splits every
+lane between an engine and the table access into two cycles. The core
+reset's second stage is one flip-flop beside each top unit, and a copy of
+the pin gate stands beside each group of handshake pins. The top
+synthesized to 18,768 cells against its ceiling of 20,000, with 8,858
+registers. The runs below went from the floorplan with the partitions'
+final views at four threads, on the port rows of commit 5035705, and were
+judged at the global route after the clock tree. The two runs on the frozen
+RTL came first, and the first of them reproduced the record's -25.3 ps.
+
+North rows
+----------
+
+Each north port (scan, AHB-Lite, trace and ``hresetn``) now gets its buffer
+in the rows along the north edge of the west half, fixed by the stitching
+stage with the table ports' buffers, and the rows' other sites are filled.
+On the frozen RTL this cost the data lanes from the table access to the
+upper east engine 114 ps, as the earlier tries had found. With the lane
+stages the same rows cost nothing that a run can tell: without them the
+stage read -152.6 ps on ``hdr_in_tuser[8]`` to the dispatcher, against
+-71.8 ps with them, from the same flow. The north rows stay.
+
+Placing the stages
+------------------
+
+Each stage, its registers and clock gates with the logic and inverters on
+its lanes, is found by its instance name on the netlist. Its engine and
+table access pins are those that its registers drive or are driven by
+through one cell of logic and the buffers on the wires. The stage is then
+placed halfway along its lanes' route, from the mean of its engine pins down
+into the band, along it and up to the mean of its table access pins.
+
+Fences for the stages before global placement pushed the dispatcher, the
+core registers and the output assembler apart (the core registers' median
+moved from 165 um to 208 um), and the repair after the tree's global route
+then added up to 18,000 buffers in its first pass. The program broadcast
+from the core registers to the four engines took 28 to 36 buffers a bit.
+Fences at the top of the band went the same way and ended in a failed
+legal placement. Left to itself, global placement put all four stages at
+the top of the band under the table access, which is where the band had
+room, and the far engine's lanes ran about 220 um from its pins to its
+stage.
+
+The stitching stage therefore moves each stage after global placement, so
+that the units keep their places. Global placement had buffered the lanes
+towards the stage's first place, and the first move left the inverters in
+front of the engine's pins behind: ``u_lane_stage0.engine_data_word[10]``
+then ran east to its inverter at x = 162 um and back, through 29 cells,
+at -383.9 ps. The move now takes the lanes' buffers off and the logic and
+inverters along. Boxes twice as wide as high at the top of the band made
+hot spots at each box in the congestion map, since every lane leaves a
+box along its short side. Boxes three times as high as wide, their tops 40
+rows under the partitions' halo, spread the lanes over the band's height.
+
+The tree's global route then made the top's registers 76 ps later and the
+table access's pin only 39 ps later, so the table ports missed setup by
+62.7 ps and hold by 44.0 ps against the top's reference register. The
+partition clocks are now balanced once more after the repairs of that stage
+(``balance_partition_clocks`` in ``flow/ppe_cluster.tcl``).
+
+The detailed routes of the high boxes 40 rows lower did not converge. With
+the capacity steps under the partitions' floors they stood at 21,784
+markers after five iterations, and at 22,852 without the steps, so the
+steps do not decide it. The markers stood at x = 120 to 160 um, where the
+boxes of ``u_lane_stage1`` and ``u_lane_stage2`` abutted under the lower east
+engine. Boxes filled to 30% and kept a box's width apart fell from 72,537
+markers to 1,935 in six iterations, all of them between x = 120 and 150 um,
+and then stayed between 1,100 and 4,400 for the 35 minutes more that an
+hour's limit gave them. That stretch of the band, under the
+east engine column, carries every lane to the table access, and the upper
+east engine's lanes come down into it across the lower east engine's pins.
+A box whose middle falls under that column now moves to the nearer side of
+it, and the boxes east of it keep a box's width apart. The first repair of
+the stage then inserted 8,140 buffers, near the frozen RTL's 7,578, and the
+stage met setup and hold.
+
+The table below gives every try at the global route after the tree, one run
+of each.
+
+.. table:: Global route after the clock tree
+
+   ===================================================== ===== ========== ============ ========== ========= =========
+   Try                                                   North Setup      TNS          Hold       Overflow  Top cell
+                                                         rows  at SS      at SS        at FF      edges     area um2
+   ===================================================== ===== ========== ============ ========== ========= =========
+   frozen RTL, table port rows (commit 5035705)          no    -25.3 ps   -179 ps      +11.6 ps   3         6,546
+   frozen RTL, and the north rows                        yes   -139.6 ps  -1,061 ps    -7.3 ps    9         6,821
+   fences in the band's middle before global placement   yes   -2,939 ps  -1.45e6 ps   -301 ps    4         9,984
+   the same without the north rows                       no    stopped    \-           \-         \-        \-
+   fences at the top of the band                         yes   failed     \-           \-         \-        \-
+   no placement of the stages                            yes   -84.1 ps   -418 ps      +7.1 ps    8         7,204
+   wide boxes at the top, moved after placement          yes   -383.9 ps  -44,000 ps   -72.5 ps   0         8,332
+   the same with the lanes' buffers off, logic along     yes   failed     \-           \-         \-        \-
+   the same without the north rows                       no    -326.2 ps  -39,669 ps   -105.5 ps  1         7,675
+   high boxes at the top of the band                     yes   -242.4 ps  -17,091 ps   -12.3 ps   3         8,277
+   high boxes 40 rows lower                              no    -248.2 ps  -3,671 ps    -6.7 ps    5         7,560
+   high boxes 40 rows lower                              yes   -62.7 ps   -1,511 ps    -44.0 ps   0         7,426
+   the same, partition clocks balanced again             yes   -55.9 ps   -525 ps      -11.4 ps   0         7,427
+   boxes at 30%, a box's width apart                     yes   -71.8 ps   -183 ps      -0.5 ps    1         7,321
+   the same without the north rows                       no    -152.6 ps  -3,919 ps    -3.0 ps    3         7,182
+   boxes clear of the east engine column                 yes   +1.6 ps    0            +3.0 ps    2         6,953
+   the ready inputs delayed                              yes   -33.4 ps   -162 ps      -0.6 ps    1         7,195
+   and the gate's buffers off                            yes   -132.3 ps  -2,403 ps    +7.6 ps    3         6,961
+   ===================================================== ===== ========== ============ ========== ========= =========
+
+The run without the north rows was stopped once the repairs had put in
+36,231 buffers. In the two failed runs the legal placement after the repairs
+found 23,412 and 19,072 sites too few. The worst paths of the failed tries
+ran through chains of 20 to 50 repair buffers that wandered through the
+band, for example in the first try with fences:
+
+::
+
+    slack ps levels  start                                                        end
+  -2939.2    119  hresetn                                                      ahb_hreadyout
+  -1771.5     51  u_lane_stage1.engine_wake_valid[2]$_DFF_P_/QN                u_engine1/wake_valid[2]
+
+In the kept layout, routed and extracted, every lane has at least 103 ps in
+hand, as the table below shows.
+
+.. table:: Worst setup slack of the lanes at SS, kept layout, final stage
+
+   ============== ================ ================ ===================== =====================
+   Stage          Engine to stage  Stage to engine  Stage to table access Table access to stage
+   ============== ================ ================ ===================== =====================
+   u_lane_stage0  +156.3 ps        +309.4 ps        +111.3 ps             +397.2 ps
+   u_lane_stage1  +103.7 ps        +114.7 ps        +179.0 ps             +526.6 ps
+   u_lane_stage2  +321.9 ps        +229.2 ps        +222.1 ps             +510.2 ps
+   u_lane_stage3  +331.2 ps        +247.4 ps        +401.7 ps             +388.3 ps
+   ============== ================ ================ ===================== =====================
+
+The units' reset flip-flops keep +90.0 ps, the pin gate copies +154.6 ps to
+the table pins, and ``rst_n`` +73.5 ps in the functional mode. The far
+engine's lanes with one load run 164 um from its stage to its pins and
+138 um from the table access to its stage in the median of the global
+route after the tree, against 126 um and 137 um along the straight route
+through the box's middle, and 199 um and 173 um at most. The engine's half
+thus runs past about 150 um in the median, by the wires' detours in the
+band and the box's depth in it, with 156 ps or more in hand.
+
+Routed lane stages
+------------------
+
+The detailed route of the layout with the boxes clear of the column fell
+from 16,008 markers to 23 and stopped there, with the router's note that it
+gave up on the same cells twice. It read -13.2 ps at SS and -3.1 ps of hold
+at FF on its extracted wires, and the first round of repair on them was
+undone at its fill step:
+
+::
+
+   [ERROR DPL-0050] No fillers found for LVTN.
+   [WARNING RCX-0913] Round 1 failed: DPL-0050
+   [INFO RCX-0912] Round 1 undone: DPL-0050.
+
+The layout kept 22 markers, six of them M7 shorts over the lower engines.
+Sign-off's electrical and timing checks ran on it (``--only electrical`` and
+``--only timing``, each in a folder of its own). The port buffer item passed
+with no port left unbuffered, and so did every slew and load item. Setup at
+SS in the functional mode met with +7.4 ps, and two items missed:
+
+::
+
+   fail hold/func/FF: -0.003395 ns (at least 0), tbl_req_ready[2] to u_table_access/tbl_req_ready[2]
+   fail output_setup/shift/SS: -0.099269 ns (at least 0), rst_n to hdr_in_tready
+
+The request ready inputs met the table access's pins through a plain
+buffer, and the fixed port buffer leaves hold repair nothing to work on,
+so they now take the delay cell that the reply inputs have. In shift mode
+``rst_n`` runs about 190 um from its pin on the south edge to the pin gate
+copy at the west edge and through it to ``hdr_in_tready``. Global placement
+had put four buffers between the gate and its pin, which the stitching stage
+fixed beside the pin in series, 104 ps in all. The stage now takes such
+buffers off before it fixes the gate's cells.
+
+Both changes routed with no marker, but neither layout got a round of
+repair on its extracted wires, each failing as above. The only fillers in
+the layout before the detailed route's own were the port rows' RVT fillers.
+On the routed layout with both changes, one round of the repair with those
+fillers in place failed again, and the same round with them taken off was
+kept, at +18.3 ps of setup and +7.0 ps of hold. The port rows' free sites
+are therefore held by hard blockages from the stitching stage on, and the
+detailed route takes them off before its fillers. The routed layouts read
+as follows on the final stage's extracted wires.
+
+.. table:: Routed cluster, final stage
+
+   ================================= ========= ========== ========== ========= =========== =========
+   Try                               Router    Setup      TNS        Hold      Repair      Top cell
+                                     markers   at SS      at SS      at FF     rounds kept area um2
+   ================================= ========= ========== ========== ========= =========== =========
+   boxes clear of the column         22        -13.2 ps   -26 ps     -2.9 ps   none        6,953
+   the ready inputs delayed          0         -175.2 ps  -3,855 ps  +6.6 ps   none        7,195
+   and the gate's buffers off        0         -91.7 ps   -1,548 ps  +5.5 ps   none        6,961
+   and the rows held by blockages    0         +27.0 ps   0          +7.1 ps   3 of 3      7,007
+   and scan_mode free in repair      0         +22.5 ps   0          -3.0 ps   2 of 3      7,008
+   ================================= ========= ========== ========== ========= =========== =========
+
+The last layout is the flow's. Its global route after the tree had read
+-132.3 ps on ``hdr_in_tuser[8]`` to the dispatcher with 3 gcell edges of
+overflow, the same as the try before it, and that input's paths are the
+ones that move most from run to run (+1.6 ps to -248.2 ps over the tries
+above). Its detailed route fell from 17,697 markers to none, and the three
+rounds of repair brought setup from -92.0 ps to +26.9 ps. Sign-off's
+electrical check passed all 13 items. Its timing check passed every group
+but one slack item, as below.
+
+.. table:: Sign-off's timing of the routed cluster
+
+   ============================ ================= =================
+   Figure                       Boxes clear       Rows held by
+                                of the column     blockages
+   ============================ ================= =================
+   router's markers             22                0
+   port buffer item             passed            passed
+   setup, functional, SS        +7.4 ps           +26.7 ps
+   hold, functional, FF         -3.4 ps           +5.0 ps
+   setup, shift, SS             -99.3 ps          -31.6 ps
+   clock skew                   44.1 ps           31.5 ps
+   ============================ ================= =================
+
+::
+
+   fail output_setup/shift/SS: -0.031609 ns (at least 0), rst_n to hdr_in_tready; 1 of 794 endpoints miss, by 0.03161 ns in all
+
+The shift mode's ``rst_n`` path still runs through nine buffers of the slew
+repair on its 190 um, 0.44 ns, and ends in the gate's INVx1 driving the
+port, since no stage of the flow times the shift mode for setup. A second
+setup repair with ``scan_mode`` high after the first, in the global route
+after the tree, was passed over by the router, which found the design hardly
+changed since the last call. The setup repair of that stage with
+``scan_mode`` left free instead, the last row of the routed table, brought
+the path to -9.0 ps in the router's timing of the final stage, but hold at
+FF fell to -3.0 ps on ``tbl_req_ready[2]``, whose delay cell gives 12.6 ps at
+FF, and the change was not kept. The shift miss stands in the pending list
+for both clusters.
+
+Own checks
+==========
+
+The project's own checks of the routed levels ran on the kept layout, with
+the partitions' final layouts and the ECO engine, as the table below shows.
+Each failing case failed as it must.
+
+.. table:: Own checks of the kept layout
+
+   ================================= ======================================================== ===========
+   Check                             Result                                                   Bad case
+   ================================= ======================================================== ===========
+   ``make check-routed``             cluster skew 37.7 ps at SS, 8 layout items, all passed   failed
+   ``make check-floorplan``          1,465 met, 0 missed at the cluster                       failed
+   ``make scan-shift``               8 chains of up to 2,828, 0 bits wrong, pins low          failed
+   ``make scan-shift-gate-bad``      \-                                                       failed
+   ``make flat-timing``              func +20.4 ps SS, +7.1 ps hold FF; shift -48.8 ps SS     failed
+   ``make eco-cluster``              13 DEF sections equal the base's                         failed
+   ``make scan-shift-eco``           8 chains, 0 bits wrong, pins low                         failed
+   ``make flat-timing-eco``          func +18.4 ps SS; shift -48.8 ps SS                      \-
+   ================================= ======================================================== ===========
+
+Flat timing fails in the shift mode alone, on the same ``rst_n`` path as
+sign-off. The handshake pins stayed low in 6,167 samples of the shift.
+
 Not checked
 ===========
 
 Each setting ran once. The scan exception alone moved the route after the
-tree from +11.0 to -31.8 ps, so a single run tells a change of about 50 ps
-from chance. The diagnosis did not find inside the placer why fixed cells in
-the port rows raise its target density. No try moved the capacity steps of
-the detailed route's global route with the partitions' floors, and no try
-reached sign-off's timing of the routed port rows. The table ports stay
-unbuffered, and the item stays in the pending list with these tries.
+tree from +11.0 to -31.8 ps, and the paths from ``hdr_in_tuser[8]`` into the
+dispatcher moved from +1.6 ps to -248.2 ps between tries that did not touch
+them, so a single run tells a change of about 100 ps from chance there. The
+diagnosis did not find inside the placer why fixed cells in the port rows
+raise its target density. The lanes' lengths are those of the global route
+after the tree, not of the detailed route. The project's floorplan check
+knows neither the lane stage boxes nor the north rows' buffers. Sign-off ran
+its electrical and timing groups alone on the routed cluster, and its slack
+check alone once more with the pending rows; its layout, logic, function
+and deck checks, DRC among them, were not run on the lane stage layout. The
+partitions were built once, before the flow changes of this record, and
+the scripts that they share with the cluster changed since only on the
+cluster's own paths, apart from the constraint check's list of timing model
+notes.
