@@ -513,15 +513,9 @@ The detailed route of the layout with the boxes clear of the column fell
 from 16,008 markers to 23 and stopped there, with the router's note that it
 gave up on the same cells twice. It read -13.2 ps at SS and -3.1 ps of hold
 at FF on its extracted wires, and the first round of repair on them was
-undone at its fill step:
-
-::
-
-   [ERROR DPL-0050] No fillers found for LVTN.
-   [WARNING RCX-0913] Round 1 failed: DPL-0050
-   [INFO RCX-0912] Round 1 undone: DPL-0050.
-
-The layout kept 22 markers, six of them M7 shorts over the lower engines.
+undone at its fill step, which found no filler for the cells of the LVT
+implant (the log lines stand in ``tools/README.rst``). The layout kept 22
+markers, six of them M7 shorts over the lower engines.
 Sign-off's electrical and timing checks ran on it (``--only electrical`` and
 ``--only timing``, each in a folder of its own). The port buffer item passed
 with no port left unbuffered, and so did every slew and load item. Setup at
