@@ -47,13 +47,77 @@ set pin_layers          {horizontal {M4 M6} vertical {M5 M7}}
 set notch_clearance     0.072
 
 # ---------------------------------------------------------------- port buffers
+# The table access stands eight rows lower than the notch floor allows, four
+# for its halo and four for the table ports' buffers, and every engine stands
+# as much lower, so that the partitions' floors stay level and the band keeps
+# its shape against them. That leaves as many rows along the north edge of
+# the west half, which take the north ports' buffers. Every other cell is
+# kept out of the port rows. Reply inputs take a delay cell, which the reply
+# pins' hold wants and their setup can spare.
 set port_buffer_cell    BUFx2_ASAP7_75t_R
+set port_rows           8
+set port_row_sides      {north notch}
+set port_delay_cell     HB1xp67_ASAP7_75t_R
+set port_delay_ports    {tbl_rsp_*}
+set port_fill_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# The rows over the upper engines and over the table access.
+proc port_rows_of {block} {
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
+  set floors {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && ([$box yMin] > $middle || [[$inst getMaster] getName] eq "ppe_table_access")} {
+      lappend floors [list [$box xMin] [$box yMax] [$box xMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach floor $floors {
+      lassign $floor x0 y x1
+      if {[$box yMin] >= $y && [$box xMin] < $x1 && [$box xMax] > $x0} {
+        lappend rows $row
+        break
+      }
+    }
+  }
+  if {[llength $rows] == 0} {
+    error "no port rows"
+  }
+  return $rows
+}
 
 # ---------------------------------------------------------------- trace fence
-# The trace register and its output inverters stand in the channel under the
+# The trace register and its reset flip-flop stand in the channel under the
 # trace pins, so that an output crosses one engine and no more.
-set trace_cells         {u_trace_register.*}
+set trace_cells         {u_trace_register.* u_reset_trace.*}
 set trace_fence_rows    6
+
+# ---------------------------------------------------------------- resets
+# Each copy of the core pin gate and the pin beside which it stands, and
+# each unit's own second reset flip-flop and the unit amid which it stands
+set pin_gates {
+  u_gate_hdr_in.*  hdr_in_tready
+  u_gate_hdr_out.* hdr_out_tvalid
+  u_gate_table.*   u_table_access/rst_n_sync
+}
+set reset_stages {
+  u_reset_dispatcher.* u_dispatcher
+  u_reset_assembler.*  u_output_assembler
+  u_reset_registers.*  u_core_registers
+}
+
+# ---------------------------------------------------------------- lane stages
+# Each lane stage moves after global placement into a box of its own in the
+# band, halfway along its lanes, with its reset flip-flop. The box is three
+# times as high as it is wide, so that the lanes leave it over much of the
+# band's height, and its top stands 40 rows under the partitions' halo. Its
+# cells fill 30% of it, since every register there ends two long wires.
+set lane_stage_cells    {u_lane_stage*}
+set lane_stage_density  0.30
+set lane_stage_aspect   0.33
+set lane_stage_depth    10.8
 
 # ---------------------------------------------------------------- routing
 set signal_layers       M2-M7
@@ -107,8 +171,11 @@ set hold_margin          6
 # the strip of the band just under the partitions, where detailed routing
 # cannot close. Global routing gets less capacity there, the less the
 # further down, so that the wires spread into the rest of the band, and
-# detailed routing follows its guides.
-set route_time_limit     1500
+# detailed routing follows its guides. The lane stages' boxes gather wires
+# around them, and the first detailed route with them fell from 72,537
+# markers to 1,935 in six iterations, about half each time, when the 25
+# minutes ran out, so the cluster's route gets an hour.
+set route_time_limit     3600
 set strip_steps          {0.45 0.3 0.15}
 set strip_step_height    5.4
 
@@ -137,4 +204,56 @@ proc spread_routes {} {
       set ceiling $bottom
     }
   }
+}
+
+# ---------------------------------------------------------------- partition clocks
+# The tree starts each partition early by the latency that its view gives,
+# the latest of its registers, while port budgets on both sides of the
+# boundary count from the mean. Buffers before a partition's clock pin bring
+# the mean of its registers, read from its own final clock report, up to the
+# mean of the top's registers at the slow corner, within one buffer's delay.
+# The clock tree stage balances on placed wires, and the stage after it
+# once more on the global route, whose clock wires run longer in the band
+# than at the partitions' pins.
+proc mid_arrival {pin corner} {
+  tee -variable ::arrival_text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $::arrival_text -> early late]} {
+    error "no clock arrives at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc balance_partition_clocks {file parasitics} {
+  set report [open $file w]
+  foreach block_inst [[ord::get_db_block] getInsts] {
+    set master [[$block_inst getMaster] getName]
+    if {$master ni $::partitions} {
+      continue
+    }
+    set inst  [get_cells [$block_inst getName]]
+    set inner {}
+    set clock_report [open $::build/$master/final/clock.txt]
+    gets $clock_report
+    while {[gets $clock_report line] >= 0} {
+      lassign $line clock corner kind early late
+      if {$corner eq "slow" && $kind eq "register"} {
+        lappend inner [expr {($early + $late) / 2}]
+      }
+    }
+    close $clock_report
+    set inner [expr {[tcl::mathop::+ {*}$inner] / [llength $inner]}]
+
+    set pin [get_pins -of_objects $inst -filter "name == clk"]
+    for {set added 0} {$added < 12} {incr added} {
+      estimate_parasitics $parasitics
+      set gap [expr {[mean_clock_arrival clk slow] - [mid_arrival $pin slow] - $inner}]
+      if {$gap < $::partition_clock_step} {
+        break
+      }
+      insert_buffer -buffer_cell $::partition_clock_cell -load_pins $pin -buffer_name partition_clock_delay \
+        -net_name partition_clock_delay
+    }
+    puts $report [format "%-16s %3d buffers, %6.1f ps left" [get_full_name $inst] $added $gap]
+  }
+  close $report
 }
