@@ -70,8 +70,8 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[7]}]
 # synchronizer, which settles whatever the pin does, so each is timed on its
 # own clock from the clock's edge, not from the registers' mean arrival, and
 # has no hold check. In shift mode the pin passes the synchronizer, and the
-# same bound of one cycle of its domain holds through the gating to the
-# pins, output delay included.
+# shift constraints bound it by one cycle of the shift clock through the
+# gating to the pins, output delay included.
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]

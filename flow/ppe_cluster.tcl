@@ -52,13 +52,14 @@ set notch_clearance     0.072
 # as much lower, so that the partitions' floors stay level and the band keeps
 # its shape against them. That leaves as many rows along the north edge of
 # the west half, which take the north ports' buffers. Every other cell is
-# kept out of the port rows. Reply inputs take a delay cell, which the reply
-# pins' hold wants and their setup can spare.
+# kept out of the port rows. Reply inputs and the request ready inputs take
+# a delay cell, which their pins' hold wants and their setup can spare. With
+# a plain buffer, tbl_req_ready[2] missed hold at FF by 3.4 ps at sign-off.
 set port_buffer_cell    BUFx2_ASAP7_75t_R
 set port_rows           8
 set port_row_sides      {north notch}
 set port_delay_cell     HB1xp67_ASAP7_75t_R
-set port_delay_ports    {tbl_rsp_*}
+set port_delay_ports    {tbl_rsp_* tbl_req_ready*}
 set port_fill_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # The rows over the upper engines and over the table access.
