@@ -18,21 +18,47 @@ access against the notch floor and the top logic along the south edge.
 
 ## Targets and results
 
-The table sets the specification's targets against the measured results of
-one clean run: `make signoff SIGNOFF_FLAGS=--record` in a fresh checkout of
-commit 6a31791 with an empty build folder, placed beside the locked limits
-so that the lock check compared them, which built both revisions of every
-level and ran the whole sign-off of each configuration and the project's
-own checks in 121 minutes (`runs/signoff_runs.rst`, section 1). Later
-commits change only records and documents. The RTL is frozen at commit
-865b987, and the ECO revision is the patch in `eco/` on top of it. Slacks
-are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner
-(FF) for hold, with scan flip-flops, clock gates, 5% on-chip variation and
-33 ps of setup uncertainty, on extracted parasitics. Figures that rest on
-the SRAMs' typical-only views (timing through the macros, power and IR
-drop) are estimates.
+The top's RTL changed after the freeze (commit 6e8f680, `runs/rtl_freeze.rst`).
+A lane stage of the top now splits every lane between an engine and the
+table access into two cycles, the core reset's second stage is one
+flip-flop beside each top unit, and a copy of the pin gate stands beside
+each group of handshake pins with the scan bypass after it. The engine,
+the table access and the ECO patch are unchanged. The cluster's floorplan
+now has the port rows: every partition eight rows lower, a buffer under
+each table port below the notch floor and under each north port along the
+north edge of the west half, and each lane stage in a box of its own in the
+band halfway along its lanes (`runs/cluster_ports.rst`, section Lane
+stages).
 
-| Target | Specification | Base | ECO revision | Met |
+The changed design has not yet had a whole clean sign-off run. The table
+below gives what was run on it, with the commit and run of each figure.
+
+| Target | Specification | Changed design | Met |
+|---|---|---|---|
+| Throughput, cycles per header | at most 6.0 | base 5.66, ECO 5.62 (sign-off bench on the RTL, commit d5690e8) | yes |
+| Reply to fetch address | at most 5 cycles | 5, with no cycle to spare (same runs) | yes |
+| Reply to the woken slot's next issue, mean | reduced by the ECO | base 7.57, ECO 5.13 cycles (same runs) | yes |
+| Four lookups a header, cycles per header | not worse than the frozen design | 5.79 and 5.83 against 5.85 before, testbench; the model loses up to 0.17 at latencies 32 and 64 (`runs/model_throughput.rst`) | partly |
+| Top cells | at most 20,000 | 18,768 synthesized (commit 6e8f680) | yes |
+| Scan chains | 8, at most 3,000 flip-flops | 8, longest 2,828 (stitched netlist) | yes |
+| Port buffers | a buffer at every switching port | sign-off's electrical check passes on the routed port rows (commit 463df76) | yes |
+| Setup at SS, cluster | slack at least 0 | +7.4 ps in sign-off's slack check of the commit 463df76 layout with the constraints of commit 7d199ee | yes |
+| Hold at FF, cluster | slack at least 0 | -3.4 ps on `tbl_req_ready[2]` in that run; commit 7d199ee gives those inputs a delay cell, not yet routed | no |
+| Routing, cluster | clean | 22 router markers and 4 wiring faults left in the commit 463df76 layout | no |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches (commit d5690e8) | yes |
+
+The last whole clean run is of commit 6a31791, with the frozen top:
+`make signoff SIGNOFF_FLAGS=--record` in a fresh checkout with an empty
+build folder, placed beside the locked limits so that the lock check
+compared them, 121 minutes (`runs/signoff_runs.rst`, section 1). Its
+figures are given below for the frozen design. Slacks are at the slow
+corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold,
+with scan flip-flops, clock gates, 5% on-chip variation and 33 ps of setup
+uncertainty, on extracted parasitics. Figures that rest on the SRAMs'
+typical-only views (timing through the macros, power and IR drop) are
+estimates.
+
+| Target | Specification | Base, frozen top | ECO revision | Met |
 |---|---|---|---|---|
 | Throughput, cycles per header | at most 6.0 | 5.59 | 5.62 | yes |
 | Reply to fetch address | at most 5 cycles | 4 | 4 | yes |
@@ -52,78 +78,60 @@ drop) are estimates.
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | 99.6%, 99.0% | yes |
 | Cells, about 113,000 | engine 21,000, table access 19,000, top 10,000 | 5,955, 14,000 and 17,002 (54,754 in all) | engine 5,989 | reported, not padded |
 | DRC and LVS | clean | clean at every level (DRC on sampled windows) | clean | yes |
-| Port buffers | a buffer at every switching port | 724 table ports unbuffered in the top (with buffers, commit 5035705: setup -124.1 ps) | the same | no |
+| Port buffers | a buffer at every switching port | 724 table ports unbuffered in the top | the same | no |
 | Sign-off | SIGNOFF PASS at every level | engine PASS, table access PASS, cluster OPEN (port buffers) | engine PASS, cluster OPEN (port buffers, frozen, one goal) | no |
 
 ## Status
 
-The design is not signed off. In the clean run the engine, in both
-revisions, and the table access end SIGNOFF PASS, and both clusters end
-SIGNOFF OPEN, each open item on `signoff/pending` with its figure and cause:
+The design is not signed off. The engine, in both revisions, and the
+table access passed their whole sign-off in the clean run of commit
+6a31791, and their RTL and layouts are unchanged since. The changed top has
+no whole sign-off run yet. Its layout with the port rows passes the port
+buffer item and setup, but in the last routed try (commit 463df76) hold at
+FF missed by 3.4 ps on two table ready inputs, and the detailed route left
+22 markers and 4 wiring faults around the lane stages' boxes
+(`runs/cluster_ports.rst`, section Lane stages). The pending list is empty,
+so every item that fails in the next clean run will be open until it is
+fixed or listed there with its figure and cause.
 
-* The 724 table ports reach the table access's pins across the notch floor
-  with no buffer in the top. Each pin meets the table access's own port
-  buffer inside the partition. The best try (commit 5035705) set every
-  partition eight rows lower and put a buffer under each table port in the
-  rows below the notch floor, placed after global placement, since fixed
-  cells there before it made the placer skip its routability passes. It
-  routed with no marker and passed the port buffer check, but missed setup
-  by 124.1 ps at sign-off on the far engine's lanes to the table access, so
-  the flow went back to the unbuffered ports (`runs/cluster_ports.rst`,
-  sections Strip diagnosis and Port rows). Buffers of the north ports at
-  their pins, in rows freed along the north edge, slowed the lanes to the
-  upper engines by about 150 ps at the global route and were not kept. The
-  same item holds the ECO cluster open.
-* The ECO cluster's frozen check and the goal on cells added and moved,
-  which rests on it, cannot run: sign-off stops because the DEF of the ECO
-  cluster's own final stage is the base's byte for byte. `make eco-cluster`
-  compares the two DEFs section by section in its place (failing case
-  `make eco-cluster-bad`), and the ECO engine's own run holds the goal at
-  125 cells. These rows start with `tool:`.
+The ECO cluster's frozen check now starts from the base top's final
+netlist and keeps its ports, netlist, clock tree and logic. It ran and
+passed on the layouts of commit 6a31791, so its two `tool:` rows left the
+pending list (`runs/eco_layout.rst`, section Frozen check from the base
+netlist). The top's places, pins and outline are compared by `make
+eco-cluster`. With the lane stage no woken slot can issue earlier than the
+5-cycle bound, so the ECO's goal on the mean latency from reply to fetch
+address is now within half a cycle of the bound (5.5 cycles, 5.13 on the
+RTL).
 
-Every other check of every configuration passes, the lock check included:
-timing at both corners in both modes, clocks, routing, DRC (on the windows
-that the command samples) and LVS (the metal traced to the cells' pins, as
-the kit has no LVS deck), IR drop, power, equivalence with the RTL (the ECO
-engine with the patched RTL), crossings, the testbench, gate-level runs,
-coverage and mutants. The project's own checks pass too: the clock skew and
-insertion, utilization, channels and SLVT share of every routed base level,
-the scan shift simulation through every chain of both revisions, flat timing
-of both revisions, the confinement of the ECO's threshold swaps, the
-equivalence of the ECO netlist with the patched RTL and its failing case
-against the base RTL, the ECO cluster's DEF against the base's, and every
-planted fault of these checks.
+The testbench's twelve runs pass on the changed RTL at both pick policies,
+with the issue trace and every output compared with the cycle-exact model
+in every cycle. They include the reply bound counted from the handshake
+with back-to-back replies on one table and four coincident replies to one
+engine, core resets timed to find request beats, credits and wake-ups in
+the lane stages, an access in the first cycle after each reset, and a run
+with four lookups a header. Checks bound into the RTL (`make
+enable-checks`) add that reply data is written before the woken slot's
+first header access, and the four-state reset check covers the new
+flip-flops. The mutant check passes (27 of 30 and 19 of 20 caught), and
+`runs/mutants.rst` lists the survivors and the planted faults that answer
+them. The scan shift simulation holds `rst_n` low and checks the handshake
+pins low through the shift, and it has run on the stitched netlist only.
+The findings of the change's review are R11 to R14 in
+`doc/design_review.rst`.
+
+One weakness is listed and not fixed. The lane stage adds a cycle on the
+request and a cycle on the wake-up, so a lookup's round trip is two cycles
+longer. At lookup latencies of 32 and 64 cycles, where the slots set the
+rate, the model's four-table program loses 0.02 to 0.17 cycles per header
+against the frozen design (`runs/model_throughput.rst`, section Third run).
 
 The table access picks its budgets' reference register on extracted wires,
-as sign-off does, and delays seven of its request gates' clocks. Every
-switching port of the cluster but the table ports meets a buffer, the trace
-register is fenced under the trace pins, the functional constraints give
-the scan inputs no setup check, with the equivalence check as the proof, and
-the cluster's scan enable tree is repaired for slew
-(`runs/table_access_hold.rst`, `runs/cluster_ports.rst`).
-
-The RTL is frozen at commit 865b987 (`runs/rtl_freeze.rst`). The last
-changes before the freeze answered a second review of the plan
-(`doc/design_review.rst`, cases C1 to C5). After the freeze an RTL change
-needs a reason from a report, a review finding or a failing test.
-
-The testbench's twelve runs pass on the RTL with the issue trace and every
-output compared with the cycle-exact model in every cycle, at pick policy 0
-for the base and 1 for the ECO revision, and the gate-level runs pass on
-the synthesized and final netlists at every level. The mutant check passes.
-Of its survivors, engine 22 and table access 90 are now caught by the `isa`
-and `one_table` runs. The others change nothing at the pins, and checks
-bound into the RTL (`make enable-checks`, outside the sign-off command)
-catch each of them when it is planted by hand. All are listed in
-`runs/mutants.rst`.
-
-The ECO revision (woken slots first, `runs/eco_revision.rst` and
-`runs/eco_layout.rst`) is a script on the routed base engine that adds 125
-cells and one flip-flop, which joins an existing clock leaf and scan chain,
-and swaps 129 cells to their LVT twins, each on a path through the ECO's
-cells with under 15 ps of slack. No base cell moves. The engine's outline,
-pins, clock tree and port budgets are unchanged, and so are the table
-access and the top.
+as sign-off does, and delays seven of its request gates' clocks. The
+functional constraints give the scan inputs no setup check, with the
+equivalence check as the proof. In shift mode the reset pins are bounded by
+one shift cycle through the pin gates' test bypass, which stands beside the
+handshake pins (`constraints/ppe_cluster.shift.sdc`).
 
 ## Releases
 
@@ -131,8 +139,8 @@ access and the top.
 |---|---|---|---|
 | 1.0 | fb9d5dc | the clean run of commit f5df3d5, whose ECO engine had 281 LVT twins | no: both clusters open |
 
-No release followed the clean run of commit 6a31791, since both clusters
-are still open, and `signoff run --release` was not run.
+No release followed, since no clean run has passed at every level, and
+`signoff run --release` was not run.
 
 ## Building and testing
 
