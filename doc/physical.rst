@@ -77,15 +77,14 @@ also covers the handshakes that it gates, output delay included.
    hresetn        ppe_cluster           4000 ps   fabric synchronizer, in shift mode ``ahb_hreadyout``
    ============== ===================== ========= ==========================================
 
-The core synchronizer's output enters the table access as ``rst_n_sync``,
-whose input budget leaves 400 ps for that flip-flop and its wire. The
-flip-flop also gates the stream pins at the west and south edges, so the
-cluster fixes it in the row under the table access pin after global
-placement, and the path on to the table pins is timed through the table
-access's view.
-
-The partitions' ``rst`` is synchronous. It leaves the top's first reset
-pipeline flip-flop and is timed as an ordinary input.
+The core synchronizer's output is copied into three pin gate flip-flops,
+one beside each group of handshake pins, and in shift mode each gate passes
+the pin instead. The copy beside the table access drives its ``rst_n_sync``,
+and the path on to the table pins is timed through the table access's view.
+The synchronizer also feeds the first reset pipeline flip-flop, which drives
+the partitions' ``rst`` and one second-stage flip-flop beside each top unit
+and in each lane stage. The partitions' ``rst`` is synchronous and is timed
+as an ordinary input.
 
 Port budgets
 ============
@@ -95,8 +94,9 @@ Partition ports
 
 Every partition port is registered on both sides of the boundary, so a hop
 between partitions, or between a partition and the top, has a full core
-cycle. The cycle is shared as below, against the mean clock arrival at the
-registers.
+cycle. The lanes between an engine and the table access pass through a lane
+stage of the top, so each of them is two such hops. The cycle is shared as
+below, against the mean clock arrival at the registers.
 
 .. table:: Share of one core cycle on a partition hop
 
@@ -112,12 +112,12 @@ registers.
 Each partition's share is a fifth of the period. It covers a clock-to-output
 delay of about 95 ps at the slow corner, a buffer that drives the port's
 load, and the 30 ps by which a port register may stand from the mean clock
-arrival. The top's share carries the far engine's 400 um of wire to the
-table access. A BUFx4 every 100 um on M5 takes about 50 ps a segment at the
-slow corner, so 400 um take about 210 ps with derate, and the rest is left
-for detours and for the skew between partition clock trees. The present L is
-smaller than the first estimate, and the far engine's request pins lie about
-220 um of wire from the table access, so the share holds with room.
+arrival. The top's share carries up to 400 um of wire. A BUFx4 every 100 um
+on M5 takes about 50 ps a segment at the slow corner, so 400 um take about
+210 ps with derate, and the rest is left for detours and for the skew
+between partition clock trees. The far engine's lane pins lie about 220 um
+of wire from the table access's along the band, and its lane stage splits
+that into two hops, so each holds with room.
 
 The port delay of a partition is the cycle less the uncertainty and its own
 share, 1111 - 33 - 222 = 856 ps, for inputs and outputs alike. The minimum
@@ -141,14 +141,13 @@ for the top's port buffer and the short wire.
    ``tbl_rsp_*``  610 ps             55 ps       665 ps
    ============== ================== =========== =================
 
-``rst_n_sync`` leaves the top's core reset synchronizer and gates
+``rst_n_sync`` leaves the top's table pin gate copy and gates
 ``tbl_req_valid`` and ``tbl_rsp_ready`` with no register between, so its
 path ends at the table pins within the cycle. Against the reply pins'
-budget, the whole path has 413 ps. The top keeps 250 ps of it for the
-synchronizer's flip-flop and its wire to the table access, which must
-therefore stand within about 250 um of wire of the pin, and the partition
-163 ps for its two port buffers and the gate. The partition's input delay
-on ``rst_n_sync`` is 250 ps.
+budget, the whole path has 413 ps. The top keeps 250 ps of it for the copy,
+its test bypass and the wire, and the partition 163 ps for its two port
+buffers and the gate. The partition's input delay on ``rst_n_sync`` is
+250 ps.
 
 Cluster ports
 -------------
@@ -190,8 +189,11 @@ Floorplan
 
 The cluster is an L, a 3:2 rectangle with its northeast quarter notched out
 for the lookup engines. The four engines stand two by two in the west half,
-the table access lies in the southeast quarter against the notch floor, and
-a band of top logic runs along the whole south edge under them.
+the table access lies in the southeast quarter under the notch floor, and
+a band of top logic runs along the whole south edge under them. Rows of port
+buffers run between the table access and the notch floor, and rows of the
+same height along the north edge of the west half. Each engine's lane stage
+stands in the band halfway along its lanes.
 
 .. figure:: images/ppe_cluster.png
 
@@ -329,30 +331,33 @@ synthesized netlist.
    Figure                                               Value
    ==================================================== ===================
    engine die                                           70.56 x 62.64 um
-   table access die                                     142.24 x 45.63 um
-   top cells, with scan twins                           3,896 um2
+   table access die                                     142.24 x 45.36 um
+   top cells, with scan twins                           4,298 um2
    half width from the engine block                     143.35 um
-   half width from the area at 50% top density          126.41 um
+   half width from the area at 50% top density          127.92 um
    die, rounded to sites and pairs of rows              286.74 x 191.16 um
    notch                                                143.37 x 95.58 um
-   top rows, outside the partitions                     15,237 um2
+   top rows, outside the partitions                     14,968 um2
    ==================================================== ===================
 
-The engine block sets the outline. The top's own cells fill a quarter of
-its rows at the floorplan and 35% after repair. The band is 52 um high under
-the engines and 49 um under the table access, from the south edge of the die.
-The partitions stand as listed below.
+The engine block sets the outline. The top's own cells fill 29% of its rows
+at the floorplan and 46% after repair. Every partition stands eight rows
+(2.16 um) lower than the north edge and the notch floor would allow, so that
+the partitions' floors stay level with one another and the band keeps its
+shape against them. The band is 50.76 um high under the engines and
+46.98 um under the table access, from the south edge of the die. The
+partitions stand as listed below.
 
 .. table:: Partition places
 
    ================== ==================== =========== ==================================
    Instance           Lower left corner    Orientation Place
    ================== ==================== =========== ==================================
-   ``u_engine0``      (1.15, 127.44) um    R0          northwest, west column
-   ``u_engine1``      (71.71, 127.44) um   R0          northwest, east column
-   ``u_engine2``      (1.15, 52.92) um     R0          west half, lower row, west column
-   ``u_engine3``      (71.71, 52.92) um    R0          west half, lower row, east column
-   ``u_table_access`` (143.42, 48.87) um   R0          southeast, against the notch floor
+   ``u_engine0``      (1.15, 125.28) um    R0          northwest, west column
+   ``u_engine1``      (71.71, 125.28) um   R0          northwest, east column
+   ``u_engine2``      (1.15, 50.76) um     R0          west half, lower row, west column
+   ``u_engine3``      (71.71, 50.76) um    R0          west half, lower row, east column
+   ``u_table_access`` (143.42, 46.98) um   R0          southeast, under the notch floor
    ================== ==================== =========== ==================================
 
 The partitions' x positions lie on a grid of 0.144 um, which the pins' M3
@@ -383,14 +388,29 @@ Cluster pins
 The cluster's pins stand on the edges of the L as listed below. Pins on a
 side edge take M4 and M6, pins on the north and south edges M5 and M7. Each
 table pin stands on the notch floor straight above the table access pin on
-its net, on that pin's layer, 1.08 um away, and repair leaves these wires
-unbuffered. Every other switching port gets a buffer before detailed
-placement, and repair leaves the wire between port and buffer alone.
+its net, on that pin's layer. Every switching port meets a buffer of the
+top, and repair leaves the wire between port and buffer alone.
 
-The pins on the north edge stand over the upper engines, where no cell of
-the top can stand. The trace register and the inverters on its outputs are
-therefore fenced in the top six rows of the channel between the engine
-rows, under the trace pins, so that each trace output crosses one engine.
+Of the eight rows under the notch floor, four are the table access's halo
+and four carry the table ports' buffers. The eight rows along the north
+edge of the west half leave four for the north ports' buffers in the same
+way. The stitching stage, after global placement, puts each table or north
+port's buffer in the free site of these rows nearest its pin and fixes it,
+holds a table port's wire to the table access pin as well, and fills the
+rows' other sites with filler cells, so that no other cell stands there.
+With those fillers in place, a round of the repair on extracted wires can
+fail at its fill step and be undone (``runs/cluster_ports.rst``, section
+Lane stages).
+Reply inputs and the request ready inputs take a delay cell (HB1xp67) for
+hold at the table access, the rest BUFx2. Global placement keeps its
+cells out of these rows with a soft blockage, since fixed cells there before
+it made the placer raise its target density to 0.71 and skip its
+routability passes (``runs/cluster_ports.rst``). The ports of the west and
+south edges have their buffers in the row nearest their pins.
+
+The trace register and its reset flip-flop are fenced in the top six rows
+of the channel between the engine rows, under the trace pins, so that each
+trace output crosses one engine on its way to its buffer at the north edge.
 
 .. table:: Cluster pin edges
 
@@ -403,6 +423,54 @@ rows, under the trace pins, so that each trace output crosses one engine.
    ``hresetn``
    ``tbl_*``                                        notch floor    over the table access pins
    ================================================ ============== ===========================
+
+Lane stages
+-----------
+
+Each engine's lane stage stands in a box of its own in the band, with its
+registers, clock gates, reset flip-flop and the logic and inverters on its
+lanes. The stitching stage moves it there after global placement, which
+would leave it at the table access, and takes off the buffers that global
+placement had put on its lanes. The box is placed halfway along the lanes'
+route, from the mean of the engine's lane pins down into the band, along it
+and up to the mean of the table access pins of that engine, whose length
+the table gives. A box whose
+middle falls under the east engine column moves to the nearer side of it,
+since that stretch of the band carries every lane to the table access and
+the upper east engine's lanes come down into it. Boxes stand at least a
+box's width apart. Each box is three times as high as it is wide and
+filled to 30%, since every register in it ends two long wires, and its top
+stands 10.8 um under the partitions' halo, below the strip that the
+partitions' pins crowd.
+
+.. table:: Lane stage boxes from the present RTL
+
+   ================== ============== ===================================== ==========
+   Stage              Engine         Box, lower left to upper right        Route
+   ================== ============== ===================================== ==========
+   ``u_lane_stage0``  ``u_engine0``  (61.35, 3.24) to (71.71, 35.10) um    263 um
+   ``u_lane_stage1``  ``u_engine1``  (142.27, 3.51) to (152.69, 35.10) um  222 um
+   ``u_lane_stage2``  ``u_engine2``  (163.14, 3.24) to (173.60, 35.10) um  236 um
+   ``u_lane_stage3``  ``u_engine3``  (184.04, 3.24) to (194.44, 35.10) um  196 um
+   ================== ============== ===================================== ==========
+
+Each half of the far engine's lanes is about 130 um along this route, and
+its global routes run 155 um from the stage to the engine and 135 um from
+the table access to the stage in the median.
+
+Resets and pin gates
+--------------------
+
+Each top unit's second reset flip-flop (``u_reset_dispatcher``,
+``u_reset_assembler`` and ``u_reset_registers``) moves after global
+placement to the median place of its unit's registers, so that the reset's
+wide tree starts inside the unit. The trace register's stands in the trace
+fence and each lane stage's in its box. Each pin gate copy is fixed beside
+its pins after global placement, with the test bypass and the cells
+between it and its pin in the same row. ``u_gate_hdr_in`` stands in the row
+nearest ``hdr_in_tready`` at the west edge, ``u_gate_hdr_out`` in the row
+nearest ``hdr_out_tvalid`` at the south edge, and ``u_gate_table`` in the row
+under the table access's ``rst_n_sync`` pin.
 
 Routing layers
 --------------
@@ -453,9 +521,12 @@ At the cluster, the tree builder starts each partition by the latency that
 its view gives, the latest of its registers. Buffers before each
 partition's clock pin then bring the mean of the partition's registers, read
 from its own final clock report, to the top's own mean, within 12 ps. The
-table ports, which are timed against the mean on both sides of the notch and
-cannot be buffered, need that balance for hold. ``runs/clock_trees.rst``
-records how these choices were made.
+table ports, which are timed against the mean on both sides of the notch,
+need that balance for setup and hold. The global route after the tree makes
+the top's clock wires in the band longer than their estimate, by more than
+those to the partitions' pins, so that stage balances the partition clocks
+once more on its routed wires. ``runs/clock_trees.rst`` and
+``runs/cluster_ports.rst`` record how these choices were made.
 
 Routing
 =======
@@ -618,8 +689,11 @@ The cluster has eight chains at its pins, one clock domain each. Chains 0 to
 3 start in an engine and chain 4 in the table access, and each goes on
 through top flip-flops of the core clock, ordered in the same bands. Chains 5
 and 6 hold further core-clock flip-flops, and chain 7 the fabric clock's.
-The core clock's flip-flops are shared evenly among its seven chains. No
-chain ends on a synchronizer's first stage.
+The core clock's flip-flops are shared evenly among its seven chains. Each
+chain's run of top flip-flops is turned so that it ends on the flip-flop
+nearest the chain's scan output, and no chain ends on a synchronizer's first
+stage. The lane stages, reset flip-flops and pin gate copies move before the
+chains are ordered, so that each joins the chain by its final place.
 
 .. table:: Chains from the present RTL
 
@@ -628,11 +702,11 @@ chain ends on a synchronizer's first stage.
    ================== ====== ============ =========================================
    ppe_engine         0      2,170        ``scan_in`` to ``scan_out``
    ppe_table_access   0      2,436        ``scan_in`` to ``scan_out``
-   ppe_cluster        0-3    2,697 each   one engine, then 527 top flip-flops
-   ppe_cluster        4      2,697        table access, then 261 top flip-flops
-   ppe_cluster        5      2,697        top flip-flops, ``clk``
-   ppe_cluster        6      2,693        top flip-flops, ``clk``
-   ppe_cluster        7      174          top flip-flops, ``hclk``
+   ppe_cluster        0-3    2,828 each   one engine, then 659 top flip-flops
+   ppe_cluster        4      2,828        table access, then 392 top flip-flops
+   ppe_cluster        5      2,828        top flip-flops, ``clk``
+   ppe_cluster        6      2,826        top flip-flops, ``clk``
+   ppe_cluster        7      176          top flip-flops, ``hclk``
    ================== ====== ============ =========================================
 
 Every chain is within the limit of 3,000 flip-flops.

@@ -73,6 +73,25 @@ macros' or partitions' in brackets.
    rows 8, stitched      ppe_cluster      clock route    -125.8 ps    -847 ps    +4.0 ps  9        stopped 6,762 um2 (24,131 um2)
    rows 8, table only    ppe_cluster      final          -138.5 ps    -1,635 ps  +8.4 ps  3        0       6,546 um2 (24,131 um2)
    rows 19, table only   ppe_cluster      clock route    -2,322.1 ps  -1.2e6 ps  -175 ps  4        not run not kept
+   north rows, frozen    ppe_cluster      clock route    -139.6 ps    -1,061 ps  -7.3 ps  9        not run 6,821 um2 (24,131 um2)
+   lane stage RTL        ppe_cluster      synthesis      met (+1 ps)  0          not run  not run  not run 18,768 cells
+   lane fences, middle   ppe_cluster      clock route    -2,939.2 ps  -1.45e6 ps -301 ps  4        not run 9,984 um2 (24,131 um2)
+   lane fences, top      ppe_cluster      clock route    failed       not kept   not kept not kept not run not kept
+   lanes unplaced        ppe_cluster      clock route    -84.1 ps     -418 ps    +7.1 ps  8        not run 7,204 um2 (24,131 um2)
+   wide boxes, moved     ppe_cluster      clock route    -383.9 ps    -44,000 ps -72.5 ps 0        not run 8,332 um2 (24,131 um2)
+   wide boxes, cleared   ppe_cluster      clock route    failed       not kept   not kept not kept not run not kept
+   the same, no north    ppe_cluster      clock route    -326.2 ps    -39,669 ps -106 ps  1        not run 7,675 um2 (24,131 um2)
+   high boxes, top       ppe_cluster      clock route    -242.4 ps    -17,091 ps -12.3 ps 3        not run 8,277 um2 (24,131 um2)
+   high boxes, no north  ppe_cluster      clock route    -248.2 ps    -3,671 ps  -6.7 ps  5        not run 7,560 um2 (24,131 um2)
+   high boxes, lower     ppe_cluster      clock route    -62.7 ps     -1,511 ps  -44.0 ps 0        not run 7,426 um2 (24,131 um2)
+   the same, routed      ppe_cluster      detailed route not kept     not kept   not kept 12,041   stopped not kept
+   partition clocks      ppe_cluster      clock route    -55.9 ps     -525 ps    -11.4 ps 0        not run 7,427 um2 (24,131 um2)
+   boxes at 30%          ppe_cluster      clock route    -71.8 ps     -183 ps    -0.5 ps  1        not run 7,321 um2 (24,131 um2)
+   the same, routed      ppe_cluster      detailed route -94.7 ps     -292 ps    +3.0 ps  5,864    stopped not kept
+   the same, no north    ppe_cluster      clock route    -152.6 ps    -3,919 ps  -3.0 ps  3        not run 7,182 um2 (24,131 um2)
+   boxes clear of column ppe_cluster      clock route    0 (+1.6 ps)  0          +3.0 ps  2        not run 6,953 um2 (24,131 um2)
+   the same, routed      ppe_cluster      final          -13.2 ps     -26 ps     -2.9 ps  824      22      6,953 um2 (24,131 um2)
+   clean build 8461d36   ppe_cluster      final          -175.2 ps    -3,855 ps  +6.6 ps  1,616    0       7,195 um2 (24,131 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -87,7 +106,12 @@ missing. The "rows" runs drop every partition by that many rows for port
 buffers (``cluster_ports.rst``, section Port rows). The one routed with the
 routability passes stopped at its time limit with markers, so its DRC and
 overflow are the detailed route's, and the stitched one was stopped in
-detailed routing as it did not converge.
+detailed routing as it did not converge. The runs from "north rows, frozen"
+on are the tries at the north rows and at the top's lane stages
+(``cluster_ports.rst``, section Lane stages). Their stopped routes give the
+detailed route's own global route overflow and the figures that the router
+read when it stopped. The clean build of commit 8461d36 is the whole flow
+from an empty build folder, whose sign-off did not finish.
 
 The engine's select loop, from the wake register and slot state to the fetch
 address register, has 167 ps of slack through 13 levels of logic at the 52%
@@ -165,7 +189,7 @@ The runs that decided something have a record of their own.
    ``cluster_supply.rst``         M7 straps over the upper engines, pins along every strap
    ``cluster_route.rst``          table ports clear of the notch floor, delay cells for hold alone
    ``table_access_hold.rst``      budgets' reference picked on extracted wires, seven gates delayed
-   ``cluster_ports.rst``          scan inputs untimed in function, trace fence, port buffers at pins, no strip
+   ``cluster_ports.rst``          trace fence, port rows at the notch floor and the north edge, lane stages by script
    ``eco_revision.rst``           woken-first pick as an RTL patch, its tests and figures
    ``eco_layout.rst``             woken-first pick patched into the routed engine, LVT twins on the loop
    ============================== ===================================================================

@@ -362,6 +362,209 @@ the flow is the one of commit fb9d5dc. The 724 table ports stay unbuffered
 in ``signoff/pending`` with this figure, after three tries based on a
 diagnosis.
 
+Lane stages
+===========
+
+The top's RTL then changed after the freeze (``runs/rtl_freeze.rst``). Each
+engine's lanes pass through a lane stage of the top, which splits every
+lane between an engine and the table access into two cycles. The core
+reset's second stage is one flip-flop beside each top unit, and a copy of
+the pin gate stands beside each group of handshake pins. The top
+synthesized to 18,768 cells against its ceiling of 20,000, with 8,858
+registers. The runs below went from the floorplan with the partitions'
+final views at four threads, on the port rows of commit 5035705, and were
+judged at the global route after the clock tree. The two runs on the frozen
+RTL came first, and the first of them reproduced the record's -25.3 ps.
+
+North rows
+----------
+
+Each north port (scan, AHB-Lite, trace and ``hresetn``) now gets its buffer
+in the rows along the north edge of the west half, fixed by the stitching
+stage with the table ports' buffers, and the rows' other sites are filled.
+On the frozen RTL this cost the data lanes from the table access to the
+upper east engine 114 ps, as the earlier tries had found. With the lane
+stages the same rows cost nothing that a run can tell: without them the
+stage read -152.6 ps on ``hdr_in_tuser[8]`` to the dispatcher, against
+-71.8 ps with them, from the same flow. The north rows stay.
+
+Placing the stages
+------------------
+
+Each stage, its registers and clock gates with the logic and inverters on
+its lanes, is found by its instance name on the netlist. Its engine and
+table access pins are those that its registers drive or are driven by
+through one cell of logic and the buffers on the wires. The stage is then
+placed halfway along its lanes' route, from the mean of its engine pins down
+into the band, along it and up to the mean of its table access pins.
+
+Fences for the stages before global placement pushed the dispatcher, the
+core registers and the output assembler apart (the core registers' median
+moved from 165 um to 208 um), and the repair after the tree's global route
+then added up to 18,000 buffers in its first pass. The program broadcast
+from the core registers to the four engines took 28 to 36 buffers a bit.
+Fences at the top of the band went the same way and ended in a failed
+legal placement. Left to itself, global placement put all four stages at
+the top of the band under the table access, which is where the band had
+room, and the far engine's lanes ran about 220 um from its pins to its
+stage.
+
+The stitching stage therefore moves each stage after global placement, so
+that the units keep their places. Global placement had buffered the lanes
+towards the stage's first place, and the first move left the inverters in
+front of the engine's pins behind: ``u_lane_stage0.engine_data_word[10]``
+then ran east to its inverter at x = 162 um and back, through 29 cells,
+at -383.9 ps. The move now takes the lanes' buffers off and the logic and
+inverters along. Boxes twice as wide as high at the top of the band made
+hot spots at each box in the congestion map, since every lane leaves a
+box along its short side. Boxes three times as high as wide, their tops 40
+rows under the partitions' halo, spread the lanes over the band's height.
+
+The tree's global route then made the top's registers 76 ps later and the
+table access's pin only 39 ps later, so the table ports missed setup by
+62.7 ps and hold by 44.0 ps against the top's reference register. The
+partition clocks are now balanced once more after the repairs of that stage
+(``balance_partition_clocks`` in ``flow/ppe_cluster.tcl``).
+
+The detailed routes of the high boxes 40 rows lower did not converge. With
+the capacity steps under the partitions' floors they stood at 21,784
+markers after five iterations, and at 22,852 without the steps, so the
+steps do not decide it. The markers stood at x = 120 to 160 um, where the
+boxes of ``u_lane_stage1`` and ``u_lane_stage2`` abutted under the lower east
+engine. Boxes filled to 30% and kept a box's width apart fell from 72,537
+markers to 1,935 in six iterations, all of them between x = 120 and 150 um,
+and then stayed between 1,100 and 4,400 for the 35 minutes more that an
+hour's limit gave them. That stretch of the band, under the
+east engine column, carries every lane to the table access, and the upper
+east engine's lanes come down into it across the lower east engine's pins.
+A box whose middle falls under that column now moves to the nearer side of
+it, and the boxes east of it keep a box's width apart. The first repair of
+the stage then inserted 8,140 buffers, near the frozen RTL's 7,578, and the
+stage met setup and hold.
+
+The table below gives every try at the global route after the tree, one run
+of each.
+
+.. table:: Global route after the clock tree
+
+   ===================================================== ===== ========== ============ ========== ========= =========
+   Try                                                   North Setup      TNS          Hold       Overflow  Top cell
+                                                         rows  at SS      at SS        at FF      edges     area um2
+   ===================================================== ===== ========== ============ ========== ========= =========
+   frozen RTL, table port rows (commit 5035705)          no    -25.3 ps   -179 ps      +11.6 ps   3         6,546
+   frozen RTL, and the north rows                        yes   -139.6 ps  -1,061 ps    -7.3 ps    9         6,821
+   fences in the band's middle before global placement   yes   -2,939 ps  -1.45e6 ps   -301 ps    4         9,984
+   the same without the north rows                       no    stopped    \-           \-         \-        \-
+   fences at the top of the band                         yes   failed     \-           \-         \-        \-
+   no placement of the stages                            yes   -84.1 ps   -418 ps      +7.1 ps    8         7,204
+   wide boxes at the top, moved after placement          yes   -383.9 ps  -44,000 ps   -72.5 ps   0         8,332
+   the same with the lanes' buffers off, logic along     yes   failed     \-           \-         \-        \-
+   the same without the north rows                       no    -326.2 ps  -39,669 ps   -105.5 ps  1         7,675
+   high boxes at the top of the band                     yes   -242.4 ps  -17,091 ps   -12.3 ps   3         8,277
+   high boxes 40 rows lower                              no    -248.2 ps  -3,671 ps    -6.7 ps    5         7,560
+   high boxes 40 rows lower                              yes   -62.7 ps   -1,511 ps    -44.0 ps   0         7,426
+   the same, partition clocks balanced again             yes   -55.9 ps   -525 ps      -11.4 ps   0         7,427
+   boxes at 30%, a box's width apart                     yes   -71.8 ps   -183 ps      -0.5 ps    1         7,321
+   the same without the north rows                       no    -152.6 ps  -3,919 ps    -3.0 ps    3         7,182
+   boxes clear of the east engine column                 yes   +1.6 ps    0            +3.0 ps    2         6,953
+   ===================================================== ===== ========== ============ ========== ========= =========
+
+The run without the north rows was stopped once the repairs had put in
+36,231 buffers. In the two failed runs the legal placement after the repairs
+found 23,412 and 19,072 sites too few. The worst paths of the failed tries
+ran through chains of 20 to 50 repair buffers that wandered through the
+band, for example in the first try with fences:
+
+::
+
+    slack ps levels  start                                                        end
+  -2939.2    119  hresetn                                                      ahb_hreadyout
+  -1771.5     51  u_lane_stage1.engine_wake_valid[2]$_DFF_P_/QN                u_engine1/wake_valid[2]
+
+In the kept layout every lane has at least 150 ps in hand at the global
+route, as the table below shows.
+
+.. table:: Worst setup slack of the lanes, kept layout, global route after the tree
+
+   ============== ================ ================ ===================== =====================
+   Stage          Engine to stage  Stage to engine  Stage to table access Table access to stage
+   ============== ================ ================ ===================== =====================
+   u_lane_stage0  +222.8 ps        +277.1 ps        +150.9 ps             +468.3 ps
+   u_lane_stage1  +176.1 ps        +185.5 ps        +287.3 ps             +567.1 ps
+   u_lane_stage2  +334.2 ps        +303.2 ps        +253.0 ps             +556.7 ps
+   u_lane_stage3  +429.6 ps        +394.5 ps        +193.8 ps             +462.4 ps
+   ============== ================ ================ ===================== =====================
+
+The units' reset flip-flops keep +149.9 ps, the pin gate copies +147.4 ps to
+the table pins, and ``rst_n`` +147.9 ps. The far engine's lanes with one
+load run 155 um from its stage to its pins and 135 um from the table access
+to its stage in the median of their global routes, against 126 um and
+137 um along the straight route, and 182 um and 161 um at most.
+
+Routed lane stages
+------------------
+
+The kept layout's detailed route fell from 16,008 markers to 23 and stopped
+there, with the router's note that it gave up on the same cells twice. It
+read -13.2 ps at SS and -3.1 ps of hold at FF on its extracted wires, and
+the first round of repair on them was undone at its fill step:
+
+::
+
+   [ERROR DPL-0050] No fillers found for LVTN.
+   [WARNING RCX-0913] Round 1 failed: DPL-0050
+   [INFO RCX-0912] Round 1 undone: DPL-0050.
+
+The layout kept 22 markers, six of them M7 shorts over the lower engines,
+and sign-off's electrical and timing checks ran on it (``--only electrical``
+and ``--only timing``, each in a folder of its own). The port buffer item
+passed with no port left unbuffered, and every slew and load item passed,
+so the pending row of the electrical check goes. Setup at SS in the
+functional mode met with +7.4 ps. Two items missed, as below.
+
+::
+
+   fail hold/func/FF: -0.003395 ns (at least 0), tbl_req_ready[2] to u_table_access/tbl_req_ready[2]
+   fail output_setup/shift/SS: -0.099269 ns (at least 0), rst_n to hdr_in_tready
+
+The request ready inputs met the table access's pins through a plain
+buffer, and the fixed port buffer leaves hold repair nothing to work on,
+so they now take the delay cell that the reply inputs have (commit
+7d199ee). In shift mode ``rst_n`` runs about 190 um from its pin on the
+south edge to the pin gate copy at the west edge and through it to
+``hdr_in_tready``. The functional repair does not see that path, since the
+bypass is closed there, and the common constraints bounded it by the
+functional cycle. The shift constraints now bound the reset pins by one
+shift cycle (commit 7d199ee), and sign-off's slack check of the same
+layout with them passed that item and every setup item, with the hold
+item above left (``--only slack,exceptions``, exceptions passed).
+
+Clean build of commit 8461d36
+-----------------------------
+
+The whole flow ran once more from an empty build folder at commit 8461d36,
+which holds the flow of commit 463df76 with the two changes above. The
+repair rounds on extracted wires then ran, and the detailed route closed
+with 0 markers and 0 wiring faults, but global placement had come out
+otherwise, and the lane stage boxes with it:
+
+::
+
+   u_lane_stage0   u_engine0   409 cells, box 61.35 3.24 71.71 35.10, route 263.0 um
+   u_lane_stage1   u_engine1   409 cells, box 142.27 3.51 152.69 35.10, route 222.3 um
+   u_lane_stage2   u_engine2   410 cells, box 163.14 3.24 173.60 35.10, route 235.5 um
+   u_lane_stage3   u_engine3   409 cells, box 184.04 3.24 194.44 35.10, route 196.4 um
+
+The middle of ``u_lane_stage1``'s route fell under the east engine column,
+nearer its east side, so the box moved east of the column, and the lanes
+from ``u_engine1`` to it grew to about 1 ns of buffers through the band.
+The flow's own timing at the final stage read -175.2 ps of setup at SS on
+``u_engine1/req_key[20]`` to ``u_lane_stage1.key_low[20]``, with +6.6 ps of
+hold at FF. The global route after the tree had read -33.4 ps. The rule
+that moves a box off the column must therefore keep each box on its
+engine's side of the route, and it is not yet fixed. The whole sign-off of
+that build did not finish.
+
 Not checked
 ===========
 

@@ -7,6 +7,11 @@ Sign-off Runs
 Clean run
 =========
 
+This run is of the frozen top, before the top's RTL changed after the
+freeze (``runs/rtl_freeze.rst``). A clean build of the changed design at
+commit 8461d36 ran its flow to the end, but its sign-off did not finish
+(``runs/cluster_ports.rst``, section Clean build of commit 8461d36).
+
 The design was built and signed off by ``make signoff
 SIGNOFF_FLAGS=--record`` in a fresh checkout of commit 6a31791 with an empty
 build folder, placed beside the locked limits so that the lock check

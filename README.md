@@ -43,8 +43,9 @@ below gives what was run on it, with the commit and run of each figure.
 | Scan chains | 8, at most 3,000 flip-flops | 8, longest 2,828 (stitched netlist) | yes |
 | Port buffers | a buffer at every switching port | sign-off's electrical check passes on the routed port rows (commit 463df76) | yes |
 | Setup at SS, cluster | slack at least 0 | +7.4 ps in sign-off's slack check of the commit 463df76 layout with the constraints of commit 7d199ee | yes |
-| Hold at FF, cluster | slack at least 0 | -3.4 ps on `tbl_req_ready[2]` in that run; commit 7d199ee gives those inputs a delay cell, not yet routed | no |
-| Routing, cluster | clean | 22 router markers and 4 wiring faults left in the commit 463df76 layout | no |
+| Hold at FF, cluster | slack at least 0 | -3.4 ps on `tbl_req_ready[2]` in that run; with the delay cell of commit 7d199ee, +6.6 ps in the flow's own timing of the clean build of commit 8461d36 | yes, flow's timing |
+| Routing, cluster | clean | 22 router markers and 4 wiring faults left in the commit 463df76 layout; 0 and 0 in the clean build of commit 8461d36 | yes, in the later build |
+| Setup at SS, cluster, clean build | slack at least 0 | -175.2 ps in the flow's own timing of the clean build of commit 8461d36, sign-off not finished | no |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches (commit d5690e8) | yes |
 
 The last whole clean run is of commit 6a31791, with the frozen top:
@@ -90,9 +91,14 @@ no whole sign-off run yet. Its layout with the port rows passes the port
 buffer item and setup, but in the last routed try (commit 463df76) hold at
 FF missed by 3.4 ps on two table ready inputs, and the detailed route left
 22 markers and 4 wiring faults around the lane stages' boxes
-(`runs/cluster_ports.rst`, section Lane stages). The pending list is empty,
-so every item that fails in the next clean run will be open until it is
-fixed or listed there with its figure and cause.
+(`runs/cluster_ports.rst`, section Lane stages). The flow of this commit
+then ran whole from an empty build folder at commit 8461d36. It routed the
+cluster with no marker and no wiring fault and met hold, but global
+placement came out otherwise, the stitching stage moved one lane stage's
+box away from its engine, and the flow's own timing read -175.2 ps of setup
+at SS on that engine's request lanes. That build's sign-off did not
+finish. The setup miss stands in `signoff/pending` for both clusters with
+this figure and cause.
 
 The ECO cluster's frozen check now starts from the base top's final
 netlist and keeps its ports, netlist, clock tree and logic. It ran and
