@@ -9,8 +9,23 @@ Clean run
 
 This run is of the frozen top, before the top's RTL changed after the
 freeze (``runs/rtl_freeze.rst``). A clean build of the changed design at
-commit 8461d36 ran its flow to the end, but its sign-off did not finish
-(``runs/cluster_ports.rst``, section Clean build of commit 8461d36).
+commit 8461d36 (``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh
+checkout beside the locked limits, empty build folder) ran its flow to the
+end (``runs/cluster_ports.rst``, section Clean build of commit 8461d36).
+Its three partition runs ended as below, with the changed top in their
+testbench, and the clusters' runs had not finished when this was written,
+so ``runs/signoff.csv`` was not taken from it.
+
+::
+
+   SIGNOFF PASS ppe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ppe_table_access: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ppe_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Their setup and hold slacks, IR drop, power and cell counts equal those of
+the run below. The bench figures of those runs are 5.66 cycles per header,
+a reply wake of 5 cycles and 7.57 cycles from reply to issue for the base,
+and 5.62, 5 and 5.13 for the ECO.
 
 The design was built and signed off by ``make signoff
 SIGNOFF_FLAGS=--record`` in a fresh checkout of commit 6a31791 with an empty

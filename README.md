@@ -84,9 +84,13 @@ estimates.
 
 ## Status
 
-The design is not signed off. The engine, in both revisions, and the
-table access passed their whole sign-off in the clean run of commit
-6a31791, and their RTL and layouts are unchanged since. The changed top has
+The design is not signed off. In the clean build of commit 8461d36, a
+fresh checkout beside the locked limits with an empty build folder, the
+engine, the ECO engine and the table access ended SIGNOFF PASS, the lock
+check and the testbench with the changed top included, at +15.2 / +8.6 ps,
++12.0 / +7.7 ps and +8.6 / +6.4 ps of setup at SS and hold at FF, as in the
+clean run of commit 6a31791. The clusters' whole runs of that build had not
+finished when this was written. The changed top has
 no whole sign-off run yet. Its layout with the port rows passes the port
 buffer item and setup, but in the last routed try (commit 463df76) hold at
 FF missed by 3.4 ps on two table ready inputs, and the detailed route left
@@ -96,8 +100,7 @@ then ran whole from an empty build folder at commit 8461d36. It routed the
 cluster with no marker and no wiring fault and met hold, but global
 placement came out otherwise, the stitching stage moved one lane stage's
 box away from its engine, and the flow's own timing read -175.2 ps of setup
-at SS on that engine's request lanes. That build's sign-off did not
-finish. The setup miss stands in `signoff/pending` for both clusters with
+at SS on that engine's request lanes. The setup miss stands in `signoff/pending` for both clusters with
 this figure and cause.
 
 The ECO cluster's frozen check now starts from the base top's final
