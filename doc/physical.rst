@@ -65,17 +65,21 @@ paths for setup are used.
 The raw resets reach only the first flip-flop of their synchronizers, which
 sample them on their own clock. Each raw reset is timed on its domain's
 clock with no input delay and no hold check, and is bounded to one cycle of
-that domain, which in shift mode, where the pin passes its synchronizer,
-also covers the handshakes that it gates, output delay included.
+that domain. In shift mode the pin passes its synchronizer and reaches the
+handshakes through the pin gates' test bypass, which stands beside the
+pins, far from the reset pins, so the bound is one cycle of the shift
+clock there, output delay included.
 
 .. table:: Bounds on the raw resets
 
-   ============== ===================== ========= ==========================================
-   Port           Level                 Bound     Paths
-   ============== ===================== ========= ==========================================
-   rst_n          ppe_cluster           1111 ps   core synchronizer, in shift mode the core handshakes
-   hresetn        ppe_cluster           4000 ps   fabric synchronizer, in shift mode ``ahb_hreadyout``
-   ============== ===================== ========= ==========================================
+   ============== ============ ========= ==========================================================
+   Port           Mode         Bound     Paths
+   ============== ============ ========= ==========================================================
+   rst_n          func         1111 ps   core synchronizer
+   rst_n          shift        10000 ps  core synchronizer, the core handshakes through the bypass
+   hresetn        func         4000 ps   fabric synchronizer
+   hresetn        shift        10000 ps  fabric synchronizer, ``ahb_hreadyout``
+   ============== ============ ========= ==========================================================
 
 The core synchronizer's output is copied into three pin gate flip-flops,
 one beside each group of handshake pins, and in shift mode each gate passes
@@ -571,10 +575,8 @@ their whole sign-off runs of the clean run (``runs/signoff_runs.rst``), and
 the cluster's from sign-off's timing check of its layout with the lane
 stages (``runs/cluster_ports.rst``). The cluster's rest on the partitions'
 views, and flat timing across the hierarchy reads its setup 6.3 ps worse
-and its hold 2.1 ps better. In shift mode the path from ``rst_n`` through
-the bypass of ``u_gate_hdr_in`` to ``hdr_in_tready`` misses its bound by
-31.6 ps. The SRAM macros have typical views only, so every slack through
-them is an estimate.
+and its hold 2.1 ps better. The SRAM macros have typical views only, so
+every slack through them is an estimate.
 
 .. table:: Routed levels
 

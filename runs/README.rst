@@ -92,6 +92,7 @@ macros' or partitions' in brackets.
    boxes clear of column ppe_cluster      clock route    0 (+1.6 ps)  0          +3.0 ps  2        not run 6,953 um2 (24,131 um2)
    the same, routed      ppe_cluster      final          -13.2 ps     -26 ps     -2.9 ps  824      22      6,953 um2 (24,131 um2)
    ready inputs delayed  ppe_cluster      final          -175.2 ps    -3,855 ps  +6.6 ps  1,616    0       7,195 um2 (24,131 um2)
+   clean build 8461d36   ppe_cluster      final          -175.2 ps    -3,855 ps  +6.6 ps  1,616    0       7,195 um2 (24,131 um2)
    gate buffers off      ppe_cluster      final          -91.7 ps     -1,548 ps  +5.5 ps  1,319    0       6,961 um2 (24,131 um2)
    port rows blocked     ppe_cluster      final          0 (+27.0 ps) 0          +7.1 ps  1,319    0       7,007 um2 (24,131 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
@@ -112,7 +113,10 @@ detailed routing as it did not converge. The runs from "north rows, frozen"
 on are the tries at the north rows and at the top's lane stages
 (``cluster_ports.rst``, section Lane stages). Their stopped routes give the
 detailed route's own global route overflow and the figures that the router
-read when it stopped.
+read when it stopped. The clean build of commit 8461d36 is the whole flow
+from an empty build folder, whose sign-off did not finish. It matches the
+"ready inputs delayed" try, and both lost the repair rounds on extracted
+wires, which the port rows' fillers stopped until "port rows blocked".
 
 The engine's select loop, from the wake register and slot state to the fetch
 address register, has 167 ps of slack through 13 levels of logic at the 52%
