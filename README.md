@@ -45,7 +45,7 @@ below gives what was run on it, with the commit and run of each figure.
 | Setup at SS, cluster | slack at least 0 | +7.4 ps in sign-off's slack check of the commit 463df76 layout with the constraints of commit 7d199ee | yes |
 | Hold at FF, cluster | slack at least 0 | -3.4 ps on `tbl_req_ready[2]` in that run; with the delay cell of commit 7d199ee, +6.6 ps in the flow's own timing of the clean build of commit 8461d36 | yes, flow's timing |
 | Routing, cluster | clean | 22 router markers and 4 wiring faults left in the commit 463df76 layout; 0 and 0 in the clean build of commit 8461d36 | yes, in the later build |
-| Setup at SS, cluster, clean build | slack at least 0 | -175.2 ps in the flow's own timing of the clean build of commit 8461d36, sign-off not finished | no |
+| Setup at SS, cluster, clean build | slack at least 0 | -175.2 ps in the flow's own timing of the clean build of commit 8461d36 (repair rounds undone); +26.7 ps on the commit 6665f56 layout, sign-off's timing group passing | yes, at 6665f56 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches (commit d5690e8) | yes |
 
 The last whole clean run is of commit 6a31791, with the frozen top:
@@ -95,13 +95,16 @@ no whole sign-off run yet. Its layout with the port rows passes the port
 buffer item and setup, but in the last routed try (commit 463df76) hold at
 FF missed by 3.4 ps on two table ready inputs, and the detailed route left
 22 markers and 4 wiring faults around the lane stages' boxes
-(`runs/cluster_ports.rst`, section Lane stages). The flow of this commit
-then ran whole from an empty build folder at commit 8461d36. It routed the
-cluster with no marker and no wiring fault and met hold, but global
-placement came out otherwise, the stitching stage moved one lane stage's
-box away from its engine, and the flow's own timing read -175.2 ps of setup
-at SS on that engine's request lanes. The setup miss stands in `signoff/pending` for both clusters with
-this figure and cause.
+(`runs/cluster_ports.rst`, section Lane stages). The clean build of
+commit 8461d36 routed the cluster with no marker and met hold, but read
+-175.2 ps of setup at SS in the flow's own timing, since every round of
+the repair on extracted wires was undone at its fill step while the port
+rows held filler cells. The flow of commit 6665f56 holds those rows by
+hard blockages until the detailed route's fillers and keeps all three
+rounds. Its routed cluster has no marker and no wiring fault, setup +26.7 ps
+at SS and hold +5.0 ps at FF, and sign-off's electrical and timing groups
+pass on both clusters; the other sign-off groups and a clean run have not
+been run on it. The pending list is empty.
 
 The ECO cluster's frozen check now starts from the base top's final
 netlist and keeps its ports, netlist, clock tree and logic. It ran and
