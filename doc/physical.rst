@@ -570,12 +570,11 @@ into the build folder, whose M4 obstruction covers the whole macro, as the
 fakeram's does. Signal wires then reach its pins from the channel alone.
 
 The routed levels reach the figures below at the slow corner for setup and
-the fast corner for hold, on extracted parasitics. The partitions' come from
-their whole sign-off runs of the clean run (``runs/signoff_runs.rst``), and
-the cluster's from sign-off's timing check of its layout with the lane
-stages (``runs/cluster_ports.rst``). The cluster's rest on the partitions'
-views, and flat timing across the hierarchy reads its setup 6.3 ps worse
-and its hold 2.1 ps better. The SRAM macros have typical views only, so
+the fast corner for hold, on extracted parasitics, from the whole sign-off
+runs of the clean run of commit 5e50219 (``runs/signoff_runs.rst``, section
+1), with cell areas as sign-off counts them. The cluster's rest on the
+partitions' views, and flat timing across the hierarchy reads its setup
+6.3 ps worse and its hold 2.1 ps better. The SRAM macros have typical views only, so
 every slack through them is an estimate.
 
 .. table:: Routed levels
@@ -585,8 +584,8 @@ every slack through them is an estimate.
    ================== ============ ============ =============== ============= ============
    ppe_engine         +15.2 ps     +8.6 ps      0               61.8%         1,396 um2
    ppe_table_access   +8.6 ps      +6.4 ps      0               61.9%         2,555 um2
-   ppe_cluster        +26.7 ps     +5.0 ps      0               not judged    7,007 um2
-   ppe_engine, ECO    +15.2 ps     +6.1 ps      0               62.4%         1,410 um2
+   ppe_cluster        +26.7 ps     +5.0 ps      0               not judged    6,962 um2
+   ppe_engine, ECO    +12.0 ps     +7.7 ps      0               62.4%         1,410 um2
    ================== ============ ============ =============== ============= ============
 
 The engine's router leaves four markers between the obstructions of two

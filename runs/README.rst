@@ -95,6 +95,7 @@ macros' or partitions' in brackets.
    clean build 8461d36   ppe_cluster      final          -175.2 ps    -3,855 ps  +6.6 ps  1,616    0       7,195 um2 (24,131 um2)
    gate buffers off      ppe_cluster      final          -91.7 ps     -1,548 ps  +5.5 ps  1,319    0       6,961 um2 (24,131 um2)
    port rows blocked     ppe_cluster      final          0 (+27.0 ps) 0          +7.1 ps  1,319    0       7,007 um2 (24,131 um2)
+   clean run 5e50219     ppe_cluster      final          0 (+27.0 ps) 0          +7.1 ps  1,319    0       7,007 um2 (24,131 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -116,7 +117,10 @@ detailed route's own global route overflow and the figures that the router
 read when it stopped. The clean build of commit 8461d36 is the whole flow
 from an empty build folder, whose sign-off did not finish. It matches the
 "ready inputs delayed" try, and both lost the repair rounds on extracted
-wires, which the port rows' fillers stopped until "port rows blocked".
+wires, which the port rows' fillers stopped until "port rows blocked". The
+clean run of commit 5e50219 is the whole flow and sign-off from an empty
+build folder (``signoff_runs.rst``, section 1); its routed DEF equals that
+of "port rows blocked" byte for byte.
 
 The engine's select loop, from the wake register and slot state to the fetch
 address register, has 167 ps of slack through 13 levels of logic at the 52%

@@ -630,6 +630,16 @@ rounds ran.
    u_lane_stage2   u_engine2   410 cells, box 163.14 3.24 173.60 35.10, route 235.5 um
    u_lane_stage3   u_engine3   409 cells, box 184.04 3.24 194.44 35.10, route 196.4 um
 
+Clean run of commit 5e50219
+---------------------------
+
+The whole flow and sign-off ran from an empty build folder at commit
+5e50219, which holds the flow of commit 6665f56 (``signoff_runs.rst``,
+section 1). The routed cluster's DEF equals that of the kept layout byte for
+byte, and every configuration, both clusters included, ended SIGNOFF PASS,
+with setup +26.7 ps at SS and hold +5.0 ps at FF at the cluster, DRC and LVS
+clean, and sign-off's electrical check finding a buffer at every port.
+
 Own checks
 ==========
 
@@ -668,10 +678,11 @@ diagnosis did not find inside the placer why fixed cells in the port rows
 raise its target density. The lanes' lengths are those of the global route
 after the tree, not of the detailed route. The project's floorplan check
 knows neither the lane stage boxes nor the north rows' buffers. Sign-off ran
-its electrical and timing groups alone on the routed clusters; its layout,
-logic, function and deck checks, DRC among them, were not run on the lane
-stage layout. The
+its electrical and timing groups alone on the routed clusters while these
+tries ran; its whole run, DRC among them, passed later on the same layout
+in the clean run of commit 5e50219. The
 partitions were built once, before the flow changes of this record, and
 the scripts that they share with the cluster changed since only on the
 cluster's own paths, apart from the constraint check's list of timing model
-notes.
+notes; the clean run of commit 5e50219 rebuilt them with the current
+scripts, and their sign-off figures came out unchanged.

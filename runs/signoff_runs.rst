@@ -4,28 +4,180 @@ Sign-off Runs
 
 .. sectnum::
 
-Clean run
-=========
+Clean run of commit 5e50219
+===========================
 
-This run is of the frozen top, before the top's RTL changed after the
-freeze (``runs/rtl_freeze.rst``). A clean build of the changed design at
-commit 8461d36 (``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh
-checkout beside the locked limits, empty build folder) ran its flow to the
-end (``runs/cluster_ports.rst``, section Clean build of commit 8461d36).
-Its three partition runs ended as below, with the changed top in their
-testbench, and the clusters' runs had not finished when this was written,
-so ``runs/signoff.csv`` was not taken from it.
+This is the run of the design as it stands, with the top's lane stages,
+reset stages and pin gate copies (``runs/rtl_freeze.rst``, section Change
+after the freeze) and the port rows. ``make -j3 signoff
+SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 5e50219 with an
+empty build folder, placed beside the locked limits so that the lock check
+compared them. It took 160 minutes: the flow of both revisions of every
+level to GDS and views in 37, the three partition runs side by side in 24,
+both clusters' runs side by side in 95 (DRC alone 94), and the project's
+own checks in 5. Every configuration's run wrote its figures into
+``runs/signoff.csv``. The routed cluster's DEF equals byte for byte that of
+the try "port rows blocked" of ``runs/README.rst``, built at commit 6665f56
+in another folder, so the flow repeated exactly at four threads.
+
+Verdicts
+--------
+
+Every configuration ends SIGNOFF PASS, the lock check included. Every
+check of each is PASS, or N/A with the reason given.
 
 ::
 
    SIGNOFF PASS ppe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ppe_table_access: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ppe_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ppe_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ppe_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Their setup and hold slacks, IR drop, power and cell counts equal those of
-the run below. The bench figures of those runs are 5.66 cycles per header,
-a reply wake of 5 cycles and 7.57 cycles from reply to issue for the base,
-and 5.62, 5 and 5.13 for the ECO.
+The N/A reasons are the ones sign-off prints: ASAP7 has no antenna rules,
+no committed view is listed as rebuilt, no fault is planted through
+sign-off (the project's planted faults run in ``make ci`` and ``make
+signoff``), the partitions have no lower level, ``record`` writes and does
+not compare, and only the ECO revisions freeze a start.
+
+Excerpts of the clusters' runs, with the notes that say what a check left
+out or estimated:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 157 s                      (ppe_cluster_eco)
+   PASS  electrical   13 of 13 items passed, 640 s
+   PASS  slack        36 of 36 items passed, 645 s
+           note: timed by the project's Liberty views as given, not flat: ppe_engine, ppe_table_access
+   PASS  lvs          7 of 7 items passed, 1280 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  ir           2 of 2 items passed, 2230 s
+           note: static, with ideal supplies: VDD over its 205 pin shapes on M7; VSS over its 207 pin shapes on M7
+   PASS  mutants      2 of 2 items passed, 4409 s
+   PASS  drc          3 of 3 items passed, 5661 s
+           note: the deck ran on 116 of the die's 580 windows; --seed draws others
+           note: 78473 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  goals        3 of 3 items passed, 0 s
+
+The ECO cluster's frozen check started from the base top's final netlist
+and kept its ports, netlist, clock tree and logic; its goals include the
+top's cells added, removed and resized (0) and the reply-to-issue latency
+(5.13 cycles, at most 5.5). The mutant check left the four survivors listed
+in ``runs/mutants.rst`` (section Top change after the freeze), the same
+draw as before: 27 of 30 caught, and 19 of 20 control mutants.
+
+Figures
+-------
+
+Slacks are at SS (0.63 V, 100 C) for setup and FF for hold, on extracted
+parasitics. Timing through the SRAMs, power and IR drop rest on the SRAMs'
+typical-only views and are estimates.
+
+.. table:: Figures of the clean run of commit 5e50219
+
+   ===================== =========== =========== ======== ========== ============ ============== ============================
+   Configuration         Setup, SS   Hold, FF    IR drop  Power      Synth cells  All levels     ECO cells
+   ===================== =========== =========== ======== ========== ============ ============== ============================
+   ``ppe_engine``        +15.2 ps    +8.6 ps     0.41%    38.1 mW    5,955        5,953          not applicable
+   ``ppe_table_access``  +8.6 ps     +6.4 ps     0.64%    55.1 mW    14,000       13,949         not applicable
+   ``ppe_engine_eco``    +12.0 ps    +7.7 ps     0.41%    38.2 mW    5,989        5,987          125 added, 0 moved,
+                                                                                                 129 resized
+   ``ppe_cluster``       +26.7 ps    +5.0 ps     0.88%    219.1 mW   18,763       56,515         not applicable
+   ``ppe_cluster_eco``   +26.7 ps    +5.0 ps     0.88%    219.4 mW   18,763       56,651         top: 0 added, removed
+                                                                                                 or resized
+   ===================== =========== =========== ======== ========== ============ ============== ============================
+
+.. table:: Bench figures of the clean run (sign-off's testbench on the RTL)
+
+   ===================== ================== ============= ================ ===================
+   Configuration         Cycles per header  Reply wake    Reply to issue   Four tables
+   ===================== ================== ============= ================ ===================
+   base                  5.66               5 cycles      7.57 cycles      5.79
+   ECO                   5.62               5 cycles      5.13 cycles      5.83
+   ===================== ================== ============= ================ ===================
+
+Coverage at the cluster was 99.6% of lines and 98.8% of branches.
+
+Own checks
+----------
+
+The project's own checks passed, and each failed on its planted fault.
+
+.. table:: Own checks of the clean run of commit 5e50219
+
+   ================================ ==================================================================
+   Check                            Result
+   ================================ ==================================================================
+   clock skew and insertion         engine 43.9 ps, table access 55.7 ps, cluster 37.7 ps at SS;
+                                    cluster insertion 459 to 531 ps at SS
+   layout (utilization, channels,   10, 13 and 8 items passed at engine, table access and cluster;
+   SLVT share)                      routed utilization 61.8% and 61.9%, channels 0, 11.88 and
+                                    1.15 um, no SLVT cell
+   scan shift, base                 8 chains, longest 2,828 flip-flops, 0 of 256 bits wrong in each,
+                                    handshake pins low in all 6,167 samples
+   scan shift, ECO                  8 chains, longest 2,829 flip-flops, 0 of 256 bits wrong in each,
+                                    handshake pins low in all 6,169 samples
+   flat timing, base                functional setup +20.4 ps at SS, hold +7.1 ps at FF;
+                                    shift setup +211.3 ps at SS
+   flat timing, ECO                 functional setup +18.4 ps at SS, hold +7.1 ps at FF
+   ECO swaps                        129 swapped, all on paths through the ECO's 125 cells
+   ECO equivalence                  equivalent to the patched RTL, not equivalent to the base RTL
+   ECO cluster DEF                  13 sections equal the base's, a moved engine fails
+   ================================ ==================================================================
+
+The ECO engine's own clock and layout checks are not part of ``make
+signoff``; run by hand on this build with the same scripts
+(``scripts/check_clock.py``, ``scripts/check_routed.py``), they gave 47.3 ps
+of skew at SS and 62.4% routed utilization, both passing. The partitions'
+placed utilization in this build is 52.4% (engine) and 54.3% (table access),
+from the flow's report of detailed placement.
+
+Worst paths
+-----------
+
+The cluster's five worst paths of the functional mode, at SS for setup and
+FF for hold. The partitions' are those of the run of commit 6a31791 below,
+path for path and slack for slack, since neither partition changed.
+
+.. table:: Cluster's five worst setup paths at SS
+
+   ======== ============================== ==============================================================
+   Slack    From                           To
+   ======== ============================== ==============================================================
+   +26.7 ps ``hdr_in_tuser[8]``            ``u_dispatcher.ready_q``
+   +27.6 ps ``u_engine0/read_data[93]``    ``u_output_assembler.buffer_channel[0].buffer_row[1].data[93]``
+   +29.4 ps ``hdr_in_tuser[8]``            ``u_dispatcher.channel_slot[0][0]``
+   +29.7 ps ``u_engine0/read_data[93]``    ``u_output_assembler.buffer_channel[0].buffer_row[5].data[93]``
+   +31.5 ps ``u_engine0/read_data[93]``    ``u_output_assembler.buffer_channel[0].buffer_row[2].data[93]``
+   ======== ============================== ==============================================================
+
+.. table:: Cluster's five worst hold paths at FF
+
+   ======== ================================================ ========================================================
+   Slack    From                                             To
+   ======== ================================================ ========================================================
+   +5.0 ps  ``tbl_req_ready[2]``                             ``u_table_access`` (its pin ``tbl_req_ready[2]``)
+   +6.2 ps  ``tbl_req_ready[3]``                             ``u_table_access`` (its pin ``tbl_req_ready[3]``)
+   +6.6 ps  ``u_lane_stage3.key_high[18]``                   ``u_lane_stage3.key_low[18]``
+   +7.1 ps  ``u_output_assembler...buffer_row[4].data[79]``  ``u_output_assembler.buffer_channel[1].buffer_row[6].data[79]``
+   +7.2 ps  ``u_output_assembler...buffer_row[7].data[7]``   ``u_output_assembler.buffer_channel[1].buffer_row[6].data[7]``
+   ======== ================================================ ========================================================
+
+The thinnest hold margins are the request ready inputs into the table
+access, behind their delay cells (``runs/cluster_ports.rst``, section Lane
+stages), where flat timing reads +7.1 ps. The worst setup is the
+first-beat flag into the dispatcher, as in every run, and the output
+assembler's paths from engine 0's read data cross the west half to the
+south band through ten buffers.
+
+Clean run of commit 6a31791, frozen top
+=======================================
+
+A clean build of the changed design at commit 8461d36 ran between this run
+and the one above. Its three partition runs ended SIGNOFF PASS with the
+figures above, its flow undid the repair rounds on extracted wires
+(``runs/cluster_ports.rst``, section Clean build of commit 8461d36), and its
+cluster runs did not finish, so nothing was recorded from it.
 
 The design was built and signed off by ``make signoff
 SIGNOFF_FLAGS=--record`` in a fresh checkout of commit 6a31791 with an empty
