@@ -170,6 +170,63 @@ first-beat flag into the dispatcher, as in every run, and the output
 assembler's paths from engine 0's read data cross the west half to the
 south band through ten buffers.
 
+Release runs
+------------
+
+``signoff run signoff/CONFIG.toml --release`` ran on each configuration
+in a second clean build of the same sources, since the machine that held
+the first build restarted before its release runs ended. The build ran in
+a fresh clone checked out at commit ae332e3, which adds only the clean run's
+records and documents to commit 5e50219 (``make -j3 handoff eco-engine
+eco-cluster``, 22 minutes), and each configuration wrote to a folder of
+its own. Sign-off was version 1.6d. The three partitions ran side by side
+at one job each (39 to 52 minutes); the two clusters ran after them, side
+by side at seven jobs each (42 minutes, DRC alone 41). With ``--release`` the
+``record`` check compares the figures with ``runs/signoff.csv`` instead
+of writing them, and it passed at every configuration, so the second
+build repeated the first within sign-off's tolerances.
+
+::
+
+   SIGNOFF PASS ppe_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ppe_table_access: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ppe_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ppe_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ppe_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Excerpts of the clusters' release runs (``ppe_cluster``, then
+``ppe_cluster_eco`` where it differs):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 86 s                       (ppe_cluster_eco)
+   PASS  mutants      2 of 2 items passed, 2094 s
+   PASS  drc          3 of 3 items passed, 2468 s
+           note: the deck ran on 116 of the die's 580 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s                        (ppe_cluster_eco)
+   PASS  record       19 of 19 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s                      (ppe_cluster_eco)
+
+The cluster's figures in the release run are those of the record: setup
++26.7 ps at SS, hold +5.0 ps at FF, 219.14 mW (219.42 mW for the ECO
+revision), 18,763 top cells and 0 top cells changed by the ECO. The
+mutant check left the same four survivors at both clusters (5, 13, 22 and
+93), which ``runs/mutants.rst`` lists with their answers (section Top
+change after the freeze).
+
+Two tries before these did not count. From a checkout of commit 5e50219,
+whose ``runs/signoff.csv`` holds the figures of the run of commit 6a31791,
+``record`` failed at both partitions (the reply-to-wake latency recorded
+as 4 cycles, measured 5). With the clusters started beside the partitions
+instead of after them, ``levels`` failed at both clusters, since no
+partition run had yet judged the partitions' GDS, and so did ``record`` on
+the cluster's power (11.59 mW, the top alone, against 219.14 mW recorded).
+The runs above are the partitions' release runs and the clusters' runs
+started after they passed.
+
 Clean run of commit 6a31791, frozen top
 =======================================
 

@@ -72,7 +72,8 @@ The frozen top's last clean run (commit 6a31791) is kept in
 Every configuration ended SIGNOFF PASS in the clean run of commit 5e50219:
 `ppe_engine`, `ppe_table_access`, `ppe_engine_eco`, `ppe_cluster` and
 `ppe_cluster_eco`, with the lock check compared and nothing on the pending
-list. The project's own checks of the routed layouts passed in the same run,
+list. Their release runs passed too, and release 1.1 is the first
+signed-off release (section Releases). The project's own checks of the routed layouts passed in the same run,
 each failing on its planted fault.
 
 Sign-off's DRC runs the kit's deck on a sample of windows (116 of the
@@ -132,9 +133,16 @@ handshake pins (`constraints/ppe_cluster.shift.sdc`).
 | Release | Commit | Records from | Signed off |
 |---|---|---|---|
 | 1.0 | fb9d5dc | the clean run of commit f5df3d5, whose ECO engine had 281 LVT twins | no: both clusters open |
+| 1.1 | ae332e3 | the clean run of commit 5e50219 | yes: every configuration SIGNOFF PASS with `--release` |
 
-Release 1.1 waits on `signoff run --release` of each configuration of this
-build.
+Release 1.1 is commit ae332e3: the sources of commit 5e50219 with the
+records of its clean run. `signoff run signoff/CONFIG.toml --release` (signoff
+1.6d) ended SIGNOFF PASS at each of the five configurations, on a second
+clean build of that commit, with the `record` check comparing every figure
+with `runs/signoff.csv` (`runs/signoff_runs.rst`, section 1, Release
+runs). The partitions' release runs go first and the clusters' after
+them, since a cluster's `levels` check and its power take the partitions'
+runs under `build/signoff`.
 
 ## Building and testing
 
