@@ -151,17 +151,17 @@ handoff_dir  = $(HANDOFF)/$(1)/$(2)
 
 # $(1) revision, $(2) level, $(3) final folder, $(4) views folder, $(5) GDS
 define handoff_rules
-$(call handoff_dir,$(1),$(2))/collected: $(3)/$(2).odb $(foreach corner,$(CORNERS),$(4)/views_$(corner)/$(2).lib) $(5) flow/handoff_sdc.tcl
+$(call handoff_dir,$(1),$(2))/collected: $(3)/$(2).odb $(3)/$(2).spef $(foreach corner,$(CORNERS),$(4)/views_$(corner)/$(2).lib) $(5) flow/handoff_sdc.tcl
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	cp $(5) $(3)/$(2).def $(3)/$(2).v $(3)/$(2).spef $(4)/views_slow/$(2).lef $$(@D)/
 	$$(foreach corner,$(CORNERS),cp $(4)/views_$$(corner)/$(2).lib $$(@D)/$(2)_$$(corner).lib;)
-	$$(foreach mode,$(MODES),LEVEL=$(2) STAGE_DIR=$(3) INPUT_DB=$(3)/$(2).odb MODE=$$(mode) OUTPUT=$$(@D)/$(2).$$(mode).sdc \
+	$$(foreach mode,$(MODES),LEVEL=$(2) STAGE_DIR=$(3) INPUT_DB=$(3)/$(2).odb SPEF=$(3)/$(2).spef MODE=$$(mode) OUTPUT=$$(@D)/$(2).$$(mode).sdc \
 	  $$(call place_and_route,handoff_sdc,$$(@D)) || exit 1;)
 	touch $$@
 endef
-# The final stage writes the GDS beside its database.
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final/$(level).gds: $(BUILD)/$(level)/final/$(level).odb))
-$(eval $(BUILD)/ppe_engine_eco/final/ppe_engine.gds: $(BUILD)/ppe_engine_eco/final/ppe_engine.odb)
+# The final stage writes the GDS and parasitics beside its database.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final/$(level).gds $(BUILD)/$(level)/final/$(level).spef: $(BUILD)/$(level)/final/$(level).odb))
+$(eval $(BUILD)/ppe_engine_eco/final/ppe_engine.gds $(BUILD)/ppe_engine_eco/final/ppe_engine.spef: $(BUILD)/ppe_engine_eco/final/ppe_engine.odb)
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,base,$(level),$(BUILD)/$(level)/final,$(BUILD)/$(level),$(BUILD)/$(level)/final/$(level).gds)))
 $(eval $(call handoff_rules,eco,ppe_engine,$(BUILD)/ppe_engine_eco/final,$(BUILD)/ppe_engine_eco,$(BUILD)/ppe_engine_eco/final/ppe_engine.gds))

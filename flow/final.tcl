@@ -41,7 +41,9 @@ write_gds -tech $platform/KLayout/asap7.lyt -cells $cells -allow_empty {fake.*} 
 # stands as the record of them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $stage/$level.spef
-read_spef $stage/$level.spef
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner $stage/$level.spef
+}
 
 # The budgets' reference register is picked again on the extracted wires,
 # as sign-off picks it.
