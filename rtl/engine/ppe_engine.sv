@@ -452,13 +452,15 @@ module ppe_engine
 
   // The data of a woken slot is written within four cycles of its wake-up,
   // and the slot's first header access comes six cycles after it at the
-  // earliest, so the access sees the reply.
+  // earliest, so the access sees the reply. A reset in those cycles clears
+  // the slot and the reply's data, so the write is then not owed.
   for (genvar s = 0; s < SLOTS; s++) begin : g_reply_check
     a_reply_before_access : assert property (@(posedge clk) disable iff (!checking)
-      $past(woken[s], 4) |-> (reply_write && reply_slot == SLOT_BITS'(s)) ||
-                             $past(reply_write && reply_slot == SLOT_BITS'(s), 1) ||
-                             $past(reply_write && reply_slot == SLOT_BITS'(s), 2) ||
-                             $past(reply_write && reply_slot == SLOT_BITS'(s), 3));
+      $past(woken[s], 4) && !reset && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3) && !$past(reset, 4)
+        |-> (reply_write && reply_slot == SLOT_BITS'(s))
+           || $past(reply_write && reply_slot == SLOT_BITS'(s), 1)
+           || $past(reply_write && reply_slot == SLOT_BITS'(s), 2)
+           || $past(reply_write && reply_slot == SLOT_BITS'(s), 3));
   end
 
   ppe_check_enable u_check_enable (
