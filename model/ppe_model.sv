@@ -376,6 +376,7 @@ module ppe_model
     .rst                (core_pipe_2),
     .hclk               (hclk),
     .hrst               (fabric_pipe_2),
+    .hrst_early         (fabric_pipe_1),
     .hrst_gate_n        (fabric_sync_2),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),

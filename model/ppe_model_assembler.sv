@@ -42,11 +42,12 @@ module ppe_model_assembler
   // State
   // ==========================================================================
 
-  // ---------------------------------------------------------------- done input registers and queue
+  // ---------------------------------------------------------------- done input registers and queues
   logic [3:0]        done_slot_q [ENGINES];
-  logic [5:0]        done_queue [DONE_DEPTH];
-  logic [5:0]        queue_head;
-  logic [6:0]        queue_count;
+  logic [3:0]        done_queue  [ENGINES][SLOTS];
+  logic [3:0]        queue_head  [ENGINES];
+  logic [4:0]        queue_count [ENGINES];
+  logic [1:0]        last_engine;
 
   // ---------------------------------------------------------------- readout channels
   logic [1:0]        give_channel;
@@ -77,29 +78,30 @@ module ppe_model_assembler
 
   logic [5:0]        head;
   logic              give;
-  logic              engine_busy;
+  logic [3:0]        engine_busy;
+  logic [3:0]        engine_ready;
+  logic [1:0]        give_engine;
   logic [3:0]        engine_request;
   logic [3:0]        engine_requests_seen;
   logic              request [READ_CHANNELS];
   logic              out_taken;
   logic              out_load;
   logic [7:0]        filled_next [READ_CHANNELS];
-  logic [5:0]        push_slot [ENGINES];
-  logic [5:0]        push_index [ENGINES];
-  logic [2:0]        push_count;
+  logic [3:0]        push_index [ENGINES];
 
   always_comb begin
-    head = done_queue[queue_head];
-
     // one readout from an engine at a time
-    engine_busy = 1'b0;
+    engine_busy = '0;
     for (int c = 0; c < READ_CHANNELS; c++)
-      if (channel_next[c] != 4'd8 && channel_engine[c] == head[5:4])
-        engine_busy = 1'b1;
+      if (channel_next[c] != 4'd8)
+        engine_busy[channel_engine[c]] = 1'b1;
 
-    give = queue_count != '0
-           && channel_next[give_channel] == 4'd8
-           && !engine_busy;
+    for (int e = 0; e < ENGINES; e++)
+      engine_ready[e] = queue_count[e] != '0 && !engine_busy[e];
+
+    give_engine = first_after_4(engine_ready, last_engine);
+    head        = {give_engine, done_queue[give_engine][queue_head[give_engine]]};
+    give        = engine_ready != '0 && channel_next[give_channel] == 4'd8;
 
     engine_request       = '0;
     engine_requests_seen = '0;
@@ -126,12 +128,8 @@ module ppe_model_assembler
           filled_next[c] |= 8'b1 << return_row[e][RETURN_STAGES-1];
     end
 
-    push_count = '0;
-    for (int e = 0; e < ENGINES; e++) begin
-      push_slot[e]   = {2'(e), done_slot_q[e]};
-      push_index[e]  = 6'(queue_head + 6'(queue_count) + 6'(push_count));
-      push_count     = push_count + 3'(done_event[e]);
-    end
+    for (int e = 0; e < ENGINES; e++)
+      push_index[e] = queue_head[e] + 4'(queue_count[e]);
 
     free = '0;
     for (int e = 0; e < ENGINES; e++)
@@ -148,7 +146,7 @@ module ppe_model_assembler
     for (int e = 0; e < ENGINES; e++) begin
       done_slot_q[e] <= done_slot[4*e +: 4];
       if (done_event[e])
-        done_queue[push_index[e]] <= push_slot[e];
+        done_queue[e][push_index[e]] <= done_slot_q[e];
     end
 
     if (give) begin
@@ -193,8 +191,11 @@ module ppe_model_assembler
     if (rst) begin
       done_event         <= '0;
       done_event_illegal <= '0;
-      queue_head         <= '0;
-      queue_count        <= '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_head[e]  <= '0;
+        queue_count[e] <= '0;
+      end
+      last_engine        <= 2'd3;
       give_channel       <= '0;
       for (int c = 0; c < READ_CHANNELS; c++) begin
         channel_next[c]   <= 4'd8;
@@ -210,11 +211,16 @@ module ppe_model_assembler
     end else begin
       done_event         <= done_valid;
       done_event_illegal <= done_illegal & done_valid;
-      queue_head         <= give ? queue_head + 6'd1 : queue_head;
-      queue_count        <= queue_count + 7'(push_count) - 7'(give);
+      for (int e = 0; e < ENGINES; e++) begin
+        if (give && give_engine == 2'(e))
+          queue_head[e] <= queue_head[e] + 4'd1;
+        queue_count[e] <= queue_count[e] + 5'(done_event[e]) - 5'(give && give_engine == 2'(e));
+      end
 
-      if (give)
+      if (give) begin
         give_channel <= next_channel(give_channel);
+        last_engine  <= give_engine;
+      end
       for (int c = 0; c < READ_CHANNELS; c++) begin
         if (give && give_channel == 2'(c))
           channel_next[c] <= '0;
@@ -254,8 +260,9 @@ module ppe_model_assembler
     if (checks_armed && !rst) begin
       if (engine_requests_seen != '0)
         $error("ppe_model_assembler: two readout channels on one engine port");
-      if (queue_count + 7'(push_count) > 7'(DONE_DEPTH))
-        $error("ppe_model_assembler: done queue overflow");
+      for (int e = 0; e < ENGINES; e++)
+        if (queue_count[e] + 5'(done_event[e]) > 5'(SLOTS))
+          $error("ppe_model_assembler: done queue %0d overflow", e);
     end
   end
 

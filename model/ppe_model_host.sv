@@ -10,6 +10,7 @@ module ppe_model_host
   input  logic         rst,
   input  logic         hclk,
   input  logic         hrst,
+  input  logic         hrst_early,
   input  logic         hrst_gate_n,
 
   input  logic         ahb_hsel,
@@ -34,9 +35,12 @@ module ppe_model_host
   input  logic [63:0]  allocated
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     HOST_IDLE,
     HOST_FABRIC,
+    HOST_WRITE_1,
+    HOST_WRITE_2,
+    HOST_WRITE_3,
     HOST_CORE_WAIT,
     HOST_CORE_REQUEST,
     HOST_CORE_DONE,
@@ -82,6 +86,7 @@ module ppe_model_host
   logic              request_sync_2;
   logic              request_seen;
   logic              core_ready;
+  logic [2:0]        settle;
   logic              acknowledge;
   logic [31:0]       core_rdata;
   logic              core_error;
@@ -130,13 +135,19 @@ module ppe_model_host
       address_q <= ahb_haddr;
       write_q   <= ahb_hwrite;
     end
-    if (state == HOST_CORE_WAIT && core_ready_sync_2 && !acknowledge_sync_2) begin
+    // A write's data is taken at the first edge of its data phase. Its request
+    // rises three edges later, and only if hresetn was high at that edge and
+    // at the address edge.
+    if (state == HOST_CORE_WAIT && core_ready_sync_2 && !acknowledge_sync_2 && !hrst_early) begin
       request_address <= address_q;
       request_write   <= write_q;
-      request_wdata   <= ahb_hwdata;
-      request_mask    <= prog_mask;
-      request_row     <= prog_addr;
-      request_lo      <= prog_lo;
+    end
+    if (state == HOST_WRITE_1
+        || (state == HOST_CORE_WAIT && !write_q && core_ready_sync_2 && !acknowledge_sync_2 && !hrst_early)) begin
+      request_wdata <= ahb_hwdata;
+      request_mask  <= prog_mask;
+      request_row   <= prog_addr;
+      request_lo    <= prog_lo;
     end
     if (state == HOST_CORE_REQUEST && acknowledge_sync_2)
       response_rdata <= core_rdata;
@@ -157,10 +168,16 @@ module ppe_model_host
         endcase
 
       case (state)
+        HOST_WRITE_1:
+          state <= core_ready_sync_2 ? HOST_WRITE_2 : HOST_ERROR_1;
+        HOST_WRITE_2:
+          state <= core_ready_sync_2 ? HOST_WRITE_3 : HOST_ERROR_1;
+        HOST_WRITE_3:
+          state <= core_ready_sync_2 ? HOST_CORE_WAIT : HOST_ERROR_1;
         HOST_CORE_WAIT:
           if (!core_ready_sync_2) begin
             state <= HOST_ERROR_1;
-          end else if (!acknowledge_sync_2) begin
+          end else if (!acknowledge_sync_2 && !hrst_early) begin
             request <= 1'b1;
             state   <= HOST_CORE_REQUEST;
           end
@@ -186,7 +203,7 @@ module ppe_model_host
           else if (address_bad || (core_register(ahb_haddr) && !core_ready_sync_2))
             state <= HOST_ERROR_1;
           else if (core_register(ahb_haddr))
-            state <= HOST_CORE_WAIT;
+            state <= ahb_hwrite ? HOST_WRITE_1 : HOST_CORE_WAIT;
           else
             state <= HOST_FABRIC;
       endcase
@@ -198,7 +215,7 @@ module ppe_model_host
   // ==========================================================================
 
   always_comb begin
-    act = request_sync_2 && !request_seen && !rst;
+    act = request_sync_2 && !request_seen && core_ready && !rst;
 
     for (int e = 0; e < ENGINES; e++)
       holding[e] = allocated[16*e +: 16] != '0;
@@ -231,12 +248,17 @@ module ppe_model_host
       prog_data  <= {request_wdata, request_lo};
     end
 
-    // Core-ready rises once the request is seen low after a reset, so a
-    // transfer left waiting by a short reset still ends with ERROR.
-    if (rst)
+    // Core-ready rises once the request is seen low after a reset, and not
+    // before the fourth cycle, so a transfer left waiting by a short reset,
+    // or held before its request, still ends with ERROR.
+    if (rst) begin
+      settle     <= '0;
       core_ready <= 1'b0;
-    else if (!request_sync_2)
-      core_ready <= 1'b1;
+    end else begin
+      settle <= {settle[1:0], 1'b1};
+      if (settle[2] && !request_sync_2)
+        core_ready <= 1'b1;
+    end
 
     // A request still high when the reset ends counts as seen, so it is not performed.
     if (rst) begin

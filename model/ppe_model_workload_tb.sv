@@ -7,14 +7,15 @@ module ppe_model_workload_tb
   import ppe_pkg::*;
   import ppe_model_pkg::*;
 #(
-  parameter int LATENCY     = 64,
   parameter int PICK_POLICY = 0,
   parameter bit FOUR_TABLES = 1'b0
 );
 
-  localparam int  WARMUP_HEADERS   = 64;
-  localparam int  MEASURED_HEADERS = 400;
-  localparam int  CYCLE_LIMIT      = 100000;
+  localparam int  FIRST_MEASURED   = 6000;
+  localparam int  LAST_MEASURED    = 12000;
+  localparam int  MEASURED_HEADERS = LAST_MEASURED - FIRST_MEASURED;
+  localparam int  CYCLE_LIMIT      = 12 * LAST_MEASURED;
+  localparam int  LATENCIES [9]    = '{8, 16, 24, 30, 32, 40, 48, 56, 64};
   localparam real HEADER_LIMIT     = 6.0;
   localparam int  REPLY_DEPTH      = 64;
 
@@ -159,6 +160,10 @@ module ppe_model_workload_tb
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Each latency gets its own stream, started on an empty cluster.
+  int latency;
+  int segment_start = 0;
+
   // ==========================================================================
   // Headers and their expected results
   // ==========================================================================
@@ -203,7 +208,7 @@ module ppe_model_workload_tb
   logic [1023:0]   sent_headers [256];
 
   always_comb begin
-    hdr_in_tvalid = streaming;
+    hdr_in_tvalid = streaming || in_beat != 2'd0;
     hdr_in_tdata  = header_contents(in_header)[256*in_beat +: 256];
     hdr_in_tlast  = in_beat == 2'd3;
     hdr_in_tuser  = {in_beat == 2'd0, 8'(in_header)};
@@ -243,7 +248,7 @@ module ppe_model_workload_tb
             $fatal(1, "table %0d: hash %08h does not match its key", t, tbl_req_hash[32*t +: 32]);
           if (tail - head == REPLY_DEPTH)
             $fatal(1, "table %0d: more than %0d replies outstanding", t, REPLY_DEPTH);
-          due[tail % REPLY_DEPTH]  <= cycle + LATENCY;
+          due[tail % REPLY_DEPTH]  <= cycle + latency;
           tag[tail % REPLY_DEPTH]  <= tbl_req_tag[8*t +: 8];
           data[tail % REPLY_DEPTH] <= lookup_reply({tbl_req_key[64*t +: 64], key_low}, t);
           tail <= tail + 1;
@@ -261,7 +266,8 @@ module ppe_model_workload_tb
   int            out_headers = 0;
   logic [1:0]    out_beat    = '0;
   logic [1023:0] out_header;
-  int            first_beat_cycle [WARMUP_HEADERS + MEASURED_HEADERS + 1];
+  int            first_measured_cycle;
+  int            last_measured_cycle;
 
   always @(posedge clk)
     if (hdr_out_tvalid) begin
@@ -274,8 +280,10 @@ module ppe_model_workload_tb
         $fatal(1, "output header %0d: tlast on beat %0d", out_headers, out_beat);
       if (hdr_out_tuser[8] != (out_beat == 2'd0))
         $fatal(1, "output header %0d: first-beat flag on beat %0d", out_headers, out_beat);
-      if (out_beat == 2'd0 && out_headers <= WARMUP_HEADERS + MEASURED_HEADERS)
-        first_beat_cycle[out_headers] <= cycle;
+      if (out_beat == 2'd0 && out_headers == segment_start + FIRST_MEASURED)
+        first_measured_cycle <= cycle;
+      if (out_beat == 2'd0 && out_headers == segment_start + LAST_MEASURED)
+        last_measured_cycle <= cycle;
       if (out_beat == 2'd3) begin
         if (received != header_result(sent_headers[hdr_out_tuser[7:0]]))
           $fatal(1, "output header %0d (sequence %0d): contents differ from the program's result",
@@ -290,7 +298,8 @@ module ppe_model_workload_tb
 
   // These read model internals over the measured headers, to show which unit
   // holds the figure back when it misses.
-  logic measuring = 1'b0;
+  logic measuring      = 1'b0;
+  logic clear_counters = 1'b0;
   int   measured_cycles    = 0;
   int   queue_sum          = 0;
   int   queue_empty        = 0;
@@ -298,26 +307,42 @@ module ppe_model_workload_tb
   int   gives_same_engine  = 0;
   logic [1:0] given_engine = '0;
   int   no_free_slot       = 0;
-  int   give_same_engine   = 0;
+  int   held_for_engine    = 0;
   int   output_idle        = 0;
   int   issued    [ENGINES] = '{default: 0};
   int   replayed  [ENGINES] = '{default: 0};
+  int   queued;
+
+  always_comb begin
+    queued = 0;
+    for (int e = 0; e < ENGINES; e++)
+      queued += int'(u_model.u_assembler.queue_count[e]);
+  end
 
   always @(posedge clk) begin
-    measuring <= out_headers >= WARMUP_HEADERS && out_headers < WARMUP_HEADERS + MEASURED_HEADERS;
-    if (measuring) begin
+    measuring <= out_headers >= segment_start + FIRST_MEASURED && out_headers < segment_start + LAST_MEASURED;
+    if (clear_counters) begin
+      measured_cycles   <= 0;
+      queue_sum         <= 0;
+      queue_empty       <= 0;
+      gives             <= 0;
+      gives_same_engine <= 0;
+      no_free_slot      <= 0;
+      held_for_engine   <= 0;
+      output_idle       <= 0;
+    end else if (measuring) begin
       measured_cycles <= measured_cycles + 1;
-      queue_sum       <= queue_sum + int'(u_model.u_assembler.queue_count);
-      queue_empty     <= queue_empty + int'(u_model.u_assembler.queue_count == '0);
+      queue_sum       <= queue_sum + queued;
+      queue_empty     <= queue_empty + int'(queued == 0);
       if (u_model.u_assembler.give) begin
         gives             <= gives + 1;
         gives_same_engine <= gives_same_engine + int'(u_model.u_assembler.head[5:4] == given_engine);
       end
       if (u_model.u_dispatcher.in_beat == 2'd0 && !hdr_in_tready)
         no_free_slot <= no_free_slot + int'(u_model.u_dispatcher.eligible == '0);
-      if (u_model.u_assembler.queue_count != '0
+      if (queued != 0
           && u_model.u_assembler.channel_next[u_model.u_assembler.give_channel] == 4'd8 && !u_model.u_assembler.give)
-        give_same_engine <= give_same_engine + 1;
+        held_for_engine <= held_for_engine + 1;
       output_idle <= output_idle + int'(!hdr_out_tvalid);
     end
     if (u_model.u_assembler.give)
@@ -326,17 +351,20 @@ module ppe_model_workload_tb
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_counters
     always @(posedge clk)
-      if (measuring) begin
+      if (clear_counters) begin
+        issued[e]   <= 0;
+        replayed[e] <= 0;
+      end else if (measuring) begin
         issued[e]   <= issued[e] + int'(u_model.g_engine[e].u_engine.ex_valid);
         replayed[e] <= replayed[e] + int'(u_model.g_engine[e].u_engine.ex_replay);
       end
   end
 
   task automatic report_limits();
-    $display("measured cycles %0d: done queue mean %.2f, empty %0d, input held for a free slot %0d, output idle %0d",
+    $display("measured cycles %0d: done queues mean %.2f, all empty %0d, input held for a free slot %0d, output idle %0d",
              measured_cycles, real'(queue_sum) / real'(measured_cycles), queue_empty, no_free_slot, output_idle);
-    $display("readout: %0d headers given, %0d from the engine of the header before, head held for the other channel's engine %0d",
-             gives, gives_same_engine, give_same_engine);
+    $display("readout: %0d headers given, %0d from the engine of the header before, held for an engine being read %0d",
+             gives, gives_same_engine, held_for_engine);
     for (int e = 0; e < ENGINES; e++)
       $display("engine %0d: instructions in EX %0d (%.2f a cycle), replayed %0d", e, issued[e],
                real'(issued[e]) / real'(measured_cycles), replayed[e]);
@@ -383,7 +411,10 @@ module ppe_model_workload_tb
       $fatal(1, "AHB-Lite read of %02h gave %08h (error %0d), expected %08h", address, rdata, error, expected);
   endtask
 
-  real cycles_per_header;
+  real   cycles_per_header;
+  real   worst = 0.0;
+  string missed = "";
+  int    start_cycle;
 
   initial begin
     // ---------------------------------------------------------------- hash check values
@@ -419,25 +450,47 @@ module ppe_model_workload_tb
     ahb_expect(REG_RUN, 32'hF);
 
     // ---------------------------------------------------------------- workload
-    @(negedge clk);
-    streaming = 1'b1;
-    while (out_headers <= WARMUP_HEADERS + MEASURED_HEADERS) begin
-      @(posedge clk);
-      if (cycle > CYCLE_LIMIT)
-        $fatal(1, "only %0d headers left the model in %0d cycles", out_headers, CYCLE_LIMIT);
-    end
+    // Input stays offered until the last measured header has left, then the
+    // cluster drains before the next latency.
+    foreach (LATENCIES[i]) begin
+      @(negedge clk);
+      latency        = LATENCIES[i];
+      segment_start  = out_headers;
+      start_cycle    = cycle;
+      clear_counters = 1'b1;
+      @(negedge clk);
+      clear_counters = 1'b0;
+      streaming      = 1'b1;
+      while (out_headers <= segment_start + LAST_MEASURED) begin
+        @(negedge clk);
+        if (cycle - start_cycle > CYCLE_LIMIT)
+          $fatal(1, "latency %0d: only %0d headers left the model in %0d cycles", latency,
+                 out_headers - segment_start, CYCLE_LIMIT);
+      end
+      streaming = 1'b0;
+      while (in_beat != 2'd0 || out_headers != in_header) begin
+        @(negedge clk);
+        if (cycle - start_cycle > 2 * CYCLE_LIMIT)
+          $fatal(1, "latency %0d: the model did not drain", latency);
+      end
 
-    cycles_per_header = real'(first_beat_cycle[WARMUP_HEADERS + MEASURED_HEADERS] - first_beat_cycle[WARMUP_HEADERS])
-                        / real'(MEASURED_HEADERS);
-    $display("latency %0d, pick policy %0d, %s program, headers in %0d, headers out %0d",
-             LATENCY, PICK_POLICY, FOUR_TABLES ? "four-table" : "workload", in_header, out_headers);
-    report_limits();
-    $display("FIGURE cycles_per_header %.2f", cycles_per_header);
+      cycles_per_header = real'(last_measured_cycle - first_measured_cycle) / real'(MEASURED_HEADERS);
+      $display("latency %0d, pick policy %0d, %s program, headers in %0d, headers out %0d",
+               latency, PICK_POLICY, FOUR_TABLES ? "four-table" : "workload", in_header - segment_start,
+               out_headers - segment_start);
+      report_limits();
+      $display("FIGURE cycles_per_header_l%0d %.2f", latency, cycles_per_header);
+      if (cycles_per_header > worst)
+        worst = cycles_per_header;
+      if (cycles_per_header > HEADER_LIMIT)
+        missed = {missed, $sformatf(" %.2f at latency %0d", cycles_per_header, latency)};
+    end
+    $display("FIGURE cycles_per_header %.2f", worst);
 
     // The four-table program has no limit of its own. Its figure is compared
     // between commits, so only its results are checked here.
-    if (!FOUR_TABLES && cycles_per_header > HEADER_LIMIT)
-      $fatal(1, "FAIL cycles_per_header %.2f is above %.1f", cycles_per_header, HEADER_LIMIT);
+    if (!FOUR_TABLES && missed != "")
+      $fatal(1, "FAIL cycles_per_header above %.1f:%s", HEADER_LIMIT, missed);
     $display("PASS");
     $finish;
   end

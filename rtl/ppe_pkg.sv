@@ -26,7 +26,7 @@ package ppe_pkg;
   localparam int LOAD_CHANNELS  = 2;
   localparam int READ_CHANNELS  = 3;
   localparam int REQ_DEPTH      = 2;
-  localparam int DONE_DEPTH     = ENGINES * SLOTS;
+  localparam int DONE_DEPTH     = SLOTS;
 
   // ---------------------------------------------------------------- opcodes
   localparam logic [6:0] OPC_LUI     = 7'b0110111;

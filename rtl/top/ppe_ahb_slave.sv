@@ -44,7 +44,10 @@ module ppe_ahb_slave
     PHASE_ERROR_FIRST,
     PHASE_ERROR_SECOND,
     PHASE_CORE_START,
-    PHASE_CORE_WAIT
+    PHASE_CORE_WAIT,
+    PHASE_WRITE_FIRST,
+    PHASE_WRITE_SECOND,
+    PHASE_WRITE_THIRD
   } phase_t;
 
   // ---------------------------------------------------------------- synchronizers
@@ -103,13 +106,19 @@ module ppe_ahb_slave
 
   // ---------------------------------------------------------------- transfer sequence
   logic raise;
+  logic capture;
   logic answer;
   logic prog_done;
 
   // A fabric reset can drop the request before its acknowledge returns. The
   // core answers within two hclk cycles, so the acknowledge is already seen
   // here when the first transfer after the reset would raise a new request.
-  assign raise     = (phase == PHASE_CORE_START) & core_ready_sync & ~acknowledge_sync;
+  //
+  // A write is raised three edges after its data is captured, when rst_early
+  // holds hresetn as seen at the capture edge and rst as seen at the address
+  // edge. A write whose master may have dropped it in reset never crosses.
+  assign raise     = (phase == PHASE_CORE_START) & core_ready_sync & ~acknowledge_sync & ~rst_early;
+  assign capture   = (phase == PHASE_WRITE_FIRST) | (raise & ~transfer_write);
   assign answer    = (phase == PHASE_CORE_WAIT) & acknowledge_sync;
   assign prog_done = answer & ~response_error & transfer_write & (transfer_address == REG_PROG_HI);
 
@@ -122,17 +131,25 @@ module ppe_ahb_slave
           phase_next = PHASE_READY;
         else if (address_bad)
           phase_next = PHASE_ERROR_FIRST;
-        else if (address_core)
-          phase_next = core_ready_sync ? PHASE_CORE_START : PHASE_ERROR_FIRST;
-        else
+        else if (!address_core)
           phase_next = PHASE_READY;
+        else if (!core_ready_sync)
+          phase_next = PHASE_ERROR_FIRST;
+        else
+          phase_next = ahb_hwrite ? PHASE_WRITE_FIRST : PHASE_CORE_START;
       end
       PHASE_ERROR_FIRST:
         phase_next = PHASE_ERROR_SECOND;
+      PHASE_WRITE_FIRST:
+        phase_next = core_ready_sync ? PHASE_WRITE_SECOND : PHASE_ERROR_FIRST;
+      PHASE_WRITE_SECOND:
+        phase_next = core_ready_sync ? PHASE_WRITE_THIRD : PHASE_ERROR_FIRST;
+      PHASE_WRITE_THIRD:
+        phase_next = core_ready_sync ? PHASE_CORE_START : PHASE_ERROR_FIRST;
       PHASE_CORE_START: begin
         if (!core_ready_sync)
           phase_next = PHASE_ERROR_FIRST;
-        else if (!acknowledge_sync)
+        else if (raise)
           phase_next = PHASE_CORE_WAIT;
       end
       PHASE_CORE_WAIT: begin
@@ -250,7 +267,7 @@ module ppe_ahb_slave
 
   ppe_clock_gate u_request_gate (
     .clk         (hclk),
-    .enable      (raise | rst),
+    .enable      (capture | rst),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );

@@ -47,6 +47,7 @@ module ppe_core_registers
   logic request_seen;
   logic acknowledge_q;
   logic core_ready_q;
+  logic [2:0] settle;
   logic take;
 
   ppe_sync u_request_sync (
@@ -56,8 +57,9 @@ module ppe_core_registers
   );
 
   // The request counts as seen through reset, so a request left high from
-  // before a core reset is not performed.
-  assign take = request_sync & ~request_seen & ~rst;
+  // before a core reset is not performed. None is taken while core-ready is
+  // low, so an acknowledge never crosses ahead of a low core-ready.
+  assign take = request_sync & ~request_seen & core_ready_q & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,12 +76,18 @@ module ppe_core_registers
 
   // Core-ready rises only once the request has been seen low after a reset,
   // so a fabric side still waiting on a request from before a short reset
-  // sees it low and ends that transfer.
+  // sees it low and ends that transfer. It also waits three cycles, which
+  // keeps it low for five clk cycles at least, longer than an hclk cycle, so
+  // a write held on the fabric side before its request sees a short reset.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      settle       <= '0;
       core_ready_q <= 1'b0;
-    else if (!request_sync)
-      core_ready_q <= 1'b1;
+    end else begin
+      settle <= {settle[1:0], 1'b1};
+      if (settle[2] && !request_sync)
+        core_ready_q <= 1'b1;
+    end
   end
 
   assign acknowledge = acknowledge_q;

@@ -1,6 +1,6 @@
 // ============================================================================
 // ppe_output_assembler.sv
-// Done queue, three readout channels and the header output
+// Done queues, three readout channels and the header output
 // ============================================================================
 
 module ppe_output_assembler
@@ -70,11 +70,10 @@ module ppe_output_assembler
   assign finish_valid   = done_valid_q;
   assign finish_illegal = done_illegal_q & done_valid_q;
 
-  // ---------------------------------------------------------------- done queue
-  logic                          give;
-  logic                          head_valid;
-  logic [CLUSTER_SLOT_BITS-1:0]  head_entry;
-  logic [ENGINE_BITS-1:0]        head_engine;
+  // ---------------------------------------------------------------- done queues
+  logic [ENGINES-1:0]            pop;
+  logic [ENGINES-1:0]            head_valid;
+  logic [ENGINES*SLOT_BITS-1:0]  head_slot;
 
   ppe_done_queue u_done_queue (
     .clk        (clk),
@@ -82,12 +81,10 @@ module ppe_output_assembler
     .scan_en    (scan_en),
     .push_valid (done_valid_q),
     .push_slot  (done_slot_q),
-    .pop        (give),
+    .pop        (pop),
     .head_valid (head_valid),
-    .head_entry (head_entry)
+    .head_slot  (head_slot)
   );
-
-  assign head_engine = head_entry[CLUSTER_SLOT_BITS-1 -: ENGINE_BITS];
 
   // ---------------------------------------------------------------- sequence table
   logic [SEQ_BITS-1:0] seq_table [ENGINES*SLOTS];
@@ -126,15 +123,40 @@ module ppe_output_assembler
   logic [ENGINE_BITS-1:0]        pending_engine [CHANNELS][STAGES];
 
   // ---------------------------------------------------------------- head hand-over
-  logic engine_requested;
+  logic                    give;
+  logic [ENGINE_BITS-1:0]  last_engine;
+  logic [ENGINES-1:0]      engine_requested;
+  logic [ENGINES-1:0]      ready;
+  logic [ENGINES-1:0]      give_select;
+  logic [ENGINE_BITS-1:0]  give_engine;
+  logic [SLOT_BITS-1:0]    give_slot;
 
   always_comb begin
-    engine_requested = 1'b0;
-    for (int c = 0; c < CHANNELS; c++)
-      engine_requested = engine_requested | (holding[c] & (channel_engine[c] == head_engine));
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_requested[e] = 1'b0;
+      for (int c = 0; c < CHANNELS; c++)
+        engine_requested[e] = engine_requested[e] | (holding[c] & (channel_engine[c] == ENGINE_BITS'(e)));
+    end
+
+    ready = head_valid & ~engine_requested;
+
+    // round robin from the engine after the last one given
+    give_select = '0;
+    for (int step = ENGINES; step >= 1; step--) begin
+      if (ready[ENGINE_BITS'(last_engine + ENGINE_BITS'(step))])
+        give_select = ENGINES'(1) << ENGINE_BITS'(last_engine + ENGINE_BITS'(step));
+    end
+
+    give_engine = '0;
+    give_slot   = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      give_engine = give_engine | (ENGINE_BITS'(e) & {ENGINE_BITS{give_select[e]}});
+      give_slot   = give_slot | (head_slot[SLOT_BITS*e +: SLOT_BITS] & {SLOT_BITS{give_select[e]}});
+    end
   end
 
-  assign give = head_valid & ~holding[next_channel] & ~engine_requested;
+  assign give = (|ready) & ~holding[next_channel];
+  assign pop  = give_select & {ENGINES{give}};
 
   // ---------------------------------------------------------------- row requests
   logic [CHANNELS-1:0]  request;
@@ -155,6 +177,7 @@ module ppe_output_assembler
   always_ff @(posedge clk) begin
     if (rst) begin
       next_channel <= '0;
+      last_engine  <= ENGINE_BITS'(ENGINES - 1);
       for (int c = 0; c < CHANNELS; c++) begin
         holding[c]        <= 1'b0;
         channel_engine[c] <= '0;
@@ -162,13 +185,15 @@ module ppe_output_assembler
         request_row[c]    <= '0;
       end
     end else begin
-      if (give)
+      if (give) begin
         next_channel <= following(next_channel);
+        last_engine  <= give_engine;
+      end
       for (int c = 0; c < CHANNELS; c++) begin
         if (give && (next_channel == CHANNEL_BITS'(c))) begin
           holding[c]        <= 1'b1;
-          channel_engine[c] <= head_engine;
-          channel_slot[c]   <= head_entry[SLOT_BITS-1:0];
+          channel_engine[c] <= give_engine;
+          channel_slot[c]   <= give_slot;
         end else if (request[c] && (request_row[c] == 3'd7)) begin
           holding[c] <= 1'b0;
         end
@@ -406,6 +431,9 @@ module ppe_output_assembler
     data_into_requested_row : assert property (@(posedge clk) disable iff (!checking)
       arrive[c] |-> row_busy[c][pending_row[c][STAGES-1]] && !row_full[c][pending_row[c][STAGES-1]]);
   end
+
+  one_engine_given : assert property (@(posedge clk) disable iff (!checking)
+    $onehot0(give_select) && ((|give_select) == (|ready)));
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine_checks
     one_channel_per_engine : assert property (@(posedge clk) disable iff (!checking)
