@@ -617,8 +617,8 @@ four-state-bad: $(FOUR_STATE)/files.f
 # that the fault names must then fail, by its exit code or by a last line
 # other than BENCH PASS, with the check that it names.
 ENABLE_CHECKS := build/enable_checks
-ENABLE_TESTS  := workload four_tables reply_wake backpressure core_reset fabric_reset one_table idle_one program_load \
-                 collisions isa reset_cuts halt_drain
+ENABLE_TESTS  := workload four_tables reply_wake backpressure core_reset reply_reset fabric_reset fabric_reset_write \
+                 one_table idle_one program_load collisions isa reset_cuts halt_drain
 ENABLE_FAULTS := $(sort $(wildcard tests/cases/enable_faults/*.sed))
 bench_of       = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
 

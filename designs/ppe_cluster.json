@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 70,
     "plusargs": [
       "+test=workload",
       "+test=four_tables",

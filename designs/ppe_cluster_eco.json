@@ -60,7 +60,7 @@
       "PPE_PICK_POLICY": 1
     },
     "data": [],
-    "seconds": 40,
+    "seconds": 70,
     "plusargs": [
       "+test=workload",
       "+test=four_tables",

@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 45,
     "plusargs": [
       "+test=workload",
       "+test=reply_wake",

@@ -54,7 +54,7 @@
       "PPE_PICK_POLICY": 1
     },
     "data": [],
-    "seconds": 40,
+    "seconds": 45,
     "plusargs": [
       "+test=workload",
       "+test=reply_wake",

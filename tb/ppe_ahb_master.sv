@@ -44,6 +44,11 @@ module ppe_ahb_master
   logic          previous_hresp;
   bit            previous_ours;
 
+  int            reset_lag;
+  bit            reset_noise;
+  int            low_edges;
+  ppe_random     noise = new(seed_of("ahb master noise"));
+
   initial begin
     next_id            = 1;
     pipelined          = 1'b0;
@@ -55,6 +60,9 @@ module ppe_ahb_master
     previous_ours      = 1'b0;
     previous_hreadyout = 1'b1;
     previous_hresp     = 1'b0;
+    reset_lag          = 1;
+    reset_noise        = 1'b0;
+    low_edges          = 0;
     hsel               = 1'b0;
     haddr              = '0;
     htrans             = IDLE;
@@ -145,11 +153,34 @@ module ppe_ahb_master
     return data_valid && data_phase.select && data_phase.address == address && !hreadyout;
   endfunction
 
+  // ---------------------------------------------------------------- own reset
+  // The master's own reset takes effect at the reset_lag-th edge at which
+  // hresetn is low. At 0 the master shares hresetn and drops its transfer
+  // as soon as the pin falls. With reset_noise set, hwdata carries other
+  // bits while the master is in reset, as a master that no longer drives
+  // its write data.
+  function automatic bit [31:0] idle_data(input bit in_reset);
+    return (in_reset && reset_noise) ? noise.next() : 32'h0;
+  endfunction
+
+  always @(negedge hresetn)
+    if (reset_lag == 0) begin
+      hsel   = 1'b0;
+      htrans = IDLE;
+      haddr  = 8'h00;
+      hwrite = 1'b0;
+      hwdata = idle_data(1'b1);
+    end
+
   // ---------------------------------------------------------------- bus
   always @(posedge hclk) begin
     ahb_result_t result;
+    bit          in_reset;
 
-    if (!hresetn) begin
+    low_edges = hresetn ? 0 : low_edges + 1;
+    in_reset  = low_edges != 0 && low_edges >= reset_lag;
+
+    if (in_reset) begin
       foreach (queue[i]) begin
         result = '{32'h0, 1'b0, 1'b1, 0, hcycle};
         results[queue[i].id] = result;
@@ -218,7 +249,7 @@ module ppe_ahb_master
     haddr  <= address_valid ? address_phase.address : 8'h00;
     hwrite <= address_valid ? address_phase.write : 1'b0;
     hsize  <= address_valid ? address_phase.size : 3'b010;
-    hwdata <= (data_valid && data_phase.write) ? data_phase.wdata : 32'h0;
+    hwdata <= (data_valid && data_phase.write) ? data_phase.wdata : idle_data(in_reset);
 
     bus_foreign      <= data_valid && !data_phase.select;
     bus_foreign_wait <= foreign_left != 0;

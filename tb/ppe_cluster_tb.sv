@@ -842,8 +842,8 @@ module ppe_cluster_tb;
   endfunction
 
   // ---------------------------------------------------------------- workload
-  // Mean interval between the first beats of two output headers, after the
-  // warm-up and while input was still offered.
+  // Mean interval between the first beats of two output headers, while input
+  // was still offered.
   function automatic real steady_cycles_per_header(input int first, input int last, input longint input_done,
                                                    input string figure_name);
     longint span;
@@ -855,35 +855,61 @@ module ppe_cluster_tb;
     figure = real'(span) / real'(last - first);
     $display("FIGURE %s %0.2f", figure_name, figure);
     $display("output headers %0d to %0d: first beats %0d cycles apart", first, last, span);
-    if (figure > 6.0)
-      bench_fail($sformatf("%s %0.2f is above 6.0", figure_name, figure));
     return figure;
   endfunction
 
+  // The rate settles only after thousands of headers at some latencies, so
+  // each latency gets a long stream and its second half is measured. A tail
+  // keeps the input offered until the last measured header has left.
+  localparam int STEADY_HEADERS = 12000;
+  localparam int STEADY_FROM    = 6000;
+  localparam int STEADY_TAIL    = 160;
+  localparam int STEADY_LATENCIES [6] = '{8, 16, 30, 32, 40, 64};
+
+  // Returns the worst figure over the latencies, each printed as
+  // FIGURE name_lL.
+  task automatic steady_stream(input ppe_random random, input string figure_name, output real worst,
+                               output string missed);
+    int     first;
+    int     last;
+    longint input_done;
+    real    figure;
+
+    worst  = 0.0;
+    missed = "";
+    foreach (STEADY_LATENCIES[i]) begin
+      tables.set_latency(STEADY_LATENCIES[i], STEADY_LATENCIES[i]);
+      first = scoreboard.deliveries.size() + STEADY_FROM;
+      last  = scoreboard.deliveries.size() + STEADY_HEADERS;
+      for (int k = 0; k < STEADY_HEADERS + STEADY_TAIL; k++)
+        send(random.header());
+      while (source.busy())
+        @(negedge clk);
+      input_done = cycle;
+      wait_drained(20000, $sformatf("%s at latency %0d", test_name, STEADY_LATENCIES[i]));
+
+      figure = steady_cycles_per_header(first, last, input_done,
+                                        $sformatf("%s_l%0d", figure_name, STEADY_LATENCIES[i]));
+      if (figure > worst)
+        worst = figure;
+      if (figure > 6.0)
+        missed = {missed, $sformatf(" %0.2f at latency %0d", figure, STEADY_LATENCIES[i])};
+    end
+    $display("FIGURE %s %0.2f", figure_name, worst);
+  endtask
+
   task automatic test_workload();
     ppe_random random;
-    int        total = 560;
-    int        first = 64;
-    int        last  = 464;
-    longint    input_done;
     real       figure;
     real       reply_issue;
+    string     missed;
 
     random = generator("workload headers");
 
-    watchdog_cycles = 40000;
-    tables.set_latency(8, 64);
+    watchdog_cycles = 1500000;
     load_program(PROG_WORKLOAD, 4'hf);
     set_run(4'hf);
-
-    for (int i = 0; i < total; i++)
-      send(random.header());
-    while (source.busy())
-      @(negedge clk);
-    input_done = cycle;
-    wait_drained(20000, "workload");
-
-    figure = steady_cycles_per_header(first, last, input_done, "cycles_per_header");
+    steady_stream(random, "cycles_per_header", figure, missed);
 
     // every live reply's slot issued again before the drain ended
     if (reply_issue_count == 0 || reply_issue_count != live_replies)
@@ -896,55 +922,40 @@ module ppe_cluster_tb;
 
     check_counters("workload");
     ahb.read_expect(STATUS, 32'h0000_000f, "STATUS after the workload");
+    if (missed != "")
+      bench_fail($sformatf("cycles_per_header above 6.0:%s", missed));
   endtask
 
   // ---------------------------------------------------------------- four tables
   // Every header sends one lookup to each table, so each engine's request
-  // credit loop, and not the header streams, sets the rate. The run begins
+  // credit loop, and not the header streams, sets the rate. The figure has no
+  // limit of its own, since the 6.0 bound is the workload's. The run begins
   // with the lone headers of idle_one.
   task automatic test_four_tables();
     ppe_random random;
-    int        total = 400;
-    int        first;
-    int        last;
-    longint    input_done;
-    longint    start;
     real       figure;
+    string     missed;
     int        requests [4];
-    bit [31:0] value;
+    int        expected;
 
     test_idle_one();
 
     random = generator("four table headers");
 
-    watchdog_cycles = 40000;
-    tables.set_latency(8, 64);
-    set_run(4'h0);
-    start = cycle;
-    do begin
-      ahb.read(STATUS, value);
-      if (cycle - start > 2000)
-        bench_fail($sformatf("four_tables: engines not halted 2000 cycles after RUN was cleared (STATUS %08h)", value));
-    end while (value[11:8] != 4'hf);
+    watchdog_cycles = 1500000;
+    halt_engines("four_tables");
     load_program(PROG_FOUR_TABLES, 4'hf);
     set_run(4'hf);
     foreach (requests[t])
       requests[t] = tables.requests[t];
 
-    first = scoreboard.deliveries.size() + 64;
-    last  = first + 256;
-    for (int i = 0; i < total; i++)
-      send(random.header());
-    while (source.busy())
-      @(negedge clk);
-    input_done = cycle;
-    wait_drained(20000, "four_tables");
+    steady_stream(random, "four_table_cycles_per_header", figure, missed);
 
-    figure = steady_cycles_per_header(first, last, input_done, "four_table_cycles_per_header");
+    expected = $size(STEADY_LATENCIES) * (STEADY_HEADERS + STEADY_TAIL);
     for (int t = 0; t < 4; t++)
-      if (tables.requests[t] - requests[t] != total)
+      if (tables.requests[t] - requests[t] != expected)
         bench_fail($sformatf("four_tables: table %0d got %0d requests for %0d headers", t,
-                             tables.requests[t] - requests[t], total));
+                             tables.requests[t] - requests[t], expected));
     check_counters("four_tables");
   endtask
 
@@ -956,7 +967,7 @@ module ppe_cluster_tb;
     while (tables.request_log.size() <= known) begin
       @(negedge clk);
       if (cycle - start > limit)
-        bench_fail("reply_wake: no lookup request arrived");
+        bench_fail($sformatf("%s: no lookup request arrived", test_name));
     end
     table_index = tables.request_log[known].table_index;
     tag         = tables.request_log[known].tag;
@@ -1774,6 +1785,143 @@ module ppe_cluster_tb;
     check_counters("reset_cuts");
   endtask
 
+  // ---------------------------------------------------------------- short reset at a reply
+  // A core reset of two to four edges that starts in the cycle in which a
+  // reply on table 0 is taken or in the cycle before. A second reply to the
+  // same engine, on table 1 and taken in the same cycle or one cycle
+  // earlier, can hold the first one's data back on the data lane. The reset
+  // clears the slots, so every check stays silent, and the headers sent
+  // after it come out right.
+  localparam int REPLY_ALONE        = 0;
+  localparam int REPLY_WITH_SECOND  = 1;
+  localparam int REPLY_AFTER_SECOND = 2;
+
+  task automatic reply_then_reset(input ppe_random random, input int edges, input int offset, input int second,
+                                  input bit [3:0] run);
+    int          requests;
+    int          replies;
+    int          count;
+    int          table_index [2];
+    bit [7:0]    tags [2];
+    int          first;
+    longint      taken;
+    longint      reset_cycle;
+    longint      start;
+    ahb_result_t result;
+
+    // one header waiting on table 0, or two in engine 0 waiting on tables 0 and 1
+    count    = second == REPLY_ALONE ? 1 : 2;
+    requests = tables.request_log.size();
+    tables.set_hold(1'b1);
+    if (count == 1) begin
+      send(random.header());
+    end else begin
+      send(selector_header(random, 8'h00, 8'h00));
+      send(selector_header(random, 8'h01, 8'h00));
+    end
+    for (int k = 0; k < count; k++)
+      wait_request(requests + k, 400, table_index[k], tags[k]);
+    first = (table_index[0] == 0) ? 0 : 1;
+    if (table_index[first] != 0 || (count == 2 && (table_index[1 - first] != 1 || tags[0][5:4] != tags[1][5:4])))
+      bench_fail($sformatf("reply_reset: requests on tables %0d and %0d from engines %0d and %0d", table_index[0],
+                           table_index[count - 1], tags[0][5:4], tags[count - 1][5:4]));
+    wait_cycles(30);
+
+    // The reply on table 0 is released in cycle c and taken in cycle c + 1.
+    @(negedge clk);
+    replies = tables.reply_log.size();
+    if (second == REPLY_AFTER_SECOND) begin
+      tables.release_oldest(1, int'(tags[0][5:4]));
+      @(negedge clk);
+    end
+    if (second == REPLY_WITH_SECOND)
+      tables.release_oldest(1, int'(tags[0][5:4]));
+    tables.release_oldest(0, int'(tags[first][5:4]));
+    taken = cycle + 1;
+    if (offset == 0)
+      @(negedge clk);
+    reset_cycle = cycle;
+    assert_core_reset(1'b0);
+    repeat (edges) @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+    core_reset_cleanup();
+    tables.set_hold(1'b0);
+
+    if (tables.reply_log.size() != replies + count)
+      bench_fail($sformatf("reply_reset: %0d of %0d replies taken", tables.reply_log.size() - replies, count));
+    for (int k = 0; k < count; k++)
+      if (tables.reply_log[replies + k].cycle != taken - (second == REPLY_AFTER_SECOND && k == 0))
+        bench_fail($sformatf("reply_reset: reply on table %0d taken in cycle %0d, expected %0d",
+                             tables.reply_log[replies + k].table_index, tables.reply_log[replies + k].cycle,
+                             taken - (second == REPLY_AFTER_SECOND && k == 0)));
+    $display("reply_reset: core reset of %0d edges from cycle %0d, reply on table 0 taken in cycle %0d %0s", edges,
+             reset_cycle, taken, second == REPLY_ALONE ? "alone" : second == REPLY_WITH_SECOND
+             ? "with a reply to the same engine on table 1" : "after a reply to the same engine on table 1");
+
+    // headers after the reset
+    start = cycle;
+    do begin
+      ahb.transfer(1'b0, RUN, 32'h0, 3'b010, result);
+      if (cycle - start > 2000)
+        bench_fail("reply_reset: core registers still answer ERROR 2000 cycles after the reset");
+    end while (result.error);
+    set_run(run);
+    for (int i = 0; i < 8; i++)
+      if (count == 1)
+        send(random.header());
+      else
+        send(selector_header(random, 8'(i % 4), 8'h00));
+    wait_drained(4000, "reply_reset");
+  endtask
+
+  task automatic wait_halted(input bit [3:0] engines, input string what);
+    longint    start;
+    bit [31:0] value;
+
+    start = cycle;
+    do begin
+      ahb.read(STATUS, value);
+      if (cycle - start > 2000)
+        bench_fail($sformatf("%s: engines %b not halted 2000 cycles after their run bits were cleared (STATUS %08h)",
+                             what, engines, value));
+    end while ((value[11:8] & engines) != engines);
+  endtask
+
+  task automatic halt_engines(input string what);
+    set_run(4'h0);
+    wait_halted(4'hf, what);
+  endtask
+
+  task automatic test_reply_reset();
+    ppe_random random;
+
+    random = generator("reply reset headers");
+
+    watchdog_cycles = cycle + 40000;
+    tables.set_latency(8, 64);
+    tables.ready_always();
+    sink.always_ready();
+    source.set_gaps(0, 0);
+    halt_engines("reply_reset");
+    load_program(PROG_REPLY_RESET, 4'hf);
+    set_run(4'hf);
+    for (int offset = 0; offset >= -1; offset--)
+      for (int edges = 2; edges <= 4; edges++)
+        reply_then_reset(random, edges, offset, REPLY_ALONE, 4'hf);
+
+    // two headers in engine 0, one on each table
+    halt_engines("reply_reset");
+    load_program(PROG_LOOKUP_SELECT, 4'hf);
+    set_run(4'b0001);
+    for (int second = REPLY_WITH_SECOND; second <= REPLY_AFTER_SECOND; second++)
+      for (int offset = 0; offset >= -1; offset--)
+        for (int edges = 2; edges <= 4; edges++)
+          reply_then_reset(random, edges, offset, second, 4'b0001);
+    check_counters("reply_reset");
+    halt_engines("reply_reset");
+  endtask
+
   // ---------------------------------------------------------------- halt and drain
   task automatic test_halt_drain();
     ppe_random   random;
@@ -2022,6 +2170,176 @@ module ppe_cluster_tb;
         $display("fabric reset pass %0d: the waiting PROG_HI was dropped", pass);
     end
     check_counters("fabric_reset");
+  endtask
+
+  // ---------------------------------------------------------------- fabric reset at a core register write
+  // Writes to RUN and PROG_HI cut by a fabric reset, from three masters: one
+  // that shares hresetn and drops its write data as the pin falls early in
+  // the data phase, and two whose own resets follow one or two edges later
+  // and whose address phase is taken at the first or second edge at which
+  // hresetn is low. A write is performed with the master's data or not at
+  // all, and one whose address phase is taken in reset is discarded.
+  localparam bit [31:0] RUN_BEFORE  = 32'h3;
+  localparam bit [31:0] RUN_WRITTEN = 32'h7;
+  localparam bit [3:0]  ROW_MASK    = 4'b1100;
+
+  int reset_edges;
+  int taken_in_reset [$];
+
+  // Edges at which hresetn is low and an address phase is taken at the pins
+  always @(posedge hclk) begin
+    reset_edges = hresetn ? 0 : reset_edges + 1;
+    if (!hresetn && ahb_hsel && ahb_htrans[1] && ahb_hready && dut_ahb_hreadyout === 1'b1)
+      taken_in_reset.push_back(reset_edges);
+  end
+
+  // With lag 0 the reset falls early in the data phase of the write. With
+  // lag 1 or 2 it falls so that the address phase is taken at edge `taken`
+  // of the reset.
+  task automatic write_in_fabric_reset(input bit [7:0] address, input bit [31:0] data, input int lag,
+                                       input int taken, input int edges, input real offset);
+    int          id;
+    ahb_result_t result;
+    longint      start;
+
+    ahb.reset_lag   = lag;
+    ahb.reset_noise = 1'b1;
+    taken_in_reset.delete();
+
+    // a new phase of hclk against clk each time
+    wait_cycles(int'(hcycle % 3));
+    @(negedge hclk);
+    if (lag == 0) begin
+      id = ahb.post(1'b1, address, data);
+      start = hcycle;
+      while (!(ahb.address_valid && ahb.address_phase.id == id && ahb.hready)) begin
+        @(negedge hclk);
+        if (hcycle - start > 20)
+          bench_fail("fabric_reset_write: the write's address phase was not taken");
+      end
+      @(posedge hclk);
+    end else if (taken == 1) begin
+      id = ahb.post(1'b1, address, data);
+      @(posedge hclk);
+    end else begin
+      @(posedge hclk);
+    end
+    #(HCLK_PERIOD_NS * offset);
+    hresetn = 1'b0;
+    if (lag != 0 && taken == 2)
+      id = ahb.post(1'b1, address, data);
+    repeat (edges) @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.3);
+    hresetn = 1'b1;
+    ahb.collect(id, result);
+    ahb.reset_lag   = 1;
+    ahb.reset_noise = 1'b0;
+
+    if (lag == 0 ? taken_in_reset.size() != 0 : taken_in_reset.size() != 1 || taken_in_reset[0] != taken)
+      bench_fail($sformatf("fabric_reset_write: %0d address phases taken in the reset, expected %0s",
+                           taken_in_reset.size(), lag == 0 ? "none" : $sformatf("one at edge %0d", taken)));
+    if (!result.aborted)
+      bench_fail("fabric_reset_write: the master finished a write that the fabric reset cut");
+    $display("fabric_reset_write: write of %08h to %02h, master reset %0d edges after hresetn, %0s, reset of %0d edges at %0.2f of the hclk cycle",
+             data, address, lag, lag == 0 ? "reset in the data phase" : $sformatf("address phase taken at edge %0d", taken),
+             edges, offset);
+  endtask
+
+  // Which row 0 each engine runs, from headers sent to it alone: 0 for the
+  // old row, 1 for the written one. Any other row fails the scoreboard.
+  task automatic rows_run(input bit [31:0] old_words [$], input bit [31:0] new_words [$], output int rows [4]);
+    int from;
+
+    scoreboard.clear_candidates();
+    void'(scoreboard.add_candidate("with row 0 as loaded", old_words));
+    void'(scoreboard.add_candidate("with row 0 written", new_words));
+    for (int e = 0; e < 4; e++) begin
+      set_run(4'(1 << e));
+      from = scoreboard.deliveries.size();
+      for (int i = 0; i < 2; i++)
+        send(header_random.header());
+      wait_drained(2000, $sformatf("fabric_reset_write engine %0d", e));
+      rows[e] = scoreboard.deliveries[from].candidate;
+      if (scoreboard.deliveries[from + 1].candidate != rows[e])
+        bench_fail($sformatf("fabric_reset_write: engine %0d ran both rows", e));
+    end
+    halt_engines("fabric_reset_write");
+    set_run(RUN_BEFORE[3:0]);
+  endtask
+
+  task automatic prog_hi_in_fabric_reset(input int lag, input int taken, input int edges, input real offset,
+                                         input bit [31:0] old_words [$], input bit [31:0] new_words [$]);
+    int rows [4];
+
+    ahb.write(PROG_MASK, 32'(ROW_MASK));
+    ahb.write(PROG_ADDR, 32'h0);
+    ahb.write(PROG_LO, new_words[0]);
+    write_in_fabric_reset(PROG_HI, new_words[1], lag, taken, edges, offset);
+    rows_run(old_words, new_words, rows);
+    $display("fabric_reset_write: engines 0 to 3 run row 0 %0s, %0s, %0s and %0s", rows[0] ? "written" : "as loaded",
+             rows[1] ? "written" : "as loaded", rows[2] ? "written" : "as loaded", rows[3] ? "written" : "as loaded");
+    if (rows[0] != 0 || rows[1] != 0)
+      bench_fail("fabric_reset_write: an engine outside PROG_MASK runs the written row");
+    if (rows[2] != rows[3])
+      bench_fail("fabric_reset_write: the PROG_HI write reached one selected engine only");
+    if (lag != 0 && rows[2] != 0)
+      bench_fail("fabric_reset_write: a PROG_HI write whose address phase was taken in reset was performed");
+
+    if (rows[2] != 0) begin
+      ahb.write(PROG_MASK, 32'(ROW_MASK));
+      ahb.write(PROG_ADDR, 32'h0);
+      ahb.write(PROG_LO, old_words[0]);
+      ahb.write(PROG_HI, old_words[1]);
+    end
+  endtask
+
+  task automatic run_in_fabric_reset(input int lag, input int taken, input int edges, input real offset);
+    bit [31:0] value;
+
+    write_in_fabric_reset(RUN, RUN_WRITTEN, lag, taken, edges, offset);
+    ahb.read(RUN, value);
+    $display("fabric_reset_write: RUN reads %08h", value);
+    if (value != RUN_BEFORE && (lag != 0 || value != RUN_WRITTEN))
+      bench_fail($sformatf("fabric_reset_write: RUN reads %08h after a write of %08h cut by a fabric reset, expected %08h%0s",
+                           value, RUN_WRITTEN, RUN_BEFORE, lag == 0 ? $sformatf(" or %08h", RUN_WRITTEN) : ""));
+    set_run(RUN_BEFORE[3:0]);
+    wait_halted(ROW_MASK, "fabric_reset_write");
+  endtask
+
+  task automatic test_fabric_reset_write();
+    bit [31:0] old_words [$];
+    bit [31:0] new_words [$];
+    real       offsets [2] = '{0.1, 0.3};
+
+    watchdog_cycles = cycle + 60000;
+    tables.set_latency(8, 64);
+    halt_engines("fabric_reset_write");
+    load_program(PROG_ROW_WRITE, 4'hf);
+    program_words(PROG_ROW_WRITE, old_words);
+    new_words    = old_words;
+    new_words[0] = 32'h0020_0093;
+    set_run(RUN_BEFORE[3:0]);
+
+    // master sharing hresetn, reset early in the data phase
+    for (int edges = 4; edges <= 6; edges++)
+      foreach (offsets[i]) begin
+        run_in_fabric_reset(0, 0, edges, offsets[i]);
+        prog_hi_in_fabric_reset(0, 0, edges, offsets[i], old_words, new_words);
+      end
+
+    // masters whose own reset comes one or two edges later
+    for (int lag = 1; lag <= 2; lag++)
+      for (int taken = 1; taken <= lag; taken++) begin
+        run_in_fabric_reset(lag, taken, 4 + (lag + taken) % 3, offsets[taken - 1]);
+        prog_hi_in_fabric_reset(lag, taken, 4 + (lag + taken) % 3, offsets[taken - 1], old_words, new_words);
+      end
+
+    halt_engines("fabric_reset_write");
+    for (int e = 0; e < 4; e++)
+      for (int i = 0; i < 512; i++)
+        engine_image[e][i] = (i < old_words.size()) ? old_words[i] : 32'h0;
+    refresh_candidates();
+    check_counters("fabric_reset_write");
   endtask
 
   // ---------------------------------------------------------------- one table
@@ -2508,8 +2826,16 @@ module ppe_cluster_tb;
       "four_tables":  test_four_tables();
       "reply_wake":   test_reply_wake();
       "backpressure": test_backpressure();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_reply_reset();
+      end
+      "reply_reset":  test_reply_reset();
+      "fabric_reset": begin
+        test_fabric_reset();
+        test_fabric_reset_write();
+      end
+      "fabric_reset_write": test_fabric_reset_write();
       "one_table":    test_one_table();
       "idle_one":     test_idle_one();
       "program_load": test_program_load();

@@ -14,13 +14,15 @@ package ppe_programs_pkg;
   localparam int PROG_LOOKUP_SELECT = 5;
   localparam int PROG_ONE_TABLE     = 6;
   localparam int PROG_PATCH         = 7;
-  localparam int PROG_TABLE_ORDER   = 8;
-  localparam int PROG_WORKLOAD      = 9;
-  localparam int PROGRAM_COUNT      = 10;
-  localparam int IMAGE_WORDS        = 499;
+  localparam int PROG_REPLY_RESET   = 8;
+  localparam int PROG_ROW_WRITE     = 9;
+  localparam int PROG_TABLE_ORDER   = 10;
+  localparam int PROG_WORKLOAD      = 11;
+  localparam int PROGRAM_COUNT      = 12;
+  localparam int IMAGE_WORDS        = 506;
 
-  localparam int PROGRAM_START [PROGRAM_COUNT] = '{0, 29, 52, 57, 387, 419, 448, 457, 468, 485};
-  localparam int PROGRAM_LENGTH [PROGRAM_COUNT] = '{29, 23, 5, 330, 32, 29, 9, 11, 17, 14};
+  localparam int PROGRAM_START [PROGRAM_COUNT] = '{0, 29, 52, 57, 387, 419, 448, 457, 468, 472, 475, 492};
+  localparam int PROGRAM_LENGTH [PROGRAM_COUNT] = '{29, 23, 5, 330, 32, 29, 9, 11, 4, 3, 17, 14};
 
   // ---------------------------------------------------------------- labels
   localparam int COLLISIONS_START       = 0;
@@ -78,6 +80,8 @@ package ppe_programs_pkg;
   localparam int PATCH_PATCH            = 4;
   localparam int PATCH_RESUME           = 6;
   localparam int PATCH_MARKED           = 9;
+  localparam int REPLY_RESET_START      = 0;
+  localparam int ROW_WRITE_START        = 0;
   localparam int TABLE_ORDER_START      = 0;
   localparam int TABLE_ORDER_TABLE0     = 9;
   localparam int TABLE_ORDER_TABLE1     = 11;
@@ -555,6 +559,13 @@ package ppe_programs_pkg;
     32'h0000100b,
     32'h02200313,
     32'hff1ff06f,
+    32'h0000040b,
+    32'h04002083,
+    32'h04102423,
+    32'h0000100b,
+    32'h00100093,
+    32'h04102023,
+    32'h0000100b,
     32'h00004283,
     32'h0032f293,
     32'h00028e63,
@@ -619,8 +630,10 @@ package ppe_programs_pkg;
       5: return "lookup_select";
       6: return "one_table";
       7: return "patch";
-      8: return "table_order";
-      9: return "workload";
+      8: return "reply_reset";
+      9: return "row_write";
+      10: return "table_order";
+      11: return "workload";
       default: return "unknown";
     endcase
   endfunction
