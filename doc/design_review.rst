@@ -118,9 +118,10 @@ a run or check that would show it. The table gives the outcome.
 Change after the freeze
 =======================
 
-Layouts of the frozen RTL gave four more cases, all in the top, and the
-top's RTL changed for them (``runs/rtl_freeze.rst``, section Change after
-the freeze). The engine and the table access did not change. The table
+Layouts of the frozen RTL gave four more cases (R11 to R14) and a
+steady-state throughput run a fifth (R15), all in the top, and the top's
+RTL changed for them (``runs/rtl_freeze.rst``, section Change after the
+freeze). The engine and the table access did not change. The table
 gives each case with its fix and the tests and runs that cover it.
 
 .. table:: Change after the freeze
@@ -153,6 +154,12 @@ gives each case with its fix and the tests and runs that cover it.
                  registered copy of it is a scan flip-flop, which     scan mode ``rst_n`` drives the gates; the handshakes are     scan-shift-gate-bad``); the shift mode's timing of the
                  would put chain data on the handshakes during shift  gated from the third rising edge at which ``rst_n`` is seen  ``rst_n`` bound; the pin gate's timing checked in every bench
                                                                       low                                                          run (``tb/ppe_pin_timing.sv``)
+   R15  high     under sustained input the cluster settled at 8.5     the done queue is one FIFO of 16 entries for each engine; a  ``workload`` (the second half of 12,000 headers at each fixed
+                 cycles per header after 800 to 9,000 headers; all 64 channel that has requested all rows takes the head of the    lookup latency from 8 to 64 cycles, input offered in every
+                 slots stayed allocated, the slot freed by a readout  first engine after the one given last that has a header and  cycle, at most 6.0 cycles per header at each); the model
+                 went back to the engine just read, and the one done  no channel requesting from it, so the engines take turns and throughput bench over the same window at latencies 8 to 64
+                 queue held runs of 16 headers from one engine, which each engine's headers leave in the order in which they       and both pick policies
+                 its readout port sends at one header every 9 cycles  finished
    ==== ======== ==================================================== ============================================================ =============================================================
 
 At commit d5690e8 the four-state reset check and its failing cases, the

@@ -20,15 +20,18 @@ Clocks and resets
 =================
 
 ``clk`` runs at 900 MHz and ``hclk`` at 250 MHz, with no phase relation
-between them. Each reset may be asserted and released at any time. It is
+between them. ``hclk`` must not run slower than 200 MHz, because the core
+signals a core reset to the AHB-Lite slave by a core-ready flag that stays
+low for at least five ``clk`` cycles, and the slave must sample it low. Each reset may be asserted and released at any time. It is
 synchronized inside the block on both edges, so every output changes only
 just after a rising edge of its own clock, and a neighbour that is not in
 reset sees no change inside its setup window. A reset must be held low for
 at least two rising edges of its own clock, and the clock must run during
 and for four cycles after the reset, because the logic behind the
-synchronizer is reset synchronously. The core ports stop three cycles after
-``rst_n`` is seen low, ``ahb_hreadyout`` two cycles after ``hresetn``, and a
-beat taken in those cycles is discarded.
+synchronizer is reset synchronously. ``hclk`` may stop between AHB-Lite
+transfers, except during a fabric reset and the four cycles after it. The
+core ports stop three cycles after ``rst_n`` is seen low, ``ahb_hreadyout``
+two cycles after ``hresetn``, and a beat taken in those cycles is discarded.
 
 .. table:: Reset behaviour seen by neighbours
 
@@ -64,9 +67,9 @@ usual sequence is below.
 4. Set the engines' bits in ``RUN``.
 
 A ``PROG_HI`` write that selects an engine that is not halted gets ERROR
-and writes nothing. Each access to a core register takes about six ``hclk`` cycles,
-because it crosses into the ``clk`` domain, so a 512-instruction program
-takes about 1,600 ``hclk`` cycles per set of engines.
+and writes nothing. A read of a core register takes about six ``hclk`` cycles
+and a write about nine, because each crosses into the ``clk`` domain, so a
+512-instruction program takes about 2,300 ``hclk`` cycles per set of engines.
 
 Lookup engines
 ==============
@@ -76,14 +79,18 @@ A lookup engine must start a new request at every beat with
 ``tbl_req_last`` low and discard a request whose beat 1 has not come,
 because a core reset can cut a request between its beats. It must return
 every tag it receives exactly once, or drop it after a core reset. It may reorder replies freely and take any latency, but
-a reply that comes back after three or more core resets may be taken for a
+a reply that comes back after four or more core resets may be taken for a
 new request, because the epoch has two bits. The cluster holds at most 64
 requests in flight at once, one for each slot, so a lookup engine needs no
 more than 64 tags in flight.
 
-The throughput of one header every six cycles was measured with lookup
-latencies from 8 to 64 cycles (``runs/model_throughput.rst``). Longer
-latencies keep more slots waiting and lower it.
+The workload program keeps one header every six cycles in the steady state
+at each fixed lookup latency measured from 8 to 64 cycles, nine in the
+reference model and six in the testbench (``runs/model_throughput.rst``). Up to 40 cycles the latency hardly changes
+the rate, about 5.4 cycles per header. Longer latencies keep more slots
+waiting and lower it, to 5.7 cycles per header at 64 cycles. A program with
+a lookup to each of the four tables is slower, 6.0 cycles per header at 8
+to 24 cycles and 7.3 at 64.
 
 Header streams
 ==============
@@ -102,10 +109,16 @@ Programs
 A slot starts its program at instruction 0 when its header has been loaded.
 Registers keep their values from the slot's previous header and are unknown
 after power-up, so a program writes every register before reading it. The
-workload of ``tests/cases/workload.s`` (14 instructions, two lookups) meets
-one header every six cycles. Longer programs, or programs with more header
-loads and stores, lower the rate, because every load and store can meet a
-header load or readout at the header-vector ports and is then issued again.
+workload program (interfaces, section Verification figures: 14
+instructions, five loads, three stores and two lookups) meets one header every six cycles with little
+margin. Longer programs lower the rate. At lookup latencies from 8 to 64
+cycles, four more instructions take it to 6.1 to 6.5 cycles per header, and
+twelve more to 7.8 to 8.4. Header loads and stores cost more than other
+instructions, because each can meet a header load or readout at the
+header-vector ports and is then issued again. Twelve more loads and stores
+give 8.3 to 8.4 cycles per header against 7.8 to 8.1 for twelve other
+instructions, and a program of the workload's length and lookups with one
+load and one store gives 4.7 to 5.1.
 
 Test
 ====

@@ -73,8 +73,8 @@ on. Every port of the ``clk`` domain is timed against ``clk`` and every
    ==================== ===== ====== ================================================================
 
 A lookup engine may return replies in any order and with any latency. It
-may also hold ``tbl_req_ready`` low for any time. It must return each tag it
-was given once at most.
+may also hold ``tbl_req_ready`` low for any time. It must return every tag
+it was given exactly once, but may drop one given before a core reset.
 
 A lookup engine starts a new request at every beat with ``tbl_req_last`` low
 and discards a request whose beat 1 has not arrived. A core reset can cut a
@@ -122,12 +122,13 @@ and ``tbl_req_valid`` fall only after their beat is taken, or when a core
 reset reaches the pins.
 
 A core reset reaches the pins in the cycle that follows the third rising
-edge at which ``rst_n`` is seen low, and leaves them in the cycle that
-follows the third rising edge at which it is seen high. A fabric reset
-reaches and leaves ``ahb_hreadyout`` one edge earlier, at the second. Every pin is
-driven from registers of its own clock domain, so each pin changes only
-after a rising edge of its clock. From the cycle in which the core reset
-reaches the pins until the logic leaves reset, ``hdr_in_tready``,
+edge at which ``rst_n`` is seen low. The pins stay as in reset until the
+logic leaves reset, in the cycle that follows the fourth rising edge at
+which the pin is seen high. A fabric reset reaches ``ahb_hreadyout`` one
+edge earlier, at the second, and leaves it with the fabric logic, at the
+fourth. Every pin is driven from registers of its own clock domain, so
+each pin changes only after a rising edge of its clock. From the cycle in
+which the core reset reaches the pins until the logic leaves reset, ``hdr_in_tready``,
 ``hdr_out_tvalid``, ``tbl_req_valid`` and ``tbl_rsp_ready`` are low. Beats
 taken before the reset reaches the pins are discarded by the reset. A table
 request whose beat 1 is taken then carries the epoch from before the reset,
@@ -149,20 +150,24 @@ after the reset has ``hdr_out_tuser[8]`` high, so a consumer restarts on it.
 Header order
 ------------
 
-Headers leave in the order in which their programs executed ``DONE`` (or an
-illegal instruction), not in arrival order. Of several headers that finish in
-one cycle, the one in the lower-numbered engine leaves first. The sequence
-number lets a consumer restore arrival order.
+Headers leave in neither arrival order nor finish order. An engine's headers
+leave in the order in which their programs executed ``DONE`` (or an illegal
+instruction), and the readout takes the engines in round-robin order, the
+next engine after the one read last that has a finished header and is not
+being read. The sequence number lets a consumer restore arrival order.
 
 Register map
 ============
 
 The registers below are reached over AHB-Lite with word transfers. Fabric
 registers answer in the cycle after the address phase. Core registers take
-the crossing and answer after some wait states. An address that is not
-listed reads zero, ignores writes and answers OKAY. A transfer with
-``ahb_hsize`` other than 010 or ``ahb_haddr[1:0]`` not zero gets ERROR and has
-no effect.
+the crossing. At the rated clocks, and at any phase between them, a read of
+a core register has four wait states before its response and a write has
+seven. An address that is not
+listed reads zero, ignores writes and answers OKAY. A write to a register
+marked R is ignored and answered OKAY. Bits that the table does not give
+read zero and ignore writes. A transfer with ``ahb_hsize`` other than 010
+or ``ahb_haddr[1:0]`` not zero gets ERROR and has no effect.
 
 .. table:: Registers
 
@@ -196,6 +201,7 @@ A write to ``PROG_HI`` writes ``{PROG_HI, PROG_LO}`` into program row
 ``PROG_ADDR`` of every engine selected by ``PROG_MASK`` and then increments
 ``PROG_ADDR`` (wrapping at 256). If any selected engine is not halted, the
 write has no effect, ``PROG_ADDR`` is kept, and the response is ERROR.
+``PROG_ADDR`` advances only after a ``PROG_HI`` write that ends OKAY.
 Reading ``PROG_HI`` returns zero. The counters reset to zero with the core
 reset, and ``PROG_MASK``, ``PROG_ADDR`` and ``PROG_LO`` with the fabric
 reset.
@@ -205,15 +211,15 @@ Reset and AHB-Lite
 
 ``ahb_hreadyout`` is low from the cycle in which the fabric reset reaches
 the pins until the fabric logic leaves reset, so no address phase is taken
-during a fabric reset. An address phase taken before the reset reaches the
-pins is discarded by it. During a
+during a fabric reset. A core-register write whose data phase meets a
+fabric reset is either performed in full, with the data that the master
+drove, or not at all. An address phase taken at an edge at which
+``hresetn`` is already low is discarded. During a
 core reset every transfer to a core register gets ERROR. A transfer to a core
 register that is waiting for the crossing when a core reset is asserted ends
 with ERROR, and its write may or may not have been performed, unless the
 core had already performed it, in which case it ends normally with its read
-data. A ``PROG_HI``
-write that is waiting when a fabric reset is asserted is either performed in
-full in every selected engine, or not at all.
+data.
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low.
 
@@ -242,9 +248,11 @@ The table lists them.
    a reply with a stale epoch                       dropped
    several engines with a free slot                 round-robin from the engine chosen last, other channel's engine
                                                     excluded
-   several slots finishing in one cycle             done queue in increasing engine order
-   two readout channels and one engine              a channel waits until the other has requested all eight rows
-                                                    (three channels, one engine at a time)
+   several slots finishing in one cycle             each into its own engine's done queue
+   several engines with a finished header           round-robin from the engine read last, engines being read
+                                                    excluded
+   two readout channels and one engine              cannot meet: an engine is given to a channel only when no
+                                                    channel is requesting from it
    several ready slots                              round-robin from the slot picked last
    ================================================ ===================================================================
 
@@ -345,10 +353,44 @@ The testbench prints two figures that the specification's limits bound.
    Figure                    Definition
    ========================= ===========================================================================
    ``cycles_per_header``     mean number of cycles between the first beats of consecutive output headers,
-                             over the steady part of the workload run, with input offered at full rate
-                             and ``hdr_out_tready`` always high; at most 6.0
+                             over the steady part of the workload run below, with input offered at full
+                             rate and ``hdr_out_tready`` always high; the worst of the run's six lookup
+                             latencies, at most 6.0
    ``reply_wake_cycles``     cycles from the rising edge that takes a reply at the ``tbl_rsp_`` pins to
                              the first cycle in which ``trace`` shows that slot's fetch address register
                              entry, minus the two cycles of trace delay, with no other slot of the
                              engine ready; at most 5 (exactly 5 by design)
    ========================= ===========================================================================
+
+In the workload run all four engines hold the program below. The lookup
+engines offer each reply a fixed number of cycles after the rising edge that
+takes beat 1 of its request, and the run takes the latencies 8, 16, 30, 32,
+40 and 64 cycles in turn. At each latency 12,160 headers are offered, and
+the cluster drains before the next latency starts. The steady part at a
+latency runs from the first beat of its output header 6,000 to that of its
+header 12,000, counting its first output header as 0.
+
+.. table:: Workload program
+
+   ===== ======================================
+   Index Instruction
+   ===== ======================================
+   0     ``lw x1, 0(x0)``
+   1     ``lw x2, 12(x0)``
+   2     ``add x3, x1, x2``
+   3     ``sw x3, 16(x0)``
+   4     ``LOOKUP`` table 0, pair 1, word 4
+   5     ``lw x4, 32(x0)``
+   6     ``lw x5, 36(x0)``
+   7     ``xor x6, x4, x5``
+   8     ``sw x6, 40(x0)``
+   9     ``LOOKUP`` table 1, pair 2, word 6
+   10    ``lw x7, 48(x0)``
+   11    ``addi x7, x7, 1``
+   12    ``sw x7, 56(x0)``
+   13    ``DONE``
+   ===== ======================================
+
+The ``four_tables`` run measures ``four_table_cycles_per_header`` over the
+same steady part at the same latencies, with a program that makes one lookup
+to each of the four tables per header. That figure has no limit of its own.

@@ -242,8 +242,10 @@ the slot. Otherwise the fetch address register is loaded with a bubble and
 
 The revision after netlist freeze changes only this pick. A slot that is
 woken in cycle t and ready is then picked ahead of the round-robin order,
-unless the pick of cycle t-1 was also such a priority pick. Among several
-woken ready slots the first in round-robin order from ``last+1`` is taken.
+unless the pick of cycle t-1 was also such a priority pick. A pick is a
+priority pick whenever a woken slot is ready in cycle t and the pick of
+cycle t-1 was not one, even when the round-robin order gives the same slot.
+Among several woken ready slots the first in round-robin order from ``last+1`` is taken.
 The reference model has both policies, selected by its ``PICK_POLICY``
 parameter (0 for round-robin, 1 for woken first).
 
@@ -464,9 +466,10 @@ Epoch
 The table access has a 2-bit epoch that is not reset. It increments at the
 end of the first cycle after each core reset ends, so every request made
 after a reset carries a new epoch. A reply for a request made before a reset
-is dropped, because its epoch is stale, unless four core resets passed
-between the request and the reply. A lookup engine must therefore return or
-discard a reply before the third core reset that follows its request.
+is dropped, because its epoch is stale, unless a multiple of four core
+resets passed between the request and the reply. A lookup engine must
+therefore return or discard a reply before the fourth core reset that
+follows its request.
 After power-up the epoch is unknown, which affects no outcome, because every
 waiting bit is reset.
 
@@ -621,18 +624,25 @@ A send uses one.
 Output assembler
 ----------------
 
-Each ``done_valid`` from an engine is pushed into the done queue (64
-entries) at the end of the cycle in which it is in the top's input register,
-engines in increasing order when several arrive in one cycle. Headers are
-read out and sent in queue order.
+The done queue holds one FIFO for each engine, of 16 entries, one for each
+slot, so it cannot overflow. Each ``done_valid`` from an engine pushes its
+slot into that engine's FIFO at the end of the cycle in which it is in the
+top's input register. ``HDR_COUNT`` and ``ERR_COUNT`` count the header at the
+same edge.
 
 The assembler has three readout channels, each with a buffer of one header.
 Headers are given to channels 0, 1 and 2 in turn, starting with channel 0.
-In cycle n, the queue's head is given to the next channel if that channel has
-requested all rows of its last header and no other channel is requesting
-rows from the same engine. A channel is requesting from the cycle after it is
-given a header until the cycle in which its row 7 is on the readout port. The channel then requests rows 0 to 7
-in order, one per cycle, to the engine's readout port. Row ``k`` is requested
+A channel is requesting from the cycle after it is given a header up to the
+cycle before the one in which its row 7 is on the readout port. In that
+cycle it has requested all rows. An engine is eligible in cycle n when its
+FIFO is not empty and no channel is requesting rows from it. In cycle n, if
+the next channel has requested all rows of its last header and an engine is
+eligible, the next channel is given the head of the first eligible engine in
+increasing order modulo 4 after the engine given last (reset to 3), and that
+head is popped. Headers from one engine therefore leave in the order in
+which they finished, and the engines take turns. Once given its header, the
+channel requests rows 0 to 7 in order, one per cycle, to the engine's readout
+port. Row ``k`` is requested
 in cycle m+1 (on the port) if in cycle m the channel holds the header, all
 earlier rows are requested and buffer row ``k`` is empty. The data is written
 into buffer row ``k`` at the end of cycle m+5. A slot is free for the
@@ -736,12 +746,24 @@ domain and are reached through a four-phase request and acknowledge
 handshake with two-flip-flop synchronizers on both sides. The request carries
 the transfer and is held stable until the acknowledge is seen. The core side
 acts once on each rising request and returns read data and an error flag.
+
+A read raises the request at the first edge of its data phase. A write
+loads ``ahb_hwdata`` into the request at that edge and raises the request
+three edges later. By then the first fabric reset pipeline flip-flop holds
+the synchronized ``hresetn`` of the data edge, and the second that of the
+address edge, so a write is raised only if ``hresetn`` was high at both.
+Otherwise the write waits without a request until the fabric reset ends it.
+A master that shares ``hresetn`` may drop its write data at the first edge
+at which the reset is low, and its write is then never performed.
+
 After a core reset, the core side acts only after it has seen the request
 low, so a request left over from before the reset is not performed. The
 core-ready flag is a core register that is cleared by the core reset and set
-at the end of the first cycle after it in which the synchronized request is
-low, and the fabric side synchronizes it. A transfer left waiting by a core
-reset therefore sees the flag low, however short the reset. While the flag
+at the end of the first cycle after it, from the fourth on, in which the
+synchronized request is low, and the fabric side synchronizes it. The flag is therefore low for at least five ``clk`` cycles, which is
+longer than an ``hclk`` cycle, and the core side takes no request while it is
+low. A transfer left waiting by a core reset, a write held before its request
+included, therefore sees the flag low, however short the reset. While the flag
 is low,
 transfers to core registers get an ERROR response, and a transfer waiting for
 its acknowledge is ended with ERROR.

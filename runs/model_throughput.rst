@@ -34,19 +34,25 @@ to 0xF, the program below is written into all four engines over AHB-Lite.
    13    ``DONE``
    ===== ======================================
 
-The figure ``cycles_per_header`` is the mean interval between the first beats
-of output headers 64 and 464. The bench also compares every output header with
+The bench takes the lookup latencies 8, 16, 24, 30, 32, 40, 48, 56 and 64 in
+turn. At each it offers 12,000 headers and more, and ``cycles_per_header_lN``
+is the mean interval between the first beats of output headers 6,000 and
+12,000 of that latency's stream, while input is still offered. The cluster
+then drains before the next latency. ``cycles_per_header`` is the worst of
+them, and the run fails above 6.0 for the workload program. The first three
+runs below measured one latency a build, between output headers 64 and 464,
+which ends before the steady state (section "Fourth run"). The bench also compares every output header with
 the result of the program, checks the hash of every request, and checks the
 two CRC-32C values given in the specification (section "Issue to the lookup
 engines"). Each of these checks was seen to fail once with a wrong expected
 value.
 
-The bench was built with Verilator 5.046 for each latency and pick policy, for
-example as follows.
+The bench was built with Verilator 5.046 for each pick policy, for example
+as follows.
 
 ::
 
-   verilator --binary --timing --timescale 1ps/1ps -GLATENCY=64 -GPICK_POLICY=0 \
+   verilator --binary --timing --timescale 1ps/1ps -GPICK_POLICY=0 \
      --top-module ppe_model_workload_tb rtl/ppe_pkg.sv model/ppe_model_pkg.sv \
      model/ppe_model_engine.sv model/ppe_model_table_access.sv \
      model/ppe_model_dispatcher.sv model/ppe_model_assembler.sv \
@@ -289,3 +295,84 @@ Not run: the cluster testbench against the RTL, since the RTL of the lane
 stage is not part of this commit. Scan mode is not modelled, so the gates'
 bypass is untested here. Latencies other than 8, 32 and 64 were run in the
 four-state simulator only.
+
+Fourth run: steady state
+========================
+
+With input offered in every cycle and long enough runs, the cluster of the
+first three runs settled at 8.5 cycles per header. The mean over 200 headers
+held 5.4 to 5.8 for the first 800 to 9,000 headers and then rose to 8.5 and
+stayed there. In that state the single done queue held runs of 16 headers
+from one engine. The head went to a readout channel only when no other
+channel was reading its engine, and one engine's readout port gives one row
+a cycle, so such a run left at one header every 9 cycles. Every slot was
+allocated, each readout freed one slot of the engine just read, and the
+dispatcher could place the next header only there. That engine then
+finished its next headers close together and queued them together again.
+
+The done queue is now one FIFO for each engine, and a free readout channel
+takes the head of the first engine, in round-robin order after the engine
+given last, that has a finished header and is not being read (specification,
+section "Output assembler"; design review R15). Round robin never takes one
+engine twice while another has a finished header, so the state above cannot
+start. The figures below are from the bench of this section, the model of
+commit 7173c98 (before) against the model with the FIFOs (after).
+
+.. table:: Workload program, steady-state cycles per header
+
+   ======= ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   Model   Policy 8      16     24     30     32     40     48     56     64
+   ======= ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   before  0      8.50   8.50   8.50   8.50   5.73   8.21   5.72   5.88   5.95
+   before  1      8.50   8.50   8.50   8.50   7.95   5.74   5.78   5.84   6.00
+   after   0      5.39   5.37   5.36   5.37   5.38   5.42   5.47   5.57   5.68
+   after   1      5.36   5.35   5.36   5.36   5.35   5.42   5.51   5.59   5.74
+   ======= ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The bench fails before the change and passes after it. Over runs of 60,000
+headers with the FIFOs, no mean over 1,000 headers went above 5.83. Two
+other programs of the workload's length that fell to 7.4 to 8.5 before read
+5.26 to 5.61 (four loads, three stores) and 4.74 to 5.13 (one load, one
+store) after it, at latencies 8 to 64 and both policies. Longer programs
+are slower, and loads and stores cost more than other instructions: four
+more ALU instructions give 6.08 to 6.51, four more loads and stores 6.35 to
+6.48, and twelve more 7.78 to 8.10 and 8.27 to 8.43.
+
+The four-table programs have no limit of their own. The aim is no loss
+against the frozen design (865b987, before the lane stage). The table below
+compares the frozen model, the model of commit 7173c98 and the model with
+the FIFOs, on the bench's own four-table program (``-GFOUR_TABLES=1``) and on
+the program of the testbench's ``four_tables`` run (four lookups and
+``DONE``, run from a scratch copy of the bench that loads it), at policy 0
+and 1. Neither program fell to 8.5 in any model.
+
+.. table:: Four-table programs, steady-state cycles per header (policy 0 / policy 1)
+
+   ======= =========== =========== =========== =========== =========== ===========
+   Latency Bench 865b  Bench 7173  Bench FIFO  Tb 865b     Tb 7173     Tb FIFO
+   ======= =========== =========== =========== =========== =========== ===========
+   8       6.06 / 6.04 6.05 / 6.02 5.98 / 5.95 5.59 / 5.57 5.56 / 5.55 5.52 / 5.50
+   16      6.07 / 6.04 6.03 / 6.02 5.99 / 5.96 5.60 / 5.58 5.56 / 5.55 5.52 / 5.49
+   24      6.07 / 6.07 6.04 / 6.06 5.98 / 5.97 5.59 / 5.61 5.60 / 5.60 5.54 / 5.54
+   30      6.11 / 6.14 6.17 / 6.16 6.06 / 6.07 5.65 / 5.66 5.64 / 5.65 5.59 / 5.60
+   32      6.13 / 6.18 6.17 / 6.22 6.07 / 6.06 5.67 / 5.69 5.67 / 5.68 5.60 / 5.61
+   40      6.37 / 6.31 6.46 / 6.43 6.27 / 6.30 5.76 / 5.79 5.80 / 5.79 5.75 / 5.78
+   48      6.70 / 6.63 6.70 / 6.68 6.60 / 6.58 5.95 / 5.96 5.97 / 6.01 5.96 / 5.97
+   56      6.93 / 7.03 7.09 / 7.04 6.94 / 6.91 6.20 / 6.19 6.25 / 6.26 6.22 / 6.24
+   64      7.29 / 7.30 7.39 / 7.48 7.27 / 7.29 6.52 / 6.51 6.60 / 6.57 6.57 / 6.55
+   ======= =========== =========== =========== =========== =========== ===========
+
+On the bench's program the FIFOs are not slower than the frozen design in 17
+of 18 cases, and 0.01 slower at latency 56, policy 0, inside the spread of
+the 1,000-header means there. On the testbench's program they lose 0.01 to
+0.05 at latencies 48 to 64 in all six cases, and at 64, policy 0, the
+1,000-header means do not overlap (6.50 to 6.53 against 6.54 to 6.62). The
+FIFOs are 0.01 to 0.04 faster than 7173c98 there, so the loss comes from the
+lane stage's longer round trip, as in the third run. The aim of no loss is
+therefore still missed at latencies 48 to 64 on that program.
+
+Not run here: the RTL, which the cluster testbench's ``workload`` and
+``four_tables`` runs measure over the same steady state (``runs/signoff_runs.rst``).
+The testbench's program was run from a scratch copy of the bench, which is
+not committed.
+

@@ -95,3 +95,47 @@ than before, a cycle ahead of the logic reset, whose latency is unchanged.
 
 The lane stage's request buffer loads through two clock gates per stage.
 With enable multiplexers in their place, the top synthesized to 19,757 cells.
+
+Second change after the freeze
+==============================
+
+Three faults reported against the delivered top changed its RTL once more,
+after commit 7173c98. The engine changed only in a check that synthesis
+removes, and the table access and the ECO patch are unchanged.
+
+.. table:: Top RTL changes of the second round
+
+   ================================ ======================================================== =======
+   Change                           Reason                                                   Finding
+   ================================ ======================================================== =======
+   one done FIFO per engine, taken  under sustained input the cluster settled at 8.5 cycles  R15
+   in round-robin order             per header (``runs/model_throughput.rst``, Fourth run)
+   write raised three edges after   a core-register write whose data phase met a fabric      none
+   its data is captured, and        reset was performed with the bits on ``ahb_hwdata`` at
+   core-ready low for five cycles   the reset, and an address phase taken at one of the
+   at least                         first two edges in reset was performed
+   ``a_reply_before_access`` leaves a core reset of two to four edges just after a reply     none
+   out a window holding a reset     made the engine's check fire on a legal input
+   ================================ ======================================================== =======
+
+A write is raised only when the fabric reset pipeline shows ``hresetn``
+high at both its address and its data edge, so a write that a master in
+reset may have dropped never crosses. Holding the write that long would let
+a write that was waiting when a short core reset came be performed after
+it, so the core-ready flag now stays low for at least five ``clk`` cycles,
+longer than an ``hclk`` cycle at 200 MHz or more, and the core takes no
+request while it is low. A core-register write has seven wait states in
+place of four, and a read keeps four.
+
+.. table:: Top synthesis before and after the second change
+
+   ========================= ========= ========= ============ =======
+   Commit                    Cells     Registers Cell area    Ceiling
+   ========================= ========= ========= ============ =======
+   7173c98 (before)          18,768    8,858     20,778.9 um2 20,000
+   this change (after)       18,660    8,793     20,748.6 um2 20,000
+   ========================= ========= ========= ============ =======
+
+Both were synthesized against the same partition views. The per-engine
+FIFOs hold 64 entries of four bits in place of 64 of six, so the top has 65
+fewer registers.
