@@ -176,7 +176,7 @@ against 5.64, 5.68 and 6.45 for the program of ``four_tables``. The scan
 shift simulation ran on the cluster's netlist after scan stitching, with the
 handshake pins low in all 6,167 samples and its failing case showing the
 copy's chain data on ``hdr_in_tready``. In the clean run of commit 5e50219
-(``runs/signoff_runs.rst``, section 1) the scan shift simulation ran on the
+(``runs/signoff_runs.rst``, section 2) the scan shift simulation ran on the
 routed netlists of both revisions with the handshake pins low in every
 sample, sign-off's timing of the routed cluster passed in both modes with
 the ``rst_n`` bound, and flat timing read +211.3 ps of setup in the shift

@@ -136,10 +136,10 @@ adds one flip-flop to each engine, so chains 0 to 3 are one longer there.
    ======== ======== ======== ========================================
    Chain    Clock    Length   Path
    ======== ======== ======== ========================================
-   0 to 3   clk      2,697    engine 0 to 3, then top flip-flops
-   4        clk      2,697    table access, then top flip-flops
-   5        clk      2,697    top flip-flops
-   6        clk      2,694    top flip-flops
+   0 to 3   clk      2,819    engine 0 to 3, then top flip-flops
+   4        clk      2,819    table access, then top flip-flops
+   5        clk      2,819    top flip-flops
+   6        clk      2,815    top flip-flops
    7        hclk     176      top flip-flops of the fabric domain
    ======== ======== ======== ========================================
 
@@ -148,10 +148,11 @@ Pins, clocks and supplies
 
 Every cluster port has the budget given in ``doc/physical.rst`` (section
 Cluster ports), counted from the mean clock arrival at the block's
-registers. The hand-off constraints give each budget with that reference.
+registers. The hand-off constraints give each budget with that reference,
+picked on the final layout's extracted wires at both corners.
 The clock tree inside the block starts at the ``clk`` and ``hclk`` pins. At
-SS the registers of the top see ``clk`` 417 to 497 ps after the pin, and
-those of ``hclk`` 221 to 240 ps, so a neighbour that clocks its own port
+SS the registers of the top see ``clk`` 423 to 483 ps after the pin, and
+those of ``hclk`` 239 to 260 ps, so a neighbour that clocks its own port
 registers from the same source must allow for that insertion. ``VDD`` and
 ``VSS`` reach the block on its M7 straps. The block keeps its static drop
 within 1.5% on each rail, and its partitions within another 1.5%, of the
@@ -163,7 +164,7 @@ Revisions
 Two revisions are delivered. The base revision picks issue slots in
 round-robin order. The ECO revision picks a slot that a reply has just
 woken ahead of that order, but never twice running, which cuts the mean
-time from a reply to its slot's next issue from 6.64 to 4.13 cycles in the
+time from a reply to its slot's next issue from 8.43 to 5.13 cycles in the
 workload run. The ECO revision differs from the base in the engine alone,
 whose outline, pins, clock tree and port budgets are the same. The top's
 netlist, placement, routing and timing views are shared. The ECO
@@ -187,13 +188,12 @@ base's port budgets.
 What was run
 ============
 
-Both revisions were built from a clean checkout of commit 6a31791 and ran
-the whole sign-off, each partition configuration ending SIGNOFF PASS
-(``runs/signoff_runs.rst``, section 1). The
-clusters' runs remain open on the 724 table ports, which have no buffer in
-the top, and the ECO cluster's on its frozen check and one goal, which the
-sign-off command cannot judge on an unchanged top. Scan shift through every
-chain and flat timing across the levels were run on both revisions. DRC ran
-on the windows that the sign-off command samples, not on the whole die, and
-every figure through the SRAMs rests on their typical views alone.
+Both revisions were built from a clean checkout of commit ca75c07 and ran
+the whole sign-off, every configuration ending SIGNOFF PASS with the locked
+limits compared (``runs/signoff_runs.rst``, section 1). Scan shift through
+every chain and flat timing across the levels were run on both revisions.
+DRC ran on the windows that the sign-off command samples, not on the whole
+die, LVS traced the metal to the cells' pins, since the kit has no LVS
+deck, and every figure through the SRAMs rests on their typical views
+alone. The release runs of these sources have not been made.
 

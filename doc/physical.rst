@@ -571,10 +571,10 @@ fakeram's does. Signal wires then reach its pins from the channel alone.
 
 The routed levels reach the figures below at the slow corner for setup and
 the fast corner for hold, on extracted parasitics, from the whole sign-off
-runs of the clean run of commit 5e50219 (``runs/signoff_runs.rst``, section
+runs of the clean run of commit ca75c07 (``runs/signoff_runs.rst``, section
 1), with cell areas as sign-off counts them. The cluster's rest on the
 partitions' views, and flat timing across the hierarchy reads its setup
-6.3 ps worse and its hold 2.1 ps better. The SRAM macros have typical views only, so
+9.7 ps worse and its hold 0.4 ps worse. The SRAM macros have typical views only, so
 every slack through them is an estimate.
 
 .. table:: Routed levels
@@ -584,7 +584,7 @@ every slack through them is an estimate.
    ================== ============ ============ =============== ============= ============
    ppe_engine         +15.2 ps     +8.6 ps      0               61.8%         1,396 um2
    ppe_table_access   +8.6 ps      +6.4 ps      0               61.9%         2,555 um2
-   ppe_cluster        +26.7 ps     +5.0 ps      0               not judged    6,962 um2
+   ppe_cluster        +30.8 ps     +8.8 ps      0               not judged    6,891 um2
    ppe_engine, ECO    +12.0 ps     +7.7 ps      0               62.4%         1,410 um2
    ================== ============ ============ =============== ============= ============
 
@@ -703,12 +703,12 @@ chains are ordered, so that each joins the chain by its final place.
    ================== ====== ============ =========================================
    Level              Chain  Flip-flops   Path
    ================== ====== ============ =========================================
-   ppe_engine         0      2,170        ``scan_in`` to ``scan_out``
+   ppe_engine         0      2,169        ``scan_in`` to ``scan_out``
    ppe_table_access   0      2,436        ``scan_in`` to ``scan_out``
-   ppe_cluster        0-3    2,828 each   one engine, then 659 top flip-flops
-   ppe_cluster        4      2,828        table access, then 392 top flip-flops
-   ppe_cluster        5      2,828        top flip-flops, ``clk``
-   ppe_cluster        6      2,826        top flip-flops, ``clk``
+   ppe_cluster        0-3    2,819 each   one engine, then 650 top flip-flops
+   ppe_cluster        4      2,819        table access, then 383 top flip-flops
+   ppe_cluster        5      2,819        top flip-flops, ``clk``
+   ppe_cluster        6      2,815        top flip-flops, ``clk``
    ppe_cluster        7      176          top flip-flops, ``hclk``
    ================== ====== ============ =========================================
 

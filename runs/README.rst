@@ -96,6 +96,7 @@ macros' or partitions' in brackets.
    gate buffers off      ppe_cluster      final          -91.7 ps     -1,548 ps  +5.5 ps  1,319    0       6,961 um2 (24,131 um2)
    port rows blocked     ppe_cluster      final          0 (+27.0 ps) 0          +7.1 ps  1,319    0       7,007 um2 (24,131 um2)
    clean run 5e50219     ppe_cluster      final          0 (+27.0 ps) 0          +7.1 ps  1,319    0       7,007 um2 (24,131 um2)
+   clean run ca75c07     ppe_cluster      final          0 (+20.8 ps) 0          +8.4 ps  226      0       6,936 um2 (24,131 um2)
    ===================== ================ ============== ============ ========== ======== ======== ======= =======================
 
 The WNS column gives the worst negative slack, with the worst slack in
@@ -119,7 +120,7 @@ from an empty build folder, whose sign-off did not finish. It matches the
 "ready inputs delayed" try, and both lost the repair rounds on extracted
 wires, which the port rows' fillers stopped until "port rows blocked". The
 clean run of commit 5e50219 is the whole flow and sign-off from an empty
-build folder (``signoff_runs.rst``, section 1); its routed DEF equals that
+build folder (``signoff_runs.rst``, section 2); its routed DEF equals that
 of "port rows blocked" byte for byte.
 
 The engine's select loop, from the wake register and slot state to the fetch

@@ -635,7 +635,7 @@ Clean run of commit 5e50219
 
 The whole flow and sign-off ran from an empty build folder at commit
 5e50219, which holds the flow of commit 6665f56 (``signoff_runs.rst``,
-section 1). The routed cluster's DEF equals that of the kept layout byte for
+section 2). The routed cluster's DEF equals that of the kept layout byte for
 byte, and every configuration, both clusters included, ended SIGNOFF PASS,
 with setup +26.7 ps at SS and hold +5.0 ps at FF at the cluster, DRC and LVS
 clean, and sign-off's electrical check finding a buffer at every port.

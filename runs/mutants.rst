@@ -411,3 +411,46 @@ What was not checked
   the sign-off command, which strips the RTL's assertions from its mutant
   runs.
 * Mutant 10 of the second draw has no answer.
+
+Second change after the freeze
+==============================
+
+The top's RTL changed once more (``runs/rtl_freeze.rst``, section Second
+change after the freeze), and the bench gained the steady-state streams of
+``workload`` and ``four_tables``, ``fabric_reset_write`` inside
+``fabric_reset`` and ``reply_reset`` inside ``core_reset``. The mutant check
+of the clean run of commit ca75c07 (``runs/signoff_runs.rst``, section 1)
+drew with the default seed at both clusters.
+
+.. table:: Mutants caught at the cluster, second change
+
+   ============================= ================= ==================
+   Run                           All               Control
+   ============================= ================= ==================
+   ``ppe_cluster``               28 of 30 (93%)    19 of 20 (95%)
+   ``ppe_cluster_eco``           28 of 30 (93%)    19 of 20 (95%)
+   ============================= ================= ==================
+
+The three survivors are changes that earlier draws left too, and each is
+answered by a planted fault of the enable checks, which ``make
+enable-checks-bad`` catches.
+
+.. table:: Survivors of the second change
+
+   ====== ============================================================== ====================================
+   No.    Change                                                         Answer
+   ====== ============================================================== ====================================
+   4      ``read2_valid`` stuck at 1 in the reset branch of the header   ``readout_valid_after_reset``
+          vector, in the logic of ``read3_valid``
+   13     inverted clock into the gate of buffer row 0 of readout        ``row_clock_inverted``
+          channel 2 (drawn at a done-queue entry's gate, the module
+          being shared)
+   93     dispatcher's reset stage stuck at 0 as the condition of        ``sequence_write_not_reset``
+          ``seq_write_q``
+   ====== ============================================================== ====================================
+
+Not run: a draw with another seed, and mutants placed on purpose in the
+new done FIFOs and the slave's write phases. The FIFOs' own assertions
+(no overflow, pop only when valid, one-hot positions) and the hand-over's
+(one engine given) were each seen to fail on a fault planted by hand in a
+scratch copy, in the simulator's ``workload`` run.
