@@ -162,12 +162,13 @@ Register map
 The registers below are reached over AHB-Lite with word transfers. Fabric
 registers answer in the cycle after the address phase. Core registers take
 the crossing. At the rated clocks, and at any phase between them, a read of
-a core register has four wait states before its response and a write has
-seven. An address that is not
-listed reads zero, ignores writes and answers OKAY. A write to a register
-marked R is ignored and answered OKAY. Bits that the table does not give
-read zero and ignore writes. A transfer with ``ahb_hsize`` other than 010
-or ``ahb_haddr[1:0]`` not zero gets ERROR and has no effect.
+a core register has four wait states before its response, or five when its
+address phase is taken in the last cycle of another core-register transfer,
+and a write has seven. An address that is not listed reads zero, ignores
+writes and answers OKAY. A write to a register marked R is ignored and
+answered OKAY. Bits that the table does not give read zero and ignore
+writes. A transfer with ``ahb_hsize`` other than 010 or ``ahb_haddr[1:0]``
+not zero gets ERROR and has no effect.
 
 .. table:: Registers
 

@@ -747,14 +747,16 @@ handshake with two-flip-flop synchronizers on both sides. The request carries
 the transfer and is held stable until the acknowledge is seen. The core side
 acts once on each rising request and returns read data and an error flag.
 
-A read raises the request at the first edge of its data phase. A write
-loads ``ahb_hwdata`` into the request at that edge and raises the request
-three edges later. By then the first fabric reset pipeline flip-flop holds
-the synchronized ``hresetn`` of the data edge, and the second that of the
-address edge, so a write is raised only if ``hresetn`` was high at both.
-Otherwise the write waits without a request until the fabric reset ends it.
-A master that shares ``hresetn`` may drop its write data at the first edge
-at which the reset is low, and its write is then never performed.
+A read raises the request at the first edge of its data phase, or one edge
+later when its address phase was taken in the last cycle of another
+core-register transfer. A write loads ``ahb_hwdata`` into the request at the
+first edge of its data phase and raises the request three edges later. By
+then the first fabric reset pipeline flip-flop holds the synchronized
+``hresetn`` of the data edge, and the second that of the address edge, so a
+write is raised only if ``hresetn`` was high at both. Otherwise the write
+waits without a request until the fabric reset ends it. A master that shares
+``hresetn`` may drop its write data at the first edge at which the reset is
+low, and its write is then never performed.
 
 After a core reset, the core side acts only after it has seen the request
 low, so a request left over from before the reset is not performed. The

@@ -124,8 +124,8 @@ reset may have dropped never crosses. Holding the write that long would let
 a write that was waiting when a short core reset came be performed after
 it, so the core-ready flag now stays low for at least five ``clk`` cycles,
 longer than an ``hclk`` cycle at 200 MHz or more, and the core takes no
-request while it is low. A core-register write has seven wait states in
-place of four, and a read keeps four.
+request while it is low. A core-register write now has seven wait states
+(Interfaces, section Register map), and a read has as many as before.
 
 .. table:: Top synthesis before and after the second change
 

@@ -45,8 +45,8 @@ engine, read in round-robin order, since under sustained input the single
 queue let the cluster settle at 8.5 cycles per header (design review R15). A
 core-register write is raised only once the fabric reset of its address and
 data edges is known, so a write cut by a fabric reset is performed with the
-master's data or not at all, and writes have seven wait states in place of
-four. The engine's RTL changed only in a check that synthesis removes.
+master's data or not at all, and a core-register write has seven wait
+states. The engine's RTL changed only in a check that synthesis removes.
 
 | Target | Specification | Base | ECO revision | Met |
 |---|---|---|---|---|
